@@ -1,0 +1,647 @@
+module rtx_bank
+  import rtx_pkg::*;
+#(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  input  logic        qm_valid,
+  input  logic [1:0]  qm_op,
+  input  logic [3:0]  qm_link,
+  input  logic [10:0] qm_index,
+  input  logic [13:0] qm_amount,
+  output logic        qm_take,
+
+  input  logic        rx_valid,
+  input  logic [3:0]  rx_link,
+  input  logic [1:0]  rx_kind,
+  input  logic [10:0] rx_index,
+  input  logic [13:0] rx_amount,
+  output logic        rx_take,
+
+  input  logic [15:0] link_failed,
+  input  logic [15:0] credit_return,
+
+  input  logic        sweep_read,
+  input  logic [10:0] sweep_index,
+  input  logic [5:0]  round,
+
+  output logic        cell_valid,
+  output logic [32:0] cell_data,
+  input  logic        cell_take,
+
+  output logic        grant_valid,
+  output logic [43:0] grant_data,
+  input  logic        grant_take,
+
+  output logic        clear_done,
+  output logic        event_live_update,
+  output logic        event_parity_error,
+  output logic        event_grant_deferred,
+  output logic        event_down_discard,
+  output logic        event_bad_op,
+  output logic        event_resync_skipped
+);
+
+  localparam int CELL_DEPTH = 4;
+  localparam int GRANT_DEPTH = 3;
+
+  localparam logic [2:0] UPDATE_QM_REQUEST = 3'd0;
+  localparam logic [2:0] UPDATE_QM_CREDIT = 3'd1;
+  localparam logic [2:0] UPDATE_QM_CLEAR = 3'd2;
+  localparam logic [2:0] UPDATE_RX_REQUEST = 3'd3;
+  localparam logic [2:0] UPDATE_RX_GRANT = 3'd4;
+  localparam logic [2:0] UPDATE_RX_RESYNC = 3'd5;
+
+  // clear after reset
+  logic        clearing;
+  logic [10:0] clear_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      clearing <= 1'b1;
+      clear_index <= '0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 1'b1;
+      if (clear_index == 11'(BANK_WORDS - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_done = !clearing;
+
+  // sweep slot
+  logic        sweep_now;
+  logic [10:0] sweep_index_q;
+  logic [5:0]  round_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_now <= 1'b0;
+      round_q <= '0;
+    end else begin
+      sweep_now <= sweep_read;
+      round_q <= round;
+    end
+    sweep_index_q <= sweep_index;
+  end
+
+  // pipeline state
+  logic        issue_valid;
+  logic [2:0]  issue_update;
+  logic [10:0] issue_index;
+  logic [3:0]  issue_link;
+  logic [13:0] issue_amount;
+  logic        issue_reserved;
+  logic        issue_discard;
+
+  logic        data_valid;
+  logic        data_sweep;
+  logic [2:0]  data_update;
+  logic [10:0] data_index;
+  logic [3:0]  data_link;
+  logic [13:0] data_amount;
+  logic        data_reserved;
+  logic        data_discard;
+  logic [5:0]  data_round;
+
+  logic        compute_valid;
+  logic        compute_sweep;
+  logic        compute_qm_request;
+  logic        compute_qm_credit;
+  logic        compute_qm_clear;
+  logic        compute_rx_request;
+  logic        compute_rx_grant;
+  logic        compute_rx_resync;
+  logic [10:0] compute_index;
+  logic [3:0]  compute_link;
+  logic [13:0] compute_amount;
+  logic        compute_reserved;
+  logic        compute_discard;
+  logic [5:0]  compute_round;
+  logic        compute_hit_result;
+  logic        compute_hit_previous;
+  logic        compute_from_read;
+  logic [5:0]  first_select;
+  logic [5:0]  second_select;
+  logic        compute_parity_error;
+  logic [38:1] read_word;
+
+  logic        result_valid;
+  logic [10:0] result_index;
+  logic [13:0] result_credit;
+  logic [13:0] result_out;
+  logic [3:0]  result_link;
+  logic [5:0]  result_epoch;
+  logic        previous_valid;
+  logic [10:0] previous_index;
+  logic [13:0] previous_credit;
+  logic [13:0] previous_out;
+  logic [3:0]  previous_link;
+  logic [5:0]  previous_epoch;
+  logic        write_pending;
+
+  logic [1:0]  credit_count [LINKS];
+  logic [LINKS-1:0] credit_available;
+  logic [2:0]  cell_claims;
+  logic [2:0]  grant_claims;
+
+  // sram schedule, with the sweep's read first and then writes and reads in turn
+  logic last_live_read;
+  logic read_previous_cycle;
+  logic can_read;
+  logic read_now;
+  logic write_now;
+
+  assign can_read = issue_valid && !read_previous_cycle;
+  assign write_now = !sweep_now && write_pending && (last_live_read || !can_read);
+  assign read_now = !sweep_now && can_read && !(write_pending && last_live_read);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_live_read <= 1'b0;
+      read_previous_cycle <= 1'b0;
+    end else begin
+      read_previous_cycle <= read_now;
+      if (read_now) begin
+        last_live_read <= 1'b1;
+      end else if (write_now) begin
+        last_live_read <= 1'b0;
+      end
+    end
+  end
+
+  logic        sram_enable;
+  logic        sram_write;
+  logic [10:0] sram_address;
+  logic [38:0] sram_write_data;
+  logic [38:0] sram_read_data;
+  logic [37:0] result_word;
+
+  assign result_word = {result_credit, result_out, result_link, result_epoch};
+  assign sram_enable = clearing || sweep_now || write_now || read_now;
+  assign sram_write = clearing || write_now;
+
+  always_comb begin
+    if (clearing) begin
+      sram_address = clear_index;
+    end else if (sweep_now) begin
+      sram_address = sweep_index_q;
+    end else if (write_now) begin
+      sram_address = result_index;
+    end else begin
+      sram_address = issue_index;
+    end
+    sram_write_data = clearing ? '0 : {result_word, ^result_word};
+  end
+
+  rtx_sram_2048x39 u_state_ram (
+    .clk          (clk),
+    .enable       (sram_enable),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (sram_write_data),
+    .read_data    (sram_read_data)
+  );
+
+  // intake
+  logic       compute_sweep_now;
+  logic       intake_open;
+  logic       cell_room;
+  logic       qm_request;
+  logic       qm_credit;
+  logic       qm_bad;
+  logic       qm_needs_credit;
+  logic       qm_ok;
+  logic       rx_request;
+  logic       rx_grant;
+  logic       rx_unused;
+  logic       rx_reserve;
+  logic       rx_ok;
+  logic       prefer_rx;
+  logic       pick_qm;
+  logic       pick_rx;
+  logic       intake_reserve;
+  logic [3:0] intake_link;
+
+  // the sweep's credit check runs in its compute cycle, so intake pauses then to keep one taker per cycle
+  assign compute_sweep_now = compute_valid && compute_sweep;
+  assign intake_open = !clearing && !compute_sweep_now && (!issue_valid || read_now);
+  assign cell_room = cell_claims < 3'(CELL_DEPTH - 1);
+
+  assign qm_request = qm_op == OP_REQUEST;
+  assign qm_credit = qm_op == OP_CREDIT;
+  assign qm_bad = qm_op == OP_RESERVED;
+  assign qm_needs_credit = (qm_request || qm_credit) && !link_failed[qm_link];
+  assign qm_ok = qm_valid && intake_open && (!qm_needs_credit || (credit_available[qm_link] && cell_room));
+
+  assign rx_request = rx_kind == XB_REQUEST;
+  assign rx_grant = rx_kind == XB_GRANT;
+  assign rx_unused = rx_kind == XB_UNUSED;
+  assign rx_reserve = rx_request && credit_available[rx_link] && cell_room;
+  assign rx_ok = rx_valid && intake_open && (!rx_grant || grant_claims < 3'(GRANT_DEPTH));
+
+  assign pick_qm = qm_ok && (!rx_ok || !prefer_rx);
+  assign pick_rx = rx_ok && !pick_qm;
+  assign qm_take = pick_qm;
+  assign rx_take = pick_rx;
+  assign intake_reserve = (pick_qm && qm_needs_credit) || (pick_rx && rx_reserve);
+  assign intake_link = pick_qm ? qm_link : rx_link;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prefer_rx <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      if (pick_qm) begin
+        prefer_rx <= 1'b1;
+      end else if (pick_rx) begin
+        prefer_rx <= 1'b0;
+      end
+      if ((pick_qm && !qm_bad) || (pick_rx && !rx_unused)) begin
+        issue_valid <= 1'b1;
+      end else if (read_now) begin
+        issue_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_qm) begin
+      issue_update <= (qm_op == OP_REQUEST) ? UPDATE_QM_REQUEST : (qm_op == OP_CREDIT) ? UPDATE_QM_CREDIT : UPDATE_QM_CLEAR;
+      issue_index <= qm_index;
+      issue_link <= qm_link;
+      issue_amount <= qm_amount;
+      issue_reserved <= qm_needs_credit;
+      issue_discard <= (qm_request || qm_credit) && link_failed[qm_link];
+    end else if (pick_rx) begin
+      issue_update <= (rx_kind == XB_REQUEST) ? UPDATE_RX_REQUEST : (rx_kind == XB_GRANT) ? UPDATE_RX_GRANT : UPDATE_RX_RESYNC;
+      issue_index <= rx_index;
+      issue_link <= rx_link;
+      issue_amount <= rx_amount;
+      issue_reserved <= rx_reserve;
+      issue_discard <= 1'b0;
+    end
+  end
+
+  // data stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_now || sweep_now;
+    end
+    data_sweep <= sweep_now;
+    data_index <= sweep_now ? sweep_index_q : issue_index;
+    data_update <= issue_update;
+    data_link <= issue_link;
+    data_amount <= issue_amount;
+    data_reserved <= issue_reserved;
+    data_discard <= issue_discard;
+    data_round <= round_q;
+  end
+
+  // the compare and the operand selects are registered here, one-hot, to keep the compute stage to the
+  // add and its result select; only a sweep read can find a live update in the compute stage, whose
+  // result then becomes the newest and pushes the oldest out
+  logic compute_live;
+  logic hit_compute;
+  logic hit_result;
+  logic hit_previous;
+  logic data_hit_result;
+  logic data_hit_previous;
+  logic data_credit_first;
+
+  assign compute_live = compute_valid && !compute_sweep;
+  assign hit_compute = compute_live && compute_index == data_index;
+  assign hit_result = result_valid && result_index == data_index;
+  assign hit_previous = previous_valid && previous_index == data_index;
+  assign data_hit_result = compute_live ? hit_compute : hit_result;
+  assign data_hit_previous = !data_hit_result && (compute_live ? hit_result : hit_previous);
+  assign data_credit_first = data_update == UPDATE_QM_CREDIT || data_update == UPDATE_RX_GRANT;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      compute_valid <= 1'b0;
+    end else begin
+      compute_valid <= data_valid;
+    end
+    compute_sweep <= data_sweep;
+    compute_qm_request <= data_update == UPDATE_QM_REQUEST;
+    compute_qm_credit <= data_update == UPDATE_QM_CREDIT;
+    compute_qm_clear <= data_update == UPDATE_QM_CLEAR;
+    compute_rx_request <= data_update == UPDATE_RX_REQUEST;
+    compute_rx_grant <= data_update == UPDATE_RX_GRANT;
+    compute_rx_resync <= data_update == UPDATE_RX_RESYNC;
+    compute_index <= data_index;
+    compute_link <= data_link;
+    compute_amount <= data_amount;
+    compute_reserved <= data_reserved;
+    compute_discard <= data_discard;
+    compute_round <= data_round;
+    compute_hit_result <= data_hit_result;
+    compute_hit_previous <= data_hit_previous;
+    compute_from_read <= !data_hit_result && !data_hit_previous;
+    first_select <= {data_hit_result && data_credit_first, data_hit_result && !data_credit_first,
+                     data_hit_previous && data_credit_first, data_hit_previous && !data_credit_first,
+                     !data_hit_result && !data_hit_previous && data_credit_first,
+                     !data_hit_result && !data_hit_previous && !data_credit_first};
+    second_select <= {data_hit_result && !data_credit_first, data_hit_result && data_credit_first,
+                      data_hit_previous && !data_credit_first, data_hit_previous && data_credit_first,
+                      !data_hit_result && !data_hit_previous && !data_credit_first,
+                      !data_hit_result && !data_hit_previous && data_credit_first};
+    if (data_valid) begin
+      read_word <= sram_read_data[38:1];
+      compute_parity_error <= ^sram_read_data;
+    end
+  end
+
+  // newest value of the word
+  logic [13:0] read_credit;
+  logic [13:0] read_out;
+  logic [13:0] state_credit;
+  logic [13:0] state_out;
+  logic [3:0]  state_link;
+
+  assign read_credit = read_word[STATE_CREDIT_HI:STATE_CREDIT_LO];
+  assign read_out = read_word[STATE_OUT_HI:STATE_OUT_LO];
+
+  always_comb begin
+    state_credit = ({14{compute_hit_result}} & result_credit) | ({14{compute_hit_previous}} & previous_credit) | ({14{compute_from_read}} & read_credit);
+    state_out = ({14{compute_hit_result}} & result_out) | ({14{compute_hit_previous}} & previous_out) | ({14{compute_from_read}} & read_out);
+    state_link = ({4{compute_hit_result}} & result_link) | ({4{compute_hit_previous}} & previous_link) | ({4{compute_from_read}} & read_word[STATE_LINK_HI:STATE_LINK_LO]);
+  end
+
+  // update arithmetic, with x the first operand plus the amount and y the second operand
+  logic [13:0] first;
+  logic [13:0] second;
+  logic [14:0] sum;
+  logic [15:0] over;
+  logic [13:0] under;
+  logic [13:0] drained;
+  logic        first_covers;
+  logic [13:0] grant_amount;
+  logic [13:0] first_left;
+  logic [13:0] second_left;
+  logic        grant_nonzero;
+
+  always_comb begin
+    first = ({14{first_select[5]}} & result_credit) | ({14{first_select[4]}} & result_out)
+          | ({14{first_select[3]}} & previous_credit) | ({14{first_select[2]}} & previous_out)
+          | ({14{first_select[1]}} & read_credit) | ({14{first_select[0]}} & read_out);
+    second = ({14{second_select[5]}} & result_credit) | ({14{second_select[4]}} & result_out)
+           | ({14{second_select[3]}} & previous_credit) | ({14{second_select[2]}} & previous_out)
+           | ({14{second_select[1]}} & read_credit) | ({14{second_select[0]}} & read_out);
+    sum = {1'b0, first} + {1'b0, compute_amount};
+    over = {2'b00, first} + {2'b00, compute_amount} - {2'b00, second};
+    under = second - first - compute_amount;
+    drained = second - compute_amount;
+
+    // x >= y, where x wraps modulo 2^14 when the sum carries
+    first_covers = sum[14] ? (!over[15] && over[14]) : !over[15];
+    grant_amount = first_covers ? second : sum[13:0];
+    first_left = first_covers ? over[13:0] : 14'd0;
+    second_left = first_covers ? 14'd0 : under;
+    grant_nonzero = sum[13:0] != 14'd0 && second != 14'd0;
+  end
+
+  logic [13:0] new_credit;
+  logic [13:0] new_out;
+  logic [3:0]  new_link;
+  logic        live_cell;
+  logic [1:0]  live_cell_kind;
+  logic [13:0] live_cell_amount;
+  logic        live_release;
+  logic        live_deferred;
+  logic        live_discarded;
+
+  always_comb begin
+    new_credit = state_credit;
+    new_out = state_out;
+    new_link = state_link;
+    live_cell = 1'b0;
+    live_cell_kind = XB_GRANT;
+    live_cell_amount = grant_amount;
+    live_release = 1'b0;
+    live_deferred = 1'b0;
+    live_discarded = 1'b0;
+    if (compute_qm_request) begin
+      new_out = sum[13:0];
+      new_link = compute_link;
+      live_cell = !compute_discard;
+      live_cell_kind = XB_REQUEST;
+      live_cell_amount = compute_amount;
+      live_discarded = compute_discard;
+    end
+    if (compute_qm_credit) begin
+      new_credit = first_left;
+      new_out = second_left;
+      new_link = compute_link;
+      live_cell = !compute_discard && grant_nonzero;
+      live_release = compute_reserved && !grant_nonzero;
+      live_discarded = compute_discard && grant_nonzero;
+    end
+    if (compute_qm_clear) begin
+      new_credit = '0;
+      new_out = '0;
+      new_link = compute_link;
+    end
+    if (compute_rx_request) begin
+      new_credit = compute_reserved ? second_left : state_credit;
+      new_out = compute_reserved ? first_left : sum[13:0];
+      live_cell = compute_reserved && grant_nonzero;
+      live_release = compute_reserved && !grant_nonzero;
+      live_deferred = !compute_reserved && grant_nonzero;
+    end
+    if (compute_rx_grant) begin
+      new_credit = sum[13:0];
+      new_out = drained;
+    end
+    if (compute_rx_resync) begin
+      new_out = compute_amount;
+    end
+  end
+
+  // sweep read of the newest value
+  logic [5:0]  sweep_epoch;
+  logic        sweep_current;
+  logic        sweep_emit;
+  logic        sweep_skip;
+
+  always_comb begin
+    sweep_epoch = ({6{compute_hit_result}} & result_epoch) | ({6{compute_hit_previous}} & previous_epoch) | ({6{compute_from_read}} & read_word[STATE_EPOCH_HI:STATE_EPOCH_LO]);
+    sweep_current = sweep_epoch == compute_round || sweep_epoch == compute_round - 6'd1;
+    sweep_emit = compute_sweep_now && sweep_current && credit_available[state_link] && cell_claims < 3'(CELL_DEPTH);
+    sweep_skip = compute_sweep_now && sweep_current && !sweep_emit;
+  end
+
+  // a bypassed read is not used, so its parity is not judged
+  logic word_bypassed;
+
+  assign word_bypassed = !compute_from_read;
+
+  // results and outgoing words
+  logic        cell_push;
+  logic [32:0] cell_push_data;
+  logic        grant_push;
+  logic [43:0] grant_push_data;
+  logic        release_valid;
+  logic [3:0]  release_link;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+      previous_valid <= 1'b0;
+      write_pending <= 1'b0;
+      cell_push <= 1'b0;
+      grant_push <= 1'b0;
+      release_valid <= 1'b0;
+      event_live_update <= 1'b0;
+      event_parity_error <= 1'b0;
+      event_grant_deferred <= 1'b0;
+      event_down_discard <= 1'b0;
+      event_bad_op <= 1'b0;
+      event_resync_skipped <= 1'b0;
+    end else begin
+      write_pending <= compute_live || (write_pending && !write_now);
+      if (compute_live) begin
+        result_valid <= 1'b1;
+        previous_valid <= result_valid;
+      end
+      cell_push <= (compute_live && live_cell) || sweep_emit;
+      grant_push <= compute_live && compute_rx_grant;
+      release_valid <= compute_live && live_release;
+      event_live_update <= compute_live;
+      event_parity_error <= compute_valid && compute_parity_error && !word_bypassed;
+      event_grant_deferred <= compute_live && live_deferred;
+      event_down_discard <= compute_live && live_discarded;
+      event_bad_op <= pick_qm && qm_bad;
+      event_resync_skipped <= sweep_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute_live) begin
+      result_index <= compute_index;
+      result_credit <= new_credit;
+      result_out <= new_out;
+      result_link <= new_link;
+      result_epoch <= round_q;
+      previous_index <= result_index;
+      previous_credit <= result_credit;
+      previous_out <= result_out;
+      previous_link <= result_link;
+      previous_epoch <= result_epoch;
+    end
+    if (compute_sweep) begin
+      cell_push_data <= {state_link, XB_RESYNC, compute_index, BANK, state_out};
+    end else begin
+      cell_push_data <= {compute_link, live_cell_kind, compute_index, BANK, live_cell_amount};
+    end
+    grant_push_data <= {compute_link, compute_index, compute_amount, sum[13:0], compute_parity_error && !word_bypassed};
+    release_link <= compute_link;
+  end
+
+  // crossbar credits, with the intake's take applied one cycle late and counted as spent meanwhile
+  logic             take_valid;
+  logic [3:0]       take_link;
+  logic [LINKS-1:0] credit_taken;
+  logic [LINKS-1:0] credit_swept;
+  logic [LINKS-1:0] credit_released;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= intake_reserve;
+    end
+    take_link <= intake_link;
+  end
+
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      credit_taken[link] = take_valid && take_link == 4'(link);
+      credit_swept[link] = sweep_emit && state_link == 4'(link);
+      credit_released[link] = release_valid && release_link == 4'(link);
+      credit_available[link] = credit_count[link] > 2'(credit_taken[link]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (!reset_n) begin
+        credit_count[link] <= 2'(XB_CREDITS);
+      end else begin
+        credit_count[link] <= credit_count[link] + 2'(credit_return[link]) + 2'(credit_released[link]) - 2'(credit_taken[link]) - 2'(credit_swept[link]);
+      end
+    end
+  end
+
+  // output queues
+  logic [2:0] cell_count;
+  logic [1:0] grant_count;
+  logic       cell_pop;
+  logic       grant_pop;
+
+  assign cell_pop = cell_take && cell_valid;
+  assign grant_pop = grant_take && grant_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cell_claims <= '0;
+      grant_claims <= '0;
+    end else begin
+      cell_claims <= cell_claims + 3'(intake_reserve) + 3'(sweep_emit) - 3'(release_valid) - 3'(cell_pop);
+      grant_claims <= grant_claims + 3'(pick_rx && rx_grant) - 3'(grant_pop);
+    end
+  end
+
+  rtx_small_fifo #(
+    .WIDTH (33),
+    .DEPTH (CELL_DEPTH)
+  ) u_cell_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .push       (cell_push),
+    .push_data  (cell_push_data),
+    .pop        (cell_pop),
+    .head_valid (cell_valid),
+    .head_data  (cell_data),
+    .count      (cell_count)
+  );
+
+  rtx_small_fifo #(
+    .WIDTH (44),
+    .DEPTH (GRANT_DEPTH)
+  ) u_grant_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .push       (grant_push),
+    .push_data  (grant_push_data),
+    .pop        (grant_pop),
+    .head_valid (grant_valid),
+    .head_data  (grant_data),
+    .count      (grant_count)
+  );
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int link = 0; link < LINKS; link++) begin
+        assert (credit_count[link] <= 2'(XB_CREDITS));
+      end
+      result_overwrite: assert (!compute_live || !write_pending || write_now);
+      clear_exclusive: assert (!clearing || !(read_now || write_now || sweep_now));
+      cell_claim_limit: assert (cell_claims <= 3'(CELL_DEPTH) && cell_count <= cell_claims);
+      grant_claim_limit: assert (grant_claims <= 3'(GRANT_DEPTH) && 3'(grant_count) <= grant_claims);
+      read_spacing: assert (!(read_now && read_previous_cycle));
+      live_behind_live: assert (!(data_valid && !data_sweep && compute_live));
+    end
+  end
+
+endmodule
