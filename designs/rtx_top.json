@@ -8,10 +8,15 @@
     "rtl/rtx_sram_256x32.sv",
     "rtl/rtx_credit_timer.sv",
     "rtl/rtx_ack_replay.sv",
+    "rtl/rtx_rx_classify.sv",
     "rtl/rtx_rx_check.sv",
+    "rtl/rtx_xb_out_queue.sv",
     "rtl/rtx_tx_seq.sv",
     "rtl/rtx_link_group.sv",
     "rtl/rtx_sram_2048x39.sv",
+    "rtl/rtx_reset_chain.sv",
+    "rtl/rtx_round_robin.sv",
+    "rtl/rtx_small_fifo.sv",
     "rtl/rtx_bank.sv",
     "rtl/rtx_sweep.sv",
     "rtl/rtx_xbar.sv",
@@ -51,10 +56,20 @@
       "tb/rtx_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=loss +seed=1 +round=1",
+      "+test=loss +seed=2",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=held_acks",
+      "+test=busy",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
@@ -62,7 +77,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "rtx_link_group"
   ],
   "platform": "asap7",
   "flow": {

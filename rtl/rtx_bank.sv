@@ -56,6 +56,9 @@ module rtx_bank
   localparam logic [2:0] UPDATE_RX_RESYNC = 3'd5;
 
   // clear after reset
+  // a cleared word carries the epoch that no round uses, so the sweep never resyncs it before a live update
+  localparam logic [38:0] CLEARED_WORD = {32'd0, UNUSED_EPOCH, 1'b0};
+
   logic        clearing;
   logic [10:0] clear_index;
 
@@ -195,7 +198,7 @@ module rtx_bank
     end else begin
       sram_address = issue_index;
     end
-    sram_write_data = clearing ? '0 : {result_word, ^result_word};
+    sram_write_data = clearing ? CLEARED_WORD : {result_word, ^result_word};
   end
 
   rtx_sram_2048x39 u_state_ram (
@@ -471,9 +474,13 @@ module rtx_bank
   logic        sweep_emit;
   logic        sweep_skip;
 
+  logic [5:0]  compute_previous_round;
+
+  assign compute_previous_round = (compute_round == '0) ? LAST_ROUND : compute_round - 6'd1;
+
   always_comb begin
     sweep_epoch = ({6{compute_hit_result}} & result_epoch) | ({6{compute_hit_previous}} & previous_epoch) | ({6{compute_from_read}} & read_word[STATE_EPOCH_HI:STATE_EPOCH_LO]);
-    sweep_current = sweep_epoch == compute_round || sweep_epoch == compute_round - 6'd1;
+    sweep_current = sweep_epoch == compute_round || sweep_epoch == compute_previous_round;
     sweep_emit = compute_sweep_now && sweep_current && credit_available[state_link] && cell_claims < 3'(CELL_DEPTH);
     sweep_skip = compute_sweep_now && sweep_current && !sweep_emit;
   end

@@ -32,6 +32,10 @@ package rtx_pkg;
   localparam int GROUP_CHAINS = 4;
   localparam int TOP_CHAINS = 20;
 
+  // sweep rounds count 0 to 62; epoch 63 marks a word that no live update has written
+  localparam logic [5:0] LAST_ROUND = 6'd62;
+  localparam logic [5:0] UNUSED_EPOCH = 6'd63;
+
   // cell kinds on the link
   typedef enum logic [2:0] {
     KIND_NONE    = 3'd0,

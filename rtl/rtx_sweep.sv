@@ -42,7 +42,7 @@ module rtx_sweep
       round_done <= 1'b0;
       if (start) begin
         running <= 1'b1;
-        round <= round + 1'b1;
+        round <= (round == LAST_ROUND) ? '0 : round + 1'b1;
         slot <= '0;
         position <= '0;
       end else if (running) begin
