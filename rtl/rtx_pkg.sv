@@ -1,7 +1,7 @@
 package rtx_pkg;
 
-  // window size
-  localparam int WINDOW_ENTRIES = 256;
+  // window entries per link; 160 is the accepted size nearest the planned partition cell count
+  localparam int WINDOW_ENTRIES = 160;
 
   // engine shape
   localparam int GROUPS = 4;

@@ -1,0 +1,2544 @@
+module rtx_tb;
+  import rtx_model_pkg::*;
+
+  localparam int GROUPS = 4;
+  localparam int BANKS = 4;
+  localparam int FRAMER_DEPTH = 16;
+  localparam int REG_ACK_CYCLES = 16;
+  localparam int RX_CREDIT_CYCLES = 9;
+  localparam int READY_CYCLES = 16;
+  localparam int CLEAR_CYCLES = 2048;
+  localparam int NACK_REPLAY_CYCLES = 10;
+  localparam int QUIET_CYCLES = 3000;
+  localparam int RESYNC_SPACING = 30000;
+
+  // register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] SWEEP_INTERVAL = 12'h001;
+  localparam logic [11:0] TIMEOUT = 12'h002;
+  localparam logic [11:0] BACKOFF = 12'h003;
+  localparam logic [11:0] RETRY_LIMIT = 12'h004;
+  localparam logic [11:0] SCRATCH = 12'h005;
+  localparam logic [11:0] LINK_FAILED = 12'h008;
+  localparam logic [11:0] SWEEP_STATUS = 12'h009;
+  localparam logic [11:0] COUNTERS = 12'h010;
+  localparam int COUNTER_COUNT = 14;
+  localparam int RX_BUSY_DROPS = 0;
+  localparam int RX_DUPLICATES = 1;
+  localparam int RX_BAD = 2;
+  localparam int TX_REPLAYS = 3;
+  localparam int TX_TIMEOUTS = 4;
+  localparam int RESYNCS_DROPPED = 5;
+  localparam int RESYNCS_SKIPPED = 6;
+  localparam int GRANTS_DEFERRED = 7;
+  localparam int PARITY_ERRORS = 8;
+  localparam int DOWN_DISCARDS = 9;
+  localparam int BAD_OPS = 10;
+  localparam int LINK_FAILURES = 11;
+  localparam int LIVE_UPDATES = 12;
+  localparam int SWEEP_ROUNDS = 13;
+
+  // run settings
+  string test_name;
+  int seed;
+  real core_period;
+  longint watchdog_cycles;
+  string phase;
+  int trace_link;
+
+  // clocks and resets
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+
+  // queue-manager port
+  logic qm_upd_valid;
+  logic qm_upd_ready;
+  logic [47:0] qm_upd_data;
+  logic qm_gnt_valid;
+  logic qm_gnt_ready;
+  logic [47:0] qm_gnt_data;
+
+  // link groups
+  logic tx_valid [GROUPS];
+  logic [67:0] tx_data [GROUPS];
+  logic [3:0] tx_credit [GROUPS];
+  logic rx_valid [GROUPS];
+  logic [67:0] rx_data [GROUPS];
+  logic [3:0] rx_credit [GROUPS];
+  logic group_ready [GROUPS];
+
+  // register port and scan
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  rtx_top dut (
+    .core_clk      (core_clk),
+    .reg_clk       (reg_clk),
+    .core_rst_n    (core_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .qm_upd_valid  (qm_upd_valid),
+    .qm_upd_ready  (qm_upd_ready),
+    .qm_upd_data   (qm_upd_data),
+    .qm_gnt_valid  (qm_gnt_valid),
+    .qm_gnt_ready  (qm_gnt_ready),
+    .qm_gnt_data   (qm_gnt_data),
+    .lg0_tx_valid  (tx_valid[0]),
+    .lg0_tx_data   (tx_data[0]),
+    .lg0_tx_credit (tx_credit[0]),
+    .lg0_rx_valid  (rx_valid[0]),
+    .lg0_rx_data   (rx_data[0]),
+    .lg0_rx_credit (rx_credit[0]),
+    .lg0_ready     (group_ready[0]),
+    .lg1_tx_valid  (tx_valid[1]),
+    .lg1_tx_data   (tx_data[1]),
+    .lg1_tx_credit (tx_credit[1]),
+    .lg1_rx_valid  (rx_valid[1]),
+    .lg1_rx_data   (rx_data[1]),
+    .lg1_rx_credit (rx_credit[1]),
+    .lg1_ready     (group_ready[1]),
+    .lg2_tx_valid  (tx_valid[2]),
+    .lg2_tx_data   (tx_data[2]),
+    .lg2_tx_credit (tx_credit[2]),
+    .lg2_rx_valid  (rx_valid[2]),
+    .lg2_rx_data   (rx_data[2]),
+    .lg2_rx_credit (rx_credit[2]),
+    .lg2_ready     (group_ready[2]),
+    .lg3_tx_valid  (tx_valid[3]),
+    .lg3_tx_data   (tx_data[3]),
+    .lg3_tx_credit (tx_credit[3]),
+    .lg3_rx_valid  (rx_valid[3]),
+    .lg3_rx_data   (rx_data[3]),
+    .lg3_rx_credit (rx_credit[3]),
+    .lg3_ready     (group_ready[3]),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // far ends and the bank model
+  far_end far [LINKS];
+  bank_model bank;
+
+  // core-cycle state
+  longint now;
+  int core_epoch;
+  int core_low_edges;
+  int core_high_edges;
+  bit core_was_reset;
+  longint core_release_step;
+  bit upd_ready_seen;
+  bit group_ready_seen [GROUPS];
+  bit ready_before [GROUPS];
+
+  // framer state
+  typedef struct {
+    cell_t cell_value;
+    longint due;
+    int epoch;
+  } transit_t;
+
+  transit_t transit [GROUPS][$];
+  longint transit_last_due [GROUPS];
+  longint tx_return_due [LINKS][$];
+  int tx_credit_held [LINKS];
+  int rx_credit_count [LINKS];
+  int rx_credit_initial [LINKS];
+  longint rx_taken_at [LINKS][$];
+  int class_turn [LINKS];
+  int link_turn [GROUPS];
+
+  // traffic settings
+  int loss_to_engine [LINKS];
+  int loss_from_engine [LINKS];
+  int delay_max;
+  bit credit_hold [LINKS];
+  int credit_delay_max;
+  bit rx_pause [GROUPS];
+  int gnt_ready_mode;
+  int gnt_ready_per_mille;
+  int upd_mode;
+  int upd_gap_per_mille;
+  int upd_bank;
+  int upd_link_turn;
+  int upd_avoid_link;
+  int upd_serve_per_mille;
+  bit answer_enable;
+  int answer_delay_max;
+  int request_per_mille;
+  bit saturate;
+  bit discard_link [LINKS];
+
+  // queue-manager driver
+  logic [47:0] upd_script [$];
+  logic [47:0] upd_current;
+  bit upd_offered;
+  longint upd_taken [BANKS];
+  longint upd_taken_total;
+  logic [47:0] gnt_held;
+  bit gnt_was_stalled;
+  longint gnt_words;
+
+  // scoreboard
+  typedef struct {
+    logic [2:0] kind;
+    int queue;
+    amount_t amount;
+    int epoch;
+    longint at;
+  } expect_t;
+
+  typedef struct {
+    seq_t seq;
+    int queue;
+    amount_t amount;
+    bit delivered;
+    bit acked;
+    int match_count;
+    bit uncertain;
+  } grant_record_t;
+
+  typedef struct {
+    int queue;
+    amount_t amount;
+    longint due;
+  } answer_t;
+
+  expect_t expected_cells [LINKS * BANKS][$];
+  grant_record_t grant_records [LINKS][$];
+  answer_t answers [LINKS][$];
+  int serve_requested [QUEUES];
+  int serve_delivered [QUEUES];
+  int serve_credited [QUEUES];
+  int serve_granted [QUEUES];
+  bit serve_touched [QUEUES];
+  int serve_list [$];
+  longint activity [QUEUES];
+  int pending_far [QUEUES];
+  amount_t history [QUEUES][$];
+  bit history_cell [QUEUES][$];
+  longint last_resync_at [QUEUES];
+  bit resync_seen_round [QUEUES];
+  longint touched_first [QUEUES];
+  longint touched_surely [QUEUES];
+  int resyncs_in_round;
+  bit resync_audit;
+  longint cells_matched;
+  longint grants_matched;
+  longint resyncs_checked;
+
+  // measurement
+  longint tx_cells [GROUPS];
+  longint rx_cells [GROUPS];
+  longint tx_cells_link [LINKS];
+  longint busy_nacks_seen;
+  longint tx_replays_seen [LINKS];
+  longint new_cell_at [LINKS];
+
+  // one sequence number watched per link, with its times at the TX pin and the NACKs' at the RX pin
+  bit watch_armed [LINKS];
+  seq_t watch_seq [LINKS];
+  longint watch_tx [LINKS][$];
+  longint watch_nack [LINKS][$];
+  seq_t ack_bases [LINKS][$];
+
+  // register master
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    int tag;
+  } reg_command_t;
+
+  reg_command_t reg_commands [$];
+  reg_command_t reg_current;
+  logic [31:0] reg_result [int];
+  bit reg_aborted [int];
+  bit reg_done [int];
+  int reg_next_tag;
+  bit reg_busy;
+  int reg_wait_cycles;
+  int reg_allowance;
+  bit reg_core_reset_seen;
+  int reg_low_edges;
+  int reg_high_edges;
+  bit reg_was_reset;
+  bit reg_ack_before;
+  bit reg_back_to_back;
+  longint counter_total [COUNTER_COUNT];
+  int timeout_setting;
+  longint timeout_raise_at;
+
+  // sweep status polling
+  bit poll_sweep;
+  bit sweep_running;
+  int sweep_round;
+  realtime sweep_start_low;
+  realtime sweep_end_high;
+  longint sweep_start_step;
+  longint sweep_start_low_step;
+  int rounds_started;
+  int rounds_ended;
+  realtime round_duration;
+
+  // reporting
+  function automatic void error_at(string text);
+    mismatch($sformatf("%s (cycle %0d, phase %s)", text, now, phase));
+  endfunction
+
+  function automatic int group_of(int link);
+    return link >> 2;
+  endfunction
+
+  // clocks
+  initial begin
+    realtime high_time;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    high_time = $floor(core_period * 500.0) / 1000.0;
+    core_clk = 0;
+    forever begin
+      #(core_period - high_time) core_clk = 1;
+      #(high_time) core_clk = 0;
+    end
+  end
+
+  initial begin
+    reg_clk = 0;
+    #0.37;
+    forever begin
+      #2.0 reg_clk = 1;
+      #2.0 reg_clk = 0;
+    end
+  end
+
+  // queue-manager update choice
+  function automatic logic [47:0] pick_update();
+    int link;
+    int bank_index;
+    int roll;
+    int queue;
+    amount_t amount;
+    if (upd_script.size() > 0) return upd_script.pop_front();
+    link = $urandom_range(LINKS - 1);
+    while (link == upd_avoid_link) link = $urandom_range(LINKS - 1);
+    bank_index = (upd_mode == 2) ? upd_bank : $urandom_range(BANKS - 1);
+    if (upd_mode == 2) begin
+      link = upd_link_turn;
+      upd_link_turn = (upd_link_turn + 1) % LINKS;
+    end
+    roll = $urandom_range(999);
+    amount = amount_t'($urandom_range(64, 1));
+    if (upd_mode == 2) return qm_update(OP_CLEAR, link, make_queue($urandom_range(31), link, CLASS_GIVE, bank_index), '0);
+    if (upd_mode == 3) return qm_update(OP_REQUEST, link, make_queue($urandom_range(31), link, roll < 500 ? CLASS_ASK : CLASS_GIVE, bank_index), amount);
+    if (roll < upd_serve_per_mille) begin
+      queue = make_queue($urandom_range(7), link, CLASS_SERVE, bank_index);
+      return qm_update(OP_CREDIT, link, queue, amount_t'($urandom_range(8)));
+    end
+    roll = $urandom_range(999);
+    if (roll < 450) return qm_update(OP_REQUEST, link, make_queue($urandom_range(31), link, CLASS_ASK, bank_index), amount_t'($urandom_range(16, 1)));
+    queue = make_queue($urandom_range(31), link, CLASS_GIVE, bank_index);
+    if (roll < 700) return qm_update(OP_REQUEST, link, queue, amount);
+    if (roll < 980) return qm_update(OP_CREDIT, link, queue, amount);
+    return qm_update(OP_CLEAR, link, queue, '0);
+  endfunction
+
+  // an update taken by the engine
+  function automatic void update_taken(logic [47:0] word, int epoch);
+    logic [1:0] op;
+    int link;
+    int queue;
+    amount_t amount;
+    logic [2:0] kind;
+    amount_t cell_amount_value;
+    bit sends;
+    expect_t item;
+    op = word[47:46];
+    link = int'(word[45:42]);
+    queue = int'(word[41:29]);
+    amount = word[28:15];
+    upd_taken[queue_bank(queue)]++;
+    upd_taken_total++;
+    if (op == OP_RESERVED) return;
+    touch(queue, 1);
+    activity[queue] = now;
+    if (queue_class(queue) == CLASS_SERVE) begin
+      if (op != OP_CREDIT) error_at($sformatf("testbench sent op %0d to serve queue %0d", op, queue));
+      serve_credited[queue] += int'(amount);
+      if (!serve_touched[queue]) begin
+        serve_touched[queue] = 1;
+        serve_list.push_back(queue);
+      end
+      bank.link[queue] = link[3:0];
+      return;
+    end
+    sends = bank.qm_apply(op, link, queue, amount, kind, cell_amount_value);
+    if (queue_class(queue) == CLASS_GIVE) begin
+      history[queue].push_back(bank.outstanding[queue]);
+      history_cell[queue].push_back(sends && !discard_link[link]);
+    end
+    if (!sends) return;
+    if (discard_link[link]) return;
+    item.kind = kind;
+    item.queue = queue;
+    item.amount = cell_amount_value;
+    item.epoch = epoch;
+    item.at = now;
+    expected_cells[link * BANKS + queue_bank(queue)].push_back(item);
+  endfunction
+
+  // first live update of a queue since the core reset: possibly applied, and surely applied
+  function automatic void touch(int queue, bit surely);
+    if (touched_first[queue] == 0) touched_first[queue] = now;
+    if (surely && touched_surely[queue] == 0) touched_surely[queue] = now;
+  endfunction
+
+  // a request or grant of the engine, in sequence order at the far end
+  function automatic void engine_cell(int link, delivery_t item);
+    int queue;
+    logic [2:0] kind;
+    amount_t amount;
+    int slot;
+    queue = cell_queue(item.cell_value);
+    kind = cell_kind(item.cell_value);
+    amount = cell_amount(item.cell_value);
+    activity[queue] = now;
+    if (queue_link(queue) != link) error_at($sformatf("link %0d: cell for queue %0d whose link is %0d", link, queue, queue_link(queue)));
+    if (queue_class(queue) == CLASS_SERVE) begin
+      if (kind != KIND_GRANT) begin
+        error_at($sformatf("link %0d: %0d cell for serve queue %0d, seq %0d", link, kind, queue, item.seq));
+        return;
+      end
+      if (amount == 0) error_at($sformatf("link %0d: grant of 0 for queue %0d", link, queue));
+      serve_granted[queue] += int'(amount);
+      if (serve_granted[queue] > serve_delivered[queue] || serve_granted[queue] > serve_credited[queue]) begin
+        error_at($sformatf("link %0d: queue %0d granted %0d in all, more than requested %0d or credited %0d",
+                           link, queue, serve_granted[queue], serve_delivered[queue], serve_credited[queue]));
+      end
+      return;
+    end
+    slot = link * BANKS + queue_bank(queue);
+    while (expected_cells[slot].size() > 0 && expected_cells[slot][0].epoch < item.epoch) void'(expected_cells[slot].pop_front());
+    if (expected_cells[slot].size() == 0) begin
+      error_at($sformatf("link %0d: unexpected cell seq %0d kind %0d queue %0d amount %0d", link, item.seq, kind, queue, amount));
+      return;
+    end
+    if (expected_cells[slot][0].kind != kind || expected_cells[slot][0].queue != queue || expected_cells[slot][0].amount != amount) begin
+      error_at($sformatf("link %0d bank %0d: cell seq %0d is kind %0d queue %0d amount %0d, expected kind %0d queue %0d amount %0d (update taken at cycle %0d)",
+                         link, queue_bank(queue), item.seq, kind, queue, amount, expected_cells[slot][0].kind,
+                         expected_cells[slot][0].queue, expected_cells[slot][0].amount, expected_cells[slot][0].at));
+    end
+    void'(expected_cells[slot].pop_front());
+    cells_matched++;
+    if (queue_class(queue) == CLASS_GIVE) begin
+      int next;
+      next = 1;
+      while (next < history_cell[queue].size() && !history_cell[queue][next]) next++;
+      if (next < history_cell[queue].size()) begin
+        repeat (next) begin
+          void'(history[queue].pop_front());
+          void'(history_cell[queue].pop_front());
+        end
+      end
+    end
+    if (queue_class(queue) == CLASS_ASK && kind == KIND_REQUEST) begin
+      answer_t answer;
+      answer.queue = queue;
+      answer.amount = amount;
+      answer.due = now + $urandom_range(answer_delay_max);
+      answers[link].push_back(answer);
+      pending_far[queue]++;
+    end
+  endfunction
+
+  // a resync of the engine at the far end
+  function automatic void engine_resync(int link, resync_event_t item);
+    int queue;
+    amount_t outstanding;
+    bit found;
+    queue = cell_queue(item.cell_value);
+    outstanding = cell_amount(item.cell_value);
+    if (!item.in_place) return;
+    if (queue_class(queue) == CLASS_GIVE && queue_link(queue) == link) begin
+      found = 0;
+      for (int i = 0; i < history[queue].size(); i++) begin
+        if (i > 0 && history_cell[queue][i]) break;
+        if (history[queue][i] == outstanding) found = 1;
+      end
+      if (!found) error_at($sformatf("link %0d: resync of queue %0d carries %0d, expected %0d", link, queue, outstanding, history[queue][0]));
+      resyncs_checked++;
+      return;
+    end
+    if (pending_far[queue] != 0 || now - activity[queue] < QUIET_CYCLES) return;
+    if (queue_class(queue) == CLASS_SERVE) begin
+      if (outstanding != amount_t'(serve_requested[queue] - serve_granted[queue])) begin
+        error_at($sformatf("link %0d: resync of quiet serve queue %0d carries %0d, expected %0d", link, queue, outstanding,
+                           amount_t'(serve_requested[queue] - serve_granted[queue])));
+      end
+    end else if (outstanding != bank.outstanding[queue]) begin
+      error_at($sformatf("link %0d: resync of quiet queue %0d carries %0d, expected %0d", link, queue, outstanding, bank.outstanding[queue]));
+    end
+    resyncs_checked++;
+  endfunction
+
+  // a resync at the engine's TX pin
+  function automatic void resync_at_pin(int link, cell_t cell_value);
+    int queue;
+    queue = cell_queue(cell_value);
+    if (touched_first[queue] == 0) error_at($sformatf("link %0d: resync of queue %0d, which no live update has written since the reset", link, queue));
+    if (link != int'(bank.link[queue]) && link != queue_link(queue) && link != 0) begin
+      error_at($sformatf("link %0d: resync of queue %0d, whose link is %0d", link, queue, bank.link[queue]));
+    end
+    if (last_resync_at[queue] != 0 && now - last_resync_at[queue] < RESYNC_SPACING) begin
+      error_at($sformatf("queue %0d resynced twice within %0d cycles", queue, now - last_resync_at[queue]));
+    end
+    last_resync_at[queue] = now;
+    if (resync_audit) begin
+      if (resync_seen_round[queue]) error_at($sformatf("queue %0d resynced twice in one round", queue));
+      resync_seen_round[queue] = 1;
+      resyncs_in_round++;
+    end
+  endfunction
+
+  // a far-end cell acknowledged by the engine
+  function automatic void far_cell_retired(int link, retire_t item);
+    int queue;
+    logic [2:0] kind;
+    queue = cell_queue(item.cell_value);
+    kind = cell_kind(item.cell_value);
+    touch(queue, 1);
+    if (kind == KIND_REQUEST) begin
+      serve_requested[queue] += int'(cell_amount(item.cell_value));
+      pending_far[queue]--;
+      activity[queue] = now;
+      return;
+    end
+    foreach (grant_records[link][i]) begin
+      if (grant_records[link][i].seq == item.seq && !grant_records[link][i].acked) begin
+        grant_records[link][i].acked = 1;
+        return;
+      end
+    end
+  endfunction
+
+  // a grant word on qm_gnt
+  function automatic void grant_word(logic [47:0] word);
+    int link;
+    int queue;
+    amount_t amount;
+    amount_t balance;
+    amount_t expected_balance;
+    int pick;
+    link = int'(word[45:42]);
+    queue = int'(word[41:29]);
+    amount = word[28:15];
+    balance = word[14:1];
+    gnt_words++;
+    activity[queue] = now;
+    if (word[47:46] != 2'b01) error_at($sformatf("qm_gnt word %h has type %0d", word, word[47:46]));
+    if (word[0]) error_at($sformatf("qm_gnt word %h flags a parity error", word));
+    expected_balance = bank.credit[queue] + amount;
+    if (balance != expected_balance) begin
+      error_at($sformatf("qm_gnt queue %0d link %0d amount %0d: balance %0d, expected %0d", queue, link, amount, balance, expected_balance));
+    end
+    void'(bank.rx_grant(queue, amount));
+    bank.credit[queue] = balance;
+    pick = -1;
+    foreach (grant_records[link][i]) begin
+      if (grant_records[link][i].queue == queue && grant_records[link][i].amount == amount && grant_records[link][i].delivered
+          && grant_records[link][i].match_count == 0) begin
+        pick = i;
+        break;
+      end
+    end
+    if (pick < 0) begin
+      foreach (grant_records[link][i]) begin
+        if (grant_records[link][i].queue == queue && grant_records[link][i].amount == amount && grant_records[link][i].uncertain
+            && grant_records[link][i].match_count == 1) begin
+          pick = i;
+          break;
+        end
+      end
+    end
+    if (pick < 0) begin
+      error_at($sformatf("qm_gnt queue %0d link %0d amount %0d matches no grant sent by the far end", queue, link, amount));
+      return;
+    end
+    grant_records[link][pick].match_count++;
+    if (grant_records[link][pick].match_count == 1) pending_far[queue]--;
+    grants_matched++;
+  endfunction
+
+  // drop records of grants that are done
+  function automatic void prune_grants(int link);
+    int i;
+    i = 0;
+    while (i < grant_records[link].size()) begin
+      if (grant_records[link][i].acked && grant_records[link][i].match_count > 0 && !grant_records[link][i].uncertain) grant_records[link].delete(i);
+      else i++;
+    end
+  endfunction
+
+  // far-end traffic of one link
+  function automatic void far_traffic(int link);
+    while (answers[link].size() > 0 && answers[link][0].due <= now && answer_enable) begin
+      answer_t answer;
+      amount_t first;
+      answer = answers[link].pop_front();
+      if (answer.amount > 1 && $urandom_range(3) == 0) begin
+        first = amount_t'($urandom_range(int'(answer.amount) - 1, 1));
+        far[link].push_data(KIND_GRANT, answer.queue, first);
+        far[link].push_data(KIND_GRANT, answer.queue, answer.amount - first);
+        pending_far[answer.queue]++;
+      end else begin
+        far[link].push_data(KIND_GRANT, answer.queue, answer.amount);
+      end
+    end
+    if (far[link].new_cells.size() < 4) begin
+      if (saturate || (request_per_mille > 0 && int'($urandom_range(999)) < request_per_mille)) begin
+        int queue;
+        queue = make_queue($urandom_range(7), link, CLASS_SERVE, $urandom_range(BANKS - 1));
+        far[link].push_data(KIND_REQUEST, queue, amount_t'($urandom_range(16, 1)));
+        pending_far[queue]++;
+        activity[queue] = now;
+      end
+    end
+  endfunction
+
+  // pick the next far-end cell of a link, rotating over control, replay and new cells
+  function automatic bit far_pop(int link, output cell_t cell_value, output bit fresh);
+    fresh = 0;
+    for (int k = 0; k < 3; k++) begin
+      int which;
+      which = (class_turn[link] + k) % 3;
+      if (which == 0 && far[link].has_control(now)) begin
+        void'(far[link].pop_control(now, cell_value));
+        class_turn[link] = 1;
+        return 1;
+      end
+      if (which == 1 && far[link].has_replay(now)) begin
+        if (far[link].pop_replay(now, cell_value)) begin
+          class_turn[link] = 2;
+          return 1;
+        end
+      end
+      if (which == 2 && far[link].has_new()) begin
+        void'(far[link].pop_new(now, cell_value, fresh));
+        class_turn[link] = 0;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit far_ready(int link);
+    return far[link].has_control(now) || far[link].has_replay(now) || far[link].has_new();
+  endfunction
+
+  // a cell the far end put on the RX pins
+  function automatic void far_cell_sent(int link, cell_t cell_value);
+    logic [2:0] kind;
+    seq_t s;
+    kind = cell_kind(cell_value);
+    s = cell_seq(cell_value);
+    far[link].on_pins(cell_value, now);
+    if (kind == KIND_REQUEST || kind == KIND_GRANT) touch(cell_queue(cell_value), 0);
+    if (kind == KIND_GRANT) begin
+      foreach (grant_records[link][i]) begin
+        if (grant_records[link][i].seq == s && !grant_records[link][i].acked) grant_records[link][i].delivered = 1;
+      end
+    end
+    if (kind == KIND_REQUEST && far[link].deliveries[s] == 1) serve_delivered[cell_queue(cell_value)] += int'(cell_amount(cell_value));
+  endfunction
+
+  // far-end events after a received cell
+  function automatic void far_events(int link);
+    while (far[link].delivered.size() > 0) begin
+      delivery_t item;
+      item = far[link].delivered.pop_front();
+      if (!item.repeated) engine_cell(link, item);
+    end
+    while (far[link].resyncs.size() > 0) engine_resync(link, far[link].resyncs.pop_front());
+    while (far[link].retired.size() > 0) far_cell_retired(link, far[link].retired.pop_front());
+  endfunction
+
+  // core clock step
+  always @(posedge core_clk) begin : core_step
+    bit pin_low;
+    bit grant_blocked;
+    now = now + 1;
+    pin_low = !core_rst_n;
+
+    // reset sequence at the pins
+    if (pin_low) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 4) core_was_reset = 1;
+    end else begin
+      if (core_low_edges > 0) core_release_step = now;
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (!core_was_reset) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        rx_valid[g] <= 0;
+        tx_credit[g] <= '0;
+        ready_before[g] = 0;
+      end
+      qm_upd_valid <= 0;
+      qm_gnt_ready <= 1;
+      disable core_step;
+    end
+    grant_blocked = core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 3);
+    if (grant_blocked) begin
+      if (qm_upd_ready) error_at("qm_upd_ready high while the core domain is in reset");
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_ready[g]) error_at($sformatf("lg%0d_ready high while the core domain is in reset", g));
+        if (rx_credit[g] != 0) error_at($sformatf("lg%0d_rx_credit %b while the core domain is in reset", g, rx_credit[g]));
+      end
+    end
+    if (core_was_reset && core_low_edges == 0) begin
+      if (qm_upd_ready && !upd_ready_seen) begin
+        upd_ready_seen = 1;
+        if (now - core_release_step < CLEAR_CYCLES) error_at($sformatf("qm_upd_ready rose %0d cycles after the core reset, before the banks' clear", now - core_release_step));
+      end
+      if (!upd_ready_seen && now - core_release_step > CLEAR_CYCLES + 33) error_at("qm_upd_ready did not rise within 2,080 cycles of the core reset");
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_ready[g]) group_ready_seen[g] = 1;
+        if (!group_ready_seen[g] && now - core_release_step > READY_CYCLES + 1) error_at($sformatf("lg%0d_ready did not rise within 16 cycles of the core reset", g));
+      end
+    end
+    if (core_low_edges > 0) begin
+      upd_ready_seen = 0;
+      for (int g = 0; g < GROUPS; g++) group_ready_seen[g] = 0;
+    end
+
+    // ready changes at the framer
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_ready[g] && !ready_before[g]) begin
+        for (int l = 0; l < 4; l++) begin
+          int link;
+          link = g * 4 + l;
+          tx_return_due[link].delete();
+          repeat (FRAMER_DEPTH) tx_return_due[link].push_back(now);
+          tx_credit_held[link] = 0;
+          rx_credit_count[link] = 0;
+          rx_credit_initial[link] = 0;
+          rx_taken_at[link].delete();
+        end
+      end
+      if (!group_ready[g] && ready_before[g]) begin
+        for (int l = 0; l < 4; l++) begin
+          int link;
+          link = g * 4 + l;
+          tx_return_due[link].delete();
+          tx_credit_held[link] = 0;
+          rx_credit_count[link] = 0;
+          rx_taken_at[link].delete();
+        end
+      end
+      if (!group_ready[g] && rx_credit[g] != 0) error_at($sformatf("lg%0d_rx_credit %b while lg%0d_ready is low", g, rx_credit[g], g));
+    end
+
+    // cells from the engine
+    for (int g = 0; g < GROUPS; g++) begin
+      if (tx_valid[g]) begin
+        cell_t cell_value;
+        int link;
+        logic [2:0] kind;
+        bit fresh;
+        cell_value = tx_data[g];
+        link = g * 4 + int'(cell_link(cell_value));
+        kind = cell_kind(cell_value);
+        tx_cells[g]++;
+        tx_cells_link[link]++;
+        if (!group_ready[g] || !ready_before[g]) error_at($sformatf("lg%0d_tx_valid while lg%0d_ready is low", g, g));
+        if (tx_credit_held[link] <= 0) error_at($sformatf("link %0d: cell sent without a TX credit", link));
+        else tx_credit_held[link]--;
+        tx_return_due[link].push_back(now + 1 + $urandom_range(credit_delay_max));
+        fresh = far[link].started && cell_seq(cell_value) == far[link].pin_next;
+        far[link].observe(cell_value, now, core_epoch);
+        if (kind == KIND_RESYNC) resync_at_pin(link, cell_value);
+        if (kind == KIND_NACK && cell_flag(cell_value)) busy_nacks_seen++;
+        if ((kind == KIND_REQUEST || kind == KIND_GRANT) && !fresh) tx_replays_seen[link]++;
+        else if (kind == KIND_REQUEST || kind == KIND_GRANT) new_cell_at[link] = now;
+        if (watch_armed[link] && (kind == KIND_REQUEST || kind == KIND_GRANT) && cell_seq(cell_value) == watch_seq[link]) watch_tx[link].push_back(now);
+        if (watch_armed[link] && kind == KIND_ACK) ack_bases[link].push_back(cell_seq(cell_value));
+        if (trace_link == link) $display("trace %0d link %0d from engine %h", now, link, cell_value);
+        if (loss_to_engine[link] > 0 && int'($urandom_range(999)) < loss_to_engine[link]) continue;
+        begin
+          transit_t item;
+          item.cell_value = cell_value;
+          item.epoch = core_epoch;
+          item.due = now + $urandom_range(delay_max);
+          if (item.due < transit_last_due[g]) item.due = transit_last_due[g];
+          transit_last_due[g] = item.due;
+          transit[g].push_back(item);
+        end
+      end
+    end
+
+    // RX credits from the engine
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < 4; l++) begin
+        int link;
+        link = g * 4 + l;
+        if (!rx_credit[g][l] || !group_ready[g]) continue;
+        rx_credit_count[link]++;
+        if (rx_taken_at[link].size() > 0) begin
+          longint taken;
+          taken = rx_taken_at[link].pop_front();
+          if (now - taken > RX_CREDIT_CYCLES) error_at($sformatf("link %0d: RX credit returned %0d cycles after its cell", link, now - taken - 1));
+        end else begin
+          rx_credit_initial[link]++;
+        end
+        if (rx_credit_count[link] > RX_CREDITS || rx_credit_initial[link] > RX_CREDITS) begin
+          error_at($sformatf("link %0d: engine returned more RX credits than its depth of %0d", link, RX_CREDITS));
+        end
+      end
+    end
+
+    // cells reaching the far ends
+    for (int g = 0; g < GROUPS; g++) begin
+      while (transit[g].size() > 0 && transit[g][0].due <= now) begin
+        transit_t item;
+        int link;
+        item = transit[g].pop_front();
+        link = g * 4 + int'(cell_link(item.cell_value));
+        far[link].receive(item.cell_value, now, item.epoch);
+        far_events(link);
+      end
+    end
+
+    // queue-manager update handshake
+    if (qm_upd_valid && qm_upd_ready) begin
+      update_taken(qm_upd_data, (core_low_edges > 0) ? core_epoch - 1 : core_epoch);
+      upd_offered = 0;
+    end
+
+    // grant words
+    if (qm_gnt_valid && gnt_was_stalled && core_low_edges == 0 && qm_gnt_data != gnt_held) begin
+      error_at($sformatf("qm_gnt_data changed from %h to %h while waiting for ready", gnt_held, qm_gnt_data));
+    end
+    if (!qm_gnt_valid && gnt_was_stalled && core_low_edges == 0 && !core_was_reset_recent()) error_at("qm_gnt_valid withdrawn before it was taken");
+    gnt_was_stalled = qm_gnt_valid && !qm_gnt_ready;
+    gnt_held = qm_gnt_data;
+    if (qm_gnt_valid && qm_gnt_ready) grant_word(qm_gnt_data);
+
+    // far-end timers and traffic
+    for (int link = 0; link < LINKS; link++) begin
+      far[link].tick(now);
+      far_traffic(link);
+      prune_grants(link);
+    end
+
+    // cells to the engine
+    for (int g = 0; g < GROUPS; g++) begin
+      bit sent;
+      sent = 0;
+      if (group_ready[g] && !rx_pause[g]) begin
+        for (int k = 0; k < 4 && !sent; k++) begin
+          int link;
+          link = g * 4 + (link_turn[g] + k) % 4;
+          for (int attempt = 0; attempt < 4 && !sent; attempt++) begin
+            cell_t cell_value;
+            bit fresh;
+            if (rx_credit_count[link] == 0 || !far_ready(link)) break;
+            if (!far_pop(link, cell_value, fresh)) break;
+            if (fresh && cell_kind(cell_value) == KIND_GRANT) begin
+              grant_record_t record;
+              record.seq = cell_seq(cell_value);
+              record.queue = cell_queue(cell_value);
+              record.amount = cell_amount(cell_value);
+              record.delivered = 0;
+              record.acked = 0;
+              record.match_count = 0;
+              record.uncertain = 0;
+              grant_records[link].push_back(record);
+            end
+            if (loss_from_engine[link] > 0 && int'($urandom_range(999)) < loss_from_engine[link]) continue;
+            rx_valid[g] <= 1;
+            rx_data[g] <= cell_value;
+            rx_credit_count[link]--;
+            rx_taken_at[link].push_back(now);
+            rx_cells[g]++;
+            far_cell_sent(link, cell_value);
+            if (trace_link == link) $display("trace %0d link %0d to engine %h", now, link, cell_value);
+            if (watch_armed[link] && cell_kind(cell_value) == KIND_NACK) watch_nack[link].push_back(now);
+            link_turn[g] = (link - g * 4 + 1) % 4;
+            sent = 1;
+          end
+        end
+      end
+      if (!sent) begin
+        rx_valid[g] <= 0;
+        rx_data[g] <= '0;
+      end
+    end
+
+    // TX credit returns
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [3:0] bits;
+      bits = '0;
+      for (int l = 0; l < 4; l++) begin
+        int link;
+        link = g * 4 + l;
+        if (group_ready[g] && !credit_hold[link] && tx_return_due[link].size() > 0 && tx_return_due[link][0] <= now) begin
+          void'(tx_return_due[link].pop_front());
+          tx_credit_held[link]++;
+          bits[l] = 1;
+        end
+      end
+      tx_credit[g] <= bits;
+    end
+
+    // queue-manager update offer
+    if (!upd_offered && upd_mode != 0) begin
+      if (upd_script.size() > 0 || upd_gap_per_mille == 0 || int'($urandom_range(999)) >= upd_gap_per_mille) begin
+        upd_current = pick_update();
+        upd_offered = 1;
+      end
+    end else if (!upd_offered && upd_script.size() > 0) begin
+      upd_current = upd_script.pop_front();
+      upd_offered = 1;
+    end
+    qm_upd_valid <= upd_offered;
+    qm_upd_data <= upd_offered ? upd_current : '0;
+
+    // grant ready
+    case (gnt_ready_mode)
+      0: qm_gnt_ready <= 1;
+      1: qm_gnt_ready <= int'($urandom_range(999)) >= gnt_ready_per_mille;
+      default: qm_gnt_ready <= 0;
+    endcase
+
+    for (int g = 0; g < GROUPS; g++) ready_before[g] = group_ready[g];
+
+    if (now == timeout_raise_at) begin
+      for (int link = 0; link < LINKS; link++) far[link].engine_timeout = timeout_setting;
+    end
+
+    if (now > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles in phase %s", test_name, now, phase);
+      $finish;
+    end
+  end
+
+  function automatic bit core_was_reset_recent();
+    return core_was_reset && core_high_edges < 8;
+  endfunction
+
+  // register port
+  always @(posedge reg_clk) begin : reg_step
+    bit start;
+    if (!reg_rst_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+      if (reg_low_edges >= 4) reg_was_reset = 1;
+    end else begin
+      reg_low_edges = 0;
+      reg_high_edges++;
+    end
+    if (reg_was_reset) begin
+      if ((reg_low_edges >= 4 || (reg_high_edges >= 1 && reg_high_edges <= 3)) && reg_ack) begin
+        mismatch($sformatf("reg_ack while the register domain is in reset (cycle %0d)", now));
+      end
+      if (reg_low_edges == 0 && reg_ack && reg_ack_before) mismatch($sformatf("reg_ack high for two cycles (cycle %0d)", now));
+      if (reg_low_edges == 0 && reg_ack && !reg_busy) mismatch($sformatf("reg_ack with no access outstanding (cycle %0d)", now));
+    end
+    reg_ack_before = reg_ack;
+    if (core_low_edges > 0) reg_core_reset_seen = 1;
+
+    start = 0;
+    if (reg_busy) begin
+      if (!reg_rst_n) begin
+        reg_req <= 0;
+        reg_busy = 0;
+        reg_aborted[reg_current.tag] = 1;
+        reg_done[reg_current.tag] = 1;
+      end else if (reg_ack) begin
+        reg_result[reg_current.tag] = reg_rdata;
+        reg_aborted[reg_current.tag] = 0;
+        reg_done[reg_current.tag] = 1;
+        reg_busy = 0;
+        reg_req <= 0;
+        start = reg_back_to_back;
+      end else begin
+        reg_wait_cycles++;
+        if (reg_wait_cycles > REG_ACK_CYCLES + reg_allowance && !reg_core_reset_seen) begin
+          mismatch($sformatf("register access to %h not acknowledged within %0d reg_clk cycles (cycle %0d)", reg_current.addr, REG_ACK_CYCLES, now));
+          reg_core_reset_seen = 1;
+        end
+        if (reg_wait_cycles == 4000) mismatch($sformatf("register access to %h never acknowledged (cycle %0d)", reg_current.addr, now));
+      end
+    end else if (!reg_req) begin
+      start = 1;
+    end
+    if (start && reg_commands.size() > 0 && reg_rst_n && reg_was_reset) begin
+      reg_current = reg_commands.pop_front();
+      reg_req <= 1;
+      reg_we <= reg_current.write;
+      reg_addr <= reg_current.addr;
+      reg_wdata <= reg_current.data;
+      reg_busy = 1;
+      reg_wait_cycles = 0;
+      reg_allowance = reg_high_edges < 8 ? 8 : 0;
+      reg_core_reset_seen = core_low_edges > 0 || (core_was_reset && core_high_edges < 16);
+    end
+  end
+
+  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] result, output bit aborted);
+    reg_command_t command;
+    int tag;
+    tag = reg_next_tag++;
+    if (write && addr == TIMEOUT) lower_timeout(int'(data[15:0]));
+    command.write = write;
+    command.addr = addr;
+    command.data = data;
+    command.tag = tag;
+    reg_done[tag] = 0;
+    reg_commands.push_back(command);
+    while (!reg_done[tag]) @(posedge reg_clk);
+    result = reg_result.exists(tag) ? reg_result[tag] : '0;
+    aborted = reg_aborted[tag];
+    reg_done.delete(tag);
+    reg_aborted.delete(tag);
+    if (reg_result.exists(tag)) reg_result.delete(tag);
+    if (!write && !aborted && addr >= COUNTERS && addr < COUNTERS + COUNTER_COUNT) counter_total[addr - COUNTERS] += longint'(result);
+  endtask
+
+  // a new TIMEOUT applies a few cycles after its write, so the smaller of the two values holds meanwhile
+  function automatic void lower_timeout(int value);
+    for (int link = 0; link < LINKS; link++) begin
+      if (value < far[link].engine_timeout) far[link].engine_timeout = value;
+    end
+    timeout_setting = value;
+    timeout_raise_at = now + 2000;
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] result;
+    bit aborted;
+    reg_access(1, addr, data, result, aborted);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit aborted;
+    reg_access(0, addr, '0, data, aborted);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) mismatch($sformatf("register %h (%s) reads %h, expected %h (cycle %0d)", addr, what, data, value, now));
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] data;
+    for (int i = 0; i < COUNTER_COUNT; i++) reg_read(COUNTERS + 12'(i), data);
+  endtask
+
+  // sweep status polling
+  task automatic sweep_poller();
+    logic [31:0] status;
+    realtime started;
+    longint started_step;
+    realtime finished;
+    realtime last_before;
+    longint last_before_step;
+    bit running;
+    last_before = $realtime;
+    last_before_step = now;
+    while (poll_sweep) begin
+      started = $realtime;
+      started_step = now;
+      reg_read(SWEEP_STATUS, status);
+      finished = $realtime;
+      running = status[0];
+      if (running && !sweep_running) begin
+        sweep_start_low = last_before;
+        sweep_start_low_step = last_before_step;
+        sweep_start_step = now;
+        rounds_started++;
+        if (int'(status[6:1]) != (sweep_round + 1) % 63) mismatch($sformatf("SWEEP_STATUS round %0d after round %0d", status[6:1], sweep_round));
+      end
+      if (running && sweep_running && int'(status[6:1]) != sweep_round) begin
+        sweep_end_high = finished;
+        round_duration = sweep_end_high - sweep_start_low;
+        rounds_ended++;
+        rounds_started++;
+        sweep_start_low = last_before;
+        sweep_start_low_step = last_before_step;
+        sweep_start_step = now;
+      end
+      if (!running && sweep_running) begin
+        sweep_end_high = finished;
+        round_duration = sweep_end_high - sweep_start_low;
+        rounds_ended++;
+      end
+      sweep_running = running;
+      sweep_round = int'(status[6:1]);
+      last_before = started;
+      last_before_step = started_step;
+      repeat (4) @(posedge reg_clk);
+    end
+  endtask
+
+  // reset pins, changed between clock edges
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 0;
+    core_epoch++;
+    for (int link = 0; link < LINKS; link++) begin
+      foreach (grant_records[link][i]) grant_records[link][i].uncertain = 1;
+    end
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.6);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    #0.01;
+    lower_timeout(2048);
+    bank.clear();
+    for (int q = 0; q < QUEUES; q++) begin
+      touched_first[q] = 0;
+      touched_surely[q] = 0;
+    end
+    foreach (history[q]) begin
+      history[q].delete();
+      history_cell[q].delete();
+      history[q].push_back('0);
+      history_cell[q].push_back(1);
+    end
+  endtask
+
+  task automatic reg_reset(int cycles);
+    @(posedge reg_clk);
+    #1.3;
+    reg_rst_n = 0;
+    repeat (cycles) @(posedge reg_clk);
+    #0.9;
+    reg_rst_n = 1;
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ready();
+    longint limit;
+    limit = now + 3000;
+    while (!qm_upd_ready && now < limit) @(posedge core_clk);
+    if (!qm_upd_ready) mismatch($sformatf("qm_upd_ready never rose (cycle %0d)", now));
+  endtask
+
+  // stop new traffic and wait until every cell is delivered and every grant reported
+  function automatic int outstanding_work();
+    int count;
+    count = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (!far[link].idle() || far[link].received_count != 0 || far[link].replay_seq.size() != 0) count++;
+      if (answers[link].size() != 0) count++;
+      foreach (grant_records[link][i]) if (!grant_records[link][i].uncertain && (!grant_records[link][i].acked || grant_records[link][i].match_count == 0)) count++;
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (expected_cells[link * BANKS + b][i]) if (expected_cells[link * BANKS + b][i].epoch == core_epoch) count++;
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) count += transit[g].size();
+    if (upd_offered || upd_script.size() != 0) count++;
+    return count;
+  endfunction
+
+  task automatic drain(int limit);
+    longint deadline;
+    int quiet;
+    phase = "drain";
+    upd_mode = 0;
+    saturate = 0;
+    request_per_mille = 0;
+    answer_enable = 1;
+    gnt_ready_mode = 0;
+    delay_max = 0;
+    credit_delay_max = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      loss_to_engine[link] = 0;
+      loss_from_engine[link] = 0;
+      credit_hold[link] = 0;
+      far[link].hold_acks = 0;
+      far[link].busy_per_mille = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) rx_pause[g] = 0;
+    deadline = now + limit;
+    quiet = 0;
+    while (now < deadline && quiet < 64) begin
+      @(posedge core_clk);
+      if (outstanding_work() == 0) quiet++;
+      else quiet = 0;
+    end
+    flush_serve();
+    deadline = now + limit;
+    quiet = 0;
+    while (now < deadline && quiet < 64) begin
+      @(posedge core_clk);
+      if (outstanding_work() == 0 && !qm_gnt_valid) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 64) report_outstanding();
+  endtask
+
+  task automatic report_outstanding();
+    for (int link = 0; link < LINKS; link++) begin
+      if (!far[link].idle() || far[link].received_count != 0) begin
+        mismatch($sformatf("link %0d not drained: far end window %0d (head %0d next %0d), %0d new, %0d control, received beyond %0d (expected %0d)",
+                           link, far[link].in_flight(), far[link].head_seq, far[link].next_seq, far[link].new_cells.size(),
+                           far[link].control.size(), far[link].received_count, far[link].expected));
+      end
+      foreach (grant_records[link][i]) begin
+        if (!grant_records[link][i].uncertain && (!grant_records[link][i].acked || grant_records[link][i].match_count == 0)) begin
+          mismatch($sformatf("link %0d: far-end grant seq %0d queue %0d amount %0d acked %0d, reported %0d times on qm_gnt",
+                             link, grant_records[link][i].seq, grant_records[link][i].queue, grant_records[link][i].amount,
+                             grant_records[link][i].acked, grant_records[link][i].match_count));
+          break;
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (expected_cells[link * BANKS + b].size() > 0 && expected_cells[link * BANKS + b][0].epoch == core_epoch) begin
+          mismatch($sformatf("link %0d bank %0d: %0d expected cells never arrived, first queue %0d kind %0d amount %0d taken at cycle %0d",
+                             link, b, expected_cells[link * BANKS + b].size(), expected_cells[link * BANKS + b][0].queue,
+                             expected_cells[link * BANKS + b][0].kind, expected_cells[link * BANKS + b][0].amount,
+                             expected_cells[link * BANKS + b][0].at));
+        end
+      end
+    end
+  endtask
+
+  // issue every deferred grant of the serve queues, then compare the totals
+  task automatic flush_serve();
+    int pending;
+    pending = 0;
+    foreach (serve_list[i]) begin
+      int queue;
+      int limit;
+      queue = serve_list[i];
+      limit = (serve_requested[queue] < serve_credited[queue]) ? serve_requested[queue] : serve_credited[queue];
+      if (serve_granted[queue] < limit) begin
+        upd_script.push_back(qm_update(OP_CREDIT, queue_link(queue), queue, '0));
+        pending++;
+      end
+    end
+    if (pending > 0) begin
+      longint deadline;
+      deadline = now + 4000;
+      while ((upd_script.size() > 0 || upd_offered) && now < deadline) @(posedge core_clk);
+      wait_cycles(600);
+    end
+    foreach (serve_list[i]) begin
+      int queue;
+      int limit;
+      queue = serve_list[i];
+      limit = (serve_requested[queue] < serve_credited[queue]) ? serve_requested[queue] : serve_credited[queue];
+      if (serve_granted[queue] != limit) begin
+        mismatch($sformatf("serve queue %0d granted %0d in all, expected %0d (requested %0d, credited %0d)", queue,
+                           serve_granted[queue], limit, serve_requested[queue], serve_credited[queue]));
+      end
+    end
+  endtask
+
+  // final checks common to every run
+  task automatic finish_checks(bit expect_no_failures);
+    logic [31:0] data;
+    phase = "final";
+    for (int link = 0; link < LINKS; link++) begin
+      if (group_ready[group_of(link)] && rx_credit_count[link] != RX_CREDITS) begin
+        mismatch($sformatf("link %0d: far end holds %0d RX credits after the drain, expected %0d", link, rx_credit_count[link], RX_CREDITS));
+      end
+    end
+    if (expect_no_failures) begin
+      reg_expect(LINK_FAILED, '0, "no link failed");
+    end
+    read_counters();
+    reg_read(COUNTERS + PARITY_ERRORS, data);
+    if (counter_total[PARITY_ERRORS] != 0) mismatch($sformatf("%0d parity errors counted", counter_total[PARITY_ERRORS]));
+    if (expect_no_failures && counter_total[LINK_FAILURES] != 0) mismatch($sformatf("%0d link failures counted", counter_total[LINK_FAILURES]));
+  endtask
+
+  task automatic pass();
+    if (mismatches != 0) begin
+      $display("BENCH FAIL %0d mismatches in test %s", mismatches, test_name);
+    end else begin
+      $display("test %s: %0d cycles, %0d cells and %0d grant words checked, %0d resyncs checked", test_name, now, cells_matched,
+               grants_matched, resyncs_checked);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // bring the engine up from both resets
+  task automatic start_up();
+    phase = "reset";
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    core_epoch = 1;
+    wait_cycles(24);
+    #(core_period * 0.4);
+    core_rst_n = 1;
+    #3.1;
+    reg_rst_n = 1;
+    wait_cycles(4);
+    phase = "clear";
+    wait_ready();
+    phase = "run";
+  endtask
+
+  task automatic preload_serve(int amount);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int index = 0; index < 8; index++) begin
+        for (int b = 0; b < BANKS; b++) upd_script.push_back(qm_update(OP_CREDIT, link, make_queue(index, link, CLASS_SERVE, b), amount_t'(amount)));
+      end
+    end
+  endtask
+
+  task automatic wait_script();
+    longint deadline;
+    deadline = now + 20000;
+    while ((upd_script.size() > 0 || upd_offered) && now < deadline) @(posedge core_clk);
+    if (upd_script.size() > 0 || upd_offered) mismatch($sformatf("queue-manager updates not taken (cycle %0d)", now));
+  endtask
+
+  // queue-manager helpers
+  task automatic push_update(logic [1:0] op, int queue, int amount);
+    upd_script.push_back(qm_update(op, queue_link(queue), queue, amount_t'(amount)));
+  endtask
+
+  function automatic bit far_quiet(int link);
+    return far[link].idle() && far[link].received_count == 0 && far[link].replay_seq.size() == 0 && answers[link].size() == 0;
+  endfunction
+
+  task automatic wait_link_quiet(int link, int limit);
+    longint deadline;
+    int quiet;
+    deadline = now + limit;
+    quiet = 0;
+    while (now < deadline && quiet < 32) begin
+      @(posedge core_clk);
+      if (far_quiet(link) && far[link].engine_head == far[link].pin_next && transit[group_of(link)].size() == 0) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 32) mismatch($sformatf("link %0d did not settle (cycle %0d, phase %s)", link, now, phase));
+  endtask
+
+  task automatic wait_all_quiet(int limit);
+    longint deadline;
+    int quiet;
+    request_per_mille = 0;
+    saturate = 0;
+    deadline = now + limit;
+    quiet = 0;
+    while (now < deadline && quiet < 32) begin
+      @(posedge core_clk);
+      if (outstanding_work() == 0) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 32) report_outstanding();
+  endtask
+
+  task automatic clear_counters();
+    read_counters();
+    for (int i = 0; i < COUNTER_COUNT; i++) counter_total[i] = 0;
+  endtask
+
+  task automatic expect_counter(int index, longint value, string what);
+    logic [31:0] data;
+    wait_cycles(12);
+    reg_read(COUNTERS + 12'(index), data);
+    if (counter_total[index] != value) mismatch($sformatf("counter %s reads %0d in all, expected %0d (cycle %0d)", what, counter_total[index], value, now));
+    counter_total[index] = 0;
+  endtask
+
+  function automatic void set_far_timeouts(int cycles, int back_off);
+    for (int link = 0; link < LINKS; link++) begin
+      far[link].timeout = cycles;
+      far[link].backoff = back_off;
+    end
+  endfunction
+
+  // every word written in the round or the one before is resynced, skipped or voided, and no other
+  task automatic round_audit(longint skipped, longint voided);
+    int surely;
+    int possibly;
+    surely = 0;
+    possibly = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      longint read_step;
+      read_step = 16 * bit_reverse11(q >> 2);
+      if (touched_surely[q] != 0 && touched_surely[q] < sweep_start_low_step + read_step - 200) surely++;
+      if (touched_first[q] != 0 && touched_first[q] < sweep_start_step + read_step + 200) possibly++;
+    end
+    $display("round 1: %0d resyncs sent, %0d skipped, %0d voided, %0d to %0d words written before their read", resyncs_in_round, skipped, voided, surely, possibly);
+    if (resyncs_in_round + skipped + voided < surely || resyncs_in_round + skipped + voided > possibly) begin
+      mismatch($sformatf("round 1 sent %0d resyncs, skipped %0d and voided %0d, but %0d to %0d words were written before the sweep read them",
+                         resyncs_in_round, skipped, voided, surely, possibly));
+    end
+  endtask
+
+  // sustained traffic and the throughput figures
+  task automatic test_workload();
+    real tx_rate;
+    real rx_rate;
+    real bank_rate;
+    real bank_rate_in_sweep;
+    real rate;
+    longint tx_start [GROUPS];
+    longint rx_start [GROUPS];
+    longint taken_start;
+    int hot [$];
+    watchdog_cycles = 65000;
+    start_up();
+    reg_write(SWEEP_INTERVAL, 32'd12000);
+    poll_sweep = 1;
+    fork
+      sweep_poller();
+    join_none
+
+    phase = "preload";
+    preload_serve(4000);
+    wait_script();
+
+    // link rates, with the far end sending busy NACKs for many cells, so that replays, control cells and new cells all wait at every TX port
+    phase = "link rates";
+    saturate = 1;
+    answer_enable = 0;
+    upd_mode = 3;
+    for (int link = 0; link < LINKS; link++) far[link].busy_per_mille = 400;
+    upd_gap_per_mille = 0;
+    upd_serve_per_mille = 0;
+    wait_cycles(400);
+    for (int g = 0; g < GROUPS; g++) begin
+      tx_start[g] = tx_cells[g];
+      rx_start[g] = rx_cells[g];
+    end
+    wait_cycles(1600);
+    tx_rate = 2.0;
+    rx_rate = 2.0;
+    for (int g = 0; g < GROUPS; g++) begin
+      rate = real'(tx_cells[g] - tx_start[g]) / 1600.0;
+      if (rate < tx_rate) tx_rate = rate;
+      rate = real'(rx_cells[g] - rx_start[g]) / 1600.0;
+      if (rate < rx_rate) rx_rate = rate;
+      $display("group %0d: %0d cells sent and %0d taken in 1600 cycles", g, tx_cells[g] - tx_start[g], rx_cells[g] - rx_start[g]);
+    end
+    saturate = 0;
+    upd_mode = 0;
+    answer_enable = 1;
+    for (int link = 0; link < LINKS; link++) far[link].busy_per_mille = 0;
+    wait_all_quiet(6000);
+
+    // bank rates, with clears, which wait for no crossbar credit, so the bank alone sets the pace
+    phase = "bank rate";
+    answer_enable = 0;
+    bank_rate = 1.0;
+    for (int b = 0; b < BANKS; b++) begin
+      upd_mode = 2;
+      upd_bank = b;
+      wait_cycles(64);
+      taken_start = upd_taken[b];
+      wait_cycles(512);
+      rate = real'(upd_taken[b] - taken_start) / 512.0;
+      $display("bank %0d: %0d updates in 512 cycles between rounds", b, upd_taken[b] - taken_start);
+      if (rate < bank_rate) bank_rate = rate;
+      upd_mode = 0;
+      wait_cycles(32);
+    end
+    if (rounds_started != 0 || sweep_running) mismatch("a sweep round started during the bank-rate measurement between rounds");
+
+    // the round
+    phase = "wait for round";
+    answer_enable = 1;
+    resync_audit = 1;
+    upd_mode = 1;
+    upd_gap_per_mille = 600;
+    upd_serve_per_mille = 50;
+    request_per_mille = 30;
+    while (rounds_started == 0 && now < 24000) @(posedge core_clk);
+    if (rounds_started == 0) mismatch("no sweep round started");
+    reg_write(SWEEP_INTERVAL, 32'd0);
+
+    phase = "bank rate in round";
+    bank_rate_in_sweep = 1.0;
+    upd_mode = 0;
+    request_per_mille = 0;
+    answer_enable = 0;
+    wait_all_quiet(3000);
+    for (int b = 0; b < BANKS; b++) begin
+      upd_mode = 2;
+      upd_gap_per_mille = 0;
+      upd_bank = b;
+      wait_cycles(64);
+      taken_start = upd_taken[b];
+      wait_cycles(512);
+      rate = real'(upd_taken[b] - taken_start) / 512.0;
+      $display("bank %0d: %0d updates in 16 frames of 32 cycles in a round", b, upd_taken[b] - taken_start);
+      if (rate < bank_rate_in_sweep) bank_rate_in_sweep = rate;
+      upd_mode = 0;
+      wait_cycles(32);
+    end
+    if (!sweep_running || rounds_ended != 0) mismatch("the round was not running through the in-round measurement");
+
+    // queues updated while the sweep reads them
+    phase = "round";
+    answer_enable = 1;
+    upd_mode = 1;
+    upd_gap_per_mille = 700;
+    upd_serve_per_mille = 50;
+    request_per_mille = 30;
+    for (int k = 0; k < 6; k++) begin
+      int word;
+      word = ((k * 5 + 3) << 2) | CLASS_GIVE;
+      hot.push_back(word);
+    end
+    hot.sort() with (bit_reverse11(item));
+    foreach (hot[k]) begin
+      longint read_step;
+      read_step = sweep_start_step + 16 * bit_reverse11(hot[k]) - 60;
+      if (read_step < now) continue;
+      while (now < read_step) @(posedge core_clk);
+      // each hot queue alternates with a partner in its bank, so that the sweep's read meets a slipped write
+      for (int n = 0; n < 24; n++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          int queue;
+          queue = ((n % 2 == 0 ? hot[k] : hot[k] + 64) << 2) | b;
+          push_update((n % 6 >= 4) ? OP_CREDIT : OP_REQUEST, queue, (n % 6 >= 4) ? 5 : n + 1);
+        end
+      end
+    end
+    while (rounds_ended == 0 && now < 54000) @(posedge core_clk);
+    if (rounds_ended == 0) mismatch("the sweep round did not end");
+    upd_mode = 0;
+    request_per_mille = 0;
+    wait_cycles(1500);
+    resync_audit = 0;
+    poll_sweep = 0;
+
+    drain(6000);
+    finish_checks(1);
+    // the far end sends no resync in this run, so resyncs_dropped counts only those the engine voided
+    round_audit(counter_total[RESYNCS_SKIPPED], counter_total[RESYNCS_DROPPED]);
+    if (counter_total[SWEEP_ROUNDS] != 1) mismatch($sformatf("sweep_rounds counted %0d rounds, expected 1", counter_total[SWEEP_ROUNDS]));
+    $display("FIGURE tx_cell_rate %0.4f", tx_rate);
+    $display("FIGURE rx_cell_rate %0.4f", rx_rate);
+    $display("FIGURE bank_update_rate %0.5f", bank_rate);
+    $display("FIGURE bank_update_rate_in_sweep %0.5f", bank_rate_in_sweep);
+    $display("FIGURE sweep_cycles %0d", longint'(round_duration / core_period + 0.999));
+    $display("FIGURE rx_busy_drops %0d", counter_total[RX_BUSY_DROPS]);
+    $display("FIGURE resyncs_skipped %0d", counter_total[RESYNCS_SKIPPED]);
+  endtask
+
+  // loss both ways, NACKs, timeouts and replays
+  task automatic test_loss();
+    int with_round;
+    if (!$value$plusargs("round=%d", with_round)) with_round = 0;
+    watchdog_cycles = with_round ? 50000 : 30000;
+    start_up();
+    if (with_round) begin
+      reg_write(SWEEP_INTERVAL, 32'd3000);
+      poll_sweep = 1;
+      fork
+        sweep_poller();
+      join_none
+    end
+    reg_write(TIMEOUT, 32'd400);
+    set_far_timeouts(400, 32);
+    preload_serve(4000);
+    wait_script();
+    phase = "loss";
+    for (int link = 0; link < LINKS; link++) begin
+      loss_to_engine[link] = 15;
+      loss_from_engine[link] = 15;
+      far[link].busy_per_mille = 10;
+    end
+    delay_max = 6;
+    upd_mode = 1;
+    upd_gap_per_mille = 300;
+    upd_serve_per_mille = 100;
+    request_per_mille = 60;
+    gnt_ready_mode = 1;
+    gnt_ready_per_mille = 100;
+    wait_cycles(9000);
+    if (with_round) begin
+      phase = "loss in round";
+      if (rounds_started == 0) mismatch("no sweep round started under loss");
+      reg_write(SWEEP_INTERVAL, 32'd0);
+      upd_gap_per_mille = 850;
+      request_per_mille = 10;
+      while (rounds_ended == 0 && now < 45000) @(posedge core_clk);
+      if (rounds_ended == 0) mismatch("the sweep round did not end under loss");
+      poll_sweep = 0;
+      $display("FIGURE sweep_cycles %0d", longint'(round_duration / core_period + 0.999));
+      if (round_duration / core_period > 33000.0) mismatch($sformatf("the round took %0.0f cycles under loss", round_duration / core_period));
+    end
+    drain(12000);
+    finish_checks(1);
+    if (counter_total[TX_TIMEOUTS] == 0 || counter_total[TX_REPLAYS] == 0) begin
+      mismatch($sformatf("loss run counted %0d timeouts and %0d replays, expected both", counter_total[TX_TIMEOUTS], counter_total[TX_REPLAYS]));
+    end
+    $display("loss: %0d replays, %0d timeouts, %0d duplicates, %0d busy drops counted by the engine", counter_total[TX_REPLAYS],
+             counter_total[TX_TIMEOUTS], counter_total[RX_DUPLICATES], counter_total[RX_BUSY_DROPS]);
+  endtask
+
+  // NACK-to-replay bound, busy back-off, timeouts and ack merging
+  task automatic test_latency();
+    longint worst;
+    longint latency;
+    longint first_send [LINKS];
+    int backoff_cycles;
+    int timeout_cycles;
+    watchdog_cycles = 20000;
+    start_up();
+    backoff_cycles = 20;
+    timeout_cycles = 300;
+    reg_write(BACKOFF, backoff_cycles);
+    reg_write(TIMEOUT, timeout_cycles);
+    answer_enable = 0;
+
+    phase = "nack";
+    worst = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      far[link].hold_acks = 1;
+      push_update(OP_REQUEST, make_queue(link, link, CLASS_GIVE, link % BANKS), 3 + link);
+    end
+    wait_script();
+    wait_cycles(60);
+    for (int link = 0; link < LINKS; link++) begin
+      if (far[link].new_cells_seen != 1) mismatch($sformatf("link %0d sent %0d new cells, expected 1", link, far[link].new_cells_seen));
+      watch_seq[link] = seq_t'(far[link].pin_next - 1);
+      watch_tx[link].delete();
+      watch_nack[link].delete();
+      watch_armed[link] = 1;
+      first_send[link] = new_cell_at[link];
+    end
+    // one link per group at a time, so that no other cell waits for the TX port
+    for (int l = 0; l < 4; l++) begin
+      for (int g = 0; g < GROUPS; g++) far[g * 4 + l].push_raw(nack_cell(l, watch_seq[g * 4 + l], 0));
+      wait_cycles(24);
+      for (int g = 0; g < GROUPS; g++) begin
+        int link;
+        link = g * 4 + l;
+        if (watch_nack[link].size() != 1 || watch_tx[link].size() != 1) begin
+          mismatch($sformatf("link %0d: NACK sent %0d times, replay seen %0d times", link, watch_nack[link].size(), watch_tx[link].size()));
+          continue;
+        end
+        latency = watch_tx[link][0] - watch_nack[link][0] - 1;
+        if (latency > worst) worst = latency;
+        if (latency > NACK_REPLAY_CYCLES) mismatch($sformatf("link %0d: NACK to replay took %0d cycles, limit %0d", link, latency, NACK_REPLAY_CYCLES));
+      end
+    end
+    $display("FIGURE nack_replay_cycles %0d", worst);
+
+    phase = "busy nack";
+    for (int link = 0; link < LINKS; link++) begin
+      watch_tx[link].delete();
+      watch_nack[link].delete();
+      far[link].push_raw(nack_cell(link % 4, watch_seq[link], 1));
+    end
+    wait_cycles(backoff_cycles + 40);
+    for (int link = 0; link < LINKS; link++) begin
+      if (watch_nack[link].size() != 1 || watch_tx[link].size() != 1) begin
+        mismatch($sformatf("link %0d: busy NACK sent %0d times, replay seen %0d times", link, watch_nack[link].size(), watch_tx[link].size()));
+        continue;
+      end
+      latency = watch_tx[link][0] - watch_nack[link][0] - 1;
+      if (latency < backoff_cycles || latency > backoff_cycles + 16) begin
+        mismatch($sformatf("link %0d: busy NACK replayed after %0d cycles, back-off %0d", link, latency, backoff_cycles));
+      end
+    end
+
+    phase = "timeout";
+    for (int link = 0; link < LINKS; link++) watch_tx[link].delete();
+    while (now < first_send[LINKS - 1] + timeout_cycles + 4 * WINDOW + 40) @(posedge core_clk);
+    for (int link = 0; link < LINKS; link++) begin
+      if (watch_tx[link].size() == 0) begin
+        mismatch($sformatf("link %0d: no timeout replay within %0d cycles of the send", link, timeout_cycles + 4 * WINDOW));
+        continue;
+      end
+      latency = watch_tx[link][0] - first_send[link];
+      if (latency < timeout_cycles - 8 || latency > timeout_cycles + 4 * WINDOW + 32) begin
+        mismatch($sformatf("link %0d: timeout replay %0d cycles after the send, TIMEOUT %0d", link, latency, timeout_cycles));
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      far[link].hold_acks = 0;
+      watch_armed[link] = 0;
+    end
+    wait_all_quiet(2000);
+    read_counters();
+    if (counter_total[TX_TIMEOUTS] < LINKS) mismatch($sformatf("tx_timeouts counted %0d, expected at least %0d", counter_total[TX_TIMEOUTS], LINKS));
+
+    // entries retired and their slots reused while their timeouts are in flight
+    phase = "slot reuse";
+    begin
+      int link;
+      longint replays_before;
+      longint deadline;
+      link = 9;
+      far[link].hold_acks = 1;
+      replays_before = tx_replays_seen[link];
+      for (int n = 0; n < WINDOW + 8; n++) push_update(OP_REQUEST, make_queue(n % 32, link, CLASS_GIVE, n % BANKS), 1 + n % 9);
+      deadline = now + timeout_cycles + 4 * WINDOW + 400;
+      while (tx_replays_seen[link] == replays_before && now < deadline) @(posedge core_clk);
+      if (tx_replays_seen[link] == replays_before) mismatch($sformatf("link %0d: no timeout with a full window", link));
+      far[link].hold_acks = 0;
+      for (int n = 0; n < 40; n++) push_update(OP_REQUEST, make_queue(n % 32, link, CLASS_GIVE, n % BANKS), 2 + n % 5);
+      wait_script();
+      wait_link_quiet(link, 4000);
+    end
+
+    // acks merge while the port is blocked, one each under light load
+    phase = "ack merging";
+    for (int link = 0; link < LINKS; link += 5) begin
+      int queue;
+      queue = make_queue(2, link, CLASS_ASK, 1);
+      ack_bases[link].delete();
+      watch_armed[link] = 1;
+      watch_seq[link] = seq_t'(far[link].pin_next + 100);
+      for (int n = 0; n < 6; n++) begin
+        queue = make_queue(2, link, CLASS_ASK, n % BANKS);
+        far[link].push_data(KIND_GRANT, queue, amount_t'(n + 1));
+        pending_far[queue]++;
+        wait_cycles(30);
+      end
+      if (ack_bases[link].size() != 6) mismatch($sformatf("link %0d: %0d acks for 6 cells under light load", link, ack_bases[link].size()));
+      credit_hold[link] = 1;
+      for (int n = 0; n < 40; n++) begin
+        queue = make_queue(2, link, CLASS_ASK, n % BANKS);
+        far[link].push_data(KIND_GRANT, queue, amount_t'(n + 1));
+        pending_far[queue]++;
+        wait_cycles(2);
+      end
+      wait_cycles(200);
+      ack_bases[link].delete();
+      credit_hold[link] = 0;
+      wait_cycles(60);
+      if (ack_bases[link].size() == 0 || ack_bases[link].size() > 2 || far[link].in_flight() != 0) begin
+        mismatch($sformatf("link %0d: %0d acks after the port opened, %0d cells left unacknowledged, expected one or two acks covering all",
+                           link, ack_bases[link].size(), far[link].in_flight()));
+      end
+      watch_armed[link] = 0;
+    end
+
+    // cells of all three classes waiting when the framer's credits return, so one cell every cycle
+    phase = "port backlog";
+    wait_all_quiet(2000);
+    begin
+      int group;
+      int idle;
+      longint sent_before;
+      longint first_cell;
+      group = 1;
+      for (int l = 0; l < 4; l++) begin
+        credit_hold[group * 4 + l] = 1;
+        far[group * 4 + l].hold_acks = 1;
+      end
+
+      // the framer's 16 credits go to the first 16 cells of each link, and the next six stay queued in the engine
+      for (int n = 0; n < FRAMER_DEPTH + 6; n++) begin
+        for (int l = 0; l < 4; l++) push_update(OP_REQUEST, make_queue(n, group * 4 + l, CLASS_GIVE, n % BANKS), 1 + n);
+      end
+      wait_cycles(200);
+      for (int l = 0; l < 4; l++) begin
+        int link;
+        link = group * 4 + l;
+        for (int n = 0; n < 4; n++) far[link].push_raw(nack_cell(l, seq_t'(far[link].engine_head + n), 0));
+        for (int n = 0; n < 4; n++) begin
+          far[link].push_data(KIND_GRANT, make_queue(10 + n, link, CLASS_ASK, n), amount_t'(n + 1));
+          pending_far[make_queue(10 + n, link, CLASS_ASK, n)]++;
+        end
+      end
+      wait_cycles(100);
+      sent_before = tx_cells[group];
+      for (int l = 0; l < 4; l++) credit_hold[group * 4 + l] = 0;
+      while (tx_cells[group] == sent_before) @(posedge core_clk);
+      first_cell = now;
+      idle = 0;
+      repeat (39) begin
+        @(posedge core_clk);
+        if (!tx_valid[group]) idle++;
+      end
+      if (idle != 0) mismatch($sformatf("group %0d TX port idle in %0d of the 40 cycles after cycle %0d, with 24 new cells, 16 replays and 4 acks waiting",
+                                        group, idle, first_cell));
+      for (int l = 0; l < 4; l++) far[group * 4 + l].hold_acks = 0;
+    end
+    drain(4000);
+    finish_checks(1);
+  endtask
+
+  // back-pressure on every port, a full window, a sequence wrap and the retry limit
+  task automatic test_backpressure();
+    logic [31:0] data;
+    longint deadline;
+    int wrap_link;
+    int full_link;
+    int dead_link;
+    int dead_queue;
+    watchdog_cycles = 60000;
+    start_up();
+    reg_write(TIMEOUT, 32'd900);
+    set_far_timeouts(900, 32);
+    preload_serve(4000);
+    wait_script();
+
+    phase = "stalls";
+    upd_mode = 1;
+    upd_gap_per_mille = 400;
+    upd_serve_per_mille = 80;
+    request_per_mille = 40;
+    credit_delay_max = 6;
+    gnt_ready_mode = 1;
+    gnt_ready_per_mille = 300;
+    deadline = now + 5000;
+    while (now < deadline) begin
+      int link;
+      link = $urandom_range(LINKS - 1);
+      credit_hold[link] = 1;
+      rx_pause[$urandom_range(GROUPS - 1)] = 1;
+      if ($urandom_range(3) == 0) gnt_ready_mode = 2;
+      wait_cycles($urandom_range(600, 100));
+      credit_hold[link] = 0;
+      for (int g = 0; g < GROUPS; g++) rx_pause[g] = 0;
+      gnt_ready_mode = 1;
+      wait_cycles($urandom_range(200, 50));
+    end
+    gnt_ready_mode = 0;
+    credit_delay_max = 0;
+    upd_mode = 0;
+    wait_all_quiet(8000);
+
+    // a full window on one link while the others run
+    phase = "full window";
+    full_link = 3;
+    far[full_link].hold_acks = 1;
+    for (int n = 0; n < WINDOW + 4; n++) push_update(OP_REQUEST, make_queue(n % 32, full_link, (n / 32) % 2, n % BANKS), 1 + n % 7);
+    wait_script();
+    upd_avoid_link = full_link;
+    upd_mode = 1;
+    upd_gap_per_mille = 500;
+    wait_cycles(1000);
+    if (far[full_link].max_in_flight != WINDOW) mismatch($sformatf("link %0d filled its window to %0d entries, expected %0d", full_link, far[full_link].max_in_flight, WINDOW));
+    far[full_link].hold_acks = 0;
+    upd_mode = 0;
+    wait_all_quiet(8000);
+    upd_avoid_link = -1;
+
+    // sequence numbers wrap past 4095 on one link
+    phase = "wrap";
+    wrap_link = 9;
+    for (int n = 0; n < SEQ_SPACE + 200 - far[wrap_link].new_cells_seen; n++) push_update(OP_REQUEST, make_queue(n % 32, wrap_link, CLASS_GIVE, n % BANKS), 1);
+    answer_enable = 1;
+    wait_script();
+    wait_all_quiet(8000);
+    if (far[wrap_link].new_cells_seen <= SEQ_SPACE) mismatch($sformatf("link %0d sent only %0d cells, no sequence wrap", wrap_link, far[wrap_link].new_cells_seen));
+
+    // retry limit, failed link and recovery
+    phase = "retry limit";
+    dead_link = 12;
+    dead_queue = make_queue(5, dead_link, CLASS_GIVE, 2);
+    clear_counters();
+    reg_write(RETRY_LIMIT, 32'd2);
+    reg_write(TIMEOUT, 32'd150);
+    loss_to_engine[dead_link] = 1000;
+    push_update(OP_REQUEST, dead_queue, 11);
+    wait_script();
+    wait_cycles(20);
+    watch_seq[dead_link] = seq_t'(far[dead_link].pin_next - 1);
+    watch_tx[dead_link].delete();
+    watch_armed[dead_link] = 1;
+    deadline = now + 3000;
+    data = '0;
+    while (!data[dead_link] && now < deadline) reg_read(LINK_FAILED, data);
+    if (data != (32'd1 << dead_link)) mismatch($sformatf("LINK_FAILED reads %h, expected link %0d alone", data, dead_link));
+    expect_counter(LINK_FAILURES, 1, "link_failures");
+    discard_link[dead_link] = 1;
+    for (int n = 0; n < 5; n++) push_update(OP_REQUEST, dead_queue, 2 + n);
+    wait_script();
+    expect_counter(DOWN_DISCARDS, 5, "down_discards");
+    discard_link[dead_link] = 0;
+    watch_tx[dead_link].delete();
+    wait_cycles(8 * 150 * 2 + 100);
+    for (int i = 1; i < watch_tx[dead_link].size(); i++) begin
+      if (watch_tx[dead_link][i] - watch_tx[dead_link][i - 1] < 8 * 150 - 8) begin
+        mismatch($sformatf("failed link %0d replayed after %0d cycles, at least %0d apart", dead_link, watch_tx[dead_link][i] - watch_tx[dead_link][i - 1], 8 * 150));
+      end
+    end
+    if (watch_tx[dead_link].size() == 0) mismatch($sformatf("failed link %0d stopped replaying", dead_link));
+    loss_to_engine[dead_link] = 0;
+    deadline = now + 4000;
+    while (data[dead_link] && now < deadline) reg_read(LINK_FAILED, data);
+    if (data != 0) mismatch($sformatf("LINK_FAILED still %h after the link recovered", data));
+    watch_armed[dead_link] = 0;
+    push_update(OP_CREDIT, dead_queue, 1000);
+    wait_script();
+    reg_write(RETRY_LIMIT, 32'd7);
+    reg_write(TIMEOUT, 32'd2048);
+    drain(8000);
+    finish_checks(0);
+    reg_expect(LINK_FAILED, '0, "no link failed after recovery");
+  endtask
+
+  // core reset alone in mid traffic
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit aborted;
+    watchdog_cycles = 40000;
+    start_up();
+    reg_write(TIMEOUT, 32'd500);
+    reg_write(SCRATCH, 32'h0000_1234);
+    reg_write(BACKOFF, 32'd9);
+    set_far_timeouts(800, 32);
+    phase = "traffic";
+    upd_mode = 1;
+    upd_gap_per_mille = 200;
+    gnt_ready_mode = 1;
+    gnt_ready_per_mille = 200;
+    wait_cycles(2500);
+    for (int n = 0; n < 3; n++) upd_script.push_back(qm_update(OP_RESERVED, 1, make_queue(0, 1, CLASS_GIVE, 0), '0));
+    wait_cycles(500);
+
+    phase = "core reset 1";
+    fork
+      core_reset(30);
+      begin
+        while (core_rst_n) @(posedge core_clk);
+        while (!core_rst_n) #0.1;
+        reg_read(ID, data);
+        if (data != 32'h5254_5801) mismatch($sformatf("ID reads %h in the first access after the core reset", data));
+      end
+    join
+    wait_ready();
+    phase = "after reset 1";
+    reg_expect(TIMEOUT, 32'd2048, "TIMEOUT back to its reset value");
+    reg_expect(BACKOFF, 32'd32, "BACKOFF back to its reset value");
+    reg_expect(SCRATCH, 32'd0, "SCRATCH back to its reset value");
+    reg_expect(COUNTERS + BAD_OPS, 32'd0, "bad_ops cleared by the core reset");
+    counter_total[BAD_OPS] = 0;
+    wait_cycles(3000);
+
+    phase = "core reset 2";
+    for (int link = 0; link < 4; link++) far[link].init_reply_delay = 300;
+    fork
+      core_reset(40);
+      begin
+        while (core_rst_n) @(posedge reg_clk);
+        reg_access(1, SCRATCH, 32'h0000_cafe, data, aborted);
+        if (aborted) mismatch("SCRATCH write across the core reset was dropped");
+      end
+      begin
+        while (core_rst_n) @(posedge core_clk);
+        while (!core_rst_n) @(posedge core_clk);
+        wait_cycles(40);
+        for (int link = 0; link < 4; link++) begin
+          far[link].push_data(KIND_GRANT, make_queue(9, link, CLASS_ASK, 3), 4);
+          pending_far[make_queue(9, link, CLASS_ASK, 3)]++;
+        end
+      end
+    join
+    wait_ready();
+    reg_expect(SCRATCH, 32'h0000_cafe, "write held across the core reset");
+    for (int link = 0; link < 4; link++) far[link].init_reply_delay = 0;
+    phase = "after reset 2";
+    wait_cycles(3000);
+    drain(10000);
+    finish_checks(1);
+  endtask
+
+  // register reset alone in mid traffic
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit aborted;
+    watchdog_cycles = 30000;
+    start_up();
+    reg_write(TIMEOUT, 32'd1000);
+    reg_write(BACKOFF, 32'd40);
+    reg_write(SCRATCH, 32'h1111_0000);
+    previous = 32'h1111_0000;
+    preload_serve(4000);
+    wait_script();
+    phase = "traffic";
+    upd_mode = 1;
+    upd_gap_per_mille = 300;
+    upd_serve_per_mille = 50;
+    request_per_mille = 40;
+    wait_cycles(1000);
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] pattern;
+      pattern = 32'h2222_0000 + 32'(round);
+      phase = $sformatf("register reset %0d", round);
+      fork
+        begin
+          if (round < 3) reg_access(1, SCRATCH, pattern, data, aborted);
+          else reg_access(0, COUNTERS + BAD_OPS, '0, data, aborted);
+        end
+        begin
+          repeat (1 + round * 2) @(posedge reg_clk);
+          reg_reset(6);
+        end
+      join
+      fork
+        reg_read(SCRATCH, data);
+      join
+      if (round < 3 && data != previous && data != pattern) mismatch($sformatf("SCRATCH reads %h after the register reset, expected %h or %h", data, previous, pattern));
+      previous = data;
+      reg_write(SCRATCH, pattern ^ 32'hffff_ffff);
+      reg_expect(SCRATCH, pattern ^ 32'hffff_ffff, "SCRATCH after the register reset");
+      previous = pattern ^ 32'hffff_ffff;
+      wait_cycles(400);
+    end
+    reg_reset(10);
+    reg_expect(TIMEOUT, 32'd1000, "TIMEOUT kept across the register reset");
+    reg_expect(BACKOFF, 32'd40, "BACKOFF kept across the register reset");
+    wait_cycles(1000);
+    drain(8000);
+    finish_checks(1);
+  endtask
+
+  // register map, read-clear counters and the events that they count
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] patterns [4];
+    logic [11:0] reserved [$];
+    longint issued;
+    longint replays_before;
+    int link;
+    int queue;
+    watchdog_cycles = 30000;
+    start_up();
+    answer_enable = 0;
+
+    phase = "reset values";
+    reg_expect(ID, 32'h5254_5801, "ID");
+    reg_expect(SWEEP_INTERVAL, 32'd65536, "SWEEP_INTERVAL");
+    reg_expect(TIMEOUT, 32'd2048, "TIMEOUT");
+    reg_expect(BACKOFF, 32'd32, "BACKOFF");
+    reg_expect(RETRY_LIMIT, 32'd7, "RETRY_LIMIT");
+    reg_expect(SCRATCH, 32'd0, "SCRATCH");
+    reg_expect(LINK_FAILED, 32'd0, "LINK_FAILED");
+    reg_expect(SWEEP_STATUS, 32'd0, "SWEEP_STATUS");
+    for (int i = 0; i < COUNTER_COUNT; i++) reg_expect(COUNTERS + 12'(i), 32'd0, "counter after reset");
+
+    phase = "read and write";
+    patterns[0] = 32'hffff_ffff;
+    patterns[1] = 32'ha5a5_a5a5;
+    patterns[2] = 32'h5a5a_5a5a;
+    patterns[3] = 32'h0001_8000;
+    foreach (patterns[i]) begin
+      reg_write(SWEEP_INTERVAL, patterns[i]);
+      reg_write(TIMEOUT, patterns[i]);
+      reg_write(BACKOFF, patterns[i]);
+      reg_write(RETRY_LIMIT, patterns[i]);
+      reg_write(SCRATCH, patterns[i]);
+      reg_expect(SWEEP_INTERVAL, patterns[i], "SWEEP_INTERVAL");
+      reg_expect(TIMEOUT, patterns[i] & 32'h0000_ffff, "TIMEOUT");
+      reg_expect(BACKOFF, patterns[i] & 32'h0000_00ff, "BACKOFF");
+      reg_expect(RETRY_LIMIT, patterns[i] & 32'h0000_0007, "RETRY_LIMIT");
+      reg_expect(SCRATCH, patterns[i], "SCRATCH");
+    end
+    reg_write(SWEEP_INTERVAL, 32'd65536);
+    reg_write(TIMEOUT, 32'd2048);
+    reg_write(BACKOFF, 32'd32);
+    reg_write(RETRY_LIMIT, 32'd7);
+    reg_write(SCRATCH, 32'h0bad_cafe);
+
+    phase = "read-only";
+    reg_write(ID, 32'd0);
+    reg_write(LINK_FAILED, 32'hffff_ffff);
+    reg_write(SWEEP_STATUS, 32'hffff_ffff);
+    for (int i = 0; i < COUNTER_COUNT; i++) reg_write(COUNTERS + 12'(i), 32'hffff_ffff);
+    reg_expect(ID, 32'h5254_5801, "ID after a write");
+    reg_expect(LINK_FAILED, 32'd0, "LINK_FAILED after a write");
+    reg_expect(SWEEP_STATUS, 32'd0, "SWEEP_STATUS after a write");
+    for (int i = 0; i < COUNTER_COUNT; i++) reg_expect(COUNTERS + 12'(i), 32'd0, "counter after a write");
+
+    phase = "reserved addresses";
+    reserved = '{12'h006, 12'h007, 12'h00a, 12'h00b, 12'h00c, 12'h00d, 12'h00e, 12'h00f, 12'h01e, 12'h01f, 12'h020, 12'h021,
+                 12'h030, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'h801, 12'h802, 12'h805, 12'h810, 12'h81a, 12'hfff};
+    foreach (reserved[i]) reg_write(reserved[i], 32'hffff_ffff);
+    foreach (reserved[i]) reg_expect(reserved[i], 32'd0, "reserved address");
+    reg_expect(SWEEP_INTERVAL, 32'd65536, "SWEEP_INTERVAL after writes to reserved addresses");
+    reg_expect(TIMEOUT, 32'd2048, "TIMEOUT after writes to reserved addresses");
+    reg_expect(BACKOFF, 32'd32, "BACKOFF after writes to reserved addresses");
+    reg_expect(RETRY_LIMIT, 32'd7, "RETRY_LIMIT after writes to reserved addresses");
+    reg_expect(SCRATCH, 32'h0bad_cafe, "SCRATCH after writes to reserved addresses");
+
+    phase = "back to back";
+    reg_back_to_back = 1;
+    fork
+      reg_write(SCRATCH, 32'h1357_9bdf);
+      begin
+        #0.01;
+        reg_expect(SCRATCH, 32'h1357_9bdf, "SCRATCH read right after its write");
+      end
+      begin
+        #0.02;
+        reg_expect(ID, 32'h5254_5801, "ID read back to back");
+      end
+    join
+    reg_back_to_back = 0;
+
+    phase = "bad_ops";
+    for (int n = 0; n < 7; n++) upd_script.push_back(qm_update(OP_RESERVED, n, make_queue(n, n, CLASS_GIVE, n % BANKS), amount_t'(n)));
+    wait_script();
+    expect_counter(BAD_OPS, 7, "bad_ops");
+    expect_counter(BAD_OPS, 0, "bad_ops read again");
+
+    phase = "live_updates";
+    for (int n = 0; n < 20; n++) push_update((n % 3 == 0) ? OP_CLEAR : OP_REQUEST, make_queue(n, n % LINKS, CLASS_GIVE, n % BANKS), 1 + n);
+    wait_script();
+    wait_all_quiet(2000);
+    expect_counter(LIVE_UPDATES, 20, "live_updates");
+
+    phase = "rx_bad and duplicates";
+    link = 2;
+    wait_link_quiet(link, 2000);
+    far[link].push_raw(data_cell(link % 4, 3'd0, '0, 0, '0));
+    far[link].push_raw(data_cell(link % 4, 3'd0, 12'd5, 7, 14'd3));
+    far[link].push_raw(data_cell(link % 4, 3'd7, '0, 0, '0));
+    far[link].push_raw(data_cell(link % 4, 3'd7, 12'd99, 1, 14'd1));
+    far[link].push_raw(data_cell(link % 4, KIND_GRANT, seq_t'(far[link].next_seq + WINDOW), make_queue(1, link, CLASS_ASK, 0), 14'd1));
+    far[link].push_raw(data_cell(link % 4, KIND_GRANT, seq_t'(far[link].next_seq + SEQ_SPACE / 2), make_queue(1, link, CLASS_ASK, 0), 14'd1));
+    far[link].push_raw(data_cell(link % 4, KIND_GRANT, seq_t'(far[link].next_seq - 1), make_queue(1, link, CLASS_ASK, 0), 14'd1));
+    far[link].push_raw(data_cell(link % 4, KIND_GRANT, seq_t'(far[link].next_seq - WINDOW), make_queue(1, link, CLASS_ASK, 0), 14'd1));
+    wait_cycles(60);
+    expect_counter(RX_BAD, 6, "rx_bad");
+    expect_counter(RX_DUPLICATES, 2, "rx_duplicates");
+
+    phase = "replays";
+    link = 4;
+    queue = make_queue(3, link, CLASS_GIVE, 1);
+    replays_before = tx_replays_seen[link];
+    far[link].hold_acks = 1;
+    push_update(OP_REQUEST, queue, 9);
+    wait_script();
+    wait_cycles(40);
+    far[link].push_raw(nack_cell(link % 4, seq_t'(far[link].pin_next - 1), 0));
+    wait_cycles(40);
+    far[link].push_raw(nack_cell(link % 4, seq_t'(far[link].pin_next - 1), 0));
+    wait_cycles(40);
+    far[link].hold_acks = 0;
+    wait_link_quiet(link, 1000);
+    expect_counter(TX_REPLAYS, 2, "tx_replays after two NACKs");
+    if (tx_replays_seen[link] - replays_before != 2) mismatch($sformatf("link %0d sent %0d replays for two NACKs", link, tx_replays_seen[link] - replays_before));
+
+    phase = "timeouts";
+    link = 7;
+    queue = make_queue(3, link, CLASS_GIVE, 2);
+    reg_write(TIMEOUT, 32'd300);
+    replays_before = tx_replays_seen[link];
+    far[link].hold_acks = 1;
+    push_update(OP_REQUEST, queue, 4);
+    wait_script();
+    wait_cycles(1400);
+    far[link].hold_acks = 0;
+    wait_link_quiet(link, 1000);
+    reg_write(TIMEOUT, 32'd2048);
+    expect_counter(TX_TIMEOUTS, tx_replays_seen[link] - replays_before, "tx_timeouts");
+    expect_counter(TX_REPLAYS, tx_replays_seen[link] - replays_before, "tx_replays after timeouts");
+    if (tx_replays_seen[link] - replays_before < 1) mismatch($sformatf("link %0d never timed out in 1,400 cycles at TIMEOUT 300", link));
+
+    phase = "read-clear under load";
+    issued = 0;
+    fork
+      begin
+        for (int n = 0; n < 600; n++) begin
+          upd_script.push_back(qm_update(OP_RESERVED, n % LINKS, make_queue(n % 32, n % LINKS, CLASS_GIVE, n % BANKS), '0));
+          issued++;
+          wait_cycles(2);
+        end
+      end
+      begin
+        for (int n = 0; n < 40; n++) reg_read(COUNTERS + BAD_OPS, data);
+      end
+    join
+    wait_script();
+    expect_counter(BAD_OPS, issued, "bad_ops read while counting");
+
+    phase = "sweep status";
+    reg_write(SWEEP_INTERVAL, 32'd100);
+    wait_cycles(40);
+    reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 running");
+    reg_write(SWEEP_INTERVAL, 32'd0);
+    // a round is counted when it completes
+    expect_counter(SWEEP_ROUNDS, 0, "sweep_rounds while round 1 runs");
+    wait_cycles(2000);
+    reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 still running after SWEEP_INTERVAL 0");
+    drain(4000);
+    finish_checks(1);
+  endtask
+
+  // one link's acks held while the other links and the sweep run
+  task automatic test_held_acks();
+    longint taken_before;
+    longint grants_before;
+    longint cells_before [LINKS];
+    int held;
+    int resyncs_before;
+    watchdog_cycles = 30000;
+    start_up();
+    reg_write(SWEEP_INTERVAL, 32'd2500);
+    poll_sweep = 1;
+    fork
+      sweep_poller();
+    join_none
+    preload_serve(4000);
+    wait_script();
+
+    phase = "fill";
+    held = 6;
+    far[held].hold_acks = 1;
+    for (int n = 0; n < WINDOW + 4; n++) push_update(OP_REQUEST, make_queue(n % 32, held, (n / 32) % 2, n % BANKS), 1 + n % 5);
+    wait_script();
+    upd_avoid_link = held;
+    upd_mode = 1;
+    upd_gap_per_mille = 300;
+    upd_serve_per_mille = 60;
+    request_per_mille = 50;
+    wait_cycles(300);
+
+    phase = "held";
+    taken_before = upd_taken_total;
+    grants_before = gnt_words;
+    for (int link = 0; link < LINKS; link++) cells_before[link] = tx_cells_link[link];
+    resync_audit = 1;
+    resyncs_before = resyncs_in_round;
+    wait_cycles(4500);
+    if (far[held].max_in_flight != WINDOW) mismatch($sformatf("link %0d filled its window to %0d entries, expected %0d", held, far[held].max_in_flight, WINDOW));
+    if (upd_taken_total - taken_before < 1000) mismatch($sformatf("only %0d updates taken while link %0d was held", upd_taken_total - taken_before, held));
+    if (gnt_words - grants_before < 100) mismatch($sformatf("only %0d grant words while link %0d was held", gnt_words - grants_before, held));
+    for (int link = 0; link < LINKS; link++) begin
+      if (link != held && tx_cells_link[link] - cells_before[link] < 100) mismatch($sformatf("link %0d sent %0d cells while link %0d was held", link, tx_cells_link[link] - cells_before[link], held));
+    end
+    if (rounds_started == 0 || resyncs_in_round == resyncs_before) mismatch("the sweep sent no resyncs while a link was held");
+    resync_audit = 0;
+    poll_sweep = 0;
+    far[held].hold_acks = 0;
+    upd_avoid_link = -1;
+    drain(10000);
+    finish_checks(1);
+    if (counter_total[GRANTS_DEFERRED] == 0) mismatch("no grant was deferred for the held link");
+    if (counter_total[RESYNCS_SKIPPED] == 0) mismatch("no resync was skipped for the held link");
+    $display("held acks: %0d grants deferred, %0d resyncs skipped", counter_total[GRANTS_DEFERRED], counter_total[RESYNCS_SKIPPED]);
+  endtask
+
+  // qm_gnt_ready low for 10,000 cycles, with busy NACKs and no entry at its retry limit
+  task automatic test_busy();
+    logic [31:0] data;
+    int worst;
+    watchdog_cycles = 40000;
+    start_up();
+    preload_serve(4000);
+    wait_script();
+    phase = "exchange";
+    upd_mode = 1;
+    upd_gap_per_mille = 200;
+    upd_serve_per_mille = 50;
+    request_per_mille = 30;
+    wait_cycles(1500);
+    phase = "grants held";
+    gnt_ready_mode = 2;
+    for (int n = 0; n < 20; n++) begin
+      wait_cycles(500);
+      reg_read(LINK_FAILED, data);
+      if (data != 0) mismatch($sformatf("LINK_FAILED reads %h while qm_gnt_ready is held low", data));
+    end
+    gnt_ready_mode = 0;
+    phase = "release";
+    wait_cycles(1000);
+    drain(12000);
+    finish_checks(1);
+    worst = 0;
+    for (int link = 0; link < LINKS; link++) if (far[link].max_retries > worst) worst = far[link].max_retries;
+    if (worst >= 7) mismatch($sformatf("a far-end entry reached %0d timeouts", worst));
+    if (busy_nacks_seen == 0 || counter_total[RX_BUSY_DROPS] == 0) mismatch("no busy NACK while qm_gnt_ready was held low");
+    $display("busy: %0d busy NACKs seen, %0d busy drops counted, far-end worst retry count %0d", busy_nacks_seen, counter_total[RX_BUSY_DROPS], worst);
+  endtask
+
+  // resync rule at the engine's RX side, far-end link-init and stale replies
+  task automatic test_protocol();
+    int link;
+    int target;
+    int other;
+    seq_t head;
+    watchdog_cycles = 20000;
+    start_up();
+    answer_enable = 0;
+    phase = "resync rule";
+    link = 10;
+    target = make_queue(1, link, CLASS_DIRECTED, 2);
+    other = make_queue(2, link, CLASS_ASK, 1);
+    push_update(OP_CREDIT, target, 500);
+    wait_script();
+    wait_link_quiet(link, 2000);
+    clear_counters();
+
+    // applied, with every cell delivered both ways and both windows empty
+    far[link].push_resync(target, 14'd7);
+    wait_cycles(60);
+    bank.rx_resync(target, 14'd7);
+    push_update(OP_CREDIT, target, 0);
+    wait_script();
+    wait_link_quiet(link, 2000);
+
+    // stamp ahead of the expected number
+    far[link].push_ordered(resync_cell(link % 4, seq_t'(far[link].next_seq + 1), target, 14'd9, far[link].expected));
+    wait_cycles(60);
+    push_update(OP_REQUEST, target, 3);
+    push_update(OP_CREDIT, target, 0);
+    wait_script();
+    wait_link_quiet(link, 2000);
+
+    // received bitmap not empty, one cell lost ahead of the resync
+    loss_from_engine[link] = 1000;
+    far[link].push_data(KIND_GRANT, other, 5);
+    pending_far[other]++;
+    wait_cycles(10);
+    loss_from_engine[link] = 0;
+    far[link].push_data(KIND_GRANT, other, 6);
+    pending_far[other]++;
+    far[link].push_ordered(resync_cell(link % 4, seq_t'(far[link].next_seq - 1), target, 14'd20, far[link].expected));
+    wait_cycles(200);
+    wait_link_quiet(link, 3000);
+
+    // the receiver's own cell not yet acknowledged
+    far[link].hold_acks = 1;
+    push_update(OP_REQUEST, make_queue(3, link, CLASS_GIVE, 0), 2);
+    wait_script();
+    wait_cycles(40);
+    far[link].push_resync(target, 14'd30);
+    wait_cycles(60);
+    far[link].hold_acks = 0;
+    wait_link_quiet(link, 2000);
+
+    // peer_expected behind the receiver's next number
+    far[link].push_ordered(resync_cell(link % 4, far[link].next_seq, target, 14'd40, seq_t'(far[link].expected - 1)));
+    wait_cycles(60);
+    push_update(OP_CREDIT, target, 0);
+    push_update(OP_REQUEST, target, 1);
+    push_update(OP_CREDIT, target, 0);
+    wait_script();
+    wait_link_quiet(link, 2000);
+    expect_counter(RESYNCS_DROPPED, 4, "resyncs_dropped");
+
+    // far-end link-init with cells of the engine unacknowledged
+    phase = "far-end init";
+    link = 11;
+    far[link].hold_acks = 1;
+    for (int n = 0; n < 3; n++) push_update(OP_REQUEST, make_queue(4 + n, link, CLASS_GIVE, n), 5 + n);
+    wait_script();
+    wait_cycles(60);
+    head = far[link].engine_head;
+    watch_seq[link] = head;
+    watch_tx[link].delete();
+    watch_armed[link] = 1;
+    far[link].hold_acks = 0;
+    far[link].ack_pending = 0;
+    far[link].start_init(seq_t'(far[link].next_seq + 100));
+    wait_cycles(100);
+    if (far[link].await_reply) mismatch($sformatf("link %0d: no reply to the far end's link-init", link));
+    if (far[link].repeat_from != head) mismatch($sformatf("link %0d: link-init reply names %0d, oldest unacknowledged is %0d", link, far[link].repeat_from, head));
+    if (watch_tx[link].size() == 0) mismatch($sformatf("link %0d: cell %0d not replayed after the far end's link-init", link, head));
+    watch_armed[link] = 0;
+    wait_link_quiet(link, 3000);
+    for (int n = 0; n < 3; n++) begin
+      far[link].push_data(KIND_GRANT, make_queue(6, link, CLASS_ASK, n), 1 + n);
+      pending_far[make_queue(6, link, CLASS_ASK, n)]++;
+    end
+    push_update(OP_REQUEST, make_queue(7, link, CLASS_GIVE, 3), 3);
+    wait_script();
+    wait_link_quiet(link, 2000);
+
+    // the far end restarts after acknowledging a cell by its ack map alone
+    phase = "init after map ack";
+    link = 12;
+    wait_link_quiet(link, 2000);
+    far[link].gap_nacks = 0;
+    loss_to_engine[link] = 1000;
+    head = far[link].pin_next;
+    push_update(OP_REQUEST, make_queue(9, link, CLASS_GIVE, 0), 3);
+    wait_script();
+    while (far[link].pin_next == head) @(posedge core_clk);
+    loss_to_engine[link] = 0;
+    push_update(OP_REQUEST, make_queue(9, link, CLASS_GIVE, 1), 4);
+    wait_script();
+    wait_cycles(60);
+    if (far[link].received_count != 1) mismatch($sformatf("link %0d: far end holds %0d cells beyond its expected number, expected 1", link, far[link].received_count));
+    far[link].start_init(seq_t'(far[link].next_seq + 100));
+    wait_cycles(300);
+    if (far[link].expected != far[link].pin_next) begin
+      mismatch($sformatf("link %0d: after the far end's link-init it expects %0d, the engine has sent up to %0d and replays nothing more (cycle %0d)",
+                         link, far[link].expected, far[link].pin_next, now));
+    end
+    far[link].gap_nacks = 1;
+    wait_link_quiet(link, 3000);
+
+    // stale init reply
+    phase = "stale reply";
+    far[link].push_raw(init_cell(link % 4, 1, 12'd77));
+    wait_cycles(40);
+    for (int n = 0; n < 3; n++) begin
+      far[link].push_data(KIND_GRANT, make_queue(8, link, CLASS_ASK, n), 2 + n);
+      pending_far[make_queue(8, link, CLASS_ASK, n)]++;
+    end
+    wait_link_quiet(link, 2000);
+    drain(4000);
+    finish_checks(1);
+  endtask
+
+  // run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    mismatches = 0;
+    now = 0;
+    phase = "reset";
+    watchdog_cycles = 200000;
+    if (!$value$plusargs("trace_link=%d", trace_link)) trace_link = -1;
+    core_epoch = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_was_reset = 0;
+    core_release_step = 0;
+    upd_ready_seen = 0;
+    bank = new();
+    for (int link = 0; link < LINKS; link++) begin
+      far[link] = new(link);
+      loss_to_engine[link] = 0;
+      loss_from_engine[link] = 0;
+      credit_hold[link] = 0;
+      tx_credit_held[link] = 0;
+      rx_credit_count[link] = 0;
+      rx_credit_initial[link] = 0;
+      class_turn[link] = 0;
+      discard_link[link] = 0;
+      watch_armed[link] = 0;
+      watch_seq[link] = '0;
+      tx_cells_link[link] = 0;
+      tx_replays_seen[link] = 0;
+      new_cell_at[link] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      transit_last_due[g] = 0;
+      link_turn[g] = 0;
+      rx_pause[g] = 0;
+      ready_before[g] = 0;
+      group_ready_seen[g] = 0;
+      tx_cells[g] = 0;
+      rx_cells[g] = 0;
+      rx_valid[g] = 0;
+      rx_data[g] = '0;
+      tx_credit[g] = '0;
+    end
+    for (int b = 0; b < BANKS; b++) upd_taken[b] = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      serve_requested[q] = 0;
+      serve_delivered[q] = 0;
+      serve_credited[q] = 0;
+      serve_granted[q] = 0;
+      serve_touched[q] = 0;
+      activity[q] = 0;
+      pending_far[q] = 0;
+      last_resync_at[q] = 0;
+      resync_seen_round[q] = 0;
+      touched_first[q] = 0;
+      touched_surely[q] = 0;
+      history[q].push_back('0);
+      history_cell[q].push_back(1);
+    end
+    for (int i = 0; i < COUNTER_COUNT; i++) counter_total[i] = 0;
+    delay_max = 0;
+    credit_delay_max = 0;
+    gnt_ready_mode = 0;
+    gnt_ready_per_mille = 0;
+    upd_mode = 0;
+    upd_gap_per_mille = 0;
+    upd_bank = 0;
+    upd_link_turn = 0;
+    upd_avoid_link = -1;
+    upd_serve_per_mille = 0;
+    answer_enable = 1;
+    answer_delay_max = 16;
+    request_per_mille = 0;
+    saturate = 0;
+    upd_offered = 0;
+    upd_current = '0;
+    upd_taken_total = 0;
+    gnt_held = '0;
+    gnt_was_stalled = 0;
+    gnt_words = 0;
+    resyncs_in_round = 0;
+    resync_audit = 0;
+    cells_matched = 0;
+    grants_matched = 0;
+    resyncs_checked = 0;
+    busy_nacks_seen = 0;
+    reg_next_tag = 0;
+    timeout_setting = 2048;
+    timeout_raise_at = -1;
+    reg_busy = 0;
+    reg_allowance = 0;
+    reg_high_edges = 0;
+    reg_was_reset = 0;
+    reg_wait_cycles = 0;
+    reg_core_reset_seen = 0;
+    reg_low_edges = 0;
+    reg_ack_before = 0;
+    reg_back_to_back = 0;
+    poll_sweep = 0;
+    sweep_running = 0;
+    sweep_round = 0;
+    rounds_started = 0;
+    rounds_ended = 0;
+    round_duration = 0;
+    qm_upd_valid = 0;
+    qm_upd_data = '0;
+    qm_gnt_ready = 1;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+
+    case (test_name)
+      "workload": test_workload();
+      "loss": test_loss();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      "held_acks": test_held_acks();
+      "busy": test_busy();
+      "protocol": test_protocol();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    pass();
+  end
+
+endmodule
