@@ -1,0 +1,690 @@
+====================
+rtx engine interface
+====================
+
+``rtx_top`` meets the queue manager on its west edge, four link framers on its east edge and a
+register master on its north edge. Every port except the register port and the scan pins is
+synchronous to ``core_clk``, and every port is registered right behind its pin, except that
+``qm_gnt_ready`` drives the load enable of the grant port registers. The behaviour
+behind the ports is described in the specification, and the timing budgets in the integration
+notes.
+
+
+Top ports
+=========
+
+.. list-table:: Queue manager
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``qm_upd_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - an update is offered
+   * - ``qm_upd_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the engine takes the update on an edge where valid and ready are high
+   * - ``qm_upd_data``
+     - in
+     - 48
+     - ``core_clk``
+     - the update (section Queue-manager update)
+   * - ``qm_gnt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a grant word is offered
+   * - ``qm_gnt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the queue manager takes the word on an edge where valid and ready are high
+   * - ``qm_gnt_data``
+     - out
+     - 48
+     - ``core_clk``
+     - the grant word (section Grant word)
+
+.. list-table:: Link group ``g`` (0 to 3)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``lg<g>_tx_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a cell is on ``lg<g>_tx_data`` in this cycle
+   * - ``lg<g>_tx_data``
+     - out
+     - 68
+     - ``core_clk``
+     - the cell (section Cell format)
+   * - ``lg<g>_tx_credit``
+     - in
+     - 4
+     - ``core_clk``
+     - bit ``l`` high for one cycle returns one TX credit for link ``l``
+   * - ``lg<g>_rx_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a cell is on ``lg<g>_rx_data`` in this cycle
+   * - ``lg<g>_rx_data``
+     - in
+     - 68
+     - ``core_clk``
+     - the cell (section Cell format)
+   * - ``lg<g>_rx_credit``
+     - out
+     - 4
+     - ``core_clk``
+     - bit ``l`` high for one cycle returns one RX credit for link ``l``
+   * - ``lg<g>_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the link group is out of reset and takes cells and credits
+
+.. list-table:: Register port, clocks, resets and scan
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - an access is requested, held with its address and data until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - one-cycle pulse that ends an access
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack`` and held until the next ``reg_ack``
+   * - ``core_clk``, ``reg_clk``
+     - in
+     - 1 each
+     - 
+     - clocks
+   * - ``core_rst_n``, ``reg_rst_n``
+     - in
+     - 1 each
+     - asynchronous
+     - resets, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - shift
+     - scan chains 0 to 19
+
+Partition ports
+===============
+
+``rtx_link_group`` has the link-group ports of the top without the group number. Its other ports
+face the top's crossbar and register block. Every partition port is registered inside the
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset from the top's delay line, active low, synchronous to ``core_clk``
+   * - ``lg_tx_valid``, ``lg_tx_data``, ``lg_tx_credit``
+     - out, out, in
+     - 1, 68, 4
+     - as ``lg<g>_tx_*`` at the top
+   * - ``lg_rx_valid``, ``lg_rx_data``, ``lg_rx_credit``
+     - in, in, out
+     - 1, 68, 4
+     - as ``lg<g>_rx_*`` at the top
+   * - ``lg_ready``
+     - out
+     - 1
+     - as ``lg<g>_ready`` at the top
+   * - ``xb_in_valid``
+     - in
+     - 1
+     - a cell from a bank to send
+   * - ``xb_in_data``
+     - in
+     - 33
+     - the cell (section Crossbar words)
+   * - ``xb_in_credit_valid``
+     - out
+     - 1
+     - one ``xb_in`` queue entry has been freed
+   * - ``xb_in_credit_link``
+     - out
+     - 2
+     - the link of the freed entry
+   * - ``xb_in_credit_bank``
+     - out
+     - 2
+     - the bank whose credit returns
+   * - ``xb_out_valid``
+     - out
+     - 1
+     - an accepted cell for the banks is transferred in this cycle
+   * - ``xb_out_ready``
+     - in
+     - 1
+     - the crossbar can take cells (section Crossbar handshake)
+   * - ``xb_out_data``
+     - out
+     - 31
+     - the cell (section Crossbar words)
+   * - ``cfg_timeout``
+     - in
+     - 16
+     - the ``TIMEOUT`` register
+   * - ``cfg_backoff``
+     - in
+     - 8
+     - the ``BACKOFF`` register
+   * - ``cfg_retry_limit``
+     - in
+     - 3
+     - the ``RETRY_LIMIT`` register
+   * - ``sts_link_failed``
+     - out
+     - 4
+     - level, bit ``l`` set while link ``l`` is failed
+   * - ``sts_event``
+     - out
+     - 24
+     - one-cycle event pulses, one bit per link for each of six kinds (table below)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains 0 to 3
+
+.. list-table:: ``sts_event`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Event for links 3 to 0
+   * - [3:0]
+     - data cell dropped because the queue to the banks was full
+   * - [7:4]
+     - duplicate dropped
+   * - [11:8]
+     - cell beyond the window, or of an invalid kind, dropped
+   * - [15:12]
+     - replayed cell sent
+   * - [19:16]
+     - entry timed out
+   * - [23:20]
+     - received resync dropped, or queued resync voided before it was sent
+
+
+Formats
+=======
+
+Cell format
+-----------
+
+Cells on ``lg<g>_tx_data`` and ``lg<g>_rx_data`` have a common header. Bits that a kind does not
+use are sent as 0 and ignored on receipt.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [67:66]
+     - link within the group
+   * - [65:63]
+     - kind: 1 request, 2 grant, 3 resync, 4 ack, 5 NACK, 6 link-init (0 and 7 are invalid,
+       dropped and counted)
+   * - [62:51]
+     - sequence field, by kind (below)
+
+.. list-table:: Fields by kind
+   :header-rows: 1
+
+   * - Kind
+     - [62:51]
+     - Low bits
+   * - request, grant
+     - sequence number
+     - [50:38] queue, [37:24] amount
+   * - resync
+     - stamp (the sender's ``next_seq``)
+     - [50:38] queue, [37:24] the sender's outstanding count, [23:12] ``peer_expected`` (the
+       sender's expected number on this link when it stamped the resync)
+   * - ack
+     - base, the receiver's expected number
+     - [50:35] map, ``map[i]`` set when cell ``base + 1 + i`` has been received
+   * - NACK
+     - the NACKed sequence number
+     - [50] busy, 1 when the cell was dropped because the receiver's queue to the banks was full
+   * - link-init
+     - request: the sender's ``next_seq``, reply: the sender's oldest unacknowledged number
+     - [50] 0 for a request, 1 for a reply
+
+Queue-manager update
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:46]
+     - operation: 0 request, 1 credit, 2 clear, 3 reserved (taken, no effect, counted in
+       ``bad_ops``)
+   * - [45:42]
+     - link (0 to 15) on which the queue's cells go
+   * - [41:29]
+     - queue
+   * - [28:15]
+     - amount
+   * - [14:0]
+     - reserved, ignored
+
+Grant word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:46]
+     - 1 (grant)
+   * - [45:42]
+     - link on which the grant arrived
+   * - [41:29]
+     - queue
+   * - [28:15]
+     - granted amount
+   * - [14:1]
+     - credit balance after the update
+   * - [0]
+     - 1 when a parity error was seen on the word read
+
+Crossbar words
+--------------
+
+.. list-table:: ``xb_in_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [32:31]
+     - link within the group
+   * - [30:29]
+     - bank that sent the cell
+   * - [28:27]
+     - kind: 0 request, 1 grant, 2 resync
+   * - [26:14]
+     - queue
+   * - [13:0]
+     - amount, or the outstanding count for a resync
+
+.. list-table:: ``xb_out_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [30:29]
+     - link within the group on which the cell arrived
+   * - [28:27]
+     - kind: 0 request, 1 grant, 2 resync
+   * - [26:14]
+     - queue
+   * - [13:0]
+     - amount, or the outstanding count for a resync
+
+
+Transfers
+=========
+
+Valid and ready
+---------------
+
+``qm_upd`` and ``qm_gnt`` are valid/ready transfers. A word is transferred on each rising edge
+at which valid and ready are both high. The source holds valid and the data until the word is
+taken, and ready may change at any time. The queue-manager port holds a queue of four updates for
+each bank, and ``qm_upd_ready`` falls when any of them cannot take two more updates. A bank takes
+a request or credit update only with a crossbar credit for the update's link and a free slot, so
+one link without credits stops the whole port once its bank's queue is full. The port then waits
+until a credit returns or the link is marked failed.
+
+Framer credits
+--------------
+
+The framer interface carries no ready. Each direction runs on credits per link.
+
+* TX. The engine sends a cell for link ``l`` only while its TX credit count for ``l`` is above 0,
+  and each cell sent uses one. The framer returns a credit by raising ``lg<g>_tx_credit[l]`` for
+  one cycle. The count is 8 bits, saturating, and starts at 0 when ``lg<g>_ready`` rises, so the
+  framer returns its own buffer depth first. That depth must be at most 255.
+* RX. The framer sends a cell for link ``l`` only with an RX credit for ``l``. When
+  ``lg<g>_ready`` rises, the engine returns eight credits for each link, one pulse per link per
+  cycle on all four links in parallel, starting no earlier than the first cycle in which
+  ``lg<g>_ready`` is high. It then returns one credit for every cell that it takes from the port,
+  dropped or not, no later than eight cycles after the cell was at the pin.
+* While ``lg<g>_ready`` is low the framer holds no credits and sends nothing, and the engine
+  sends nothing and ignores ``lg<g>_rx_valid`` and ``lg<g>_tx_credit``. A cell or credit pulse
+  at the pin in a cycle in which ``lg<g>_ready`` is high is taken, including the first such
+  cycle.
+
+Crossbar credits
+----------------
+
+``xb_in`` carries no ready. The top sends a cell to a partition only with one of the sending
+bank's credits for the cell's link, and the partition returns the credit on ``xb_in_credit_*``
+when its TX sequencer takes the entry or discards it as a void resync, at most one credit a
+cycle. The number of credits is given in the specification, section Crossbar and credits.
+
+Crossbar handshake
+------------------
+
+``xb_out`` has a ready, but ready acts two cycles ahead. The partition registers
+``xb_out_ready`` and shows a cell only if ``xb_out_ready`` was high two cycles before the cycle
+in which ``xb_out_valid`` is high. Every cycle with ``xb_out_valid`` high is a transfer, and the
+partition never holds a cell on the port. The crossbar must therefore have room for the two cells
+that can still leave the partition after it lowers ``xb_out_ready``. The top's crossbar lowers its
+ready early enough to keep room for every cell that its ready allowed.
+
+Register handshake
+------------------
+
+The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four
+until ``reg_ack``. The engine answers with a one-cycle ``reg_ack`` and, for a read, the data on
+``reg_rdata``, which holds until the next ``reg_ack``. In the cycle after ``reg_ack`` the master
+either lowers ``reg_req`` or presents its next access, and the engine takes no access twice.
+While neither domain is in reset, an access is acknowledged within 16 ``reg_clk`` cycles.
+``reg_rdata`` after a write is not specified.
+
+Ready after reset
+-----------------
+
+``qm_upd_ready``, ``lg<g>_rx_credit``, ``lg<g>_ready`` and ``reg_ack`` are low after the third
+rising edge of their clock at which the reset pin is low, and stay low until the logic behind
+them has left reset. ``lg<g>_tx_valid`` is low from the same edge until ``lg<g>_ready`` is high
+again. The edges are listed in the specification, section Reset sequence. After
+``core_rst_n`` is seen high, ``lg<g>_ready`` rises within 16 ``core_clk`` cycles and
+``qm_upd_ready`` within 2,048 + 32 cycles, the second after the banks' clear. At a core reset an
+offered but untaken ``qm_gnt`` word is withdrawn and lost, and cells in the link groups are lost
+and recovered by the link protocol.
+
+
+Registers
+=========
+
+The register map uses word addresses. Every register lives in the core domain and takes its
+reset value at a core reset. A register reset alone changes no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52545801
+     - [31:0] constant
+   * - 0x001
+     - ``SWEEP_INTERVAL``
+     - RW
+     - 65,536
+     - [31:0] cycles between round starts, 0 starts no round
+   * - 0x002
+     - ``TIMEOUT``
+     - RW
+     - 2,048
+     - [15:0] cycles before a timeout replay
+   * - 0x003
+     - ``BACKOFF``
+     - RW
+     - 32
+     - [7:0] cycles from a busy NACK to its replay
+   * - 0x004
+     - ``RETRY_LIMIT``
+     - RW
+     - 7
+     - [2:0] retry count that marks a link failed, 0 for none
+   * - 0x005
+     - ``SCRATCH``
+     - RW
+     - 0
+     - [31:0] no effect
+   * - 0x008
+     - ``LINK_FAILED``
+     - RO
+     - 0
+     - [15:0] bit ``4 * g + l`` set while link ``l`` of group ``g`` is failed
+   * - 0x009
+     - ``SWEEP_STATUS``
+     - RO
+     - 0
+     - [0] a round is running, [6:1] round number
+   * - 0x010 to 0x01D
+     - counters
+     - RC
+     - 0
+     - [31:0] saturating count (table below)
+
+A write to an RO or RC register is ignored. An RC register returns its value and clears. Bits
+above a register's field read 0 and ignore writes. Every other address reads 0 and ignores
+writes.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Counts
+   * - 0x010
+     - ``rx_busy_drops``
+     - data cells dropped because the queue to the banks was full
+   * - 0x011
+     - ``rx_duplicates``
+     - duplicate cells dropped
+   * - 0x012
+     - ``rx_bad``
+     - cells dropped beyond the window or for an invalid kind
+   * - 0x013
+     - ``tx_replays``
+     - replayed cells sent
+   * - 0x014
+     - ``tx_timeouts``
+     - timeouts acted on, for entries still unacknowledged when ack and replay took the flag
+   * - 0x015
+     - ``resyncs_dropped``
+     - received resyncs dropped by the resync rule, and queued resyncs voided before they were
+       sent
+   * - 0x016
+     - ``resyncs_skipped``
+     - resyncs the sweep skipped for lack of a crossbar credit or of queue room
+   * - 0x017
+     - ``grants_deferred``
+     - received requests whose grant, not 0, was deferred for lack of a reply credit
+   * - 0x018
+     - ``parity_errors``
+     - state words read with a parity error
+   * - 0x019
+     - ``down_discards``
+     - queue-manager updates applied for a failed link, whose cell was discarded
+   * - 0x01A
+     - ``bad_ops``
+     - queue-manager updates with the reserved operation
+   * - 0x01B
+     - ``link_failures``
+     - links marked failed (each rise of a failed flag)
+   * - 0x01C
+     - ``live_updates``
+     - updates applied by the four banks, from the queue manager and from received cells
+   * - 0x01D
+     - ``sweep_rounds``
+     - sweep rounds completed, counted when a round ends
+
+The first six count the partitions' ``sts_event`` pulses over all 16 links. A counter adds every
+event of a cycle, up to 16, and holds at 0xFFFFFFFF until it is read. It includes an event no
+later than eight ``core_clk`` cycles after the event. The reserved operation is counted in
+``bad_ops`` only, not in ``live_updates``.
+
+
+Concurrent requests
+===================
+
+Where two requests meet on one address or resource, the outcome is as listed. "Free" means that
+either order can occur and both are correct.
+
+.. list-table:: State banks
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two updates to one queue back to back
+     - applied in the order taken, the second on the first's result (bypass)
+   * - a queue-manager update and a received cell for one bank in one cycle
+     - both applied one after the other, order free
+   * - cells from two partitions for one bank in one cycle
+     - both applied, order free, order from one partition kept
+   * - the sweep's read and an update in flight to the same word
+     - the sweep reads the newest value, and its resync follows the update's cell on the link
+   * - the sweep's slot and a live update's SRAM access in one cycle
+     - the sweep takes the cycle, the pending write slips one cycle, nothing is lost
+   * - a queue-manager request or credit update with no crossbar credit for its link
+     - waits in its bank's queue, and ``qm_upd_ready`` falls once that queue is full
+   * - a queue-manager update for a failed link
+     - applied, cell discarded, counted in ``down_discards``
+   * - a received request with no reply credit for its link
+     - applied with ``g`` = 0, grant deferred, counted in ``grants_deferred`` if the grant would
+       not have been 0
+   * - a received grant while ``qm_gnt_ready`` is low
+     - waits in the bank, so later cells from the partitions wait behind it in the crossbar, the
+       partitions' queues fill and further data cells draw busy NACKs
+   * - a sweep resync for a link with no crossbar credit, or with the bank's cell queue full
+     - skipped, counted in ``resyncs_skipped``, repeated by the next round
+   * - a sweep read of a word that no live update has written since the reset
+     - no resync, because the cleared word's epoch 63 matches no round
+   * - two banks sending to one link, or to one partition, in one cycle
+     - each uses its own credit, the crossbar sends one per cycle round-robin and the other
+       waits holding its credit, order between banks free
+   * - grant words from several banks for ``qm_gnt``
+     - merged round-robin, order between banks free, order from one bank kept
+
+.. list-table:: Link and window
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an ack and a NACK (or a pending replay) for one entry
+     - an entry acknowledged before its replay is chosen by the TX arbiter is not replayed,
+       otherwise one extra copy may go and the far end drops it
+   * - a timeout and a NACK for one entry in one cycle
+     - the entry is replayed, the retry count increments once (for the timeout) and the send time
+       becomes now, a second copy is free
+   * - a second plain NACK for a link while its replay register is busy and a NACK is held
+     - the later NACK replaces the held one, and the earlier entry is recovered by a later NACK
+       or its timeout
+   * - a slot retired and reused while its replay is in flight
+     - the replay is not sent, the new cell is kept
+   * - a new cell's write and a replay's read of one cell RAM
+     - never in one cycle, because the TX arbiter grants one cell a cycle for the partition
+   * - a new cell's write, a timeout write-back and the timer's read of one meta RAM
+     - the write-back first, with the link's new cells held for that cycle, then the new cell's
+       write, and the timer's read is issued again in the next cycle
+   * - an ack whose base retires many entries
+     - all entries before the base retire in one cycle
+   * - a busy NACK when the sender already holds four busy NACKs for the link
+     - ignored, the timeout recovers the cell
+   * - a link-init request while the receiving end is itself in ``init_wait``
+     - applied as any init request (``init_wait`` clears and a reply is sent), a later reply is
+       stale and ignored
+   * - a link-init request while replays are pending
+     - every entry of the window is replayed from the head, including entries that the latest
+       ack map marks, extra copies are free
+   * - a link accepts a request or grant while a resync of that link waits in its ``xb_in``
+       queue, or within 31 cycles before one arrives there
+     - the resync is void, not sent and counted in ``resyncs_dropped``
+   * - a busy NACK when the link's busy NACK FIFO is full
+     - not sent, the sender's timeout recovers the cell
+
+.. list-table:: Registers and resets
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a register write and a counter increment in one cycle
+     - the write to a counter is ignored and the increment counts
+   * - a read that clears a counter and an increment in one cycle
+     - the read returns the count before that cycle's events, and the counter then holds those
+       events, so none is lost
+   * - a write to ``SWEEP_INTERVAL`` during a round
+     - the round runs to its end, and the new value governs the next start
+   * - a write to ``TIMEOUT``, ``BACKOFF`` or ``RETRY_LIMIT`` with replays pending
+     - the new value applies from a few cycles after the write, and which value a pending entry
+       uses is free
+   * - two accesses to one register back to back
+     - performed one after the other, the second sees the first
+   * - a core reset during a register access
+     - an access still held by the register side is performed after the core reset and
+       acknowledged, a write then leaves the written value
+   * - a register reset during an access
+     - the request is dropped and no acknowledge is delivered, and whether the core side performs
+       an access it has already seen is free
+   * - a transfer offered on the edges around reset assertion
+     - taken on edges 1 to 3 of the reset sequence, none later
+   * - a transfer offered in the first cycle after a reset ends
+     - taken if the granting output is high in that cycle

@@ -1,0 +1,1391 @@
+========================
+rtx engine specification
+========================
+
+The rtx engine gives reliable delivery of request and grant cells over the 16 fabric links of a
+chassis fabric-interface chip. Every link keeps the cells that it has sent in a window until the
+far end acknowledges them, replays a cell on a NACK or a timeout, and checks the sequence numbers
+of the cells that it receives. The credit state of 8,192 queues is held in four banks. A
+background sweep sends each active queue's outstanding count to the far end in resync cells, so
+that a count left wrong by a lost update can be repaired once its link is quiet.
+
+The queue manager drives the engine with updates (request, credit and clear). A bank applies each
+update to the queue's state word and sends the resulting request or grant cell on the queue's
+link. Cells from the far end are checked, acknowledged and applied to the same state words. A
+received request is answered by a grant in the same update, and a received grant is passed to
+the queue manager. Ports, formats, transfer rules and registers are given in the interface
+manual. This document covers the behaviour behind them and the physical plan.
+
+The kit is ASAP7 and the flow is OpenROAD-flow-scripts with the project's own Tcl for floorplan,
+pins, power grid, scan, clock tree and repair.
+
+
+Levels and units
+================
+
+The block is built in two levels. The partition ``rtx_link_group`` is hardened once and placed
+four times, unmirrored, at the top ``rtx_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - First synthesis
+     - SRAMs
+   * - partition
+     - ``rtx_link_group``
+     - ``u_link_group0`` to ``u_link_group3`` (link groups 0 to 3)
+     - 24,000 each
+     - 29,791 each
+     - 8 each
+   * - top
+     - ``rtx_top``
+     - 1
+     - 16,000 of its own
+     - about 31,100 of its own
+     - 4
+
+A link is named at the top by a 4-bit number ``{group[1:0], link[1:0]}``. Each partition serves
+four links.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Function
+   * - TX sequencer
+     - ``rtx_tx_seq``
+     - one, four link contexts
+     - takes cells from the crossbar queues, numbers request and grant cells, stamps or voids
+       resyncs, writes sequenced cells into the window and arbitrates the TX port under the
+       framer's credits
+   * - ack and replay
+     - ``rtx_ack_replay``
+     - one per link
+     - keeps the window head and the latest ack's base and map, retires acknowledged entries
+       and replays on a NACK, a timeout or a link-init request
+   * - RX checker
+     - ``rtx_rx_check``
+     - one per link, behind a shared classify stage
+     - keeps the expected number and the received bitmap, drops duplicates and cells beyond the
+       window, sends acks and NACKs, applies link-init and resync rules and passes accepted
+       cells to the banks
+   * - stale-credit timer
+     - ``rtx_credit_timer``
+     - one, four link contexts
+     - scans the send times in each link's meta RAM and flags entries older than the timeout
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - queue-manager port
+     - ``rtx_qm_port``
+     - skid buffers on both directions, steers each update to bank ``queue[1:0]`` and merges
+       the four banks' grants round-robin
+   * - state bank (four)
+     - ``rtx_bank``
+     - one 2048x39 each, read-modify-write pipeline with same-queue bypass, parity and the
+       sweep's slot
+   * - sweep
+     - ``rtx_sweep``
+     - starts rounds, walks the 2,048 indices in bit-reversed order in all banks at once
+   * - crossbar
+     - ``rtx_xbar``
+     - 4x4 in each direction between banks and partitions, registered at both ends, with
+       per-link credits
+   * - register block
+     - ``rtx_regs``
+     - register port in ``reg_clk``, handshake into ``core_clk``, configuration and counters
+
+The window size is ``WINDOW_ENTRIES`` in the package ``rtx_pkg``. It is 160, the accepted size
+nearest the planned partition count. The units work for any value from 160 to 256, powers of two
+or not, and the value lives in the package because a hardened block is instantiated with no
+parameter override. A link sending a cell every four cycles fills 160 entries in 640 cycles
+(0.71 us), against the 1,024-cycle round trip (1.14 us) that 256 entries would cover. A link whose
+round trip, from a cell's send to the ack that retires it, exceeds 640 cycles is therefore held
+below one cell in four cycles, to at most 160 cells per round trip.
+
+The first synthesis counts come from the hierarchical synthesis of each level (ASAP7, with the
+partition as a black box at the top) and are estimates until placement. The partition gave
+32,760 cells at 256 window entries and 29,791 at 160, so it is about 24% over the plan at the
+accepted size nearest it. The difference between the two counts lies almost all in the RX
+checkers, because every link keeps a received bitmap of ``WINDOW_ENTRIES`` bits with its mark and
+shift logic. The excess over the plan is spread over the units, chiefly the TX sequencer with its
+four crossbar queues of eight entries, the four RX checkers, the four ack and replay units and
+the timer. The top's own logic is
+about twice the plan. Most of it is in the port registers, the crossbar queues at both ends, the
+queue-manager port's queue for each bank, the output queues of every bank, and the 14 saturating
+32-bit counters of the register block. The floorplan estimates and the ECO's instance budget are
+recomputed from these counts below.
+
+Every port of both levels is registered right behind its pin, inputs into a flop first and
+outputs from a flop, with one exception at ``qm_gnt_ready`` (section Queue-manager port). SRAMs,
+clock gates and synchronizers are used only through the wrappers ``rtx_sram_256x64``,
+``rtx_sram_256x32``, ``rtx_sram_2048x39``, ``rtx_clock_gate`` and ``rtx_sync``.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - every unit except the register port's own side
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``core_clk``
+     - the register port and the register block's request side
+   * - shift
+     - 10.0 ns (100 MHz) on both clock ports
+     - scan shift
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock in every mode. Setup is timed
+at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation and 10% on the SRAMs,
+whose views are typical only. Timing figures that rest on those SRAM views are estimates.
+
+The only crossing between the clocks is the register block's handshake. Its request and
+acknowledge each pass one ``rtx_sync``, and the address, write data and read data are held
+stable while the handshake runs, so they cross as qualified data.
+
+Reset sequence
+--------------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. No flop has an asynchronous
+reset or set, because the ASAP7 scan flops have none. Each pin feeds only the D input of its own
+``rtx_sync``, which itself has no reset, so both assertion and release are synchronized. The
+synchronized reset then runs through a delay line of four flops.
+
+* The synchronizer's output (``rst_warn``) lowers every output that grants a transfer, from the
+  output's own port register. These are ``qm_upd_ready``, ``lg<g>_rx_credit`` and ``lg<g>_ready``
+  in the core domain and ``reg_ack`` in the register domain. ``lg<g>_tx_valid`` is lowered on
+  the same edge, because the engine sends no cell while ``lg<g>_ready`` is low.
+* The internal reset (``core_rst_int`` in the core domain) is the last stage of the delay line.
+  It asserts four cycles after ``rst_warn``, so that a transfer accepted just before the granting
+  outputs fell leaves the port registers before the logic behind them is reset. It is a
+  synchronous signal and is timed like data.
+* The granting outputs are held low while any stage of the line is asserted. On release they
+  rise only after the internal reset, the partitions' own resets and, for ``qm_upd_ready``, the
+  banks' clear have finished.
+
+The table counts rising edges of ``core_clk`` from the first edge at which the synchronizer sees
+the pin's new value. In silicon the synchronizer can resolve one edge later.
+
+.. list-table:: Core reset at the top
+   :header-rows: 1
+
+   * - Edge
+     - Assertion
+     - Release
+   * - 1
+     - first synchronizer stage asserted
+     - first synchronizer stage released
+   * - 2
+     - ``rst_warn`` asserted
+     - ``rst_warn`` released
+   * - 3
+     - granting port registers and ``lg<g>_tx_valid`` load 0, delay stage 1 asserted
+     - delay stage 1 released
+   * - 4 to 6
+     - delay stages 2 to 4 asserted, ``core_rst_int`` with stage 4
+     - delay stages 2 to 4 released, ``core_rst_int`` with stage 4
+   * - 7
+     - flops take their reset values
+     - first edge out of reset
+   * - 8 and later
+     - 
+     - partitions leave reset, ``lg<g>_ready`` rises, banks clear for 2,048 cycles, then
+       ``qm_upd_ready`` rises
+
+A transfer can therefore be taken on edges 1 to 3, and none is taken after edge 3 until the
+granting outputs rise again. The register domain has the same synchronizer and delay line in
+``reg_clk``, with ``reg_ack`` as its granting output.
+
+Each partition receives its ``core_rst_n`` from the top's delay line as a synchronous signal. It
+registers it through its own ``rtx_sync`` and holds ``lg_ready``, ``lg_rx_credit`` and
+``lg_tx_valid`` low from a copy of the first of these stages, one cycle before its internal
+reset. The top drives the partitions from its second delay stage, so the partitions' internal
+reset acts on the same edge as the top's.
+
+Both clocks must run while their reset is asserted, and each reset pin must stay low for at
+least three cycles of its own clock.
+
+Reset of one domain alone
+-------------------------
+
+A reset of one domain leaves the other domain running.
+
+A core reset alone clears the whole core domain. Every link restarts with the link-init exchange,
+the banks clear their words, and the framer credits restart when ``lg<g>_ready`` rises. The
+register block's core side returns to idle and the configuration registers return to their reset
+values. A register access whose request is still held by the register side is performed after
+the core reset ends and is then acknowledged, so a write held across a core reset leaves the
+written value, not the reset value.
+
+A register reset alone returns the register side to idle and drops its request. An access that
+the core side has already seen may still be performed, and its acknowledge is not delivered. The
+core domain keeps running and the configuration keeps its values.
+
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Revision
+     - Clocks
+     - Port budgets
+   * - ``func``
+     - base
+     - ``core_clk`` 1.111 ns, ``reg_clk`` 4.0 ns
+     - base budgets
+   * - ``shift``
+     - base
+     - both at 10.0 ns, ``scan_en`` high
+     - scan paths only
+   * - ``eco_func``
+     - ECO
+     - as ``func``
+     - ECO budgets
+   * - ``eco_shift``
+     - ECO
+     - as ``shift``
+     - scan paths only
+
+The ECO revision names its modes apart so that its tighter budgets bind in its own sign-off
+configuration while the base budgets stay locked for ``func``. The budgets are listed in the
+integration notes, section Port budgets.
+
+Scan is full scan with muxed scan flops. The flow swaps the flops for ``SDFH`` cells after the
+floorplan and stitches the chains by location after global placement, with the project's own odb
+script, because ``scan_replace`` fails on ASAP7. The ``SDFH`` cells have only a QN output, so each
+stage inverts. Each chain stays in one clock domain and no chain ends on a synchronizer's first
+stage.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Top chain
+     - Clock
+     - Where
+   * - 0 to 15
+     - ``core_clk``
+     - partition ``g`` chain ``c`` as top chain ``4 * g + c``
+   * - 16 to 18
+     - ``core_clk``
+     - the top's own flops
+   * - 19
+     - ``reg_clk``
+     - the top's register side
+
+In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread, except that the top connects its
+chains 0 to 15 to the partitions' scan ports. Clock gating uses ``rtx_clock_gate`` around
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. Gates are used on large register groups
+that load rarely, such as the crossbar queues and the bitmaps of idle links, not on single
+flops.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Wrapper and macro
+     - Size
+     - Outline (um)
+     - Count
+     - Contents
+   * - ``u_cell_ram<l>``
+     - ``rtx_sram_256x64``, ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.0
+     - 4 per partition
+     - the sent cells of link ``l`` awaiting ack, at their window slot
+   * - ``u_meta_ram<l>``
+     - ``rtx_sram_256x32``, ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42.0
+     - 4 per partition
+     - send time, retry count and queue of each window entry
+   * - ``u_state_ram``
+     - ``rtx_sram_2048x39``, ``fakeram7_2048x39``
+     - 2048 x 39
+     - 20.33 x 166.6
+     - 1 per bank
+     - the state words of the bank's 2,048 queues
+
+All three are single port with one access a cycle. A read returns its data after the clock edge
+that takes the address, and the data is used only in the next cycle, because the output is
+unknown after a cycle in which the macro was not enabled. The bank registers its read data
+before use, and only the parity check of the word is computed from the macro output in that
+cycle. The macro views give 218 ps clock to output and 50 ps setup and hold, which are
+typical figures.
+
+.. list-table:: Meta RAM word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:16]
+     - send time, bits 15 to 0 of a free-running cycle counter, or bits 18 to 3 once the entry's
+       retry count has reached ``RETRY_LIMIT``
+   * - [15:13]
+     - retry count, saturating at 7
+   * - [12:0]
+     - queue
+
+A link sends one cell in four cycles on average, so its meta RAM has three free cycles in four for
+replay updates and the timer's reads. Window slots are counted modulo ``WINDOW_ENTRIES`` beside
+the 12-bit sequence numbers, so at 160 entries words 160 to 255 of both window RAMs are unused.
+
+
+Cells
+=====
+
+Each link group's TX and RX ports carry one 68-bit cell a cycle, shared by its four links. The
+bit layout is in the interface manual, section Cell format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Carries
+     - Sequenced
+     - Kept in the window
+   * - request, grant
+     - queue, amount, sequence number
+     - yes
+     - yes
+   * - resync
+     - queue, outstanding count, stamp, the sender's expected number
+     - no, but in order with request and grant cells
+     - no
+   * - ack
+     - base number and a 16-entry received map
+     - no
+     - no
+   * - NACK
+     - sequence number and a busy flag
+     - no
+     - no
+   * - link-init
+     - request or reply flag and a sequence number
+     - no
+     - the request is repeated until answered
+
+Sequence numbers are 12 bits and all arithmetic on them is modulo 4,096.
+
+
+Link protocol
+=============
+
+The rules in this section are per link, and both ends of a link run the same protocol. The
+verification plan, section Protocol models, describes how the rules are model-checked, and
+section Model findings below lists what the models found.
+
+Sending
+-------
+
+The TX sequencer takes cells from the link's crossbar queue in order. A request or grant takes
+the link's next sequence number (``next_seq``, which then increments), is written to the cell RAM
+at its window slot and to the meta RAM (send time now, retry count 0, queue), and is sent. A
+resync is stamped with ``next_seq`` without consuming it and with the link's RX expected number
+``E``, is sent and is not kept. A resync can also be void, and is then discarded unsent (section
+Resync rule).
+
+The window holds ``next_seq - head_seq`` entries, at most ``WINDOW_ENTRIES``. When it is full the
+link's queue waits, resyncs included, so that resyncs keep their order with request and grant
+cells. The queue also waits while the link is in ``init_wait`` or owes the far end an init reply,
+and for one cycle while the timer writes back a timeout replay to the link's meta RAM.
+
+The TX port sends one cell a cycle for the four links. It serves three classes round-robin when
+more than one waits: replays, control cells (ack, NACK and link-init) and the in-order queue of
+new and resync cells. Within a class the links are served round-robin. A cell is sent only with a
+framer credit for its link.
+
+Acks and the window
+-------------------
+
+An ack carries a base ``b`` and a map. The base is cumulative, so every entry before ``b`` has
+been received and ``b`` itself has not. ``map[i]`` set means that entry ``b + 1 + i`` has been
+received (``i`` from 0 to 15). The sender ignores an ack whose base lies outside ``head_seq`` to
+``next_seq``. Otherwise every entry before ``b`` retires and the window head moves to ``b`` in one
+cycle. A retired slot can be reused at once by a new cell.
+
+The sender keeps only the latest ack's base, as its head, and its 16-bit map, not a bitmap of
+``WINDOW_ENTRIES`` bits, and makes no search over the window. This is exact because the
+receiver's state only grows between link-inits, so the newest ack holds every earlier one. An
+entry that the kept map marks is not replayed, and it retires when a later base passes it. The
+wide acked bitmap that the plan named as a timing risk at the window head does not exist.
+
+NACKs, timeouts and replay
+--------------------------
+
+* A plain NACK (busy 0) for an entry in the window replays that entry at once. A NACK for an
+  entry that has been acknowledged, by a base or by the kept map, or outside the window, is
+  ignored. While the link's replay register is busy one plain NACK is held, and a later one
+  replaces it.
+* A busy NACK (busy 1) replays the entry after ``BACKOFF`` cycles. Each link holds up to four
+  busy NACKs waiting for their back-off, and a further one is ignored, because the timeout
+  recovers the cell.
+* The timer flags an entry whose age (now minus send time, 16-bit modular) exceeds ``TIMEOUT``.
+  The flag carries the entry's sequence number, and it is acted on only while that number is
+  unacknowledged in the window. The entry is then replayed, its retry count increments,
+  saturating at 7, and its send time becomes now. Only timeouts count toward the retry limit.
+* A link-init request from the far end clears the kept map and replays every entry of the window
+  from the head to ``next_seq``, without charging retry counts.
+
+NACK replays, plain or busy, change neither the send time nor the retry count. A replay reads
+the cell from the cell RAM in the cycle in which the TX arbiter grants it. A chosen replay is
+dropped if an ack retires its entry before that grant, so a slot that is retired and reused while
+a replay waits does not send the new cell in place of the old one. Extra copies on the wire are
+harmless because the receiver drops duplicates.
+
+The timer reads every entry of a link's window at least once every ``4 * WINDOW_ENTRIES`` cycles
+while the link sends no more than one cell in two cycles. A timeout replay therefore follows the
+send by more than ``TIMEOUT`` and at most ``TIMEOUT + 4 * WINDOW_ENTRIES`` cycles, plus any wait
+for the TX port. Because ages are 16 bits, ``TIMEOUT`` values up to 64,511 are supported.
+
+Retry limit and failed links
+----------------------------
+
+When a timeout brings an entry's retry count to ``RETRY_LIMIT``, the link is marked failed
+(``sts_link_failed``, the register ``LINK_FAILED`` and the counter ``link_failures``). Nothing is
+discarded. Sequence numbers, windows and received bitmaps are kept at both ends and the entry
+goes on being replayed. From the limit on, the entry's send time is kept in units of eight cycles
+and its age is measured in the same units against ``TIMEOUT``, so its replays are at least
+``8 * TIMEOUT`` cycles apart. Every such timeout marks the link failed again, and the failed flag
+clears when the window head advances. A ``RETRY_LIMIT`` of 0 never marks a link failed.
+
+While a link is failed, queue-manager updates for it are applied and their cells are discarded,
+so one dead link cannot hold the update port (see the bank rules below). Link-init is used only
+after a reset, not at the retry limit, because a realignment there would lose or repeat cells.
+
+Two cases of a dead link are left open:
+
+* A link whose far end never answers link-init has an empty window and is therefore never marked
+  failed. Its crossbar credits are used up by the first cells queued for it, and a queue-manager
+  update for that link then holds ``qm_upd_ready`` low.
+* When a failed link returns, its queues are not resynced before new traffic. The far end never
+  saw the discarded cells, and the sweep carries only the outstanding count, so a discarded
+  grant's credit is lost at the granting end for good.
+
+Receiving
+---------
+
+Each link's RX side keeps the expected number ``E`` (every earlier number has been received), a
+received bitmap of ``WINDOW_ENTRIES`` bits indexed by the offset from ``E``, and the flag
+``init_wait``. For a request or grant with sequence number ``s`` and ``d = (s - E) mod 4096``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - ``init_wait`` set
+     - drop, no ack
+   * - ``d < WINDOW_ENTRIES`` and ``received[d]`` set
+     - drop as a duplicate, ack pending
+   * - ``d < WINDOW_ENTRIES``, not received, room in the queue to the banks
+     - accept and pass to the banks, set ``received[d]``, ack pending
+   * - ``d < WINDOW_ENTRIES``, not received, queue to the banks full
+     - drop without marking and send ``NACK(s, busy 1)``
+   * - ``d >= 4096 - WINDOW_ENTRIES``
+     - drop as an old duplicate, ack pending
+   * - otherwise
+     - drop as beyond the window, count
+
+``E`` advances by 0, 1 or 16 a cycle, by 16 when the next 16 entries have all been received and
+otherwise by 1 when the next one has. The step is decided a cycle ahead from the next bitmap, so
+that the selects of the 160-bit bitmap come from a register. While cells beyond ``E`` have been
+received and ``E`` has not, one gap NACK ``NACK(E, busy 0)`` is sent for each value of ``E``. It
+carries ``E`` as it stands when the NACK is sent.
+
+Each link has a FIFO of four busy NACKs, and a busy NACK that finds it full is not sent, because
+the sender's timeout recovers the cell. Ack pending is one flag per link. The control class sends
+``ack(E, received[1..16])`` as the bitmap stands when the ack leaves, so pending acks merge and an
+ack takes no more of the port than is free. Under light load every received cell gets its own
+ack. A link has at most one control cell waiting, chosen in this order: init reply, init request,
+gap NACK, busy NACK, ack.
+
+Ack and NACK cells go straight to ack and replay and do not wait behind data cells. A cell of an
+invalid kind is dropped and counted. The queue to the banks is the partition's ``xb_out`` queue of
+eight entries. The RX port does not stall on the banks.
+
+Link-init
+---------
+
+After a core reset every link sets ``init_wait`` and sends ``init(request, next_seq)``, repeated
+every ``TIMEOUT`` cycles until a reply arrives. Meanwhile no request, grant or resync is sent and
+no sequenced cell is accepted or acknowledged.
+
+* On ``init(request, s)``, whether ``init_wait`` is set or not: ``E`` becomes ``s``, the received
+  bitmap clears, ``init_wait`` clears, ``init(reply, head_seq)`` is sent before any new cell, and
+  every entry of the window is replayed from the head, including entries that the kept ack map
+  marks.
+* On ``init(reply, s)`` while ``init_wait`` is set: ``E`` becomes ``s``, the received bitmap
+  clears, ``init_wait`` clears and the link stops sending init requests. New cells may then go.
+* An init reply while ``init_wait`` is clear is stale and is ignored.
+
+Either kind of init that loads ``E`` also clears the link's pending ack, its gap NACK flag and its
+busy NACK FIFO. The reply carries the replying end's oldest unacknowledged number, so the reset
+end expects exactly the cells that are still owed to it. The whole window is replayed because
+the reset end has lost every cell that it had accepted but not yet applied, although its acks
+may already have named them.
+
+A reset of one end loses or repeats only these cells, which the message model checks:
+
+* lost are the reset end's window entries that the far end had not accepted, the far end's cells
+  that the reset end had accepted but not yet applied to its banks, and the reset end's queue
+  state and its cells not yet numbered,
+* repeated are cells that were in the surviving end's window at the reset, acknowledged by the
+  map or not, which can be applied once before the reset and once after,
+* every other cell is applied exactly once.
+
+Resync rule
+-----------
+
+A resync carries absolute state, so it must neither pass nor be passed by the request and grant
+cells of its queue. Resyncs therefore travel in the link's in-order queue in the order the banks
+issued them. A received ``resync(stamp t, queue q, outstanding o, peer_expected p)`` is applied
+(passed to the bank) only if all of these hold:
+
+* ``init_wait`` is clear,
+* ``t`` equals ``E`` and the received bitmap is empty,
+* ``p`` equals the receiver's own ``next_seq`` on this link and its window is empty,
+* the queue to the banks has room.
+
+The third condition means that every cell which the receiver sent on this link had been received
+by the resync's sender when the resync was stamped, and that none is in flight. Otherwise the
+resync is dropped and counted (``resyncs_dropped``), and a later round repeats it. Resyncs are not
+acknowledged.
+
+At the sender the sweep reads the state word some cycles before the TX sequencer stamps ``p``. A
+queued resync is therefore void when its link's RX checker accepts a request or grant, or loads
+``E`` from a link-init, at any time from 31 cycles before the resync enters the link's ``xb_in``
+queue until the sequencer takes it. The 31 cycles cover the way from the sweep's read through the
+bank and the crossbar. A void resync is not sent. It leaves the queue in a cycle without a grant of
+the in-order class, its crossbar credit returns, and it is counted in ``resyncs_dropped``. When a
+void resync has waited seven cycles, the in-order class pauses for a cycle to let it leave. On a
+busy link most resyncs are
+dropped or voided, so the sweep repairs a queue only once its link goes quiet.
+
+These rules still have known counterexamples in the design as built. The message model found two
+ways in which a resync applies a stale outstanding count (section Model findings, F1 and F2), and
+the rule changes that close them are only partly built:
+
+* A resync's ``p`` can count a cell of its link that the sender's RX checker accepted before the
+  sweep's read but that had not reached its bank, so ``o`` does not hold it. The void rule above
+  covers such a cell only when it was accepted shortly before the read, not when it waits longer
+  on its way to the bank, for example behind a bank whose grant queue is full while
+  ``qm_gnt_ready`` is low. Voiding a resync at the sweep's read while an accepted cell of its link
+  is still in the ``xb_out`` queue, the crossbar or a bank pipeline is not built.
+* A request or grant that the receiver's bank has applied but that is not yet numbered, because
+  it waits in ``xb_in`` or the crossbar, is invisible to the ``p`` check, and the resync
+  overwrites it. The fix, comparing ``p`` in the bank with a count per link of the request and
+  grant cells that the banks have issued, is not built.
+
+In both cases the receiver's count is left wrong, a later round does not reliably repair it, and
+a count driven below zero (16,383) can itself be resynced to the far end. The case is open in the
+design review (second review, case 2).
+
+
+Partition pipelines
+===================
+
+Every partition input is registered first and every output leaves from a flop.
+
+RX path
+-------
+
+A cell at ``lg_rx_data`` passes the partition input register and the classify stage, which
+decodes its link and kind. Acks, NACKs and link-init cells go to the link's ack and replay unit.
+Request, grant and resync cells go to the link's RX checker, which applies the receiving rules in
+one stage, updates the received bitmap and writes an accepted cell into the ``xb_out`` queue. The
+queue leaves from the partition output register. The engine returns one RX credit for every cell
+that it took from the port, dropped or not.
+
+Ack and replay
+--------------
+
+Each link's unit applies acks, moves the window head and chooses one replay at a time, in this
+order of priority: a NACK in the current cycle, a NACK held while the replay register was busy, a
+busy NACK whose back-off has ended, a timeout, and the replays after a link-init request. Every
+source but the current NACK waits in a cycle in which an ack arrives, so that it is checked
+against the head that it will be held against. The chosen entry is checked against the window
+and the kept ack map, and its slot is registered for the TX arbiter. The timer writes back the
+retry count and send time of a timeout replay.
+
+TX sequencer
+------------
+
+The sequencer holds the four links' ``xb_in`` queues of eight entries, each entry tagged with its
+bank and with a void bit for the resync rule. It takes the head of a link's queue under the
+conditions of section Sending, writes request and grant cells to the cell and meta RAMs, and
+returns the entry's crossbar credit (link and bank). A void resync at the head is discarded in a
+cycle without a grant of the in-order class and returns its credit the same way. The arbiter
+chooses one cell a cycle among the three classes. The cell is rebuilt in the TX arbitration
+register, from the cell RAM for a replay, and leaves from the partition output register. Each
+link's TX credit counter is 8 bits and saturates.
+
+Stale-credit timer
+------------------
+
+The timer reads the meta RAM of each link in the cycles that new cells leave free, walking the
+window from head to ``next_seq``, and flags entries whose age exceeds ``TIMEOUT``. It holds one
+flag per link, with the entry's sequence number, until ack and replay takes or drops it, and an
+expired entry found meanwhile is left for the next pass. A taken flag is followed by the write-back
+of the entry's retry count and send time, which is dropped if the entry has left the window.
+
+Single-port arbitration
+-----------------------
+
+Each link's cell RAM serves the write of a new cell and the read of a replay. The TX arbiter
+grants one cell a cycle for the whole partition, so the two do not meet. Each meta RAM serves the
+write of a new cell, the timer's write-back of a timeout replay and the timer's read. A pending
+write-back goes first and holds the link's new cells for one cycle, so that it never waits behind
+them while its slot is retired and reused. A new cell's write goes ahead of the timer's read,
+which is issued again in the next cycle.
+
+NACK-to-replay path
+-------------------
+
+From a NACK at the top's RX pin to the first replayed cell at the top's TX pin, the path holds
+eight registers. The replayed cell reaches the TX pin eight cycles after the NACK was at the RX
+pin, within the limit of 10 cycles, leaving two cycles of margin. The bound holds
+without contention, that is, with no other cell waiting for the partition's TX port, a TX credit
+for the link and no other access to the link's cell RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Work in the cycle before it
+   * - 1 RX port register
+     - top
+     - pin to flop
+   * - 2 input register
+     - partition
+     - wire across the top
+   * - 3 classify
+     - partition
+     - decode kind and link, route the NACK
+   * - 4 ack and replay
+     - partition
+     - window check of the NACKed number, slot computed
+   * - 5 cell RAM read
+     - partition
+     - class and link round-robin, SRAM address and enable
+   * - 6 TX arbitration
+     - partition
+     - cell rebuilt from the RAM data
+   * - 7 output register
+     - partition
+     - none
+   * - 8 TX port register
+     - top
+     - wire across the top
+
+
+State banks
+===========
+
+State word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [38:25]
+     - credit balance
+   * - [24:11]
+     - outstanding requests
+   * - [10:7]
+     - link on which the queue's cells go
+   * - [6:1]
+     - sweep epoch, the round in which the word was last written, or 63 for a word cleared
+       after reset
+   * - [0]
+     - even parity over [38:1] (the bit equals the XOR of [38:1])
+
+Queue ``q`` is held in bank ``q[1:0]`` at word ``q[12:2]``.
+
+Operations
+----------
+
+All arithmetic is modulo 2\ :sup:`14`. ``g`` is the granted amount.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Source
+     - New state
+     - Cell sent
+   * - request ``(q, L, a)``
+     - queue manager
+     - ``out += a``, ``link = L``
+     - request ``(q, a)`` on ``L``
+   * - credit ``(q, L, a)``
+     - queue manager
+     - ``avail = credit + a``, ``g = min(out, avail)``, ``out -= g``, ``credit = avail - g``,
+       ``link = L``
+     - grant ``(q, g)`` on ``L`` if ``g`` is not 0
+   * - clear ``(q, L)``
+     - queue manager
+     - ``credit = 0``, ``out = 0``, ``link = L``
+     - none
+   * - received request ``(q, a)`` on link ``R``
+     - partition
+     - ``pending = out + a``, ``g = min(pending, credit)`` if a reply credit for ``R`` was
+       reserved, else 0, ``out = pending - g``, ``credit -= g``
+     - grant ``(q, g)`` on ``R`` if ``g`` is not 0
+   * - received grant ``(q, g)`` on link ``R``
+     - partition
+     - ``out -= g``, ``credit += g``
+     - ``qm_gnt`` with ``R``, ``q``, ``g`` and the new balance
+   * - received resync ``(q, o)`` on link ``R``
+     - partition
+     - ``out = o``
+     - none
+   * - reserved operation
+     - queue manager
+     - no change, counted in ``bad_ops``
+     - none
+
+Every live update writes the current sweep round into the epoch and recomputes the parity. Parity
+is checked on every read. An error is counted in ``parity_errors`` and flagged on ``qm_gnt`` when
+the update sends a grant word there, and the update proceeds on the data read.
+
+Credit rules
+------------
+
+A bank owns two crossbar credits for each of the 16 links. It takes a queue-manager request or
+credit update only while it holds a credit for the update's link and room in its outgoing cell
+queue, or while that link is failed. For a failed link the update is applied, its cell is
+discarded and ``down_discards`` counts it. A clear needs no credit.
+
+The last entry of a bank's outgoing cell queue of four is kept for the sweep, so a live update
+needs one of the first three.
+
+A received request never waits for a link credit, so requests at both ends cannot block each
+other's grants. When the bank takes the update it tries to reserve a reply credit for link
+``R``. Without one the grant is deferred (``g`` is 0 and the request stays in ``out``), and
+``grants_deferred`` counts it when the grant would not have been 0. The next credit update or
+received request of that queue issues the deferred grant. A received grant waits only for room
+toward ``qm_gnt``. A bank therefore does not stall on a full window.
+
+Pipeline
+--------
+
+A live update is one read and one write of the single-port 2048x39, so a bank takes at most one
+update every two cycles. Reads and writes alternate, and no two reads are in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - intake
+     - update chosen from the queue-manager port or the crossbar, credit checked and reserved,
+       update registered
+   * - read
+     - SRAM read of word ``q[12:2]``
+   * - data
+     - SRAM output registered with its parity check, index compared with the results ahead and
+       the one-hot operand selects registered
+   * - compute
+     - select of the newest value and the 14-bit arithmetic, result registered with the
+       outgoing cell or grant word
+   * - write
+     - SRAM write of the result, with its parity computed in this cycle
+
+An update's read can take place before the write of an update ahead of it. The data stage
+therefore compares the word's index with the two results ahead, the newest result and the one
+before it, held in result registers, and the compute stage takes the newest match in place of the
+read data. The compare is registered a cycle before the compute stage, so the compute cycle holds
+only the select and the 14-bit add, which complete in one cycle. A back-to-back update to the
+same queue thus takes the previous result. Every read, live or sweep, sees the result of every
+update taken before it. A parity error on a word whose value came from the bypass is not counted,
+because the read data is not used.
+
+When two sources wait, the bank takes them in turn. Order between a queue-manager update and a
+received cell for the same bank is free. The intake pauses in the cycle in which a sweep read
+reaches the compute stage, because the sweep's credit check takes that cycle.
+
+Sweep slot
+----------
+
+While a round runs, the sweep takes one SRAM cycle in every 16 for its read. The access due in
+that cycle slips by one cycle. The sweep's read is compared with the two newest results, like a
+live read, and these include a live update that is in the compute stage at the time. The older of
+the two can hold the write that the slot pushed back, which a compare with the newest result
+alone would miss (section Model findings, F6). A sweep read of a word whose update is in flight
+therefore takes the newest value, and its resync is issued after that update's cell. Live updates
+get 15 in 32 cycles during a round.
+
+Clear after reset
+-----------------
+
+After a core reset each bank writes all 2,048 words, one a cycle, before it takes any update. A
+cleared word holds credit, outstanding count and link 0, epoch 63 and parity 0. ``qm_upd_ready``
+and the banks' intake stay low until every bank has finished.
+
+
+Sweep
+=====
+
+A round starts when the cycles since the last round started, or since the banks' clear ended,
+reach ``SWEEP_INTERVAL`` and no round is running. A value of 0 starts no further round, and a
+round already running completes. Writing a value below the cycles already counted starts a round
+at once. The 6-bit round counter increments at each start and counts 0 to 62, wrapping to 0, so
+the round before round 0 is 62. It reads 0 from reset, and the first round is round 1.
+
+A round walks the indices 0 to 2,047 in bit-reversed order (the 11-bit reverse of a counter), one
+index every 16 cycles, in all four banks at once, so it lasts 32,768 cycles. Bit reversal spreads
+the resyncs of neighbouring queues over time. For each index every bank reads its word and issues
+``resync(q, out)`` on the word's link when both of these hold:
+
+* the epoch equals the current round or the one before (otherwise the word is skipped silently),
+* the bank holds a crossbar credit for the link and room in its outgoing cell queue (otherwise
+  the resync is skipped and counted in ``resyncs_skipped``).
+
+The sweep does not stall, and the next round repeats a skipped resync. A cleared word carries
+epoch 63, which no round uses, so the sweep never resyncs a word that no live update has written
+since a reset.
+
+
+Crossbar and credits
+====================
+
+The crossbar joins the four banks to the four partitions in both directions, registered at both
+ends and round-robin at every output.
+
+* Bank to partition: the destination is ``link[3:2]``. A bank sends a cell only with one of its
+  two credits for the cell's link. The partition's queue for each link is eight entries deep
+  (two for each bank), and each entry is tagged with its bank. When the TX sequencer takes an
+  entry, or discards a void resync, the partition returns the credit as ``(link, bank)``.
+* Partition to bank: the destination is ``queue[1:0]``. The partition's ``xb_out`` queue holds
+  eight entries. A cell leaves it only if ``xb_out_ready`` was high two cycles earlier, so every
+  cycle with ``xb_out_valid`` high is a transfer (interface manual, section Crossbar handshake).
+  At the top each partition's cells enter an arrival queue of four, from which each bank's
+  round-robin takes them into a delivery queue of two in front of the bank. A cell whose bank
+  cannot take it holds the cells behind it from the same partition.
+
+Order is kept between one bank and one link, and between one partition and one bank. Order
+between banks is free.
+
+The credit loop from a bank through both crossbar registers, the partition's queue and the
+credit return back to the bank is about ten cycles. Eight credits a link therefore allow about
+0.8 cells a cycle for one link from all banks together, against the link's share of 0.25. A single
+bank can feed one link at about 0.2 cells a cycle, so a link whose queues all lie in one bank
+runs below its share.
+
+
+Queue-manager port
+==================
+
+``rtx_qm_port`` steers every update from its port register into a queue of four for bank
+``queue[1:0]``. ``qm_upd_ready`` falls when any bank's queue cannot take two more updates, the one
+in the port register and one taken on the next edge. A queue fills when its bank takes updates
+more slowly than they arrive, for example for lack of the crossbar credit of an update's link.
+
+The four banks' grant words are merged round-robin onto ``qm_gnt`` through a skid buffer in front
+of its port registers. ``qm_gnt_ready`` is the one input that is not registered first. It drives
+the load enable of the grant port registers directly, because a ready taken through a flop would
+show a taken grant word a second time.
+
+
+Register block
+==============
+
+``rtx_regs`` captures the register port in ``reg_clk`` and carries each access into ``core_clk``
+by a four-phase request and acknowledge handshake, with the address and data held. The
+registers, the counters and the configuration outputs live in the core domain. The configuration
+outputs (``cfg_timeout``, ``cfg_backoff``, ``cfg_retry_limit``) are static registers. Counters
+collect the partitions' ``sts_event`` pulses and the top's own events. The register map is in the
+interface manual, section Registers.
+
+
+Model findings
+==============
+
+The link protocol and the two pipelines that read state and write it later are model-checked in
+Murphi (verification plan, section Protocol models). The models found six faults
+in the rules as first written. Each model has a constant per rule change and runs with all of
+them switched on, so the models check the proposed rules and not the RTL as built. The table
+gives each failing case, the rule that the model checks, what the RTL does about it, and the run
+of the testbench that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 26 18
+
+   * - ID
+     - Failing case
+     - Rule checked by the model
+     - In the RTL
+     - Covered by
+   * - F1
+     - A resync overwrites a request that its receiver's bank has applied but not yet numbered,
+       because the ``p`` check sees only numbered cells.
+     - ``p`` is compared in the bank, when the resync is applied, with a count per link of the
+       request and grant cells that the receiver's banks have issued.
+     - not built
+     - none, open
+   * - F2
+     - A resync's ``p`` counts a cell that its ``o`` does not hold, accepted either before the
+       sweep's read and not yet applied, or between the read and the stamp.
+     - The resync is void in both cases, so ``p`` describes the sender's bank at the read.
+     - partly built: a void bit per ``xb_in`` entry and the 31-cycle guard, counted in
+       ``resyncs_dropped``. The check at the read, for cells still on their way to a bank, is
+       not built.
+     - ``workload`` and ``loss`` with a round (every resync that the far end applies is
+       checked, and ``workload`` counts the voided ones), the top half open
+   * - F3
+     - After a reset of one end, an entry acknowledged only by an ack map from the reset end's
+       earlier life is never replayed, and the link stalls.
+     - On a link-init request the surviving end clears its kept map and replays the whole window.
+     - built
+     - ``protocol`` (link-init after a map ack), ``core_reset``
+   * - F4
+     - A replay read or retry update that waits behind new-cell writes lands on the next entry of
+       its slot.
+     - A pending replay or retry update takes the window RAM port before the sequencer's write.
+     - built: the timer's write-back goes first, a replay whose entry retires before its grant is
+       dropped, and a write-back whose entry has left the window is dropped
+     - ``latency`` (slot reuse), cycle model
+   * - F5
+     - A timer flag that names only the slot is charged to the entry that reuses the slot.
+     - The flag carries the sequence number and is acted on only while that number is
+       unacknowledged in the window.
+     - built
+     - ``latency`` (slot reuse), cycle model
+   * - F6
+     - The sweep's read misses the write that its own slot pushed back, and the resync leaves
+       after the update's cell without its value.
+     - The sweep's read also compares the pending write.
+     - built: the sweep's read compares both result registers
+     - ``workload`` (updates placed on the sweep's slot), cycle model
+
+Where the rules were silent the model's writer chose as follows, and the RTL does the same. A
+resync that passes the receiver's rule but finds the queue to the banks full is dropped and
+counted. A gap NACK carries the expected number at the time it is sent. The sender ignores an ack
+whose base lies outside its window, which the model shows can arrive only while the link is in
+``init_wait``, and a NACK outside the window. A replay whose entry is retired meanwhile sends
+nothing. A granting end's reply credit is a crossbar credit for the link with room in the bank's
+outgoing cell queue. In the window pipeline an ack is applied before a timer flag of the same
+cycle, and a NACK and a timer flag for one entry in one cycle charge one retry. On a link-init the
+RTL also clears the pending ack and the busy NACK FIFO, which the model keeps. Both refer to the
+numbering before the link-init, and the model shows the stale cells to be harmless.
+
+
+Throughput
+==========
+
+The workload run of the testbench measures the figures below at the ports, and the locked goals
+read the first five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Target
+   * - ``tx_cell_rate``
+     - lowest over the four partitions of cells sent a cycle, with every TX queue kept busy
+     - at least 1.0
+   * - ``rx_cell_rate``
+     - lowest over the four partitions of cells taken from the RX port a cycle, with one offered
+       every cycle
+     - at least 1.0
+   * - ``bank_update_rate``
+     - lowest over the four banks of live updates a cycle, between sweep rounds
+     - at least 0.5
+   * - ``bank_update_rate_in_sweep``
+     - the same while a round runs, over whole 32-cycle frames
+     - at least 0.46875 (15/32)
+   * - ``sweep_cycles``
+     - cycles from the start to the end of one round, under the workload
+     - at most 33,000
+   * - ``rx_busy_drops``, ``resyncs_skipped``
+     - counts over the run
+     - reported only
+
+Bank budget
+-----------
+
+A live update uses two SRAM cycles, so one live update every two cycles fills the port. The
+sweep needs one read every 16 cycles to cover 2,048 indices in 32,768 cycles, 232 cycles within
+the required 33,000. Both rates cannot hold together, because 16 cycles offer 16 SRAM cycles
+while eight live updates and one sweep read need 17. The requirements conflict here. The ruling
+keeps the sweep's guarantee, because it bounds loss recovery, and reads the live-update target as
+the bank's rate outside a round. During a round the sweep takes 2 SRAM cycles in 32, which leaves
+30 cycles for 15 updates (15/32). Rounds start every ``SWEEP_INTERVAL`` cycles, 65,536 at reset,
+so the rate between rounds can be measured.
+
+Link budget
+-----------
+
+Each live update carries at most one cell each way. A queue-manager update sends one request or
+grant cell. A received request is applied and answered by its grant in the same update, and a
+received grant leaves on ``qm_gnt``. The four banks apply 4 x 15/32 = 1.875 updates a cycle
+during a round, which matches four partitions receiving 15/32 data cells a cycle each. Each
+partition's TX port then carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Outside a round
+     - During a round
+   * - request and grant cells
+     - 1/2
+     - 15/32
+   * - acks
+     - 1/2
+     - 15/32
+   * - resyncs
+     - 0
+     - 1/16 (four banks, one resync each in 16 cycles, over four partitions)
+   * - total
+     - 1
+     - 1
+
+Data cells beyond what the banks can apply are answered with busy NACKs. The sender replays them
+after the back-off without charging the retry count, so overload cannot drive an entry to the
+retry limit.
+
+
+Floorplan
+=========
+
+Sizes were first estimated from the planned cell counts and are recomputed below from the first
+synthesis counts. The average ASAP7 cell is taken as 0.135 um\ :sup:`2`, from about one scan flop
+in five (``SDFHx1``, 0.36 um\ :sup:`2`) and logic averaging about 0.075 um\ :sup:`2`
+(``NAND2xp5`` is 0.058, ``AO22x1`` 0.131).
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - um\ :sup:`2`
+   * - standard cells
+     - 24,000 x 0.135
+     - 3,240
+   * - four 256x64
+     - 4 x 16.72 x 42.0
+     - 2,809
+   * - four 256x32
+     - 4 x 8.36 x 42.0
+     - 1,404
+   * - total
+     - 
+     - 7,453
+   * - core at 53%
+     - 7,453 / 0.53
+     - 14,063
+
+At the aspect ratio of 10:7 the core is about 142 x 99 um. The planned outline of about
+150 x 105 um (15,750 um\ :sup:`2`) leaves room beyond that for the pins, the macro halos and the
+error of the estimate.
+
+At the first synthesis count of 29,791 cells the standard cells take about 29,791 x 0.135 =
+4,022 um\ :sup:`2`, the total is 8,235 um\ :sup:`2` and the core at 53% is about
+15,540 um\ :sup:`2`, or 149 x 104 um at 10:7. The planned outline then holds the core with about
+1% to spare and no room for halos or repair buffers, so the flow's outline is set from the
+synthesized area and is slightly larger.
+
+The eight SRAMs sit in two rows, links 0 and 1 along the north edge and links 2 and 3 along the
+south edge, flush with the core edge. The macros keep their upright orientation, 42 um tall, with
+pins on one long side. Each link's 256x64 is mirrored so that its pin side faces the pin side of
+the link's 256x32 across one shared channel. A pair is 16.72 + 8.36 = 25.1 um of macro plus a
+channel of about 6 um, and a row of two pairs with a gap of 5 um is about 67 um wide. The rows lie
+in the middle of their edges, leaving about 40 um at each end for the logic and the pins. Between
+the rows 99 - 2 x 42 = 15 um of the core remains.
+
+The crossbar pins are on the west edge, the link pins on the east edge, and the clock, reset, scan,
+configuration and status pins on the north edge. All four copies are placed unmirrored, so every
+copy has the same pin sides.
+
+Top
+---
+
+The top is a 2:1 rectangle. Its height comes from the partition array, which is 2 x 105 + 10 =
+220 um tall and 2 x 150 + 10 = 310 um wide with 10 um channels. Margins of 12.5 um along the north
+and south edges give 245 um, so the top is about 490 x 245 um (120,050 um\ :sup:`2`). Data flows
+from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (west to east)
+     - Width (um)
+     - Contents
+   * - west edge
+     - 12
+     - queue-manager port logic and its port registers
+   * - first strip pair
+     - 58.7
+     - two 2048x39 strips (20.33 each) facing a column of bank logic (18)
+   * - second strip pair
+     - 58.7
+     - as the first
+   * - crossbar
+     - 28.6
+     - crossbar registers and arbiters
+   * - channel
+     - 10
+     - 
+   * - partition array
+     - 310
+     - link group 1 north-west, 0 north-east, 2 south-west, 3 south-east
+   * - east strip
+     - 12
+     - link-group port registers
+   * - total
+     - 490
+     - 
+
+The four 2048x39 strips (166.6 um tall, pins on one long side) stand upright, each pair mirrored
+so that both pin sides face the shared column of bank logic. The register block lies in the
+north-west above the strips, and the clock and register ports enter on the north edge.
+
+The top's own cells take about 31,100 x 0.135 = 4,200 um\ :sup:`2` at the first synthesis count
+(16,000 x 0.135 = 2,160 um\ :sup:`2` as planned), and the strips 4 x 20.33 x 166.6 =
+13,548 um\ :sup:`2`. Outside the partitions and strips about 43,500 um\ :sup:`2` remain, so the
+top's size is set by the partition array and by routing, not by its own cells.
+
+Partitions use M1 to M5, and the top routes over them on M6 and M7. The west column's link ports
+cross the east column to the east edge (link group 1 over 0, and 2 over 3), and the crossbar
+reaches the east column's west-edge pins over the west column. Over one partition this is at most
+147 link nets or 72 crossbar nets on M6, against 105 / 0.064 = 1,640 M6 tracks.
+
+Pins
+----
+
+Pin counts follow from the port widths. The check takes a pin every four tracks: 0.192 um on
+M4 and M5 in the partition, and 0.256 um on M6 and M7 at the top, which is the coarser case.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length needed (um)
+     - Edge free (um)
+   * - west
+     - ``xb_in_*`` (34), ``xb_in_credit_*`` (5), ``xb_out_*`` (33)
+     - 72
+     - 13.8
+     - 105
+   * - east
+     - ``lg_tx_*`` (73), ``lg_rx_*`` (73), ``lg_ready``
+     - 147
+     - 28.2
+     - 105
+   * - north
+     - clock and reset (2), scan (9), ``cfg_*`` (27), ``sts_*`` (28)
+     - 66
+     - 12.7
+     - about 80 beside the SRAM row
+   * - south
+     - none
+     - 0
+     - 
+     - 
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length needed (um)
+     - Edge free (um)
+   * - west
+     - ``qm_upd_*`` (50), ``qm_gnt_*`` (50)
+     - 100
+     - 25.6
+     - 245
+   * - east
+     - ``lg0_*`` to ``lg3_*``, 147 each, 0 to 3 from north to south
+     - 588
+     - 37.6 for each group
+     - 61 for each group
+   * - north
+     - clocks and resets (4), register port (79), scan (41)
+     - 124
+     - 31.7
+     - 490
+   * - south, ECO only
+     - ``lg3_*`` moved to the east half
+     - 147
+     - 37.6
+     - 245
+
+Every edge has room to spare, so the flow can spread the pins beyond the minimum spacing.
+
+
+Clock tree
+==========
+
+Insertion delay is at most 595 ps from the block's clock pin to every flop and SRAM clock pin,
+and skew at most 100 ps, across the hierarchy. Both are the specification's limits and balance
+the engine with the scheduler and framer neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+   * - top clock pin to each partition's clock pin
+     - 270
+   * - partition clock pin to every leaf
+     - 300
+   * - total of the two
+     - 570
+   * - clock port driver and margin
+     - 25
+   * - limit
+     - 595
+
+The top's own flops and its four SRAMs are balanced to the partitions' leaves. The partition's
+tree is built to a skew of at most 50 ps, which leaves 50 ps for the differences in arrival at the
+four partition clock pins and at the top's own leaves. The 36 SRAM clock pins are taken off the
+macro tree and hung on the register tree, so that they are held to the same insertion delay and
+skew as the flops. The ECO keeps the tree as it is, so insertion delay and
+skew are unchanged by it.
+
+
+Power grid and IR drop
+======================
+
+The static IR-drop limit is 3% of the supply on each rail. Because the drops of the two levels
+add, it is shared as 2.0% for the top and 1.0% inside the partition, that is 14 mV and 7 mV at the
+typical corner's 0.7 V.
+
+The partition's grid has M1 and M2 rails, M4 and M5 straps and its supply pins on M5. The top's
+grid joins the partitions' M5 pins from M6, and M8 and M9 carry the main mesh, fed at a bump
+pattern stated in the sign-off configuration. For the IR analysis each SRAM is given a fixed
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power (mW)
+     - Per partition (mW)
+     - Top (mW)
+   * - 256x64
+     - 4
+     - 16
+     - 
+   * - 256x32
+     - 3
+     - 12
+     - 
+   * - 2048x39
+     - 9
+     - 
+     - 36
+
+Standard-cell power comes from the workload run's activity.
+
+
+Threshold voltages
+==================
+
+Cells are RVT first, with LVT where timing needs it. SLVT is used for at most 32% of the cells at
+each level.
+
+
+ECO, designed in
+================
+
+After the base revision signs off, a second revision is delivered that tightens the
+queue-manager budgets both ways and the framer output budgets, and moves link group 3's ports
+from the east edge to the east half of the south edge. The RTL does not change. The partition
+databases, the clock tree, the SRAM placement and every other pin are frozen, and at most 3% of
+the top's instances may be added, resized or moved. The base is built for that revision as
+follows.
+
+* All 147 ``lg3_*`` ports move, ``lg3_ready`` included, because they form one framer interface.
+* Link group 3 sits in the south-east corner, next to its new pin positions. The moved nets run
+  south over link group 3 on M7 and along the south band on M6.
+* The queue-manager and link-group-3 port registers sit at their pins. They keep at least 120 ps
+  of slack at the base, which covers the tightening of 112 ps (556 - 444) on the queue-manager
+  ports and 111 ps (533 - 422) on the framer outputs.
+* The east strip beside link group 3 and a band along the east half of the south edge are kept
+  free of other top routing for the moved ports. Link group 2's ports still cross link group 3,
+  in both revisions.
+* The partition's own port budgets cover the longest wire between a partition pin and the top
+  register that it meets in either revision, so one partition database serves both.
+
+Partition port budgets
+----------------------
+
+Every functional partition port meets a top register through a wire across the top, either a
+top port register or a register of the crossbar or register block. The longest such wire comes
+with the ECO, where link group 3's port registers follow its pins to the east half of the south
+edge, up to about 260 um from the partition's pins. The base's longest wire, from the crossbar to
+the east column's west-edge pins, is shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path outside the partition
+     - Input (ps)
+     - Output (ps)
+   * - top register clock to output
+     - 60
+     - 
+   * - 260 um on M6 and M7 with two ``BUFx4`` repeaters, slow corner
+     - 150
+     - 150
+   * - top register setup
+     - 
+     - 35
+   * - clock skew between the levels
+     - 100
+     - 100
+   * - total
+     - 310
+     - 285
+
+Inside the partition a port register sits within 150 um of its pin, which needs at most 160 ps
+with the clock to output. Both sides fit in one period less the uncertainty (1,078 ps), so the
+budget is half the period, 555 ps of input and output delay on every functional port, which
+leaves each side more than 200 ps of margin. The base top's budgets are looser than the ECO's, so
+the same partition database serves both revisions.
+
+Instance budget
+---------------
+
+The top has about 31,100 instances of its own at the first synthesis count, so 3% allows about
+930 changes (480 at the planned 16,000). Moving link group 3's port registers and their buffers
+changes about 2 x 147 = 294 instances, which leaves about 630 for resizing on the tightened
+queue-manager and framer paths.

@@ -1,0 +1,175 @@
+============================
+rtx engine verification plan
+============================
+
+The engine is verified at four levels: a self-checking top-level testbench written from the
+specification, Murphi models of the link protocol and of the pipelines that read state and write
+it later, a few scripts of the project's own, and the sign-off command at each level. Results are
+recorded in ``runs/`` and in the README.
+
+
+Testbench
+=========
+
+The testbench ``rtx_tb`` instantiates ``rtx_top`` as ``dut`` and is written from the
+specification and the interface manual, not from the RTL, by someone other than the RTL's author.
+It drives the ports only and does not reach inside the design. A reference model of the bank
+operations predicts the state of every queue. Each of the 16 links has a behavioural far end that
+keeps its own state across the design's resets, runs the full link protocol with its own window,
+acks, NACKs, replays and link-init, and can lose or delay cells in either direction.
+
+The scoreboard checks at least the following:
+
+* every request and grant cell caused by the queue manager reaches the far end exactly once per
+  sequence number, with the amount that the model predicts,
+* every grant sent by a far end and acknowledged by the design appears once on ``qm_gnt`` with
+  the model's queue, amount and balance,
+* register reads return the written or reset values, and counters the events that the bench
+  caused,
+* the port rules of the interface manual, including credits, ready after reset and the transfers
+  around each reset.
+
+The partition is tested where it stands, through the top. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL`` and a reason. The runs are at most twelve, under 40 seconds together, because gate
+simulation and mutants repeat them. A run is named by its ``test`` argument, and ``loss`` runs
+twice, once with seed 1 and a sweep round and once with seed 2 and no round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained traffic on every port, the throughput figures of the specification, section
+       Throughput, a sweep round with updates placed on the sweep's slot, every resync of the
+       round sent, skipped or voided, and the activity for power
+   * - ``loss``
+     - random loss both ways with NACKs, timeouts and replays, with an exact scoreboard, and with
+       a round the ``sweep_cycles`` figure under loss
+   * - ``latency``
+     - NACK at the RX pin to the replayed cell at the TX pin (``nack_replay_cycles``), busy
+       back-off, timeouts, window slots retired and reused while their timeouts are in flight,
+       ack merging, and a TX port kept busy by all three classes
+   * - ``backpressure``
+     - gaps on ``qm_upd_valid``, framer credits and ``qm_gnt_ready`` withheld, a full window on
+       one link, sequence wrap past 4,095, the retry limit, replays of a failed link at least
+       ``8 * TIMEOUT`` apart, discards for the failed link and its recovery
+   * - ``core_reset``
+     - a core reset alone in mid-traffic, transfers offered around assertion and release, an
+       access on every port in the first cycle after the reset ends, a register write held
+       across the reset, link realignment
+   * - ``reg_reset``
+     - a register reset alone in mid-traffic, the core domain running throughout
+   * - ``registers``
+     - the register map, read-clear counters and the events that they count, ``sweep_rounds``
+       counted when a round ends
+   * - ``held_acks``
+     - one link's acks held while the other links, the update port and the sweep run, with
+       grants deferred and resyncs skipped for the held link
+   * - ``busy``
+     - ``qm_gnt_ready`` low for 10,000 cycles, busy NACKs, and no entry at its retry limit
+   * - ``protocol``
+     - the resync rule at the engine's RX side, far-end link-init with cells unacknowledged,
+       link-init after an ack map, and stale init replies
+
+A parity error cannot be caused from the ports, so the testbench does not reach the parity
+check. ``WINDOW_ENTRIES`` cannot be overridden in the bench, so every run uses the package's value
+of 160, which does not divide the sequence space of 4,096. Other sizes in the accepted range are
+not simulated.
+
+
+Protocol models
+===============
+
+The link protocol is model-checked in Murphi at the smallest sizes at which requests collide.
+``make model`` builds and runs both models outside CI, and each run must finish within five
+minutes. The models found six faults in the rules as first written (specification, section
+Model findings). Each model keeps a constant per rule change, and the runs have all of them
+switched on, so the models check the proposed rules. Two of them are not fully built in the RTL
+(F1 and F2), so the models' verdict does not extend to the resync rule as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Scope
+     - Properties
+   * - message model
+     - two ends of one link, lossy channels that keep order, a window of 3 in a sequence space
+       of 8, acks with a map of 2 bits, plain and busy NACKs, timeout, replay, link-init after a
+       reset of either end, resyncs of one queue's counter
+     - ownership (an entry retires only when the receiver holds it), data (each sequenced cell is
+       applied exactly once, and what a reset may lose or repeat is bounded), order (a resync is
+       applied only after every earlier cell of its sender), deadlock
+   * - cycle model
+     - the window-slot pipeline (retire, slot reuse under a replay in flight, timeout and NACK in
+       one cycle) and the bank's read-modify-write pipeline (bypass, sweep slot, slipped write)
+     - every read, live or sweep, sees every earlier write, and no write is lost
+
+A message that a state does not expect is an error in the message model. Each model states in its
+own header what it leaves out, to keep its run within five minutes:
+
+* The message model has one queue, requested at one end and granted at the other, with two
+  requests and one queue-manager credit, so the numbers wrap once and the window never fills. One
+  start state has traffic with one sweep read and no reset over channels two cells deep, the
+  other one reset of either end and no sweep read over channels one cell deep. A timeout fires
+  only while no copy of its cell is in flight. The retry limit is not modelled, because reaching
+  it changes no protocol state, nor are the discards for a failed link, framer credits, the
+  sweep's epoch test and parity. The queues to and from the bank hold one entry each and the
+  busy NACK queue one number.
+* The cycle model has three window slots with sequence numbers modulo 8, acks, NACKs and timer
+  verdicts of any legal value, one timer flag in flight and a TX port that never refuses a
+  replay. Its bank has three queues, counters modulo 4, and every live update adds one. The
+  sweep's slot comes every 4 cycles instead of every 16, which keeps its alternation between
+  read and write cycles.
+
+Each counterexample that the RTL closes has a directed case: F3 in ``protocol``, F4 and F5 in
+``latency`` and F6 in ``workload``. F1 and the open half of F2 have none.
+
+
+Own checks
+==========
+
+These cover the targets that the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+   * - scan shift simulation through every chain
+     - 20 chains at the top, 4 in the partition, each shifts a pattern end to end
+   * - four-state simulation in Icarus
+     - no control output is unknown after reset
+   * - flat timing across the hierarchy
+     - insertion delay and skew within the specification's limits of 595 ps and 100 ps, and
+       the split between the levels
+   * - threshold-voltage mix
+     - SLVT at most 32% of the cells at each level
+   * - placed design against the floorplan, in CI
+     - utilization, aspect ratio, channel widths, keep-outs, pin sides, macro orientation, scan
+       chains and routing layers
+   * - ECO disturbance
+     - at most 3% of the top's instances added, resized or moved, reported against that limit
+   * - ECO clock tree
+     - insertion delay and skew unchanged from the base
+
+Each check fails when its input is missing, and each miss is listed as pending with its figure
+until it passes.
+
+
+Sign-off
+========
+
+The sign-off command runs from the configurations in ``signoff/``, one for the partition, one for
+the top and one for the ECO revision, which has a ``[frozen]`` table and its own port budgets.
+It checks the bench on the RTL and the netlists, coverage, mutants, equivalence, clock-domain
+crossings, timing in every mode at the slow and fast corners, port budgets, electrical rules,
+placement, routing, the power grid, IR drop, DRC and LVS.
+
+On every landing CI runs ``signoff run`` with ``--only lock,design,bench``, adds mutants once the
+testbench passes and coverage from RTL freeze on, runs the partition's flow through global
+placement and ``signoff run --early`` at every level, and runs the floorplan check. ``make signoff``
+rebuilds every level of both revisions from a clean checkout and runs the command and the own
+checks. The design is signed off when one such run gives ``SIGNOFF PASS`` at every level and the
+own checks pass.
