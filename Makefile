@@ -1,0 +1,27 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+JOBS ?= 8
+
+.PHONY: all ci bench mutants model clean
+
+all: ci
+
+# the test command: function checks, mutants, the partition's flow through global placement and
+# the early constraint checks of both levels
+ci:
+	bash scripts/ci.sh
+
+# function checks of both levels
+bench:
+	signoff run signoff/rtx_top.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/check/top-bench
+	signoff run signoff/rtx_link_group.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/check/group-bench
+
+mutants:
+	signoff run signoff/rtx_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/check/top-mutants
+	signoff run signoff/rtx_link_group.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/check/group-mutants
+
+-include model/model.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/rtx_link_group $(BUILD)/rtx_top $(BUILD)/check

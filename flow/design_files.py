@@ -1,0 +1,5 @@
+#!/usr/bin/env python3
+import json
+import sys
+
+print(" ".join(json.load(open(sys.argv[1]))["files"]))

@@ -1,0 +1,61 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_VARIANT ?= base
+
+# The thread count is pinned, so that a run repeats exactly.
+FLOW_CORES := 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 is
+# barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+flow_build = $(FLOW_ROOT)/build/$(1)/$(FLOW_VARIANT)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(call flow_build,$(1)) \
+	RESULTS_DIR=$(call flow_build,$(1))/results \
+	LOG_DIR=$(call flow_build,$(1))/logs \
+	REPORTS_DIR=$(call flow_build,$(1))/reports \
+	OBJECTS_DIR=$(call flow_build,$(1))/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	RTX_GROUP_VARIANT=$(FLOW_VARIANT)
+
+.PHONY: group-gp group-place group-views top-gp top-place flow-images flow-check flow-early
+
+# partition
+group-gp:
+	$(call orfs,rtx_link_group) $(call flow_build,rtx_link_group)/results/3_3_place_gp.odb
+
+group-place:
+	$(call orfs,rtx_link_group) place
+
+# timing views of the placed partition, one corner a session, and its abstract
+group-views: group-place
+	$(call orfs,rtx_link_group) RTX_VIEW_CORNER=slow RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$(call orfs,rtx_link_group) RTX_VIEW_CORNER=fast RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(call orfs,rtx_link_group) RTX_VIEW_CORNER=typical RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typical run
+
+# top, on the partition's views of the same variant
+top-gp: group-views
+	$(call orfs,rtx_top) $(call flow_build,rtx_top)/results/3_3_place_gp.odb
+
+top-place: group-views
+	$(call orfs,rtx_top) place
+
+# pictures of the placed levels, in each build's reports folder
+flow-images:
+	$(call orfs,rtx_link_group) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/place_image.tcl RUN_LOG_NAME_STEM=place_image run
+	$(call orfs,rtx_top) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/place_image.tcl RUN_LOG_NAME_STEM=place_image run
+
+flow-check:
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py rtx_link_group $(call flow_build,rtx_link_group)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py rtx_top $(call flow_build,rtx_top)
+
+flow-early:
+	signoff run signoff/rtx_link_group.toml --early $(call flow_build,rtx_link_group)/results/3_place.odb --out build/early/rtx_link_group
+	signoff run signoff/rtx_top.toml -D group=$(FLOW_VARIANT) --early $(call flow_build,rtx_top)/results/3_place.odb --out build/early/rtx_top
+
+top-synth: group-views
+	$(call orfs,rtx_top) synth

@@ -1,0 +1,53 @@
+export DESIGN_NAME = rtx_link_group
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(FLOW_DIR)/design_files.py $(PROJECT_ROOT)/designs/rtx_link_group.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rtx_link_group.sdc
+export RTX_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+
+# floorplan
+# The core holds the eight RAMs (4,213 um2) and about 4,500 um2 of placed cells at 53%.
+export DIE_AREA = 0 0 160.92 108.0
+export CORE_AREA = 2.16 2.16 158.76 105.84
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/group_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/scripts/group_pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/group_pins.tcl
+export PLACE_DENSITY = 0.62
+export RTX_SCAN_CHAINS = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export HOLD_SLACK_MARGIN = 20

@@ -1,0 +1,52 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+
+# The channel between a pair's pin edges holds both RAMs' address, data and hold buffers.
+set channel 12.96
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {u_(cell|meta)_ram(\d)} [$inst getName] -> kind link]} {
+    utl::error FLW 901 "unexpected macro [$inst getName]"
+  }
+  set rams($kind,$link) $inst
+}
+
+# One pair per link, links 0 and 1 flush with the north edge and 2 and 3 with the south edge,
+# the 256x64 mirrored so that its pins face the 256x32's. The core's edges lie on multiples of
+# 2.16 um, where rows and the RAMs' M4 pin tracks meet, so a RAM flush with an edge stays on track.
+foreach link {0 1 2 3} {
+  foreach kind {cell meta} {
+    if {![info exists rams($kind,$link)]} {
+      utl::error FLW 902 "no $kind RAM found for link $link"
+    }
+  }
+  set cell_ram $rams(cell,$link)
+  set meta_ram $rams(meta,$link)
+  set cell_width [expr {[[$cell_ram getMaster] getWidth] / double($dbu)}]
+  set meta_width [expr {[[$meta_ram getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$cell_ram getMaster] getHeight] / double($dbu)}]
+  set pair_width [expr {$cell_width + $channel + $meta_width}]
+
+  set column [expr {$link % 2}]
+  set centre [expr {$core_left + ($column + 0.5) * $core_width / 2.0}]
+  set site 0.054
+  set left [expr {round(($centre - $pair_width / 2.0) / $site) * $site}]
+  set meta_left [expr {round(($left + $cell_width + $channel) / $site) * $site}]
+  if {$link < 2} {
+    set bottom [expr {$core_top - $height}]
+  } else {
+    set bottom $core_bottom
+  }
+
+  place_macro -macro_name [$cell_ram getName] -location [list $left $bottom] -orientation MY
+  place_macro -macro_name [$meta_ram getName] -location [list $meta_left $bottom] -orientation R0
+}

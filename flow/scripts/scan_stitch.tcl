@@ -1,0 +1,191 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set source [$driver getInst]
+    set next ""
+    foreach term [$source getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set next $term
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net [$next getNet]
+  }
+  utl::error FLW 921 "no clock port found for [[$iterm getInst] getName]"
+}
+
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_buffer {block master name input output} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# A tie cell, or a buffer behind one, drives each scan output in the RTL. Both go once the chain
+# takes the port over.
+proc scan_remove_driver {term} {
+  set inst [$term getInst]
+  $term disconnect
+  set inputs {}
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return
+    }
+    if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+      lappend inputs [$other getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+      foreach other [$net getITerms] {
+        scan_remove_driver $other
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Synthesis names the second stage after the synchroniser's output, so it is found as the flop
+# whose D the first stage drives, directly or through an inverter.
+proc scan_second_stage {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(INV|BUF)} $master] && $pin eq "A" && [llength $nets] < 4} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# flops by clock, with synchroniser pairs kept together
+array unset flops
+array unset second_stage
+array unset paired
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match *sync_stage1* $name]} {
+    set partner [scan_second_stage $inst]
+    if {$partner eq ""} {
+      utl::error FLW 922 "no second stage found for $name"
+    }
+    set second_stage($name) $partner
+    set paired([$partner getName]) 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [info exists paired([$inst getName])]} {
+    continue
+  }
+  lappend flops([scan_clock_port [$inst findITerm CLK]]) $inst
+}
+
+# RTX_SCAN_CHAINS lists INDEX:CLOCK for each chain
+set chains_of {}
+foreach entry $::env(RTX_SCAN_CHAINS) {
+  lassign [split $entry :] index clock
+  dict lappend chains_of $clock $index
+}
+
+# A clock's flops are split into one vertical strip per chain, and each chain runs down the west
+# half of its strip and back up the east half, so that both its ends lie near the north edge. A
+# synchroniser's second stage always follows its first, so that the first feeds nothing else.
+dict for {clock indices} $chains_of {
+  if {![info exists flops($clock)]} {
+    utl::error FLW 923 "no flops on $clock for chains $indices"
+  }
+  set members [lsort -integer -index 1 [lmap inst $flops($clock) { list $inst {*}[scan_centre $inst] }]]
+  set count [llength $indices]
+  set total [llength $members]
+
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set index [lindex $indices $strip]
+    set first [expr {$strip * $total / $count}]
+    set last [expr {($strip + 1) * $total / $count - 1}]
+    set part [lrange $members $first $last]
+    set half [expr {[llength $part] / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
+    set up [lsort -integer -index 2 [lrange $part $half end]]
+
+    set order {}
+    foreach member [concat $down $up] {
+      set inst [lindex $member 0]
+      lappend order $inst
+      if {[info exists second_stage([$inst getName])]} {
+        lappend order $second_stage([$inst getName])
+      }
+    }
+
+    # scan_in port to the first flop
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      utl::error FLW 924 "no scan ports for chain $index"
+    }
+    set in_net [$in_port getNet]
+    set head [odb::dbNet_create $block "scan_chain${index}_in"]
+    set buffer [scan_buffer $block $buffer_master "scan_in${index}_buffer" $in_net $head]
+    $buffer setLocation {*}[scan_centre [lindex $order 0]]
+    $buffer setPlacementStatus PLACED
+
+    set previous $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${index}_[$inst getId]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # last flop to scan_out, whose RTL driver is a tie cell
+    set out_net [$out_port getNet]
+    foreach term [$out_net getITerms] {
+      scan_remove_driver $term
+    }
+    set buffer [scan_buffer $block $buffer_master "scan_out${index}_buffer" $previous $out_net]
+    $buffer setLocation {*}[scan_centre [lindex $order end]]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 925 "scan chain $index on $clock: [llength $order] flops"
+  }
+}
+
+# supplies of the new buffers
+global_connect

@@ -1,0 +1,18 @@
+# Beside link group 3's pins and along the east half of the south edge the global router keeps a
+# fifth of each layer's tracks. Other top nets then stay clear of the room that the revised top
+# needs for link group 3's moved ports.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set group3 [[$block findInst u_link_group3] getBBox]
+set column_left [expr {[$core xMax] - round(5.4 * $dbu)}]
+
+set strip [list [$group3 xMax] [$core yMin] $column_left [expr {[$die yMin] + [$die dy] / 4}]]
+set band [list [expr {[$die xMin] + [$die dx] / 2}] [$core yMin] $column_left [$group3 yMin]]
+foreach region [list $strip $band] {
+  set microns [lmap value $region { expr {$value / double($dbu)} }]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_region_adjustment $microns -layer $layer -adjustment 0.8
+  }
+}
