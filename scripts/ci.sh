@@ -27,14 +27,15 @@ function_lane() {
   step group-function signoff run signoff/rtx_link_group.toml --only lock,design,bench,mutants -j 6 --out "$results/group-function"
 }
 
-# the partition through global placement, held to its floorplan; the top synthesised on the
-# partition's views for its early constraint check
+# the partition through global placement and its early check; then through detailed placement
+# for its views, on which the top is synthesised, and for the floorplan check, which needs legal
+# placement to judge macro halos
 flow_lane() {
   local group=build/rtx_link_group/base
   step group-global-place make -f flow/flow.mk group-gp
-  step group-floorplan python3 scripts/check_floorplan.py rtx_link_group "$group" "$group/results/3_3_place_gp.odb"
   step group-early signoff run signoff/rtx_link_group.toml --early "$group/results/3_3_place_gp.odb" --out "$results/group-early"
   step top-synthesis make -f flow/flow.mk top-synth
+  step group-floorplan python3 scripts/check_floorplan.py rtx_link_group "$group" "$group/results/3_place.odb"
   step top-early signoff run signoff/rtx_top.toml --early build/rtx_top/base/results/1_2_yosys.v --out "$results/top-early"
 }
 

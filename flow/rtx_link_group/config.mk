@@ -29,9 +29,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 
 # floorplan
-# The core holds the eight RAMs (4,213 um2) and about 4,500 um2 of placed cells at 53%.
-export DIE_AREA = 0 0 160.92 108.0
-export CORE_AREA = 2.16 2.16 158.76 105.84
+# The core holds the eight RAMs (4,213 um2) and about 4,040 um2 of placed cells at 53%.
+export DIE_AREA = 0 0 154.44 108.0
+export CORE_AREA = 2.16 2.16 152.28 105.84
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

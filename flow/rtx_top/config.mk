@@ -55,6 +55,10 @@ export RTX_FENCED_PORTS = lg3_*
 export RTX_SCAN_CHAINS = 16:core_clk 17:core_clk 18:core_clk 19:reg_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/fence_join.tcl
+# Repair buffers on long top nets can land over a partition, further from a free row than the
+# placer's default reach of 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
