@@ -1116,7 +1116,9 @@ At the first synthesis count of 29,791 cells the standard cells take about 29,79
 4,022 um\ :sup:`2`, the total is 8,235 um\ :sup:`2` and the core at 53% is about
 15,540 um\ :sup:`2`, or 149 x 104 um at 10:7. The planned outline then holds the core with about
 1% to spare and no room for halos or repair buffers, so the flow's outline is set from the
-synthesized area and is slightly larger.
+synthesized area and is slightly larger: a die of 154.44 x 108.0 um with a core of
+150.12 x 103.68 um, which the placed partition fills to 53.2%. The top's die is
+514.08 x 257.04 um, 2:1, sized on that partition outline.
 
 The eight SRAMs sit in two rows, links 0 and 1 along the north edge and links 2 and 3 along the
 south edge, flush with the core edge. The macros keep their upright orientation, 42 um tall, with
