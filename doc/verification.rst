@@ -78,6 +78,14 @@ of 160, which does not divide the sequence space of 4,096. Other sizes in the ac
 not simulated.
 
 
+Directed cases were added to the runs for mutants that the first draw left alive: in ``latency``,
+a lost window head whose followers are acked only by the ack map, and the retry limit behind
+acks; in ``protocol``, the last framer credit, a held NACK, wide amounts, the resync rule on more
+links, a far-end restart past a gap and a full window with cells queued; in ``registers``, voided
+resyncs and a quiet link that must send all of its resyncs; in ``core_reset``, a lost link-init
+request that must be repeated within ``TIMEOUT`` + 32 cycles. Every run also holds the far end to
+one gap NACK for each expected number.
+
 Protocol models
 ===============
 

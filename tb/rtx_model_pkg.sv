@@ -321,6 +321,8 @@ package rtx_model_pkg;
     seq_t last_init_seq;
     int new_since_init;
     int pin_epoch;
+    bit gap_nack_armed;
+    seq_t gap_nack_seq;
 
     // scoreboard events
     delivery_t delivered [$];
@@ -380,6 +382,8 @@ package rtx_model_pkg;
       last_init_seq = '0;
       new_since_init = 0;
       pin_epoch = 0;
+      gap_nack_armed = 0;
+      gap_nack_seq = '0;
       inits_seen = 0;
     endfunction
 
@@ -420,6 +424,7 @@ package rtx_model_pkg;
       int distance;
       kind = cell_kind(cell_value);
       s = cell_seq(cell_value);
+      gap_nack_rule(cell_value, now);
       if (kind == KIND_INIT && !cell_flag(cell_value)) begin
         if (started && reset_epoch == pin_epoch && new_since_init > 0 && !engine_waiting(now)) begin
           mismatch($sformatf("%s: link-init request after %0d new cells without a reset (cycle %0d)", name(), new_since_init, now));
@@ -468,6 +473,24 @@ package rtx_model_pkg;
         if (seq_diff(next_seq, cell_peer(cell_value)) > 2 * WINDOW) begin
           mismatch($sformatf("%s: resync peer_expected %0d not within the far end's numbers up to %0d (cycle %0d)", name(), cell_peer(cell_value), next_seq, now));
         end
+      end
+    endfunction
+
+    // one gap NACK for each value of the expected number, so two NACKs for one number need an
+    // ack of another base or a link-init between them
+    function void gap_nack_rule(cell_t cell_value, longint now);
+      logic [2:0] kind;
+      seq_t s;
+      kind = cell_kind(cell_value);
+      s = cell_seq(cell_value);
+      if (kind == KIND_NACK && !cell_flag(cell_value)) begin
+        if (gap_nack_armed && s == gap_nack_seq) begin
+          mismatch($sformatf("%s: second gap NACK for %0d with no ack of a later base between (cycle %0d)", name(), s, now));
+        end
+        gap_nack_armed = 1;
+        gap_nack_seq = s;
+      end else if ((kind == KIND_ACK && s != gap_nack_seq) || kind == KIND_INIT) begin
+        gap_nack_armed = 0;
       end
     endfunction
 
@@ -687,6 +710,7 @@ package rtx_model_pkg;
       end else if (kind == KIND_NACK) begin
         if (seq_diff(pin_next, s) <= WINDOW && s != pin_next) replay_owed[s]++;
       end else if (kind == KIND_INIT && !cell_flag(cell_value)) begin
+        gap_nack_armed = 0;
         for (seq_t t = engine_head; t != pin_next; t++) replay_owed[t]++;
       end else if (kind == KIND_INIT && cell_flag(cell_value)) begin
         reply_delivered = 1;

@@ -11,6 +11,8 @@ module rtx_tb;
   localparam int NACK_REPLAY_CYCLES = 10;
   localparam int QUIET_CYCLES = 3000;
   localparam int RESYNC_SPACING = 30000;
+  localparam int LOST_HEAD_CELLS = 40;
+  localparam int VOID_SPACING = 12;
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -183,6 +185,16 @@ module rtx_tb;
   bit saturate;
   bit discard_link [LINKS];
 
+  // cells of the engine lost on purpose on the way to the far end
+  bit drop_seq [LINKS][int];
+  bit drop_init [LINKS];
+  longint init_dropped_at [LINKS];
+
+  // a link whose resyncs must all be void
+  int void_link;
+  longint void_from;
+  longint void_to;
+
   // queue-manager driver
   logic [47:0] upd_script [$];
   logic [47:0] upd_current;
@@ -247,6 +259,7 @@ module rtx_tb;
   longint tx_cells_link [LINKS];
   longint busy_nacks_seen;
   longint tx_replays_seen [LINKS];
+  longint resyncs_sent [LINKS];
   longint new_cell_at [LINKS];
 
   // one sequence number watched per link, with its times at the TX pin and the NACKs' at the RX pin
@@ -506,6 +519,10 @@ module rtx_tb;
       error_at($sformatf("queue %0d resynced twice within %0d cycles", queue, now - last_resync_at[queue]));
     end
     last_resync_at[queue] = now;
+    resyncs_sent[link]++;
+    if (link == void_link && now >= void_from && now <= void_to) begin
+      error_at($sformatf("link %0d: resync of queue %0d sent while the link accepts a grant every %0d cycles", link, queue, VOID_SPACING));
+    end
     if (resync_audit) begin
       if (resync_seen_round[queue]) error_at($sformatf("queue %0d resynced twice in one round", queue));
       resync_seen_round[queue] = 1;
@@ -778,6 +795,20 @@ module rtx_tb;
         if (watch_armed[link] && (kind == KIND_REQUEST || kind == KIND_GRANT) && cell_seq(cell_value) == watch_seq[link]) watch_tx[link].push_back(now);
         if (watch_armed[link] && kind == KIND_ACK) ack_bases[link].push_back(cell_seq(cell_value));
         if (trace_link == link) $display("trace %0d link %0d from engine %h", now, link, cell_value);
+        if ((kind == KIND_REQUEST || kind == KIND_GRANT) && drop_seq[link].exists(int'(cell_seq(cell_value)))) continue;
+        if (kind == KIND_INIT && !cell_flag(cell_value)) begin
+          if (init_dropped_at[link] != 0) begin
+            if (now - init_dropped_at[link] < timeout_setting || now - init_dropped_at[link] > timeout_setting + 32) begin
+              error_at($sformatf("link %0d: link-init request repeated %0d cycles after the lost one, TIMEOUT %0d", link, now - init_dropped_at[link], timeout_setting));
+            end
+            init_dropped_at[link] = 0;
+          end
+          if (drop_init[link]) begin
+            drop_init[link] = 0;
+            init_dropped_at[link] = now;
+            continue;
+          end
+        end
         if (loss_to_engine[link] > 0 && int'($urandom_range(999)) < loss_to_engine[link]) continue;
         begin
           transit_t item;
@@ -1780,6 +1811,98 @@ module rtx_tb;
                                         group, idle, first_cell));
       for (int l = 0; l < 4; l++) far[group * 4 + l].hold_acks = 0;
     end
+
+    // the head and its third follower lost, the others acknowledged by the ack map alone or not at all,
+    // so every entry that no ack names must time out on its own
+    phase = "lost head";
+    wait_all_quiet(3000);
+    begin
+      seq_t first [4];
+      longint sent_at [4][LOST_HEAD_CELLS];
+      longint deadline;
+      bit sending;
+      for (int l = 0; l < 4; l++) begin
+        int link;
+        link = 4 + l;
+        far[link].gap_nacks = 0;
+        first[l] = far[link].pin_next;
+        drop_seq[link][int'(first[l])] = 1;
+        drop_seq[link][int'(seq_t'(first[l] + 3))] = 1;
+        for (int n = 0; n < LOST_HEAD_CELLS; n++) push_update(OP_REQUEST, make_queue(n % 32, link, CLASS_GIVE, n % BANKS), 1 + n % 6);
+      end
+      wait_script();
+      deadline = now + 1000;
+      sending = 1;
+      while (sending && now < deadline) begin
+        @(posedge core_clk);
+        sending = 0;
+        for (int l = 0; l < 4; l++) if (far[4 + l].pin_next != seq_t'(first[l] + LOST_HEAD_CELLS)) sending = 1;
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int n = 0; n < LOST_HEAD_CELLS; n++) sent_at[l][n] = far[4 + l].timeout_base[seq_t'(first[l] + n)];
+      end
+      wait_cycles(timeout_cycles + 4 * WINDOW + 40);
+      for (int l = 0; l < 4; l++) begin
+        int link;
+        int missing;
+        seq_t first_missing;
+        link = 4 + l;
+        missing = 0;
+        first_missing = '0;
+        for (int n = 0; n < LOST_HEAD_CELLS; n++) begin
+          seq_t s;
+          s = seq_t'(first[l] + n);
+          if (n != 0 && n != 3 && n <= ACK_MAP) continue;
+          if (far[link].timeout_base[s] == sent_at[l][n]) begin
+            if (missing == 0) first_missing = s;
+            missing++;
+          end
+        end
+        if (missing != 0) begin
+          mismatch($sformatf("link %0d: %0d entries that no ack names, the first %0d, not replayed within %0d cycles of their send, TIMEOUT %0d",
+                             link, missing, first_missing, timeout_cycles + 4 * WINDOW + 40, timeout_cycles));
+        end
+        drop_seq[link].delete();
+        far[link].gap_nacks = 1;
+      end
+    end
+
+    // a lost head reaches the retry limit while the entries behind it, named by the ack map, never time out
+    phase = "retry limit behind acks";
+    wait_all_quiet(3000);
+    begin
+      int link;
+      longint deadline;
+      logic [31:0] data;
+      seq_t lost;
+      longint failures_before;
+      link = 14;
+      reg_write(RETRY_LIMIT, 32'd3);
+      read_counters();
+      failures_before = counter_total[LINK_FAILURES];
+      far[link].gap_nacks = 0;
+      lost = far[link].pin_next;
+      drop_seq[link][int'(lost)] = 1;
+      watch_seq[link] = lost;
+      watch_tx[link].delete();
+      watch_armed[link] = 1;
+      for (int n = 0; n < 5; n++) push_update(OP_REQUEST, make_queue(24 + n, link, CLASS_GIVE, n % BANKS), 2 + n);
+      wait_script();
+      deadline = now + 3 * (timeout_cycles + 4 * WINDOW + 40);
+      data = '0;
+      while (!data[link] && now < deadline) reg_read(LINK_FAILED, data);
+      if (!data[link]) mismatch($sformatf("link %0d not marked failed after %0d timeouts of its lost head, RETRY_LIMIT 3", link, watch_tx[link].size() - 1));
+      else if (watch_tx[link].size() < 4) mismatch($sformatf("link %0d marked failed after %0d timeouts of its lost head, RETRY_LIMIT 3", link, watch_tx[link].size() - 1));
+      drop_seq[link].delete();
+      watch_armed[link] = 0;
+      far[link].gap_nacks = 1;
+      far[link].push_raw(nack_cell(link % 4, lost, 0));
+      wait_link_quiet(link, 2000);
+      reg_write(RETRY_LIMIT, 32'd7);
+      read_counters();
+      if (counter_total[LINK_FAILURES] == failures_before) mismatch("link_failures did not count the failed link");
+      counter_total[LINK_FAILURES] = failures_before;
+    end
     drain(4000);
     finish_checks(1);
   endtask
@@ -1960,6 +2083,20 @@ module rtx_tb;
     wait_cycles(3000);
     drain(10000);
     finish_checks(1);
+
+    // the first link-init request after a reset lost on one link
+    phase = "core reset 3";
+    drop_init[7] = 1;
+    core_reset(30);
+    begin
+      longint deadline;
+      deadline = now + timeout_setting + 200;
+      while ((drop_init[7] || init_dropped_at[7] != 0) && now < deadline) @(posedge core_clk);
+      if (drop_init[7] || init_dropped_at[7] != 0) mismatch("link 7 did not repeat its lost link-init request");
+    end
+    wait_ready();
+    drain(4000);
+    finish_checks(1);
   endtask
 
   // register reset alone in mid traffic
@@ -2013,6 +2150,27 @@ module rtx_tb;
     finish_checks(1);
   endtask
 
+  // a link's request queues come up in a round as one block of 32 indices, placed by the link's
+  // reversed number, and the far end sends their grants from before the block to after it
+  task automatic void_grants(int link, longint round_start);
+    longint block_start;
+    block_start = round_start + 16 * bit_reverse11(link << 2);
+    while (now < block_start - 400) @(posedge core_clk);
+    void_link = link;
+    void_from = now + 5 * VOID_SPACING;
+    void_to = now + 1000000;
+    while (answers[link].size() > 0) begin
+      answer_t answer;
+      answer = answers[link].pop_front();
+      far[link].push_data(KIND_GRANT, answer.queue, answer.amount);
+      wait_cycles(VOID_SPACING);
+    end
+    void_to = now;
+    if (void_to < block_start + 16 * 32 + 64) mismatch($sformatf("link %0d: grants ended before the sweep passed its request queues", link));
+    wait_link_quiet(link, 2000);
+    void_link = -1;
+  endtask
+
   // register map, read-clear counters and the events that they count
   task automatic test_registers();
     logic [31:0] data;
@@ -2022,9 +2180,14 @@ module rtx_tb;
     longint replays_before;
     int link;
     int queue;
+    longint round_start;
+    longint resyncs_before;
+    int void_links [2];
     watchdog_cycles = 30000;
     start_up();
     answer_enable = 0;
+
+    void_links = '{6, 3};
 
     phase = "reset values";
     reg_expect(ID, 32'h5254_5801, "ID");
@@ -2173,8 +2336,28 @@ module rtx_tb;
     wait_script();
     expect_counter(BAD_OPS, issued, "bad_ops read while counting");
 
+    // words written before round 1: link 0's stay quiet, so every resync of theirs must be sent, while
+    // links 6 and 3 hold the far end's grants for their request queues until the sweep reaches them
     phase = "sweep status";
+    far[0].push_data(KIND_GRANT, make_queue(8, 0, CLASS_ASK, 0), 5);
+    pending_far[make_queue(8, 0, CLASS_ASK, 0)]++;
+    for (int n = 0; n < 32; n++) push_update(OP_REQUEST, make_queue(n / 4, 0, CLASS_ASK, n % 4), 1 + n % 5);
+    foreach (void_links[k]) begin
+      for (int n = 0; n < 4 * 32; n++) push_update(OP_REQUEST, make_queue(n / 4, void_links[k], CLASS_ASK, n % 4), 1 + n % 7);
+    end
+    wait_script();
+    begin
+      longint deadline;
+      deadline = now + 3000;
+      while ((answers[0].size() != 32 || answers[6].size() != 4 * 32 || answers[3].size() != 4 * 32) && now < deadline) @(posedge core_clk);
+      if (answers[0].size() != 32 || answers[6].size() != 4 * 32 || answers[3].size() != 4 * 32) begin
+        mismatch($sformatf("%0d, %0d and %0d requests reached the far ends of links 0, 6 and 3", answers[0].size(), answers[6].size(), answers[3].size()));
+      end
+    end
+    wait_cycles(100);
+    resyncs_before = resyncs_sent[0];
     reg_write(SWEEP_INTERVAL, 32'd100);
+    round_start = now;
     wait_cycles(40);
     reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 running");
     reg_write(SWEEP_INTERVAL, 32'd0);
@@ -2182,6 +2365,20 @@ module rtx_tb;
     expect_counter(SWEEP_ROUNDS, 0, "sweep_rounds while round 1 runs");
     wait_cycles(2000);
     reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 still running after SWEEP_INTERVAL 0");
+    if (resyncs_sent[0] - resyncs_before < 32) begin
+      mismatch($sformatf("link 0 sent %0d resyncs for the 32 words written before round 1, with no cell accepted since", resyncs_sent[0] - resyncs_before));
+    end
+
+    phase = "void resyncs";
+    foreach (void_links[k]) begin
+      read_counters();
+      counter_total[RESYNCS_DROPPED] = 0;
+      void_grants(void_links[k], round_start);
+      read_counters();
+      if (counter_total[RESYNCS_DROPPED] < 64) begin
+        mismatch($sformatf("only %0d resyncs voided or dropped while link %0d accepted grants", counter_total[RESYNCS_DROPPED], void_links[k]));
+      end
+    end
     drain(4000);
     finish_checks(1);
   endtask
@@ -2279,6 +2476,7 @@ module rtx_tb;
     int target;
     int other;
     seq_t head;
+    int init_links [3];
     watchdog_cycles = 20000;
     start_up();
     answer_enable = 0;
@@ -2400,6 +2598,156 @@ module rtx_tb;
       pending_far[make_queue(8, link, CLASS_ASK, n)]++;
     end
     wait_link_quiet(link, 2000);
+
+    // far-end link-init with a window long enough that every entry's replay shows
+    phase = "far-end init, long window";
+    init_links = '{13, 15, 6};
+    foreach (init_links[k]) begin
+      int count;
+      link = init_links[k];
+      wait_link_quiet(link, 2000);
+      far[link].hold_acks = 1;
+      head = far[link].pin_next;
+      count = 5;
+      while (((head + count) & 4) == 0) count++;
+      for (int n = 0; n < count; n++) push_update(OP_REQUEST, make_queue(12 + n, link, CLASS_GIVE, n % BANKS), 2 + n);
+      wait_script();
+      wait_cycles(60);
+      if (far[link].pin_next != seq_t'(head + count)) mismatch($sformatf("link %0d sent up to %0d, expected %0d", link, far[link].pin_next, seq_t'(head + count)));
+      far[link].hold_acks = 0;
+      far[link].ack_pending = 0;
+      far[link].start_init(seq_t'(far[link].next_seq + 200));
+      wait_cycles(150);
+      if (far[link].await_reply) mismatch($sformatf("link %0d: no reply to the far end's link-init", link));
+      if (far[link].repeat_from != head) mismatch($sformatf("link %0d: link-init reply names %0d, oldest unacknowledged is %0d", link, far[link].repeat_from, head));
+      if (far[link].expected != far[link].pin_next) begin
+        mismatch($sformatf("link %0d: after the far end's link-init it expects %0d, the engine has sent up to %0d (cycle %0d)",
+                           link, far[link].expected, far[link].pin_next, now));
+      end
+      wait_link_quiet(link, 3000);
+    end
+
+    // a cell waits for the framer's last credit, then a NACK waits behind a replay that has none
+    phase = "last credit";
+    link = 13;
+    begin
+      longint deadline;
+      deadline = now + 2000;
+      while (tx_credit_held[link] != FRAMER_DEPTH && now < deadline) @(posedge core_clk);
+      far[link].hold_acks = 1;
+      credit_hold[link] = 1;
+      head = far[link].pin_next;
+      for (int n = 0; n < FRAMER_DEPTH - 1; n++) push_update(OP_REQUEST, make_queue(20 + n, link, CLASS_GIVE, n % BANKS), 1 + n % 3);
+      wait_script();
+      wait_cycles(60);
+      if (tx_credit_held[link] != 1) mismatch($sformatf("link %0d holds %0d TX credits, expected 1", link, tx_credit_held[link]));
+      push_update(OP_REQUEST, make_queue(20, link, CLASS_GIVE, 3), 5);
+      wait_script();
+      deadline = now + 100;
+      while (far[link].pin_next != seq_t'(head + FRAMER_DEPTH) && now < deadline) @(posedge core_clk);
+      if (far[link].pin_next != seq_t'(head + FRAMER_DEPTH)) mismatch($sformatf("link %0d: a cell waited 100 cycles with one TX credit left", link));
+    end
+
+    phase = "held nack";
+    watch_seq[link] = seq_t'(head + 2);
+    watch_tx[link].delete();
+    watch_armed[link] = 1;
+    far[link].push_raw(nack_cell(link % 4, seq_t'(head + 1), 0));
+    far[link].push_raw(nack_cell(link % 4, seq_t'(head + 2), 0));
+    wait_cycles(30);
+    credit_hold[link] = 0;
+    wait_cycles(60);
+    if (watch_tx[link].size() != 1) mismatch($sformatf("link %0d: %0d replays of %0d for its NACK held behind a replay waiting for a credit", link, watch_tx[link].size(), seq_t'(head + 2)));
+    watch_armed[link] = 0;
+    far[link].hold_acks = 0;
+    wait_link_quiet(link, 2000);
+
+    // grant amounts with the high bits set, through every entry of the queue to the banks
+    phase = "wide amounts";
+    link = 14;
+    for (int n = 0; n < 10; n++) begin
+      int queue;
+      queue = make_queue(16 + n, link, CLASS_ASK, n % BANKS);
+      far[link].push_data(KIND_GRANT, queue, amount_t'(14'h0100 | (n << 9) | n));
+      pending_far[queue]++;
+    end
+    wait_link_quiet(link, 2000);
+
+    // resync rule on two more links, applied with both windows empty, and dropped while the
+    // receiver's own cell is unacknowledged
+    phase = "resync rule, more links";
+    read_counters();
+    counter_total[RESYNCS_DROPPED] = 0;
+    link = 7;
+    target = make_queue(1, link, CLASS_DIRECTED, 2);
+    push_update(OP_CREDIT, target, 500);
+    wait_script();
+    wait_link_quiet(link, 2000);
+    far[link].push_resync(target, 14'd7);
+    wait_cycles(60);
+    bank.rx_resync(target, 14'd7);
+    push_update(OP_CREDIT, target, 0);
+    wait_script();
+    wait_link_quiet(link, 2000);
+
+    link = 14;
+    target = make_queue(1, link, CLASS_DIRECTED, 2);
+    push_update(OP_CREDIT, target, 500);
+    wait_script();
+    wait_link_quiet(link, 2000);
+    far[link].hold_acks = 1;
+    push_update(OP_REQUEST, make_queue(3, link, CLASS_GIVE, 0), 2);
+    wait_script();
+    wait_cycles(40);
+    far[link].push_resync(target, 14'd30);
+    wait_cycles(60);
+    far[link].hold_acks = 0;
+    wait_link_quiet(link, 2000);
+    push_update(OP_CREDIT, target, 0);
+    wait_script();
+    wait_link_quiet(link, 2000);
+    expect_counter(RESYNCS_DROPPED, 1, "resyncs_dropped");
+
+    // a far-end cell received past a gap, then a far-end restart, whose numbering must not meet
+    // the received bitmap of the old one
+    phase = "far-end restart past a gap";
+    link = 13;
+    wait_link_quiet(link, 2000);
+    far[link].push_raw(data_cell(link % 4, KIND_REQUEST, seq_t'(far[link].next_seq + 1), make_queue(0, link, CLASS_SERVE, 0), 14'd0));
+    far[link].start_init(seq_t'(far[link].next_seq + 100));
+    wait_cycles(100);
+    if (far[link].await_reply) mismatch($sformatf("link %0d: no reply to the far end's link-init", link));
+    for (int n = 0; n < 4; n++) begin
+      far[link].push_data(KIND_GRANT, make_queue(26 + n, link, CLASS_ASK, n), 3 + n);
+      pending_far[make_queue(26 + n, link, CLASS_ASK, n)]++;
+    end
+    wait_link_quiet(link, 2000);
+
+    // a full window on a fourth link, reached with cells queued and framer credits returning one a
+    // cycle, so that a cell is ready in the cycle after the last free entry is taken
+    phase = "full window";
+    link = 5;
+    begin
+      longint deadline;
+      int start;
+      deadline = now + 2000;
+      while (tx_credit_held[link] != FRAMER_DEPTH && now < deadline) @(posedge core_clk);
+      far[link].hold_acks = 1;
+      start = far[link].pin_next;
+      for (int n = 0; n < WINDOW - 1 - FRAMER_DEPTH; n++) push_update(OP_REQUEST, make_queue(n % 32, link, CLASS_GIVE, n % BANKS), 1 + n % 5);
+      wait_script();
+      while ((far[link].pin_next != seq_t'(start + WINDOW - 1 - FRAMER_DEPTH) || tx_credit_held[link] != FRAMER_DEPTH) && now < deadline) @(posedge core_clk);
+      credit_hold[link] = 1;
+      for (int n = 0; n < FRAMER_DEPTH + 5; n++) push_update(OP_REQUEST, make_queue(n % 32, link, CLASS_GIVE, n % BANKS), 1 + n % 5);
+      while (far[link].pin_next != seq_t'(start + WINDOW - 1) && now < deadline) @(posedge core_clk);
+      wait_cycles(60);
+      credit_hold[link] = 0;
+      wait_cycles(100);
+    end
+    if (far[link].max_in_flight != WINDOW) mismatch($sformatf("link %0d filled its window to %0d entries, expected %0d", link, far[link].max_in_flight, WINDOW));
+    far[link].hold_acks = 0;
+    wait_script();
+    wait_link_quiet(link, 3000);
     drain(4000);
     finish_checks(1);
   endtask
@@ -2431,10 +2779,13 @@ module rtx_tb;
       rx_credit_initial[link] = 0;
       class_turn[link] = 0;
       discard_link[link] = 0;
+      drop_init[link] = 0;
+      init_dropped_at[link] = 0;
       watch_armed[link] = 0;
       watch_seq[link] = '0;
       tx_cells_link[link] = 0;
       tx_replays_seen[link] = 0;
+      resyncs_sent[link] = 0;
       new_cell_at[link] = 0;
     end
     for (int g = 0; g < GROUPS; g++) begin
@@ -2488,6 +2839,9 @@ module rtx_tb;
     gnt_words = 0;
     resyncs_in_round = 0;
     resync_audit = 0;
+    void_link = -1;
+    void_from = 0;
+    void_to = 0;
     cells_matched = 0;
     grants_matched = 0;
     resyncs_checked = 0;

@@ -17,7 +17,8 @@ the sign-off runs of every check are the next work, and so is the ECO revision.
 
 The RTL behind every figure is that of commit `d19446f`, unchanged since. Placement figures come
 from runs `base-160` and `top-160` of the flow configuration in the commit that adds this table,
-and testbench figures from the `workload` and `latency` runs on `d19446f`; the records are in
+and testbench figures from the `workload` and `latency` runs on `d19446f` (the mutant figures
+from the bench as committed with this table); the records are in
 `runs/`. Placement slack is at the slow corner with 5% OCV and 33 ps uncertainty, with ideal
 clocks, so it is an estimate until the clock tree is built.
 
@@ -36,7 +37,8 @@ clocks, so it is an estimate until the clock tree is built.
 | live updates a cycle per bank, in a round | at least 15/32 | 0.46875 | testbench `workload` |
 | full sweep round | at most 33,000 cycles | 32,833 | testbench `workload` |
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency` |
-| mutants caught, all modules | 85% of 30 | top 80%, partition 70% | CI `top-function`, `group-function` |
+| mutants caught, all modules | at least 85% of 30 | top 96.7%, partition 96.7% | `signoff --only mutants` on each level |
+| mutants caught, control logic | at least 70% of 20 | top 85%, partition 95% | the same runs |
 | insertion delay, skew, IR drop | 595 ps, 100 ps, 3% per rail | not measured yet | |
 
 ## Closed and open
@@ -47,13 +49,13 @@ Closed:
 - Murphi models of the link protocol and of the read-then-write pipelines (`make model`, outside
   CI). Both pass with the rule changes they found switched on.
 - RTL of both levels at full size, and the self-checking top-level testbench: every run passes at
-  both levels, and the locked throughput goals pass.
+  both levels, the locked throughput goals pass, and both levels clear the mutant bars. Of the
+  survivors, one partition mutant is equivalent, and four at the top change only an order or a
+  timing that the interface manual leaves free.
 - Constraints by mode, synthesis, floorplan, pins, power grid, scan swap and stitch, and
   placement of both levels at 1.111 ns.
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
-- Mutants: below the 85% bar at both levels (figures above); survivors are being answered with
-  better tests.
 - The resync rule has known counterexamples in the design as built (the protocol model's
   findings F1 and the top's half of F2; the specification, section Link protocol). A link whose
   far end never answers link-init blocks `qm_upd_ready`.
