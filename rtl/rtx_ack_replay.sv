@@ -40,6 +40,16 @@ module rtx_ack_replay
   output logic                link_failed
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   localparam int BACKOFF_DEPTH = 4;
   localparam logic [8:0] ENTRIES = 9'(WINDOW_ENTRIES);
 
@@ -308,7 +318,7 @@ module rtx_ack_replay
 
   // invariants
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       assert (window_count <= ENTRIES);
       assert (window_count == 9'(next_seq - head_seq));
       assert (!nack_direct || (direct_offset == cell_seq - head_seq));

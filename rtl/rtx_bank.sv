@@ -45,6 +45,16 @@ module rtx_bank
   output logic        event_resync_skipped
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   localparam int CELL_DEPTH = 4;
   localparam int GRANT_DEPTH = 3;
 
@@ -638,7 +648,7 @@ module rtx_bank
 
   // invariants
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       for (int link = 0; link < LINKS; link++) begin
         assert (credit_count[link] <= 2'(XB_CREDITS));
       end

@@ -46,6 +46,16 @@ module rtx_link_group
     .q   (reset_n)
   );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // a copy of the synchronizer's first stage lowers the granting outputs one cycle
   // before the internal reset acts
   always_ff @(posedge core_clk) begin
@@ -148,7 +158,7 @@ module rtx_link_group
 
     // the framer sends only with a credit
     always @(posedge core_clk) begin
-      if (reset_n) begin
+      if (reset_n && assertions_armed) begin
         assert (owed <= 4'(RX_CREDITS));
       end
     end

@@ -45,6 +45,16 @@ module rtx_rx_check
   input  logic                    control_taken
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   localparam int COUNT_BITS = 9;
   localparam int BUSY_DEPTH = 4;
   localparam logic [1:0] ADVANCE_NONE = 2'd0;
@@ -342,7 +352,7 @@ module rtx_rx_check
 
   // invariants
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       assert (received_count <= COUNT_BITS'(WINDOW_ENTRIES));
       assert (received_any == (received_count != '0));
       assert (busy_any == (busy_count != '0));

@@ -13,6 +13,16 @@ module rtx_small_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // the head is a register of its own, so a reader sees no multiplexer in front of it
   localparam int STORE_DEPTH = DEPTH - 1;
   localparam int POINTER_BITS = (STORE_DEPTH > 1) ? $clog2(STORE_DEPTH) : 1;
@@ -86,7 +96,7 @@ module rtx_small_fifo #(
   assign count = stored + COUNT_BITS'(head_valid);
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       fifo_overflow: assert (!push || pop || count != COUNT_BITS'(DEPTH));
       fifo_underflow: assert (!pop || head_valid);
     end

@@ -49,6 +49,16 @@ module rtx_tx_seq
   output logic [LINKS_PER_GROUP-1:0][31:0] meta_write_data
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_BITS = XB_IN_BITS - 2;
   localparam int POINTER_BITS = $clog2(XB_QUEUE_DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
@@ -445,7 +455,7 @@ module rtx_tx_seq
 
   // the crossbar sends only with a credit
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       for (int l = 0; l < LINKS_PER_GROUP; l++) begin
         assert (!push[l] || (count[l] != COUNT_BITS'(XB_QUEUE_DEPTH)));
         assert (queued[l] == (count[l] != '0));

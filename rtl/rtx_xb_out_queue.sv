@@ -14,6 +14,16 @@ module rtx_xb_out_queue
   input  logic                   xb_out_ready
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(XB_OUT_DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
@@ -78,7 +88,7 @@ module rtx_xb_out_queue
 
   // invariants
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       assert (!push || room);
     end
   end

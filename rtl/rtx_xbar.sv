@@ -26,6 +26,16 @@ module rtx_xbar
   input  logic [BANKS-1:0]       bank_rx_take
 );
 
+  // Assertions are armed once the reset has been seen low: before that the registers hold
+  // their power-up values, which are not judged. The flag has no load in synthesis.
+  bit assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   localparam int ARRIVAL_DEPTH = 4;
   localparam int DELIVERY_DEPTH = 2;
 
@@ -77,7 +87,7 @@ module rtx_xbar
     end
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && assertions_armed) begin
         assert (request == '0 || selected[32:31] == 2'(group));
       end
     end
@@ -213,7 +223,7 @@ module rtx_xbar
     assign deliver_grant[bank] = grant;
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && assertions_armed) begin
         assert (request == '0 || selected[15:14] == 2'(bank));
       end
     end
@@ -242,7 +252,7 @@ module rtx_xbar
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assertions_armed) begin
       for (int group = 0; group < GROUPS; group++) begin
         assert (!received_valid[group] || arrival_count[group] < 3'(ARRIVAL_DEPTH) || arrival_pop[group]);
       end

@@ -144,6 +144,10 @@ module rtx_tb;
   int core_low_edges;
   int core_high_edges;
   bit core_was_reset;
+  // The first reset has reached every core register: the pin has been low through the
+  // synchronizer's two stages, the reset chain's four and the registers' own edge, with one edge
+  // to spare. What the outputs show before that is power-up state, which is not judged.
+  bit core_reset_acted = 1'b0;
   longint core_release_step;
   bit upd_ready_seen;
   bit group_ready_seen [GROUPS];
@@ -706,6 +710,7 @@ module rtx_tb;
       core_low_edges++;
       core_high_edges = 0;
       if (core_low_edges >= 4) core_was_reset = 1;
+      if (core_low_edges >= 8) core_reset_acted = 1;
     end else begin
       if (core_low_edges > 0) core_release_step = now;
       core_low_edges = 0;
@@ -869,7 +874,7 @@ module rtx_tb;
     if (!qm_gnt_valid && gnt_was_stalled && core_low_edges == 0 && !core_was_reset_recent()) error_at("qm_gnt_valid withdrawn before it was taken");
     gnt_was_stalled = qm_gnt_valid && !qm_gnt_ready;
     gnt_held = qm_gnt_data;
-    if (qm_gnt_valid && qm_gnt_ready) grant_word(qm_gnt_data);
+    if (qm_gnt_valid && qm_gnt_ready && core_reset_acted) grant_word(qm_gnt_data);
 
     // far-end timers and traffic
     for (int link = 0; link < LINKS; link++) begin
