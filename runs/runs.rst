@@ -158,14 +158,25 @@ corner.
    * - ``top-route``
      - ``5a63a99``, on the ``adj`` views of the tree stage
      - top
-     - detailed routing, running at this commit
-     - -175 at global route (-214 with the ``scan_en`` pins)
-     - not read
-     - -2.8 at global route
+     - GDS, first whole ``signoff``
+     - -190.2 (``signoff``); -175 at global route
+     - -13,150 (``signoff``)
+     - -13.6 at FF, 45 endpoints (``signoff``)
      - 0
-     - not finished
+     - 0 router violations; ``signoff`` in ``runs/signoff/rtx_top.txt``
      - not read (same RTL as ``top-160``)
      - not read
+   * - ``adj-eco``
+     - ``adj``, with the ECO stage of this table's commit (three passes, ``runs/partition-eco.rst``)
+     - partition
+     - GDS, whole ``signoff``
+     - see ``runs/signoff/rtx_link_group.txt``
+     - see there
+     - see there
+     - 0
+     - 0 router violations
+     - 29,783
+     - see there
 
 Records:
 
@@ -177,5 +188,7 @@ Records:
 * `Top, clock tree and routing <top-clock.rst>`_
 * `Scan shift and reset X-check on the placed design <own-scan-reset.rst>`_
 * `Own timing checks, placed stand-ins <own-timing-checks.rst>`_
+* `Partition, routed ECO <partition-eco.rst>`_
+* `Top, routing and GDS <top-route.rst>`_
 
 ``signoff`` output of each whole run is kept in ``runs/signoff/``.

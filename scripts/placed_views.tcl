@@ -31,12 +31,13 @@ estimate_parasitics -placement -spef_file $stem.spef
 
 # The layout is flat and its names hold slashes, so the divider becomes a bar, as in the
 # extracted parasitics that replace these files.
-foreach corner {slow fast} {
+# Each is named as sign-off names its extracted corners.
+foreach {corner name} {slow SS fast FF} {
   set input [open ${stem}_$corner.spef]
   set text [read $input]
   close $input
   regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
-  set output [open $::env(VIEW_DIR)/parasitics/$corner.spef w]
+  set output [open $::env(VIEW_DIR)/parasitics/$name.spef w]
   puts -nonewline $output $text
   close $output
   file delete ${stem}_$corner.spef

@@ -23,8 +23,9 @@ step() {
   grep -E "^SIGNOFF " "$results/$name.log" | sed "s/^/    $name: /"
 }
 
-# partition, its final views, and its sign-off
+# partition, its ECO on the routed database, its final views, and its sign-off
 step group-flow make group-final
+step group-eco make group-eco
 step group-views make group-views GROUP_VIEW_STAGE=6_final
 step group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 

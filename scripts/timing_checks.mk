@@ -15,6 +15,10 @@ TOP_PARASITICS ?= $(TOP_OUT)/parasitics
 GROUP_ODB ?= $(GROUP_OUT)/layout/final.odb
 TOP_SDC ?= $(TIMING_ROOT)/constraints/rtx_top.sdc
 
+# sign-off's names for the extracted corners
+SPEF_slow := SS
+SPEF_fast := FF
+
 # libraries by corner
 # Every Vt flavour is read, so that a netlist links whatever mix the repair chose.
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -47,7 +51,7 @@ flat_session = \
 	mkdir -p $(dir $@) && rm -f $@ && \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(3) SESSION_DIR=$(dir $@) TIMING_ROOT=$(TIMING_ROOT) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) GROUP_NETLIST=$(abspath $(GROUP_NETLIST)) \
-	TOP_SPEF=$(abspath $(TOP_PARASITICS)/$(2).spef) GROUP_SPEF=$(abspath $(GROUP_PARASITICS)/$(2).spef) \
+	TOP_SPEF=$(abspath $(TOP_PARASITICS)/$(SPEF_$(2)).spef) GROUP_SPEF=$(abspath $(GROUP_PARASITICS)/$(SPEF_$(2)).spef) \
 	TOP_SDC=$(abspath $(TOP_SDC)) LIBERTY="$(LIBERTY_$(2))" \
 	sta -no_init -no_splash -threads $(STA_THREADS) -exit $(TIMING_SCRIPTS)/flat_timing.tcl \
 	  > $(dir $@)session.log 2>&1 || true
@@ -126,10 +130,10 @@ BAD_CLOCK_RUN := FLAT_CORNERS=slow CLOCK_BUILD=$(BAD_PARASITICS) \
   GROUP_PARASITICS=$(BAD_PARASITICS)/rtx_link_group TOP_PARASITICS=$(BAD_PARASITICS)/rtx_top
 clock-tree-check-selftest:
 	@mkdir -p $(BAD_PARASITICS)/rtx_link_group $(BAD_PARASITICS)/rtx_top
-	@BAD_KIND=clock-resistance BAD_FACTOR=50 BAD_FROM=$(GROUP_PARASITICS)/slow.spef \
-	  BAD_TO=$(BAD_PARASITICS)/rtx_link_group/slow.spef tclsh $(TIMING_SCRIPTS)/bad_inputs.tcl
-	@BAD_KIND=clock-resistance BAD_FACTOR=50 BAD_FROM=$(TOP_PARASITICS)/slow.spef \
-	  BAD_TO=$(BAD_PARASITICS)/rtx_top/slow.spef tclsh $(TIMING_SCRIPTS)/bad_inputs.tcl
+	@BAD_KIND=clock-resistance BAD_FACTOR=50 BAD_FROM=$(GROUP_PARASITICS)/SS.spef \
+	  BAD_TO=$(BAD_PARASITICS)/rtx_link_group/SS.spef tclsh $(TIMING_SCRIPTS)/bad_inputs.tcl
+	@BAD_KIND=clock-resistance BAD_FACTOR=50 BAD_FROM=$(TOP_PARASITICS)/SS.spef \
+	  BAD_TO=$(BAD_PARASITICS)/rtx_top/SS.spef tclsh $(TIMING_SCRIPTS)/bad_inputs.tcl
 	@$(call timing_expect_failure,clock-tree-check,$(BAD_CLOCK_RUN),$(BAD_PARASITICS)/make.log,^FAIL func slow .* insertion)
 
 # every other standard cell of the partition removed

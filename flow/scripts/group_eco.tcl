@@ -1,12 +1,22 @@
-# Timing and slew repair of the routed partition, as an ECO on its final database. The repair
-# works on the flow's extracted parasitics; only nets whose pins change lose their wires.
+# ECO on the routed partition: clock-sink slew, signal slew, setup and hold, on its final database
+# and the flow's extracted parasitics. It writes the fill stage (6_1_fill) again, from which the
+# final report and GDS follow. Cells that the repair leaves alone are locked while new and resized
+# cells are legalised, and only nets whose pins changed or moved lose their wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(RTX_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
+# The flow leaves scan_en free so that shift paths get hold repair; at speed it is not a setup
+# path in any mode, since each mode holds it by case analysis. Read by this session only.
+set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
+
+# the slew limit that the ECO holds clock sinks to, at the slow corner, in ps
+set rtx_clock_sink_slew 55
+# a leaf buffer further than this from its sinks' centre is moved to it, in um
+set rtx_leaf_reach 8.0
 
 proc rtx_net_pins {block} {
   set pins {}
@@ -22,19 +32,210 @@ proc rtx_net_pins {block} {
   }
   return $pins
 }
-set before [rtx_net_pins $block]
 
-# repair
-remove_fillers
+proc rtx_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc rtx_iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc rtx_report {stage} {
+  puts "ECO timing, $stage:"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+rtx_report "before the ECO"
+
+set before [rtx_net_pins $block]
+# From here the global router tracks every net that the ECO creates or touches.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# A net left without wires by an earlier pass has its driver moved by one site, so that the global
+# router takes it up as it does any net whose pins move; reconnecting the pin alone did not.
+set rtx_unrouted_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set driver [rtx_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set site_width [[[$inst getMaster] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setPlacementStatus PLACED
+  lappend rtx_unrouted_drivers [$inst getName]
+  utl::info FLW 959 "[$net getName] has no wires; its driver [$inst getName] moves one site and the net is routed again"
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+
+# clock sinks over the slew bound, by the net that drives them
+set slow_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    if {$slew > $rtx_clock_sink_slew} {
+      dict set slow_nets [$net getName] 1
+    }
+  }
+}
+utl::info FLW 952 "[dict size $slow_nets] clock nets with a sink over $rtx_clock_sink_slew ps"
+
+# On each such net: a RAM's clock pin that shares a leaf with registers gets a buffer of its own,
+# fed from the leaf buffer's input, so that its long wire leaves the registers' net; a leaf
+# buffer far from its sinks moves to their centre.
+set moved $rtx_unrouted_drivers
+set sram_buffers 0
+if {![info exists ::env(RTX_ECO_CLOCK)] || $::env(RTX_ECO_CLOCK)} {
+dict for {name unused} $slow_nets {
+  set net [$block findNet $name]
+  set driver [rtx_driver $net]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 953 "clock net $name has no driving cell; left as it is"
+    continue
+  }
+  set buffer [$driver getInst]
+  set buffer_master [$buffer getMaster]
+  if {![string match BUF* [$buffer_master getName]]} {
+    utl::info FLW 954 "clock net $name is driven by [$buffer getName] ([$buffer_master getName]); left as it is"
+    continue
+  }
+  set input_net NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  set rams {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend rams $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $rams] > 0 && [llength $registers] > 0 && $input_net ne "NULL"} {
+    foreach ram_pin $rams {
+      set new_name "rtx_ram_clkbuf_$sram_buffers"
+      set new_buffer [odb::dbInst_create $block $buffer_master $new_name]
+      set new_net [odb::dbNet_create $block "rtx_ram_clk_$sram_buffers"]
+      $new_net setSigType CLOCK
+      foreach iterm [$new_buffer getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $input_net
+        } else {
+          $iterm connect $new_net
+        }
+      }
+      $ram_pin disconnect
+      $ram_pin connect $new_net
+      # beside the RAM's clock pin, which is on its west edge
+      lassign [rtx_iterm_centre $ram_pin] x y
+      $new_buffer setLocation [expr {$x - 3000}] $y
+      $new_buffer setPlacementStatus PLACED
+      lappend moved $new_name
+      incr sram_buffers
+      utl::info FLW 955 "[[$ram_pin getInst] getName] clock moved from $name to its own buffer $new_name"
+    }
+    continue
+  }
+  if {[llength $rams] == 0 && [llength $registers] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [rtx_iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    lassign [rtx_iterm_centre $driver] x y
+    set reach [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / 1000.0}]
+    if {$reach > $rtx_leaf_reach} {
+      $buffer setLocation $centre_x $centre_y
+      $buffer setPlacementStatus PLACED
+      lappend moved [$buffer getName]
+      utl::info FLW 956 "[$buffer getName] moved [format %.1f $reach] um to its [llength $registers] sinks' centre"
+      continue
+    }
+  }
+  utl::info FLW 957 "clock net $name: no move applies; left as it is"
+}
+}
+
+# signal slew, setup and hold
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 10
+# Nets that the repair creates have no parasitics until they are routed, so the estimate is kind
+# to new buffers. A second pass on the routed result therefore only resizes cells and swaps pins
+# and Vt, whose nets keep their extracted wires, and leaves hold to the first.
+if {[info exists ::env(RTX_ECO_SIZING_ONLY)] && $::env(RTX_ECO_SIZING_ONLY)} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning
+} else {
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+rtx_report "after repair, before routing"
+
+# legalise: what the ECO left alone stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lsearch -exact $moved $name] >= 0} {
+    continue
+  }
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+# the new cells' supply pins, before the router sees them
+global_connect
 
 # wires of every net whose pins changed or moved
 set after [rtx_net_pins $block]
@@ -51,7 +252,8 @@ dict for {name members} $after {
 }
 utl::info FLW 951 "$rerouted nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -1,4 +1,9 @@
 # The gui renders off screen, because the flow sets QT_QPA_PLATFORM to offscreen without a display.
-read_db $::env(RESULTS_DIR)/3_place.odb
-set image [file join $::env(REPORTS_DIR) 3_place.png]
+# RTX_IMAGE_STAGE names the database; the placed one by default.
+set stage 3_place
+if {[info exists ::env(RTX_IMAGE_STAGE)]} {
+  set stage $::env(RTX_IMAGE_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+set image [file join $::env(REPORTS_DIR) $stage.png]
 gui::show "gui::fit; gui::set_display_controls {Nets/*} visible false; save_image -resolution 0.15 $image" false
