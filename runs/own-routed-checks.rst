@@ -49,3 +49,11 @@ its own count.
 
 Vt mix (``make vt-mix-check``): PASS, no SLVT cell among 170,518 (RVT 79.4%, LVT 20.6%, four
 partition copies and the top's own 43,918 cells).
+
+The flat timing and clock checks now read ``signoff``'s corner names (``SS.spef``, ``FF.spef``).
+Their self-tests were run again on these routed outputs, and each check failed on its bad input::
+
+    PASS clock-tree-check-selftest: clock-tree-check failed on the bad input
+    FAIL func slow core_clk insertion: 10505.8 ps at most 595 (min 1277.6, mean 2316.1, 23807 sinks)
+    PASS flat-timing-selftest: flat-timing failed on the bad input
+    FAIL func fast setup: worst slack -276.1 ps, total negative slack -208323.8 ps
