@@ -35,11 +35,14 @@ group-final:
 	$(call orfs,rtx_link_group) finish
 
 # clock-sink slew, signal slew, setup and hold repair on the routed partition, written back as its
-# fill stage, then its final report; a second pass on that result resizes only, and the GDS follows
+# fill stage, then its final report; a second pass on that result resizes only, a full global route
+# then gives guides to any net still without wires, and the GDS follows
 group-eco:
 	$(call orfs,rtx_link_group) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/group_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(call orfs,rtx_link_group) do-6_report
 	$(call orfs,rtx_link_group) RTX_ECO_SIZING_ONLY=1 RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/group_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_sizing run
+	$(call orfs,rtx_link_group) do-6_report
+	$(call orfs,rtx_link_group) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/group_route_open.tcl RUN_LOG_NAME_STEM=6_0_route_open run
 	$(call orfs,rtx_link_group) do-6_report
 	$(call orfs,rtx_link_group) do-gds
 

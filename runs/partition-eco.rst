@@ -72,6 +72,27 @@ drops it has not been found. The net is listed as open in ``signoff/pending``; t
 put the SRAM's clock pin back on the leaf that it came from, which routed in run ``adj``, or to
 route the net with a full global route.
 
+Route repair
+------------
+
+A full global route of the third pass's result, in a session of its own, gives the net guides on
+M1 to M4 from its buffer to the SRAM's pin::
+
+    rtx_ram_clk_0
+    (
+    121980 104880 122550 105450 M1
+    121980 104880 125970 105450 M2
+    125400 104880 125970 105450 M2
+    125400 104880 125970 105450 M3
+    125400 104880 125970 105450 M4
+
+``flow/scripts/group_route_open.tcl`` therefore lists the nets without wires, runs a full global
+route and a detailed route that keeps the wires of every routed net, and stops with an error if
+any listed net is still without wires; with none listed it only writes the database on. It now
+follows the second pass in ``make group-eco``. Its first run, on the third pass's result, began
+before this commit (detailed routing's first round was 30% done with 59 violations) and had not
+finished, so the partition's record stays on the third pass, with the net open.
+
 Differences from the committed script
 -------------------------------------
 

@@ -115,7 +115,9 @@ Closed:
 Open, each listed in `signoff/pending` where `signoff` or an own check judges it:
 - The partition (`runs/signoff/rtx_link_group.txt`): one SRAM clock net that the ECO created
   (`rtx_ram_clk_0`, about 3 um from its buffer to `u_meta_ram1`) has no wires, so routing, LVS and parasitics are open;
-  three ECO passes did not get the global router to take it up (`runs/partition-eco.rst`). Its
+  three ECO passes did not get the global router's incremental mode to take it up, while a full
+  global route gives it guides; a route-repair step that uses one is committed with
+  `make group-eco`, and its first run had not finished at this commit (`runs/partition-eco.rst`). Its
   clock skew is 103 ps, twice the partition's share, and in flat timing the latest sink is 318.9 ps
   from the partition's pin, over its 300 ps share.
 - The top's first whole `signoff` run (`runs/signoff/rtx_top.txt`, run `top-route`):
