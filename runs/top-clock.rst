@@ -53,7 +53,7 @@ Global route (run ``top-route``) had no overflow, with M2 at 13.7% and M6 at 12.
 capacity. Its repair closed hold at the fast corner to -2.8 ps, and left setup at the slow corner
 at -175 ps on a crossbar delivery register and -203 ps on the enables of the crossbar's arrival
 queue clock gates, besides the ``scan_en`` pins. Detailed routing then took 49 minutes for its
-first round on 8 threads (12,987 violations) and was in its second round at this commit.
+first round on 8 threads (12,987 violations); the route's end is in ``runs/top-route.rst``.
 
 Next: a register tree with fewer, shorter levels (sink clustering and the tree's wires), gated
 branches balanced at the fast corner as well, and the flow's ``scan_en`` paths cut with an
