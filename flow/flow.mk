@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_VARIANT ?= base
+# the partition build whose views and GDS the top reads; the same variant unless named
+RTX_GROUP_VARIANT ?= $(FLOW_VARIANT)
 
 # Thread counts are pinned, so that a run repeats exactly. The partition and the top get 8 and 7
 # so that both runs fit the machine's 15 cores side by side.
@@ -22,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(call flow_build,$(1))/objects \
 	NUM_CORES=$(FLOW_CORES_$(1)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	RTX_GROUP_VARIANT=$(FLOW_VARIANT)
+	RTX_GROUP_VARIANT=$(RTX_GROUP_VARIANT)
 
 .PHONY: group-gp group-place group-final group-grt group-eco group-views top-gp top-place top-cts top-grt top-final top-eco flow-images flow-check flow-early
 

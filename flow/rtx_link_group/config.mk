@@ -40,8 +40,13 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/scripts/group_pdn.tcl
 
+# pins
+# The pins stand where run p12's pin placer put them, fixed in the floorplan, so that the top,
+# which reads them from the abstract, doesn't change with each placement of the partition.
+# group_pins.tcl gave that placer its regions.
+export FOOTPRINT_TCL = $(FLOW_DIR)/rtx_link_group/pins.tcl
+
 # placement
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/group_pins.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 export RTX_SCAN_CHAINS = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
@@ -71,7 +76,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/group_cts_post.tcl
 export RTX_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export RTX_CLOCK_BALANCE_PS = 8
 export RTX_CLOCK_LIFTS = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired after the tree (the global route skips it, see group_fastroute.tcl) and in the
+# ECO stage. Run p12's hold slack fell from the 10 ps margin after the tree to -15.7 ps once
+# routed, and the ECO stage's 880 hold buffers on the routed database then cost 70 ps of setup.
+export HOLD_SLACK_MARGIN = 30
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/group_fastroute.tcl

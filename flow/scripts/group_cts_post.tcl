@@ -194,6 +194,48 @@ foreach net [$block getNets] {
   }
 }
 
+# A lifted anchor hangs on a copy of the buffer that fed its old net, driven from that buffer's
+# input net, and not on that net itself. In run p12 the 24 gates lifted onto spine 0's net loaded
+# it with 79 fF against 13 to 32 fF on the other spines, so spine 0 took 187 ps against 81 to
+# 135 ps, and every register below it came 90 ps late: the worst setup path (-147.7 ps) began
+# there and the worst hold path (-22.4 ps) had the same spread between spines 1 and 2.
+proc rtx_lift_net {above} {
+  set block [ord::get_db_block]
+  set name clock_lift_[$above getName]
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [$above getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$above findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$above getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
+# a lift buffer stands at the centre of its loads
+proc rtx_centre_lift_buffers {} {
+  foreach buffer [[ord::get_db_block] getInsts] {
+    if {![string match clock_lift_* [$buffer getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [rtx_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  }
+}
+
 set tolerance $::env(RTX_CLOCK_BALANCE_PS)
 set delays 0
 set lifts 0
@@ -213,7 +255,7 @@ foreach phase {lift delay} {
         if {$above eq "NULL" || [rtx_buffer_driver [[$above findITerm A] getNet]] eq "NULL"} {
           continue
         }
-        set net [[$above findITerm A] getNet]
+        set net [rtx_lift_net $above]
         $anchor disconnect
         $anchor connect $net
         incr lifts
@@ -232,6 +274,7 @@ foreach phase {lift delay} {
         incr changed
       }
     }
+    rtx_centre_lift_buffers
     utl::info FLW 942 [format "clock balance, %s round %d: free registers at %.1f ps, %d anchors changed" $phase $round $target $changed]
     if {$changed == 0} {
       break
@@ -253,9 +296,12 @@ close $channel
 # The root's, the spines' and the taps' nets get three times the width and twice the spacing on M4
 # and M5. The deck bars a width of an even multiple of the minimum (M4.W.3, M5.W.3), and the
 # double width of the first rule failed it.
-create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048} -width {M4 0.072 M5 0.072}
+# A wire wider than 0.025 um on M4 or M5 needs 0.072 um to its neighbours (the technology LEF's
+# spacing table), and run p12's rule of 0.048 left 101 spacing misses on these nets in signoff's
+# routing check.
+create_ndr -name clock_trunk -spacing {M4 0.072 M5 0.072} -width {M4 0.072 M5 0.072}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [regexp {^(clock_trunk|clock_spine_[0-9]+_clk|clock_tap_[0-9]+_[0-9]+_clk)$} [$net getName]]} {
+  if {[$net getSigType] eq "CLOCK" && [regexp {^(clock_trunk|clock_spine_[0-9]+_clk|clock_tap_[0-9]+_[0-9]+_clk|clock_lift_clock_(spine|tap)_[0-9_]+_clk)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

@@ -59,6 +59,81 @@ set ::rtx_crossing_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set ::rtx_crossing_reach [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
 set crossings 0
 
+# A crossing buffer is legalised here, on the nearest free sites of a row, and made FIRM, so that no
+# later step moves it. In run t10 it was PLACED, and link group 2's buffers, set level with their
+# ports at y 70 to 80 um, were found at y 20 to 25 um after the placement's wire-length moves, which
+# cost nothing there (the buffer's two nets together are as long anywhere on that run). The wire to
+# the register then took M2 along the south edge, 10 kohm, and 863 ps of slew.
+set ::rtx_firm_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo 0
+    if {[[$inst getMaster] isBlock]} {
+      set halo [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+    }
+    lappend ::rtx_firm_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc port_fix {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {round(15.0 * $dbu)}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin] + $width), [$core xMax] - $width)}]
+  # the fixed boxes within reach, and the row segments within reach, nearest first
+  set near {}
+  foreach other $::rtx_firm_boxes {
+    lassign $other x0 y0 x1 y1
+    if {$x1 > $x - $reach - $width && $x0 < $x + $reach + $width && $y1 > $y - $reach - $height && $y0 < $y + $reach + $height} {
+      lappend near $other
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $reach && [$box xMin] < $x + $reach && [$box xMax] > $x - $reach} {
+      lappend rows [list $distance $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set blocked [lmap other $near { expr {[lindex $other 1] < [$box yMin] + $height && [lindex $other 3] > [$box yMin] ? $other : [continue]} }]
+    set start [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach other $blocked {
+          if {$left < [lindex $other 2] && $left + $width > [lindex $other 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $left [$box yMin]
+          $inst setPlacementStatus FIRM
+          lappend ::rtx_firm_boxes [list $left [$box yMin] [expr {$left + $width}] [expr {[$box yMin] + $height}]]
+          return
+        }
+      }
+    }
+  }
+  utl::error FLW 945 "no free site within 15 um of ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) for [$inst getName]"
+}
+
 proc port_single_load {net} {
   set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
@@ -99,8 +174,7 @@ proc port_crossing {bterm register x y} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $load connect $output
-    port_move $buffer $x $y
-    $buffer setPlacementStatus PLACED
+    port_fix $buffer $x $y
     return $buffer
   }
 
@@ -121,16 +195,20 @@ proc port_crossing {bterm register x y} {
   # In the channel beside a side pin the buffer stands level with the port, so that its long
   # wire runs straight over the partition and the partition's own driver takes the jog. Run t8e
   # had 5 pins at up to 643 ps of slew, each a crossing with a 46 um jog at its far end.
-  if {$pin_x >= [$box xMax]} {
-    set pin_x [expr {$pin_x + $step}]
+  # the partition's edge that the pin lies on is the nearest one; a pin's centre lies inside it
+  set edges [list [expr {[$box xMax] - $pin_x}] east [expr {$pin_x - [$box xMin]}] west \
+    [expr {[$box yMax] - $pin_y}] north [expr {$pin_y - [$box yMin]}] south]
+  set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  if {$side eq "east"} {
+    set pin_x [expr {[$box xMax] + $step}]
     set pin_y [expr {min(max($y, [$box yMin] + $step), [$box yMax] - $step)}]
-  } elseif {$pin_x <= [$box xMin]} {
-    set pin_x [expr {$pin_x - $step}]
+  } elseif {$side eq "west"} {
+    set pin_x [expr {[$box xMin] - $step}]
     set pin_y [expr {min(max($y, [$box yMin] + $step), [$box yMax] - $step)}]
-  } elseif {$pin_y >= [$box yMax]} {
-    set pin_y [expr {$pin_y + $step}]
+  } elseif {$side eq "north"} {
+    set pin_y [expr {[$box yMax] + $step}]
   } else {
-    set pin_y [expr {$pin_y - $step}]
+    set pin_y [expr {[$box yMin] - $step}]
   }
   set buffer [odb::dbInst_create $block $::rtx_crossing_master $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -142,8 +220,7 @@ proc port_crossing {bterm register x y} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  port_move $buffer $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  port_fix $buffer $pin_x $pin_y
   return $buffer
 }
 
