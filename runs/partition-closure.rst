@@ -443,3 +443,96 @@ belongs in the global-route stage, with its own margin, where the placement can 
 the buffers. And the partition's pins follow its placement: ``p12``'s pin shapes differ from
 ``p10``'s, on which the top of run ``t10`` was built, so the top was finished on ``p11`` (the
 same pins as ``p10``). The pins must be fixed by the floorplan before the next pair of runs.
+
+Run ``p13``: fixed pins, lift buffers, the trunk rule's spacing and hold after the tree
+=====================================================================================
+
+``p13`` is ``p12``'s flow (commit ``116c757``) with four changes, each from a reading of
+``p12``:
+
+- The pins are fixed in the floorplan (``flow/rtx_link_group/pins.tcl``, written by
+  ``flow/scripts/freeze_pins.sh`` from ``p12``'s pin placement). All 353 pin shapes of ``p13``
+  equal ``p12``'s, so the top can be built on either.
+- ``p12``'s worst setup path began 90 ps late at spine 0, whose net carried the 24 clock gates
+  that the balance had lifted onto it (39 loads, 79 fF, 187 ps against 81 to 135 ps at the other
+  spines). A lifted gate now hangs on a copy of the buffer that fed it, driven from that
+  buffer's input, at the centre of its loads. The balance then needed 168 delay buffers, against
+  392, and put the free registers at 235 ps, against 253.
+- The trunk rule keeps 0.072 um of spacing on M4 and M5, the LEF's spacing for its width.
+- The hold margin after the tree is 30 ps (was 10), since ``p12``'s hold fell by 25 ps from the
+  tree stage to the routed database; the global route still skips hold. The tree stage put in
+  5,824 hold buffers (``p12``: 1,554).
+
+Its global route had no overflow after 36 s, with -4.5 ps of setup after repair (``p12``:
+-6.0 ps), and its detailed route ended at 12 violations after round 16, all ``Rect Only`` on M4
+at four joints of the trunk's wide wires (``p12``: 13).
+
+The ECO stage, first try (``p13a``)
+-----------------------------------
+
+The ECO stage read the routed database at -32.9 ps of setup and +9.0 ps of hold by the flow's
+extraction. Its first pass repaired setup with buffering and cloning, put in 394 hold buffers,
+and rerouted 1,021 nets, to no router violation; setup then read -205.5 ps::
+
+    ECO timing, before the ECO:
+    worst slack max -32.9
+    worst slack min 9.0
+    ECO timing, after repair, before routing:
+    worst slack max 20.6
+    worst slack min 30.0
+    [INFO FLW-0951] 1021 nets rerouted
+    ECO timing, before the ECO:        (second pass, on the first pass's result)
+    worst slack max -205.5
+
+The worst path ran from ``u_rx_classify/cell_offset[0]`` through ``rebuffer5195`` to a clone
+that the pass had put in beside link 1's RX check, 60 um east across the band between the RAM
+rows; its net took 281 ps. The stage was stopped, its setup repair limited to sizing, pin swaps
+and Vt (commit of this record), and it was run again from the routed database.
+
+The ECO stage with sizing only, and ``signoff``
+-----------------------------------------------
+
+The second try reached +21.0 ps of setup and +30.0 ps of hold before routing with the same 394
+hold buffers, routed 1,023 nets to no violation, and then read -159.2 ps by the flow's
+extraction, on the same path: the net from ``rebuffer5195``, rerouted because a load on it
+changed, now took 137 ps with 413 ps of slew at its far end. The second pass (sizing only)
+estimated -83.0 ps. ``signoff`` read the result far better than the flow did::
+
+    SIGNOFF FAIL p13 (not signed off): 23 passed; failed: routing, drc, slack, clocks,
+    electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``p12`` after its ECO stage
+     - ``p13`` after its ECO stage
+   * - slack
+     - setup -147.7 ps (449 endpoints), hold -22.4 ps (145)
+     - setup -35.5 ps (43 of 9,798 endpoints, -319 ps in all,
+       ``u_rx_classify/cell_offset[0]`` to ``u_xb_out_queue/held_count[39]``); hold passes,
+       +27.1 ps
+   * - routing
+     - 101 spacing misses and 6 ``Rect Only`` marks, on the trunk's wide nets
+     - 145 spacing misses (136 on M4, 9 on M5) and 12 ``Rect Only`` marks, every one on a
+       trunk, spine, tap or lift net, though the rule now keeps 0.072 um
+   * - drc
+     - pass
+     - two 'M4 may not bend' markers (M4.AUX.3) at x 59.01 um, y 53.72 um, on spine 1's net,
+       where the router's ``Rect Only`` marks stood before the ECO stage
+   * - clocks
+     - slew 76.2 ps at TT
+     - slew 75.0 ps at TT at 17 of 4,691 sinks, all on one clock gate's leaf of 31 registers
+       over 13 by 26 um (``u_tx_seq/g_queue[2].g_entry[3]``); insertion and skew pass
+   * - electrical
+     - 13 pins over 320 ps, up to 680 ps
+     - 3 pins over, up to 429 ps (``place4289/A``)
+   * - lvs, rtl, equiv, gatesim, bench, coverage, mutants, ir, power, crossings, goals
+     - pass
+     - pass
+
+Three changes follow for ``p14``. The wide wires go: the trunk rule keeps the minimum width and
+twice the minimum spacing, so that no wide-wire rule applies to the clock nets. A gate's
+registers go on leaves of 16 at most. And the ECO stage repairs setup by sizing only, as above.
+The rerouting of touched nets through the band between the RAM rows, which costs the flow's
+estimate over 100 ps, is the next cause to take on; ``signoff``'s own extraction read 35.5 ps.

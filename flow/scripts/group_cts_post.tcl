@@ -293,13 +293,13 @@ puts $channel [format %.1f $insertion]
 close $channel
 
 # trunk rule
-# The root's, the spines' and the taps' nets get three times the width and twice the spacing on M4
-# and M5. The deck bars a width of an even multiple of the minimum (M4.W.3, M5.W.3), and the
-# double width of the first rule failed it.
-# A wire wider than 0.025 um on M4 or M5 needs 0.072 um to its neighbours (the technology LEF's
-# spacing table), and run p12's rule of 0.048 left 101 spacing misses on these nets in signoff's
-# routing check.
-create_ndr -name clock_trunk -spacing {M4 0.072 M5 0.072} -width {M4 0.072 M5 0.072}
+# The root's, the spines', the taps' and the lift buffers' nets keep the minimum width and get
+# twice the minimum spacing on M4 and M5. A wider wire falls under the LEF's wide-wire rules: at
+# three times the width, run p13 kept 0.072 um of spacing in its rule and still left 145 spacing
+# misses in signoff's routing check, 12 Rect Only marks and two 'M4 may not bend' markers in
+# its DRC, all on these nets; run p12's rule of 0.048 um left 101. The deck bars widths of an
+# even multiple of the minimum (M4.W.3, M5.W.3).
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [regexp {^(clock_trunk|clock_spine_[0-9]+_clk|clock_tap_[0-9]+_[0-9]+_clk|clock_lift_clock_(spine|tap)_[0-9_]+_clk)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

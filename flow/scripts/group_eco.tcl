@@ -271,13 +271,14 @@ dict for {name unused} $slow_nets {
 # signal slew, setup and hold
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
-# Nets that the repair creates have no parasitics until they are routed, so the estimate is kind
-# to new buffers. A second pass on the routed result therefore only resizes cells and swaps pins
-# and Vt, whose nets keep their extracted wires, and leaves hold to the first.
-if {[info exists ::env(RTX_ECO_SIZING_ONLY)] && $::env(RTX_ECO_SIZING_ONLY)} {
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning
-} else {
-  repair_timing -setup -setup_margin 20 -repair_tns 100
+# Setup is repaired by sizing, pin swaps and Vt alone, whose nets keep their extracted wires. Nets
+# that a setup repair creates have no parasitics until they are routed, so the estimate is kind to
+# new buffers: in run p13 a clone that the first pass put in, on a partition packed with hold
+# buffers, was fed by a 60 um net whose route took 281 ps, and setup went from -32.9 ps before
+# the ECO (+20.6 ps by the estimate before routing) to -205.5 ps after it. Hold buffers are the
+# first pass's only new cells; a second pass on the routed result only resizes.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning
+if {!([info exists ::env(RTX_ECO_SIZING_ONLY)] && $::env(RTX_ECO_SIZING_ONLY))} {
   repair_timing -hold -hold_margin $rtx_hold_margin
 }
 rtx_report "after repair, before routing"
