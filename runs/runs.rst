@@ -426,6 +426,21 @@ corner.
        863 ps
      - 48,939 (52,621 with buffers and ties)
      - not read
+   * - ``p13``
+     - ``116c757``: ``p12``'s flow with fixed pins, lift buffers, the trunk rule at 0.072 um
+       spacing and 30 ps of hold margin after the tree; ECO stage with setup by sizing only
+       (``91c0461``); ``signoff`` whole
+     - partition
+     - detailed routing, ECO stage, GDS, views
+     - -4.5 after the global route's repair; -32.9 routed (flow); -35.5 by ``signoff`` after the
+       ECO stage
+     - -319 by ``signoff``
+     - +27.1 by ``signoff`` (FF); 5,824 hold buffers after the tree, 394 in the ECO stage
+     - 0
+     - 12 after round 16 (``Rect Only`` on the trunk), none after the ECO stage; 157 routing-rule
+       misses by ``signoff``, all on clock nets; two M4.AUX.3 markers in ``signoff``'s drc
+     - 31,412 (``signoff``'s count)
+     - not read
 
 Records:
 

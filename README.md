@@ -65,14 +65,14 @@ routed partition, not on flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | -147.7 ps (449 endpoints, the TX sequencer's read pointer to the ack-replay units) after the ECO stage, `signoff`; -39.5 ps routed, before it (flow's extraction) | `p12`, `638f646` |
-| partition hold slack, FF | at least 0 | -22.4 ps (145 endpoints) after the ECO stage, `signoff` | `p12`, `638f646` |
-| partition clock, pin to every flop and SRAM, SS | at most 300 ps | 245.1 to 279.5 ps at the tree stage (flow's estimate) | `p1` (`p2` repeats its tree exactly), `c23558c` |
-| partition clock skew, SS and FF | at most 50 ps | 34.4 ps (SS), 41.1 ps (FF) at the tree stage (flow's estimate) | `p1`, `c23558c` |
-| partition clock slew, TT | at most 60 ps | 76.2 ps at 16 of 4,691 sinks, `signoff`; `p11` (another placement) passed every clock item | `p12`, `p11`, `638f646` |
-| partition signal slew | at most 320 ps | 13 pins over at SS, up to 680 ps, `signoff` | `p12`, `638f646` |
-| partition router violations, DRC, LVS | none | DRC and LVS pass, `signoff`; its routing check finds 107 rule misses, all but one on the clock trunk's wide nets; the router ended at 13 after round 16 and the ECO stage at one | `p12`, `638f646` |
-| partition static IR drop | at most 1.0% | pass, `signoff` | `p12`, `638f646` |
+| partition setup slack, SS | at least 0 | -35.5 ps (43 of 9,798 endpoints, the RX classifier's cell offset through link 1's RX check to the crossbar output queue) after the ECO stage, `signoff`; -32.9 ps routed, before it (flow's extraction) | `p13`, `116c757` and `91c0461` |
+| partition hold slack, FF | at least 0 | +27.1 ps after the ECO stage, `signoff` | `p13`, `116c757` and `91c0461` |
+| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 216.8 ps, routed, `signoff` (its clocks check passes insertion; the latest sink is not in its summary) | `p13`, `116c757` |
+| partition clock skew, SS and FF | at most 50 ps | 43.6 ps, routed, `signoff`'s skew figure; port registers within 17.8 ps (SS) and 17.1 ps (FF) of the mean | `p13`, `116c757` |
+| partition clock slew, TT | at most 60 ps | 75.0 ps at 17 of 4,691 sinks, one clock gate's leaf of 31 registers, `signoff`; insertion and skew pass there | `p13`, `116c757` |
+| partition signal slew | at most 320 ps | 3 pins over at SS, up to 429 ps, `signoff` | `p13`, `116c757` and `91c0461` |
+| partition router violations, DRC, LVS | none | LVS passes, `signoff`; DRC finds two 'M4 may not bend' markers and the routing check 157 rule misses, all on the clock trunk's wide nets; the router ended at 12 after round 16 and the ECO stage at none. `p12`: DRC passed, 107 routing misses | `p13`, `116c757` and `91c0461` |
+| partition static IR drop | at most 1.0% | pass, `signoff` | `p13`, `116c757` |
 | top setup slack, SS | at least 0 | -9.8 ps routed (8 endpoints, `u_bank3/rx_applied_link[3]` to `result_out[4]`), `signoff`, with the partition of `p11` | `t10`, `c1a1681` |
 | top hold slack, FF | at least 0 | -14.3 ps routed (21 endpoints, scan inputs into a partition), `signoff` | `t10`, `c1a1681` |
 | top signal slew | at most 320 ps | 66 pins over at SS routed, up to 863 ps, at link group 2's crossing nets' port registers, `signoff` | `t10`, `c1a1681` |
