@@ -26,7 +26,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTX_GROUP_VARIANT=$(RTX_GROUP_VARIANT)
 
-.PHONY: group-gp group-place group-final group-grt group-eco group-views top-gp top-place top-cts top-grt top-final top-eco flow-images flow-check flow-early
+.PHONY: group-gp group-place group-final group-grt group-eco group-views top-gp top-place top-cts top-grt top-final top-eco top-gds flow-images flow-check flow-early
 
 # one pass of the ECO script, started again while its detailed route stops on DRT-1231 and names a
 # net that no earlier attempt routed anew, at most six times
@@ -88,6 +88,10 @@ top-eco:
 	rm -f $(call flow_build,rtx_top)/reports/*.access_nets
 	$(call eco_pass,rtx_top,RTX_ECO_CLOCK=0,6_0_eco)
 	$(call orfs,rtx_top) do-6_report
+	$(call orfs,rtx_top) do-gds
+
+# the top's GDS merged again, with the partition layout of RTX_GROUP_VARIANT
+top-gds:
 	$(call orfs,rtx_top) do-gds
 
 # the top's clock tree and global route alone, on whichever partition views are in place

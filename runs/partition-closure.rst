@@ -536,3 +536,55 @@ twice the minimum spacing, so that no wide-wire rule applies to the clock nets. 
 registers go on leaves of 16 at most. And the ECO stage repairs setup by sizing only, as above.
 The rerouting of touched nets through the band between the RAM rows, which costs the flow's
 estimate over 100 ps, is the next cause to take on; ``signoff``'s own extraction read 35.5 ps.
+
+Run ``p14``: the trunk at the minimum width, gate leaves of 16
+=============================================================
+
+``p14`` is ``p13``'s placement (its database copied up to the placement stage) with the flow of
+commit ``91c0461``: the trunk, spine, tap and lift nets keep the minimum width with twice the
+minimum spacing, a clock gate's registers go on leaves of 16 at most, and the ECO stage repairs
+setup by sizing alone. The tree stage put in 5,909 hold buffers; the global route had no
+overflow after 33 s, with -6.0 ps after repair. The detailed route went 13,740, 2,443, 2,082,
+226, 72, 43 and ended at one short after round 16 (``p13``: 12 ``Rect Only`` marks). The ECO
+stage read the routed database at -7.1 ps of setup and +14.3 ps of hold by the flow's
+extraction, put in 290 hold buffers, rerouted 694 nets to no violation, and read -82.0 ps
+afterwards; its sizing pass estimated +20.1 ps before its own route.
+
+``signoff`` ran whole on the result::
+
+    SIGNOFF FAIL p14 (not signed off): 26 passed; failed: slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``p13``
+     - ``p14``
+   * - routing
+     - 145 spacing misses and 12 ``Rect Only`` marks on the trunk's wide nets
+     - pass: no rule miss, open or short in 38,106 signal nets
+   * - drc
+     - two M4.AUX.3 markers on spine 1's net
+     - pass
+   * - clocks
+     - slew 75.0 ps at 17 sinks
+     - pass: slew at most 25.2 ps at TT; port registers within 20.8 ps of the mean arrival of
+       218.2 ps at SS. ``signoff``'s skew figure is 73.0 ps (``p13``: 43.6 ps), over the
+       specification's 50 ps, which ``signoff``'s clocks check does not judge
+   * - slack
+     - setup -35.5 ps (43 endpoints, -319 ps in all); hold +27.1 ps
+     - setup -37.4 ps (12 of 9,798 endpoints, -103.6 ps in all,
+       ``u_tx_seq/read_pointer[10]`` to ``g_link[1].u_ack_replay/goback_active``, launched at
+       232 ps and captured at 196 ps); hold +14.7 ps
+   * - electrical
+     - 3 pins over 320 ps, up to 429 ps
+     - 18 pins over at SS, up to 432 ps (``place4305/A``)
+   * - every other check
+     - pass
+     - pass
+
+Setup and signal slew are what is left. The flow's extraction and ``signoff``'s disagree in both
+directions after the ECO stage (``p13``: -159.2 ps against -35.5 ps; ``p14``: -82.0 ps after the
+first pass against -37.4 ps after the second), so a repair that targets the flow's figures
+chases the wrong paths; and every reroute of a touched net through the band between the RAM
+rows lengthens it. Neither is fixed in this round.

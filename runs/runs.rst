@@ -442,6 +442,20 @@ corner.
      - 31,412 (``signoff``'s count)
      - not read
 
+   * - ``p14``
+     - ``91c0461``: ``p13``'s placement; trunk nets at the minimum width with double spacing,
+       gate leaves of 16, ECO stage with setup by sizing only; ``signoff`` whole
+     - partition
+     - detailed routing, ECO stage, GDS, views
+     - -6.0 after the global route's repair; -7.1 routed (flow); -37.4 by ``signoff`` after the
+       ECO stage
+     - -103.6 by ``signoff``
+     - +14.7 by ``signoff`` (FF); 5,909 hold buffers after the tree, 290 in the ECO stage
+     - 0
+     - one short after round 16, none after the ECO stage; ``signoff``'s routing, drc and lvs
+       pass; 18 slew misses, up to 432 ps
+     - 31,412 (``signoff``'s count)
+     - not read
 Records:
 
 * `Partition, first placements <partition-placement.rst>`_

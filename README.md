@@ -65,14 +65,14 @@ routed partition, not on flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | -35.5 ps (43 of 9,798 endpoints, the RX classifier's cell offset through link 1's RX check to the crossbar output queue) after the ECO stage, `signoff`; -32.9 ps routed, before it (flow's extraction) | `p13`, `116c757` and `91c0461` |
-| partition hold slack, FF | at least 0 | +27.1 ps after the ECO stage, `signoff` | `p13`, `116c757` and `91c0461` |
-| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 216.8 ps, routed, `signoff` (its clocks check passes insertion; the latest sink is not in its summary) | `p13`, `116c757` |
-| partition clock skew, SS and FF | at most 50 ps | 43.6 ps, routed, `signoff`'s skew figure; port registers within 17.8 ps (SS) and 17.1 ps (FF) of the mean | `p13`, `116c757` |
-| partition clock slew, TT | at most 60 ps | 75.0 ps at 17 of 4,691 sinks, one clock gate's leaf of 31 registers, `signoff`; insertion and skew pass there | `p13`, `116c757` |
-| partition signal slew | at most 320 ps | 3 pins over at SS, up to 429 ps, `signoff` | `p13`, `116c757` and `91c0461` |
-| partition router violations, DRC, LVS | none | LVS passes, `signoff`; DRC finds two 'M4 may not bend' markers and the routing check 157 rule misses, all on the clock trunk's wide nets; the router ended at 12 after round 16 and the ECO stage at none. `p12`: DRC passed, 107 routing misses | `p13`, `116c757` and `91c0461` |
-| partition static IR drop | at most 1.0% | pass, `signoff` | `p13`, `116c757` |
+| partition setup slack, SS | at least 0 | -37.4 ps (12 of 9,798 endpoints, -103.6 ps in all, the TX sequencer's read pointer to link 1's ack-replay go-back flag) after the ECO stage, `signoff`; -7.1 ps routed, before it (flow's extraction); `p13`: -35.5 ps | `p14`, `91c0461` |
+| partition hold slack, FF | at least 0 | +14.7 ps after the ECO stage, `signoff` | `p14`, `91c0461` |
+| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.2 ps, routed, `signoff` (its clocks check passes; the latest sink is not in its summary) | `p14`, `91c0461` |
+| partition clock skew, SS and FF | at most 50 ps | 73.0 ps, routed, `signoff`'s skew figure, over the target (`p13`, with the trunk's wide wires: 43.6 ps); port registers within 20.8 ps of the mean at SS | `p14`, `91c0461` |
+| partition clock slew, TT | at most 60 ps | 25.2 ps at worst, `signoff` (`p13`: 75.0 ps on one gate's leaf of 31 registers) | `p14`, `91c0461` |
+| partition signal slew | at most 320 ps | 18 pins over at SS, up to 432 ps, `signoff` (`p13`: 3, up to 429 ps) | `p14`, `91c0461` |
+| partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the router ended at one short after round 16 and the ECO stage at none | `p14`, `91c0461` |
+| partition static IR drop | at most 1.0% | pass, `signoff` | `p14`, `91c0461` |
 | top setup slack, SS | at least 0 | -9.8 ps routed (8 endpoints, `u_bank3/rx_applied_link[3]` to `result_out[4]`), `signoff`, with the partition of `p11` | `t10`, `c1a1681` |
 | top hold slack, FF | at least 0 | -14.3 ps routed (21 endpoints, scan inputs into a partition), `signoff` | `t10`, `c1a1681` |
 | top signal slew | at most 320 ps | 66 pins over at SS routed, up to 863 ps, at link group 2's crossing nets' port registers, `signoff` | `t10`, `c1a1681` |
@@ -84,7 +84,7 @@ routed partition, not on flat timing.
 | ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | not measured: flat timing has not run on these runs | |
 | top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t10`, `c1a1681` |
 | power | about 280 mW at the top (specification) | top 287.1 mW, partition 55.4 mW, `signoff` | `t8c`, `p2` |
-| partition die area | at most 17,100 um2 | 16,679 um2 | `p2` |
+| partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p14` |
 | top die area | at most 134,600 um2 | 132,139 um2 | `t8c` |
 | partition utilisation | 53% | 55% after placement (cells and SRAMs over the core) | `p1` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
