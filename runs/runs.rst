@@ -441,7 +441,6 @@ corner.
        misses by ``signoff``, all on clock nets; two M4.AUX.3 markers in ``signoff``'s drc
      - 31,412 (``signoff``'s count)
      - not read
-
    * - ``p14``
      - ``91c0461``: ``p13``'s placement; trunk nets at the minimum width with double spacing,
        gate leaves of 16, ECO stage with setup by sizing only; ``signoff`` whole
@@ -456,6 +455,7 @@ corner.
        pass; 18 slew misses, up to 432 ps
      - 31,412 (``signoff``'s count)
      - not read
+
 Records:
 
 * `Partition, first placements <partition-placement.rst>`_
