@@ -437,3 +437,59 @@ routed 1,248 nets anew, from -9.8 ps of setup and -16.5 ps of hold to +20.6 ps a
 the flow's estimate before routing. Its first detailed route stopped on a pin without access
 (DRT-1231, a bank's credit-count flop), and the second was at 3,340 violations after its first
 round when this record was written; no figure comes from it.
+
+Run ``t11``: the recoded banks, fixed partition pins and FIRM crossing buffers
+=============================================================================
+
+``t11`` is the top on the RTL of commit ``0780c0f`` (the banks' thermometer counts) with the flow
+of commit ``116c757``, built from synthesis on the partition views of ``p12``, whose pins ``p13``
+and ``p14`` keep. Its tree was balanced to ``p13``'s clock insertion from the partition's pin
+(230.1 ps; ``p12``: 248.1 ps), given on make's command line, since ``p13`` had reached its tree
+stage when the top's did. Its GDS was merged again with ``p14``'s partition (``make top-gds``),
+and ``signoff`` judged it with ``p14``'s views, from a copy of the configuration whose files
+name ``t11``'s database and whose partition group is ``p14``.
+
+In ``t10`` the crossing buffer of ``lg2_tx_data[11]``, set level with its port at y 75 um, was
+found at y 20 um in the routed database: it was PLACED, and the placement's wire-length moves
+cost nothing along that run. Its net then ran 218 um of M2 along the south edge (10.1 kohm in
+``signoff``'s extraction, 863 ps of slew). In ``t11`` each crossing buffer is legalised on the
+nearest free sites when it is set and made FIRM, and all 331 stayed where they were set (for
+example ``lg2_tx_data_11_crossing`` at x 335.1 um, y 74.8 um).
+
+The tree stage put the partition clock pins at 201.5 to 214.0 ps and the top's register taps at
+424.7 to 443.8 ps after balancing, with 4,954 hold buffers. The global route had no overflow
+after 2 min 40 s and its repair put in 1,606 hold buffers. The detailed route took 1 h 31 min on
+7 threads: 25,332, 3,339, 2,662, 104, 1 and then no violations.
+
+``signoff`` on the routed database, before any ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``t10`` (partition of ``p11``)
+     - ``t11`` (partition of ``p14``)
+   * - size
+     - 48,939 cells
+     - pass
+   * - slack
+     - setup -9.8 ps (8 endpoints), hold -14.3 ps (21, scan inputs into a partition)
+     - setup -18.8 ps (12 of 20,210 endpoints, ``link_failed[15]`` to a queue-manager update
+       queue's clock-gate enable); hold -12.1 ps at FF (100 endpoints, bank 0's state RAM
+       write data)
+   * - electrical
+     - 66 pins over 320 ps, up to 863 ps
+     - 50 pins over at SS, up to 1,154 ps at ``lg2_tx_data[3]``'s port register
+   * - lvs, routing, clocks, rtl, equiv, gatesim, ir, power, crossings, macros, bench, coverage
+     - pass
+     - pass
+
+The buffers held, but the nets did not take the upper layers. The global route's guide of
+``lg2_tx_data_11_crossing_net`` holds 131 GCells on M2 and 44 on M3 and none above: from the
+buffer in the channel between the partition columns it climbs that channel to the channel
+between the partition rows and runs east along it to the east strip. Of the crossing nets' guides,
+22 of link group 2's 136 and 27 of link group 1's 136 touch M6 or M7 at all; the others keep to
+the channels on M2 and M3, where no repeater stands. A likely cause, not yet tested, is the rule that
+gives these nets three times the width on M6 and M7, which makes those layers dearer for the
+global router. The next step is to read the global router's M6 and M7 capacity over the partitions, and to take the
+rule off or make the channels' lower layers dear for these nets, before another detailed route.

@@ -7,61 +7,32 @@ of 8,192 queues in four banks that a background sweep resends to the far end. Th
 placements of one hardened link-group partition (`rtx_link_group`, eight SRAMs each) and a shared
 top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
-![routed top, run t10 on the RTL of commit b13bd8f, flow of commit c1a1681](runs/img/rtx_top_route_t10.png)
+![routed top, run t11 on the RTL of commit 0780c0f, flow of commit 116c757](runs/img/rtx_top_route_t11.png)
 
-The design is not signed off, and release 1.0 is not declared. This round both levels were
-rebuilt from synthesis. The partition of run `p12` routes to 13 router violations, and after its
-ECO stage its DRC and layout comparison pass, once a soft blockage keeps logic out of the band
-beside each pair's inner RAM, where the earlier route stalled. It fails on the routing rule
-misses of its clock trunk's wide wires, on 147.7 ps of setup and 22.4 ps of hold after the ECO
-stage, whose 880 hold buffers cost setup, and on 76 ps of clock slew at one leaf. The top of
-run `t10`, on the RTL with the fixes of S4, S8 and S9, routes with no router violation, and
-`signoff` on it passes every check but size, slack (-9.8 ps of setup, -14.3 ps of hold at FF)
-and the slew of link group 2's crossing nets. It was finished on the partition of run `p11`,
-because the partition's pins follow its placement and `p12`'s moved. Fixing the partition's pins
-in its floorplan comes first in the next round. A recode of the banks' credit counts, proved
-equal to the old ones, brings the top's synthesis to 47,587 cells, and `signoff`'s size check
-passes on it; no layout has been built from it yet. Review finding S3 (a full return list) is still
-open. Every miss is listed below and in `signoff/pending`.
-
-## RTL freeze
-
-The RTL was frozen at commit `d19446f`. Later RTL changes need a reason from a report, a review
-or a failing test. Changes since the freeze:
-
-| commit | change | reason |
-|---|---|---|
-| `0e1da63` | Each block of assertions is armed only once its reset has been seen low, by a flag without a load in synthesis, and the testbench takes grant words only after the core reset pin has been low for eight edges. The netlists do not change. | failing test: the partition's gate-level simulation stopped at the first clock edge from a random start, on an assertion guarded by the reset chain's power-up value |
-| `5173526` | A received resync carries its `p` to the bank, which compares it with a per-link count of issued request and grant cells (finding F1). The sweep skips a resync while cells of its link are on their way to the bank, and the partition guards a link and bank while `xb_out` holds one (F2). A role bit lets only the requesting end resync a queue (SR2-1). The sweep issues owed grants (SR2-2). A grant subtracts at most the outstanding count (SR2-6). A link whose init requests go unanswered is marked failed, and a failed link's credit updates defer their grant (SR-5, first half). `xb_out_data` widens from 31 to 43 bits, and the type bits of a grant word are driven without a register. | design review, second round, cases 1, 2, 5 and 6, and the protocol model's findings F1 and F2 |
-| `27267e2`, `067f7dc` | `scan_in` and `scan_out` widen to 24 bits: seven `core_clk` chains and one `reg_clk` chain at the top, 1,026 to 1,028 flops each, against about 1,173 in a partition chain. | the top's three core chains held about 2,030 flops each, longer than any partition chain |
-| `777da98`, `4e3fc85`, `c596d50` | Each bank keeps a return list of 16 entries (word, link, sum of the discarded request amounts). At a failed link's return each entry is sent as an ordinary request cell carrying the sum, numbered, windowed, replayed and acknowledged like any request, and the link takes no new cell until every list is empty and its crossbar credits are back. The sweep skips a listed word. Nothing changes in the partition, and no port is added. | failing test: `dead_link` with `returns=1`; design review, second round, case 5 and SR2-4, and the review of the repair's first version (findings R1 to R7) |
-| `e8dec10`, `2cdd234` | The return list's per-link flags are a flat compare, registered in the bank. The due entry is picked a cycle ahead of the intake, lowest first among links with a crossbar credit, and a discard's add to an entry is written in the cycle after the compute stage. The entries are clock-gated flops read through one shared one-hot port. A clear removes every entry of its word and cancels one in the pipeline. The top's synthesis goes from 62,761 cells and -594 ps of setup slack to 50,856 cells and +236 ps, still 2,856 cells above the size check. | the review of the repair's RTL (findings S1, S2, S5 and S6) |
-| `8216a78` | A returned link's hold keeps back only its queue-manager requests and credit updates. A received request on the link reserves a reply credit as on any other link, failed or held, and the link's owed grants are issued during the hold, so `grants_deferred` counts only grants deferred for lack of a reply credit. No port is added. | design review of the return repair's RTL, finding S4 |
-| `81107be` | A returned link's hold ends once no bank lists the link and each bank's last repair of it has been numbered. Each bank counts, per link, the credits that were out in the last cycle of its listed flag and counts them down on the link's credit returns, so grants sent after the repairs no longer keep the link held. The banks gain 128 flops, and no port is added. | design review of the return repair's RTL, finding S8 (the hold of S4's fix never ended under steady far-end requests) |
-| `befbafc` | A bank's registered repair pick counts a credit of its link that comes back in the same cycle, so a due repair takes the credit ahead of a received request of the link, which the intake takes at its next turn with a reply credit if one is left. The pick is void only in and after a compute stage that can change the list (a discarded request, a clear or a repair), not after every live one. Each bank gains one flop, and no port is added. With S8's count the top's synthesis is 52,621 cells, 48,939 of them neither buffers nor ties (47,271 before). | design review of the return repair's RTL, finding S9 (a far end sending into one bank every third cycle kept that bank's repairs, and the link's hold, waiting until it stopped) |
-| `b13bd8f` | Each block's assertions arm only after its reset has been low on two edges in a row, by flags without a load in synthesis. The netlists do not change. | failing test: every run of the top's synthesized netlist failed at seed 2, where a single power-up low of the link group's reset synchronizer armed its credit assertion before the reset pin's low had arrived |
-| `0780c0f` | Each bank's per-link crossbar credit count and the hold's repair count are 2-bit thermometer codes, so the repair count's cut to the credits out is an AND and each count moves by shifts. Behaviour at the ports is unchanged: `make bank-equiv` proves the bank equal to that of `efeb1e1` at every port and state-RAM pin by k-induction, for inputs under which no credit comes back that is not out. The top's synthesis goes from 48,939 to 47,587 cells, buffers and ties aside (flow's synthesis, partition as a black box). | `signoff`'s size check: 48,939 cells against 48,000 |
-
-The outlines:
-
-| level | die (um) | area (um2) | goal | utilisation |
-|---|---|---|---|---|
-| `rtx_link_group` | 154.44 x 108.00 | 16,679 | at most 17,100 | 55% after placement (`p1`) |
-| `rtx_top` | 514.08 x 257.04, 2:1 | 132,139 | at most 134,600 | 67% of the free rows after placement (`t5`) |
-
-The sizes are derived in the specification, section Floorplan.
+The design is not signed off, and release 1.0 is not declared. This round the partition's pins
+were fixed in its floorplan, so that the top no longer depends on each placement of the
+partition, and both levels were rebuilt. The partition of run `p14` passes 26 of `signoff`'s
+checks, its routing rules, DRC, LVS, clocks and hold among them, once its clock trunk keeps the
+minimum width and a lifted clock gate no longer loads a spine; it fails on 37.4 ps of setup at 12
+endpoints and on the slew of 18 pins. The top of run `t11`, on the RTL with the banks'
+thermometer counts (its synthesis passes the size check), routes with no router violation, and
+`signoff` on it before any ECO stage, with `p14`'s partition, passes size, LVS, routing, clocks,
+the RTL comparison and gate simulation; it fails on 18.8 ps of setup, 12.1 ps of hold at FF and
+the slew of the nets that cross a partition, which the global router keeps on M2 and M3 in the
+channels. Review finding S3 (a full return list) is still open. Every miss is listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
-Runs are named in `runs/runs.rst`. The partition is run `p12` (flow of commit `638f646`, RTL
-unchanged since the return repair) and the top run `t10` (RTL of commit `b13bd8f`, with the
-fixes of S4, S8 and S9, flow of commit `c1a1681`, built on the partition's tree-stage views of
-`p10` and judged with the routed partition of `p11`, which has the same pins). `signoff`
-figures come from its whole runs on both, with the testbench of commit `d8ce1ff`; the top's
-run was on its routed database before the ECO stage (`runs/signoff/`). Slack is at the slow
-corner (SS) with 5% OCV and 33 ps setup uncertainty, hold at the fast corner (FF). Figures from
-the flow's own timing are marked so. The top's timing rests on the timing views of `p11`'s
-routed partition, not on flat timing.
+Runs are named in `runs/runs.rst`. The partition is run `p14` (flow of commit `91c0461`, on the
+placement of `p13`, flow of `116c757`; RTL unchanged since the return repair) and the top run
+`t11` (RTL of commit `0780c0f`, flow of commit `116c757`, built on the partition views of `p12`,
+whose pins `p14` keeps, and judged with `p14`'s routed partition and views). `signoff` figures
+come from its whole runs on both, with the testbench of commit `82aca1a`; the top's run was on its
+routed database before any ECO stage (`runs/signoff/`). Slack is at the slow corner (SS) with 5%
+OCV and 33 ps setup uncertainty, hold at the fast corner (FF). Figures from the flow's own timing
+are marked so. The top's timing rests on the timing views of `p14`'s routed partition, not on
+flat timing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -73,16 +44,16 @@ routed partition, not on flat timing.
 | partition signal slew | at most 320 ps | 18 pins over at SS, up to 432 ps, `signoff` (`p13`: 3, up to 429 ps) | `p14`, `91c0461` |
 | partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the router ended at one short after round 16 and the ECO stage at none | `p14`, `91c0461` |
 | partition static IR drop | at most 1.0% | pass, `signoff` | `p14`, `91c0461` |
-| top setup slack, SS | at least 0 | -9.8 ps routed (8 endpoints, `u_bank3/rx_applied_link[3]` to `result_out[4]`), `signoff`, with the partition of `p11` | `t10`, `c1a1681` |
-| top hold slack, FF | at least 0 | -14.3 ps routed (21 endpoints, scan inputs into a partition), `signoff` | `t10`, `c1a1681` |
-| top signal slew | at most 320 ps | 66 pins over at SS routed, up to 863 ps, at link group 2's crossing nets' port registers, `signoff` | `t10`, `c1a1681` |
-| top router violations, routing rules | none | 0 after the fifth round; `signoff`'s routing check passes | `t10`, `c1a1681` |
+| top setup slack, SS | at least 0 | -18.8 ps routed (12 of 20,210 endpoints, `link_failed[15]` to a queue-manager update queue's clock-gate enable), `signoff`, before any ECO stage, with the partition of `p14` | `t11`, `116c757` |
+| top hold slack, FF | at least 0 | -12.1 ps routed (100 endpoints, bank 0's state RAM write data), `signoff` | `t11`, `116c757` |
+| top signal slew | at most 320 ps | 50 pins over at SS routed, up to 1,154 ps, on link groups 1 and 2's crossing nets, which run on M2 and M3 in the channels, `signoff` (`t10`: 66, up to 863 ps) | `t11`, `116c757` |
+| top router violations, routing rules | none | 0 after the sixth round; `signoff`'s routing check passes | `t11`, `116c757` |
 | top DRC, LVS | none | pass, `signoff` (its deck drew 271 of the die's 1,352 windows); the crossing nets at three times the minimum width clear M6.W.3 and M7.W.3 | `t10`, `c1a1681` |
-| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | pass, `signoff` | `t10`, `c1a1681` |
-| top pin to each partition clock pin, SS | at most 270 ps | 192.1 to 211.3 ps (flow's estimate at the tree stage) | `t6`, `7d667b8` |
+| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | pass, `signoff` | `t11`, `116c757` |
+| top pin to each partition clock pin, SS | at most 270 ps | 201.5 to 214.0 ps (flow's estimate at the tree stage) | `t11`, `116c757` |
 | clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 443.3 to 507.1 ps, skew 63.8 ps (SS); skew 67.4 ps (FF), at the tree stage | `t5`, `067f7dc` |
 | ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | not measured: flat timing has not run on these runs | |
-| top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t10`, `c1a1681` |
+| top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t11`, `116c757` |
 | power | about 280 mW at the top (specification) | top 287.1 mW, partition 55.4 mW, `signoff` | `t8c`, `p2` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p14` |
 | top die area | at most 134,600 um2 | 132,139 um2 | `t8c` |
@@ -99,7 +70,7 @@ routed partition, not on flat timing.
 | testbench runs | all pass | 12 of 12 at both levels | `signoff --only lock,design,bench`, `a2b0948` |
 | line and branch coverage | at least 90% | top 99.85% and 99.27% (`972b945`, CI's steps), partition 100% and 100% (`p2`'s `signoff`, `a151c86`) | `signoff --only ...,coverage` |
 | mutants caught, all and control | at least 85% and 70% | top 29 of 30 and 19 of 20, survivors 2 and 93 argued (`972b945`, CI's steps); partition 30 of 30 and 19 of 20, survivor 91 argued (`p2`'s `signoff`, `a151c86`) | `signoff --only ...,mutants` |
-| gate simulation | every run on the synthesized and the layout netlist | top: all 24 items pass on `t10`'s netlists; partition: all 24 pass on `p12`'s | `t10`, `p12` |
+| gate simulation | every run on the synthesized and the layout netlist | top: all 24 items pass on `t11`'s netlists (RTL with the banks' thermometer counts); partition: all 24 pass on `p14`'s | `t11`, `p14` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
 the reasons, in the specification, section Levels and units. The size check of `signoff` uses a
@@ -123,14 +94,16 @@ Closed:
   top's own), placement of both levels at 1.111 ns, the partition's designed clock tree with its
   SRAMs on buffers of their own, and the top's designed trunk to the partitions' clock pins and
   its register taps.
-- The top's route on the RTL with the fixes of S4, S8 and S9 (run `t10`): global route without
-  overflow once the east strip keeps half of its tracks (`runs/top-closure.rst`), and detailed
-  route clean in five rounds.
-- On the routed top `signoff` passes 25 checks, DRC, the layout comparison, routing, the RTL
-  comparison, gate simulation, clocks, IR drop and power among them; it fails on size, slack,
-  electrical, levels and record.
-- On the routed partition (run `p12`) `signoff`'s DRC, layout comparison, RTL comparison, gate
-  simulation, IR drop, bench, coverage and mutants pass.
+- The top's route on the RTL with the banks' thermometer counts (run `t11`): global route without
+  overflow in 2 min 40 s, detailed route clean in six rounds (`runs/top-closure.rst`).
+- On the routed top (run `t11`, partition of `p14`) `signoff` passes size, the layout
+  comparison, routing, the RTL comparison, gate simulation, clocks, IR drop and power among
+  others; it fails on slack, electrical, levels and record (DRC: see the targets table).
+- The partition's pins are fixed in its floorplan (`flow/rtx_link_group/pins.tcl`, generated
+  from run `p12`'s pin placement), so the top reads the same pins from every partition run.
+- On the routed partition (run `p14`) `signoff`'s routing rules, DRC, layout comparison, clocks,
+  hold, RTL comparison, gate simulation, IR drop, bench, coverage and mutants pass, 26 checks in
+  all.
 - The partition's abstract, obstructed from M1 to M5 except its pins, and its timing views written
   one corner a session, without a driving cell.
 - ECO stages on the routed databases of both levels (`make group-eco`, `make top-eco`), the ECO
@@ -151,36 +124,28 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   them, and resyncs are not acknowledged. A repair that asks the far end for its count (a query
   and a report, accepted only in order) is the candidate. It changes the cell format and both
   levels, and is not built.
-- The top's layout (run `t10`) is of the RTL before the banks' thermometer counts, whose
-  synthesis passes the size check (47,587 cells against 48,000). The next top run is on them.
-  On the recoded banks the bench, coverage and mutants pass (CI on `f9e9097`, survivors 2 and 93
-  as before); gate simulation has not run on them yet.
-- The partition's detailed route (run `p12`) ends at 13 violations and its ECO stage at one,
-  with DRC and LVS clean, once a soft blockage keeps logic out of the band beside each pair's
-  inner RAM, where `p2`'s spot and `p11`'s 442 violations lay (`runs/partition-closure.rst`).
-  `signoff`'s routing check still finds 107 rule misses, all but one on the clock trunk, spine
-  and tap nets, whose rule of three times the minimum width must also take the LEF's spacing for
-  that width.
-- The partition's pins follow its placement, so `p12`'s pins differ from those that the top of
-  run `t10` was built on, and `t10` was finished on `p11` (same pins as its views, 442 router
-  violations). The pins must be fixed in the floorplan before the next pair of runs.
-- Timing and slew at both levels (targets table). In the partition (`p12`) the ECO stage's 880
-  hold buffers on the routed database lengthened the tx sequencer's read-pointer nets and took
-  setup from -39.5 ps to -147.7 ps; hold should be repaired at the global route instead. The
-  top (`t10`) misses by 9.8 ps of setup and 14.3 ps of hold before its ECO stage, and the slew
-  of link group 2's crossing nets, which cross link group 3 with no room for a repeater, is up
-  to 863 ps; the crossing buffer placed level with its port did not shorten it.
-- The partition's clock trunk and spine nets, at three times the minimum width, keep the rule's
-  own spacing, which is less than the LEF's spacing for that width (107 routing-rule misses in
-  `p12`, all but one on those nets).
+- Partition timing and slew (run `p14`): setup misses by 37.4 ps at 12 endpoints and 18 pins
+  are over the slew limit, up to 432 ps. The routed database read -7.1 ps by the flow's
+  extraction before the ECO stage; every net the stage touches is routed anew, and through the
+  band between the RAM rows such a net can come out 60 um long at 137 ps. The flow's extraction
+  and `signoff`'s disagree after the stage (`p13`: -159.2 ps against -35.5 ps), so the stage
+  repairs the wrong paths (`runs/partition-closure.rst`).
+- The partition's clock skew: `signoff`'s skew figure for `p14` is 73.0 ps against the
+  specification's 50 ps, up from 43.6 ps in `p13`, whose trunk had wide wires that broke the
+  routing rules. `signoff`'s clocks check, which judges port skew, passes.
+- The top (run `t11`, before any ECO stage) misses by 18.8 ps of setup and 12.1 ps of hold at
+  FF, and the nets that cross a partition reach 1,154 ps of slew: their crossing buffers now stay
+  level with their ports, but the global router keeps most of them on M2 and M3 in the channels
+  between the partitions instead of on M6 or M7 over them (`runs/top-closure.rst`). The top's
+  ECO stage has not run on `t11`.
+- The top's tree in `t11` was balanced to `p13`'s clock insertion (230.1 ps from the partition's
+  pin), given on make's command line, and its timing read with `p14`'s views; `make` balances the
+  top to the insertion of the partition that it builds.
 - Flat timing across the hierarchy with the ECO reserve, and the clock across the hierarchy, have
   not run on these runs. The ECO revision, hand-off views and release 1.0 wait for a signed-off
   base.
-- The top's ECO stage on `t10` (with `p11`'s views: 58 slew buffers, 479 hold buffers and 1,248
-  nets rerouted, +20.6 ps of setup and +10.0 ps of hold by the flow's estimate before routing)
-  was still in its detailed route, at 3,340 violations after the first round, when this was
-  written, so no figure comes from it.
 - `make signoff` has not been run whole from a clean checkout on this flow.
+
 ## Use
 
 The test command, which `.ci/run` calls:
