@@ -455,6 +455,21 @@ corner.
        pass; 18 slew misses, up to 432 ps
      - 31,412 (``signoff``'s count)
      - not read
+   * - ``t11``
+     - ``116c757`` (RTL of ``0780c0f``), on ``p12``'s views with ``p13``'s clock insertion;
+       judged with ``p14``'s partition and views
+     - top
+     - detailed routing, GDS
+     - -175.9 after the global route's repair (flow, at a partition's scan input); -18.8 by
+       ``signoff``
+     - -74.2 by ``signoff``
+     - -12.1 by ``signoff`` (FF, 100 endpoints); 4,954 hold buffers after the tree, 1,606 at the
+       global route
+     - 0 in 2 min 40 s
+     - 25,332 after the first round, 0 after the sixth; ``signoff``'s drc, lvs and routing pass;
+       50 slew misses, up to 1,154 ps
+     - 47,587 (51,112 with buffers and ties)
+     - not read
 
 Records:
 

@@ -480,9 +480,16 @@ after 2 min 40 s and its repair put in 1,606 hold buffers. The detailed route to
    * - electrical
      - 66 pins over 320 ps, up to 863 ps
      - 50 pins over at SS, up to 1,154 ps at ``lg2_tx_data[3]``'s port register
-   * - lvs, routing, clocks, rtl, equiv, gatesim, ir, power, crossings, macros, bench, coverage
+   * - drc
      - pass
+     - pass (271 of the die's 1,352 windows drawn)
+   * - levels, record
+     - fail
+     - fail: ``p14`` has no passing run, and the run has no recorded row
+   * - lvs, routing, clocks, rtl, equiv, gatesim, ir, power, crossings, macros, bench, coverage,
+       mutants, goals
      - pass
+     - pass (26 checks in all)
 
 The buffers held, but the nets did not take the upper layers. The global route's guide of
 ``lg2_tx_data_11_crossing_net`` holds 131 GCells on M2 and 44 on M3 and none above: from the

@@ -16,8 +16,8 @@ checks, its routing rules, DRC, LVS, clocks and hold among them, once its clock 
 minimum width and a lifted clock gate no longer loads a spine; it fails on 37.4 ps of setup at 12
 endpoints and on the slew of 18 pins. The top of run `t11`, on the RTL with the banks'
 thermometer counts (its synthesis passes the size check), routes with no router violation, and
-`signoff` on it before any ECO stage, with `p14`'s partition, passes size, LVS, routing, clocks,
-the RTL comparison and gate simulation; it fails on 18.8 ps of setup, 12.1 ps of hold at FF and
+`signoff` on it before any ECO stage, with `p14`'s partition, passes 26 checks, size, DRC, LVS,
+routing, clocks, the RTL comparison and gate simulation among them; it fails on 18.8 ps of setup, 12.1 ps of hold at FF and
 the slew of the nets that cross a partition, which the global router keeps on M2 and M3 in the
 channels. Review finding S3 (a full return list) is still open. Every miss is listed below and
 in `signoff/pending`.
@@ -48,18 +48,18 @@ flat timing.
 | top hold slack, FF | at least 0 | -12.1 ps routed (100 endpoints, bank 0's state RAM write data), `signoff` | `t11`, `116c757` |
 | top signal slew | at most 320 ps | 50 pins over at SS routed, up to 1,154 ps, on link groups 1 and 2's crossing nets, which run on M2 and M3 in the channels, `signoff` (`t10`: 66, up to 863 ps) | `t11`, `116c757` |
 | top router violations, routing rules | none | 0 after the sixth round; `signoff`'s routing check passes | `t11`, `116c757` |
-| top DRC, LVS | none | pass, `signoff` (its deck drew 271 of the die's 1,352 windows); the crossing nets at three times the minimum width clear M6.W.3 and M7.W.3 | `t10`, `c1a1681` |
+| top DRC, LVS | none | pass, `signoff` (its deck drew 271 of the die's 1,352 windows) | `t11`, `116c757` |
 | top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | pass, `signoff` | `t11`, `116c757` |
 | top pin to each partition clock pin, SS | at most 270 ps | 201.5 to 214.0 ps (flow's estimate at the tree stage) | `t11`, `116c757` |
 | clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 443.3 to 507.1 ps, skew 63.8 ps (SS); skew 67.4 ps (FF), at the tree stage | `t5`, `067f7dc` |
 | ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | not measured: flat timing has not run on these runs | |
 | top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t11`, `116c757` |
-| power | about 280 mW at the top (specification) | top 287.1 mW, partition 55.4 mW, `signoff` | `t8c`, `p2` |
+| power | about 280 mW at the top (specification) | top 289.5 mW, partition 55.9 mW, `signoff` | `t11`, `p14` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p14` |
-| top die area | at most 134,600 um2 | 132,139 um2 | `t8c` |
+| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t11` |
 | partition utilisation | 53% | 55% after placement (cells and SRAMs over the core) | `p1` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
-| top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them) on the current RTL, with the banks' thermometer counts; `signoff`'s size check passes on it. 48,939 for run `t10`'s RTL | synthesis of `5361088` on `p12`'s views; `t10` |
+| top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
 | engine cells at synthesis | about 112,000 (requirements' estimate) | 175,961 | `p2`, synthesis of `efeb1e1` |
 | scan chains | none longer than a partition chain | top 1,026 to 1,028 flops, partition about 1,173 | `t5`, `067f7dc` |
 | window entries per link | 160 to 256 | 160 | |
@@ -98,7 +98,7 @@ Closed:
   overflow in 2 min 40 s, detailed route clean in six rounds (`runs/top-closure.rst`).
 - On the routed top (run `t11`, partition of `p14`) `signoff` passes size, the layout
   comparison, routing, the RTL comparison, gate simulation, clocks, IR drop and power among
-  others; it fails on slack, electrical, levels and record (DRC: see the targets table).
+  others, DRC too; it fails on slack, electrical, levels and record.
 - The partition's pins are fixed in its floorplan (`flow/rtx_link_group/pins.tcl`, generated
   from run `p12`'s pin placement), so the top reads the same pins from every partition run.
 - On the routed partition (run `p14`) `signoff`'s routing rules, DRC, layout comparison, clocks,
