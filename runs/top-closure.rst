@@ -500,3 +500,43 @@ the channels on M2 and M3, where no repeater stands. A likely cause, not yet tes
 gives these nets three times the width on M6 and M7, which makes those layers dearer for the
 global router. The next step is to read the global router's M6 and M7 capacity over the partitions, and to take the
 rule off or make the channels' lower layers dear for these nets, before another detailed route.
+
+Flat timing and the clock across the hierarchy on ``t11`` with ``p14``
+--------------------------------------------------------------------
+
+``make flat-timing`` and ``make clock-tree-check`` ran on ``signoff``'s netlists and parasitics
+of ``t11`` and ``p14`` (output in ``runs/own-checks-t11.txt``). Both fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``t11`` with ``p14``
+   * - setup, func, SS
+     - at least 0
+     - -133.0 ps (TNS -769.5 ps): ``scan_in[13]`` into link group 3's first scan flop, whose top
+       net from a BUFx24 takes 436 ps to the partition's pin
+   * - hold, func and shift, FF
+     - at least 0
+     - -12.1 ps (TNS -259.3 ps) at bank 0's state RAM write data, as in ``signoff``
+   * - ECO reserve, SS: queue-manager inputs, outputs, ``qm_gnt_ready``
+     - at least 120 ps
+     - 308.5 ps, 363.7 ps, 41.8 ps (``qm_gnt_ready``, the one input without a port register,
+       misses)
+   * - ECO reserve, SS: link group 3 inputs, outputs
+     - at least 120 ps
+     - 285.8 ps, 389.7 ps
+   * - core_clk, every flop and SRAM
+     - at most 595 ps, skew at most 100 ps
+     - 507.8 ps at SS (skew 102.9 ps, misses); 332.7 ps at FF (skew 79.5 ps)
+   * - partition clock pins from the top's pin
+     - at most 270 ps
+     - 208.9 to 222.4 ps at SS
+   * - inside each partition, from its pin
+     - at most 300 ps
+     - 285.4 to 286.3 ps at SS, mean 228 ps; skew 82.3 ps at SS and 51.8 ps at FF against the
+       specification's 50 ps
+
+The partition's own skew (82.3 ps at SS here, 73.0 ps in ``signoff``'s figure for ``p14``) takes
+most of the hierarchy's 100 ps; with the top's registers it comes to 102.9 ps.

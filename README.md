@@ -39,7 +39,7 @@ flat timing.
 | partition setup slack, SS | at least 0 | -37.4 ps (12 of 9,798 endpoints, -103.6 ps in all, the TX sequencer's read pointer to link 1's ack-replay go-back flag) after the ECO stage, `signoff`; -7.1 ps routed, before it (flow's extraction); `p13`: -35.5 ps | `p14`, `91c0461` |
 | partition hold slack, FF | at least 0 | +14.7 ps after the ECO stage, `signoff` | `p14`, `91c0461` |
 | partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.2 ps, routed, `signoff` (its clocks check passes; the latest sink is not in its summary) | `p14`, `91c0461` |
-| partition clock skew, SS and FF | at most 50 ps | 73.0 ps, routed, `signoff`'s skew figure, over the target (`p13`, with the trunk's wide wires: 43.6 ps); port registers within 20.8 ps of the mean at SS | `p14`, `91c0461` |
+| partition clock skew, SS and FF | at most 50 ps | 82.3 ps at SS and 51.8 ps at FF inside each copy, `make clock-tree-check` on the routed levels; `signoff`'s skew figure 73.0 ps (`p13`, with the trunk's wide wires: 43.6 ps) | `p14`, `91c0461` |
 | partition clock slew, TT | at most 60 ps | 25.2 ps at worst, `signoff` (`p13`: 75.0 ps on one gate's leaf of 31 registers) | `p14`, `91c0461` |
 | partition signal slew | at most 320 ps | 18 pins over at SS, up to 432 ps, `signoff` (`p13`: 3, up to 429 ps) | `p14`, `91c0461` |
 | partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the router ended at one short after round 16 and the ECO stage at none | `p14`, `91c0461` |
@@ -51,8 +51,8 @@ flat timing.
 | top DRC, LVS | none | pass, `signoff` (its deck drew 271 of the die's 1,352 windows) | `t11`, `116c757` |
 | top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | pass, `signoff` | `t11`, `116c757` |
 | top pin to each partition clock pin, SS | at most 270 ps | 201.5 to 214.0 ps (flow's estimate at the tree stage) | `t11`, `116c757` |
-| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 443.3 to 507.1 ps, skew 63.8 ps (SS); skew 67.4 ps (FF), at the tree stage | `t5`, `067f7dc` |
-| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | not measured: flat timing has not run on these runs | |
+| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 507.8 ps, skew 102.9 ps at SS (misses); 332.7 ps, skew 79.5 ps at FF, `make clock-tree-check` on the routed levels | `t11` with `p14` |
+| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 308.5 ps, outputs 363.7 ps, `qm_gnt_ready` 41.8 ps (misses); link group 3 inputs 285.8 ps, outputs 389.7 ps, `make flat-timing` at SS | `t11` with `p14` |
 | top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t11`, `116c757` |
 | power | about 280 mW at the top (specification) | top 289.5 mW, partition 55.9 mW, `signoff` | `t11`, `p14` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p14` |
@@ -130,9 +130,10 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   band between the RAM rows such a net can come out 60 um long at 137 ps. The flow's extraction
   and `signoff`'s disagree after the stage (`p13`: -159.2 ps against -35.5 ps), so the stage
   repairs the wrong paths (`runs/partition-closure.rst`).
-- The partition's clock skew: `signoff`'s skew figure for `p14` is 73.0 ps against the
-  specification's 50 ps, up from 43.6 ps in `p13`, whose trunk had wide wires that broke the
-  routing rules. `signoff`'s clocks check, which judges port skew, passes.
+- The partition's clock skew: 82.3 ps at SS inside each copy by `make clock-tree-check`, and
+  73.0 ps in `signoff`'s figure for `p14`, against the specification's 50 ps; `p13`, whose trunk
+  had wide wires that broke the routing rules, read 43.6 ps. `signoff`'s clocks check, which
+  judges port skew, passes.
 - The top (run `t11`, before any ECO stage) misses by 18.8 ps of setup and 12.1 ps of hold at
   FF, and the nets that cross a partition reach 1,154 ps of slew: their crossing buffers now stay
   level with their ports, but the global router keeps most of them on M2 and M3 in the channels
@@ -141,9 +142,11 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
 - The top's tree in `t11` was balanced to `p13`'s clock insertion (230.1 ps from the partition's
   pin), given on make's command line, and its timing read with `p14`'s views; `make` balances the
   top to the insertion of the partition that it builds.
-- Flat timing across the hierarchy with the ECO reserve, and the clock across the hierarchy, have
-  not run on these runs. The ECO revision, hand-off views and release 1.0 wait for a signed-off
-  base.
+- Flat timing across the hierarchy (`make flat-timing` on `t11` with `p14`) fails: -133.0 ps of
+  setup at SS from `scan_in[13]` into link group 3, whose top net takes 436 ps, and -12.1 ps of
+  hold at FF; the ECO reserve of `qm_gnt_ready` is 41.8 ps against 120; the clock across the
+  hierarchy has 102.9 ps of skew at SS against 100 (`runs/top-closure.rst`).
+- The ECO revision, hand-off views and release 1.0 wait for a signed-off base.
 - `make signoff` has not been run whole from a clean checkout on this flow.
 
 ## Use
