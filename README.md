@@ -14,13 +14,15 @@ were fixed in its floorplan, so that the top no longer depends on each placement
 partition, and both levels were rebuilt. The partition of run `p14` passes 26 of `signoff`'s
 checks, its routing rules, DRC, LVS, clocks and hold among them, once its clock trunk keeps the
 minimum width and a lifted clock gate no longer loads a spine; it fails on 37.4 ps of setup at 12
-endpoints and on the slew of 18 pins. The top of run `t11`, on the RTL with the banks'
-thermometer counts (its synthesis passes the size check), routes with no router violation, and
-`signoff` on it before any ECO stage, with `p14`'s partition, passes 26 checks, size, DRC, LVS,
-routing, clocks, the RTL comparison and gate simulation among them; it fails on 18.8 ps of setup, 12.1 ps of hold at FF and
-the slew of the nets that cross a partition, which the global router keeps on M2 and M3 in the
-channels. Review finding S3 (a full return list) is still open. Every miss is listed below and
-in `signoff/pending`.
+endpoints and on the slew of 18 pins, and its clock skew (82.3 ps at SS by the own check) is over
+the specification's 50 ps. The top of run `t11`, on the RTL with the banks' thermometer counts
+(its synthesis passes the size check), routes with no router violation, and `signoff` on it
+before any ECO stage, with `p14`'s partition, passes 26 checks, size, DRC, LVS, routing, clocks,
+the RTL comparison and gate simulation among them. It fails on 18.8 ps of setup, 12.1 ps of hold
+at FF and the slew of the nets that cross a partition, which the global router keeps on M2 and M3
+in the channels. Flat timing finds a scan input's long net into link group 3 (-133.0 ps) and
+`qm_gnt_ready`'s ECO reserve short (41.8 ps of 120). Review finding S3 (a full return list) is
+still open. Every miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
