@@ -540,3 +540,33 @@ of ``t11`` and ``p14`` (output in ``runs/own-checks-t11.txt``). Both fail:
 
 The partition's own skew (82.3 ps at SS here, 73.0 ps in ``signoff``'s figure for ``p14``) takes
 most of the hierarchy's 100 ps; with the top's registers it comes to 102.9 ps.
+
+Global route without the crossing rule (``t11b``, ``t11c``)
+-----------------------------------------------------------
+
+Two global routes ran side by side from ``t11``'s tree-stage database, without the repair that
+follows the global route (``SKIP_INCREMENTAL_REPAIR=1``), ``t11c`` with the committed hook and
+``t11b`` with a copy of it that leaves out the crossing rule. Guides that touch M6 or M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing nets
+     - ``t11c``, with the rule
+     - ``t11b``, without it
+   * - link group 2 (136)
+     - 19
+     - 114
+   * - link group 1 (136)
+     - 24
+     - 108
+   * - link group 0 (32)
+     - 0
+     - 6
+   * - overflow, run time, wire length
+     - none, 2 min 9 s, 753,717 um
+     - none, 37 s, 699,959 um
+
+M6 carries 11.6% of its capacity without the rule, against 8.5% with it, and M2 19.5% against
+23.9%. The rule is taken out of the hook for the next top run; its slew is judged after the
+detailed route, since the nets' new wires on M6 are at the minimum width.

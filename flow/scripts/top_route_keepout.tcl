@@ -29,16 +29,9 @@ foreach {region adjustment} [list $strip 0.5 $band 0.8] {
 # took 8 minutes.
 set_routing_layers -clock M4-M7
 
-# A port net that crosses a partition runs over it unbuffered, up to about 175 um of M6 or M7, and
-# side by side with its bus. At minimum width and pitch such a net read 4.8 kohm and 19 fF of
-# coupling, and 670 ps of slew at its register, so these nets get three times the width and twice
-# the spacing on the layers that cross the partitions. The deck bars a width of an even multiple of
-# the minimum (M6.W.3, M7.W.3).
-if {[$block findNonDefaultRule rtx_crossing] eq "NULL"} {
-  create_ndr -name rtx_crossing -width {M6:M7 *3} -spacing {M6:M7 *2}
-}
-foreach net [$block getNets] {
-  if {[string match *_crossing_net [$net getName]]} {
-    assign_ndr -ndr rtx_crossing -net [$net getName]
-  }
-}
+# A port net that crosses a partition runs over it unbuffered, up to about 175 um of M6 or M7,
+# from a crossing buffer that stands level with its port. Such nets keep the default rule. Routed
+# again from run t11's tree-stage database with three times the width and twice the spacing on M6
+# and M7, the global route kept 117 of link group 2's 136 crossing nets and 112 of link group 1's
+# on M2 and M3 in the channels between the partitions, where t11's nets reached 1,154 ps of slew;
+# without the rule it put 114 and 108 of them on M6 or M7, with no overflow (top closure record).
