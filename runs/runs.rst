@@ -470,6 +470,19 @@ corner.
        50 slew misses, up to 1,154 ps
      - 47,587 (51,112 with buffers and ties)
      - not read
+   * - ``t11b``, ``t11c``
+     - ``t11``'s tree-stage database; global route alone, ``t11b`` without the crossing nets'
+       rule, ``t11c`` with it (``290c02c`` takes the rule out)
+     - top
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0 in both (37 s and 2 min 9 s)
+     - crossing nets on M6 or M7: 114 and 108 of link groups 2 and 1 without the rule, 19 and
+       24 with it
+     - as ``t11``
+     - not read
 
 Records:
 

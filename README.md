@@ -138,8 +138,11 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
 - The top (run `t11`, before any ECO stage) misses by 18.8 ps of setup and 12.1 ps of hold at
   FF, and the nets that cross a partition reach 1,154 ps of slew: their crossing buffers now stay
   level with their ports, but the global router keeps most of them on M2 and M3 in the channels
-  between the partitions instead of on M6 or M7 over them (`runs/top-closure.rst`). The top's
-  ECO stage has not run on `t11`.
+  between the partitions instead of on M6 or M7 over them (`runs/top-closure.rst`). Their rule of
+  three times the width is the cause: a global route from `t11`'s tree stage without it puts 114
+  of link group 2's 136 crossing nets and 108 of link group 1's on M6 or M7 (with it: 19 and 24),
+  so the rule is taken out for the next top run; the slew this gives is not yet measured. The
+  top's ECO stage has not run on `t11`.
 - The top's tree in `t11` was balanced to `p13`'s clock insertion (230.1 ps from the partition's
   pin), given on make's command line, and its timing read with `p14`'s views; `make` balances the
   top to the insertion of the partition that it builds.
