@@ -568,5 +568,8 @@ follows the global route (``SKIP_INCREMENTAL_REPAIR=1``), ``t11c`` with the comm
      - none, 37 s, 699,959 um
 
 M6 carries 11.6% of its capacity without the rule, against 8.5% with it, and M2 19.5% against
-23.9%. The rule is taken out of the hook for the next top run; its slew is judged after the
-detailed route, since the nets' new wires on M6 are at the minimum width.
+23.9%. The rule is taken out of the hook for the next top run. Its slew can only be judged after the
+detailed route: the flow's estimate from each global route (read_guides, then
+estimate_parasitics -global_routing) puts the 272 link-group output port registers' D pins at
+104.2 ps at worst without the rule and 90.6 ps with it, where ``signoff`` read up to 1,154 ps
+on ``t11``'s routed nets.
