@@ -570,6 +570,6 @@ follows the global route (``SKIP_INCREMENTAL_REPAIR=1``), ``t11c`` with the comm
 M6 carries 11.6% of its capacity without the rule, against 8.5% with it, and M2 19.5% against
 23.9%. The rule is taken out of the hook for the next top run. Its slew can only be judged after the
 detailed route: the flow's estimate from each global route (read_guides, then
-estimate_parasitics -global_routing) puts the 272 link-group output port registers' D pins at
+estimate_parasitics -global_routing) puts the D pins of the 272 ``lg*_tx_data`` port registers at
 104.2 ps at worst without the rule and 90.6 ps with it, where ``signoff`` read up to 1,154 ps
 on ``t11``'s routed nets.
