@@ -73,6 +73,9 @@ export RTX_CLOCK_LEAF_SINKS = 24
 # A gate's leaf of 31 registers over 13 by 26 um gave 75 ps of clock slew at TT in run p13
 # (limit 60), so a gate's registers go on leaves of 16 at most.
 export RTX_CLOCK_GATE_LEAF_SINKS = 16
+# A gate with more registers than four such leaves is cloned, each copy over a cluster of them
+# (group_clock_tree.tcl).
+export RTX_CLOCK_GATE_LEAVES = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/group_cts_post.tcl
 export RTX_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -210,6 +210,8 @@ proc rtx_spine_of {spines x} {
   return $best
 }
 set gate_master [[ord::get_db] findMaster $::env(RTX_CLOCK_GATE_CELL)]
+set gate_leaves $::env(RTX_CLOCK_GATE_LEAVES)
+set clones 0
 
 # Each tap sits at the centre of what it drives, not of its grid cell.
 foreach tap $taps {
@@ -232,16 +234,40 @@ foreach tap $taps {
     }
     set gate_net [[$gate findITerm GCLK] getNet]
     $gate swapMaster $gate_master
-    foreach feed [rtx_leaves clock_gate_[$gate getId] $gated $gate_leaf_size $branch_size 0] {
-      rtx_merge_net [lindex $feed 0] $gate_net
+    # A gate whose registers need more than RTX_CLOCK_GATE_LEAVES leaves is cloned, each copy on
+    # the same enable and over a spatial cluster of its registers. In run p14 each link's received
+    # bitmap (160 registers) hung on one gate with 16 leaves, 24 fF, at 98 ps of slew: those
+    # registers came 30 to 60 ps after the free ones and set the partition's skew (82 ps).
+    set part 0
+    foreach cluster [rtx_clusters $gated [expr {$gate_leaf_size * $gate_leaves}] 1] {
+      if {$part == 0} {
+        set part_gate $gate
+        set part_net $gate_net
+      } else {
+        set part_gate [odb::dbInst_create $block $gate_master [$gate getName]_clone_$part]
+        set part_net [odb::dbNet_create $block [$gate getName]_clone_${part}_gclk]
+        $part_net setSigType CLOCK
+        foreach pin_name {ENA SE} {
+          set net [[$gate findITerm $pin_name] getNet]
+          if {$net ne "NULL"} {
+            [$part_gate findITerm $pin_name] connect $net
+          }
+        }
+        [$part_gate findITerm GCLK] connect $part_net
+        incr clones
+      }
+      foreach feed [rtx_leaves clock_gate_[$part_gate getId] $cluster $gate_leaf_size $branch_size 0] {
+        rtx_merge_net [lindex $feed 0] $part_net
+      }
+      set placeholder [odb::dbNet_create $block clock_gate_[$part_gate getId]_in]
+      [$part_gate findITerm CLK] disconnect
+      [$part_gate findITerm CLK] connect $placeholder
+      lassign [rtx_centroid $cluster] x y
+      $part_gate setLocation [expr {$x - [[$part_gate getMaster] getWidth]}] $y
+      $part_gate setPlacementStatus PLACED
+      lappend feeds [list $placeholder $x $y]
+      incr part
     }
-    set placeholder [odb::dbNet_create $block clock_gate_[$gate getId]_in]
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $placeholder
-    lassign [rtx_centroid $gated] x y
-    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
-    $gate setPlacementStatus PLACED
-    lappend feeds [list $placeholder $x $y]
   }
   set part 0
   foreach cluster [rtx_clusters $feeds $tap_loads] {
@@ -253,4 +279,4 @@ foreach tap $taps {
     incr part
   }
 }
-utl::info FLW 944 "designed clock tree: [llength $taps] taps, [llength $free] free registers, [llength $gates] clock gates"
+utl::info FLW 944 "designed clock tree: [llength $taps] taps, [llength $free] free registers, [llength $gates] clock gates, $clones gate clones"

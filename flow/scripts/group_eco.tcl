@@ -270,15 +270,96 @@ dict for {name unused} $slow_nets {
 
 # signal slew, setup and hold
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10
+set rtx_sizing_only [expr {[info exists ::env(RTX_ECO_SIZING_ONLY)] && $::env(RTX_ECO_SIZING_ONLY)}]
+
+# the next larger drive of the same cell, or "" when there is none
+proc rtx_larger_master {master} {
+  if {![regexp {^(.*?)x([0-9]+(?:p[0-9]+)?)(f|DC)?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive variant tail]} {
+    return ""
+  }
+  set drive [string map {p .} $drive]
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {![regexp {^(.*?)x([0-9]+(?:p[0-9]+)?)(f|DC)?_(ASAP7_75t_[A-Z]+)$} [$candidate getName] -> other_stem other_drive other_variant other_tail]} {
+        continue
+      }
+      set other_drive [string map {p .} $other_drive]
+      if {$other_stem ne $stem || $other_tail ne $tail || $other_drive <= $drive} {
+        continue
+      }
+      if {$best eq "" || $other_drive < $best_drive} {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Drivers whose loads read over the slew bound on the extracted wires are resized one step up, at
+# most three times; their nets keep their wires but for the driver's pin. In run p14, 18 pins over
+# 320 ps stood behind BUFx2 wire buffers and SDFHx1 outputs on nets that the first pass had routed
+# anew, and repair_design in the second pass put in buffers whose nets had no wires yet.
+proc rtx_upsize_slew_drivers {block bound_ps} {
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [rtx_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $bound_ps} {
+        continue
+      }
+      set inst [$driver getInst]
+      set larger [rtx_larger_master [$inst getMaster]]
+      if {$larger eq ""} {
+        utl::info FLW 964 "[$net getName] reads [format %.0f $worst] ps; [$inst getName] ([[$inst getMaster] getName]) has no larger drive"
+        continue
+      }
+      $inst swapMaster $larger
+      incr changed
+      incr resized
+    }
+    utl::info FLW 965 "slew round $round: $changed drivers resized"
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
+if {$rtx_sizing_only} {
+  utl::info FLW 966 "[rtx_upsize_slew_drivers $block 290] drivers resized for slew"
+} else {
+  repair_design -slew_margin 10
+}
 # Setup is repaired by sizing, pin swaps and Vt alone, whose nets keep their extracted wires. Nets
 # that a setup repair creates have no parasitics until they are routed, so the estimate is kind to
 # new buffers: in run p13 a clone that the first pass put in, on a partition packed with hold
 # buffers, was fed by a 60 um net whose route took 281 ps, and setup went from -32.9 ps before
 # the ECO (+20.6 ps by the estimate before routing) to -205.5 ps after it. Hold buffers are the
 # first pass's only new cells; a second pass on the routed result only resizes.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning
-if {!([info exists ::env(RTX_ECO_SIZING_ONLY)] && $::env(RTX_ECO_SIZING_ONLY))} {
+# Buffer removal is left out too: a removed buffer leaves a longer net with no wires, which the
+# estimate sees as short.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {!$rtx_sizing_only} {
   repair_timing -hold -hold_margin $rtx_hold_margin
 }
 rtx_report "after repair, before routing"

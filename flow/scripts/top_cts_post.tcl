@@ -222,7 +222,7 @@ foreach inst [$block getInsts] {
   set tap [rtx_trunk_end [$inst findITerm CLK]]
   set gate [rtx_tap [$inst findITerm CLK]]
   if {$tap ne "" && $gate ne "" && ![string match ICG* [[$gate getMaster] getName]]} {
-    lappend leaves [list {*}[[$inst getBBox] xMin] [[$inst getBBox] yMin] [[[$leaf getInst] findITerm A] getNet]]
+    lappend leaves [list {*}[[$inst getBBox] xMin] [[$inst getBBox] yMin] [[[$leaf getInst] findITerm A] getNet] [lindex [split [$inst getName] /] 0]]
   }
 }
 set tree_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
@@ -232,10 +232,18 @@ foreach entry $::rtx_sram_clock_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The nearest register of the SRAM's own unit is taken, if it has one: in run t11 bank 0's state
+  # RAM hung on a north-band register's tree, 58 ps after the bank's registers that write it at
+  # FF, and missed hold by 12.1 ps at its write data.
+  set unit [lindex [split $name /] 0]
+  set own [llength [lsearch -all -exact -index 3 $leaves $unit]]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
+    lassign $leaf leaf_x leaf_y net leaf_unit
+    if {$own > 0 && $leaf_unit ne $unit} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
