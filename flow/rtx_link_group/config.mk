@@ -85,6 +85,9 @@ export RTX_CLOCK_LIFTS = 1
 # ECO stage. Run p12's hold slack fell from the 10 ps margin after the tree to -15.7 ps once
 # routed, and the ECO stage's 880 hold buffers on the routed database then cost 70 ps of setup.
 export HOLD_SLACK_MARGIN = 30
+# The ECO stage repairs hold on the routed database's extracted parasitics, which read the same as
+# signoff's in run p15, and keeps a margin of its own (group_eco.tcl).
+export RTX_ECO_HOLD_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/group_fastroute.tcl

@@ -62,8 +62,15 @@ rtx_report "before the ECO"
 
 set before [rtx_net_pins $block]
 # The global route hook sets the hold margin that its own stage skips hold repair with, so the
-# ECO's margin is read first.
-set rtx_hold_margin $::env(HOLD_SLACK_MARGIN)
+# ECO's margin is read first. A level may give the ECO a margin of its own (RTX_ECO_HOLD_MARGIN):
+# on run p15's routed partition the flow's extraction gave the same setup and hold slack as
+# signoff's (-30.8 and -10.2 ps), so the tree stage's 30 ps only added hold buffers, 476 of them
+# at 307 endpoints where six missed, and took setup to -128.2 ps before the second pass.
+if {[info exists ::env(RTX_ECO_HOLD_MARGIN)]} {
+  set rtx_hold_margin $::env(RTX_ECO_HOLD_MARGIN)
+} else {
+  set rtx_hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 # From here the global router tracks every net that the ECO creates or touches. The hook may give
 # nets a routing rule that their wires were not routed with, and those nets are routed anew.
 set rtx_rules_before [dict create]
@@ -345,9 +352,9 @@ proc rtx_upsize_slew_drivers {block bound_ps} {
   return $resized
 }
 
-if {$rtx_sizing_only} {
-  utl::info FLW 966 "[rtx_upsize_slew_drivers $block 290] drivers resized for slew"
-} else {
+# Drivers are resized first, in both passes; the first pass then buffers what is left.
+utl::info FLW 966 "[rtx_upsize_slew_drivers $block 290] drivers resized for slew"
+if {!$rtx_sizing_only} {
   repair_design -slew_margin 10
 }
 # Setup is repaired by sizing, pin swaps and Vt alone, whose nets keep their extracted wires. Nets
