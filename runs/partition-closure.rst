@@ -588,3 +588,72 @@ directions after the ECO stage (``p13``: -159.2 ps against -35.5 ps; ``p14``: -8
 first pass against -37.4 ps after the second), so a repair that targets the flow's figures
 chases the wrong paths; and every reroute of a touched net through the band between the RAM
 rows lengthens it. Neither is fixed in this round.
+
+Run ``p15``: cloned clock gates, and what the ECO stage does to a routed partition
+=================================================================================
+
+Reading ``p14``'s clock arrivals by sink group (``signoff``'s SS parasitics, 4,707 sinks) showed
+where its skew came from: the bulk of the registers arrived between 212 and 240 ps, but each
+link's received bitmap, 160 registers behind one clock gate with 16 leaves (24 fF at the gate's
+output, 98 ps of slew), arrived at 244 to 283 ps. ``p15`` is ``p14``'s placement with the flow of
+commit ``559434c``: a gate whose registers need more than four leaves of 16 is cloned, each copy
+on the same enable and clock-gate test pin, over a spatial cluster of its registers (12 clones
+for 44 gates). The tree stage then put in 3,079 hold buffers (``p14``: 5,909) and 219 delay
+buffers (168). The global route had no overflow, at -15.0 ps after its repair (``p14``: -6.0 ps);
+the detailed route ended at no violation.
+
+``signoff`` on the routed database before the ECO stage (``--only parasitics,slack,electrical``,
+a copy of ``5_route.odb`` as ``p15r``)::
+
+    fail setup/func/SS: -0.030804 ns (at least 0), u_rx_classify/cell_offset[0]$_DFF_P_/QN to g_link[1].u_rx_check/u_bitmap_gate/u_icg/ENA; 48 of 9810 endpoints miss, by 0.3404 ns in all
+    fail hold/func/FF: -0.010224 ns (at least 0), g_link[1].u_ack_replay/backoff_seq[5]$_DFFE_PP_/QN to g_link[1].u_ack_replay/backoff_seq[30]$_DFFE_PP_/SI; 6 of 9810 endpoints miss, by 0.02633 ns in all
+    fail slew/func/SS: 114 pins over; worst place4298/A 0.3598 ns (at most 0.32)
+
+The flow's extraction of the same database read the same -30.8 ps and -10.2 ps, so the two
+extractions agree on a routed database, and the disagreement recorded for ``p13`` and ``p14`` lay
+between the ECO stage's estimate before its own route and the routed result. The first pass of
+the ECO stage, at the tree stage's hold margin of 30 ps, found 307 endpoints under the margin
+where 6 missed, put in 476 hold buffers and 36 slew buffers and rerouted 1,305 nets; its routed
+result read -128.2 ps (five hold buffers stood on the worst path, the tx sequencer's read
+pointer to a cell RAM's write data). The second pass resized 42 slew drivers and 116 cells for
+setup and estimated -4.0 ps before its route. ``signoff`` on the result (``p15q``)::
+
+    fail setup/func/SS: -0.020976 ns (at least 0), u_tx_seq/read_pointer[10]$_SDFFE_PN0P_/QN to g_link[3].u_ack_replay/window_full$_SDFF_PN0_/D; 21 of 9810 endpoints miss, by 0.1388 ns in all
+    fail slew/func/SS: 1 pins over; worst place4293/A 0.3501 ns (at most 0.32)
+    figures: period_ns=1.111 setup_slack_ns=-0.020976 hold_slack_ns=0.017827
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``p14``
+     - ``p15``, routed, before the ECO stage
+     - ``p15`` after the ECO stage
+   * - setup, SS
+     - -37.4 ps, 12 endpoints
+     - -30.8 ps, 48 endpoints
+     - -21.0 ps, 21 endpoints
+   * - hold, FF
+     - +14.7 ps
+     - -10.2 ps, 6 endpoints
+     - +17.8 ps
+   * - pins over 320 ps of slew, SS
+     - 18, up to 432 ps
+     - 114, up to 360 ps
+     - 1, 350 ps
+   * - clock arrivals from the port, SS (``signoff``'s parasitics)
+     - 212.1 to 294.4 ps (82.3 ps)
+     - not read
+     - 216.1 to 283.3 ps (67.2 ps)
+
+The received bitmaps now arrive with the bulk, and the skew fell by 15 ps, but it is still over
+the specification's 50 ps. The late sinks are now the free registers under two branches of tap
+7's first buffer (``clock_tap_7_free_branch_4`` and ``_5``), whose routed input wires from the tap
+take 58 ps (the buffer reads 83.7 ps on 5.1 fF) and which the balance, reading placement
+estimates, still gave a delay buffer each: 272 to 283 ps against a median of 235 ps. The next
+tree change is to balance on the global route's parasitics, or to take the delay buffer off a
+branch that routes late.
+
+For the ECO stage two changes follow (commit ``6705f36``): it keeps a hold margin of its own,
+10 ps, since its extraction reads as ``signoff`` does, and it resizes slew drivers one step up
+before it buffers any.

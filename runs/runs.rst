@@ -483,6 +483,21 @@ corner.
        24 with it
      - as ``t11``
      - not read
+   * - ``p15``
+     - ``559434c``: ``p14``'s placement; clock gates with more than four leaves cloned; ECO stage
+       with no buffer removal and slew drivers resized in its second pass
+     - partition
+     - detailed routing, ECO stage, GDS, views
+     - -15.0 after the global route's repair; -30.8 routed by ``signoff`` (``p15r``, 48
+       endpoints); -21.0 by ``signoff`` after the ECO stage (21 endpoints)
+     - -340.4 routed, -138.8 after the ECO stage, ``signoff``
+     - -10.2 routed (6 endpoints), +17.8 after the ECO stage, ``signoff``; 3,079 hold buffers
+       after the tree, 476 in the ECO stage
+     - 0
+     - none after the detailed route; 114 slew misses routed, 1 after the ECO stage (350 ps);
+       routing, drc and lvs not run
+     - 31,412 (``signoff``'s count)
+     - not read
 
 Records:
 
