@@ -573,3 +573,31 @@ detailed route: the flow's estimate from each global route (read_guides, then
 estimate_parasitics -global_routing) puts the D pins of the 272 ``lg*_tx_data`` port registers at
 104.2 ps at worst without the rule and 90.6 ps with it, where ``signoff`` read up to 1,154 ps
 on ``t11``'s routed nets.
+
+Run ``t12``: crossing nets without their rule, SRAM clocks by unit, the ECO reserve in the flow
+==============================================================================================
+
+``t12`` is the top on the RTL of commit ``0780c0f`` with the flow of commit ``559434c``, built
+from synthesis on ``p14``'s views (clock insertion 229.9 ps). Against ``t11`` it changes three
+things: the crossing nets keep the default rule (commit ``290c02c``); the flow's constraints time
+the queue-manager ports and link group 3's ports 120 ps tighter than their budgets, the ECO
+reserve, and hold every pin to 320 ps of slew, the partition's pins among them; and an SRAM's
+clock buffer hangs on a register leaf of its own unit. The last did not move bank 0's state RAM:
+the nearest leaf of a bank 0 register is still on a north-band trunk
+(``clknet_0_clock_trunk_north_band_westaa_registers_clock``), so that change has no effect on this
+floorplan.
+
+The tree stage put the partition clock pins at 199.3 to 212.1 ps and 4,399 hold buffers in
+(``t11``: 4,954); the global route had no overflow and its repair put in 1,550 hold buffers
+(18 min 54 s). The detailed route took 45 min on 7 threads (``t11``: 1 h 31 min): 22,678,
+3,255, 2,388, 105, 6, 1, 1 and then no violations.
+
+``signoff --only parasitics,slack,electrical`` on the routed database before the ECO stage
+(``t12pre``, with ``p16``'s views; ``p15``'s gave the same figures)::
+
+    fail slew/func/SS: 32 pins over; worst lg1_tx_data[7]$_DFF_P_/D 0.5678 ns (at most 0.32), lg1_tx_data[11]$_DFF_P_/D 0.5642 ns (at most 0.32)
+    fail setup/func/SS: -0.015137 ns (at least 0), u_bank1/take_link[3]$_DFF_P_/QN to u_bank1/return_link[2]$_DFF_P_/D; 7 of 20210 endpoints miss, by 0.05083 ns in all
+    fail hold/func/FF: -0.014372 ns (at least 0), u_regs/g_counter[13].value[19]$_SDFF_PP0_/QN to u_bank2/g_entry[2].link[1]$_DFF_P_/SI; 85 of 20206 endpoints miss, by 0.2967 ns in all
+
+The crossing nets' slew fell from 50 pins up to 1,154 ps (``t11``) to 32 pins up to 568 ps.
+The flow's extraction read the same -15.1 ps and -14.4 ps when the ECO stage opened the database.
