@@ -236,10 +236,69 @@ proc rtx_centre_lift_buffers {} {
   }
 }
 
+# A spine whose net carries more than RTX_CLOCK_SPINE_LOADS buffers after the lifts is split: a
+# copy of its buffer, from the same input, takes the northern half of its loads, and each stands
+# at the centre of its own. In run p16 spine 0 drove eight taps and eight lift buffers (47.8 fF,
+# 84 ps) against two on spine 2, and the worst setup path was launched below it at 245 ps and
+# captured below spine 3 at 193 ps.
+proc rtx_centre_on_loads {buffer} {
+  set loads [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 0} {
+    return
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [rtx_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+}
+proc rtx_split_spines {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach spine [$block getInsts] {
+    if {![regexp {^clock_spine_[0-9]+$} [$spine getName]]} {
+      continue
+    }
+    set net [[$spine findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm [lindex [rtx_centre $iterm] 1]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set sorted [lsort -integer -index 1 $loads]
+    set copy [odb::dbInst_create $block [$spine getMaster] [$spine getName]_split]
+    set output [odb::dbNet_create $block [$spine getName]_split_clk]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$spine findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    rtx_centre_on_loads $spine
+    rtx_centre_on_loads $copy
+    utl::info FLW 945 "[$spine getName]: [llength $loads] loads, the northern half moved to [$copy getName]"
+    incr split
+  }
+  return $split
+}
+
 set tolerance $::env(RTX_CLOCK_BALANCE_PS)
 set delays 0
 set lifts 0
 foreach phase {lift delay} {
+  if {$phase eq "delay" && [info exists ::env(RTX_CLOCK_SPINE_LOADS)]} {
+    rtx_split_spines $::env(RTX_CLOCK_SPINE_LOADS)
+  }
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set target [rtx_mean_arrival $free]
@@ -301,7 +360,7 @@ close $channel
 # even multiple of the minimum (M4.W.3, M5.W.3).
 create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [regexp {^(clock_trunk|clock_spine_[0-9]+_clk|clock_tap_[0-9]+_[0-9]+_clk|clock_lift_clock_(spine|tap)_[0-9_]+_clk)$} [$net getName]]} {
+  if {[$net getSigType] eq "CLOCK" && [regexp {^(clock_trunk|clock_spine_[0-9]+(_split)?_clk|clock_tap_[0-9]+_[0-9]+_clk|clock_lift_clock_(spine|tap)_[0-9_]+_clk)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

@@ -340,6 +340,12 @@ proc rtx_upsize_slew_drivers {block bound_ps} {
         utl::info FLW 964 "[$net getName] reads [format %.0f $worst] ps; [$inst getName] ([[$inst getMaster] getName]) has no larger drive"
         continue
       }
+      # A FIRM cell (the top's crossing buffers) is legalised with the resized cells and made FIRM
+      # again afterwards; left FIRM, an upsized one overlapped its neighbour (DPL-0033).
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend ::rtx_firm_resized $inst
+      }
       $inst swapMaster $larger
       incr changed
       incr resized
@@ -353,6 +359,7 @@ proc rtx_upsize_slew_drivers {block bound_ps} {
 }
 
 # Drivers are resized first, in both passes; the first pass then buffers what is left.
+set ::rtx_firm_resized {}
 utl::info FLW 966 "[rtx_upsize_slew_drivers $block 290] drivers resized for slew"
 if {!$rtx_sizing_only} {
   repair_design -slew_margin 10
@@ -426,6 +433,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $::rtx_firm_resized {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 # the new cells' supply pins, before the router sees them
