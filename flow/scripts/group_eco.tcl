@@ -373,6 +373,98 @@ if {!$rtx_sizing_only} {
 # Buffer removal is left out too: a removed buffer leaves a longer net with no wires, which the
 # estimate sees as short.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# useful skew by leaf sizing
+# With RTX_ECO_CLOCK_SIZING, a register leaf that clocks a setup miss is given a smaller buffer
+# of its kind when that raises the worst setup slack, or keeps it and lowers the total, with hold
+# kept at RTX_ECO_HOLD_MARGIN / 2 and every sink's clock slew at $rtx_clock_sink_slew ps at most.
+# Only the leaf's master changes, so its nets keep their extracted wires but for the pins. In run
+# p16 the worst endpoints were clocked about 50 ps before the registers that launched their
+# paths, and sizing alone could not close them.
+proc rtx_slack_score {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+            [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+proc rtx_smaller_masters {master} {
+  if {![regexp {^BUFx([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive variant tail]} {
+    return {}
+  }
+  set smaller {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp {^BUFx([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$candidate getName] -> other_drive other_variant other_tail]
+          && $other_tail eq $tail && $other_drive < $drive} {
+        lappend smaller [list $other_drive $candidate]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -decreasing -index 0 $smaller] { lindex $entry 1 }]
+}
+proc rtx_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+proc rtx_clock_leaf_sizing {hold_floor slew_bound} {
+  set changed 0
+  for {set round 0} {$round < 4} {incr round} {
+    set leaves [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict set leaves [[$driver getInst] getName] 1
+      }
+    }
+    set round_changed 0
+    foreach name [dict keys $leaves] {
+      set leaf [[ord::get_db_block] findInst $name]
+      set original [$leaf getMaster]
+      set best $original
+      lassign [rtx_slack_score] best_worst best_total
+      foreach candidate [rtx_smaller_masters $original] {
+        $leaf swapMaster $candidate
+        lassign [rtx_slack_score] worst total hold
+        if {$hold < $hold_floor || [rtx_sink_slew [[$leaf findITerm Y] getNet]] > $slew_bound} {
+          continue
+        }
+        if {$worst > $best_worst + 0.05 || ($worst >= $best_worst - 0.05 && $total > $best_total + 0.05)} {
+          set best $candidate
+          set best_worst $worst
+          set best_total $total
+        }
+      }
+      $leaf swapMaster $best
+      if {$best ne $original} {
+        utl::info FLW 967 [format "%s: %s to %s, setup %.1f ps, total %.1f ps" $name [$original getName] [$best getName] $best_worst $best_total]
+        incr round_changed
+      }
+    }
+    incr changed $round_changed
+    if {$round_changed == 0} {
+      break
+    }
+  }
+  return $changed
+}
+if {[info exists ::env(RTX_ECO_CLOCK_SIZING)] && $::env(RTX_ECO_CLOCK_SIZING)} {
+  utl::info FLW 968 "[rtx_clock_leaf_sizing [expr {$rtx_hold_margin / 2.0}] $rtx_clock_sink_slew] register leaves resized for setup"
+}
 if {!$rtx_sizing_only} {
   repair_timing -hold -hold_margin $rtx_hold_margin
 }
