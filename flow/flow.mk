@@ -65,9 +65,10 @@ group-eco:
 
 # one more sizing pass of the ECO stage on the partition's result, register leaves sized for
 # useful skew among its moves, and its GDS
+GROUP_ECO_SETUP_MARGIN ?= 40
 group-eco-sizing:
 	rm -f $(call flow_build,rtx_link_group)/reports/*.access_nets
-	$(call eco_pass,rtx_link_group,RTX_ECO_SIZING_ONLY=1 RTX_ECO_CLOCK_SIZING=1,6_0_eco_sizing2)
+	$(call eco_pass,rtx_link_group,RTX_ECO_SIZING_ONLY=1 RTX_ECO_CLOCK_SIZING=1 RTX_ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN),6_0_eco_sizing2)
 	$(call orfs,rtx_link_group) do-6_report
 	$(call orfs,rtx_link_group) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/group_route_open.tcl RUN_LOG_NAME_STEM=6_0_route_open2 run
 	$(call orfs,rtx_link_group) do-6_report

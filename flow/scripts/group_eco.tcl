@@ -372,7 +372,16 @@ if {!$rtx_sizing_only} {
 # first pass's only new cells; a second pass on the routed result only resizes.
 # Buffer removal is left out too: a removed buffer leaves a longer net with no wires, which the
 # estimate sees as short.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# A resized cell's nets lose their extracted parasitics in this session and are timed as ideal
+# wires until they are routed again, so the pass estimates each path it touched too well: by 15.4,
+# 16.2 and 16.0 ps in the passes of runs p16, p17 and p19 (estimate before the route against
+# signoff after it). A pass may ask for more margin than the default 20 ps (RTX_ECO_SETUP_MARGIN).
+if {[info exists ::env(RTX_ECO_SETUP_MARGIN)]} {
+  set rtx_setup_margin $::env(RTX_ECO_SETUP_MARGIN)
+} else {
+  set rtx_setup_margin 20
+}
+repair_timing -setup -setup_margin $rtx_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # useful skew by leaf sizing
 # With RTX_ECO_CLOCK_SIZING, a register leaf that clocks a setup miss is given a smaller buffer
