@@ -23,6 +23,10 @@ set rtx_clock_sink_slew 55
 # a leaf buffer further than this from its sinks' centre is moved to it, in um
 set rtx_leaf_reach 8.0
 
+# A net's pins, each with its cell's name, place and master; the master is named without its
+# threshold-voltage suffix, since ASAP7's L, R and SL cells share one footprint and pin layout,
+# so a Vt swap leaves the net's wires as they are. In run p20, 122 Vt swaps among 150 resized
+# cells had 448 nets routed anew, and the incremental global route stopped on congestion.
 proc rtx_net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -31,7 +35,7 @@ proc rtx_net_pins {block} {
     }
     set members [lsort [lmap iterm [$net getITerms] {
       set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
     }]]
     dict set pins [$net getName] $members
   }
