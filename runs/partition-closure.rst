@@ -657,3 +657,80 @@ branch that routes late.
 For the ECO stage two changes follow (commit ``6705f36``): it keeps a hold margin of its own,
 10 ps, since its extraction reads as ``signoff`` does, and it resizes slew drivers one step up
 before it buffers any.
+
+Runs ``p16`` to ``p18``: a gentler ECO stage, a third pass, a split spine
+=========================================================================
+
+``p16`` is ``p15``'s routed database with the ECO stage of commit ``6705f36``: slew drivers
+resized first (36), then 8 buffers in 10 nets, setup by sizing, and hold at 10 ps of margin (35
+endpoints, 42 buffers); 531 nets were routed anew (``p15``: 1,305). Its second pass read
+-18.8 ps, resized 41 cells and estimated +1.4 ps before its route. ``signoff`` whole on the
+result::
+
+    SIGNOFF FAIL p16 (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail setup/func/SS: -0.013512 ns (at least 0), u_tx_seq/read_pointer[10]$_SDFFE_PN0P_/QN to g_link[3].u_ack_replay/window_full$_SDFF_PN0_/D; 9 of 9810 endpoints miss, by 0.04449 ns in all
+
+Electrical passes for the first time (no pin over 320 ps), with DRC, LVS, the routing rules,
+clocks (signoff's skew figure 62.9 ps, ``p14``: 73.0 ps), hold (+8.6 ps), IR drop, the RTL
+comparison and gate simulation. The worst path is 28 cells of logic from the tx sequencer's read
+pointer, launched below spine 0 at 245 ps and captured below tap 3 at 193 ps: 52 ps of the
+clock's spread stand against it.
+
+``p17`` ran one more sizing pass on ``p16`` (``make group-eco-sizing``): 13 cells resized, an
+estimate of -4.1 ps before the route and -20.3 ps by ``signoff`` after it (7 endpoints, -37.9 ps
+in all). Sizing alone had run out on these paths, and ``p16`` stays the better result.
+
+``p18`` rebuilt the tree on the same placement with spine 0 split (flow of commit ``e58a5c9``):
+spine 0 carried eight taps and eight lift buffers (47.8 fF, 84 ps) against two loads on spine 2.
+With the split, the balance's estimate put the free registers 11 ps later at once (223.7 to
+235.1 ps) and ended at 248.1 ps with 192 delay buffers, and the global route's repair stopped at
+-25.6 ps (``p15``: -14.1 ps). It was stopped during its detailed route, so that the cores went
+to the run below; its tree is not judged.
+
+Runs ``p19`` to ``p21``: useful skew at the leaves, and passes with more margin
+===============================================================================
+
+Each sizing pass so far estimated its result 15 to 16 ps better than ``signoff`` read it after
+the route (``p16``: +1.4 against -13.5 ps; ``p17``: -4.1 against -20.3 ps). A resized cell's nets
+lose their extracted parasitics in the ECO session and are timed as ideal wires until routed
+again, so every path that the pass touched looks better than it will be.
+
+``p19`` is a sizing pass on ``p16`` that may also give a register leaf which clocks a setup
+miss a smaller buffer of its kind, when that raises the worst slack with hold kept at 5 ps and
+clock sink slew at 55 ps (commit ``dafa2d2``): one leaf, ``clock_tap_3_free_leaf_22``, went from
+BUFx12 to BUFx4, which clocks ``window_full`` and its neighbours later. Estimate +6.8 ps;
+``signoff`` -9.2 ps at 7 endpoints (-26.7 ps in all), hold +8.3 ps.
+
+``p20`` was a further pass at 40 ps of margin on ``p19``: 150 cells resized, 122 of them Vt
+swaps, 448 nets routed anew, and the incremental global route stopped on congestion (GRT-0116).
+ASAP7's L, R and SL cells share footprints and pin shapes (all 212 compared), so a Vt swap now
+keeps its nets' wires, and the incremental global route may end over capacity for the detailed
+route to clear. ``p21`` is the same pass with both changes: 143 nets routed anew, 2,095
+violations after the first round and none after the last, and ``signoff``::
+
+    fail setup/func/SS: -0.004396 ns (at least 0), u_tx_seq/read_pointer[10]$_SDFFE_PN0P_/QN to g_link[3].u_ack_replay/window_full$_SDFF_PN0_/D; 5 of 9810 endpoints miss, by 0.01355 ns in all
+    figures: period_ns=1.111 setup_slack_ns=-0.004396 hold_slack_ns=0.008233
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pass
+     - Estimate before its route
+     - ``signoff`` after it: setup, endpoints, total; hold
+   * - ``p16``
+     - ECO stage, both passes
+     - +1.4 ps
+     - -13.5 ps, 9, -44.5 ps; +8.6 ps
+   * - ``p17``
+     - sizing at 20 ps of margin
+     - -4.1 ps
+     - -20.3 ps, 7, -37.9 ps; +8.3 ps
+   * - ``p19``
+     - sizing at 20 ps, leaf sizing
+     - +6.8 ps
+     - -9.2 ps, 7, -26.7 ps; +8.3 ps
+   * - ``p21``
+     - sizing at 40 ps, leaf sizing, on ``p19``
+     - +12.3 ps
+     - -4.4 ps, 5, -13.6 ps; +8.2 ps

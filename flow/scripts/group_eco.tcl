@@ -560,7 +560,10 @@ dict for {name members} $after {
   incr rerouted
 }
 utl::info FLW 951 "$rerouted nets rerouted"
-global_route -end_incremental
+# The incremental global route may end over capacity at a few edges, which the detailed route
+# then clears: on run p19's partition 143 rerouted nets (28 upsized cells in the band between the
+# RAM rows) stopped it with GRT-0116. The detailed route's violations are the judge.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(RUN_LOG_NAME_STEM).rpt
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 # The router can stop with DRT-1231 on a pin whose net kept its wires, next to a new or moved cell.
 # The pin's net is then written to the stage's list and the stage ends, so that the next attempt
