@@ -734,3 +734,18 @@ violations after the first round and none after the last, and ``signoff``::
      - sizing at 40 ps, leaf sizing, on ``p19``
      - +12.3 ps
      - -4.4 ps, 5, -13.6 ps; +8.2 ps
+   * - ``p22``
+     - sizing at 40 ps, leaf sizing, on ``p21``
+     - +8.1 ps
+     - -4.8 ps, 4, -10.3 ps; +8.3 ps
+
+``p22`` resized 30 cells and no leaf; the worst path, 28 cells from the tx sequencer's read
+pointer to ``window_full`` of link 3, stayed within half a picosecond, so further sizing passes
+are not worth their route. ``p21`` is the partition of record: ``signoff`` ran whole on it::
+
+    SIGNOFF FAIL p21 (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with electrical, DRC, LVS, the routing rules, clocks, hold (+8.2 ps), IR drop, power, the RTL
+comparison, equivalence and gate simulation passing. What is left is that path, launched 52 ps
+after it is captured: it needs the tree's spread below 50 ps, which the balance on placement
+estimates does not give (``p15`` to ``p18``).

@@ -81,8 +81,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/group_cts_post.tcl
 export RTX_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export RTX_CLOCK_BALANCE_PS = 8
 export RTX_CLOCK_LIFTS = 1
-# A spine with more buffers than this on its net after the lifts is split (group_cts_post.tcl).
-export RTX_CLOCK_SPINE_LOADS = 8
+# group_cts_post.tcl can split a spine with more than RTX_CLOCK_SPINE_LOADS buffers on its net
+# after the lifts. Run p18 tried 8: the balance then put the free registers 11 ps later and the
+# global route's repair ended at -25.6 ps against p15's -14.1 ps, so it is not set.
 # Hold is repaired after the tree (the global route skips it, see group_fastroute.tcl) and in the
 # ECO stage. Run p12's hold slack fell from the 10 ps margin after the tree to -15.7 ps once
 # routed, and the ECO stage's 880 hold buffers on the routed database then cost 70 ps of setup.
