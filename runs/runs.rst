@@ -498,6 +498,101 @@ corner.
        routing, drc and lvs not run
      - 31,412 (``signoff``'s count)
      - not read
+   * - ``p16``
+     - ``6705f36``: ``p15``'s routed database; ECO stage with its own 10 ps hold margin, slew
+       drivers resized first; ``signoff`` whole
+     - partition
+     - ECO stage, GDS, views
+     - -13.5 by ``signoff`` (9 endpoints)
+     - -44.5 by ``signoff``
+     - +8.6 by ``signoff``; 42 hold buffers in the ECO stage
+     - 0
+     - none; ``signoff``'s electrical, routing, drc and lvs pass
+     - 31,412 (``signoff``'s count)
+     - not read
+   * - ``p17``
+     - ``55b5355``: one more sizing pass on ``p16``
+     - partition
+     - ECO sizing pass, GDS
+     - -20.3 by ``signoff`` (7 endpoints)
+     - -37.9 by ``signoff``
+     - +8.3 by ``signoff``
+     - 0
+     - none
+     - 31,412
+     - not read
+   * - ``p18``
+     - ``e58a5c9``: ``p15``'s placement, spine 0 split after the lifts
+     - partition
+     - stopped in detailed routing
+     - -25.6 after the global route's repair
+     - not read
+     - not read
+     - 0
+     - not read
+     - 31,412
+     - not read
+   * - ``p19``
+     - ``dafa2d2``: sizing pass on ``p16`` with register-leaf sizing (one leaf, BUFx12 to BUFx4)
+     - partition
+     - ECO sizing pass, GDS, views
+     - -9.2 by ``signoff`` (7 endpoints)
+     - -26.7 by ``signoff``
+     - +8.3 by ``signoff``
+     - 0
+     - none
+     - 31,412
+     - not read
+   * - ``p20``
+     - ``d6a1ecd``: sizing pass at 40 ps of margin on ``p19``
+     - partition
+     - stopped at the ECO's global route (GRT-0116)
+     - +12.3 estimated before routing
+     - not read
+     - not read
+     - congestion after 448 nets were routed anew
+     - not read
+     - 31,412
+     - not read
+   * - ``p21``
+     - ``b11673f``: as ``p20``, Vt swaps keep their wires, the incremental global route may end
+       over capacity; ``signoff`` whole
+     - partition
+     - ECO sizing pass, GDS, views
+     - -4.4 by ``signoff`` (5 endpoints)
+     - -13.6 by ``signoff``
+     - +8.2 by ``signoff``
+     - 0
+     - 2,095 after the first round, none after the last; ``signoff``'s electrical, routing, drc
+       and lvs pass
+     - 31,412 (``signoff``'s count)
+     - not read
+   * - ``p22``
+     - ``b11673f``: one more 40 ps pass on ``p21``
+     - partition
+     - ECO sizing pass, GDS
+     - -4.8 by ``signoff`` (4 endpoints)
+     - -10.3 by ``signoff``
+     - +8.3 by ``signoff``
+     - 0
+     - none
+     - 31,412
+     - not read
+   * - ``t12``
+     - ``559434c`` (RTL of ``0780c0f``), from synthesis on ``p14``'s views; crossing nets without
+       their rule, ECO reserve in the flow's constraints; judged before its ECO stage with
+       ``p21``'s partition and views (``t12pre``)
+     - top
+     - detailed routing, GDS; ECO stage
+     - -1.8 after the global route's repair (flow); -15.1 routed by ``signoff``
+     - -56.8 by the flow's extraction
+     - -14.4 routed by ``signoff`` (FF, 85 endpoints); 4,399 hold buffers after the tree, 1,550
+       at the global route
+     - 0
+     - 22,678 after the first round, 0 after the eighth (45 min); 32 slew misses routed, up to
+       568 ps
+     - 47,587 (51,112 with buffers and ties)
+     - not read
 
 Records:
 
