@@ -601,3 +601,44 @@ The tree stage put the partition clock pins at 199.3 to 212.1 ps and 4,399 hold 
 
 The crossing nets' slew fell from 50 pins up to 1,154 ps (``t11``) to 32 pins up to 568 ps.
 The flow's extraction read the same -15.1 ps and -14.4 ps when the ECO stage opened the database.
+
+``signoff`` whole on ``t12`` before its ECO stage, with ``p21``
+---------------------------------------------------------------
+
+``t12``'s routed database before its ECO stage was merged again with ``p21``'s partition GDS
+(``make top-gds FLOW_VARIANT=t12pre RTX_GROUP_VARIANT=p21`` on a copy) and judged whole with
+``p21``'s views::
+
+    SIGNOFF FAIL t12pre (not signed off): 25 passed; failed: slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``t11`` with ``p14``
+     - ``t12`` with ``p21``, before its ECO stage
+   * - slack
+     - setup -18.8 ps (12 endpoints); hold -12.1 ps at FF (100)
+     - setup -15.1 ps (7 endpoints, ``u_bank1/take_link[3]`` to ``u_bank1/return_link[2]``);
+       hold -14.4 ps at FF (85, scan paths into the banks)
+   * - electrical
+     - 50 pins over 320 ps, up to 1,154 ps
+     - 32 pins over, up to 568 ps, all at link group 1's and 2's ``tx_data`` port registers
+   * - clocks
+     - pass
+     - clock slew 67.8 ps at TT at 21 of 9,682 pins (limit 60), on one crossbar leaf
+       (``u_xbar/xb_in_data[106]``); the top's ECO stage leaves its tree alone
+   * - levels, record
+     - fail
+     - fail: ``p21`` misses setup by 4.4 ps, and no run is recorded
+   * - size, DRC, LVS, routing, IR, power, RTL comparison, equivalence, gate simulation,
+       crossings, goals and the rest
+     - pass
+     - pass (power 289.5 mW)
+
+Flat timing on the same pair (``make flat-timing``, ``runs/own-checks-t12.txt``) reads the same
+-15.1 ps and -14.4 ps: the scan input into link group 3 that read -133.0 ps on ``t11`` is met.
+The ECO reserve holds on every port group at SS: queue-manager inputs 314.3 ps, outputs
+354.2 ps, ``qm_gnt_ready`` 120.0 ps (``t11``: 41.8 ps), link group 3 inputs 316.1 ps and outputs
+406.3 ps, all against 120 ps. The flow's constraints now time those ports with the reserve, so
+``qm_gnt_ready`` stops exactly at it.

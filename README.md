@@ -7,58 +7,62 @@ of 8,192 queues in four banks that a background sweep resends to the far end. Th
 placements of one hardened link-group partition (`rtx_link_group`, eight SRAMs each) and a shared
 top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
-![routed top, run t11 on the RTL of commit 0780c0f, flow of commit 116c757](runs/img/rtx_top_route_t11.png)
+![routed top, run t12 on the RTL of commit 0780c0f, flow of commit 559434c](runs/img/rtx_top_route_t12.png)
 
-The design is not signed off, and release 1.0 is not declared. This round the partition's pins
-were fixed in its floorplan, so that the top no longer depends on each placement of the
-partition, and both levels were rebuilt. The partition of run `p14` passes 26 of `signoff`'s
-checks, its routing rules, DRC, LVS, clocks and hold among them, once its clock trunk keeps the
-minimum width and a lifted clock gate no longer loads a spine; it fails on 37.4 ps of setup at 12
-endpoints and on the slew of 18 pins, and its clock skew (82.3 ps at SS by the own check) is over
-the specification's 50 ps. The top of run `t11`, on the RTL with the banks' thermometer counts
-(its synthesis passes the size check), routes with no router violation, and `signoff` on it
-before any ECO stage, with `p14`'s partition, passes 26 checks, size, DRC, LVS, routing, clocks,
-the RTL comparison and gate simulation among them. It fails on 18.8 ps of setup, 12.1 ps of hold
-at FF and the slew of the nets that cross a partition, which the global router keeps on M2 and M3
-in the channels. Flat timing finds a scan input's long net into link group 3 (-133.0 ps) and
-`qm_gnt_ready`'s ECO reserve short (41.8 ps of 120). Review finding S3 (a full return list) is
-still open. Every miss is listed below and in `signoff/pending`.
+The design is not signed off, and release 1.0 is not declared. This round the partition's clock
+gates were cloned where one gate drove a whole bitmap, its ECO stage was rebuilt around a finding
+(on a routed database the flow's extraction and `signoff`'s agree, so the stage's large hold
+margin was what cost setup), and its sizing passes gained useful skew at the register leaves.
+The partition of run `p21` passes 27 of `signoff`'s checks whole, electrical, DRC, LVS, the
+routing rules, clocks and hold among them, and misses setup by 4.4 ps at 5 endpoints, on one
+28-cell path whose launching register is clocked 52 ps after its capturing one. Its clock skew,
+62.9 ps in `signoff`'s figure, is over the specification's 50 ps. The top of run `t12`, rebuilt
+with its crossing nets free of their wide rule and with the ECO reserve in the flow's constraints,
+routes with no violation in 45 minutes; `signoff` whole on it before its ECO stage, with
+`p21`'s partition, passes 25 checks, size, DRC, LVS, routing, IR drop and the RTL comparison
+among them, and fails on 15.1 ps of setup, 14.4 ps of hold at FF, the slew of 32 crossing-net
+pins (up to 568 ps, from 1,154), the clock slew of one crossbar leaf (67.8 ps at TT), levels and
+record. Flat timing agrees with `signoff` and every port group keeps the ECO's 120 ps reserve,
+`qm_gnt_ready` among them. The top's ECO stage on `t12` had not finished when these figures were
+written. Review finding S3 (a full return list) is still open. Every miss is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Runs are named in `runs/runs.rst`. The partition is run `p14` (flow of commit `91c0461`, on the
-placement of `p13`, flow of `116c757`; RTL unchanged since the return repair) and the top run
-`t11` (RTL of commit `0780c0f`, flow of commit `116c757`, built on the partition views of `p12`,
-whose pins `p14` keeps, and judged with `p14`'s routed partition and views). `signoff` figures
-come from its whole runs on both, with the testbench of commit `82aca1a`; the top's run was on its
-routed database before any ECO stage (`runs/signoff/`). Slack is at the slow corner (SS) with 5%
-OCV and 33 ps setup uncertainty, hold at the fast corner (FF). Figures from the flow's own timing
-are marked so. The top's timing rests on the timing views of `p14`'s routed partition, not on
-flat timing.
+Runs are named in `runs/runs.rst`. The partition is run `p21`: the placement of `p13` (flow of
+`116c757`), the tree of `p15` (flow of `559434c`), the ECO stage of `p16` (`6705f36`) and two
+sizing passes, `p19` (`dafa2d2`) and `p21` (`b11673f`); RTL unchanged since the return repair.
+The top is run `t12` (RTL of commit `0780c0f`, flow of commit `559434c`, built from synthesis on
+`p14`'s views, whose pins `p21` keeps), judged before its ECO stage with `p21`'s routed partition
+and views. `signoff` figures come from its whole runs on both, with the testbench of commit
+`82aca1a` (`runs/signoff/`). Slack is at the slow corner (SS) with 5% OCV and 33 ps setup
+uncertainty, hold at the fast corner (FF). Figures from the flow's own timing are marked so. The
+top's `signoff` timing rests on the timing views of `p21`'s routed partition; flat timing on both
+netlists gives the same worst slacks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | -37.4 ps (12 of 9,798 endpoints, -103.6 ps in all, the TX sequencer's read pointer to link 1's ack-replay go-back flag) after the ECO stage, `signoff`; -7.1 ps routed, before it (flow's extraction); `p13`: -35.5 ps | `p14`, `91c0461` |
-| partition hold slack, FF | at least 0 | +14.7 ps after the ECO stage, `signoff` | `p14`, `91c0461` |
-| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.2 ps, routed, `signoff` (its clocks check passes; the latest sink is not in its summary) | `p14`, `91c0461` |
-| partition clock skew, SS and FF | at most 50 ps | 82.3 ps at SS and 51.8 ps at FF inside each copy, `make clock-tree-check` on the routed levels; `signoff`'s skew figure 73.0 ps (`p13`, with the trunk's wide wires: 43.6 ps) | `p14`, `91c0461` |
-| partition clock slew, TT | at most 60 ps | 25.2 ps at worst, `signoff` (`p13`: 75.0 ps on one gate's leaf of 31 registers) | `p14`, `91c0461` |
-| partition signal slew | at most 320 ps | 18 pins over at SS, up to 432 ps, `signoff` (`p13`: 3, up to 429 ps) | `p14`, `91c0461` |
-| partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the router ended at one short after round 16 and the ECO stage at none | `p14`, `91c0461` |
-| partition static IR drop | at most 1.0% | pass, `signoff` | `p14`, `91c0461` |
-| top setup slack, SS | at least 0 | -18.8 ps routed (12 of 20,210 endpoints, `link_failed[15]` to a queue-manager update queue's clock-gate enable), `signoff`, before any ECO stage, with the partition of `p14` | `t11`, `116c757` |
-| top hold slack, FF | at least 0 | -12.1 ps routed (100 endpoints, bank 0's state RAM write data), `signoff` | `t11`, `116c757` |
-| top signal slew | at most 320 ps | 50 pins over at SS routed, up to 1,154 ps, on link groups 1 and 2's crossing nets, which run on M2 and M3 in the channels, `signoff` (`t10`: 66, up to 863 ps) | `t11`, `116c757` |
-| top router violations, routing rules | none | 0 after the sixth round; `signoff`'s routing check passes | `t11`, `116c757` |
-| top DRC, LVS | none | pass, `signoff` (its deck drew 271 of the die's 1,352 windows) | `t11`, `116c757` |
-| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | pass, `signoff` | `t11`, `116c757` |
-| top pin to each partition clock pin, SS | at most 270 ps | 201.5 to 214.0 ps (flow's estimate at the tree stage) | `t11`, `116c757` |
+| partition setup slack, SS | at least 0 | -4.4 ps (5 of 9,810 endpoints, -13.6 ps in all, the TX sequencer's read pointer to link 3's window-full flag), `signoff` whole; `p14`: -37.4 ps | `p21`, `b11673f` |
+| partition hold slack, FF | at least 0 | +8.2 ps, `signoff` | `p21`, `b11673f` |
+| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.5 ps routed, `signoff` (`p16`, the same tree); latest sink 283.3 ps from the port by `signoff`'s parasitics (`p15`) | `p15`, `p16` |
+| partition clock skew, SS and FF | at most 50 ps | 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`; `p14`: 82.3 ps); `signoff`'s skew figure 62.9 ps (`p16`; `p14`: 73.0 ps); misses | `p15`, `p16` |
+| partition clock slew, TT | at most 60 ps | 24.9 ps at worst, `signoff` | `p16` |
+| partition signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes (`p14`: 18 pins, up to 432 ps) | `p21`, `b11673f` |
+| partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the ECO's last route ended at no violation | `p21`, `b11673f` |
+| partition static IR drop | at most 1.0% | pass, `signoff` | `p21`, `b11673f` |
+| top setup slack, SS | at least 0 | -15.1 ps routed (7 of 20,210 endpoints, bank 1's take-link to return-link registers), `signoff`, before the ECO stage, with the partition of `p21` | `t12`, `559434c` |
+| top hold slack, FF | at least 0 | -14.4 ps routed (85 endpoints, scan paths into the banks), `signoff` | `t12`, `559434c` |
+| top signal slew | at most 320 ps | 32 pins over at SS routed, up to 568 ps, at link groups 1 and 2's `tx_data` port registers, `signoff` (`t11`: 50, up to 1,154 ps) | `t12`, `559434c` |
+| top router violations, routing rules | none | 0 after the eighth round (45 min); `signoff`'s routing check passes | `t12`, `559434c` |
+| top DRC, LVS | none | pass, `signoff` | `t12`, `559434c` |
+| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | clock slew 67.8 ps at TT at 21 pins of one crossbar leaf (limit 60), `signoff`; the rest of the check passes (`t11` passed) | `t12`, `559434c` |
+| top pin to each partition clock pin, SS | at most 270 ps | 199.3 to 212.1 ps (flow's estimate at the tree stage) | `t12`, `559434c` |
 | clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 507.8 ps, skew 102.9 ps at SS (misses); 332.7 ps, skew 79.5 ps at FF, `make clock-tree-check` on the routed levels | `t11` with `p14` |
-| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 308.5 ps, outputs 363.7 ps, `qm_gnt_ready` 41.8 ps (misses); link group 3 inputs 285.8 ps, outputs 389.7 ps, `make flat-timing` at SS | `t11` with `p14` |
-| top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t11`, `116c757` |
-| power | about 280 mW at the top (specification) | top 289.5 mW, partition 55.9 mW, `signoff` | `t11`, `p14` |
-| partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p14` |
-| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t11` |
+| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 314.3 ps, outputs 354.2 ps, `qm_gnt_ready` 120.0 ps (`t11`: 41.8 ps); link group 3 inputs 316.1 ps, outputs 406.3 ps, `make flat-timing` at SS | `t12` with `p21` |
+| top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t12`, `559434c` |
+| power | about 280 mW at the top (specification) | top 289.5 mW, partition 55.9 mW, `signoff` | `t12`, `p21` |
+| partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p21` |
+| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t12` |
 | partition utilisation | 53% | 55% after placement (cells and SRAMs over the core) | `p1` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
@@ -72,7 +76,7 @@ flat timing.
 | testbench runs | all pass | 12 of 12 at both levels | `signoff --only lock,design,bench`, `a2b0948` |
 | line and branch coverage | at least 90% | top 99.85% and 99.27% (`972b945`, CI's steps), partition 100% and 100% (`p2`'s `signoff`, `a151c86`) | `signoff --only ...,coverage` |
 | mutants caught, all and control | at least 85% and 70% | top 29 of 30 and 19 of 20, survivors 2 and 93 argued (`972b945`, CI's steps); partition 30 of 30 and 19 of 20, survivor 91 argued (`p2`'s `signoff`, `a151c86`) | `signoff --only ...,mutants` |
-| gate simulation | every run on the synthesized and the layout netlist | top: all 24 items pass on `t11`'s netlists (RTL with the banks' thermometer counts); partition: all 24 pass on `p14`'s | `t11`, `p14` |
+| gate simulation | every run on the synthesized and the layout netlist | pass on both levels, `signoff` | `t12`, `p21` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
 the reasons, in the specification, section Levels and units. The size check of `signoff` uses a
@@ -96,16 +100,20 @@ Closed:
   top's own), placement of both levels at 1.111 ns, the partition's designed clock tree with its
   SRAMs on buffers of their own, and the top's designed trunk to the partitions' clock pins and
   its register taps.
-- The top's route on the RTL with the banks' thermometer counts (run `t11`): global route without
-  overflow in 2 min 40 s, detailed route clean in six rounds (`runs/top-closure.rst`).
-- On the routed top (run `t11`, partition of `p14`) `signoff` passes size, the layout
-  comparison, routing, the RTL comparison, gate simulation, clocks, IR drop and power among
-  others, DRC too; it fails on slack, electrical, levels and record.
+- The top's route with the crossing nets on the default rule (run `t12`): global route without
+  overflow, detailed route clean in 45 minutes (`runs/top-closure.rst`).
+- On the routed top (run `t12` before its ECO stage, partition of `p21`) `signoff` passes 25
+  checks, size, the layout comparison, routing, DRC, the RTL comparison, equivalence, gate
+  simulation, IR drop and power among them; it fails on slack, clocks, electrical, levels and
+  record.
+- The ECO reserve: every queue-manager and link group 3 port group keeps at least 120 ps of base
+  setup slack by `make flat-timing` on `t12` with `p21`, `qm_gnt_ready` at 120.0 ps; the flow's
+  constraints time those ports with the reserve.
 - The partition's pins are fixed in its floorplan (`flow/rtx_link_group/pins.tcl`, generated
   from run `p12`'s pin placement), so the top reads the same pins from every partition run.
-- On the routed partition (run `p14`) `signoff`'s routing rules, DRC, layout comparison, clocks,
-  hold, RTL comparison, gate simulation, IR drop, bench, coverage and mutants pass, 26 checks in
-  all.
+- On the routed partition (run `p21`) `signoff` passes 27 checks: electrical, the routing rules,
+  DRC, the layout comparison, clocks, hold, the RTL comparison, equivalence, gate simulation, IR
+  drop, bench, coverage and mutants among them.
 - The partition's abstract, obstructed from M1 to M5 except its pins, and its timing views written
   one corner a session, without a driving cell.
 - ECO stages on the routed databases of both levels (`make group-eco`, `make top-eco`), the ECO
@@ -125,31 +133,27 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   them, and resyncs are not acknowledged. A repair that asks the far end for its count (a query
   and a report, accepted only in order) is the candidate. It changes the cell format and both
   levels, and is not built.
-- Partition timing and slew (run `p14`): setup misses by 37.4 ps at 12 endpoints and 18 pins
-  are over the slew limit, up to 432 ps. The routed database read -7.1 ps by the flow's
-  extraction before the ECO stage; every net the stage touches is routed anew, and through the
-  band between the RAM rows such a net can come out 60 um long at 137 ps. The flow's extraction
-  and `signoff`'s disagree after the stage (`p13`: -159.2 ps against -35.5 ps), so the stage
-  repairs the wrong paths (`runs/partition-closure.rst`).
-- The partition's clock skew: 82.3 ps at SS inside each copy by `make clock-tree-check`, and
-  73.0 ps in `signoff`'s figure for `p14`, against the specification's 50 ps; `p13`, whose trunk
-  had wide wires that broke the routing rules, read 43.6 ps. `signoff`'s clocks check, which
-  judges port skew, passes.
-- The top (run `t11`, before any ECO stage) misses by 18.8 ps of setup and 12.1 ps of hold at
-  FF, and the nets that cross a partition reach 1,154 ps of slew: their crossing buffers now stay
-  level with their ports, but the global router keeps most of them on M2 and M3 in the channels
-  between the partitions instead of on M6 or M7 over them (`runs/top-closure.rst`). Their rule of
-  three times the width is the cause: a global route from `t11`'s tree stage without it puts 114
-  of link group 2's 136 crossing nets and 108 of link group 1's on M6 or M7 (with it: 19 and 24),
-  so the rule is taken out for the next top run; the slew this gives is not yet measured. The
-  top's ECO stage has not run on `t11`.
-- The top's tree in `t11` was balanced to `p13`'s clock insertion (230.1 ps from the partition's
-  pin), given on make's command line, and its timing read with `p14`'s views; `make` balances the
-  top to the insertion of the partition that it builds.
-- Flat timing across the hierarchy (`make flat-timing` on `t11` with `p14`) fails: -133.0 ps of
-  setup at SS from `scan_in[13]` into link group 3, whose top net takes 436 ps, and -12.1 ps of
-  hold at FF; the ECO reserve of `qm_gnt_ready` is 41.8 ps against 120; the clock across the
-  hierarchy has 102.9 ps of skew at SS against 100 (`runs/top-closure.rst`).
+- Partition setup (run `p21`): -4.4 ps at 5 endpoints, on one path of 28 cells from the TX
+  sequencer's read pointer to link 3's window-full flag, launched below spine 0 at 245 ps and
+  captured at 193 ps. The ECO stage now repairs on extracted parasitics that read as `signoff`'s
+  do, with a hold margin of its own, and sizing passes with leaf sizing took it from -13.5 to
+  -4.4 ps; a further pass moved it by half a picosecond (`p22`). The path needs the clock's
+  spread closed (`runs/partition-closure.rst`).
+- The partition's clock skew: 62.9 ps in `signoff`'s figure (`p16`; `p14`: 73.0 ps), 67.2 ps
+  from the port by `signoff`'s parasitics (`p15`; `p14`: 82.3 ps), against the specification's
+  50 ps. Cloning the gates of the received bitmaps brought those registers in; the late sinks
+  now sit below two branches of tap 7 whose routed input wires take 58 ps and which the balance,
+  reading placement estimates, still delayed. A spine split (`p18`) made the estimate worse and
+  was not routed. `signoff`'s clocks check, which judges port skew, passes.
+- The top (run `t12`, before its ECO stage) misses by 15.1 ps of setup and 14.4 ps of hold at
+  FF; 32 pins of link groups 1 and 2's crossing nets are over the slew limit, up to 568 ps
+  (`t11`: 1,154 ps); and one crossbar register leaf has 67.8 ps of clock slew at TT against 60.
+  Its ECO stage (slew drivers resized, 14 slew buffers, 794 hold buffers, 1,765 nets routed
+  anew) stopped three times on DRT-1231 at pins of untouched nets and was in its fourth attempt
+  when these figures were written; no figure comes from it.
+- The top's tree in `t12` was balanced to `p14`'s clock insertion (229.9 ps), since it started
+  before `p15`; `p21`'s tree is `p15`'s (234.4 ps). Flat timing on `t12` with `p21` gives the
+  same worst slacks as `signoff`.
 - The ECO revision, hand-off views and release 1.0 wait for a signed-off base.
 - `make signoff` has not been run whole from a clean checkout on this flow.
 
