@@ -642,3 +642,8 @@ The ECO reserve holds on every port group at SS: queue-manager inputs 314.3 ps, 
 354.2 ps, ``qm_gnt_ready`` 120.0 ps (``t11``: 41.8 ps), link group 3 inputs 316.1 ps and outputs
 406.3 ps, all against 120 ps. The flow's constraints now time those ports with the reserve, so
 ``qm_gnt_ready`` stops exactly at it.
+
+``make clock-tree-check`` on the same pair passes: ``core_clk`` reaches every flop and SRAM by
+486.9 ps at SS with 94.2 ps of skew (``t11`` with ``p14``: 102.9 ps) and by 329.8 ps at FF with
+74.6 ps; the partition clock pins sit 185.7 to 213.1 ps from the top's pin, and inside each copy
+the spread is 67.4 ps at SS and 55.3 ps at FF, over the specification's 50 ps for the partition.

@@ -57,7 +57,7 @@ netlists gives the same worst slacks.
 | top DRC, LVS | none | pass, `signoff` | `t12`, `559434c` |
 | top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | clock slew 67.8 ps at TT at 21 pins of one crossbar leaf (limit 60), `signoff`; the rest of the check passes (`t11` passed) | `t12`, `559434c` |
 | top pin to each partition clock pin, SS | at most 270 ps | 199.3 to 212.1 ps (flow's estimate at the tree stage) | `t12`, `559434c` |
-| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 507.8 ps, skew 102.9 ps at SS (misses); 332.7 ps, skew 79.5 ps at FF, `make clock-tree-check` on the routed levels | `t11` with `p14` |
+| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 486.9 ps, skew 94.2 ps at SS; 329.8 ps, skew 74.6 ps at FF (`t11` with `p14`: skew 102.9 ps at SS), `make clock-tree-check` on the routed levels, passes | `t12` with `p21` |
 | ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 314.3 ps, outputs 354.2 ps, `qm_gnt_ready` 120.0 ps (`t11`: 41.8 ps); link group 3 inputs 316.1 ps, outputs 406.3 ps, `make flat-timing` at SS | `t12` with `p21` |
 | top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t12`, `559434c` |
 | power | about 280 mW at the top (specification) | top 289.5 mW, partition 55.9 mW, `signoff` | `t12`, `p21` |
