@@ -647,3 +647,21 @@ The ECO reserve holds on every port group at SS: queue-manager inputs 314.3 ps, 
 486.9 ps at SS with 94.2 ps of skew (``t11`` with ``p14``: 102.9 ps) and by 329.8 ps at FF with
 74.6 ps; the partition clock pins sit 185.7 to 213.1 ps from the top's pin, and inside each copy
 the spread is 67.4 ps at SS and 55.3 ps at FF, over the specification's 50 ps for the partition.
+
+The ECO stage on ``t12``
+------------------------
+
+``make top-eco`` on ``t12`` (with ``p16``'s views, whose tree and ports ``p21`` shares) read
+-15.1 ps and -14.4 ps on opening the database, as ``signoff`` did. Its first pass resized 52
+slew drivers (37 nets were already driven by BUFx24 and could go no higher), put in 14 slew
+buffers on 17 nets and 794 hold buffers (649 endpoints under its 10 ps margin), estimated
++10.1 ps and +10.0 ps, and routed 1,765 nets anew. Its first attempt also stopped on DPL-0033:
+resized crossing buffers, FIRM where they were set, overlapped their neighbours, and the slew
+step now legalises them (commit ``e58a5c9``). The detailed route then stopped four times on
+DRT-1231, each on a pin of a net that the stage had not touched
+(``u_xbar/g_deliver[2].u_delivery_queue/entry[4]`` SE, ``u_bank0/g_entry[13].word[10]`` SE,
+then ``net11133`` and ``u_bank2/u_grant_queue/_026_``), after 3,575 and 838 violations in the
+first attempt's two rounds; each stop starts the whole stage again, about 30 minutes. The fifth
+attempt was stopped at the session's end, so no figure comes from the stage. The closing notes
+of ``signoff`` suggest destroying every wire and keeping the guides for such a route, which
+took 20 minutes elsewhere; that is the next thing to try, ahead of another attempt like these.

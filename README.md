@@ -23,8 +23,9 @@ routes with no violation in 45 minutes; `signoff` whole on it before its ECO sta
 among them, and fails on 15.1 ps of setup, 14.4 ps of hold at FF, the slew of 32 crossing-net
 pins (up to 568 ps, from 1,154), the clock slew of one crossbar leaf (67.8 ps at TT), levels and
 record. Flat timing agrees with `signoff` and every port group keeps the ECO's 120 ps reserve,
-`qm_gnt_ready` among them. The top's ECO stage on `t12` had not finished when these figures were
-written. Review finding S3 (a full return list) is still open. Every miss is listed below and in
+`qm_gnt_ready` among them, and the clock across the hierarchy meets its 595 ps and 100 ps. The
+top's ECO stage on `t12` stopped four times on a router error at untouched pins and gave no
+result. Review finding S3 (a full return list) is still open. Every miss is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -149,8 +150,9 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   FF; 32 pins of link groups 1 and 2's crossing nets are over the slew limit, up to 568 ps
   (`t11`: 1,154 ps); and one crossbar register leaf has 67.8 ps of clock slew at TT against 60.
   Its ECO stage (slew drivers resized, 14 slew buffers, 794 hold buffers, 1,765 nets routed
-  anew) stopped three times on DRT-1231 at pins of untouched nets and was in its fourth attempt
-  when these figures were written; no figure comes from it.
+  anew) stopped four times on DRT-1231 at pins of untouched nets, each stop costing a new start
+  of about 30 minutes, and its fifth attempt was stopped at the session's end; no figure comes
+  from it. Routing it with every wire destroyed and the guides kept is the next attempt.
 - The top's tree in `t12` was balanced to `p14`'s clock insertion (229.9 ps), since it started
   before `p15`; `p21`'s tree is `p15`'s (234.4 ps). Flat timing on `t12` with `p21` gives the
   same worst slacks as `signoff`.
