@@ -157,7 +157,10 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   before `p15`; `p21`'s tree is `p15`'s (234.4 ps). Flat timing on `t12` with `p21` gives the
   same worst slacks as `signoff`.
 - The ECO revision, hand-off views and release 1.0 wait for a signed-off base.
-- `make signoff` has not been run whole from a clean checkout on this flow.
+- `make signoff` has not been run whole from a clean checkout on this flow. Its partition steps
+  follow `p21`'s sequence, but `p21` came from databases copied between runs (`p14`'s placement,
+  `p15`'s tree, `p16`'s ECO stage), and the ECO script has since changed for Vt swaps and the
+  global route's congestion, so a rebuild is not expected to repeat `p21` exactly.
 
 ## Use
 
@@ -173,8 +176,8 @@ needs a layout, which CI's function lane does not have.
 
     make signoff
 
-rebuilds both levels to GDS (the partition, its ECO stage, its final timing views one corner a
-run, then the top and its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
+rebuilds both levels to GDS (the partition, its ECO stage and two sizing passes at 20 and 40 ps
+of margin, its final timing views one corner a run, then the top and its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
 routed base and signs it off, writes the hand-off views, and runs the project's own checks and
 the ECO's exit checks. It ends with a count of passed and failed steps, takes many hours and runs
 outside CI. The own checks also run alone: `make scan-shift reset-xcheck flat-timing
@@ -190,7 +193,7 @@ Other targets:
 | `make bench`, `make mutants` | the testbench and the mutants of both levels |
 | `make group-grt`, `make top-grt` | each level through global route, to judge the tree and the route before detailed routing |
 | `make group-views GROUP_VIEW_STAGE=4_cts` | the partition's abstract and Liberty views at three corners, of the stage named |
-| `make group-final`, `make group-eco`, `make top-final`, `make top-eco` | each level to GDS, and each level's ECO stage on its routed database |
+| `make group-final`, `make group-eco`, `make group-eco-sizing`, `make top-final`, `make top-eco` | each level to GDS, each level's ECO stage on its routed database, and one more sizing pass of the partition's (`GROUP_ECO_SETUP_MARGIN`, 40 ps unless given) |
 | `make eco` | the top's ECO revision on a copy of the routed base |
 | `make handoff` | the hand-off views of the partition and both revisions of the top, under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode (none are committed) |
 
