@@ -121,9 +121,9 @@ Closed:
   revision's script and sign-off configuration (`make eco`, `signoff/rtx_top_eco.toml`), its exit
   checks, and the hand-off targets (`make handoff`). Each own check has a self-test that passes
   only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `2c40f0d`, with an empty build folder and an empty
-  `HOME`, passed all 8 steps in 14 min 37 s, beside the own timing checks (on `f9e9097`: 18 min
-  20 s, beside a 7-thread run). It was 65 minutes on `972b945`, before the testbench's compile
+- CI: `.ci/run` on a fresh clone of commit `d6adb4e`, with an empty build folder and an empty
+  `HOME`, passed all 8 steps in 17 min 45 s, beside the top's 7-thread ECO stage (on `2c40f0d`:
+  14 min 37 s). It was 65 minutes on `972b945`, before the testbench's compile
   was cut from ten minutes to 1.5 (record CI, bench compile time).
 
 Open, each listed in `signoff/pending` where `signoff` or an own check judges it:
