@@ -662,6 +662,6 @@ DRT-1231, each on a pin of a net that the stage had not touched
 (``u_xbar/g_deliver[2].u_delivery_queue/entry[4]`` SE, ``u_bank0/g_entry[13].word[10]`` SE,
 then ``net11133`` and ``u_bank2/u_grant_queue/_026_``), after 3,575 and 838 violations in the
 first attempt's two rounds; each stop starts the whole stage again, about 30 minutes. The fifth
-attempt was stopped at the session's end, so no figure comes from the stage. The closing notes
+attempt was stopped unfinished, so no figure comes from the stage. The closing notes
 of ``signoff`` suggest destroying every wire and keeping the guides for such a route, which
 took 20 minutes elsewhere; that is the next thing to try, ahead of another attempt like these.

@@ -151,7 +151,7 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   (`t11`: 1,154 ps); and one crossbar register leaf has 67.8 ps of clock slew at TT against 60.
   Its ECO stage (slew drivers resized, 14 slew buffers, 794 hold buffers, 1,765 nets routed
   anew) stopped four times on DRT-1231 at pins of untouched nets, each stop costing a new start
-  of about 30 minutes, and its fifth attempt was stopped at the session's end; no figure comes
+  of about 30 minutes, and its fifth attempt was stopped unfinished; no figure comes
   from it. Routing it with every wire destroyed and the guides kept is the next attempt.
 - The top's tree in `t12` was balanced to `p14`'s clock insertion (229.9 ps), since it started
   before `p15`; `p21`'s tree is `p15`'s (234.4 ps). Flat timing on `t12` with `p21` gives the
