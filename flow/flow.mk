@@ -66,9 +66,12 @@ group-eco:
 # one more sizing pass of the ECO stage on the partition's result, register leaves sized for
 # useful skew among its moves, and its GDS
 GROUP_ECO_SETUP_MARGIN ?= 40
+# with GROUP_ECO_USEFUL_SKEW = 1, capture registers of setup misses may be clocked later by a delay
+# buffer each
+GROUP_ECO_USEFUL_SKEW ?= 0
 group-eco-sizing:
 	rm -f $(call flow_build,rtx_link_group)/reports/*.access_nets
-	$(call eco_pass,rtx_link_group,RTX_ECO_SIZING_ONLY=1 RTX_ECO_CLOCK_SIZING=1 RTX_ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN),6_0_eco_sizing2)
+	$(call eco_pass,rtx_link_group,RTX_ECO_SIZING_ONLY=1 RTX_ECO_CLOCK_SIZING=1 RTX_ECO_USEFUL_SKEW=$(GROUP_ECO_USEFUL_SKEW) RTX_ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN),6_0_eco_sizing2)
 	$(call orfs,rtx_link_group) do-6_report
 	$(call orfs,rtx_link_group) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/group_route_open.tcl RUN_LOG_NAME_STEM=6_0_route_open2 run
 	$(call orfs,rtx_link_group) do-6_report
@@ -93,11 +96,12 @@ top-place:
 top-final:
 	$(call orfs,rtx_top) finish
 
-# setup, hold and slew repair on the routed top, as the partition's ECO stage does it, with the
-# clock tree left alone
+# setup, hold and slew repair on the routed top, as the partition's ECO stage does it; of the
+# clock tree only register leaves far from their sinks move, and every signal net is routed anew
+# from its guides
 top-eco:
 	rm -f $(call flow_build,rtx_top)/reports/*.access_nets
-	$(call eco_pass,rtx_top,RTX_ECO_CLOCK=0,6_0_eco)
+	$(call eco_pass,rtx_top,RTX_ECO_CLOCK=1 RTX_ECO_CLOCK_NETS='clknet_*_leaf_*' RTX_ECO_REROUTE_ALL=1,6_0_eco)
 	$(call orfs,rtx_top) do-6_report
 	$(call orfs,rtx_top) do-gds
 

@@ -56,6 +56,11 @@ proc rtx_iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# worst setup slack, total negative setup slack and worst hold slack, in ps
+proc rtx_slack_score {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+            [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 proc rtx_report {stage} {
   puts "ECO timing, $stage:"
   report_worst_slack -max -digits 1
@@ -194,8 +199,18 @@ utl::info FLW 952 "[dict size $slow_nets] clock nets with a sink over $rtx_clock
 # buffer far from its sinks moves to their centre.
 set moved $rtx_unrouted_drivers
 set sram_buffers 0
+# A level may limit this to clock nets whose names match RTX_ECO_CLOCK_NETS: at the top only the
+# register leaves, since the trunk's gate nets are balanced by the tree stage and read well within
+# the clock slew limit at the typical corner.
+set rtx_clock_nets *
+if {[info exists ::env(RTX_ECO_CLOCK_NETS)]} {
+  set rtx_clock_nets $::env(RTX_ECO_CLOCK_NETS)
+}
 if {![info exists ::env(RTX_ECO_CLOCK)] || $::env(RTX_ECO_CLOCK)} {
 dict for {name unused} $slow_nets {
+  if {![string match $rtx_clock_nets $name]} {
+    continue
+  }
   set net [$block findNet $name]
   set driver [rtx_driver $net]
   if {$driver eq "NULL"} {
@@ -362,12 +377,203 @@ proc rtx_upsize_slew_drivers {block bound_ps} {
   return $resized
 }
 
+# A two-pin net whose load reads over the slew bound and whose pins stand further apart than
+# rtx_split_reach um gets a buffer half way along its global route, placed on a guide below M6 and
+# outside every macro, so that the buffer stands where the wire already runs. On the top of run
+# t12, link group 1's tx_data crossings ran 167 um on M2 along the 10 um channel between link
+# groups 0 and 3 from a BUFx12f, and read up to 568 ps; a larger driver cannot mend a wire's own
+# delay, and repair_design sees these wires only as the estimate's, which is short of the route.
+# This runs before any resizing, while every net still has its extracted parasitics.
+set rtx_split_reach 60.0
+proc rtx_split_slow_nets {block bound_ps reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [rtx_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set load NULL
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    if {$load eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {$pin eq "" || [get_property $pin slew_max] <= $bound_ps} {
+      continue
+    }
+    lassign [rtx_iterm_centre $driver] dx dy
+    lassign [rtx_iterm_centre $load] lx ly
+    set span [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+    if {$span < $reach_um} {
+      continue
+    }
+    lappend candidates [list $net $dx $dy $lx $ly [get_property $pin slew_max]]
+  }
+  set split 0
+  foreach candidate $candidates {
+    lassign $candidate net dx dy lx ly slew
+    set best ""
+    set best_gap 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 5} {
+        continue
+      }
+      set box [$guide getBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach macro $blocks {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set gap [expr {abs((abs($x - $dx) + abs($y - $dy)) - (abs($x - $lx) + abs($y - $ly)))}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best [list $x $y]
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 979 "[$net getName] reads [format %.0f $slew] ps; no guide outside the macros to place a buffer on"
+      continue
+    }
+    lassign $best x y
+    set driver_master [[[rtx_driver $net] getInst] getMaster]
+    set tail R
+    regexp {_ASAP7_75t_([A-Z]+)$} [$driver_master getName] -> tail
+    insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_$tail -buffer_name rtx_split_buf_$split \
+      -net_name rtx_split_net_$split -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    utl::info FLW 980 "[$net getName] reads [format %.0f $slew] ps over [format %.0f [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]] um; rtx_split_buf_$split placed at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+    incr split
+  }
+  return $split
+}
+if {!$rtx_sizing_only} {
+  utl::info FLW 981 "[rtx_split_slow_nets $block 290 $rtx_split_reach] long nets split by a buffer"
+}
+
 # Drivers are resized first, in both passes; the first pass then buffers what is left.
 set ::rtx_firm_resized {}
 utl::info FLW 966 "[rtx_upsize_slew_drivers $block 290] drivers resized for slew"
 if {!$rtx_sizing_only} {
   repair_design -slew_margin 10
 }
+# useful skew by delay buffers at capture registers
+# With RTX_ECO_USEFUL_SKEW, a register at the end of a setup miss gets a BUFx2 of its leaf's
+# threshold voltage between its leaf net and its clock pin, placed at the register, so that it
+# captures later. The buffer stays only when the worst setup slack rises, or holds and the total
+# falls, with hold kept at RTX_ECO_HOLD_MARGIN / 2; otherwise the register goes back to its leaf.
+# On run p21's partition the worst endpoint, window_full of link 3, had 84 ps of hold slack and
+# missed setup by 4.4 ps, and sizing passes no longer moved it (p22). It runs ahead of the sizing,
+# while the misses are read on the extracted wires.
+proc rtx_skew_undo {register clock_net buffer new_net} {
+  set clock_pin [$register findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $clock_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+}
+proc rtx_useful_skew_buffers {hold_floor} {
+  set block [ord::get_db_block]
+  set added 0
+  set tried [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    set registers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $tried "[$inst getName] $round"]} {
+        lappend registers $inst
+      }
+    }
+    set round_added 0
+    foreach register $registers {
+      dict set tried "[$register getName] $round" 1
+      set clock_pin [$register findITerm CLK]
+      set clock_net [$clock_pin getNet]
+      set driver [$clock_net getFirstOutput]
+      set tail R
+      if {$driver ne "NULL"} {
+        regexp {_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> tail
+      }
+      lassign [rtx_slack_score] before_worst before_total
+      set name "rtx_skew_buf_$::rtx_skew_count"
+      set net_name "rtx_skew_net_$::rtx_skew_count"
+      lassign [$register getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -load_pins [get_pins "[$register getName]/CLK"] -buffer_cell BUFx2_ASAP7_75t_$tail \
+        -buffer_name $name -net_name $net_name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      # insert_buffer may append a number to the names that it is given, so the buffer is found
+      # as the new driver of the register's clock pin
+      set new_net [[$register findITerm CLK] getNet]
+      set buffer NULL
+      if {$new_net ne $clock_net && [$new_net getFirstOutput] ne "NULL"} {
+        set buffer [[$new_net getFirstOutput] getInst]
+      }
+      if {$buffer eq "NULL" || ![string match BUFx2_* [[$buffer getMaster] getName]]} {
+        utl::error FLW 982 "insert_buffer made no buffer at [$register getName]/CLK"
+      }
+      set name [$buffer getName]
+      $new_net setSigType CLOCK
+      incr ::rtx_skew_count
+      lassign [rtx_slack_score] worst total hold
+      if {$hold >= $hold_floor && ($worst > $before_worst + 0.05 || ($worst >= $before_worst - 0.05 && $total > $before_total + 0.05))} {
+        utl::info FLW 983 [format "%s: clock delayed by %s, setup %.1f to %.1f ps, total %.1f to %.1f ps, hold %.1f ps" \
+          [$register getName] $name $before_worst $worst $before_total $total $hold]
+        lappend ::rtx_skew_buffers $name
+        incr round_added
+      } else {
+        rtx_skew_undo $register $clock_net $buffer $new_net
+      }
+    }
+    incr added $round_added
+    if {$round_added == 0} {
+      break
+    }
+  }
+  return $added
+}
+set ::rtx_skew_count 0
+set ::rtx_skew_buffers {}
+if {[info exists ::env(RTX_ECO_USEFUL_SKEW)] && $::env(RTX_ECO_USEFUL_SKEW)} {
+  utl::info FLW 984 "[rtx_useful_skew_buffers [expr {$rtx_hold_margin / 2.0}]] registers clocked later by a delay buffer"
+}
+
 # Setup is repaired by sizing, pin swaps and Vt alone, whose nets keep their extracted wires. Nets
 # that a setup repair creates have no parasitics until they are routed, so the estimate is kind to
 # new buffers: in run p13 a clone that the first pass put in, on a partition packed with hold
@@ -394,10 +600,6 @@ repair_timing -setup -setup_margin $rtx_setup_margin -repair_tns 100 -skip_buffe
 # Only the leaf's master changes, so its nets keep their extracted wires but for the pins. In run
 # p16 the worst endpoints were clocked about 50 ps before the registers that launched their
 # paths, and sizing alone could not close them.
-proc rtx_slack_score {} {
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-            [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
 proc rtx_smaller_masters {master} {
   if {![regexp {^BUFx([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive variant tail]} {
     return {}
@@ -478,6 +680,7 @@ proc rtx_clock_leaf_sizing {hold_floor slew_bound} {
 if {[info exists ::env(RTX_ECO_CLOCK_SIZING)] && $::env(RTX_ECO_CLOCK_SIZING)} {
   utl::info FLW 968 "[rtx_clock_leaf_sizing [expr {$rtx_hold_margin / 2.0}] $rtx_clock_sink_slew] register leaves resized for setup"
 }
+
 if {!$rtx_sizing_only} {
   repair_timing -hold -hold_margin $rtx_hold_margin
 }
@@ -560,6 +763,24 @@ dict for {name members} $after {
   incr rerouted
 }
 utl::info FLW 951 "$rerouted nets rerouted"
+# A level may have every signal net routed anew from its kept guides (RTX_ECO_REROUTE_ALL): on
+# the top of run t12, 794 hold buffers stopped the router four times on DRT-1231 at pins of nets
+# that the ECO had not touched, each time on another net, 40 minutes an attempt. Clock nets keep
+# their wires unless their pins changed, so the tree stays as it was built.
+if {[info exists ::env(RTX_ECO_REROUTE_ALL)] && $::env(RTX_ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 978 "$destroyed further signal nets lose their wires and are routed anew from their guides"
+}
 # The incremental global route may end over capacity at a few edges, which the detailed route
 # then clears: on run p19's partition 143 rerouted nets (28 upsized cells in the band between the
 # RAM rows) stopped it with GRT-0116. The detailed route's violations are the judge.
