@@ -749,3 +749,65 @@ with electrical, DRC, LVS, the routing rules, clocks, hold (+8.2 ps), IR drop, p
 comparison, equivalence and gate simulation passing. What is left is that path, launched 52 ps
 after it is captured: it needs the tree's spread below 50 ps, which the balance on placement
 estimates does not give (``p15`` to ``p18``).
+
+Run ``p23``: a delay buffer at each capture register of the last misses
+========================================================================
+
+``p21``'s five misses were all captured by registers with hold to spare: link 3's
+``window_full`` (setup -4.4 ps, hold +84.3 ps by the flow's extraction, clocked at 234.5 ps
+against its launch at 245.3 ps) and four ``held_count`` bits of the crossbar output queue (-4.1
+to -0.8 ps, hold +47.1 to +87.8 ps), launched from the RX classifier's cell offset. A smaller
+leaf buffer moves every register of a leaf, so ``p19``'s leaf sizing left them; a buffer on one
+register's clock pin moves that register alone.
+
+``p23`` is one sizing pass on ``p21`` at 20 ps of margin (commit ``8ed4259``) that first gives
+the capture register of each setup miss a BUFx2 of its leaf's threshold voltage between its leaf
+net and its clock pin, placed at the register, and keeps it only where the worst setup slack
+rises or the total falls with hold kept at 5 ps. This runs ahead of the sizing, on the extracted
+wires. The session's lines::
+
+    [INFO FLW-0983] g_link\[3\].u_ack_replay/window_full$_SDFF_PN0_: clock delayed by rtx_skew_buf_011423, setup -4.4 to -4.1 ps, total -13.6 to -9.2 ps, hold 8.2 ps
+    [INFO FLW-0983] u_xb_out_queue/held_count\[39\]$_SDFF_PN0_: clock delayed by rtx_skew_buf_111424, setup -4.1 to -3.6 ps, total -9.2 to -5.7 ps, hold 8.2 ps
+    [INFO FLW-0983] u_xb_out_queue/held_count\[43\]$_SDFF_PN0_: clock delayed by rtx_skew_buf_211425, setup -3.6 to -1.7 ps, total -5.7 to -2.5 ps, hold 8.2 ps
+    [INFO FLW-0983] u_xb_out_queue/held_count\[26\]$_SDFF_PN0_: clock delayed by rtx_skew_buf_311426, setup -1.7 to -0.8 ps, total -2.5 to -0.8 ps, hold 8.2 ps
+    [INFO FLW-0983] u_xb_out_queue/held_count\[28\]$_SDFF_PN0_: clock delayed by rtx_skew_buf_411427, setup -0.8 to 0.7 ps, total -0.8 to 0.0 ps, hold 8.2 ps
+
+The sizing that followed swapped pins on 9 cells; 25 nets were routed anew, with 137 violations
+after the first round and none after the third. ``signoff`` on the result, parasitics, slack,
+electrical and clocks::
+
+    PASS  electrical   13 of 13 items passed, 85 s
+    PASS  parasitics   3 of 3 items passed, 86 s
+    PASS  slack        36 of 36 items passed, 87 s
+    PASS  clocks       10 of 10 items passed, 181 s
+    figures: period_ns=1.111 setup_slack_ns=0.001035 hold_slack_ns=0.008236
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, SS (``signoff``)
+     - Endpoints missing
+     - Hold, FF
+     - Worst path
+   * - ``p21``
+     - -4.4 ps
+     - 5, -13.6 ps in all
+     - +8.2 ps
+     - ``read_pointer[10]`` to link 3's ``window_full``
+   * - ``p23``
+     - +1.0 ps
+     - 0
+     - +8.2 ps
+     - ``read_pointer[10]`` to link 3's ``window_count[8]``
+
+The margin is one picosecond: the worst path is now the neighbour of ``window_full`` on the same
+28-cell cone, which the pass left because it did not miss.
+
+``p23``, copied to the base build, is the partition of record. ``signoff`` ran whole on it with
+``--record`` (``runs/signoff/rtx_link_group_p23.txt``)::
+
+    SIGNOFF PASS rtx_link_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first whole run had failed only on the two pending rows of slack and record, which name misses
+that no longer fail; the rows were removed and the run repeated.

@@ -578,6 +578,19 @@ corner.
      - none
      - 31,412
      - not read
+   * - ``p23``
+     - ``8ed4259``: one pass on ``p21``, a delay buffer at each capture register of the five
+       misses, then sizing at 20 ps; ``signoff`` whole with ``--record``, ``SIGNOFF PASS``
+     - partition
+     - ECO pass, GDS, views
+     - +1.0 by ``signoff`` (0 endpoints)
+     - 0
+     - +8.2 by ``signoff``
+     - 0
+     - 137 after the first round, none after the third; ``signoff``'s electrical, routing, drc
+       and lvs pass
+     - 31,412
+     - not read
    * - ``t12``
      - ``559434c`` (RTL of ``0780c0f``), from synthesis on ``p14``'s views; crossing nets without
        their rule, ECO reserve in the flow's constraints; judged before its ECO stage with

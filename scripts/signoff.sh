@@ -26,9 +26,11 @@ step() {
 # partition, its ECO on the routed database, its final views, and its sign-off
 step group-flow make group-final
 step group-eco make group-eco
-# two more sizing passes, as run p21 was built: at 20 ps of margin, then at 40
+# three more passes, as run p23 was built: sizing at 20 ps of margin, then at 40, then delay
+# buffers at the capture registers of what still misses, with sizing at 20
 step group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
 step group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
+step group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
 step group-views make group-views GROUP_VIEW_STAGE=6_final
 step group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
