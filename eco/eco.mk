@@ -9,6 +9,8 @@ ECO_GROUP ?= base
 ECO_CORES ?= 2
 ECO_SDC ?= $(ECO_ROOT)/constraints/rtx_top_eco.sdc
 ECO_CONFIG ?= $(ECO_ROOT)/flow/rtx_top/config.mk
+# every signal net routed anew from its guides, as the base's ECO stage routes the top
+ECO_REROUTE_ALL ?= 1
 
 eco_build ?= $(ECO_ROOT)/build/rtx_top/$(ECO_VARIANT)
 eco_results := $(eco_build)/results
@@ -24,7 +26,8 @@ orfs_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(ECO_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	RTX_GROUP_VARIANT=$(ECO_GROUP) \
-	RTX_ECO_SDC=$(ECO_SDC)
+	RTX_ECO_SDC=$(ECO_SDC) \
+	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 
 .PHONY: eco eco-clean
 

@@ -351,6 +351,19 @@ dict for {name members} $after {
   incr rerouted
 }
 utl::info FLW 1016 "$rerouted nets rerouted"
+# With ECO_REROUTE_ALL, every other signal net is routed anew from its kept guides as well, the
+# clock nets keeping their wires: on the base top of run t12 the incremental route stopped four
+# times on DRT-1231 at pins of untouched nets, and the base's ECO stage now routes so.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1021 "$destroyed further signal nets lose their wires and are routed anew from their guides"
+}
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set route_args [list -droute_end_iter 64 -verbose 1]

@@ -98,10 +98,11 @@ top-final:
 
 # setup, hold and slew repair on the routed top, as the partition's ECO stage does it; of the
 # clock tree only register leaves far from their sinks move, and every signal net is routed anew
-# from its guides
+# from its guides unless TOP_ECO_REROUTE_ALL is 0, as for a second pass with few changes
+TOP_ECO_REROUTE_ALL ?= 1
 top-eco:
 	rm -f $(call flow_build,rtx_top)/reports/*.access_nets
-	$(call eco_pass,rtx_top,RTX_ECO_CLOCK=1 RTX_ECO_CLOCK_NETS='clknet_*_leaf_*' RTX_ECO_REROUTE_ALL=1,6_0_eco)
+	$(call eco_pass,rtx_top,RTX_ECO_CLOCK=1 RTX_ECO_CLOCK_NETS='clknet_*_leaf_*' RTX_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL),6_0_eco)
 	$(call orfs,rtx_top) do-6_report
 	$(call orfs,rtx_top) do-gds
 

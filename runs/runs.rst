@@ -606,6 +606,18 @@ corner.
        568 ps
      - 47,587 (51,112 with buffers and ties)
      - not read
+   * - ``t13``
+     - ``8ed4259``: the ECO stage on ``t12`` with every signal net routed anew from its guides,
+       26 long two-pin nets split, two register leaves moved; ``p21``'s views
+     - top
+     - ECO stage, GDS
+     - -1.1 by ``signoff`` (1 endpoint)
+     - -1.1 by ``signoff``
+     - -7.8 by ``signoff`` (FF, 25 endpoints); 794 hold buffers
+     - 0
+     - 22,395 after the first round, 0 after the sixth; 1 slew miss, 325.9 ps
+     - 47,587
+     - not read
 
 Records:
 

@@ -665,3 +665,83 @@ first attempt's two rounds; each stop starts the whole stage again, about 30 min
 attempt was stopped unfinished, so no figure comes from the stage. The closing notes
 of ``signoff`` suggest destroying every wire and keeping the guides for such a route, which
 took 20 minutes elsewhere; that is the next thing to try, ahead of another attempt like these.
+
+Run ``t13``: the ECO stage with every signal net routed anew, long nets split, two leaves moved
+==============================================================================================
+
+``t13`` is the ECO stage on a copy of ``t12``'s routed database, with ``p21``'s partition
+views, on the flow of commit ``8ed4259``. Three things changed from the stopped attempts, each
+from a reading of ``t12``:
+
+- Every signal net loses its wires and is routed anew from the guides that the database keeps
+  (62,529 of 62,544 nets had them), the clock nets keeping theirs unless their pins changed.
+  The DRT-1231 stops came at pins of nets that the stage had not touched, one new net each
+  time.
+- The slew misses were not a drive problem. ``lg1_tx_data_7_crossing_net`` runs from its
+  BUFx12f at x = 336 um, in the gap between link groups 1 and 0, to its port register at
+  x = 509 um, and its guides lay it 167 um along M2 in the 10 um channel between link groups 0
+  and 3 (y = 132.2 to 132.8 um); a larger driver cannot mend that wire's delay, and
+  ``repair_design`` judges wires by the estimate, which is short of that route. A two-pin net
+  whose load reads over 290 ps, with its pins over 60 um apart, now gets a BUFx12f half way
+  along its own guides, below M6 and outside every macro: 26 nets, among them eight of link
+  group 1's ``tx_data`` crossings (placed at x = 417 to 426 um, y = 132.5 um, in that channel)
+  and twelve repair buffers' wires along the north and south strips.
+- The two register leaves that broke the clock slew limit stood 56.8 and 60.9 um from their
+  sinks (``clkbuf_3_1__f_clock_trunk_column_channel_south_registers_clock``, 15 crossbar
+  ``xb_in_data`` registers at 68 to 70 ps at SS; ``clkbuf_3_5__f_..._northba_registers_clock``,
+  7 ``received_data`` registers). The stage moves a register leaf to its sinks' centre, and at
+  the top now only leaves (``RTX_ECO_CLOCK_NETS``), since the gate nets of the bank trunk are
+  balanced by the tree stage and read within the limit at TT.
+
+The stage's lines::
+
+    ECO timing, before the ECO:  worst slack max -15.1, tns max -56.8, worst slack min -14.4
+    [INFO FLW-0956] clkbuf_3_5__f_clock_trunk_column_channel_northba_registers_clock moved 60.9 um to its 7 sinks' centre
+    [INFO FLW-0956] clkbuf_3_1__f_clock_trunk_column_channel_south_registers_clock moved 56.8 um to its 15 sinks' centre
+    [INFO FLW-0981] 26 long nets split by a buffer
+    [INFO FLW-0966] 17 drivers resized for slew
+    [INFO RSZ-0051] Resized 67 instances: 23 up, 0 up match, 0 down, 44 VT
+    [INFO RSZ-0032] Inserted 794 hold buffers.
+    ECO timing, after repair, before routing:  worst slack max 10.1, tns max 0.0, worst slack min 10.0
+    [INFO FLW-0951] 1755 nets rerouted
+    [INFO FLW-0978] 59576 further signal nets lose their wires and are routed anew from their guides
+    [INFO DRT-0199]   Number of violations = 22395.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route ran without a stop, to no violation after its sixth round; the stage took 71 minutes
+from start to the routed database on 7 threads. ``signoff`` on it with ``p21``'s partition,
+parasitics, slack, electrical and clocks (``runs/signoff/rtx_top_t13.txt``)::
+
+    FAIL  electrical   11 of 13 items passed, 112 s
+            fail slew/func/SS: 1 pins over; worst lg1_tx_data[9]$_DFF_P_/D 0.3259 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed, 112 s
+            fail setup/func/SS: -0.001144 ns (at least 0), u_bank3/compute_index[0]$_DFF_P_/QN to u_bank3/g_entry[5].u_sum_gate/u_icg/ENA; 1 of 20210 endpoints miss, by 0.001144 ns in all
+            fail hold/func/FF: -0.007839 ns (at least 0), u_bank1/cell_push_data[8]$_DFF_P_/QN to u_bank0/u_cell_queue/write_pointer[0]$_SDFFE_PN0P_/SI; 25 of 20206 endpoints miss, by 0.03958 ns in all
+    PASS  clocks       16 of 16 items passed, 432 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``t12`` before its ECO stage (``signoff``)
+     - ``t13`` (``signoff``)
+   * - Setup, SS
+     - -15.1 ps, 7 endpoints
+     - -1.1 ps, 1 endpoint
+   * - Hold, FF
+     - -14.4 ps, 85 endpoints
+     - -7.8 ps, 25 endpoints
+   * - Signal slew over 320 ps, SS
+     - 32 pins, up to 568 ps
+     - 1 pin, 325.9 ps
+   * - Clock slew, TT
+     - 67.8 ps at 21 pins
+     - passes
+   * - Router violations
+     - 0
+     - 0
+
+The ECO's estimate before routing (+10.1 ps and +10.0 ps) was kind by 11 and 18 ps: every
+signal net was routed anew, and its 794 hold buffers and 26 split buffers had no extracted
+wires in the session.
