@@ -618,6 +618,18 @@ corner.
      - 22,395 after the first round, 0 after the sixth; 1 slew miss, 325.9 ps
      - 47,587
      - not read
+   * - ``t14``
+     - ``d7c1920``: a second ECO pass on ``t13`` with ``p23``'s views; the incremental route
+       stopped on DRT-1231, and the pass was run again with every signal net routed anew
+     - top
+     - ECO stage, GDS
+     - +11.9 by ``signoff``
+     - 0
+     - +6.0 by ``signoff`` (FF); 265 more hold buffers
+     - 0
+     - 22,895 after the first round, 0 after the sixth; no slew miss
+     - 47,587
+     - not read
 
 Records:
 

@@ -745,3 +745,58 @@ parasitics, slack, electrical and clocks (``runs/signoff/rtx_top_t13.txt``)::
 The ECO's estimate before routing (+10.1 ps and +10.0 ps) was kind by 11 and 18 ps: every
 signal net was routed anew, and its 794 hold buffers and 26 split buffers had no extracted
 wires in the session.
+
+Run ``t14``: a second ECO pass, with the partition of record
+============================================================
+
+``t14`` is a second pass of the ECO stage on a copy of ``t13``, now with the views of ``p23``,
+the partition of record (flow of commit ``d7c1920``). It was first run with only the changed
+nets routed anew (``TOP_ECO_REROUTE_ALL=0``), since it had little to do: it split two more long
+nets (``lg1_tx_data_9_crossing_net``, 326 ps over 173 um, and the second half of an earlier
+split), resized 19 cells, put in 265 hold buffers for 272 endpoints under its 10 ps margin and
+routed 566 nets anew. The detailed route read 1,389 and 540 violations after its first two
+rounds and stopped in the third on DRT-1231 at ``u_bank1/grant_push_data[18]$_DFF_P_/SI``, again
+a pin of a net that the pass had not routed anew. That attempt was stopped, and the pass run
+again with every signal net routed anew, as ``t13`` was. The same repair, then::
+
+    [INFO FLW-0951] 566 nets rerouted
+    [INFO FLW-0978] 61022 further signal nets lose their wires and are routed anew from their guides
+    [INFO DRT-0199]   Number of violations = 22895.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+It routed clean after six rounds, 53 minutes from start to the routed database. ``signoff`` on
+it with ``p23``'s partition, parasitics, slack, electrical and clocks::
+
+    PASS  electrical   13 of 13 items passed, 101 s
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  slack        36 of 36 items passed, 102 s
+    PASS  clocks       16 of 16 items passed, 398 s
+    figures: period_ns=1.111 setup_slack_ns=0.011918 hold_slack_ns=0.00604
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``t12`` (``signoff``)
+     - ``t13``
+     - ``t14``
+   * - Setup, SS
+     - -15.1 ps, 7 endpoints
+     - -1.1 ps, 1 endpoint
+     - +11.9 ps
+   * - Hold, FF
+     - -14.4 ps, 85 endpoints
+     - -7.8 ps, 25 endpoints
+     - +6.0 ps
+   * - Signal slew over 320 ps, SS
+     - 32 pins, up to 568 ps
+     - 1 pin, 325.9 ps
+     - none
+   * - Clock slew, TT
+     - 67.8 ps at 21 pins
+     - passes
+     - passes
+
+``make signoff`` now runs the top's ECO stage twice, as ``t14`` was built, and every pass routes
+every signal net anew.

@@ -36,7 +36,10 @@ step group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/sign
 
 # top on those views
 step top-flow make top-final
+# two ECO passes, as run t14 was built: the first mends the route's misses, the second the few
+# that the first pass's new routes leave
 step top-eco make top-eco
+step top-eco-2 make top-eco
 step bump-sources make bump-sources
 step top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
 
