@@ -47,10 +47,29 @@ def netlist_sources(top_netlist, partition_netlist, work):
     return netlists + [cells, gates.HAND_MODELS]
 
 
-def rtl_sources():
+# Icarus Verilog has no 'inside' operator, which one of the RTL's immediate assertions uses for a
+# range. The simulation reads copies of the RTL in which 'EXPR inside {[LO:HI]}' as a whole
+# assertion's argument becomes a pair of comparisons; any other use of 'inside' stops the check.
+INSIDE_RANGE = re.compile(r"assert \((.*) inside \{\[(\w+):(\w+)\]\}\);")
+
+
+def rtl_sources(work):
     with open(os.path.join(ROOT, "designs", "rtx_top.json")) as handle:
         files = json.load(handle)["files"]
-    return [os.path.join(ROOT, path) for path in files] + [gates.HAND_MODELS]
+    copies = os.path.join(work, "rtl")
+    os.makedirs(copies, exist_ok=True)
+    sources = []
+    for path in files:
+        with open(os.path.join(ROOT, path)) as handle:
+            text = handle.read()
+        text = INSIDE_RANGE.sub(r"assert (((\1) >= \2) && ((\1) <= \3));", text)
+        if re.search(r"\binside\b", re.sub(r"//.*", "", text)):
+            raise CheckError(f"{path} uses 'inside' in a form that the simulation copy does not rewrite")
+        copy = os.path.join(copies, os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        sources.append(copy)
+    return sources + [gates.HAND_MODELS]
 
 
 # the port register of lg1_ready loses its D input, so that it never takes its reset value.
@@ -123,7 +142,7 @@ def main():
             return 0 if caught else 1
         passed, _ = simulate("netlist", sources, arguments.out)
         if arguments.rtl:
-            rtl_passed, _ = simulate("rtl", rtl_sources(), arguments.out)
+            rtl_passed, _ = simulate("rtl", rtl_sources(arguments.out), arguments.out)
             passed = passed and rtl_passed
         return 0 if passed else 1
     except CheckError as error:
