@@ -7,77 +7,78 @@ of 8,192 queues in four banks that a background sweep resends to the far end. Th
 placements of one hardened link-group partition (`rtx_link_group`, eight SRAMs each) and a shared
 top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
-![routed top, run t12 on the RTL of commit 0780c0f, flow of commit 559434c](runs/img/rtx_top_route_t12.png)
+![routed top, run t14, flow of commit 3124975](runs/img/rtx_top_route_t14_small.png)
 
-The design is not signed off, and release 1.0 is not declared. This round the partition's clock
-gates were cloned where one gate drove a whole bitmap, its ECO stage was rebuilt around a finding
-(on a routed database the flow's extraction and `signoff`'s agree, so the stage's large hold
-margin was what cost setup), and its sizing passes gained useful skew at the register leaves.
-The partition of run `p21` passes 27 of `signoff`'s checks whole, electrical, DRC, LVS, the
-routing rules, clocks and hold among them, and misses setup by 4.4 ps at 5 endpoints, on one
-28-cell path whose launching register is clocked 52 ps after its capturing one. Its clock skew,
-62.9 ps in `signoff`'s figure, is over the specification's 50 ps. The top of run `t12`, rebuilt
-with its crossing nets free of their wide rule and with the ECO reserve in the flow's constraints,
-routes with no violation in 45 minutes; `signoff` whole on it before its ECO stage, with
-`p21`'s partition, passes 25 checks, size, DRC, LVS, routing, IR drop and the RTL comparison
-among them, and fails on 15.1 ps of setup, 14.4 ps of hold at FF, the slew of 32 crossing-net
-pins (up to 568 ps, from 1,154), the clock slew of one crossbar leaf (67.8 ps at TT), levels and
-record. Flat timing agrees with `signoff` and every port group keeps the ECO's 120 ps reserve,
-`qm_gnt_ready` among them, and the clock across the hierarchy meets its 595 ps and 100 ps. The
-top's ECO stage on `t12` stopped four times on a router error at untouched pins and gave no
-result. Review finding S3 (a full return list) is still open. Every miss is listed below and in
-`signoff/pending`.
+Both levels of the base revision are signed off. `signoff run signoff/rtx_link_group.toml
+--record` on the partition of run `p23` gives `SIGNOFF PASS` (28 checks, setup +1.0 ps, hold
++8.2 ps), and `signoff run signoff/rtx_top.toml --record` on the top of run `t14`, with that
+partition, gives `SIGNOFF PASS` (29 checks, levels among them; setup +11.9 ps, hold +6.0 ps,
+IR drop 1.58%, 289.5 mW). Both came from databases carried between runs, not from one
+`make signoff` on a clean checkout, which has not been run on this flow. The ECO revision, its
+exit checks, the hand-off views of both revisions and release 1.0 are open, as are review
+finding S3 (a full return list), the partition's clock skew (63.0 ps against the
+specification's 50 ps) and the partition's utilisation (58.0% routed against 53%). Every miss is
+listed under Closed and open.
+
+This round the last misses were burned down by ECO on the routed databases. At the partition,
+each of the five capture registers of `p21`'s setup misses (-4.4 ps) got a delay buffer on its
+clock pin, where it had hold to spare. At the top, the slew misses were wires, not drivers: link
+group 1's crossings ran 167 um on M2 along a 10 um channel, and each long two-pin net now gets a
+buffer half way along its own route; two register leaves far from their sinks were moved to
+them; and the ECO stage now routes every signal net anew from its guides, since routing only the
+changed nets stopped five times on DRT-1231 at pins of untouched nets.
 
 ## Targets and results
 
-Runs are named in `runs/runs.rst`. The partition is run `p21`: the placement of `p13` (flow of
-`116c757`), the tree of `p15` (flow of `559434c`), the ECO stage of `p16` (`6705f36`) and two
-sizing passes, `p19` (`dafa2d2`) and `p21` (`b11673f`); RTL unchanged since the return repair.
-The top is run `t12` (RTL of commit `0780c0f`, flow of commit `559434c`, built from synthesis on
-`p14`'s views, whose pins `p21` keeps), judged before its ECO stage with `p21`'s routed partition
-and views. `signoff` figures come from its whole runs on both, with the testbench of commit
-`82aca1a` (`runs/signoff/`). Slack is at the slow corner (SS) with 5% OCV and 33 ps setup
-uncertainty, hold at the fast corner (FF). Figures from the flow's own timing are marked so. The
-top's `signoff` timing rests on the timing views of `p21`'s routed partition; flat timing on both
-netlists gives the same worst slacks.
+Runs are named in `runs/runs.rst`. The partition is run `p23`: the placement of `p13` (flow of
+`116c757`), the tree of `p15` (flow of `559434c`), the ECO stage of `p16` (`6705f36`) and three
+passes, `p19` (`dafa2d2`), `p21` (`b11673f`) and `p23` (`8ed4259`); RTL unchanged since the
+return repair. The top is run `t14` (RTL of commit `0780c0f`, built from synthesis on `p14`'s
+views, whose pins `p23` keeps, with the flow of commit `559434c`), after two ECO passes: `t13`
+(`8ed4259`, on `p21`'s views) and `t14` (`d7c1920`, on `p23`'s). `signoff` figures come from
+its whole runs with `--record` on both, `p23` and `t14` copied into the base builds, with the
+testbench of commit `82aca1a` (`runs/signoff/rtx_link_group_p23.txt`, `rtx_top_t14.txt`).
+Slack is at the slow corner (SS) with 5% OCV and 33 ps setup uncertainty, hold at the fast
+corner (FF). Figures from the flow's own timing are marked so. The top's `signoff` timing rests
+on the timing views of `p23`'s routed partition.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | -4.4 ps (5 of 9,810 endpoints, -13.6 ps in all, the TX sequencer's read pointer to link 3's window-full flag), `signoff` whole; `p14`: -37.4 ps | `p21`, `b11673f` |
-| partition hold slack, FF | at least 0 | +8.2 ps, `signoff` | `p21`, `b11673f` |
-| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.5 ps routed, `signoff` (`p16`, the same tree); latest sink 283.3 ps from the port by `signoff`'s parasitics (`p15`) | `p15`, `p16` |
-| partition clock skew, SS and FF | at most 50 ps | 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`; `p14`: 82.3 ps); `signoff`'s skew figure 62.9 ps (`p16`; `p14`: 73.0 ps); misses | `p15`, `p16` |
-| partition clock slew, TT | at most 60 ps | 24.9 ps at worst, `signoff` | `p16` |
-| partition signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes (`p14`: 18 pins, up to 432 ps) | `p21`, `b11673f` |
-| partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the ECO's last route ended at no violation | `p21`, `b11673f` |
-| partition static IR drop | at most 1.0% | pass, `signoff` | `p21`, `b11673f` |
-| top setup slack, SS | at least 0 | -15.1 ps routed (7 of 20,210 endpoints, bank 1's take-link to return-link registers), `signoff`, before the ECO stage, with the partition of `p21` | `t12`, `559434c` |
-| top hold slack, FF | at least 0 | -14.4 ps routed (85 endpoints, scan paths into the banks), `signoff` | `t12`, `559434c` |
-| top signal slew | at most 320 ps | 32 pins over at SS routed, up to 568 ps, at link groups 1 and 2's `tx_data` port registers, `signoff` (`t11`: 50, up to 1,154 ps) | `t12`, `559434c` |
-| top router violations, routing rules | none | 0 after the eighth round (45 min); `signoff`'s routing check passes | `t12`, `559434c` |
-| top DRC, LVS | none | pass, `signoff` | `t12`, `559434c` |
-| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | clock slew 67.8 ps at TT at 21 pins of one crossbar leaf (limit 60), `signoff`; the rest of the check passes (`t11` passed) | `t12`, `559434c` |
-| top pin to each partition clock pin, SS | at most 270 ps | 199.3 to 212.1 ps (flow's estimate at the tree stage) | `t12`, `559434c` |
-| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 486.9 ps, skew 94.2 ps at SS; 329.8 ps, skew 74.6 ps at FF (`t11` with `p14`: skew 102.9 ps at SS), `make clock-tree-check` on the routed levels, passes | `t12` with `p21` |
-| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 314.3 ps, outputs 354.2 ps, `qm_gnt_ready` 120.0 ps (`t11`: 41.8 ps); link group 3 inputs 316.1 ps, outputs 406.3 ps, `make flat-timing` at SS | `t12` with `p21` |
-| top static IR drop | at most 2.0%, with each partition's own power | pass, `signoff` | `t12`, `559434c` |
-| power | about 280 mW at the top (specification) | top 289.5 mW, partition 55.9 mW, `signoff` | `t12`, `p21` |
-| partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p21` |
-| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t12` |
-| partition utilisation | 53% | 55% after placement (cells and SRAMs over the core) | `p1` |
+| partition setup slack, SS | at least 0 | +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps) | `p23`, `8ed4259` |
+| partition hold slack, FF | at least 0 | +8.2 ps, `signoff` | `p23`, `8ed4259` |
+| partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.5 ps routed, `signoff` (`p23`; `p16` the same); latest sink 283.3 ps from the port by `signoff`'s parasitics (`p15`, the same tree before the ECO's five delay buffers) | `p15`, `p23` |
+| partition clock skew, SS and FF | at most 50 ps | `signoff`'s skew figure 63.0 ps (`p23`; `p16`: 62.9 ps; `p14`: 73.0 ps); 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`); misses | `p15`, `p23` |
+| partition clock slew, TT | at most 60 ps | 24.9 ps at worst, `signoff` | `p23` |
+| partition signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes (`p14`: 18 pins, up to 432 ps) | `p23`, `8ed4259` |
+| partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the ECO's last route ended at no violation | `p23`, `8ed4259` |
+| partition static IR drop | at most 1.0% | 0.91%, `signoff` | `p23`, `8ed4259` |
+| top setup slack, SS | at least 0 | +11.9 ps routed, `signoff` whole, with the partition of `p23` (`t13`: -1.1 ps; `t12` before its ECO stage: -15.1 ps) | `t14`, `d7c1920` |
+| top hold slack, FF | at least 0 | +6.0 ps routed, `signoff` (`t13`: -7.8 ps; `t12`: -14.4 ps) | `t14`, `d7c1920` |
+| top signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes (`t13`: 1 pin; `t12`: 32 pins, up to 568 ps) | `t14`, `d7c1920` |
+| top router violations, routing rules | none | 0 after the sixth round of the ECO pass's route (53 min); `signoff`'s routing check passes | `t14`, `d7c1920` |
+| top DRC, LVS | none | pass, `signoff` | `t14`, `d7c1920` |
+| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | passes: clock slew 47.3 ps at TT, port skew 26.8 ps at SS, mean arrival 398.9 ps at SS, `signoff` (`t12`: 67.8 ps of clock slew) | `t14`, `d7c1920` |
+| top pin to each partition clock pin, SS | at most 270 ps | 190.3 to 211.6 ps routed, `make clock-tree-check` | `t14` with `p23` |
+| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 485.4 ps, skew 88.1 ps at SS; 327.1 ps, skew 76.9 ps at FF, `make clock-tree-check` on the routed levels, passes | `t14` with `p23` |
+| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 319.5 ps, outputs 349.4 ps, `qm_gnt_ready` 156.7 ps; link group 3 inputs 322.2 ps, outputs 403.1 ps, `make flat-timing` at SS | `t14` with `p23` |
+| top static IR drop | at most 2.0%, with each partition's own power | 1.58%, `signoff` | `t14`, `d7c1920` |
+| power | about 280 mW at the top (specification) | top 289.5 mW, partition 56.0 mW, `signoff` | `t14`, `p23` |
+| partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p23` |
+| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t14` |
+| partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses; 55% after placement (`p1`) | `p23` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
 | engine cells at synthesis | about 112,000 (requirements' estimate) | 175,961 | `p2`, synthesis of `efeb1e1` |
-| scan chains | none longer than a partition chain | top 1,026 to 1,028 flops, partition about 1,173 | `t5`, `067f7dc` |
+| scan chains | none longer than a partition chain | top `core_clk` chains 1,363 to 1,365 flops, partition chains 1,172 to 1,174, `make scan-shift`, misses; all 24 chains shift correctly | `t14` with `p23` |
 | window entries per link | 160 to 256 | 160 | |
 | TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0 | testbench `workload`, `a2b0948` |
 | live updates a cycle per bank, between rounds and in a round | at least 0.5 and 15/32 | 0.5 and 0.46875 | testbench `workload`, `a2b0948` |
 | full sweep round | at most 33,000 cycles | 32,833 | testbench `workload`, `a2b0948` |
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency`, `a2b0948` |
-| testbench runs | all pass | 12 of 12 at both levels | `signoff --only lock,design,bench`, `a2b0948` |
-| line and branch coverage | at least 90% | top 99.85% and 99.27% (`972b945`, CI's steps), partition 100% and 100% (`p2`'s `signoff`, `a151c86`) | `signoff --only ...,coverage` |
-| mutants caught, all and control | at least 85% and 70% | top 29 of 30 and 19 of 20, survivors 2 and 93 argued (`972b945`, CI's steps); partition 30 of 30 and 19 of 20, survivor 91 argued (`p2`'s `signoff`, `a151c86`) | `signoff --only ...,mutants` |
-| gate simulation | every run on the synthesized and the layout netlist | pass on both levels, `signoff` | `t12`, `p21` |
+| testbench runs | all pass | every run passes, `signoff`'s bench check (16 items at the top, 15 in the partition) | `t14`, `p23` |
+| line and branch coverage | at least 90% | top 99.85% and 99.27%, partition 100% and 100%, `signoff` whole | `t14`, `p23` |
+| mutants caught, all and control | at least 85% and 70% | top 29 of 30 and 19 of 20, survivors 2 and 93 argued; partition 30 of 30 and 19 of 20, survivor 91 argued; `signoff` whole | `t14`, `p23` |
+| gate simulation | every run on the synthesized and the layout netlist | pass on both levels, `signoff` | `t14`, `p23` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
 the reasons, in the specification, section Levels and units. The size check of `signoff` uses a
@@ -103,30 +104,41 @@ Closed:
   its register taps.
 - The top's route with the crossing nets on the default rule (run `t12`): global route without
   overflow, detailed route clean in 45 minutes (`runs/top-closure.rst`).
-- On the routed top (run `t12` before its ECO stage, partition of `p21`) `signoff` passes 25
-  checks, size, the layout comparison, routing, DRC, the RTL comparison, equivalence, gate
-  simulation, IR drop and power among them; it fails on slack, clocks, electrical, levels and
-  record.
+- Both levels of the base revision, signed off: `signoff run signoff/rtx_link_group.toml
+  --record` on run `p23` gives `SIGNOFF PASS` with 28 checks, and `signoff run
+  signoff/rtx_top.toml --record` on run `t14`, which reads `p23`'s GDS, abstract and views,
+  gives `SIGNOFF PASS` with 29 checks, levels among them (`runs/signoff/`, figures in
+  `runs/signoff.csv`). Both runs judged copies of the run's databases in the base builds.
+- The partition's last setup misses (`p21`, -4.4 ps at 5 endpoints, each captured by a
+  register with 47 to 88 ps of hold slack) closed by a delay buffer on each capture register's
+  clock pin, kept only where the worst slack rose with hold held (`runs/partition-closure.rst`).
+- The top's ECO stage (`runs/top-closure.rst`, runs `t13` and `t14`): long two-pin nets split
+  half way along their own routes (link group 1's crossings ran 167 um on M2, up to 568 ps), the
+  two register leaves that broke the clock slew limit moved to their sinks, and every signal net
+  routed anew from its guides, which ended the DRT-1231 stops at untouched pins.
 - The ECO reserve: every queue-manager and link group 3 port group keeps at least 120 ps of base
-  setup slack by `make flat-timing` on `t12` with `p21`, `qm_gnt_ready` at 120.0 ps; the flow's
-  constraints time those ports with the reserve.
+  setup slack by `make flat-timing` on `t14` with `p23`: queue-manager inputs 319.5 ps, outputs
+  349.4 ps, `qm_gnt_ready` 156.7 ps, link group 3 inputs 322.2 ps, outputs 403.1 ps.
+- Own checks on the signed-off levels (`runs/own-checks-t14.txt`): flat timing in both modes at
+  SS and FF passes (setup +1.0 ps, hold +2.3 ps at FF, inside a partition copy and across the
+  hierarchy respectively), the clock check across the hierarchy passes (`core_clk` 485.4 ps and
+  88.1 ps of skew at SS, 327.1 ps and 76.9 ps at FF; partition pins 190.3 to 211.6 ps from the
+  top's pin), and the Vt mix passes (no SLVT). Scan shift, reset and utilisation are under Open.
 - The partition's pins are fixed in its floorplan (`flow/rtx_link_group/pins.tcl`, generated
   from run `p12`'s pin placement), so the top reads the same pins from every partition run.
-- On the routed partition (run `p21`) `signoff` passes 27 checks: electrical, the routing rules,
-  DRC, the layout comparison, clocks, hold, the RTL comparison, equivalence, gate simulation, IR
-  drop, bench, coverage and mutants among them.
 - The partition's abstract, obstructed from M1 to M5 except its pins, and its timing views written
   one corner a session, without a driving cell.
-- ECO stages on the routed databases of both levels (`make group-eco`, `make top-eco`), the ECO
-  revision's script and sign-off configuration (`make eco`, `signoff/rtx_top_eco.toml`), its exit
-  checks, and the hand-off targets (`make handoff`). Each own check has a self-test that passes
-  only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `d6adb4e`, with an empty build folder and an empty
-  `HOME`, passed all 8 steps in 17 min 45 s, beside the top's 7-thread ECO stage (on `2c40f0d`:
-  14 min 37 s). It was 65 minutes on `972b945`, before the testbench's compile
-  was cut from ten minutes to 1.5 (record CI, bench compile time).
+- ECO stages on the routed databases of both levels (`make group-eco`, `make group-eco-sizing`,
+  `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
+  `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
+  own check has a self-test that passes only when the check fails on a broken input.
+- CI: `.ci/run` on a fresh clone of commit `d7c1920`, with an empty build folder and an empty
+  `HOME`, passed all 8 steps in 16 min 12 s, beside the top's 7-thread ECO pass. It was 65
+  minutes on `972b945`, before the testbench's compile was cut from ten minutes to 1.5 (record
+  CI, bench compile time).
 
-Open, each listed in `signoff/pending` where `signoff` or an own check judges it:
+Open, each listed in `signoff/pending` where `signoff` judges it (nothing is listed there now,
+since both levels pass):
 - Review finding S3 (design review, the return repair's RTL): a bank's list of 16 words can fill
   under ordinary load, and a word that finds it full is not repaired before new traffic. A walk
   over the returned link's words, sending resyncs during the hold, was ruled out: a resync is
@@ -134,33 +146,35 @@ Open, each listed in `signoff/pending` where `signoff` or an own check judges it
   them, and resyncs are not acknowledged. A repair that asks the far end for its count (a query
   and a report, accepted only in order) is the candidate. It changes the cell format and both
   levels, and is not built.
-- Partition setup (run `p21`): -4.4 ps at 5 endpoints, on one path of 28 cells from the TX
-  sequencer's read pointer to link 3's window-full flag, launched below spine 0 at 245 ps and
-  captured at 193 ps. The ECO stage now repairs on extracted parasitics that read as `signoff`'s
-  do, with a hold margin of its own, and sizing passes with leaf sizing took it from -13.5 to
-  -4.4 ps; a further pass moved it by half a picosecond (`p22`). The path needs the clock's
-  spread closed (`runs/partition-closure.rst`).
-- The partition's clock skew: 62.9 ps in `signoff`'s figure (`p16`; `p14`: 73.0 ps), 67.2 ps
-  from the port by `signoff`'s parasitics (`p15`; `p14`: 82.3 ps), against the specification's
-  50 ps. Cloning the gates of the received bitmaps brought those registers in; the late sinks
-  now sit below two branches of tap 7 whose routed input wires take 58 ps and which the balance,
-  reading placement estimates, still delayed. A spine split (`p18`) made the estimate worse and
-  was not routed. `signoff`'s clocks check, which judges port skew, passes.
-- The top (run `t12`, before its ECO stage) misses by 15.1 ps of setup and 14.4 ps of hold at
-  FF; 32 pins of link groups 1 and 2's crossing nets are over the slew limit, up to 568 ps
-  (`t11`: 1,154 ps); and one crossbar register leaf has 67.8 ps of clock slew at TT against 60.
-  Its ECO stage (slew drivers resized, 14 slew buffers, 794 hold buffers, 1,765 nets routed
-  anew) stopped four times on DRT-1231 at pins of untouched nets, each stop costing a new start
-  of about 30 minutes, and its fifth attempt was stopped unfinished; no figure comes
-  from it. Routing it with every wire destroyed and the guides kept is the next attempt.
-- The top's tree in `t12` was balanced to `p14`'s clock insertion (229.9 ps), since it started
-  before `p15`; `p21`'s tree is `p15`'s (234.4 ps). Flat timing on `t12` with `p21` gives the
-  same worst slacks as `signoff`.
-- The ECO revision, hand-off views and release 1.0 wait for a signed-off base.
-- `make signoff` has not been run whole from a clean checkout on this flow. Its partition steps
-  follow `p21`'s sequence, but `p21` came from databases copied between runs (`p14`'s placement,
-  `p15`'s tree, `p16`'s ECO stage), and the ECO script has since changed for Vt swaps and the
-  global route's congestion, so a rebuild is not expected to repeat `p21` exactly.
+- The partition's clock skew: 63.0 ps in `signoff`'s figure (`p23`; `p14`: 73.0 ps), 67.4 ps
+  inside each copy by `make clock-tree-check` at SS and 55.3 ps at FF, against the
+  specification's 50 ps. The late sinks sit below two branches of tap 7 whose routed input
+  wires take 58 ps and which the balance, reading placement estimates, still delayed; a spine
+  split (`p18`) made the estimate worse and was not routed. `signoff`'s clocks check, which
+  judges port skew, passes, and the hierarchy's 100 ps holds.
+- Scan chain length: the top's seven `core_clk` chains hold 1,363 to 1,365 flops, longer than a
+  partition chain (1,174), so `make scan-shift` fails on length, while every one of the 24
+  chains traces and shifts correctly. The top's register count grew with the return repair and
+  the recoded banks after the chains were counted (`t5`: 1,026 to 1,028); more top chains need
+  new scan ports, an RTL and pin change, and are not built.
+- The reset check (`make reset-xcheck`): its netlist half passes on both synthesised netlists
+  (27 control outputs known after reset), and its RTL half fails, because Icarus Verilog cannot
+  elaborate the current RTL (44 errors, variable indices into packed arrays in `rtx_top` and
+  `rtx_xb_out_queue`, after the one `inside` of an assertion, which the check now rewrites in
+  its simulation copy). The RTL half needs another four-state simulator or a translated copy.
+- Partition utilisation: 58.0% of the core routed (cells and SRAMs over the core, with the
+  macro halos), against the requirements' 53%, by `make utilisation-check` (55% after
+  placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
+  rest. A core that holds 53% of the routed area would break the die-area goal of 17,100 um2,
+  so the floorplan is kept and the miss listed.
+- The ECO revision: its first run on a signed-off base is under way at the time of this record
+  and has no result here; its sign-off, exit checks and the hand-off views of both revisions
+  wait for it, and release 1.0 is not declared.
+- `make signoff` has not been run whole from a clean checkout on this flow. Its steps follow
+  the sequence of `p23` and `t14`, but both came from databases copied between runs (the
+  partition from `p13`'s placement, `p15`'s tree, `p16`'s ECO stage and three passes; the top
+  from synthesis on `p14`'s views), and the scripts changed between those runs, so a rebuild is
+  not expected to repeat them exactly.
 
 ## Use
 
