@@ -293,36 +293,34 @@ only.
        DRC and LVS see only their pins and blockages
      - shapes near and inside the SRAM windows are not checked, and the chip's DRC sees the
        same windows
-   * - the last routed top, run ``top-route`` on earlier RTL, was not signed off: setup -190 ps
-       in the crossbar, hold -13.6 ps at FF, slew at 67 port buffers, IR drop 6.2% (with the
-       earlier bumps), two shorts, the netlist-to-RTL comparison, and clock insertion
-       (679.8 ps) and skew (240.2 ps) over their limits
-     - the base of the current RTL is being rebuilt, and every figure of both revisions stays
-       open until it is signed off, because the ECO inherits its database
-   * - the ECO revision has not been run, so its pin move, repair, incremental route, sign-off
+   * - both levels of the base are signed off on databases carried between runs (partition
+       ``p23``, top ``t14``), not on one rebuild from a clean checkout; hold across the
+       hierarchy is thin: +2.3 ps at FF by flat timing, +6.0 ps by the top's own sign-off on
+       the partition's abstracts
+     - a rebuild is not expected to repeat those databases exactly, and is judged again by the
+       same sign-off; a changed partition view can move the top's hold by a few picoseconds
+   * - the ECO revision has not yet been signed off, so its pin move, repair, route, sign-off
        and exit checks (disturbance, clock change, flat timing in ``eco_func`` and
-       ``eco_shift``) have no result yet
+       ``eco_shift``) have no result in this record
      - every ECO figure above is pending
    * - in the ECO revision link group 3's port registers stay at the east edge, up to about
        115 um of band wire from their pins, while the specification, section ECO, designed in,
        plans them to follow the pins
      - the moved inputs load the framer's driver with that wire, and the outputs drive it from
        the port buffer at the register, which the ECO's repair may upsize
-   * - the partition's one SRAM clock net left without wires by its ECO, when present
-     - routing, LVS and parasitics of the partition stay open
-   * - the known counterexamples to the resync rule (specification, section Resync rule)
-     - a resync can leave the far end's outstanding count wrong, and a later round does not
-       reliably repair it
-   * - a far end that never answers link-init
-     - its link is never marked failed, and an update for that link holds ``qm_upd_ready`` low
-   * - a failed link that returns
-     - its queues are not resynced before new traffic, and a grant discarded while it was failed
-       loses its credit at the granting end
+   * - a bank's list of returned words holds 16, and can fill under ordinary load (design
+       review, finding S3)
+     - a word that finds the list full is not repaired before new traffic after a failed link
+       returns
+   * - the top's seven ``core_clk`` scan chains hold 1,363 to 1,365 flops, longer than a
+       partition chain (1,174)
+     - the chip's scan shift takes 1,365 cycles a pattern, not the partition's 1,174
    * - all of a link's queues in one bank
      - the link runs at about 0.2 cells a cycle, below its share of 0.25
    * - a window of 160 entries
      - a link whose round trip exceeds 640 cycles runs below one cell in four cycles
    * - ``qm_gnt_ready`` drives the grant skid buffer's load enables from its pin, without a port
        register
-     - it has more logic behind it than any other input, and its slack at 556 ps is not yet
-       measured
+     - it has more logic behind it than any other input; on the base it keeps 156.7 ps of setup
+       slack at the ECO's 556 ps budget (flat timing on ``t14`` with ``p23``), above the 120 ps
+       reserve
