@@ -190,8 +190,9 @@ needs a layout, which CI's function lane does not have.
 
     make signoff
 
-rebuilds both levels to GDS (the partition, its ECO stage and two sizing passes at 20 and 40 ps
-of margin, its final timing views one corner a run, then the top and its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
+rebuilds both levels to GDS (the partition, its ECO stage and three passes: sizing at 20 and
+40 ps of margin, then delay buffers at the capture registers of what still misses; its final
+timing views one corner a run; then the top and two passes of its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
 routed base and signs it off, writes the hand-off views, and runs the project's own checks and
 the ECO's exit checks. It ends with a count of passed and failed steps, takes many hours and runs
 outside CI. The own checks also run alone: `make scan-shift reset-xcheck flat-timing
@@ -207,7 +208,7 @@ Other targets:
 | `make bench`, `make mutants` | the testbench and the mutants of both levels |
 | `make group-grt`, `make top-grt` | each level through global route, to judge the tree and the route before detailed routing |
 | `make group-views GROUP_VIEW_STAGE=4_cts` | the partition's abstract and Liberty views at three corners, of the stage named |
-| `make group-final`, `make group-eco`, `make group-eco-sizing`, `make top-final`, `make top-eco` | each level to GDS, each level's ECO stage on its routed database, and one more sizing pass of the partition's (`GROUP_ECO_SETUP_MARGIN`, 40 ps unless given) |
+| `make group-final`, `make group-eco`, `make group-eco-sizing`, `make top-final`, `make top-eco` | each level to GDS, each level's ECO stage on its routed database, and one more pass of the partition's (`GROUP_ECO_SETUP_MARGIN`, 40 ps unless given; `GROUP_ECO_USEFUL_SKEW=1` adds the delay buffers at capture registers); the top's stage routes every signal net anew unless `TOP_ECO_REROUTE_ALL=0` |
 | `make eco` | the top's ECO revision on a copy of the routed base |
 | `make handoff` | the hand-off views of the partition and both revisions of the top, under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode (none are committed) |
 
