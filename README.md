@@ -15,7 +15,7 @@ Both levels of the base revision are signed off. `signoff run signoff/rtx_link_g
 partition, gives `SIGNOFF PASS` (29 checks, levels among them; setup +11.9 ps, hold +6.0 ps,
 IR drop 1.58%, 289.5 mW). Both came from databases carried between runs, not from one
 `make signoff` on a clean checkout, which has not been run on this flow. The ECO revision, its
-exit checks, the hand-off views of both revisions and release 1.0 are open, as are review
+ECO revision (first run fails on one pin's order and on flat timing), its hand-off views and release 1.0 are open, as are review
 finding S3 (a full return list), the partition's clock skew (63.0 ps against the
 specification's 50 ps) and the partition's utilisation (58.0% routed against 53%). Every miss is
 listed under Closed and open.
@@ -167,9 +167,16 @@ since both levels pass):
   placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
   rest. A core that holds 53% of the routed area would break the die-area goal of 17,100 um2,
   so the floorplan is kept and the miss listed.
-- The ECO revision: its first run on a signed-off base is under way at the time of this record
-  and has no result here; its sign-off, exit checks and the hand-off views of both revisions
-  wait for it, and release 1.0 is not declared.
+- The ECO revision, first run (`make eco` on the signed-off base, `runs/signoff/rtx_top_eco_e1.txt`):
+  link group 3's 147 pins moved to the south band, every signal net routed anew, clean after the
+  route. `signoff run signoff/rtx_top_eco.toml` passes 29 checks (setup +13.3 ps, hold +6.1 ps)
+  and fails on frozen: the pin order changed at one pin, `lg2_tx_data[42]`, which now follows
+  the corner where it followed `lg3_rx_credit[2]` (listed in `signoff/pending`). Exit checks:
+  disturbance passes (0 of 63,236 top instances changed), clock change passes (largest change
+  +0.2 ps), and flat timing in `eco_func` fails at SS by 27.4 ps on `scan_in[13]` into link
+  group 3, a path that `signoff` on the partition's abstract reads as met. The hand-off views of
+  the partition and the base are built (`make handoff-base`); the ECO's are not, and release 1.0
+  is not declared.
 - `make signoff` has not been run whole from a clean checkout on this flow. Its steps follow
   the sequence of `p23` and `t14`, but both came from databases copied between runs (the
   partition from `p13`'s placement, `p15`'s tree, `p16`'s ECO stage and three passes; the top
