@@ -14,8 +14,8 @@ Both levels of the base revision are signed off. `signoff run signoff/rtx_link_g
 +8.2 ps), and `signoff run signoff/rtx_top.toml --record` on the top of run `t14`, with that
 partition, gives `SIGNOFF PASS` (29 checks, levels among them; setup +11.9 ps, hold +6.0 ps,
 IR drop 1.58%, 289.5 mW). Both came from databases carried between runs, not from one
-`make signoff` on a clean checkout, which has not been run on this flow. The ECO revision, its
-ECO revision (first run fails on one pin's order and on flat timing), its hand-off views and release 1.0 are open, as are review
+`make signoff` on a clean checkout, which has not been run on this flow. The ECO revision (its first run fails on one
+pin's order and on flat timing), its hand-off views and release 1.0 are open, as are review
 finding S3 (a full return list), the partition's clock skew (63.0 ps against the
 specification's 50 ps) and the partition's utilisation (58.0% routed against 53%). Every miss is
 listed under Closed and open.
