@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 JOBS ?= 8
+SIGNOFF_RESUME ?= 0
 
 .PHONY: all ci bench mutants model signoff clean
 
@@ -23,7 +24,7 @@ mutants:
 # every level from a clean build to GDS, sign-off of each and the project's own checks; this takes
 # hours and runs outside CI
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_RESUME=$(SIGNOFF_RESUME) bash scripts/signoff.sh
 
 -include model/model.mk
 include flow/flow.mk

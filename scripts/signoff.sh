@@ -5,63 +5,123 @@ set -u
 cd "$(dirname "$0")/.."
 
 results=build/signoff-steps
-rm -rf "$results"
+
+# The whole run takes longer than a working session. With SIGNOFF_RESUME=1 a step that passed in an
+# earlier run is kept, not run again, while its inputs' content is unchanged and no step that builds
+# a database ahead of it has run again. The key of the base levels' steps leaves out the documents
+# and the ECO revision's own files; the key of the revision's steps and of the own checks leaves out
+# only the documents; a sign-off step's key adds the pending list.
+SIGNOFF_RESUME=${SIGNOFF_RESUME:-0}
+if [ "$SIGNOFF_RESUME" != 1 ]; then
+  rm -rf "$results"
+fi
 mkdir -p "$results"
 
+content_key() {
+  git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff/pending' "$@" | sha1sum | cut -c1-16
+}
+key_base=$(content_key ':!eco' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml')
+key_all=$(content_key)
+key_pending=$(git ls-files -s -- signoff/pending | sha1sum | cut -c1-16)
+# a key is only a key of committed content
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+  echo "uncommitted changes: every step runs"
+  SIGNOFF_RESUME=0
+fi
+chain_kept=1
+
+# step KIND[@LEVEL] NAME COMMAND...: KIND is base or all (which key), with -check for a step that
+# builds no database that a later step reads. A step that changes LEVEL's base build in place first
+# keeps a copy of it, so that a run stopped inside the step starts it again from the same database.
 step() {
-  local name=$1
-  shift
+  local kind=${1%@*} level= name=$2
+  [[ $1 == *@* ]] && level=${1#*@}
+  shift 2
+  local key builds=1
+  case $kind in
+    base) key=$key_base ;;
+    all) key=$key_all ;;
+    base-check) key=$key_base-$key_pending; builds=0 ;;
+    all-check) key=$key_all-$key_pending; builds=0 ;;
+  esac
+  if [ "$SIGNOFF_RESUME" = 1 ] && [ "$chain_kept" = 1 ] \
+      && [ "$(cat "$results/$name.result" 2>/dev/null)" = pass ] \
+      && [ "$(cat "$results/$name.key" 2>/dev/null)" = "$key" ]; then
+    echo "PASS $name (kept from an earlier run on the same inputs, $(cat "$results/$name.when"))"
+    grep -E "^SIGNOFF " "$results/$name.log" | sed "s/^/    $name: /"
+    return
+  fi
+  if [ "$builds" = 1 ]; then
+    chain_kept=0
+  fi
+  if [ -n "$level" ]; then
+    local snap=$results/snap/$level-$name
+    if [ "$SIGNOFF_RESUME" = 1 ] && [ -f "$snap.done" ] && [ "$(cat "$snap.done")" = "$key" ]; then
+      echo "     $name: the $level build is restored from its copy at the step's start"
+      rm -rf "build/$level/base"
+      cp -a "$snap" "build/$level/base"
+    else
+      rm -rf "$snap" "$snap.done"
+      mkdir -p "$results/snap"
+      cp -a "build/$level/base" "$snap"
+      echo "$key" > "$snap.done"
+    fi
+  fi
   local started=$SECONDS
+  rm -f "$results/$name.result" "$results/$name.key"
   if "$@" > "$results/$name.log" 2>&1; then
     echo "pass" > "$results/$name.result"
     echo "PASS $name ($((SECONDS - started)) s)"
+    [ -n "$level" ] && rm -rf "$snap" "$snap.done"
   else
     echo "fail" > "$results/$name.result"
     echo "FAIL $name ($((SECONDS - started)) s), last lines of $results/$name.log:"
     tail -n 20 "$results/$name.log"
   fi
+  echo "$key" > "$results/$name.key"
+  echo "$(git rev-parse --short HEAD), $(date -u +%Y-%m-%dT%H:%MZ)" > "$results/$name.when"
   grep -E "^SIGNOFF " "$results/$name.log" | sed "s/^/    $name: /"
 }
 
 # partition, its ECO on the routed database, its final views, and its sign-off
-step group-flow make group-final
-step group-eco make group-eco
+step base group-flow bash -c 'rm -rf build/rtx_link_group/base && make group-final'
+step base@rtx_link_group group-eco make group-eco
 # three more passes, as run p23 was built: sizing at 20 ps of margin, then at 40, then delay
 # buffers at the capture registers of what still misses, with sizing at 20
-step group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
-step group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
-step group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
-step group-views make group-views GROUP_VIEW_STAGE=6_final
-step group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
+step base@rtx_link_group group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
+step base@rtx_link_group group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
+step base@rtx_link_group group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
+step base group-views make group-views GROUP_VIEW_STAGE=6_final
+step base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
 # top on those views
-step top-flow make top-final
+step base top-flow bash -c 'rm -rf build/rtx_top/base && make top-final'
 # two ECO passes, as run t14 was built: the first mends the route's misses, the second the few
 # that the first pass's new routes leave
-step top-eco make top-eco
-step top-eco-2 make top-eco
-step bump-sources make bump-sources
-step top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
+step base@rtx_top top-eco make top-eco
+step base@rtx_top top-eco-2 make top-eco
+step all-check bump-sources make bump-sources
+step base-check top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
 
 # the top's ECO revision on a copy of the routed base, and its sign-off
-step eco-flow make eco
-step eco-signoff signoff run signoff/rtx_top_eco.toml -j 8 --out build/signoff/rtx_top_eco
+step all eco-flow bash -c 'make eco-clean && make eco ECO_CORES=7'
+step all-check eco-signoff signoff run signoff/rtx_top_eco.toml -j 8 --out build/signoff/rtx_top_eco
 
 # hand-off views of the partition and both revisions
-step handoff make handoff
+step all handoff make handoff
 
 # own checks on the routed levels
-step scan-shift make scan-shift SCAN_CHECKS_STAGE=6_final
-step reset-xcheck make reset-xcheck
-step flat-timing make flat-timing
-step clock-tree make clock-tree-check
-step utilisation make utilisation-check
-step vt-mix make vt-mix-check
+step all-check scan-shift make scan-shift SCAN_CHECKS_STAGE=6_final
+step all-check reset-xcheck make reset-xcheck
+step all-check flat-timing make flat-timing
+step all-check clock-tree make clock-tree-check
+step all-check utilisation make utilisation-check
+step all-check vt-mix make vt-mix-check
 
 # the ECO's exit checks against the base
-step eco-disturbance make eco-disturbance
-step eco-clock-change make eco-clock-change
-step eco-flat-timing make eco-flat-timing
+step all-check eco-disturbance make eco-disturbance
+step all-check eco-clock-change make eco-clock-change
+step all-check eco-flat-timing make eco-flat-timing
 
 passed=$(grep -l '^pass$' "$results"/*.result | wc -l)
 failed=$(grep -l '^fail$' "$results"/*.result | wc -l)
