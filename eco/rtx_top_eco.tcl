@@ -14,12 +14,20 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# The scan ports of the core_clk chains take the queue manager's budget in function, so their
+# budget changes with the revision too. The last chain is on reg_clk, whose budget stays.
+set scan_count [llength [get_ports {scan_in[*]}]]
+set core_scan_ports {}
+for {set chain 0} {$chain < $scan_count - 1} {incr chain} {
+  lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+
 proc eco_report {stage} {
   puts "ECO timing, $stage:"
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
-  foreach {name ports} {queue {qm_*} group3 {lg3_*} framer_outputs {lg*_tx_valid lg*_tx_data[*] lg*_rx_credit[*] lg*_ready}} {
+  foreach {name ports} [list queue {qm_*} group3 {lg3_*} framer_outputs {lg*_tx_valid lg*_tx_data[*] lg*_rx_credit[*] lg*_ready} scan $::core_scan_ports] {
     set inputs [get_ports -quiet $ports -filter "direction == input"]
     set outputs [get_ports -quiet $ports -filter "direction == output"]
     foreach {kind delay} {setup max hold min} {
@@ -204,6 +212,9 @@ proc eco_backward {net} {
     }
   }
 }
+proc eco_core_scan_port {name} {
+  expr {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain] && $chain < $::scan_count - 1}
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -211,7 +222,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set direction [$bterm getIoType]
-  if {[string match qm_* $name] || [string match lg3_* $name]} {
+  if {[string match qm_* $name] || [string match lg3_* $name] || [eco_core_scan_port $name]} {
     if {$direction eq "INPUT"} {
       eco_forward $net
     } else {
@@ -279,7 +290,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach port [all_outputs] {
-  if {![regexp {^(qm_|lg\d_)} [get_name $port]]} {
+  if {![regexp {^(qm_|lg\d_)} [get_name $port]] && ![eco_core_scan_port [get_name $port]]} {
     lappend beyond $port
   }
 }
@@ -299,6 +310,148 @@ repair_design -slew_margin 10
 # Buffers of the base are kept, so that no start cell is removed.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 eco_report "after repair, placement parasitics"
+
+# transition at the partitions' inputs within the reach
+# The partition's timing views give each input a single setup and hold value, taken with a sharp
+# edge at the pin, so they do not see that a slow edge there slows the partition's first cell: on
+# the first ECO run, scan_in[13] reached link group 3 with a 150 ps edge over a long wire, and its
+# first buffer inside took 122 ps, which left flat timing 27 ps short in eco_func while the views
+# showed the path met. So where a net within the reach brings a partition input an edge slower
+# than RTX_ECO_PARTITION_SLEW (ps), its driving buffer is resized up the buffer family until the
+# edge is within it, and so on back along the chain of buffers while the edge at each buffer's
+# input is slower too. The gain is bounded: hold at those pins is judged flat at the fast corner on
+# the result, where a flat session of the first run's layout with these drivers resized read the
+# scan inputs' hold at 15 ps and more.
+set partition_slew [expr {[info exists ::env(RTX_ECO_PARTITION_SLEW)] ? $::env(RTX_ECO_PARTITION_SLEW) : 60}]
+set buffer_steps {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set resized_for_slew 0
+# the driving buffer of a pin, when it is a buffer of the family within the reach
+proc eco_slew_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::reach_nets [$net getName]]} {
+    return NULL
+  }
+  set driver [eco_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [lsearch $::buffer_steps [[[$driver getInst] getMaster] getName]] < 0} {
+    return NULL
+  }
+  return $driver
+}
+proc eco_iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    # from the partition's pin back along the chain of buffers that feeds it, each buffer sized
+    # up until the edge at the pin that it drives is within the bound
+    set load $iterm
+    while {[set driver [eco_slew_driver $load]] ne "NULL"} {
+      set pin [eco_iterm_pin $load]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $partition_slew} {
+        break
+      }
+      set cell [$driver getInst]
+      set start [[$cell getMaster] getName]
+      set step [lsearch $buffer_steps $start]
+      while {$slew > $partition_slew && $step < [llength $buffer_steps] - 1} {
+        incr step
+        replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */[lindex $buffer_steps $step]] 0]
+        set slew [get_property $pin slew_max]
+      }
+      utl::info FLW 1023 "[get_full_name $pin]: [$cell getName] $start to [lindex $buffer_steps $step], edge [format %.1f $slew] ps"
+      incr resized_for_slew
+      set load [$cell findITerm A]
+    }
+  }
+}
+utl::info FLW 1024 "$resized_for_slew drivers of partition inputs resized for their edge"
+
+# Where the largest buffer still leaves the edge slow, the wire itself is the cause: on the first
+# ECO run's database, with BUFx12f drivers, the scan inputs' wires to link groups 2 and 3 still
+# brought 100 to 165 ps edges. Such a two-pin net gets a BUFx12f on its own route, at the point of
+# its global-route guides below M6 and outside the SRAMs and partitions whose distances to driver
+# and load are closest to equal, as the base's ECO stage splits its long nets.
+proc eco_iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set split 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $reach_nets [$net getName]]} {
+      continue
+    }
+    set pin [eco_iterm_pin $iterm]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $partition_slew} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      utl::warn FLW 1025 "[get_full_name $pin]: edge [format %.1f $slew] ps on a net that is not a two-pin net between cells; left as it is"
+      continue
+    }
+    lassign [eco_iterm_centre $driver] dx dy
+    lassign [eco_iterm_centre $iterm] lx ly
+    set best ""
+    set best_gap 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 5} {
+        continue
+      }
+      set box [$guide getBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach macro $macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set gap [expr {abs((abs($x - $dx) + abs($y - $dy)) - (abs($x - $lx) + abs($y - $ly)))}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best [list $x $y]
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 1026 "[get_full_name $pin]: edge [format %.1f $slew] ps; no guide outside the macros to place a buffer on"
+      continue
+    }
+    lassign $best x y
+    set span [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name eco_edge_buf_$split \
+      -net_name eco_edge_net_$split -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set after [get_property $pin slew_max]
+    utl::info FLW 1027 "[get_full_name $pin]: edge [format %.1f $slew] ps over [format %.0f $span] um; eco_edge_buf_$split at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]], edge now [format %.1f $after] ps"
+    incr split
+  }
+}
+utl::info FLW 1028 "$split partition input nets split by a buffer"
+eco_report "after the partition inputs' edges"
 
 foreach inst [$block getInsts] {
   if {![dict exists $touch_before [$inst getName]]} {

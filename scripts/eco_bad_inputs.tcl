@@ -34,6 +34,16 @@ switch $::env(BAD_KIND) {
       $cell setLocation [expr {50 * $dbu}] [expr {2 * $dbu}]
       $cell setPlacementStatus PLACED
     }
+    # two ports on M4 at the west edge: one that may move (lg3_) and one that may not
+    set m4 [[$db getTech] findLayer M4]
+    foreach {name y} {lg3_rx_valid 20 scan_in 40} {
+      set net [odb::dbNet_create $block $name]
+      set bterm [odb::dbBTerm_create $net $name]
+      $bterm setIoType INPUT
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m4 0 [expr {$y * $dbu}] [expr {$dbu / 10}] [expr {$y * $dbu + 24}]
+      $bpin setPlacementStatus PLACED
+    }
     set ram [odb::dbInst_create $block [$db findMaster fakeram7_256x32] u_ram]
     $ram setLocation [expr {60 * $dbu}] [expr {10 * $dbu}]
     $ram setPlacementStatus FIRM
@@ -51,8 +61,12 @@ switch $::env(BAD_KIND) {
     set index 0
     foreach inst [logic_cells [ord::get_db_block]] {
       if {[incr index] % 20 == 0} {
+        # FIRM cells (the port buffers) move as well, so the status is lifted for the move
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
         lassign [$inst getLocation] x y
         $inst setLocation [expr {$x + [[[$inst getMaster] getSite] getWidth]}] $y
+        $inst setPlacementStatus $status
         incr moved
       }
     }
@@ -72,6 +86,31 @@ switch $::env(BAD_KIND) {
         puts "[$inst getName] moved"
         break
       }
+    }
+    write_db $::env(BAD_TO)
+  }
+  moved-pin {
+    # one pin outside link group 3's ports one track along its edge, every cell left alone
+    read_db $::env(BAD_FROM)
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+      if {[string match lg3_* [$bterm getName]] || ![llength [$bterm getBPins]]} {
+        continue
+      }
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      set layer [$box getTechLayer]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set step [$layer getPitch]
+      odb::dbBox_destroy $box
+      lassign $rect x0 y0 x1 y1
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $step}] $x1 [expr {$y1 + $step}]
+      } else {
+        odb::dbBox_create $bpin $layer [expr {$x0 + $step}] $y0 [expr {$x1 + $step}] $y1
+      }
+      puts "[$bterm getName] moved by $step"
+      break
     }
     write_db $::env(BAD_TO)
   }

@@ -28,7 +28,7 @@ eco_expect_failure = \
 
 # instances added, removed, resized or moved at the top, against 3% of the base's count
 eco_disturbance = \
-	ECO_BASE_ODB=$(1) ECO_ODB=$(2) ECO_LIMIT_PCT=3 ECO_REPORT=$(3) \
+	ECO_BASE_ODB=$(1) ECO_ODB=$(2) ECO_LIMIT_PCT=3 ECO_REPORT=$(3) ECO_MOVED_PINS='lg3_*' \
 	openroad -no_init -no_splash -threads 1 -exit $(ECO_CHECKS_SCRIPTS)/eco_disturbance.tcl
 
 eco-disturbance:
@@ -42,6 +42,9 @@ eco-disturbance-selftest:
 	@BAD_KIND=moved-cells BAD_FROM=$(ECO_BASE_ODB) BAD_TO=$(BAD_ECO_ODB) \
 	  openroad -no_init -no_splash -exit $(ECO_CHECKS_SCRIPTS)/eco_bad_inputs.tcl > $(dir $(BAD_ECO_ODB))bad_input.log 2>&1
 	@$(call eco_expect_failure,$(call eco_disturbance,$(ECO_BASE_ODB),$(BAD_ECO_ODB),$(dir $(BAD_ECO_ODB))disturbance.txt),$(dir $(BAD_ECO_ODB))check.log,^FAIL disturbance)
+	@BAD_KIND=moved-pin BAD_FROM=$(ECO_BASE_ODB) BAD_TO=$(dir $(BAD_ECO_ODB))pin.odb \
+	  openroad -no_init -no_splash -exit $(ECO_CHECKS_SCRIPTS)/eco_bad_inputs.tcl >> $(dir $(BAD_ECO_ODB))bad_input.log 2>&1
+	@$(call eco_expect_failure,$(call eco_disturbance,$(ECO_BASE_ODB),$(dir $(BAD_ECO_ODB))pin.odb,$(dir $(BAD_ECO_ODB))pin.txt),$(dir $(BAD_ECO_ODB))pin.log,^FAIL pins)
 
 # clock arrival at every sink, base against ECO, at the slow and fast corners
 eco_clock_sessions = \
@@ -106,6 +109,8 @@ eco-disturbance-selftest-small:
 	@$(call eco_expect_pass,$(call eco_disturbance,$(SMALL)/disturbance/base.odb,$(SMALL)/disturbance/same.odb,$(SMALL)/disturbance/same.txt),$(SMALL)/disturbance/same.log,^PASS disturbance)
 	@$(call eco_expect_failure,$(call eco_disturbance,$(SMALL)/disturbance/base.odb,$(SMALL)/disturbance/moved.odb,$(SMALL)/disturbance/moved.txt),$(SMALL)/disturbance/moved.log,^FAIL disturbance)
 	@$(call eco_expect_failure,$(call eco_disturbance,$(SMALL)/disturbance/base.odb,$(SMALL)/disturbance/macro.odb,$(SMALL)/disturbance/macro.txt),$(SMALL)/disturbance/macro.log,^FAIL macros)
+	@$(call eco_openroad_input,moved-pin,$(SMALL)/disturbance/base.odb,$(SMALL)/disturbance/pin.odb)
+	@$(call eco_expect_failure,$(call eco_disturbance,$(SMALL)/disturbance/base.odb,$(SMALL)/disturbance/pin.odb,$(SMALL)/disturbance/pin.txt),$(SMALL)/disturbance/pin.log,^FAIL pins)
 
 small_clock_pairs = $(foreach corner,$(ECO_CORNERS),$(corner) $(SMALL)/clocks/base.rpt $(SMALL)/clocks/$(1).rpt)
 eco-clock-change-selftest-small:

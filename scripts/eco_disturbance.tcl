@@ -23,6 +23,24 @@ proc instances {path} {
   return $found
 }
 
+# every pin's shapes, by port name: layer and box of each
+proc pin_shapes {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set found [dict create]
+  foreach bterm [[[$db getChip] getBlock] getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set found [$bterm getName] [lsort $shapes]
+  }
+  odb::dbDatabase_destroy $db
+  return $found
+}
+
 set base [instances $::env(ECO_BASE_ODB)]
 set revised [instances $::env(ECO_ODB)]
 set limit_pct $::env(ECO_LIMIT_PCT)
@@ -77,6 +95,32 @@ if {[llength $macros]} {
 set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
 puts [format "%s disturbance: %d of the base's %d top-level instances changed (%.2f%%), at most %s%%" \
   $verdict [llength $changed] $count $share $limit_pct]
+if {$verdict ne "PASS"} {
+  set failed 1
+}
+# Pins that the revision does not move (ECO_MOVED_PINS, a glob) keep their shapes. signoff's frozen
+# check compares them too, but it cannot judge the order of a pin whose neighbour on the edge was
+# one of the moved pins, and its configuration leaves that pin out; this comparison still holds it.
+set base_pins [pin_shapes $::env(ECO_BASE_ODB)]
+set revised_pins [pin_shapes $::env(ECO_ODB)]
+set pin_changes {}
+set kept 0
+dict for {name shapes} $base_pins {
+  if {[string match $::env(ECO_MOVED_PINS) $name]} {
+    continue
+  }
+  incr kept
+  if {![dict exists $revised_pins $name] || [dict get $revised_pins $name] ne $shapes} {
+    lappend pin_changes $name
+  }
+}
+dict for {name shapes} $revised_pins {
+  if {![string match $::env(ECO_MOVED_PINS) $name] && ![dict exists $base_pins $name]} {
+    lappend pin_changes $name
+  }
+}
+set verdict [expr {[llength $pin_changes] || !$kept ? "FAIL" : "PASS"}]
+puts "$verdict pins: [llength $pin_changes] of the base's $kept pins outside $::env(ECO_MOVED_PINS) changed [lrange $pin_changes 0 9]"
 if {$verdict ne "PASS"} {
   set failed 1
 }
