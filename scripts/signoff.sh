@@ -8,9 +8,10 @@ results=build/signoff-steps
 
 # The whole run takes longer than a working session. With SIGNOFF_RESUME=1 a step that passed in an
 # earlier run is kept, not run again, while its inputs' content is unchanged and no step that builds
-# a database ahead of it has run again. The key of the base levels' steps leaves out the documents
-# and the ECO revision's own files (its script, constraints, configuration and exit checks); the key of the revision's steps and of the own checks leaves out
-# only the documents; a sign-off step's key adds the pending list.
+# a database ahead of it has run again. The key of the base levels' steps leaves out the documents,
+# the ECO revision's own files and the own checks in scripts/, which no base step reads; the key
+# of the revision's steps and of the own checks leaves out only the documents; a sign-off step's
+# key adds the pending list.
 SIGNOFF_RESUME=${SIGNOFF_RESUME:-0}
 if [ "$SIGNOFF_RESUME" != 1 ]; then
   rm -rf "$results"
@@ -20,7 +21,8 @@ mkdir -p "$results"
 content_key() {
   git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff/pending' "$@" | sha1sum | cut -c1-16
 }
-key_base=$(content_key ':!eco' ':!scripts/eco_*' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml')
+key_base=$( { content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml'
+  git ls-files -s -- scripts/signoff.sh; } | sha1sum | cut -c1-16)
 key_all=$(content_key)
 key_pending=$(git ls-files -s -- signoff/pending | sha1sum | cut -c1-16)
 # a key is only a key of committed content
