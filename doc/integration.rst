@@ -289,6 +289,14 @@ only.
        takes the partitions as their abstracts
      - an estimate, within the 4 to 6 ps by which hold inside a partition read worse in flat
        timing
+   * - the timing views written by the flow (the partition's, which the top's sign-off reads,
+       and the hand-off Liberty of both levels) give each input one setup and one hold value,
+       taken with a sharp edge at the pin
+     - a slow edge at an input slows the first cell behind it and is not seen in the views. On
+       the ECO revision's first run, ``scan_in[13]`` reached link group 3 with a 150 ps edge
+       and missed setup by 27.4 ps in flat timing while the top's sign-off read it as met. The
+       flat timing check covers the top's partition inputs; a chip that drives the block's
+       inputs through long wires must allow for it
    * - the fakeram SRAMs have no layout, so their windows in the GDS hold no drawn shapes and
        DRC and LVS see only their pins and blockages
      - shapes near and inside the SRAM windows are not checked, and the chip's DRC sees the

@@ -32,13 +32,13 @@ scan-shift-selftest:
 	  --top-odb $(scan_checks_top_odb) --partition-odb $(scan_checks_partition_odb) \
 	  --out $(SCAN_CHECKS_OUT)/scan/rtx_top-$(SCAN_CHECKS_STAGE)-selftest
 
-# synthesised netlists, then the RTL
+# synthesised netlists, then the RTL as translated by yosys
 reset-xcheck:
 	python3 $(SCAN_CHECKS_ROOT)/scripts/reset_xcheck.py --rtl \
 	  --top-netlist $(scan_checks_top_synthesis) --partition-netlist $(scan_checks_partition_synthesis) \
 	  --out $(SCAN_CHECKS_OUT)/reset
 
 reset-xcheck-selftest:
-	python3 $(SCAN_CHECKS_ROOT)/scripts/reset_xcheck.py --selftest \
+	python3 $(SCAN_CHECKS_ROOT)/scripts/reset_xcheck.py --selftest --rtl \
 	  --top-netlist $(scan_checks_top_synthesis) --partition-netlist $(scan_checks_partition_synthesis) \
 	  --out $(SCAN_CHECKS_OUT)/reset-selftest

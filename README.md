@@ -123,7 +123,15 @@ Closed:
   SS and FF passes (setup +1.0 ps, hold +2.3 ps at FF, inside a partition copy and across the
   hierarchy respectively), the clock check across the hierarchy passes (`core_clk` 485.4 ps and
   88.1 ps of skew at SS, 327.1 ps and 76.9 ps at FF; partition pins 190.3 to 211.6 ps from the
-  top's pin), and the Vt mix passes (no SLVT). Scan shift, reset and utilisation are under Open.
+  top's pin), and the Vt mix passes (no SLVT). Scan shift and utilisation are under Open.
+- The four-state reset check (`make reset-xcheck`, run in this checkout on commit `27ee77e`'s
+  RTL and synthesised netlists): both halves pass, 27 control outputs known after reset. Icarus
+  cannot elaborate the RTL's variable indices into multi-dimensional packed arrays, so the RTL
+  half simulates a plain Verilog copy written by Yosys (`read_slang`, `proc`, nothing optimised
+  or mapped). In that copy an `if` on an unknown condition merges both branches, more
+  pessimistic than the RTL, and in both halves the SRAM models read 0, so an SRAM read is never
+  unknown there. `make reset-xcheck-selftest` fails each half on a copy with `lg1_ready`'s port
+  register left without its reset, as it must.
 - The partition's pins are fixed in its floorplan (`flow/rtx_link_group/pins.tcl`, generated
   from run `p12`'s pin placement), so the top reads the same pins from every partition run.
 - The partition's abstract, obstructed from M1 to M5 except its pins, and its timing views written
@@ -157,11 +165,6 @@ since both levels pass):
   chains traces and shifts correctly. The top's register count grew with the return repair and
   the recoded banks after the chains were counted (`t5`: 1,026 to 1,028); more top chains need
   new scan ports, an RTL and pin change, and are not built.
-- The reset check (`make reset-xcheck`): its netlist half passes on both synthesised netlists
-  (27 control outputs known after reset), and its RTL half fails, because Icarus Verilog cannot
-  elaborate the current RTL (44 errors, variable indices into packed arrays in `rtx_top` and
-  `rtx_xb_out_queue`, after the one `inside` of an assertion, which the check now rewrites in
-  its simulation copy). The RTL half needs another four-state simulator or a translated copy.
 - Partition utilisation: 58.0% of the core routed (cells and SRAMs over the core, with the
   macro halos), against the requirements' 53%, by `make utilisation-check` (55% after
   placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
