@@ -40,3 +40,24 @@ rtx_top,setup_slack_ns,0.011918
 rtx_top,synth_cells,51112
 rtx_top,timed_endpoints,41222
 rtx_top,wire_length_um,589084
+rtx_top_eco,bench_bank_update_rate,0.5
+rtx_top_eco,bench_bank_update_rate_in_sweep,0.46875
+rtx_top_eco,bench_nack_replay_cycles,8
+rtx_top_eco,bench_resyncs_skipped,128
+rtx_top_eco,bench_rx_busy_drops,5416
+rtx_top_eco,bench_rx_cell_rate,1
+rtx_top_eco,bench_sweep_cycles,32833
+rtx_top_eco,bench_tx_cell_rate,1
+rtx_top_eco,cell_area_um2,9019.68
+rtx_top_eco,core_area_um2,128827
+rtx_top_eco,die_area_um2,132139
+rtx_top_eco,excepted_endpoints,2760
+rtx_top_eco,exceptions,10
+rtx_top_eco,hold_slack_ns,0.007279
+rtx_top_eco,max_delays_ns,1.111
+rtx_top_eco,period_ns,1.111
+rtx_top_eco,power_mw,289.48
+rtx_top_eco,setup_slack_ns,0.008595
+rtx_top_eco,synth_cells,51112
+rtx_top_eco,timed_endpoints,41222
+rtx_top_eco,wire_length_um,599243
