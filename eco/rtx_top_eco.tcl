@@ -390,6 +390,7 @@ foreach inst [$block getInsts] {
   }
 }
 set split 0
+set split_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -445,7 +446,10 @@ foreach inst [$block getInsts] {
     set span [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
     insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name eco_edge_buf_$split \
       -net_name eco_edge_net_$split -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    dict set reach_nets eco_edge_net_$split 1
+    # insert_buffer numbers the new net, which feeds the new buffer, and the pin keeps its net
+    set inserted [[eco_driver [$iterm getNet]] getInst]
+    dict set reach_nets [[[$inserted findITerm A] getNet] getName] 1
+    lappend split_pins $iterm
     set after [get_property $pin slew_max]
     utl::info FLW 1027 "[get_full_name $pin]: edge [format %.1f $slew] ps over [format %.0f $span] um; eco_edge_buf_$split at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]], edge now [format %.1f $after] ps"
     incr split
@@ -456,37 +460,36 @@ utl::info FLW 1028 "$split partition input nets split by a buffer"
 # scan inputs to the partitions
 # The partitions' views read these paths far more optimistic than flat timing, which the ECO's
 # own timing cannot see: link group 3's scan_in[3] view gives -0.9 ps of setup at SS, while seven
-# hold buffers of 258 ps sit between the pin and its first flop, and run e2 missed 17.5 ps flat on
-# scan_in[15] with the views showing 156 ps to spare. So every buffer on a core scan input's way
-# to a partition is sized up until the edge that it drives is within RTX_ECO_SCAN_SLEW (ps).
-set scan_slew [expr {[info exists ::env(RTX_ECO_SCAN_SLEW)] ? $::env(RTX_ECO_SCAN_SLEW) : 30}]
+# hold buffers of about 240 ps sit between the pin and its first flop, whose clock arrives 195 ps
+# after the partition's pin, and run e2 missed 17.5 ps there in flat timing. So on each long way
+# that was split above,
+# every buffer from the scan port on is sized up until the edge that it drives is within
+# RTX_ECO_SCAN_SLEW (ps), by default up to BUFx12f. The placement estimate reads these edges low
+# (14 ps at place11022/A, where the routed e2 had 60), so a bound on it does not serve. The short
+# ways to link group 1 keep their buffers and so their hold slack.
+set scan_slew [expr {[info exists ::env(RTX_ECO_SCAN_SLEW)] ? $::env(RTX_ECO_SCAN_SLEW) : 0}]
 set scan_resized 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach iterm $split_pins {
+  if {![string match scan_in* [[$iterm getMTerm] getName]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || ![string match scan_in* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set load $iterm
-    while {[set driver [eco_slew_driver $load]] ne "NULL"} {
-      set pin [eco_iterm_pin $load]
-      set cell [$driver getInst]
-      set start [[$cell getMaster] getName]
-      set step [lsearch $buffer_steps $start]
+  set load $iterm
+  while {[set driver [eco_slew_driver $load]] ne "NULL"} {
+    set pin [eco_iterm_pin $load]
+    set cell [$driver getInst]
+    set start [[$cell getMaster] getName]
+    set step [lsearch $buffer_steps $start]
+    set slew [get_property $pin slew_max]
+    while {$slew > $scan_slew && $step < [llength $buffer_steps] - 1} {
+      incr step
+      replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */[lindex $buffer_steps $step]] 0]
       set slew [get_property $pin slew_max]
-      while {$slew > $scan_slew && $step < [llength $buffer_steps] - 1} {
-        incr step
-        replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */[lindex $buffer_steps $step]] 0]
-        set slew [get_property $pin slew_max]
-      }
-      if {[lindex $buffer_steps $step] ne $start} {
-        utl::info FLW 1029 "[get_full_name $pin]: [$cell getName] $start to [lindex $buffer_steps $step], edge [format %.1f $slew] ps"
-        incr scan_resized
-      }
-      set load [$cell findITerm A]
     }
+    utl::info FLW 1029 "[get_full_name $pin]: [$cell getName] $start to [lindex $buffer_steps $step], edge [format %.1f $slew] ps"
+    if {[lindex $buffer_steps $step] ne $start} {
+      incr scan_resized
+    }
+    set load [$cell findITerm A]
   }
 }
 utl::info FLW 1030 "$scan_resized buffers on the scan inputs' ways to the partitions resized"

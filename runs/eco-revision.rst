@@ -108,19 +108,27 @@ FF), and flat timing still fails in ``eco_func`` at SS, now on one endpoint::
     eco_edge_buf_1119467/Y (BUFx12f_ASAP7_75t_R)     57.3 1208.2
     u_link_group3/hold11389/Y (BUFx2_ASAP7_75t_R)    49.4 1257.6
     ... six more hold buffers of the partition
-    u_link_group3/u_tx_seq/following_slot[14]$_DFF_P_/SI  1466.3
+    u_link_group3/u_tx_seq/following_slot[14]$_SDFFE_PN0P_/SI  1466.3
 
 The edge at the partition pin is now 24.9 ps, so the edge was not the whole cause. Behind link
-group 3's ``scan_in[3]`` pin sit seven hold buffers (258 ps) before the first flop, and the
-partition's slow view gives that pin a setup value of -0.9 ps, which cannot hold with 258 ps of
-data delay against the partition's 195 ps of clock latency to that flop. The ECO's own report
-read the scan inputs' worst path at +156.4 ps on the views. The top's share of the path is
-221 ps, and ``scan_in[12]`` to ``[14]`` keep only 19.6 to 25.5 ps. The views' optimism on
-these pins is listed under the integration notes' residual risks.
+group 3's ``scan_in[3]`` pin sit seven hold buffers (258 ps from the top's last buffer, about
+240 ps of it inside) before the first flop, whose clock arrives 195 ps after the partition's
+pin. The partition's slow view gives that pin a setup value of -0.9 ps, which such a path
+cannot meet, so the ECO's own timing, which reads the view, saw no miss (its worst scan input
+path at +156.4 ps). The top's share of the path is 221 ps, and ``scan_in[12]`` to ``[14]``
+keep only 19.6 to 25.5 ps. The views' optimism on these pins is listed under the integration
+notes' residual risks.
 
 Run ``e3``: the scan inputs' buffers sized
 ==========================================
 
-The script now also sizes every buffer on a core scan input's way to a partition until the
-edge that it drives is within 30 ps, because the ECO's timing on the views cannot see these
-paths.
+The script now also sizes up every buffer on each long way that it split, from the scan port
+on, because the ECO's timing on the views cannot see these paths. A first try bounded the edge
+that each buffer drives at 30 ps, then 15 ps, on the placement estimate, and resized one and
+then twelve buffers: the estimate read 14 ps at ``place11022/A``, where the routed ``e2`` had
+60 ps. Both tries were stopped before routing, and the run went on with every buffer on those
+ways sized to BUFx12f (16 resized, besides the 12 drivers and 12 split buffers of ``e2``)::
+
+    [INFO FLW-1029] place11022/A: place11023 BUFx3_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, edge 9.8 ps
+    [INFO FLW-1029] place11023/A: input457 BUFx2_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, edge 9.7 ps
+    [INFO FLW-1030] 16 buffers on the scan inputs' ways to the partitions resized

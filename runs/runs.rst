@@ -630,6 +630,43 @@ corner.
      - 22,895 after the first round, 0 after the sixth; no slew miss
      - 47,587
      - not read
+   * - ``e1``
+     - ``0dd6287``: the ECO revision on a copy of ``t14``, link group 3's pins moved to the south
+       band, every signal net routed anew
+     - top, ECO revision
+     - GDS
+     - +13.3 by ``signoff``; flat timing -27.4 on ``scan_in[13]`` in ``eco_func``
+     - -50.4 flat
+     - +6.1 by ``signoff`` (FF)
+     - 0
+     - 0 at the end of the route; ``frozen`` fails on one pin's order
+     - 47,587
+     - not read
+   * - ``e2``
+     - ``c7ae0b4``: core scan ports in the reach, 12 drivers of partition inputs resized and
+       12 long ways split by a buffer
+     - top, ECO revision
+     - GDS
+     - +8.6 by ``signoff`` (``SIGNOFF PASS``); flat timing -17.5 on ``scan_in[15]`` in
+       ``eco_func``
+     - -17.5 flat
+     - +7.3 by ``signoff`` (FF)
+     - 0
+     - 0 at the end of the route
+     - 47,587
+     - not read
+   * - ``r1``
+     - ``27ee77e``: ``make signoff`` on a fresh clone, the partition's steps (flow, ECO stage and
+       three passes, views)
+     - partition
+     - ECO passes, GDS
+     - -4.7 by ``signoff`` (9 endpoints); +21.9 by the last pass's own estimate before its route
+     - -23.1 by ``signoff``
+     - +7.7 by ``signoff`` (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 31,412
+     - not read
 
 Records:
 
@@ -646,5 +683,6 @@ Records:
 * `Partition closure on the reviewed RTL <partition-closure.rst>`_
 * `Top closure on the reviewed RTL <top-closure.rst>`_
 * `CI, bench compile time <ci-bench-compile.rst>`_
+* `ECO revision runs <eco-revision.rst>`_
 
 ``signoff`` output of each whole run is kept in ``runs/signoff/``.
