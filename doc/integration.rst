@@ -307,10 +307,14 @@ only.
        the partition's abstracts
      - a rebuild is not expected to repeat those databases exactly, and is judged again by the
        same sign-off; a changed partition view can move the top's hold by a few picoseconds
-   * - the ECO revision has not yet been signed off, so its pin move, repair, route, sign-off
-       and exit checks (disturbance, clock change, flat timing in ``eco_func`` and
-       ``eco_shift``) have no result in this record
-     - every ECO figure above is pending
+   * - the ECO revision (run ``e2``) is ``SIGNOFF PASS`` with its disturbance and clock-change
+       checks passing, but flat timing in ``eco_func`` misses 17.5 ps at SS on ``scan_in[15]``
+       into link group 3
+     - at the revision's budgets a scan input of a core chain is 17.5 ps short in function;
+       shift, which that path serves, passes with 331.6 ps to spare, and the run meant to close
+       the miss (``e3``) is to be repeated
+   * - a rebuild from a clean checkout (run ``r1``) gave a partition 4.7 ps short of setup
+     - the signed-off databases are not yet reproduced by one ``make signoff``
    * - in the ECO revision link group 3's port registers stay at the east edge, up to about
        115 um of band wire from their pins, while the specification, section ECO, designed in,
        plans them to follow the pins

@@ -126,9 +126,54 @@ The script now also sizes up every buffer on each long way that it split, from t
 on, because the ECO's timing on the views cannot see these paths. A first try bounded the edge
 that each buffer drives at 30 ps, then 15 ps, on the placement estimate, and resized one and
 then twelve buffers: the estimate read 14 ps at ``place11022/A``, where the routed ``e2`` had
-60 ps. Both tries were stopped before routing, and the run went on with every buffer on those
+60 ps. Both tries were stopped before their routes ended, and the run went on with every buffer on those
 ways sized to BUFx12f (16 resized, besides the 12 drivers and 12 split buffers of ``e2``)::
 
     [INFO FLW-1029] place11022/A: place11023 BUFx3_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, edge 9.8 ps
     [INFO FLW-1029] place11023/A: input457 BUFx2_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, edge 9.7 ps
     [INFO FLW-1030] 16 buffers on the scan inputs' ways to the partitions resized
+
+The route ended at no violation after 55 minutes, and the run then failed at its last step::
+
+    [INFO DPL-0001] Placed 144123 filler instances.
+    Error: rtx_top_eco.tcl, 593 invalid command name "SULTS_DIR)/6_1_fill.odb"
+
+A comment in the script had been reworded while the run was going, and OpenROAD reads its
+script as it runs, so the lines after the route were read at shifted offsets and the routed
+database was never written. ``e3`` has no result. It needs a run of its own, with the script
+left alone until the run ends; about 70 minutes on 7 threads. The same edit made the first
+try at ``e2``'s hand-off views start the ECO script again in ``e2``'s build folder, since make
+judges that stage by the script's date. It was stopped before it wrote a database, but it
+replaced ``e2``'s ECO log, so the lines of ``e2`` quoted here are all that is kept of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``e1``
+     - ``e2``
+     - ``e3``
+   * - ``signoff``, whole
+     - fails on ``frozen`` (one pin's order)
+     - ``SIGNOFF PASS``, 30 checks
+     - not run
+   * - setup, hold by ``signoff``
+     - +13.3 ps, +6.1 ps
+     - +8.6 ps, +7.3 ps
+     - not run
+   * - disturbance
+     - 0 of 63,236
+     - 24 of 63,236, pins in place
+     - not run
+   * - clock change, largest at a sink
+     - +0.2 ps
+     - -2.9 ps
+     - not run
+   * - flat timing, ``eco_func`` at SS
+     - -27.4 ps (3 endpoints)
+     - -17.5 ps (1 endpoint)
+     - not run
+   * - flat timing, ``eco_func`` hold at FF
+     - +2.5 ps
+     - +3.0 ps
+     - not run

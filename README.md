@@ -13,20 +13,24 @@ Both levels of the base revision are signed off. `signoff run signoff/rtx_link_g
 --record` on the partition of run `p23` gives `SIGNOFF PASS` (28 checks, setup +1.0 ps, hold
 +8.2 ps), and `signoff run signoff/rtx_top.toml --record` on the top of run `t14`, with that
 partition, gives `SIGNOFF PASS` (29 checks, levels among them; setup +11.9 ps, hold +6.0 ps,
-IR drop 1.58%, 289.5 mW). Both came from databases carried between runs, not from one
-`make signoff` on a clean checkout, which has not been run on this flow. The ECO revision (its first run fails on one
-pin's order and on flat timing), its hand-off views and release 1.0 are open, as are review
-finding S3 (a full return list), the partition's clock skew (63.0 ps against the
-specification's 50 ps) and the partition's utilisation (58.0% routed against 53%). Every miss is
+IR drop 1.58%, 289.5 mW). Both came from databases carried between runs. One `make signoff`
+on a clean checkout (run `r1`) rebuilt the partition 4.7 ps short of setup, so release 1.0 is
+not declared. The ECO revision's run `e2` is `SIGNOFF PASS` (30 checks, setup +8.6 ps) with
+its disturbance and clock-change checks passing, while flat timing across the hierarchy misses
+17.5 ps on a scan input in `eco_func`, which the partition's timing view reads as met; a third
+run for it routed clean but wrote no database and is to be repeated. Review finding S3 (a full return list), the
+partition's clock skew (63.0 ps against the specification's 50 ps), the top's scan chain length
+and the partition's utilisation (58.0% routed against 53%) stay open. Every miss is
 listed under Closed and open.
 
-This round the last misses were burned down by ECO on the routed databases. At the partition,
-each of the five capture registers of `p21`'s setup misses (-4.4 ps) got a delay buffer on its
-clock pin, where it had hold to spare. At the top, the slew misses were wires, not drivers: link
-group 1's crossings ran 167 um on M2 along a 10 um channel, and each long two-pin net now gets a
-buffer half way along its own route; two register leaves far from their sinks were moved to
-them; and the ECO stage now routes every signal net anew from its guides, since routing only the
-changed nets stopped five times on DRT-1231 at pins of untouched nets.
+This round the ECO revision was brought to `SIGNOFF PASS`: the one east pin whose neighbour
+left the edge with link group 3's pins is listed in the frozen table with its reason, and the
+ECO's disturbance check now holds every other pin's shapes. The core scan ports joined the ECO's reach, since their
+functional budget follows the queue manager's. Their long ways to the partitions got larger
+drivers and a buffer half way, after flat timing showed a 150 ps edge at link group 3's scan
+pin that the partition's single-valued view does not see. The reset check's RTL half now
+simulates a Yosys translation of the RTL and passes, and `make signoff` can go on from a stopped
+run (`SIGNOFF_RESUME=1`).
 
 ## Targets and results
 
@@ -65,6 +69,11 @@ on the timing views of `p23`'s routed partition.
 | power | about 280 mW at the top (specification) | top 289.5 mW, partition 56.0 mW, `signoff` | `t14`, `p23` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p23` |
 | top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t14` |
+| ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `e2`, `c7ae0b4` |
+| ECO instance disturbance | at most 3% of the top's instances | 24 of 63,236 (0.04%), every pin outside `lg3_*` unchanged, `make eco-disturbance` | `e2` |
+| ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
+| ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps); hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing` | `e2` |
+| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition setup -4.7 ps at 9 endpoints, fails; every other partition check passes; top not reached in the session | `r1`, `27ee77e` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses; 55% after placement (`p1`) | `p23` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
@@ -170,21 +179,27 @@ since both levels pass):
   placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
   rest. A core that holds 53% of the routed area would break the die-area goal of 17,100 um2,
   so the floorplan is kept and the miss listed.
-- The ECO revision, first run (`make eco` on the signed-off base, `runs/signoff/rtx_top_eco_e1.txt`):
-  link group 3's 147 pins moved to the south band, every signal net routed anew, clean after the
-  route. `signoff run signoff/rtx_top_eco.toml` passes 29 checks (setup +13.3 ps, hold +6.1 ps)
-  and fails on frozen: the pin order changed at one pin, `lg2_tx_data[42]`, which now follows
-  the corner where it followed `lg3_rx_credit[2]` (listed in `signoff/pending`). Exit checks:
-  disturbance passes (0 of 63,236 top instances changed), clock change passes (largest change
-  +0.2 ps), and flat timing in `eco_func` fails at SS by 27.4 ps on `scan_in[13]` into link
-  group 3, a path that `signoff` on the partition's abstract reads as met. The hand-off views of
-  the partition and the base are built (`make handoff-base`); the ECO's are not, and release 1.0
-  is not declared.
-- `make signoff` has not been run whole from a clean checkout on this flow. Its steps follow
-  the sequence of `p23` and `t14`, but both came from databases copied between runs (the
-  partition from `p13`'s placement, `p15`'s tree, `p16`'s ECO stage and three passes; the top
-  from synthesis on `p14`'s views), and the scripts changed between those runs, so a rebuild is
-  not expected to repeat them exactly.
+- The ECO revision (`runs/eco-revision.rst`, runs `e1` to `e3`). `e2` (commit `c7ae0b4`) is
+  `SIGNOFF PASS` by `signoff run signoff/rtx_top_eco.toml --record` (30 checks, frozen and
+  levels among them; setup +8.6 ps, hold +7.3 ps; `runs/signoff/rtx_top_eco_e2.txt`), and its
+  exit checks pass on disturbance (24 of 63,236 top instances changed, every other pin in
+  place) and clock change (largest change -2.9 ps at a sink), but flat timing in `eco_func`
+  misses 17.5 ps at SS on `scan_in[15]` into link group 3 (`runs/own-checks-e2.txt`). In
+  function the core scan ports take the queue manager's budget, which the revision tightens to
+  556 ps, and the partition's timing view reads that pin about 60 ps more optimistic than flat
+  timing (setup -0.9 ps against some 240 ps of hold buffers behind the pin), so neither
+  `signoff` nor the ECO's own repair sees the miss. `e3` sizes every buffer on those long scan
+  ways to BUFx12f; it routed clean but wrote no database, because its script was edited while
+  it ran, and is to be run again. The revision's hand-off views are built from `e2`'s
+  database (`make handoff-eco ECO_VARIANT=eco_e2`, with `-o` on that build's stages so that
+  make takes them as they are).
+- `make signoff` from a clean checkout: run `r1`, on a fresh clone of commit `27ee77e` with an
+  empty build folder, rebuilt the partition through its ECO stage and three passes, and its
+  `signoff` run misses setup by 4.7 ps at 9 endpoints (`runs/signoff/rtx_link_group_r1.txt`),
+  where `p23`, built over several sessions from earlier flows, passes at +1.0 ps. Every other
+  check of that run passes. The run went on to the top and was stopped at the session's end
+  inside RELEASE_STEP; `make signoff SIGNOFF_RESUME=1` takes it up from there. Release 1.0 is
+  not declared.
 
 ## Use
 
