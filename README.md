@@ -155,7 +155,8 @@ Closed:
   CI, bench compile time).
 
 Open, each listed in `signoff/pending` where `signoff` judges it (nothing is listed there now,
-since both levels pass):
+since the recorded runs of both levels and of the ECO revision pass; the rebuilt partition of
+run `r1` is not recorded):
 - Review finding S3 (design review, the return repair's RTL): a bank's list of 16 words can fill
   under ordinary load, and a word that finds it full is not repaired before new traffic. A walk
   over the returned link's words, sending resyncs during the hold, was ruled out: a resync is
@@ -186,9 +187,9 @@ since both levels pass):
   place) and clock change (largest change -2.9 ps at a sink), but flat timing in `eco_func`
   misses 17.5 ps at SS on `scan_in[15]` into link group 3 (`runs/own-checks-e2.txt`). In
   function the core scan ports take the queue manager's budget, which the revision tightens to
-  556 ps, and the partition's timing view reads that pin about 60 ps more optimistic than flat
-  timing (setup -0.9 ps against some 240 ps of hold buffers behind the pin), so neither
-  `signoff` nor the ECO's own repair sees the miss. `e3` sizes every buffer on those long scan
+  556 ps, and the partition's timing view gives that pin a setup value of -0.9 ps although some
+  240 ps of hold buffers sit behind it against 195 ps of clock latency to its first flop, so
+  neither `signoff` nor the ECO's own repair sees the miss. `e3` sizes every buffer on those long scan
   ways to BUFx12f; it routed clean but wrote no database, because its script was edited while
   it ran, and is to be run again. The revision's hand-off views are built from `e2`'s
   database (`make handoff-eco ECO_VARIANT=eco_e2`, with `-o` on that build's stages so that
@@ -198,8 +199,9 @@ since both levels pass):
   `signoff` run misses setup by 4.7 ps at 9 endpoints (`runs/signoff/rtx_link_group_r1.txt`),
   where `p23`, built over several sessions from earlier flows, passes at +1.0 ps. Every other
   check of that run passes. The run went on to the top and was stopped at the session's end
-  inside RELEASE_STEP; `make signoff SIGNOFF_RESUME=1` takes it up from there. Release 1.0 is
-  not declared.
+  inside RELEASE_STEP. The partition's passes must reach setup on a rebuild before the run is
+  repeated; `make signoff SIGNOFF_RESUME=1` then keeps every step whose inputs are unchanged.
+  Release 1.0 is not declared.
 
 ## Use
 
