@@ -657,7 +657,8 @@ corner.
      - not read
    * - ``r1``
      - ``27ee77e``: ``make signoff`` on a fresh clone, the partition's steps (flow, ECO stage and
-       three passes, views)
+       three passes, views); the top's flow to GDS then passed as a step, and the run was stopped
+       in the top's first ECO pass
      - partition
      - ECO passes, GDS
      - -4.7 by ``signoff`` (9 endpoints); +21.9 by the last pass's own estimate before its route

@@ -198,8 +198,9 @@ run `r1` is not recorded):
   empty build folder, rebuilt the partition through its ECO stage and three passes, and its
   `signoff` run misses setup by 4.7 ps at 9 endpoints (`runs/signoff/rtx_link_group_r1.txt`),
   where `p23`, built over several sessions from earlier flows, passes at +1.0 ps. Every other
-  check of that run passes. The run went on to the top and was stopped at the session's end
-  inside RELEASE_STEP. The partition's passes must reach setup on a rebuild before the run is
+  check of that run passes. The run went on: the top's flow to GDS on `r1`'s partition views passed as a
+  step, and the run was stopped at the session's end inside the top's first ECO pass, whose
+  start database it keeps. The partition's passes must reach setup on a rebuild before the run is
   repeated; `make signoff SIGNOFF_RESUME=1` then keeps every step whose inputs are unchanged.
   Release 1.0 is not declared.
 
