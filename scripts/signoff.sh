@@ -7,11 +7,12 @@ cd "$(dirname "$0")/.."
 results=build/signoff-steps
 
 # The whole run takes longer than a working session. With SIGNOFF_RESUME=1 a step that passed in an
-# earlier run is kept, not run again, while its inputs' content is unchanged and no step that builds
-# a database ahead of it has run again. The key of the base levels' steps leaves out the documents,
-# the ECO revision's own files and the own checks in scripts/, which no base step reads; the key
-# of the revision's steps and of the own checks leaves out only the documents; a sign-off step's
-# key adds the pending list.
+# earlier run is kept, not run again, while its command and its inputs' content are unchanged and
+# no step that builds a database ahead of it has run again. The key of the base levels' steps
+# leaves out the documents, the ECO revision's own files and the own checks in scripts/, which no
+# base step reads; the key of the revision's steps and of the own checks leaves out only the
+# documents; a sign-off step's key adds the pending list. This script is not in the key: each step
+# adds its own command instead, so a step added to the list leaves the steps ahead of it kept.
 SIGNOFF_RESUME=${SIGNOFF_RESUME:-0}
 if [ "$SIGNOFF_RESUME" != 1 ]; then
   rm -rf "$results"
@@ -21,8 +22,7 @@ mkdir -p "$results"
 content_key() {
   git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff/pending' "$@" | sha1sum | cut -c1-16
 }
-key_base=$( { content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml'
-  git ls-files -s -- scripts/signoff.sh; } | sha1sum | cut -c1-16)
+key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml')
 key_all=$(content_key)
 key_pending=$(git ls-files -s -- signoff/pending | sha1sum | cut -c1-16)
 # a key is only a key of committed content
@@ -46,6 +46,7 @@ step() {
     base-check) key=$key_base-$key_pending; builds=0 ;;
     all-check) key=$key_all-$key_pending; builds=0 ;;
   esac
+  key=$key-$(printf '%s\n' "$@" | sha1sum | cut -c1-8)
   if [ "$SIGNOFF_RESUME" = 1 ] && [ "$chain_kept" = 1 ] \
       && [ "$(cat "$results/$name.result" 2>/dev/null)" = pass ] \
       && [ "$(cat "$results/$name.key" 2>/dev/null)" = "$key" ]; then
@@ -85,6 +86,24 @@ step() {
   grep -E "^SIGNOFF " "$results/$name.log" | sed "s/^/    $name: /"
 }
 
+# A sign-off run reads its level's finished build, which no later step changes, so it runs beside
+# the steps that follow (at 8 threads, beside a flow at 7 or 8). The own checks read the sign-off
+# runs' parasitics and wait for them.
+declare -A background
+step_beside() {
+  step "$@" &
+  background[$2]=$!
+}
+wait_for() {
+  local name
+  for name in "$@"; do
+    if [ -n "${background[$name]:-}" ]; then
+      wait "${background[$name]}"
+      unset "background[$name]"
+    fi
+  done
+}
+
 # partition, its ECO on the routed database, its final views, and its sign-off
 step base group-flow bash -c 'rm -rf build/rtx_link_group/base && make group-final'
 step base@rtx_link_group group-eco make group-eco
@@ -93,8 +112,13 @@ step base@rtx_link_group group-eco make group-eco
 step base@rtx_link_group group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
 step base@rtx_link_group group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
 step base@rtx_link_group group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
+# Run r1 (a clean checkout) ended the passes above 4.7 ps short of setup at nine endpoints from
+# u_rx_classify/cell_offset[0] to u_xb_out_queue/held_count[*], where run p23 had reached +1.0 ps
+# through more passes over several sessions: one more pass with delay buffers at the capture
+# registers, at 40 ps of margin, since the flow's own extraction read those paths as met at 20.
+step base@rtx_link_group group-eco-skew-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
 step base group-views make group-views GROUP_VIEW_STAGE=6_final
-step base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
+step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
 # top on those views
 step base top-flow bash -c 'rm -rf build/rtx_top/base && make top-final'
@@ -103,16 +127,17 @@ step base top-flow bash -c 'rm -rf build/rtx_top/base && make top-final'
 step base@rtx_top top-eco make top-eco
 step base@rtx_top top-eco-2 make top-eco
 step all-check bump-sources make bump-sources
-step base-check top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
+step_beside base-check top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
 
 # the top's ECO revision on a copy of the routed base, and its sign-off
 step all eco-flow bash -c 'make eco-clean && make eco ECO_CORES=7'
-step all-check eco-signoff signoff run signoff/rtx_top_eco.toml -j 8 --out build/signoff/rtx_top_eco
+step_beside all-check eco-signoff signoff run signoff/rtx_top_eco.toml -j 8 --out build/signoff/rtx_top_eco
 
 # hand-off views of the partition and both revisions
 step all handoff make handoff
 
 # own checks on the routed levels
+wait_for group-signoff top-signoff
 step all-check scan-shift make scan-shift SCAN_CHECKS_STAGE=6_final
 step all-check reset-xcheck make reset-xcheck
 step all-check flat-timing make flat-timing
@@ -121,10 +146,12 @@ step all-check utilisation make utilisation-check
 step all-check vt-mix make vt-mix-check
 
 # the ECO's exit checks against the base
+wait_for eco-signoff
 step all-check eco-disturbance make eco-disturbance
 step all-check eco-clock-change make eco-clock-change
 step all-check eco-flat-timing make eco-flat-timing
 
+wait
 passed=$(grep -l '^pass$' "$results"/*.result | wc -l)
 failed=$(grep -l '^fail$' "$results"/*.result | wc -l)
 echo "$passed passed, $failed failed"
