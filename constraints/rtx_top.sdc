@@ -95,7 +95,11 @@ set_output_delay {*}$reg_outside -max $register_delay $register_outputs
 set_output_delay {*}$reg_outside -min 0 $register_outputs
 
 # scan, the last chain on reg_clk and every other on core_clk
-set core_scan_delay [expr {$shift ? $core_period / 2 : $queue_delay}]
+# In function the core_clk scan ports keep 444 ps both ways in both revisions: the ECO revision
+# tightens only the queue-manager and framer output budgets (specification, section ECO, designed
+# in), and no scan port meets the queue manager. Runs e1 to e3 gave them the queue manager's 556
+# ps in the revision, which no part of the specification asks for.
+set core_scan_delay [expr {$shift ? $core_period / 2 : 444}]
 set reg_scan_delay [expr {$reg_period / 2}]
 set reg_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_inputs {}

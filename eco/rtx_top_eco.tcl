@@ -14,8 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# The scan ports of the core_clk chains take the queue manager's budget in function, so their
-# budget changes with the revision too. The last chain is on reg_clk, whose budget stays.
+# The scan ports of the core_clk chains are reported beside the changed port groups. Their budget is
+# the same in both revisions, so they stay outside the ECO's reach. The last chain is on reg_clk.
 set scan_count [llength [get_ports {scan_in[*]}]]
 set core_scan_ports {}
 for {set chain 0} {$chain < $scan_count - 1} {incr chain} {
@@ -212,9 +212,6 @@ proc eco_backward {net} {
     }
   }
 }
-proc eco_core_scan_port {name} {
-  expr {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain] && $chain < $::scan_count - 1}
-}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -222,7 +219,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set direction [$bterm getIoType]
-  if {[string match qm_* $name] || [string match lg3_* $name] || [eco_core_scan_port $name]} {
+  if {[string match qm_* $name] || [string match lg3_* $name]} {
     if {$direction eq "INPUT"} {
       eco_forward $net
     } else {
@@ -290,7 +287,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach port [all_outputs] {
-  if {![regexp {^(qm_|lg\d_)} [get_name $port]] && ![eco_core_scan_port [get_name $port]]} {
+  if {![regexp {^(qm_|lg\d_)} [get_name $port]]} {
     lappend beyond $port
   }
 }
@@ -314,14 +311,14 @@ eco_report "after repair, placement parasitics"
 # transition at the partitions' inputs within the reach
 # The partition's timing views give each input a single setup and hold value, taken with a sharp
 # edge at the pin, so they do not see that a slow edge there slows the partition's first cell: on
-# the first ECO run, scan_in[13] reached link group 3 with a 150 ps edge over a long wire, and its
-# first buffer inside took 122 ps, which left flat timing 27 ps short in eco_func while the views
-# showed the path met. So where a net within the reach brings a partition input an edge slower
-# than RTX_ECO_PARTITION_SLEW (ps), its driving buffer is resized up the buffer family until the
-# edge is within it, and so on back along the chain of buffers while the edge at each buffer's
-# input is slower too. The gain is bounded: hold at those pins is judged flat at the fast corner on
-# the result, where a flat session of the first run's layout with these drivers resized read the
-# scan inputs' hold at 15 ps and more.
+# the first ECO run, whose reach held the scan ports, scan_in[13] reached link group 3 with a
+# 150 ps edge over a long wire, and its first buffer inside took 122 ps, which left flat timing
+# 27 ps short in eco_func while the views showed the path met. So where a net within the reach
+# brings a partition input an edge slower than RTX_ECO_PARTITION_SLEW (ps), its driving buffer is
+# resized up the buffer family until the edge is within it, and so on back along the chain of
+# buffers while the edge at each buffer's input is slower too. The gain is bounded: hold at those
+# pins is judged flat at the fast corner on the result, where a flat session of the first run's
+# layout with these drivers resized read the scan inputs' hold at 15 ps and more.
 set partition_slew [expr {[info exists ::env(RTX_ECO_PARTITION_SLEW)] ? $::env(RTX_ECO_PARTITION_SLEW) : 60}]
 set buffer_steps {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set resized_for_slew 0
@@ -390,7 +387,6 @@ foreach inst [$block getInsts] {
   }
 }
 set split 0
-set split_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -449,7 +445,6 @@ foreach inst [$block getInsts] {
     # insert_buffer numbers the new net, which feeds the new buffer, and the pin keeps its net
     set inserted [[eco_driver [$iterm getNet]] getInst]
     dict set reach_nets [[[$inserted findITerm A] getNet] getName] 1
-    lappend split_pins $iterm
     set after [get_property $pin slew_max]
     utl::info FLW 1027 "[get_full_name $pin]: edge [format %.1f $slew] ps over [format %.0f $span] um; eco_edge_buf_$split at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]], edge now [format %.1f $after] ps"
     incr split
@@ -457,42 +452,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1028 "$split partition input nets split by a buffer"
 
-# scan inputs to the partitions
-# The partitions' views read these paths far more optimistic than flat timing, which the ECO's
-# own timing cannot see: link group 3's scan_in[3] view gives -0.9 ps of setup at SS, while seven
-# hold buffers of about 240 ps sit between the pin and its first flop, whose clock arrives 195 ps
-# after the partition's pin, and run e2 missed 17.5 ps there in flat timing. So on each long way
-# that was split above,
-# every buffer from the scan port on is sized up until the edge that it drives is within
-# RTX_ECO_SCAN_SLEW (ps), by default up to BUFx12f. The placement estimate reads these edges low
-# (14 ps at place11022/A, where the routed e2 had 60), so a bound on it does not serve. The short
-# ways to link group 1 keep their buffers and so their hold slack.
-set scan_slew [expr {[info exists ::env(RTX_ECO_SCAN_SLEW)] ? $::env(RTX_ECO_SCAN_SLEW) : 0}]
-set scan_resized 0
-foreach iterm $split_pins {
-  if {![string match scan_in* [[$iterm getMTerm] getName]]} {
-    continue
-  }
-  set load $iterm
-  while {[set driver [eco_slew_driver $load]] ne "NULL"} {
-    set pin [eco_iterm_pin $load]
-    set cell [$driver getInst]
-    set start [[$cell getMaster] getName]
-    set step [lsearch $buffer_steps $start]
-    set slew [get_property $pin slew_max]
-    while {$slew > $scan_slew && $step < [llength $buffer_steps] - 1} {
-      incr step
-      replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */[lindex $buffer_steps $step]] 0]
-      set slew [get_property $pin slew_max]
-    }
-    utl::info FLW 1029 "[get_full_name $pin]: [$cell getName] $start to [lindex $buffer_steps $step], edge [format %.1f $slew] ps"
-    if {[lindex $buffer_steps $step] ne $start} {
-      incr scan_resized
-    }
-    set load [$cell findITerm A]
-  }
-}
-utl::info FLW 1030 "$scan_resized buffers on the scan inputs' ways to the partitions resized"
 eco_report "after the partition inputs' edges"
 
 foreach inst [$block getInsts] {
