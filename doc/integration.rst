@@ -113,11 +113,14 @@ input and output delays are 0 ps.
      - ``core_clk``
      - 444 ps
      - 444 ps
-     - 556 ps
-     - 556 ps
+     - 444 ps
+     - 444 ps
 
-In function the scan ports take the queue-manager budget of their revision, because the
-constraints derive one from the other. In scan shift every scan and register port has half the
+In function the scan ports of the ``core_clk`` chains have 444 ps both ways in both revisions,
+since the ECO revision tightens only the queue-manager and framer output budgets
+(specification, section ECO, designed in). Until commit ``8367de8`` the constraints gave them the
+queue-manager budget of their revision, 556 ps in the ECO revision (runs ``e1`` to ``e3``). In
+scan shift every scan and register port has half the
 shift period, and the functional ports keep their revision's budgets. ``qm_gnt_ready`` has no
 port register of its own and drives the load enables of the grant port registers, so its budget
 covers that fan-out. Every input, clocks included, is timed as driven by
