@@ -154,9 +154,9 @@ Top ports
      - scan enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24 each
+     - 26 each
      - shift
-     - scan chains 0 to 23: 0 to 15 in the partitions, 16 to 22 the top's core_clk flops, 23 its
+     - scan chains 0 to 25: 0 to 15 in the partitions, 16 to 24 the top's core_clk flops, 25 its
        reg_clk flops
 
 Partition ports

@@ -463,10 +463,10 @@ stage.
    * - 0 to 15
      - ``core_clk``
      - partition ``g`` chain ``c`` as top chain ``4 * g + c``
-   * - 16 to 18
+   * - 16 to 24
      - ``core_clk``
      - the top's own flops
-   * - 19
+   * - 25
      - ``reg_clk``
      - the top's register side
 

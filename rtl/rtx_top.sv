@@ -53,8 +53,8 @@ module rtx_top
   output logic [31:0] reg_rdata,
 
   input  logic        scan_en,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out
+  input  logic [25:0] scan_in,
+  output logic [25:0] scan_out
 );
 
   // resets
@@ -270,7 +270,7 @@ module rtx_top
   );
 
   // the top's own chains are stitched by the flow
-  assign scan_out = {8'd0, group_scan_out[3], group_scan_out[2], group_scan_out[1], group_scan_out[0]};
+  assign scan_out = {10'd0, group_scan_out[3], group_scan_out[2], group_scan_out[1], group_scan_out[0]};
 
   // failed links, for the banks and the registers
   logic [LINKS-1:0] link_failed;

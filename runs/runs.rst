@@ -668,6 +668,18 @@ corner.
      - 0; DRC and LVS pass
      - 31,412
      - not read
+   * - ``t15``
+     - the commit that widens ``scan_in`` and ``scan_out`` to 26 bits: nine ``core_clk`` chains
+       at the top, on ``r2``'s placed partition views
+     - top
+     - detailed placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records:
 
@@ -685,5 +697,6 @@ Records:
 * `Top closure on the reviewed RTL <top-closure.rst>`_
 * `CI, bench compile time <ci-bench-compile.rst>`_
 * `ECO revision runs <eco-revision.rst>`_
+* `Top scan chains no longer than a partition's <scan-chains.rst>`_
 
 ``signoff`` output of each whole run is kept in ``runs/signoff/``.

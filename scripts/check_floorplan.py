@@ -30,7 +30,7 @@ TARGETS = {
         "routing_layers": ("M2", "M7"),
         "grid_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
         "chains": {16: "core_clk", 17: "core_clk", 18: "core_clk", 19: "core_clk", 20: "core_clk",
-                   21: "core_clk", 22: "core_clk", 23: "reg_clk"},
+                   21: "core_clk", 22: "core_clk", 23: "core_clk", 24: "core_clk", 25: "reg_clk"},
         "pinned_distance_um": 25.0,
     },
 }

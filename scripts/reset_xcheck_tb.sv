@@ -20,7 +20,7 @@ module reset_xcheck_tb;
   wire [3:0]  ready;
   wire        reg_ack;
   wire [31:0] reg_rdata;
-  wire [23:0] scan_out;
+  wire [25:0] scan_out;
 
   // 1.111 ns and 4.0 ns
   always begin
@@ -77,7 +77,7 @@ module reset_xcheck_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_in       (24'd0),
+    .scan_in       (26'd0),
     .scan_out      (scan_out)
   );
 

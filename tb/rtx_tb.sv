@@ -86,8 +86,8 @@ module rtx_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic scan_en;
-  logic [23:0] scan_in;
-  logic [23:0] scan_out;
+  logic [25:0] scan_in;
+  logic [25:0] scan_out;
 
   rtx_top dut (
     .core_clk      (core_clk),
