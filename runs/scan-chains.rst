@@ -18,7 +18,7 @@ track nearest its ends. Nothing else in the RTL changes; the scan outputs stay t
 Run ``t15``: placement with nine core chains
 ============================================
 
-The top's flow to detailed placement (flow of the change's commit, 7 threads), on the partition
+The top's flow to detailed placement (commit ``b7b7027``, 7 threads), on the partition
 views of run ``r2``'s placed partition, which the change does not touch. The stitch script's lines,
 from global placement::
 

@@ -32,6 +32,34 @@ pin that the partition's single-valued view does not see. The reset check's RTL 
 simulates a Yosys translation of the RTL and passes, and `make signoff` can go on from a stopped
 run (`SIGNOFF_RESUME=1`).
 
+## RTL freeze
+
+The RTL was frozen at commit `d19446f`. Later RTL changes need a reason from a report, a review
+or a failing test. Changes since the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| `0e1da63` | Each block of assertions is armed only once its reset has been seen low, by a flag without a load in synthesis, and the testbench takes grant words only after the core reset pin has been low for eight edges. The netlists do not change. | failing test: the partition's gate-level simulation stopped at the first clock edge from a random start, on an assertion guarded by the reset chain's power-up value |
+| `5173526` | A received resync carries its `p` to the bank, which compares it with a per-link count of issued request and grant cells (finding F1). The sweep skips a resync while cells of its link are on their way to the bank, and the partition guards a link and bank while `xb_out` holds one (F2). A role bit lets only the requesting end resync a queue (SR2-1). The sweep issues owed grants (SR2-2). A grant subtracts at most the outstanding count (SR2-6). A link whose init requests go unanswered is marked failed, and a failed link's credit updates defer their grant (SR-5, first half). `xb_out_data` widens from 31 to 43 bits, and the type bits of a grant word are driven without a register. | design review, second round, cases 1, 2, 5 and 6, and the protocol model's findings F1 and F2 |
+| `27267e2`, `067f7dc` | `scan_in` and `scan_out` widen to 24 bits: seven `core_clk` chains and one `reg_clk` chain at the top, 1,026 to 1,028 flops each, against about 1,173 in a partition chain. | the top's three core chains held about 2,030 flops each, longer than any partition chain |
+| `777da98`, `4e3fc85`, `c596d50` | Each bank keeps a return list of 16 entries (word, link, sum of the discarded request amounts). At a failed link's return each entry is sent as an ordinary request cell carrying the sum, numbered, windowed, replayed and acknowledged like any request, and the link takes no new cell until every list is empty and its crossbar credits are back. The sweep skips a listed word. Nothing changes in the partition, and no port is added. | failing test: `dead_link` with `returns=1`; design review, second round, case 5 and SR2-4, and the review of the repair's first version (findings R1 to R7) |
+| `e8dec10`, `2cdd234` | The return list's per-link flags are a flat compare, registered in the bank. The due entry is picked a cycle ahead of the intake, lowest first among links with a crossbar credit, and a discard's add to an entry is written in the cycle after the compute stage. The entries are clock-gated flops read through one shared one-hot port. A clear removes every entry of its word and cancels one in the pipeline. The top's synthesis goes from 62,761 cells and -594 ps of setup slack to 50,856 cells and +236 ps, still 2,856 cells above the size check. | the review of the repair's RTL (findings S1, S2, S5 and S6) |
+| `8216a78` | A returned link's hold keeps back only its queue-manager requests and credit updates. A received request on the link reserves a reply credit as on any other link, failed or held, and the link's owed grants are issued during the hold, so `grants_deferred` counts only grants deferred for lack of a reply credit. No port is added. | design review of the return repair's RTL, finding S4 |
+| `81107be` | A returned link's hold ends once no bank lists the link and each bank's last repair of it has been numbered. Each bank counts, per link, the credits that were out in the last cycle of its listed flag and counts them down on the link's credit returns, so grants sent after the repairs no longer keep the link held. The banks gain 128 flops, and no port is added. | design review of the return repair's RTL, finding S8 (the hold of S4's fix never ended under steady far-end requests) |
+| `befbafc` | A bank's registered repair pick counts a credit of its link that comes back in the same cycle, so a due repair takes the credit ahead of a received request of the link, which the intake takes at its next turn with a reply credit if one is left. The pick is void only in and after a compute stage that can change the list (a discarded request, a clear or a repair), not after every live one. Each bank gains one flop, and no port is added. With S8's count the top's synthesis is 52,621 cells, 48,939 of them neither buffers nor ties (47,271 before). | design review of the return repair's RTL, finding S9 (a far end sending into one bank every third cycle kept that bank's repairs, and the link's hold, waiting until it stopped) |
+| `b13bd8f` | Each block's assertions arm only after its reset has been low on two edges in a row, by flags without a load in synthesis. The netlists do not change. | failing test: every run of the top's synthesized netlist failed at seed 2, where a single power-up low of the link group's reset synchronizer armed its credit assertion before the reset pin's low had arrived |
+| `0780c0f` | Each bank's per-link crossbar credit count and the hold's repair count are 2-bit thermometer codes, so the repair count's cut to the credits out is an AND and each count moves by shifts. Behaviour at the ports is unchanged: `make bank-equiv` proves the bank equal to that of `efeb1e1` at every port and state-RAM pin by k-induction, for inputs under which no credit comes back that is not out. The top's synthesis goes from 48,939 to 47,587 cells, buffers and ties aside (flow's synthesis, partition as a black box). | `signoff`'s size check: 48,939 cells against 48,000 |
+| `b7b7027` | `scan_in` and `scan_out` widen from 24 to 26 bits: nine `core_clk` chains at the top, 1,060 to 1,062 flops each at placement (run `t15`), and the `reg_clk` chain moves to bit 25. The scan outputs stay tied low in the RTL. | `make scan-shift`: the top's seven `core_clk` chains had grown to 1,363 to 1,365 flops, longer than a partition chain (1,174) |
+
+The outlines:
+
+| level | die (um) | area (um2) | goal | utilisation |
+|---|---|---|---|---|
+| `rtx_link_group` | 154.44 x 108.00 | 16,679 | at most 17,100 | 55% after placement (`p1`) |
+| `rtx_top` | 514.08 x 257.04, 2:1 | 132,139 | at most 134,600 | 67% of the free rows after placement (`t5`) |
+
+The sizes are derived in the specification, section Floorplan.
+
 ## Targets and results
 
 Runs are named in `runs/runs.rst`. The partition is run `p23`: the placement of `p13` (flow of
@@ -78,7 +106,7 @@ on the timing views of `p23`'s routed partition.
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
 | engine cells at synthesis | about 112,000 (requirements' estimate) | 175,961 | `p2`, synthesis of `efeb1e1` |
-| scan chains | none longer than a partition chain | top `core_clk` chains 1,363 to 1,365 flops, partition chains 1,172 to 1,174, `make scan-shift`, misses; all 24 chains shift correctly | `t14` with `p23` |
+| scan chains | none longer than a partition chain | nine top `core_clk` chains of 1,060 to 1,062 flops at placement, partition chains 1,172 to 1,174, `make scan-shift` passes, all 26 chains shift correctly (`t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `t15`, `b7b7027` (placed, not routed) |
 | window entries per link | 160 to 256 | 160 | |
 | TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0 | testbench `workload`, `a2b0948` |
 | live updates a cycle per bank, between rounds and in a round | at least 0.5 and 15/32 | 0.5 and 0.46875 | testbench `workload`, `a2b0948` |
@@ -107,8 +135,8 @@ Closed:
   with the change made by hand, except three that the verification plan argues change no result
   the specification fixes (2 and 93 at the top, 91 in the partition).
 - Constraints by mode and revision, synthesis, floorplan, pins, power grids, full scan by the
-  project's own swap and stitch (24 chains in all, four in each partition and eight of the
-  top's own), placement of both levels at 1.111 ns, the partition's designed clock tree with its
+  project's own swap and stitch (26 chains in all from commit `b7b7027`, four in each partition
+  and ten of the top's own), placement of both levels at 1.111 ns, the partition's designed clock tree with its
   SRAMs on buffers of their own, and the top's designed trunk to the partitions' clock pins and
   its register taps.
 - The top's route with the crossing nets on the default rule (run `t12`): global route without
@@ -170,11 +198,12 @@ run `r1` is not recorded):
   wires take 58 ps and which the balance, reading placement estimates, still delayed; a spine
   split (`p18`) made the estimate worse and was not routed. `signoff`'s clocks check, which
   judges port skew, passes, and the hierarchy's 100 ps holds.
-- Scan chain length: the top's seven `core_clk` chains hold 1,363 to 1,365 flops, longer than a
-  partition chain (1,174), so `make scan-shift` fails on length, while every one of the 24
-  chains traces and shifts correctly. The top's register count grew with the return repair and
-  the recoded banks after the chains were counted (`t5`: 1,026 to 1,028); more top chains need
-  new scan ports, an RTL and pin change, and are not built.
+- Scan chain length, on the signed-off top: the seven `core_clk` chains of `t14` hold 1,363 to
+  1,365 flops, longer than a partition chain (1,174), so `make scan-shift` fails there on
+  length, while every one of the 24 chains traces and shifts correctly. Commit `b7b7027` widens
+  the scan ports to 26 bits for nine top chains: on its placed top (`t15`) they hold 1,060 to
+  1,062 flops and `make scan-shift` passes (`runs/scan-chains.rst`). That top is not yet routed
+  or signed off.
 - Partition utilisation: 58.0% of the core routed (cells and SRAMs over the core, with the
   macro halos), against the requirements' 53%, by `make utilisation-check` (55% after
   placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
