@@ -23,6 +23,13 @@ content_key() {
   git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff/pending' "$@" | sha1sum | cut -c1-16
 }
 key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml')
+# The partition's build reads only the flow outside the top's folder, its constraints, its design
+# description and the RTL files that this lists, so its build steps take a key of those alone,
+# and a change to the top alone keeps them. Its sign-off step runs the top's testbench and takes
+# the base key.
+key_group=$(git ls-files -s -- flow ':!flow/rtx_top' Makefile designs/rtx_link_group.json \
+  constraints/rtx_link_group.sdc $(python3 flow/design_files.py designs/rtx_link_group.json) \
+  | sha1sum | cut -c1-16)
 key_all=$(content_key)
 key_pending=$(git ls-files -s -- signoff/pending | sha1sum | cut -c1-16)
 # a key is only a key of committed content
@@ -32,8 +39,8 @@ if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
 fi
 chain_kept=1
 
-# step KIND[@LEVEL] NAME COMMAND...: KIND is base or all (which key), with -check for a step that
-# builds no database that a later step reads. A step that changes LEVEL's base build in place first
+# step KIND[@LEVEL] NAME COMMAND...: KIND is group, base or all (which key), with -check for a
+# step that builds no database that a later step reads. A step that changes LEVEL's base build in place first
 # keeps a copy of it, so that a run stopped inside the step starts it again from the same database.
 step() {
   local kind=${1%@*} level= name=$2
@@ -41,6 +48,7 @@ step() {
   shift 2
   local key builds=1
   case $kind in
+    group) key=$key_group ;;
     base) key=$key_base ;;
     all) key=$key_all ;;
     base-check) key=$key_base-$key_pending; builds=0 ;;
@@ -105,19 +113,19 @@ wait_for() {
 }
 
 # partition, its ECO on the routed database, its final views, and its sign-off
-step base group-flow bash -c 'rm -rf build/rtx_link_group/base && make group-final'
-step base@rtx_link_group group-eco make group-eco
+step group group-flow bash -c 'rm -rf build/rtx_link_group/base && make group-final'
+step group@rtx_link_group group-eco make group-eco
 # three more passes, as run p23 was built: sizing at 20 ps of margin, then at 40, then delay
 # buffers at the capture registers of what still misses, with sizing at 20
-step base@rtx_link_group group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
-step base@rtx_link_group group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
-step base@rtx_link_group group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
+step group@rtx_link_group group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
+step group@rtx_link_group group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
+step group@rtx_link_group group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
 # Run r1 (a clean checkout) ended the passes above 4.7 ps short of setup at nine endpoints from
 # u_rx_classify/cell_offset[0] to u_xb_out_queue/held_count[*], where run p23 had reached +1.0 ps
 # through more passes over several sessions: one more pass with delay buffers at the capture
 # registers, at 40 ps of margin, since the flow's own extraction read those paths as met at 20.
-step base@rtx_link_group group-eco-skew-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
-step base group-views make group-views GROUP_VIEW_STAGE=6_final
+step group@rtx_link_group group-eco-skew-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
+step group group-views make group-views GROUP_VIEW_STAGE=6_final
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
 # top on those views

@@ -253,9 +253,11 @@ timing views one corner a run; then the top and two passes of its ECO stage), ru
 routed base and signs it off, writes the hand-off views, and runs the project's own checks and
 the ECO's exit checks. It ends with a count of passed and failed steps, takes many hours and runs
 outside CI. The whole run is longer than a working session: `make signoff SIGNOFF_RESUME=1` goes on
-from a stopped run, keeping each step that passed while the content of its inputs is unchanged
-(the base levels' steps leave the documents and the ECO revision's own files out of that key) and
-starting a stopped step again from a copy of its level's database taken at the step's start. The own checks also run alone: `make scan-shift reset-xcheck flat-timing
+from a stopped run, keeping each step that passed while its command and the content of its
+inputs are unchanged (the partition's build steps read only the partition's flow, constraints
+and RTL; the base levels' other steps leave the documents and the ECO revision's own files out of
+that key) and starting a stopped step again from a copy of its level's database taken at the
+step's start. The three `signoff` runs go beside the next build step. The own checks also run alone: `make scan-shift reset-xcheck flat-timing
 clock-tree-check utilisation-check vt-mix-check` and `make eco-disturbance eco-clock-change
 eco-flat-timing`, each with a `-selftest` target that passes only when the check fails on a
 broken input.
