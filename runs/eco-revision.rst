@@ -146,6 +146,20 @@ try at ``e2``'s hand-off views start the ECO script again in ``e2``'s build fold
 judges that stage by the script's date. It was stopped before it wrote a database, but it
 replaced ``e2``'s ECO log, so the lines of ``e2`` quoted here are all that is kept of it.
 
+The scan ports' budget in the revision
+======================================
+
+``e1`` to ``e3`` gave the core scan ports the queue manager's 556 ps in ``eco_func``, because
+the top's constraints derived the one budget from the other. The specification's ECO section
+names only the queue-manager budgets and the framer output budgets as tightened, and no scan
+port meets the queue manager, so from commit ``8367de8`` the core scan ports keep the base's
+444 ps in function in both revisions (``constraints/rtx_top.sdc``, and the scan entry of
+``signoff/rtx_top_eco.toml``). The base's constraints do not change in value. The scan ports
+leave the script's reach, and ``e3``'s sizing of the scan ways goes with them; the bound on
+partition inputs' edges within the reach stays. At 444 ps the path that ``e2`` missed by
+17.5 ps has 112 ps more, and the base ``t14``, whose scan ways are the same, passed flat timing
+at that budget. The next revision run is part of the clean-checkout run ``r2``.
+
 .. list-table::
    :header-rows: 1
 
