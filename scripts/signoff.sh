@@ -8,11 +8,14 @@ results=build/signoff-steps
 
 # The whole run takes longer than a working session. With SIGNOFF_RESUME=1 a step that passed in an
 # earlier run is kept, not run again, while its command and its inputs' content are unchanged and
-# no step that builds a database ahead of it has run again. The key of the base levels' steps
-# leaves out the documents, the ECO revision's own files and the own checks in scripts/, which no
-# base step reads; the key of the revision's steps and of the own checks leaves out only the
-# documents; a sign-off step's key adds the pending list. This script is not in the key: each step
-# adds its own command instead, so a step added to the list leaves the steps ahead of it kept.
+# no step that builds a database ahead of it has run again. No build step reads the documents or
+# the sign-off configurations in signoff/, so the build keys leave both out. The key of the base
+# levels' steps also leaves out the ECO revision's own files and the own checks in scripts/,
+# which no base step reads, and the key of the partition's build steps holds only its own inputs;
+# the key of the revision's steps and of the own checks leaves out only the documents and
+# signoff/. A check step's key adds signoff/, the pending list included. This script is not in
+# the key: each step adds its own command instead, so a step added to the list leaves the steps
+# ahead of it kept.
 SIGNOFF_RESUME=${SIGNOFF_RESUME:-0}
 if [ "$SIGNOFF_RESUME" != 1 ]; then
   rm -rf "$results"
@@ -20,9 +23,9 @@ fi
 mkdir -p "$results"
 
 content_key() {
-  git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff/pending' "$@" | sha1sum | cut -c1-16
+  git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff' "$@" | sha1sum | cut -c1-16
 }
-key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc' ':!signoff/rtx_top_eco.toml')
+key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc')
 # The partition's build reads only the flow outside the top's folder, its constraints, its design
 # description and the RTL files that this lists, so its build steps take a key of those alone,
 # and a change to the top alone keeps them. Its sign-off step runs the top's testbench and takes
@@ -31,7 +34,7 @@ key_group=$(git ls-files -s -- flow ':!flow/rtx_top' Makefile designs/rtx_link_g
   constraints/rtx_link_group.sdc $(python3 flow/design_files.py designs/rtx_link_group.json) \
   | sha1sum | cut -c1-16)
 key_all=$(content_key)
-key_pending=$(git ls-files -s -- signoff/pending | sha1sum | cut -c1-16)
+key_signoff=$(git ls-files -s -- signoff | sha1sum | cut -c1-16)
 # a key is only a key of committed content
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
   echo "uncommitted changes: every step runs"
@@ -40,8 +43,9 @@ fi
 chain_kept=1
 
 # step KIND[@LEVEL] NAME COMMAND...: KIND is group, base or all (which key), with -check for a
-# step that builds no database that a later step reads. A step that changes LEVEL's base build in place first
-# keeps a copy of it, so that a run stopped inside the step starts it again from the same database.
+# step that builds no database that a later step reads. A step that changes LEVEL's base build in
+# place first keeps a copy of it, so that a run stopped inside the step starts it again from the
+# same database.
 step() {
   local kind=${1%@*} level= name=$2
   [[ $1 == *@* ]] && level=${1#*@}
@@ -51,8 +55,8 @@ step() {
     group) key=$key_group ;;
     base) key=$key_base ;;
     all) key=$key_all ;;
-    base-check) key=$key_base-$key_pending; builds=0 ;;
-    all-check) key=$key_all-$key_pending; builds=0 ;;
+    base-check) key=$key_base-$key_signoff; builds=0 ;;
+    all-check) key=$key_all-$key_signoff; builds=0 ;;
   esac
   key=$key-$(printf '%s\n' "$@" | sha1sum | cut -c1-8)
   if [ "$SIGNOFF_RESUME" = 1 ] && [ "$chain_kept" = 1 ] \
@@ -131,9 +135,9 @@ step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 
 # top on those views
 step base top-flow bash -c 'rm -rf build/rtx_top/base && make top-final'
 # two ECO passes, as run t14 was built: the first mends the route's misses, the second the few
-# that the first pass's new routes leave
-step base@rtx_top top-eco make top-eco
-step base@rtx_top top-eco-2 make top-eco
+# that the first pass's new routes leave. Nothing else runs beside them, so they take 14 threads.
+step base@rtx_top top-eco make top-eco FLOW_CORES_rtx_top=14
+step base@rtx_top top-eco-2 make top-eco FLOW_CORES_rtx_top=14
 step all-check bump-sources make bump-sources
 step_beside base-check top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
 
