@@ -254,9 +254,9 @@ routed base and signs it off, writes the hand-off views, and runs the project's 
 the ECO's exit checks. It ends with a count of passed and failed steps, takes many hours and runs
 outside CI. The whole run is longer than a working session: `make signoff SIGNOFF_RESUME=1` goes on
 from a stopped run, keeping each step that passed while its command and the content of its
-inputs are unchanged (the partition's build steps read only the partition's flow, constraints
-and RTL; the base levels' other steps leave the documents and the ECO revision's own files out of
-that key) and starting a stopped step again from a copy of its level's database taken at the
+inputs are unchanged (no build step reads the documents or `signoff/`; the partition's build
+steps read only the partition's flow, constraints and RTL; the top's base steps leave the ECO
+revision's own files out of that key) and starting a stopped step again from a copy of its level's database taken at the
 step's start. The three `signoff` runs go beside the next build step. The own checks also run alone: `make scan-shift reset-xcheck flat-timing
 clock-tree-check utilisation-check vt-mix-check` and `make eco-disturbance eco-clock-change
 eco-flat-timing`, each with a `-selftest` target that passes only when the check fails on a
@@ -274,7 +274,8 @@ Other targets:
 | `make eco` | the top's ECO revision on a copy of the routed base |
 | `make handoff` | the hand-off views of the partition and both revisions of the top, under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode (none are committed) |
 
-Thread counts are pinned (8 for the partition, 7 for the top), so that runs repeat exactly.
+Thread counts are pinned (8 for the partition, 7 for the top, and 14 for the top's ECO passes in
+`make signoff`, where nothing runs beside them), so that runs repeat exactly.
 Build folders are under `build/`.
 
 ## Tools
