@@ -327,9 +327,11 @@ only.
        review, finding S3)
      - a word that finds the list full is not repaired before new traffic after a failed link
        returns
-   * - the top's seven ``core_clk`` scan chains hold 1,363 to 1,365 flops, longer than a
-       partition chain (1,174)
-     - the chip's scan shift takes 1,365 cycles a pattern, not the partition's 1,174
+   * - in the signed-off top (``t14``) the seven ``core_clk`` scan chains hold 1,363 to 1,365
+       flops, longer than a partition chain (1,174); from commit ``b7b7027`` nine chains hold
+       1,060 to 1,062 at placement (``t15``), not yet routed or signed off
+     - until a top with nine chains is signed off, the chip's scan shift takes 1,365 cycles a
+       pattern, not the partition's 1,174
    * - all of a link's queues in one bank
      - the link runs at about 0.2 cells a cycle, below its share of 0.25
    * - a window of 160 entries
