@@ -129,6 +129,10 @@ step group@rtx_link_group group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_M
 # through more passes over several sessions: one more pass with delay buffers at the capture
 # registers, at 40 ps of margin, since the flow's own extraction read those paths as met at 20.
 step group@rtx_link_group group-eco-skew-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
+# Run r2 ended that pass 0.4 ps short of setup at one endpoint by signoff (u_rx_classify/
+# cell_offset[0] to u_xb_out_queue/held_count[23]), after a pre-route estimate of +40.1 ps; the
+# passes' routed slack went -30.8, -27.6, -22.7, -17.4, -4.7 and -0.4 ps. One more of the same.
+step group@rtx_link_group group-eco-skew-40-2 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
 step group group-views make group-views GROUP_VIEW_STAGE=6_final
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
