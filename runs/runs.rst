@@ -698,5 +698,6 @@ Records:
 * `CI, bench compile time <ci-bench-compile.rst>`_
 * `ECO revision runs <eco-revision.rst>`_
 * `Top scan chains no longer than a partition's <scan-chains.rst>`_
+* `Clean-checkout runs of make signoff <clean-rebuild.rst>`_
 
 ``signoff`` output of each whole run is kept in ``runs/signoff/``.

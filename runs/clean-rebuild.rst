@@ -1,0 +1,87 @@
+=======================================
+Clean-checkout runs of ``make signoff``
+=======================================
+
+``make signoff`` rebuilds both levels, the ECO revision and the hand-off views from a checkout,
+runs ``signoff`` on each level and the project's own checks. Each run here started on a fresh
+clone with an empty build folder. With ``SIGNOFF_RESUME=1`` a stopped run goes on from its
+steps: a step is kept while its command and the content of its inputs are unchanged, so a run
+may span several commits, and each step's log records the commit that it ran on.
+
+Run ``r1`` (commit ``27ee77e``)
+================================
+
+The partition's flow, its ECO stage and three passes (sizing at 20 and 40 ps of margin, then
+delay buffers at capture registers) ended 4.7 ps short of setup at nine endpoints
+(``runs/signoff/rtx_link_group_r1.txt``), from ``u_rx_classify/cell_offset[0]`` to
+``u_xb_out_queue/held_count[*]``. Every other partition check passed. The top's flow passed as
+a step, and the run was stopped at the session's end inside the top's first ECO pass.
+
+Run ``r2``
+==========
+
+Started on commit ``8367de8``. Changes to ``make signoff`` before and during the run:
+
+* one more partition pass, delay buffers at capture registers at 40 ps of margin
+  (``group-eco-skew-40``);
+* each step keyed by its own command, and the partition's build steps by the partition's own
+  inputs only (its flow, constraints, design description and RTL), so a change to the top alone
+  keeps them; build keys leave out ``signoff/``, which no build step reads;
+* the three ``signoff`` runs beside the next build step, and the top's ECO passes at 14 threads.
+
+The run was restarted three times in its build folder, each time with ``SIGNOFF_RESUME=1``: at
+``fc0af52`` after the partition's flow (whose key under the new scheme was written by hand into
+its step record, after computing the partition key of ``8367de8`` and ``fc0af52`` and finding
+both ``f69a1c509ba7c4eb``), at ``d9ace4c`` after the partition's steps, so that the top is built
+with the nine scan chains of ``b7b7027``, and at ``75d114a`` with one more partition pass, after
+``signoff`` read the partition 0.4 ps short.
+
+The partition's passes, worst setup slack at SS in ps by the flow's extraction of the routed
+database before each pass, and its own estimate after the pass's repair, before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Routed, before the pass
+     - After repair, before routing
+     - Commit
+   * - ``group-eco`` (first pass)
+     - -30.8 (TNS -340.4)
+     - +16.0
+     - ``fc0af52``
+   * - ``group-eco`` (its sizing pass)
+     - -17.8 (TNS -90.0)
+     - -6.7
+     - ``fc0af52``
+   * - ``group-eco-sizing-20``
+     - -27.6 (TNS -103.4)
+     - -3.5
+     - ``fc0af52``
+   * - ``group-eco-sizing-40``
+     - -22.7 (TNS -133.7)
+     - +3.8
+     - ``fc0af52``
+   * - ``group-eco-skew`` (37 registers clocked later)
+     - -17.4 (TNS -140.5)
+     - +21.9
+     - ``fc0af52``
+   * - ``group-eco-skew-40`` (9 registers clocked later)
+     - -4.7 (TNS -23.1)
+     - +40.1
+     - ``fc0af52``
+
+The flow's extraction before ``group-eco-skew-40`` read -4.7 ps and -23.1 ps of TNS, the
+figures that ``signoff`` gave for ``r1``'s partition after the same passes. After
+``group-eco-skew-40``, ``signoff``'s timing (the run was stopped before its other checks ended)
+read one endpoint 0.4 ps short at SS in ``func``::
+
+    Startpoint: u_rx_classify/cell_offset[0]$_DFF_P_
+    Endpoint: u_xb_out_queue/held_count[23]$_SDFF_PN0_
+                                        1.2768   data required time
+                                       -1.2772   data arrival time
+                                       -0.0004   slack (VIOLATED)
+
+Hold at FF read +7.7 ps, and shift met with 4.7 ns. Each pass gains 3 to 13 ps on the routed
+database, while the route takes back 20 to 45 ps of what the repair estimated before it. One
+more pass of the same kind follows (``group-eco-skew-40-2``).
