@@ -133,6 +133,13 @@ step group@rtx_link_group group-eco-skew-40 make group-eco-sizing GROUP_ECO_SETU
 # cell_offset[0] to u_xb_out_queue/held_count[23]), after a pre-route estimate of +40.1 ps; the
 # passes' routed slack went -30.8, -27.6, -22.7, -17.4, -4.7 and -0.4 ps. One more of the same.
 step group@rtx_link_group group-eco-skew-40-2 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
+# That pass ended at -14.8 ps: its sizing, timed with the resized cells' nets as ideal wires,
+# read +41.0 ps before its route. Delay buffers at capture registers are judged on the extracted
+# wires of every other net, so two passes of them alone (sizing only where a path still misses)
+# follow: in a trial on a copy of the same database they read 0.0 ps before the route and -0.0
+# after it, then +1.1 ps before and after, with hold at FF unchanged at +7.5 ps.
+step group@rtx_link_group group-eco-skew-0 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=0 GROUP_ECO_USEFUL_SKEW=1
+step group@rtx_link_group group-eco-skew-0-2 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=0 GROUP_ECO_USEFUL_SKEW=1
 step group group-views make group-views GROUP_VIEW_STAGE=6_final
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
