@@ -29,12 +29,13 @@ Started on commit ``8367de8``. Changes to ``make signoff`` before and during the
   keeps them; build keys leave out ``signoff/``, which no build step reads;
 * the three ``signoff`` runs beside the next build step, and the top's ECO passes at 14 threads.
 
-The run was restarted three times in its build folder, each time with ``SIGNOFF_RESUME=1``: at
+The run was restarted four times in its build folder, each time with ``SIGNOFF_RESUME=1``: at
 ``fc0af52`` after the partition's flow (whose key under the new scheme was written by hand into
 its step record, after computing the partition key of ``8367de8`` and ``fc0af52`` and finding
 both ``f69a1c509ba7c4eb``), at ``d9ace4c`` after the partition's steps, so that the top is built
-with the nine scan chains of ``b7b7027``, and at ``75d114a`` with one more partition pass, after
-``signoff`` read the partition 0.4 ps short.
+with the nine scan chains of ``b7b7027``, at ``75d114a`` with one more partition pass, after
+``signoff`` read the partition 0.4 ps short, and at ``e7c5b59`` with two passes of delay
+buffers alone, after that pass ended at -14.8 ps.
 
 The partition's passes, worst setup slack at SS in ps by the flow's extraction of the routed
 database before each pass, and its own estimate after the pass's repair, before routing:
@@ -83,5 +84,40 @@ read one endpoint 0.4 ps short at SS in ``func``::
                                        -0.0004   slack (VIOLATED)
 
 Hold at FF read +7.7 ps, and shift met with 4.7 ns. Each pass gains 3 to 13 ps on the routed
-database, while the route takes back 20 to 45 ps of what the repair estimated before it. One
-more pass of the same kind follows (``group-eco-skew-40-2``).
+database, while the route takes back 20 to 45 ps of what the repair estimated before it.
+
+One more pass of the same kind (``group-eco-skew-40-2``, commit ``75d114a``) read -0.4 ps
+before it and +41.0 ps after its repair, and its route ended at -14.8 ps and -305.6 ps of TNS.
+``signoff`` on that partition (``runs/signoff/rtx_link_group_r2_skew40-2.txt``) passes 27
+checks and fails on slack alone::
+
+    FAIL  slack        35 of 36 items passed, 79 s
+            fail setup/func/SS: -0.014783 ns (at least 0), u_rx_classify/cell_offset[0]$_DFF_P_/QN to u_xb_out_queue/held_count[45]$_SDFF_PN0_/D; 44 of 9810 endpoin
+
+The cause, read on the path: every miss runs from ``u_rx_classify/cell_offset[0]`` through a
+link's receive check (the window test and the 256-entry seen lookup) into the crossbar queue's
+push, whose per-link and per-bank ``held_count`` registers sit at the west edge with the
+crossbar pins. About 1,030 ps of the path is data, and one net of it, from
+``u_xb_out_queue/place3666`` at (57.9, 62.4) um to loads at x = 10 to 16 um, takes 79 ps. A
+sizing pass changes cells on that path, and this session times the resized cells' nets as
+ideal wires until they are routed again, so its estimate before the route was 40 to 56 ps
+kind here.
+
+Two changes were tried on copies of the partition after ``group-eco-skew-40-2``, with a quick
+timing session of the flow's extraction that reads the same slack as ``signoff`` (-0.4 ps on
+the ``group-eco-skew-40`` database, +52.6 ps of hold at SS):
+
+* Parasitics from the global route for the repair (``estimate_parasitics -global_routing``): read
+  before the delay buffers, it gave -13.2 ps (TNS -204.0) against the extraction's -14.8, but
+  the buffer insertion that followed stopped OpenROAD with a floating-point signal in
+  ``dpl::Opendp::pointOffMacro`` (legalising the new buffer); read after them, it stopped on
+  ``EST-0005`` (run global_route first), since the inserted buffers' nets have no global
+  route. Not pursued.
+* Delay buffers at capture registers alone, with sizing only where a path still misses
+  (``GROUP_ECO_SETUP_MARGIN=0``, ``GROUP_ECO_USEFUL_SKEW=1``). These buffers are judged on the
+  extracted wires of every other net. The first pass put in 51 buffers and read 0.0 ps before
+  its route and -0.0 ps after it (one endpoint at -0.04 ps); the second put in one and read
+  +1.1 ps before and after, with hold at FF +7.5 ps throughout.
+
+``make signoff`` takes the second change as two steps, ``group-eco-skew-0`` and
+``group-eco-skew-0-2`` (commit ``e7c5b59``), and ``r2`` went on from there.
