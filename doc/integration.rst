@@ -310,14 +310,18 @@ only.
        the partition's abstracts
      - a rebuild is not expected to repeat those databases exactly, and is judged again by the
        same sign-off; a changed partition view can move the top's hold by a few picoseconds
-   * - the ECO revision (run ``e2``) is ``SIGNOFF PASS`` with its disturbance and clock-change
-       checks passing, but flat timing in ``eco_func`` misses 17.5 ps at SS on ``scan_in[15]``
-       into link group 3
-     - at the revision's budgets a scan input of a core chain is 17.5 ps short in function;
-       shift, which that path serves, passes with 331.6 ps to spare, and the run meant to close
-       the miss (``e3``) is to be repeated
-   * - a rebuild from a clean checkout (run ``r1``) gave a partition 4.7 ps short of setup
-     - the signed-off databases are not yet reproduced by one ``make signoff``
+   * - the ECO revision's last run (``e2``) is ``SIGNOFF PASS`` with its disturbance and
+       clock-change checks passing, but flat timing in ``eco_func`` missed 17.5 ps at SS on
+       ``scan_in[15]`` into link group 3, under a scan budget of 556 ps that is 444 ps from
+       commit ``8367de8`` on; no revision has been built since
+     - the revision is not signed off on the current commit; its flat timing is judged again
+       on the next build
+   * - rebuilds from a clean checkout: run ``r1`` gave a partition 4.7 ps short of setup; run
+       ``r2`` gave -0.4 ps and then -14.8 ps after further sizing passes, and two passes of
+       delay buffers at capture registers then follow; the top was not reached
+     - the signed-off databases are not yet reproduced by one ``make signoff``; the delay
+       buffers widen the spread of the partition's clock arrivals, which the clock checks
+       judge on the next whole run
    * - in the ECO revision link group 3's port registers stay at the east edge, up to about
        115 um of band wire from their pins, while the specification, section ECO, designed in,
        plans them to follow the pins

@@ -9,28 +9,33 @@ top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
 ![routed top, run t14, flow of commit 3124975](runs/img/rtx_top_route_t14_small.png)
 
-Both levels of the base revision are signed off. `signoff run signoff/rtx_link_group.toml
---record` on the partition of run `p23` gives `SIGNOFF PASS` (28 checks, setup +1.0 ps, hold
-+8.2 ps), and `signoff run signoff/rtx_top.toml --record` on the top of run `t14`, with that
-partition, gives `SIGNOFF PASS` (29 checks, levels among them; setup +11.9 ps, hold +6.0 ps,
-IR drop 1.58%, 289.5 mW). Both came from databases carried between runs. One `make signoff`
-on a clean checkout (run `r1`) rebuilt the partition 4.7 ps short of setup, so release 1.0 is
-not declared. The ECO revision's run `e2` is `SIGNOFF PASS` (30 checks, setup +8.6 ps) with
-its disturbance and clock-change checks passing, while flat timing across the hierarchy misses
-17.5 ps on a scan input in `eco_func`, which the partition's timing view reads as met; a third
-run for it routed clean but wrote no database and is to be repeated. Review finding S3 (a full return list), the
-partition's clock skew (63.0 ps against the specification's 50 ps), the top's scan chain length
-and the partition's utilisation (58.0% routed against 53%) stay open. Every miss is
-listed under Closed and open.
+The base revision was signed off on databases carried between runs: `signoff run
+signoff/rtx_link_group.toml --record` on the partition of run `p23` gave `SIGNOFF PASS` (28
+checks, setup +1.0 ps, hold +8.2 ps), and `signoff run signoff/rtx_top.toml --record` on the top
+of run `t14`, with that partition, gave `SIGNOFF PASS` (29 checks, levels among them; setup
++11.9 ps, hold +6.0 ps, IR drop 1.58%, 289.5 mW). Those databases were built on commits up to
+`d7c1920` and are not in the build folder any more. The current commit differs from them: the
+top has two more scan chains (`b7b7027`), and `make signoff` adds partition passes. No
+`make signoff` on a clean checkout has yet passed: run `r2` (this round) rebuilt the partition
+and PARTITION_R2, and the top, its ECO revision and the own checks were not reached in the
+session. Release 1.0 is not declared. The ECO revision's last run, `e2`, is `SIGNOFF PASS` (30
+checks) with its disturbance and clock-change checks passing; flat timing missed 17.5 ps on a
+scan input in `eco_func` under a scan budget that the specification does not ask for, which is
+now the base's. Review finding S3 (a full return list), the partition's clock skew (63.0 ps
+against the specification's 50 ps) and the partition's utilisation (58.0% routed against 53%)
+stay open. Every miss is listed under Closed and open.
 
-This round the ECO revision was brought to `SIGNOFF PASS`: the one east pin whose neighbour
-left the edge with link group 3's pins is listed in the frozen table with its reason, and the
-ECO's disturbance check now holds every other pin's shapes. The core scan ports joined the ECO's reach, since their
-functional budget follows the queue manager's. Their long ways to the partitions got larger
-drivers and a buffer half way, after flat timing showed a 150 ps edge at link group 3's scan
-pin that the partition's single-valued view does not see. The reset check's RTL half now
-simulates a Yosys translation of the RTL and passes, and `make signoff` can go on from a stopped
-run (`SIGNOFF_RESUME=1`).
+This round: `make signoff` was run on a fresh clone (`r2`, `runs/clean-rebuild.rst`). Its
+steps are now keyed by their own commands and, for the partition's build, by the partition's
+own inputs, so a run can go on across commits that leave a step's inputs alone; the sign-off
+runs go beside the next build step. The partition's passes were carried from -4.7 ps (`r1`) to
+-0.4 ps, then to -14.8 ps by a further sizing pass, whose estimate before its route was 56 ps
+kind on the push path into the crossbar queue; two passes of capture-register delay buffers
+alone, which are judged on extracted wires, read +1.1 ps on a copy and were added. The top's
+scan ports widen to 26 bits, so no top chain (1,060 to 1,062 flops at placement) is longer than a
+partition chain. In the ECO revision the core scan ports keep the base's functional budget, since
+the revision tightens only the queue-manager and framer output budgets, and they leave the
+ECO's reach. The README's RTL freeze table, lost in an earlier edit, is back.
 
 ## RTL freeze
 
@@ -100,8 +105,8 @@ on the timing views of `p23`'s routed partition.
 | ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `e2`, `c7ae0b4` |
 | ECO instance disturbance | at most 3% of the top's instances | 24 of 63,236 (0.04%), every pin outside `lg3_*` unchanged, `make eco-disturbance` | `e2` |
 | ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
-| ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps); hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing` | `e2` |
-| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition setup -4.7 ps at 9 endpoints, fails; every other partition check passes; top not reached in the session | `r1`, `27ee77e` |
+| ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
+| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | PARTITION_ROW; top, ECO revision and own checks not reached in the session (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses; 55% after placement (`p1`) | `p23` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
@@ -183,8 +188,8 @@ Closed:
   CI, bench compile time).
 
 Open, each listed in `signoff/pending` where `signoff` judges it (nothing is listed there now,
-since the recorded runs of both levels and of the ECO revision pass; the rebuilt partition of
-run `r1` is not recorded):
+since the recorded runs of both levels and of the ECO revision pass; the rebuilt partitions of
+runs `r1` and `r2` are not recorded):
 - Review finding S3 (design review, the return repair's RTL): a bank's list of 16 words can fill
   under ordinary load, and a word that finds it full is not repaired before new traffic. A walk
   over the returned link's words, sending resyncs during the hold, was ruled out: a resync is
@@ -214,24 +219,24 @@ run `r1` is not recorded):
   levels among them; setup +8.6 ps, hold +7.3 ps; `runs/signoff/rtx_top_eco_e2.txt`), and its
   exit checks pass on disturbance (24 of 63,236 top instances changed, every other pin in
   place) and clock change (largest change -2.9 ps at a sink), but flat timing in `eco_func`
-  misses 17.5 ps at SS on `scan_in[15]` into link group 3 (`runs/own-checks-e2.txt`). In
-  function the core scan ports take the queue manager's budget, which the revision tightens to
-  556 ps, and the partition's timing view gives that pin a setup value of -0.9 ps although some
-  240 ps of hold buffers sit behind it against 195 ps of clock latency to its first flop, so
-  neither `signoff` nor the ECO's own repair sees the miss. `e3` sizes every buffer on those long scan
-  ways to BUFx12f; it routed clean but wrote no database, because its script was edited while
-  it ran, and is to be run again. The revision's hand-off views are built from `e2`'s
-  database (`make handoff-eco ECO_VARIANT=eco_e2`, with `-o` on that build's stages so that
-  make takes them as they are).
-- `make signoff` from a clean checkout: run `r1`, on a fresh clone of commit `27ee77e` with an
-  empty build folder, rebuilt the partition through its ECO stage and three passes, and its
-  `signoff` run misses setup by 4.7 ps at 9 endpoints (`runs/signoff/rtx_link_group_r1.txt`),
-  where `p23`, built over several sessions from earlier flows, passes at +1.0 ps. Every other
-  check of that run passes. The run went on: the top's flow to GDS on `r1`'s partition views passed as a
-  step, and the run was stopped at the session's end inside the top's first ECO pass, whose
-  start database it keeps. The partition's passes must reach setup on a rebuild before the run is
-  repeated; `make signoff SIGNOFF_RESUME=1` then keeps every step whose inputs are unchanged.
-  Release 1.0 is not declared.
+  missed 17.5 ps at SS on `scan_in[15]` into link group 3 (`runs/own-checks-e2.txt`). The
+  constraints then gave the core scan ports the queue manager's budget, 556 ps in the
+  revision; the specification tightens only the queue-manager and framer output budgets, so
+  from commit `8367de8` the scan ports keep the base's 444 ps in both revisions and leave the
+  ECO's reach, which leaves that path about 112 ps more. `e3` routed clean but wrote no
+  database. No revision has been built since; the next is a step of `make signoff`. The
+  partition's timing views give each input one setup value taken with a sharp edge, which is
+  optimistic where a slow edge reaches a pin with hold buffers behind it; the integration notes
+  list it as a residual risk, and flat timing covers it. The revision's hand-off views were
+  built from `e2`'s database, which is not in the build folder any more.
+- `make signoff` from a clean checkout (`runs/clean-rebuild.rst`). Run `r1` (commit `27ee77e`)
+  rebuilt the partition 4.7 ps short of setup. Run `r2`, begun on a fresh clone of `8367de8`
+  and carried on across commits up to `e7c5b59` with `SIGNOFF_RESUME=1`, rebuilt the partition
+  through two more passes (-0.4 ps, then -14.8 ps with 27 other checks passing,
+  `runs/signoff/rtx_link_group_r2_skew40-2.txt`) and then two passes of delay buffers alone;
+  PARTITION_OPEN The top's flow had begun when the session ended. `make signoff
+  SIGNOFF_RESUME=1` in the same build folder goes on from the first step not kept. Release 1.0
+  is not declared.
 
 ## Use
 
