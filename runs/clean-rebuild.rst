@@ -120,4 +120,22 @@ the ``group-eco-skew-40`` database, +52.6 ps of hold at SS):
   +1.1 ps before and after, with hold at FF +7.5 ps throughout.
 
 ``make signoff`` takes the second change as two steps, ``group-eco-skew-0`` and
-``group-eco-skew-0-2`` (commit ``e7c5b59``), and ``r2`` went on from there.
+``group-eco-skew-0-2`` (commit ``e7c5b59``), and ``r2`` went on from there. Both steps repeated
+the trial: 51 and then 1 register clocked later, 0.0 and then +1.1 ps before the routes. The
+partition's sign-off step (``runs/signoff/rtx_link_group_r2.txt``)::
+
+    PASS  slack        36 of 36 items passed, 66 s
+    PASS  drc          3 of 3 items passed, 681 s
+    SIGNOFF PASS rtx_link_group: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +1.1 ps at SS, hold +7.5 ps at FF, 56.1 mW and 31,412 cells at synthesis. It is the
+first partition rebuilt by ``make signoff`` from a clean checkout that ``signoff`` passes. The
+run is not recorded (``make signoff`` runs ``signoff`` without ``--record``).
+
+The delay buffers clock 52 of the crossbar queue's registers later. A timing session on the
+trial database read the sinks' clock arrivals at SS from 215.9 to 305.2 ps, where the partition
+before its ECO stage read 215.5 to 282.4 ps, so the partition's skew figure rises; the own
+clock checks judge it across the hierarchy on the next whole run.
+
+The top's flow began on these views as the session ended; its steps, the ECO revision and the
+own checks are not run yet.

@@ -680,6 +680,44 @@ corner.
      - not run
      - not read
      - not read
+   * - ``r2``
+     - ``8367de8`` to ``75d114a``: ``make signoff`` on a fresh clone, the partition's steps with
+       one more pass of delay buffers at capture registers (``group-eco-skew-40``)
+     - partition
+     - ECO passes, GDS
+     - -0.4 by ``signoff``'s timing (1 endpoint); +40.1 by the pass's own estimate before its
+       route
+     - -0.4 by the flow's extraction
+     - +7.7 by ``signoff`` (FF)
+     - 0
+     - not read
+     - 31,412
+     - not read
+   * - ``r2``
+     - ``75d114a``: one more such pass (``group-eco-skew-40-2``)
+     - partition
+     - ECO passes, GDS
+     - -14.8 by ``signoff`` (44 endpoints; 27 other checks pass); +41.0 by the pass's own
+       estimate before its route
+     - -305.6 by the flow's extraction
+     - +7.5 by ``signoff`` (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 31,412
+     - not read
+   * - ``r2``
+     - ``e7c5b59``: two passes of delay buffers at capture registers alone
+       (``group-eco-skew-0``, ``group-eco-skew-0-2``; 51 and 1 registers clocked later)
+     - partition
+     - ECO passes, GDS
+     - +1.1 by ``signoff`` (``SIGNOFF PASS``, 28 checks); 0.0 and then +1.1 by the passes'
+       own estimates before their routes
+     - 0.0 by the flow's extraction
+     - +7.5 by ``signoff`` (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 31,412
+     - not read
 
 Records:
 

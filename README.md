@@ -17,8 +17,9 @@ of run `t14`, with that partition, gave `SIGNOFF PASS` (29 checks, levels among 
 `d7c1920` and are not in the build folder any more. The current commit differs from them: the
 top has two more scan chains (`b7b7027`), and `make signoff` adds partition passes. No
 `make signoff` on a clean checkout has yet passed: run `r2` (this round) rebuilt the partition
-and PARTITION_R2, and the top, its ECO revision and the own checks were not reached in the
-session. Release 1.0 is not declared. The ECO revision's last run, `e2`, is `SIGNOFF PASS` (30
+its partition to `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps;
+`runs/signoff/rtx_link_group_r2.txt`), but the top, its ECO revision and the own checks were
+not reached in the session. Release 1.0 is not declared. The ECO revision's last run, `e2`, is `SIGNOFF PASS` (30
 checks) with its disturbance and clock-change checks passing; flat timing missed 17.5 ps on a
 scan input in `eco_func` under a scan budget that the specification does not ask for, which is
 now the base's. Review finding S3 (a full return list), the partition's clock skew (63.0 ps
@@ -106,7 +107,7 @@ on the timing views of `p23`'s routed partition.
 | ECO instance disturbance | at most 3% of the top's instances | 24 of 63,236 (0.04%), every pin outside `lg3_*` unchanged, `make eco-disturbance` | `e2` |
 | ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
 | ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
-| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | PARTITION_ROW; top, ECO revision and own checks not reached in the session (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` |
+| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top, ECO revision and own checks not reached in the session (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses; 55% after placement (`p1`) | `p23` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
@@ -202,7 +203,11 @@ runs `r1` and `r2` are not recorded):
   specification's 50 ps. The late sinks sit below two branches of tap 7 whose routed input
   wires take 58 ps and which the balance, reading placement estimates, still delayed; a spine
   split (`p18`) made the estimate worse and was not routed. `signoff`'s clocks check, which
-  judges port skew, passes, and the hierarchy's 100 ps holds.
+  judges port skew, passes, and the hierarchy's 100 ps holds on `t14` with `p23`. In run `r2`
+  the delay buffers at capture registers, which the partition's setup now rests on, clock 52
+  registers of the crossbar queue later, up to 23 ps after the tree's latest sink: a timing
+  session on the trial database of those passes read the sinks' arrivals at SS from 215.9 to
+  305.2 ps, where `r2`'s partition before its ECO stage read 215.5 to 282.4 ps. `make clock-tree-check` judges that on the next whole run.
 - Scan chain length, on the signed-off top: the seven `core_clk` chains of `t14` hold 1,363 to
   1,365 flops, longer than a partition chain (1,174), so `make scan-shift` fails there on
   length, while every one of the 24 chains traces and shifts correctly. Commit `b7b7027` widens
@@ -234,7 +239,8 @@ runs `r1` and `r2` are not recorded):
   and carried on across commits up to `e7c5b59` with `SIGNOFF_RESUME=1`, rebuilt the partition
   through two more passes (-0.4 ps, then -14.8 ps with 27 other checks passing,
   `runs/signoff/rtx_link_group_r2_skew40-2.txt`) and then two passes of delay buffers alone;
-  PARTITION_OPEN The top's flow had begun when the session ended. `make signoff
+  that partition passes `signoff` (28 checks, setup +1.1 ps, hold +7.5 ps,
+  `runs/signoff/rtx_link_group_r2.txt`). The top's flow had begun when the session ended. `make signoff
   SIGNOFF_RESUME=1` in the same build folder goes on from the first step not kept. Release 1.0
   is not declared.
 
@@ -252,9 +258,10 @@ needs a layout, which CI's function lane does not have.
 
     make signoff
 
-rebuilds both levels to GDS (the partition, its ECO stage and three passes: sizing at 20 and
-40 ps of margin, then delay buffers at the capture registers of what still misses; its final
-timing views one corner a run; then the top and two passes of its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
+rebuilds both levels to GDS (the partition, its ECO stage and six passes: sizing at 20 and
+40 ps of margin, delay buffers at the capture registers of what still misses with sizing at 20,
+40 and 40 ps, then two passes of delay buffers alone; its final timing views one corner a run;
+then the top and two passes of its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
 routed base and signs it off, writes the hand-off views, and runs the project's own checks and
 the ECO's exit checks. It ends with a count of passed and failed steps, takes many hours and runs
 outside CI. The whole run is longer than a working session: `make signoff SIGNOFF_RESUME=1` goes on
