@@ -82,8 +82,8 @@ on the timing views of `p23`'s routed partition.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps) | `p23`, `8ed4259` |
-| partition hold slack, FF | at least 0 | +8.2 ps, `signoff` | `p23`, `8ed4259` |
+| partition setup slack, SS | at least 0 | +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps); rebuilt from a clean checkout by `make signoff`: +1.1 ps, `signoff` whole, not recorded (`r1`: -4.7 ps) | `p23`, `8ed4259`; `r2`, `e7c5b59` |
+| partition hold slack, FF | at least 0 | +8.2 ps, `signoff`; +7.5 ps rebuilt | `p23`, `8ed4259`; `r2`, `e7c5b59` |
 | partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.5 ps routed, `signoff` (`p23`; `p16` the same); latest sink 283.3 ps from the port by `signoff`'s parasitics (`p15`, the same tree before the ECO's five delay buffers) | `p15`, `p23` |
 | partition clock skew, SS and FF | at most 50 ps | `signoff`'s skew figure 63.0 ps (`p23`; `p16`: 62.9 ps; `p14`: 73.0 ps); 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`); misses | `p15`, `p23` |
 | partition clock slew, TT | at most 60 ps | 24.9 ps at worst, `signoff` | `p23` |
