@@ -132,6 +132,11 @@ with setup +1.1 ps at SS, hold +7.5 ps at FF, 56.1 mW and 31,412 cells at synthe
 first partition rebuilt by ``make signoff`` from a clean checkout that ``signoff`` passes. The
 run is not recorded (``make signoff`` runs ``signoff`` without ``--record``).
 
+.. figure:: img/rtx_link_group_route_r2.png
+
+   The partition of run ``r2`` after its last pass, routed (the flow's own final routing
+   picture, commit ``e7c5b59``).
+
 The delay buffers clock 52 of the crossbar queue's registers later. A timing session on the
 trial database read the sinks' clock arrivals at SS from 215.9 to 305.2 ps, where the partition
 before its ECO stage read 215.5 to 282.4 ps, so the partition's skew figure rises; the own
