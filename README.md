@@ -15,16 +15,17 @@ checks, setup +1.0 ps, hold +8.2 ps), and `signoff run signoff/rtx_top.toml --re
 of run `t14`, with that partition, gave `SIGNOFF PASS` (29 checks, levels among them; setup
 +11.9 ps, hold +6.0 ps, IR drop 1.58%, 289.5 mW). Those databases were built on commits up to
 `d7c1920` and are not in the build folder any more. The current commit differs from them: the
-top has two more scan chains (`b7b7027`), and `make signoff` adds partition passes. No
-`make signoff` on a clean checkout has yet passed: run `r2` (this round) rebuilt the partition
-its partition to `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps;
+top has two more scan chains (`b7b7027`), and `make signoff` adds partition passes. No whole
+`make signoff` on a clean checkout has passed yet. Run `r2` (this round) rebuilt the partition
+from a clean checkout to `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps;
 `runs/signoff/rtx_link_group_r2.txt`), but the top, its ECO revision and the own checks were
-not reached in the session. Release 1.0 is not declared. The ECO revision's last run, `e2`, is `SIGNOFF PASS` (30
-checks) with its disturbance and clock-change checks passing; flat timing missed 17.5 ps on a
-scan input in `eco_func` under a scan budget that the specification does not ask for, which is
-now the base's. Review finding S3 (a full return list), the partition's clock skew (63.0 ps
-against the specification's 50 ps) and the partition's utilisation (58.0% routed against 53%)
-stay open. Every miss is listed under Closed and open.
+not reached in the session, so release 1.0 is not declared. The ECO revision's last run, `e2`,
+is `SIGNOFF PASS` (30 checks) with its disturbance and clock-change checks passing; its flat
+timing missed 17.5 ps on a scan input in `eco_func`, under a scan budget that the
+specification does not ask for and that is now the base's. Review finding S3 (a full return
+list), the partition's clock skew (63.0 ps against the specification's 50 ps) and the
+partition's utilisation (58.0% routed against 53%) stay open. Every miss is listed under Closed
+and open. Figures name their run and commit; this text is of commit `e7c5b59` and later.
 
 This round: `make signoff` was run on a fresh clone (`r2`, `runs/clean-rebuild.rst`). Its
 steps are now keyed by their own commands and, for the partition's build, by the partition's
