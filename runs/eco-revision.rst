@@ -146,6 +146,14 @@ try at ``e2``'s hand-off views start the ECO script again in ``e2``'s build fold
 judges that stage by the script's date. It was stopped before it wrote a database, but it
 replaced ``e2``'s ECO log, so the lines of ``e2`` quoted here are all that is kept of it.
 
+The neighbour pin in the frozen table
+=====================================
+
+On the top rebuilt by run ``r2`` (nine scan chains, commit ``b7b7027``), the first pin north of
+link group 3's pins on the east edge is ``lg2_tx_data[58]``, read from the placed top, where it
+was ``lg2_tx_data[42]`` on ``t14``. The ``[frozen]`` table's exception names it in its place,
+with the same reason.
+
 The scan ports' budget in the revision
 ======================================
 
