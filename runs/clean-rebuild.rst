@@ -142,5 +142,10 @@ trial database read the sinks' clock arrivals at SS from 215.9 to 305.2 ps, wher
 before its ECO stage read 215.5 to 282.4 ps, so the partition's skew figure rises; the own
 clock checks judge it across the hierarchy on the next whole run.
 
-The top's flow began on these views as the session ended; its steps, the ECO revision and the
-own checks are not run yet.
+The top's flow (``top-flow``, commit ``e7c5b59``, nine scan chains) began on these views at
+01:25 UTC. At 02:13 it had passed its tree stage and global route, and was 60% into the first
+round of detailed routing with 9,204 violations open. That is the router's working count, not a
+result. The run was left going at the session's end. Its later steps, the ECO revision and the own
+checks have not run. ``make signoff SIGNOFF_RESUME=1`` in the same build folder goes on from
+``top-flow``. The partition's build steps are kept. Its sign-off step runs again once, because a
+sign-off configuration changed after it (the frozen table's exception).
