@@ -241,9 +241,9 @@ runs `r1` and `r2` are not recorded):
   through two more passes (-0.4 ps, then -14.8 ps with 27 other checks passing,
   `runs/signoff/rtx_link_group_r2_skew40-2.txt`) and then two passes of delay buffers alone;
   that partition passes `signoff` (28 checks, setup +1.1 ps, hold +7.5 ps,
-  `runs/signoff/rtx_link_group_r2.txt`). The top's flow had begun when the session ended. `make signoff
-  SIGNOFF_RESUME=1` in the same build folder goes on from the first step not kept. Release 1.0
-  is not declared.
+  `runs/signoff/rtx_link_group_r2.txt`). The top's flow, with nine scan chains, was in its
+  first round of detailed routing when the session ended. `make signoff SIGNOFF_RESUME=1` in
+  the same build folder goes on from the first step not kept. Release 1.0 is not declared.
 
 ## Use
 
