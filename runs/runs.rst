@@ -737,5 +737,6 @@ Records:
 * `ECO revision runs <eco-revision.rst>`_
 * `Top scan chains no longer than a partition's <scan-chains.rst>`_
 * `Clean-checkout runs of make signoff <clean-rebuild.rst>`_
+* `Top testbench over other seeds, and the partition's push path <bench-seed-probe.rst>`_
 
 ``signoff`` output of each whole run is kept in ``runs/signoff/``.

@@ -1,0 +1,71 @@
+Top testbench over other seeds
+==============================
+
+The top's bench runs each test with seed 1. A sweep of seeds 1 to 20 was run on three tests,
+``core_reset``, ``dead_link`` and ``dead_link +returns=1``, on three copies of the RTL: that of
+commit ``d6dd532``, which run ``r2`` builds, and two versions of the partition's crossbar queue
+with an input stage (section Partition push path below, trial branch ``push-stage``). The sweep ran
+the bench binary that ``signoff`` builds, with ``+seed=N`` and debug displays behind plusargs
+that are not part of the project. Every run ended with a verdict of the bench; no RTL assertion
+fired. Coverage, mutants, gate simulation and the partition's bench were not run in the sweep.
+
+Failures out of 20 seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_reset``
+     - ``dead_link``
+     - ``dead_link +returns=1``
+   * - ``d6dd532``
+     - 4 (seeds 9, 10, 15, 19)
+     - 4 (seeds 9, 13, 15, 20)
+     - 8 (seeds 2, 5, 9, 10, 11, 12, 14, 17)
+   * - queue with input stage
+     - 7
+     - 0
+     - 5
+   * - queue with input stage, room also on a pop
+     - 7
+     - 5
+     - 3
+
+Seed 1, the bench's, passes on ``d6dd532`` and on the input stage. The variant whose room also
+counts a pop fails all three at seed 1, which is how the sweep began.
+
+Causes, traced on the variant at the seeds named:
+
+* ``core_reset`` (seed 1), a fault of the testbench. A far-end grant (link 8, queue 3458,
+  amount 1, seq 161) is lost in the bank at a core reset, which the specification allows, and
+  its record is marked uncertain. A later grant with the same link, queue and amount (seq 449)
+  is reported once on ``qm_gnt``, but the bench's grant matcher takes the oldest unmatched
+  record, seq 161, and then reports seq 449 as never reported. Matching records that are not
+  uncertain first made seeds 1 to 20 pass on the variant.
+* ``dead_link +returns=1`` (seed 1), a fault of the testbench. The bank grants exactly the 374
+  that were asked for, but the last 11 wait in the bank for a crossbar credit and are computed
+  7 cycles before the check. The check waits only for the far end to be quiet for 32 cycles,
+  which cannot see an update still inside the engine. Waiting until the grants have arrived
+  made seeds 1 to 20 pass on the variant.
+* ``dead_link``, TX rate 0.9994 against 1.0 (seed 13), behaviour of the design as specified.
+  With the crossbar queue full, the link's expected cell is dropped busy while the link's
+  four-entry busy-NACK queue is full, so no NACK is sent, as the specification says, and the
+  gap NACK had already gone. The link then waits for the far end's 2,048-cycle timeout. The
+  far end's 160-entry window fills meanwhile, the link carries no data, and the partition's TX
+  port runs out of cells. No cell is lost; the cost is about 2,048 cycles of one link's
+  throughput under sustained overload. Sending the gap NACK again when the expected cell is
+  dropped so, or keeping the busy-NACK queue's last entry for the expected cell, would end the
+  wait; neither is built, and either changes the message model and the specification.
+
+The two testbench corrections were tried behind a plusarg only and are not in the project's
+bench. The stall is listed as a weakness of the design under Closed and open in the README.
+
+Partition push path
+-------------------
+
+The trial branch ``push-stage`` puts an input stage register between the receive checkers'
+accept and the partition's crossbar queue (``rtx_xb_out_queue``), so that the queue's counters,
+write pointer, entry clock gates and per-link-and-bank counts start from registers. A cell in
+the stage counts against the queue's room and in the resync guard. Both levels' benches pass on
+it with seed 1 (bench figures: RX busy drops 5,564 against 5,416 on ``d6dd532``). The variant
+whose room also counts a pop is not used.
