@@ -69,3 +69,31 @@ write pointer, entry clock gates and per-link-and-bank counts start from registe
 the stage counts against the queue's room and in the resync guard. Both levels' benches pass on
 it with seed 1 (bench figures: RX busy drops 5,564 against 5,416 on ``d6dd532``). The variant
 whose room also counts a pop is not used.
+
+The partition was built on the trial branch (commit ``ed17dd8``) with the same flow as run
+``r2``, at 8 threads, to judge the stage before any pass of the ECO stage. Worst setup slack at
+SS, with the ECO stage's passes of ``r2`` for comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``r2`` (``e7c5b59``)
+     - trial (``ed17dd8``)
+   * - global route, the flow's report
+     - -15.0 ps
+     - -4.1 ps (TNS -7.1 ps)
+   * - routed, before the ECO stage, flow's extraction
+     - -30.8 ps (TNS -340.4 ps)
+     - -21.0 ps (TNS -249.7 ps)
+
+On the trial's routed partition none of the 20 worst endpoints is a register or clock gate of
+the crossbar queue. The worst are ``g_link[0].u_rx_check/init_expired`` (-21.0 ps), the credit
+timer's ``flag_valid`` (-17.9 and -15.4 ps) and the write data of ``u_meta_ram0`` (-14.5 ps and
+less), the kind of misses that the ECO stage's sizing passes closed in ``r2`` before its push
+path remained. Hold at FF read +39.7 ps at SI pins. The first pass of the ECO stage then
+estimated +20.0 ps after its repair, but its detailed route did not converge: 11 violations
+(shorts and spacing on M2 to M4) stayed from the 10th round to the 43rd, where the trial was
+stopped by hand to free the cores for run ``r2``'s top. Whether the ECO stage closes the trial
+without capture-register delay buffers is therefore not known; the route's stuck nets are the
+first thing to read on that database.

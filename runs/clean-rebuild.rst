@@ -149,3 +149,39 @@ result. The run was left going at the session's end. Its later steps, the ECO re
 checks have not run. ``make signoff SIGNOFF_RESUME=1`` in the same build folder goes on from
 ``top-flow``. The partition's build steps are kept. Its sign-off step runs again once, because a
 sign-off configuration changed after it (the frozen table's exception).
+
+Run ``r2``, continued at ``d6dd532``
+-----------------------------------
+
+The machine's stop at the session's end ended every run, the top's flow among them. The build
+folder survived, and ``make signoff SIGNOFF_RESUME=1`` was started again in it on commit
+``d6dd532`` at 02:38 UTC. The partition's build steps and its views were kept (their key holds
+only the partition's inputs, which ``d6dd532`` leaves as ``e7c5b59`` had them). Its sign-off
+step ran again, because a sign-off configuration had changed, and gave the same result:
+``SIGNOFF PASS``, 28 checks, setup +1.1 ps, hold +7.5 ps (822 s).
+
+``top-flow`` removes the top's build and starts from synthesis, so the top was built again from
+the start: 7,284 s in all, of which 4,241 s of detailed routing, whose rounds ended at 22,453,
+3,177, 2,212, 77, 1, 1 and 0 violations. Global route had no overflow (10.2% of the resources
+used). The first ECO pass (``top-eco``, 4,187 s, every signal net routed anew) ended at 0
+violations after seven rounds (21,774 after the first).
+
+Worst slack of the top by a timing session of the flow's extraction, one corner a session, with
+the partition's timing view of that corner (``func``; setup at SS, hold at FF). The same session
+read -13.2 ps at SS on the database that ``top-eco`` started from, as the pass's own report did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup, SS
+     - hold, FF
+     - worst endpoint
+   * - after ``top-flow``
+     - -13.2 ps
+     - -15.0 ps (the ECO pass's report)
+     -
+   * - after ``top-eco``
+     - -7.0 ps (TNS -7.0 ps)
+     - +0.4 ps
+     - setup: ``u_bank1/g_entry[5].u_sum_gate/u_icg/ENA``; hold: ``u_bank1/data_peer[5]``
