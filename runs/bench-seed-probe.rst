@@ -91,7 +91,7 @@ On the trial's routed partition none of the 20 worst endpoints is a register or 
 the crossbar queue. The worst are ``g_link[0].u_rx_check/init_expired`` (-21.0 ps), the credit
 timer's ``flag_valid`` (-17.9 and -15.4 ps) and the write data of ``u_meta_ram0`` (-14.5 ps and
 less), the kind of misses that the ECO stage's sizing passes closed in ``r2`` before its push
-path remained. Hold at FF read +39.7 ps at SI pins. The first pass of the ECO stage then
+path remained. Hold was read only at SS (+39.7 ps). The first pass of the ECO stage then
 estimated +20.0 ps after its repair, but its detailed route did not converge: 11 violations
 (shorts and spacing on M2 to M4) stayed from the 10th round to the 43rd, where the trial was
 stopped by hand to free the cores for run ``r2``'s top. Whether the ECO stage closes the trial
