@@ -185,3 +185,10 @@ read -13.2 ps at SS on the database that ``top-eco`` started from, as the pass's
      - -7.0 ps (TNS -7.0 ps)
      - +0.4 ps
      - setup: ``u_bank1/g_entry[5].u_sum_gate/u_icg/ENA``; hold: ``u_bank1/data_peer[5]``
+   * - after ``top-eco-2``
+     - +0.9 ps
+     - +9.7 ps
+     - setup: the same clock gate enable; hold: ``u_xbar/g_arrival[2].u_arrival_queue/g_entry[1].value[17]`` (SI)
+
+The second pass (``top-eco-2``, 3,630 s) ended at 0 violations after eight rounds. The top's
+sign-off step and the ECO revision's flow began beside each other at 06:53 UTC.
