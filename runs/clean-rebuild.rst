@@ -192,3 +192,10 @@ read -13.2 ps at SS on the database that ``top-eco`` started from, as the pass's
 
 The second pass (``top-eco-2``, 3,630 s) ended at 0 violations after eight rounds. The top's
 sign-off step and the ECO revision's flow began beside each other at 06:53 UTC.
+
+.. figure:: img/rtx_top_route_r2.png
+
+   The top of run ``r2`` after its second ECO pass, routed (``flow/scripts/place_image.tcl`` at
+   a resolution of 0.19 um a pixel on the routed database, commit ``d6dd532``; the small copy in
+   the README is this picture resized to 900 pixels). The black band along the south edge is
+   the band that the base keeps free for the ECO revision's pins.
