@@ -718,6 +718,32 @@ corner.
      - 0; DRC and LVS pass
      - 31,412
      - not read
+   * - ``r2``
+     - ``d6dd532``: the top's flow from synthesis on the partition of ``r2`` (nine ``core_clk``
+       scan chains), then two ECO passes (``top-eco``, ``top-eco-2``), every signal net routed
+       anew in each
+     - top
+     - ECO passes, GDS
+     - +0.9 by ``signoff`` (28 checks pass, ``record`` fails on wire length); -13.2 after the
+       flow and -7.0 after the first pass, by the flow's extraction
+     - 0.0 by ``signoff``
+     - +9.7 by ``signoff`` (FF)
+     - 0 (10.2% of the global route's resources)
+     - 0; DRC and LVS pass
+     - 51,114 (the top's own, partition a black box)
+     - not read
+   * - ``push1``
+     - ``ed17dd8`` (trial branch): the partition with an input stage in front of its crossbar
+       queue
+     - partition
+     - detailed route; the ECO stage's first pass stopped by hand in its route
+     - -21.0 by the flow's extraction, routed before the ECO stage (-4.1 at global route)
+     - -249.7
+     - +39.7 at SS; FF not read
+     - 0
+     - not read
+     - 31,553
+     - not read
 
 Records:
 
