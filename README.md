@@ -7,37 +7,32 @@ of 8,192 queues in four banks that a background sweep resends to the far end. Th
 placements of one hardened link-group partition (`rtx_link_group`, eight SRAMs each) and a shared
 top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
-![routed top, run t14, flow of commit 3124975](runs/img/rtx_top_route_t14_small.png)
+![routed top, run r2, commit d6dd532](runs/img/rtx_top_route_r2_small.png)
 
-The base revision was signed off on databases carried between runs: `signoff run
-signoff/rtx_link_group.toml --record` on the partition of run `p23` gave `SIGNOFF PASS` (28
-checks, setup +1.0 ps, hold +8.2 ps), and `signoff run signoff/rtx_top.toml --record` on the top
-of run `t14`, with that partition, gave `SIGNOFF PASS` (29 checks, levels among them; setup
-+11.9 ps, hold +6.0 ps, IR drop 1.58%, 289.5 mW). Those databases were built on commits up to
-`d7c1920` and are not in the build folder any more. The current commit differs from them: the
-top has two more scan chains (`b7b7027`), and `make signoff` adds partition passes. No whole
-`make signoff` on a clean checkout has passed yet. Run `r2` (this round) rebuilt the partition
-from a clean checkout to `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps;
-`runs/signoff/rtx_link_group_r2.txt`), but the top, its ECO revision and the own checks were
-not reached in the session, so release 1.0 is not declared. The ECO revision's last run, `e2`,
-is `SIGNOFF PASS` (30 checks) with its disturbance and clock-change checks passing; its flat
-timing missed 17.5 ps on a scan input in `eco_func`, under a scan budget that the
-specification does not ask for and that is now the base's. Review finding S3 (a full return
-list), the partition's clock skew (63.0 ps against the specification's 50 ps) and the
-partition's utilisation (58.0% routed against 53%) stay open. Every miss is listed under Closed
-and open. Figures name their run and commit; this text is of commit `e7c5b59` and later.
+Run `r2` of `make signoff`, begun on a fresh clone with an empty build folder and carried on
+across commits up to `d6dd532` with `SIGNOFF_RESUME=1`, rebuilt both levels from a clean
+checkout. Its partition is `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps, 56.1 mW;
+`runs/signoff/rtx_link_group_r2.txt`). Its top, with nine `core_clk` scan chains and two ECO
+passes, passes 28 of `signoff`'s checks (setup +0.9 ps at SS, hold +9.7 ps at FF, IR drop
+1.70%, 290.6 mW, DRC, LVS and levels among them) and fails one, `record`: the routed wire length,
+569,270 um, lies 3.4% from the 589,080 um recorded for the earlier top `t14`, against 2%
+(`runs/signoff/rtx_top_r2.txt`). `signoff`'s rule for that case is a run with `--record` and the
+file committed; that run was started on `r2`'s top. The ECO revision, the hand-off and the own
+checks of `r2` were still running when this text was written, so release 1.0 is not declared.
+The earlier signed-off databases (`p23`, `t14`, ECO revision `e2`) are gone with the machine
+they were built on; their figures stand in the tables with their runs. Review finding S3, the
+partition's clock skew (63 ps against 50), its utilisation (58% against 53%) and the link stall
+found by a seed sweep of the bench stay open. Every miss is listed under Closed and open.
+Figures name their run and commit; this text is of commit `d6dd532` and later.
 
-This round: `make signoff` was run on a fresh clone (`r2`, `runs/clean-rebuild.rst`). Its
-steps are now keyed by their own commands and, for the partition's build, by the partition's
-own inputs, so a run can go on across commits that leave a step's inputs alone; the sign-off
-runs go beside the next build step. The partition's passes were carried from -4.7 ps (`r1`) to
--0.4 ps, then to -14.8 ps by a further sizing pass, whose estimate before its route was 56 ps
-kind on the push path into the crossbar queue; two passes of capture-register delay buffers
-alone, which are judged on extracted wires, read +1.1 ps on a copy and were added. The top's
-scan ports widen to 26 bits, so no top chain (1,060 to 1,062 flops at placement) is longer than a
-partition chain. In the ECO revision the core scan ports keep the base's functional budget, since
-the revision tightens only the queue-manager and framer output budgets, and they leave the
-ECO's reach. The README's RTL freeze table, lost in an earlier edit, is back.
+This round: the top was built again from synthesis on `r2`'s partition and routed clean in
+its flow and in each of its two ECO passes (`runs/clean-rebuild.rst`). A sweep of the top's
+bench over seeds 1 to 20 found two testbench races and a design weakness: a link whose expected
+cell is dropped while its busy-NACK queue is full waits for the far end's 2,048-cycle timeout
+(`runs/bench-seed-probe.rst`). The partition's setup rests on delay buffers that clock 52
+registers of its crossbar queue later; an input stage in front of that queue, which removes the
+queue from the partition's worst paths, was built to the route on a trial branch and is not
+merged.
 
 ## RTL freeze
 
@@ -79,7 +74,10 @@ its whole runs with `--record` on both, `p23` and `t14` copied into the base bui
 testbench of commit `82aca1a` (`runs/signoff/rtx_link_group_p23.txt`, `rtx_top_t14.txt`).
 Slack is at the slow corner (SS) with 5% OCV and 33 ps setup uncertainty, hold at the fast
 corner (FF). Figures from the flow's own timing are marked so. The top's `signoff` timing rests
-on the timing views of `p23`'s routed partition.
+on the timing views of `p23`'s routed partition. Run `r2` rebuilt both levels from a clean
+checkout by `make signoff` (partition at `e7c5b59`, top at `d6dd532`); its `signoff` figures come
+from the sign-off steps of that run, without `--record`, and its top's timing rests on the views
+of `r2`'s partition.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -91,24 +89,24 @@ on the timing views of `p23`'s routed partition.
 | partition signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes (`p14`: 18 pins, up to 432 ps) | `p23`, `8ed4259` |
 | partition router violations, DRC, LVS | none | DRC, LVS and the routing check pass, `signoff`; the ECO's last route ended at no violation | `p23`, `8ed4259` |
 | partition static IR drop | at most 1.0% | 0.91%, `signoff` | `p23`, `8ed4259` |
-| top setup slack, SS | at least 0 | +11.9 ps routed, `signoff` whole, with the partition of `p23` (`t13`: -1.1 ps; `t12` before its ECO stage: -15.1 ps) | `t14`, `d7c1920` |
-| top hold slack, FF | at least 0 | +6.0 ps routed, `signoff` (`t13`: -7.8 ps; `t12`: -14.4 ps) | `t14`, `d7c1920` |
-| top signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes (`t13`: 1 pin; `t12`: 32 pins, up to 568 ps) | `t14`, `d7c1920` |
-| top router violations, routing rules | none | 0 after the sixth round of the ECO pass's route (53 min); `signoff`'s routing check passes | `t14`, `d7c1920` |
-| top DRC, LVS | none | pass, `signoff` | `t14`, `d7c1920` |
-| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | passes: clock slew 47.3 ps at TT, port skew 26.8 ps at SS, mean arrival 398.9 ps at SS, `signoff` (`t12`: 67.8 ps of clock slew) | `t14`, `d7c1920` |
+| top setup slack, SS | at least 0 | rebuilt: +0.9 ps routed, `signoff` whole, with the partition of `r2` (-13.2 ps after the flow and -7.0 ps after the first ECO pass, by the flow's extraction); +11.9 ps on `t14` with the partition of `p23` (`t13`: -1.1 ps; `t12` before its ECO stage: -15.1 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
+| top hold slack, FF | at least 0 | rebuilt: +9.7 ps routed, `signoff`; +6.0 ps on `t14` (`t13`: -7.8 ps; `t12`: -14.4 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
+| top signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes on both (`t13`: 1 pin; `t12`: 32 pins, up to 568 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
+| top router violations, routing rules | none | rebuilt: 0 after the seventh round of the flow's route and of each ECO pass's; `signoff`'s routing check passes; `t14`: 0 after the sixth round of the ECO pass's route | `r2`, `d6dd532`; `t14`, `d7c1920` |
+| top DRC, LVS | none | pass, `signoff`, on both | `r2`, `d6dd532`; `t14`, `d7c1920` |
+| top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | passes: clock slew 47.0 ps at TT, port skew 36.8 ps at SS, mean arrival 408.1 ps at SS, `signoff` (`t14`: 47.3 ps, 26.8 ps and 398.9 ps; `t12`: 67.8 ps of clock slew) | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top pin to each partition clock pin, SS | at most 270 ps | 190.3 to 211.6 ps routed, `make clock-tree-check` | `t14` with `p23` |
 | clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 485.4 ps, skew 88.1 ps at SS; 327.1 ps, skew 76.9 ps at FF, `make clock-tree-check` on the routed levels, passes | `t14` with `p23` |
 | ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 319.5 ps, outputs 349.4 ps, `qm_gnt_ready` 156.7 ps; link group 3 inputs 322.2 ps, outputs 403.1 ps, `make flat-timing` at SS | `t14` with `p23` |
-| top static IR drop | at most 2.0%, with each partition's own power | 1.58%, `signoff` | `t14`, `d7c1920` |
-| power | about 280 mW at the top (specification) | top 289.5 mW, partition 56.0 mW, `signoff` | `t14`, `p23` |
+| top static IR drop | at most 2.0%, with each partition's own power | rebuilt: 1.70% (VDD) and 1.60% (VSS), `signoff`; 1.58% on `t14` | `r2`, `d6dd532`; `t14`, `d7c1920` |
+| power | about 280 mW at the top (specification) | rebuilt: top 290.6 mW, partition 56.1 mW, `signoff`; `t14` 289.5 mW with `p23` at 56.0 mW | `r2`; `t14`, `p23` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p23` |
-| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `t14` |
+| top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `r2`, `t14` |
 | ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `e2`, `c7ae0b4` |
 | ECO instance disturbance | at most 3% of the top's instances | 24 of 63,236 (0.04%), every pin outside `lg3_*` unchanged, `make eco-disturbance` | `e2` |
 | ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
 | ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
-| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top, ECO revision and own checks not reached in the session (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` |
+| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record); ECO revision, hand-off and own checks running when this was written (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses; 55% after placement (`p1`) | `p23` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
@@ -208,13 +206,19 @@ runs `r1` and `r2` are not recorded):
   the delay buffers at capture registers, which the partition's setup now rests on, clock 52
   registers of the crossbar queue later, up to 23 ps after the tree's latest sink: a timing
   session on the trial database of those passes read the sinks' arrivals at SS from 215.9 to
-  305.2 ps, where `r2`'s partition before its ECO stage read 215.5 to 282.4 ps. `make clock-tree-check` judges that on the next whole run.
+  305.2 ps, where `r2`'s partition before its ECO stage read 215.5 to 282.4 ps. The same
+  session on `r2`'s final partition reads 215.9 to 305.2 ps at SS from the partition's clock
+  pin (the flow's extraction): three `held_count` registers, clocked through a second delay
+  buffer, lie at 303.5 to 305.2 ps, over the specification's 300 ps to every flop, and the
+  spread inside the partition is 89 ps. `make clock-tree-check` judges both across the
+  hierarchy in `r2`'s own checks. The input stage on the trial branch (last item) is the
+  candidate fix at the cause, since the buffers exist only for the push path into that queue.
 - Scan chain length, on the signed-off top: the seven `core_clk` chains of `t14` hold 1,363 to
   1,365 flops, longer than a partition chain (1,174), so `make scan-shift` fails there on
   length, while every one of the 24 chains traces and shifts correctly. Commit `b7b7027` widens
   the scan ports to 26 bits for nine top chains: on its placed top (`t15`) they hold 1,060 to
-  1,062 flops and `make scan-shift` passes (`runs/scan-chains.rst`). That top is not yet routed
-  or signed off.
+  1,062 flops and `make scan-shift` passes (`runs/scan-chains.rst`). The top of `r2` is built
+  on that commit and routed; its scan shift is one of `r2`'s own checks.
 - Partition utilisation: 58.0% of the core routed (cells and SRAMs over the core, with the
   macro halos), against the requirements' 53%, by `make utilisation-check` (55% after
   placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
@@ -241,9 +245,38 @@ runs `r1` and `r2` are not recorded):
   through two more passes (-0.4 ps, then -14.8 ps with 27 other checks passing,
   `runs/signoff/rtx_link_group_r2_skew40-2.txt`) and then two passes of delay buffers alone;
   that partition passes `signoff` (28 checks, setup +1.1 ps, hold +7.5 ps,
-  `runs/signoff/rtx_link_group_r2.txt`). The top's flow, with nine scan chains, was in its
-  first round of detailed routing when the session ended. `make signoff SIGNOFF_RESUME=1` in
-  the same build folder goes on from the first step not kept. Release 1.0 is not declared.
+  `runs/signoff/rtx_link_group_r2.txt`). Resumed on `d6dd532`, it built the top from synthesis
+  (nine scan chains) and two ECO passes, each routed to 0 violations. The top's sign-off step
+  passes 28 checks and fails `record`: its wire length, 569,270 um, is 3.4% from the 589,080 um
+  of `t14`'s record, against 2%; every other recorded figure is within 2%
+  (`runs/signoff/rtx_top_r2.txt`). A top rebuilt with two more scan chains and its own routes is
+  a change that moves that figure, and `signoff`'s rule for it is a whole run with `--record`
+  and the file committed; that run on `r2`'s top had not ended when this was written. The ECO
+  revision's flow, its sign-off, the hand-off and the own checks of `r2` were running. Release
+  1.0 is not declared.
+- Weaknesses found by a sweep of the top's bench over seeds 1 to 20 (`runs/bench-seed-probe.rst`;
+  the project's bench runs seed 1, which passes). On the RTL of `d6dd532`, `core_reset` failed at
+  4 seeds, `dead_link` at 4 and `dead_link +returns=1` at 8. Two are faults of the testbench: its
+  grant matcher can take a later grant's word for an earlier grant lost at a core reset, and the
+  return test compares before a grant that waits in a bank for a crossbar credit has left. The
+  third is the design's: when a link's expected cell is dropped for want of room while its
+  busy-NACK queue is full, no NACK goes out, and the link waits for the far end's 2,048-cycle
+  timeout; under sustained overload its window fills and its throughput stops for that time.
+  No cell is lost. Resending the gap NACK in that case is the candidate fix; it changes the
+  message model and the specification, and is not built. Corrections of both testbench faults
+  are on the trial branch below, where the three tests pass at seeds 1 to 20; with them the
+  grant matcher can no longer tell a certain grant never reported from an uncertain one
+  reported in its place, when both have the same link, queue and amount.
+- The partition's push path (trial branch `push-stage`, `runs/bench-seed-probe.rst`): an input
+  stage between the receive checkers' accept and the crossbar queue, counted against the queue's
+  room and in the resync guard. A reading of the change against the specification found no
+  overflow and the resync guard complete, and one cost: each accepted cell holds its slot a
+  cycle longer, so the bench's busy drops rise from 5,416 to 5,564. Both benches pass on it.
+  Built to the route (`push1`), the partition read -4.1 ps at global route and -21.0 ps routed
+  before its ECO stage, against -15.0 and -30.8 ps for `r2`, with no crossbar queue register
+  among the 20 worst endpoints. The ECO stage's first pass did not finish its route (11
+  violations for 30 rounds) and was stopped. A stage mutant in the resync guard term is
+  likely to survive, because only a received resync can show it at the ports. Not merged.
 
 ## Use
 
