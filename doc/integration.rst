@@ -50,11 +50,15 @@ arrival at every sink of both revisions at SS and FF.
      - ECO, SS
    * - ``core_clk`` insertion, pin to latest sink
      - 595 ps
-     - pending (``make clock-tree-check`` on the rebuilt base)
+     - 505.4 ps (401.8 ps earliest); FF 342.6 ps
      - pending (``make eco-clock-change``)
    * - ``core_clk`` skew
      - 100 ps
-     - pending (``make clock-tree-check`` on the rebuilt base)
+     - 103.6 ps, misses; FF 82.0 ps
+     - pending (``make eco-clock-change``)
+   * - ``reg_clk`` skew
+     - 100 ps
+     - 103.8 ps, misses (73.5 to 177.3 ps); FF 60.1 ps
      - pending (``make eco-clock-change``)
    * - largest change at one sink, SS and FF
      - 5 ps (the exit check's bound)
@@ -62,12 +66,21 @@ arrival at every sink of both revisions at SS and FF.
      - pending (``make eco-clock-change``)
    * - partition clock pins from the top's pin
      - 270 ps
-     - pending (``make clock-tree-check`` on the rebuilt base)
+     - 202.3 to 208.9 ps; FF 125.1 to 142.2 ps
+     - as the base
+   * - partition pin to its latest sink
+     - 300 ps
+     - 296.2 to 296.8 ps (spread inside each copy 89.2 ps); FF 200.0 to 200.4 ps
      - as the base
 
-The last routed top before the current base, run ``top-route``, did not meet these limits
-(section Residual risks). Until a base that meets them is signed off, a chip that balances against
-this block should use the measured latency, not the limit.
+The base figures are from ``make clock-tree-check`` on run ``r2``'s routed levels (top at
+``d6dd532``), with ``signoff``'s extracted parasitics. Both skew misses are at SS. The latest
+``core_clk`` sinks are the partitions' crossbar-queue ``held_count`` registers clocked through
+two delay buffers each for setup (503.8 to 505.4 ps), and the earliest the queue-manager port
+registers (401.8 ps). The latest ``reg_clk`` sinks are the register block's write holding
+registers and the earliest its port registers at the pins. Until a base that meets the limits
+is signed off, a chip that balances against this block should use the measured latency, not the
+limit.
 
 
 Port budgets

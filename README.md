@@ -95,8 +95,9 @@ of `r2`'s partition.
 | top router violations, routing rules | none | rebuilt: 0 after the seventh round of the flow's route and of each ECO pass's; `signoff`'s routing check passes; `t14`: 0 after the sixth round of the ECO pass's route | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top DRC, LVS | none | pass, `signoff`, on both | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top clock: insertion, skew and slew of its own registers | as `signoff`'s clocks check | passes: clock slew 47.0 ps at TT, port skew 36.8 ps at SS, mean arrival 408.1 ps at SS, `signoff` (`t14`: 47.3 ps, 26.8 ps and 398.9 ps; `t12`: 67.8 ps of clock slew) | `r2`, `d6dd532`; `t14`, `d7c1920` |
-| top pin to each partition clock pin, SS | at most 270 ps | 190.3 to 211.6 ps routed, `make clock-tree-check` | `t14` with `p23` |
-| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | 485.4 ps, skew 88.1 ps at SS; 327.1 ps, skew 76.9 ps at FF, `make clock-tree-check` on the routed levels, passes | `t14` with `p23` |
+| top pin to each partition clock pin, SS | at most 270 ps | rebuilt: 202.3 to 208.9 ps routed, `make clock-tree-check`; `t14`: 190.3 to 211.6 ps | `r2`, `d6dd532`; `t14` with `p23` |
+| partition pin to every flop and SRAM, SS | at most 300 ps | rebuilt: 296.2 to 296.8 ps in the four copies, `make clock-tree-check` with `signoff`'s parasitics (a timing session of the flow's extraction read 305.2 ps on the partition alone) | `r2`, `d6dd532` |
+| clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | rebuilt: `core_clk` 505.4 ps and skew 103.6 ps at SS, misses; 342.6 ps and 82.0 ps at FF; `reg_clk` skew 103.8 ps at SS, misses (60.1 ps at FF), `make clock-tree-check` on the routed levels; `t14` with `p23`: 485.4 ps and 88.1 ps at SS, 327.1 ps and 76.9 ps at FF, passes | `r2`, `d6dd532`; `t14` with `p23` |
 | ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 319.5 ps, outputs 349.4 ps, `qm_gnt_ready` 156.7 ps; link group 3 inputs 322.2 ps, outputs 403.1 ps, `make flat-timing` at SS | `t14` with `p23` |
 | top static IR drop | at most 2.0%, with each partition's own power | rebuilt: 1.70% (VDD) and 1.60% (VSS), `signoff`; 1.58% on `t14` | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | power | about 280 mW at the top (specification) | rebuilt: top 290.6 mW, partition 56.1 mW, `signoff`; `t14` 289.5 mW with `p23` at 56.0 mW | `r2`; `t14`, `p23` |
@@ -213,6 +214,16 @@ runs `r1` and `r2` are not recorded):
   spread inside the partition is 89 ps. `make clock-tree-check` judges both across the
   hierarchy in `r2`'s own checks. The input stage on the trial branch (last item) is the
   candidate fix at the cause, since the buffers exist only for the push path into that queue.
+- Clock skew across the hierarchy on `r2` (`make clock-tree-check`, run on `r2`'s routed levels
+  in a second checkout of `d6dd532` beside the whole run): `core_clk` 103.6 ps at SS against
+  100 ps, from the queue-manager port registers at 401.8 ps to the partitions' `held_count`
+  registers behind two delay buffers at 505.4 ps; without those three registers the latest
+  sink is some 10 ps earlier. `reg_clk` 103.8 ps at SS, from the register block's port
+  registers at 73.5 ps to its write holding registers at 177.3 ps (`t14`: 92.6 ps); the
+  `reg_clk` tree is the flow's own, not the designed one, and a delay at its port registers'
+  leaf in the top's ECO stage is the candidate fix. Both pass at FF. Insertion (505.4 ps
+  against 595), the partition pins (at most 208.9 ps against 270) and each partition's inside
+  (at most 296.8 ps against 300) pass.
 - Scan chain length, on the signed-off top: the seven `core_clk` chains of `t14` hold 1,363 to
   1,365 flops, longer than a partition chain (1,174), so `make scan-shift` fails there on
   length, while every one of the 24 chains traces and shifts correctly. Commit `b7b7027` widens
