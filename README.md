@@ -19,6 +19,8 @@ passes, passes 28 of `signoff`'s checks (setup +0.9 ps at SS, hold +9.7 ps at FF
 (`runs/signoff/rtx_top_r2.txt`). `signoff`'s rule for that case is a run with `--record` and the
 file committed; that run was started on `r2`'s top. The ECO revision, the hand-off and the own
 checks of `r2` were still running when this text was written, so release 1.0 is not declared.
+Of the own checks, the clock check across the hierarchy has run on `r2`'s levels and misses at
+SS: `core_clk` skew 103.6 ps and `reg_clk` skew 103.8 ps, against 100 ps.
 The earlier signed-off databases (`p23`, `t14`, ECO revision `e2`) are gone with the machine
 they were built on; their figures stand in the tables with their runs. Review finding S3, the
 partition's clock skew (63 ps against 50), its utilisation (58% against 53%) and the link stall
