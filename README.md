@@ -100,7 +100,8 @@ of `r2`'s partition.
 | top pin to each partition clock pin, SS | at most 270 ps | rebuilt: 202.3 to 208.9 ps routed, `make clock-tree-check`; `t14`: 190.3 to 211.6 ps | `r2`, `d6dd532`; `t14` with `p23` |
 | partition pin to every flop and SRAM, SS | at most 300 ps | rebuilt: 296.2 to 296.8 ps in the four copies, `make clock-tree-check` with `signoff`'s parasitics (a timing session of the flow's extraction read 305.2 ps on the partition alone) | `r2`, `d6dd532` |
 | clock across the hierarchy, every flop and SRAM | at most 595 ps, skew at most 100 ps at SS and FF | rebuilt: `core_clk` 505.4 ps and skew 103.6 ps at SS, misses; 342.6 ps and 82.0 ps at FF; `reg_clk` skew 103.8 ps at SS, misses (60.1 ps at FF), `make clock-tree-check` on the routed levels; `t14` with `p23`: 485.4 ps and 88.1 ps at SS, 327.1 ps and 76.9 ps at FF, passes | `r2`, `d6dd532`; `t14` with `p23` |
-| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | queue-manager inputs 319.5 ps, outputs 349.4 ps, `qm_gnt_ready` 156.7 ps; link group 3 inputs 322.2 ps, outputs 403.1 ps, `make flat-timing` at SS | `t14` with `p23` |
+| ECO reserve on queue-manager and link group 3 ports | at least 120 ps of base setup slack | rebuilt: queue-manager inputs 322.7 ps, outputs 349.8 ps, `qm_gnt_ready` 141.0 ps; link group 3 inputs 308.3 ps, outputs 400.7 ps, `make flat-timing` at SS; `t14` with `p23`: 319.5, 349.4, 156.7, 322.2 and 403.1 ps | `r2`, `d6dd532`; `t14` with `p23` |
+| flat timing across the hierarchy, `func` and `shift`, SS and FF | at least 0 | rebuilt: `func` setup +0.9 ps at SS, hold +7.5 ps at FF (inside a partition copy, `u_tx_seq` to its cell RAM); `shift` setup +267.4 ps, hold +7.5 ps; no unconstrained endpoint, `make flat-timing` passes; `t14` with `p23`: setup +1.0 ps, hold +2.3 ps | `r2`, `d6dd532`; `t14` with `p23` |
 | top static IR drop | at most 2.0%, with each partition's own power | rebuilt: 1.70% (VDD) and 1.60% (VSS), `signoff`; 1.58% on `t14` | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | power | about 280 mW at the top (specification) | rebuilt: top 290.6 mW, partition 56.1 mW, `signoff`; `t14` 289.5 mW with `p23` at 56.0 mW | `r2`; `t14`, `p23` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p23` |
@@ -225,7 +226,8 @@ runs `r1` and `r2` are not recorded):
   `reg_clk` tree is the flow's own, not the designed one, and a delay at its port registers'
   leaf in the top's ECO stage is the candidate fix. Both pass at FF. Insertion (505.4 ps
   against 595), the partition pins (at most 208.9 ps against 270) and each partition's inside
-  (at most 296.8 ps against 300) pass.
+  (at most 296.8 ps against 300) pass. Flat timing of `r2`'s levels in both modes at SS and FF
+  passes in the same checkout (`runs/own-checks-r2.txt`).
 - Scan chain length, on the signed-off top: the seven `core_clk` chains of `t14` hold 1,363 to
   1,365 flops, longer than a partition chain (1,174), so `make scan-shift` fails there on
   length, while every one of the 24 chains traces and shifts correctly. Commit `b7b7027` widens
