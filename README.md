@@ -111,11 +111,12 @@ of `r2`'s partition.
 | ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
 | ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
 | `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record); ECO revision, hand-off and own checks running when this was written (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
-| partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses; 55% after placement (`p1`) | `p23` |
+| partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses, on both; 55% after placement (`p1`) | `r2`, `e7c5b59`; `p23` |
+| Vt mix | at most 32% SLVT | 0.0% SLVT of 213,106 cells (81.1% RVT, 18.9% LVT), `make vt-mix-check` passes | `r2` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
 | engine cells at synthesis | about 112,000 (requirements' estimate) | 175,961 | `p2`, synthesis of `efeb1e1` |
-| scan chains | none longer than a partition chain | nine top `core_clk` chains of 1,060 to 1,062 flops at placement, partition chains 1,172 to 1,174, `make scan-shift` passes, all 26 chains shift correctly (`t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `t15`, `b7b7027` (placed, not routed) |
+| scan chains | none longer than a partition chain | routed: nine top `core_clk` chains of 1,060 to 1,062 flops, partition chains 1,172 to 1,174, the `reg_clk` chain 137; `make scan-shift` on the routed levels passes, all 26 chains (28,446 flops) trace and shift correctly (`t15` placed: the same lengths; `t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `r2`, `d6dd532`; `t15`, `b7b7027` |
 | window entries per link | 160 to 256 | 160 | |
 | TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0 | testbench `workload`, `a2b0948` |
 | live updates a cycle per bank, between rounds and in a round | at least 0.5 and 15/32 | 0.5 and 0.46875 | testbench `workload`, `a2b0948` |
@@ -170,6 +171,10 @@ Closed:
   hierarchy respectively), the clock check across the hierarchy passes (`core_clk` 485.4 ps and
   88.1 ps of skew at SS, 327.1 ps and 76.9 ps at FF; partition pins 190.3 to 211.6 ps from the
   top's pin), and the Vt mix passes (no SLVT). Scan shift and utilisation are under Open.
+- Scan chain length: the nine top `core_clk` chains of `r2`'s routed top hold 1,060 to 1,062
+  flops, against 1,172 to 1,174 in a partition chain, and `make scan-shift` on the routed levels
+  passes with all 26 chains tracing and shifting correctly (`runs/own-checks-r2.txt`; `t14`'s
+  seven chains of 1,363 to 1,365 missed).
 - The four-state reset check (`make reset-xcheck`, run in this checkout on commit `27ee77e`'s
   RTL and synthesised netlists): both halves pass, 27 control outputs known after reset. Icarus
   cannot elaborate the RTL's variable indices into multi-dimensional packed arrays, so the RTL
@@ -228,12 +233,6 @@ runs `r1` and `r2` are not recorded):
   against 595), the partition pins (at most 208.9 ps against 270) and each partition's inside
   (at most 296.8 ps against 300) pass. Flat timing of `r2`'s levels in both modes at SS and FF
   passes in the same checkout (`runs/own-checks-r2.txt`).
-- Scan chain length, on the signed-off top: the seven `core_clk` chains of `t14` hold 1,363 to
-  1,365 flops, longer than a partition chain (1,174), so `make scan-shift` fails there on
-  length, while every one of the 24 chains traces and shifts correctly. Commit `b7b7027` widens
-  the scan ports to 26 bits for nine top chains: on its placed top (`t15`) they hold 1,060 to
-  1,062 flops and `make scan-shift` passes (`runs/scan-chains.rst`). The top of `r2` is built
-  on that commit and routed; its scan shift is one of `r2`'s own checks.
 - Partition utilisation: 58.0% of the core routed (cells and SRAMs over the core, with the
   macro halos), against the requirements' 53%, by `make utilisation-check` (55% after
   placement in `p1`). The tree, the cloned clock gates and the ECO's hold buffers added the
