@@ -27,19 +27,19 @@ rtx_top,bench_rx_busy_drops,5416
 rtx_top,bench_rx_cell_rate,1
 rtx_top,bench_sweep_cycles,32833
 rtx_top,bench_tx_cell_rate,1
-rtx_top,cell_area_um2,9014.43
+rtx_top,cell_area_um2,8989.24
 rtx_top,core_area_um2,128827
 rtx_top,die_area_um2,132139
 rtx_top,excepted_endpoints,2760
 rtx_top,exceptions,10
-rtx_top,hold_slack_ns,0.00604
+rtx_top,hold_slack_ns,0.009674
 rtx_top,max_delays_ns,1.111
 rtx_top,period_ns,1.111
-rtx_top,power_mw,289.468
-rtx_top,setup_slack_ns,0.011918
-rtx_top,synth_cells,51112
-rtx_top,timed_endpoints,41222
-rtx_top,wire_length_um,589084
+rtx_top,power_mw,290.562
+rtx_top,setup_slack_ns,0.00088
+rtx_top,synth_cells,51114
+rtx_top,timed_endpoints,41226
+rtx_top,wire_length_um,569266
 rtx_top_eco,bench_bank_update_rate,0.5
 rtx_top_eco,bench_bank_update_rate_in_sweep,0.46875
 rtx_top_eco,bench_nack_replay_cycles,8
