@@ -13,15 +13,18 @@ Run `r2` of `make signoff`, begun on a fresh clone with an empty build folder an
 across commits up to `d6dd532` with `SIGNOFF_RESUME=1`, rebuilt both levels from a clean
 checkout. Its partition is `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps, 56.1 mW;
 `runs/signoff/rtx_link_group_r2.txt`). Its top, with nine `core_clk` scan chains and two ECO
-passes, passes 28 of `signoff`'s checks (setup +0.9 ps at SS, hold +9.7 ps at FF, IR drop
-1.70%, 290.6 mW, DRC, LVS and levels among them) and fails one, `record`: the routed wire length,
-569,270 um, lies 3.4% from the 589,080 um recorded for the earlier top `t14`, against 2%
-(`runs/signoff/rtx_top_r2.txt`). `signoff`'s rule for that case is a run with `--record` and the
-file committed; that run was started on `r2`'s top. The ECO revision, the hand-off and the own
-checks of `r2` were still running when this text was written, so release 1.0 is not declared.
-Of the own checks, the clock check across the hierarchy has run on `r2`'s levels and misses at
-SS: `core_clk` skew 103.6 ps and `reg_clk` skew 103.8 ps, against 100 ps.
-The earlier signed-off databases (`p23`, `t14`, ECO revision `e2`) are gone with the machine
+passes, is `SIGNOFF PASS` by `signoff run signoff/rtx_top.toml --record` (28 checks, levels among
+them; setup +0.9 ps at SS, hold +9.7 ps at FF, IR drop 1.70%, 290.6 mW;
+`runs/signoff/rtx_top_r2_record.txt`), which renewed the top's figures in `runs/signoff.csv`.
+The run's own sign-off step on the same database, without `--record`, passed the same 28 checks
+and failed `record`, because the routed wire length (569,270 um) lay 3.4% from the earlier top
+`t14`'s recorded 589,080 um; with the renewed record that comparison now holds. The ECO
+revision, rebuilt on this top, misses `signoff` by 2.1 ps of setup in `eco_func` at SS on one
+base path outside the ECO's reach, which its full reroute slowed from +0.9 ps; every other of
+its checks that had ended when this text was written passed. Release 1.0 is not declared. Of the own checks on
+`r2`, flat timing, scan shift, the reset check and the Vt mix pass, and the clock check across
+the hierarchy misses at SS: `core_clk` skew 103.6 ps and `reg_clk` skew 103.8 ps, against 100
+ps. The earlier signed-off databases (`p23`, `t14`, ECO revision `e2`) are gone with the machine
 they were built on; their figures stand in the tables with their runs. Review finding S3, the
 partition's clock skew (63 ps against 50), its utilisation (58% against 53%) and the link stall
 found by a seed sweep of the bench stay open. Every miss is listed under Closed and open.
@@ -106,11 +109,11 @@ of `r2`'s partition.
 | power | about 280 mW at the top (specification) | rebuilt: top 290.6 mW, partition 56.1 mW, `signoff`; `t14` 289.5 mW with `p23` at 56.0 mW | `r2`; `t14`, `p23` |
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p23` |
 | top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `r2`, `t14` |
-| ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `e2`, `c7ae0b4` |
+| ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | rebuilt on `r2`'s top: `slack` fails, setup -2.1 ps in `eco_func` at SS at one endpoint (`u_bank1/g_entry[5].u_sum_gate/u_icg/ENA`, +0.9 ps in the base), frozen and the other checks that had ended pass; `e2`: `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `r2`, `d6dd532`; `e2`, `c7ae0b4` |
 | ECO instance disturbance | at most 3% of the top's instances | 24 of 63,236 (0.04%), every pin outside `lg3_*` unchanged, `make eco-disturbance` | `e2` |
 | ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
 | ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
-| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record); ECO revision, hand-off and own checks running when this was written (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
+| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record), then `SIGNOFF PASS` by a whole run with `--record` on the same database; ECO revision misses setup by 2.1 ps; hand-off views built; own checks: flat timing, scan shift, reset and Vt mix pass, clock skew and utilisation miss (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses, on both; 55% after placement (`p1`) | `r2`, `e7c5b59`; `p23` |
 | Vt mix | at most 32% SLVT | 0.0% SLVT of 213,106 cells (81.1% RVT, 18.9% LVT), `make vt-mix-check` passes | `r2` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
@@ -248,7 +251,13 @@ runs `r1` and `r2` are not recorded):
   revision; the specification tightens only the queue-manager and framer output budgets, so
   from commit `8367de8` the scan ports keep the base's 444 ps in both revisions and leave the
   ECO's reach, which leaves that path about 112 ps more. `e3` routed clean but wrote no
-  database. No revision has been built since; the next is a step of `make signoff`. The
+  database. Run `r2` rebuilt the revision on its own top (`eco-flow`, 5,679 s; the pins moved,
+  every signal net routed anew to 0 violations). Its sign-off misses setup by 2.1 ps in
+  `eco_func` at SS at one endpoint, the bank clock-gate enable that is the base's worst path
+  (+0.9 ps there): the path lies outside the ECO's reach, so the ECO's repair left it alone, and
+  rerouting every net slowed it. The ECO script's own timing read -4.8 ps there before its repair
+  and could not mend it. A base with more margin on that path, or endpoints of the base within a
+  few picoseconds of zero taken into the ECO's repair, are the candidate fixes. The
   partition's timing views give each input one setup value taken with a sharp edge, which is
   optimistic where a slow edge reaches a pin with hold buffers behind it; the integration notes
   list it as a residual risk, and flat timing covers it. The revision's hand-off views were
