@@ -154,7 +154,11 @@ Closed:
   its register taps.
 - The top's route with the crossing nets on the default rule (run `t12`): global route without
   overflow, detailed route clean in 45 minutes (`runs/top-closure.rst`).
-- Both levels of the base revision, signed off: `signoff run signoff/rtx_link_group.toml
+- Both levels of the base revision rebuilt from a clean checkout by `make signoff` (run `r2`)
+  and signed off: the partition's sign-off step gives `SIGNOFF PASS` (28 checks), and `signoff
+  run signoff/rtx_top.toml --record` on the top, which reads that partition's GDS, abstract and
+  views, gives `SIGNOFF PASS` (28 checks, levels among them).
+- Both levels of the base revision, signed off earlier: `signoff run signoff/rtx_link_group.toml
   --record` on run `p23` gives `SIGNOFF PASS` with 28 checks, and `signoff run
   signoff/rtx_top.toml --record` on run `t14`, which reads `p23`'s GDS, abstract and views,
   gives `SIGNOFF PASS` with 29 checks, levels among them (`runs/signoff/`, figures in
@@ -274,9 +278,10 @@ runs `r1` and `r2` are not recorded):
   of `t14`'s record, against 2%; every other recorded figure is within 2%
   (`runs/signoff/rtx_top_r2.txt`). A top rebuilt with two more scan chains and its own routes is
   a change that moves that figure, and `signoff`'s rule for it is a whole run with `--record`
-  and the file committed; that run on `r2`'s top had not ended when this was written. The ECO
-  revision's flow, its sign-off, the hand-off and the own checks of `r2` were running. Release
-  1.0 is not declared.
+  and the file committed: that run on `r2`'s top gives `SIGNOFF PASS` with the same 28 checks
+  (`runs/signoff/rtx_top_r2_record.txt`). The ECO revision misses (item above), the hand-off
+  views were built (`handoff`, 604 s), and the own checks are listed in the targets table.
+  Release 1.0 is not declared.
 - Weaknesses found by a sweep of the top's bench over seeds 1 to 20 (`runs/bench-seed-probe.rst`;
   the project's bench runs seed 1, which passes). On the RTL of `d6dd532`, `core_reset` failed at
   4 seeds, `dead_link` at 4 and `dead_link +returns=1` at 8. Two are faults of the testbench: its
