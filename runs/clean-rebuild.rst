@@ -199,3 +199,26 @@ sign-off step and the ECO revision's flow began beside each other at 06:53 UTC.
    a resolution of 0.19 um a pixel on the routed database, commit ``d6dd532``; the small copy in
    the README is this picture resized to 900 pixels). The black band along the south edge is
    the band that the base keeps free for the ECO revision's pins.
+
+The top's sign-off step (``runs/signoff/rtx_top_r2.txt``) passed 28 checks and failed
+``record`` alone: the routed wire length, 569,270 um, lay 3.4% from the 589,080 um recorded for
+``t14``, against 2%. Every other recorded figure was within 2%. ``signoff``'s rule after a change
+that moves a figure is a whole run with ``--record`` and the file committed. That run, on the same
+database in a second checkout of ``d6dd532`` whose build folder was ``r2``'s, gave::
+
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rtx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+(``runs/signoff/rtx_top_r2_record.txt``). The ECO revision (``eco-flow``, 5,679 s) moved the 147
+pins of link group 3, found one setup miss of -4.8 ps outside its reach that its repair could not
+mend, and routed every signal net anew to 0 violations after eight rounds. Its sign-off step
+failed ``slack``::
+
+    fail setup/eco_func/SS: -0.00212 ns (at least 0), u_bank1/compute_index[7]$_DFF_P_/QN to
+    u_bank1/g_entry[5].u_sum_gate/u_icg/ENA; 1 of 20210 endpoints miss, by 0.00212 ns in all
+
+That path is the base's worst (+0.9 ps there); the reroute of every net slowed it by 3 ps. The
+hand-off views were built (604 s). The own checks, run as steps and beside the run in the second
+checkout (``runs/own-checks-r2.txt``): flat timing, scan shift through all 26 chains, the reset
+check and the Vt mix pass; the clock check misses on skew at SS (``core_clk`` 103.6 ps,
+``reg_clk`` 103.8 ps, against 100 ps), and utilisation misses (58.0%, against 53%).
