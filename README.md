@@ -203,9 +203,9 @@ Closed:
   minutes on `972b945`, before the testbench's compile was cut from ten minutes to 1.5 (record
   CI, bench compile time).
 
-Open, each listed in `signoff/pending` where `signoff` judges it (nothing is listed there now,
-since the recorded runs of both levels and of the ECO revision pass; the rebuilt partitions of
-runs `r1` and `r2` are not recorded):
+Open, each listed in `signoff/pending` where `signoff` judges it (the ECO revision of run `r2`:
+its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
+rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record):
 - Review finding S3 (design review, the return repair's RTL): a bank's list of 16 words can fill
   under ordinary load, and a word that finds it full is not repaired before new traffic. A walk
   over the returned link's words, sending resyncs during the hold, was ruled out: a resync is
