@@ -110,8 +110,8 @@ of `r2`'s partition.
 | partition die area | at most 17,100 um2 | 16,680 um2, `signoff`'s goal passes | `p23` |
 | top die area | at most 134,600 um2 | 132,140 um2, `signoff`'s goal passes | `r2`, `t14` |
 | ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | rebuilt on `r2`'s top: `slack` fails, setup -2.1 ps in `eco_func` at SS at one endpoint (`u_bank1/g_entry[5].u_sum_gate/u_icg/ENA`, +0.9 ps in the base), frozen and the other checks that had ended pass; `e2`: `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `r2`, `d6dd532`; `e2`, `c7ae0b4` |
-| ECO instance disturbance | at most 3% of the top's instances | 24 of 63,236 (0.04%), every pin outside `lg3_*` unchanged, `make eco-disturbance` | `e2` |
-| ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | largest change -2.9 ps at a sink; 485.2 ps and 87.4 ps at SS, 326.9 ps and 76.6 ps at FF, `make eco-clock-change` | `e2` |
+| ECO instance disturbance | at most 3% of the top's instances | rebuilt: 0 of 62,646 top-level instances changed, no SRAM or partition moved, every one of the 679 pins outside `lg3_*` unchanged, `make eco-disturbance` passes; `e2`: 24 of 63,236 (0.04%) | `r2`, `d6dd532`; `e2` |
+| ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | rebuilt: largest change +3.0 ps at a sink (at most 5 ps), every sink in both revisions; `core_clk` 505.6 ps with skew 103.8 ps and `reg_clk` skew 104.0 ps at SS, missing as the base does; 342.8 ps and 82.0 ps at FF, `make eco-clock-change` fails on the skew alone; `e2`: largest change -2.9 ps, 485.2 ps and 87.4 ps at SS | `r2`, `d6dd532`; `e2` |
 | ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
 | `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record), then `SIGNOFF PASS` by a whole run with `--record` on the same database; ECO revision misses setup by 2.1 ps; hand-off views built; own checks: flat timing, scan shift, reset and Vt mix pass, clock skew and utilisation miss (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses, on both; 55% after placement (`p1`) | `r2`, `e7c5b59`; `p23` |
