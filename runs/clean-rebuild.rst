@@ -222,3 +222,11 @@ hand-off views were built (604 s). The own checks, run as steps and beside the r
 checkout (``runs/own-checks-r2.txt``): flat timing, scan shift through all 26 chains, the reset
 check and the Vt mix pass; the clock check misses on skew at SS (``core_clk`` 103.6 ps,
 ``reg_clk`` 103.8 ps, against 100 ps), and utilisation misses (58.0%, against 53%).
+
+The revision's exit checks: ``make eco-disturbance`` passes (0 of 62,646 top-level instances and
+0 of the 679 pins outside ``lg3_*`` changed); ``make eco-clock-change`` passes on every sink's
+change (at most +3.0 ps) and fails on skew at SS as the base does (``core_clk`` 103.8 ps,
+``reg_clk`` 104.0 ps); ``make eco-flat-timing`` fails in ``eco_func`` at SS by the same 2.1 ps
+and passes elsewhere. ``make signoff`` of ``r2`` ended at 09:39 UTC with 22 steps passed and 6
+failed: ``top-signoff`` (``record``), ``clock-tree``, ``utilisation``, ``eco-signoff``,
+``eco-clock-change`` and ``eco-flat-timing``.

@@ -21,7 +21,9 @@ and failed `record`, because the routed wire length (569,270 um) lay 3.4% from t
 `t14`'s recorded 589,080 um; with the renewed record that comparison now holds. The ECO
 revision, rebuilt on this top, misses `signoff` by 2.1 ps of setup in `eco_func` at SS on one
 base path outside the ECO's reach, which its full reroute slowed from +0.9 ps; every other of
-its checks that had ended when this text was written passed. Release 1.0 is not declared. Of the own checks on
+its checks passed but `record` (wire length 3.3% from `e2`'s record). Its exit checks: no
+top-level instance or other pin disturbed, clock change at most +3.0 ps at a sink, flat timing
+missing by the same 2.1 ps. `make signoff` of `r2` ended with 22 steps passed and 6 failed. Release 1.0 is not declared. Of the own checks on
 `r2`, flat timing, scan shift, the reset check and the Vt mix pass, and the clock check across
 the hierarchy misses at SS: `core_clk` skew 103.6 ps and `reg_clk` skew 103.8 ps, against 100
 ps. The earlier signed-off databases (`p23`, `t14`, ECO revision `e2`) are gone with the machine
@@ -112,8 +114,8 @@ of `r2`'s partition.
 | ECO revision, `signoff` | `SIGNOFF PASS` at the revision's budgets | rebuilt on `r2`'s top: `slack` fails, setup -2.1 ps in `eco_func` at SS at one endpoint (`u_bank1/g_entry[5].u_sum_gate/u_icg/ENA`, +0.9 ps in the base), frozen and the other checks that had ended pass; `e2`: `SIGNOFF PASS`, 30 checks, frozen and levels among them; setup +8.6 ps, hold +7.3 ps (`e1`: fails on one pin's order) | `r2`, `d6dd532`; `e2`, `c7ae0b4` |
 | ECO instance disturbance | at most 3% of the top's instances | rebuilt: 0 of 62,646 top-level instances changed, no SRAM or partition moved, every one of the 679 pins outside `lg3_*` unchanged, `make eco-disturbance` passes; `e2`: 24 of 63,236 (0.04%) | `r2`, `d6dd532`; `e2` |
 | ECO clock change | tree frozen; at most 595 ps and 100 ps of skew | rebuilt: largest change +3.0 ps at a sink (at most 5 ps), every sink in both revisions; `core_clk` 505.6 ps with skew 103.8 ps and `reg_clk` skew 104.0 ps at SS, missing as the base does; 342.8 ps and 82.0 ps at FF, `make eco-clock-change` fails on the skew alone; `e2`: largest change -2.9 ps, 485.2 ps and 87.4 ps at SS | `r2`, `d6dd532`; `e2` |
-| ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | `eco_func` setup -17.5 ps at SS on `scan_in[15]`, misses (`e1`: -27.4 ps), under a scan budget of 556 ps that is 444 ps from `8367de8` on; hold +3.0 ps at FF; `eco_shift` passes, `make eco-flat-timing`; not run since | `e2` |
-| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record), then `SIGNOFF PASS` by a whole run with `--record` on the same database; ECO revision misses setup by 2.1 ps; hand-off views built; own checks: flat timing, scan shift, reset and Vt mix pass, clock skew and utilisation miss (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
+| ECO flat timing | at least 0 in `eco_func` and `eco_shift`, SS and FF | rebuilt: `eco_func` setup -2.1 ps at SS at the one endpoint that the revision's sign-off names, misses; hold +7.5 ps at FF; every port group at or over 0 at the revision's budgets (`qm_gnt_ready` 30.1 ps the least); `eco_shift` passes, `make eco-flat-timing`; `e2`: -17.5 ps on `scan_in[15]` under the scan budget of 556 ps that is 444 ps from `8367de8` on | `r2`, `d6dd532`; `e2` |
+| `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record), then `SIGNOFF PASS` by a whole run with `--record` on the same database; ECO revision misses setup by 2.1 ps; hand-off views built; own checks: flat timing, scan shift, reset and Vt mix pass, clock skew and utilisation miss; ECO exit checks: disturbance passes, clock change passes at the sinks and misses on the base's skew, flat timing misses by the same 2.1 ps; closing count 22 steps passed, 6 failed (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses, on both; 55% after placement (`p1`) | `r2`, `e7c5b59`; `p23` |
 | Vt mix | at most 32% SLVT | 0.0% SLVT of 213,106 cells (81.1% RVT, 18.9% LVT), `make vt-mix-check` passes | `r2` |
 | partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
