@@ -732,6 +732,18 @@ corner.
      - 0; DRC and LVS pass
      - 51,114 (the top's own, partition a black box)
      - not read
+   * - ``r2``
+     - ``d6dd532``: the ECO revision on ``r2``'s routed top (``eco-flow``), pins of link group 3
+       moved, every signal net routed anew
+     - top, ECO revision
+     - GDS
+     - -2.1 by ``signoff`` in ``eco_func`` (1 endpoint, the base's worst path)
+     - -2.1 by ``signoff``
+     - +9.2 by ``signoff`` (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 51,114
+     - not read
    * - ``push1``
      - ``ed17dd8`` (trial branch): the partition with an input stage in front of its crossbar
        queue

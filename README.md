@@ -266,8 +266,8 @@ rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record
   few picoseconds of zero taken into the ECO's repair, are the candidate fixes. The
   partition's timing views give each input one setup value taken with a sharp edge, which is
   optimistic where a slow edge reaches a pin with hold buffers behind it; the integration notes
-  list it as a residual risk, and flat timing covers it. The revision's hand-off views were
-  built from `e2`'s database, which is not in the build folder any more.
+  list it as a residual risk, and flat timing covers it. The hand-off views of both revisions
+  and the partition were built by `r2`'s `handoff` step, from its databases.
 - `make signoff` from a clean checkout (`runs/clean-rebuild.rst`). Run `r1` (commit `27ee77e`)
   rebuilt the partition 4.7 ps short of setup. Run `r2`, begun on a fresh clone of `8367de8`
   and carried on across commits up to `e7c5b59` with `SIGNOFF_RESUME=1`, rebuilt the partition
