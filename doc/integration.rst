@@ -323,18 +323,18 @@ only.
        the partition's abstracts
      - a rebuild is not expected to repeat those databases exactly, and is judged again by the
        same sign-off; a changed partition view can move the top's hold by a few picoseconds
-   * - the ECO revision's last run (``e2``) is ``SIGNOFF PASS`` with its disturbance and
-       clock-change checks passing, but flat timing in ``eco_func`` missed 17.5 ps at SS on
-       ``scan_in[15]`` into link group 3, under a scan budget of 556 ps that is 444 ps from
-       commit ``8367de8`` on; no revision has been built since
-     - the revision is not signed off on the current commit; its flat timing is judged again
-       on the next build
-   * - rebuilds from a clean checkout: run ``r1`` gave a partition 4.7 ps short of setup; run
-       ``r2`` gave -0.4 ps and then -14.8 ps after further sizing passes, and two passes of
-       delay buffers at capture registers then follow; the top was not reached
-     - the signed-off databases are not yet reproduced by one ``make signoff``; the delay
-       buffers widen the spread of the partition's clock arrivals, which the clock checks
-       judge on the next whole run
+   * - the ECO revision rebuilt by run ``r2`` misses ``signoff`` by 2.1 ps of setup in
+       ``eco_func`` at SS at one endpoint, the base's worst path (+0.9 ps in the base), which
+       lies outside the ECO's reach and was slowed by its reroute of every net; its
+       disturbance and per-sink clock-change checks pass
+     - the revision is not signed off on the current commit; the base needs more margin on
+       that path, or the ECO's repair must take in base endpoints near zero
+   * - run ``r2`` rebuilt both levels from a clean checkout: the partition and the top pass
+       ``signoff`` (the top by a recorded run), but the clock skew across the hierarchy is
+       103.6 ps for ``core_clk`` and 103.8 ps for ``reg_clk`` at SS, against 100 ps
+     - a chip that balances against the block should use the measured arrivals (section
+       Clocks and resets); the ``core_clk`` miss comes from the partition's delay buffers at three
+       crossbar-queue registers, which exist only for one setup path
    * - in the ECO revision link group 3's port registers stay at the east edge, up to about
        115 um of band wire from their pins, while the specification, section ECO, designed in,
        plans them to follow the pins
