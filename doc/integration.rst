@@ -333,8 +333,8 @@ only.
        ``signoff`` (the top by a recorded run), but the clock skew across the hierarchy is
        103.6 ps for ``core_clk`` and 103.8 ps for ``reg_clk`` at SS, against 100 ps
      - a chip that balances against the block should use the measured arrivals (section
-       Clocks and resets); the ``core_clk`` miss comes from the partition's delay buffers at three
-       crossbar-queue registers, which exist only for one setup path
+       Clocks and resets); the ``core_clk`` miss comes from the partition's delay buffers at
+       three crossbar-queue registers, which exist only for one setup path
    * - in the ECO revision link group 3's port registers stay at the east edge, up to about
        115 um of band wire from their pins, while the specification, section ECO, designed in,
        plans them to follow the pins
