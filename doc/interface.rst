@@ -471,9 +471,10 @@ rising edge of their clock at which the reset pin is low, and stay low until the
 them has left reset. ``lg<g>_tx_valid`` is low from the same edge until ``lg<g>_ready`` is high
 again. The edges are listed in the specification, section Reset sequence. After
 ``core_rst_n`` is seen high, ``lg<g>_ready`` rises within 16 ``core_clk`` cycles and
-``qm_upd_ready`` within 2,048 + 32 cycles, the second after the banks' clear. At a core reset an
-offered but untaken ``qm_gnt`` word is withdrawn and lost, and cells in the link groups are lost
-and recovered by the link protocol.
+``qm_upd_ready`` within 2,048 + 32 cycles, the second after the banks' clear. ``qm_gnt`` keeps
+its valid and ready rule up to and including edge 7 of the reset sequence, ``qm_gnt_valid`` is
+low after edge 7, and a word untaken by then is lost. Cells in the link groups are lost at a core
+reset and recovered by the link protocol.
 
 
 Registers
@@ -823,11 +824,13 @@ either order can occur and both are correct.
        an access it has already seen is free
    * - both resets asserted during a register access
      - each domain follows its own reset sequence. The access is dropped without an acknowledge,
-       and every register holds its reset value once both resets have ended
+       whether the core side performs it is free, and every other register holds its reset value
+       once both resets have ended
    * - a read of ``LINK_FAILED`` or ``SWEEP_STATUS`` while a bit changes
      - returns the value of one cycle during the access, before or after the change, which is
        free
    * - a transfer offered on the edges around reset assertion
-     - taken on edges 1 to 3 of the reset sequence, none later
+     - taken on edges 1 to 3 of the reset sequence, none later, except on ``qm_gnt`` (section
+       Ready after reset)
    * - a transfer offered in the first cycle after a reset ends
      - taken if the granting output is high in that cycle
