@@ -601,10 +601,11 @@ Acks and the window
 -------------------
 
 An ack carries a base ``b`` and a map. The base is cumulative, so every entry before ``b`` has
-been received and ``b`` itself has not. ``map[i]`` set means that entry ``b + 1 + i`` has been
-received (``i`` from 0 to 15). The sender ignores an ack whose base lies outside ``head_seq`` to
-``next_seq``. Otherwise every entry before ``b`` retires and the window head moves to ``b`` in one
-cycle. A retired slot can be reused at once by a new cell.
+been received, and ``b`` itself may have been received in the last few cycles while ``E`` catches
+up, in which case it is at worst replayed once more. ``map[i]`` set means that entry ``b + 1 + i``
+has been received (``i`` from 0 to 15). The sender ignores an ack whose base lies outside
+``head_seq`` to ``next_seq``. Otherwise every entry before ``b`` retires and the window head moves
+to ``b`` in one cycle. A retired slot can be reused at once by a new cell.
 
 The sender keeps only the latest ack's base, as its head, and its 16-bit map, not a bitmap of
 ``WINDOW_ENTRIES`` bits, and makes no search over the window. This is exact because the
@@ -619,9 +620,10 @@ NACKs, timeouts and replay
   entry that has been acknowledged, by a base or by the kept map, or outside the window, is
   ignored. While the link's replay register is busy one plain NACK is held, and a later one
   replaces it.
-* A busy NACK (busy 1) replays the entry after ``BACKOFF`` cycles. Each link holds up to four
-  busy NACKs waiting for their back-off, and a further one is ignored, because the timeout
-  recovers the cell.
+* A busy NACK (busy 1) replays the entry after ``BACKOFF`` cycles. The replay leaves the TX pins
+  ``BACKOFF`` + 9 cycles after the NACK at the RX pins (10 for a ``BACKOFF`` of 0), plus any wait
+  for the TX port or for the link's other replays. Each link holds up to four busy NACKs waiting
+  for their back-off, and a further one is ignored, because the timeout recovers the cell.
 * The timer flags an entry whose age (now minus send time, 16-bit modular) exceeds ``TIMEOUT``.
   The flag carries the entry's sequence number, and it is acted on only while that number is
   unacknowledged in the window. The entry is then replayed, its retry count increments,
@@ -857,7 +859,8 @@ failed after ``RETRY_LIMIT`` of them (section Retry limit and failed links).
 * On ``init(request, s)``, whether ``init_wait`` is set or not: ``E`` becomes ``s``, the received
   bitmap clears, ``init_wait`` clears, ``init(reply, head_seq)`` is sent before any new cell, and
   every entry of the window is replayed from the head, including entries that the kept ack map
-  marks.
+  marks. An init request that arrives while the link still owes a reply is answered by that
+  reply.
 * On ``init(reply, s)`` while ``init_wait`` is set: ``E`` becomes ``s``, the received bitmap
   clears, ``init_wait`` clears and the link stops sending init requests. New cells may then go.
 * An init reply while ``init_wait`` is clear is stale and is ignored.
