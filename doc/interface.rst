@@ -427,7 +427,7 @@ The framer interface carries no ready. Each direction runs on credits per link.
   framer returns its own buffer depth first. That depth must be at most 255.
 * RX. The framer sends a cell for link ``l`` only with an RX credit for ``l``. When
   ``lg<g>_ready`` rises, the engine returns eight credits for each link, one pulse per link per
-  cycle on all four links in parallel, starting no earlier than the first cycle in which
+  cycle on all four links in parallel, in the eight cycles that follow the first cycle in which
   ``lg<g>_ready`` is high. It then returns one credit for every cell that it takes from the port,
   dropped or not, no later than eight cycles after the cell was at the pin.
 * While ``lg<g>_ready`` is low the framer holds no credits and sends nothing, and the engine
@@ -595,7 +595,8 @@ writes.
        a failed flag)
    * - 0x01C
      - ``live_updates``
-     - updates applied by the four banks, from the queue manager and from received cells
+     - updates applied by the four banks, from the queue manager and from every received cell
+       that reaches a bank, a dropped resync included
    * - 0x01D
      - ``sweep_rounds``
      - sweep rounds completed, counted when a round ends
