@@ -667,11 +667,13 @@ either order can occur and both are correct.
        other traffic the hold ends about 100 cycles after the return. While the link's window is
        full the hold lasts until the window has room for the repairs. Grants sent on the link
        after a bank's last repair do not lengthen the hold, so under steady requests from the
-       far end it ends at most about 130 cycles after the last repair leaves its bank's compute
-       stage, while the window has room and the framer returns its credits (specification,
-       section Return of a failed link). Requests that the far end sends into one bank, at any
-       rate, make each of that bank's repairs wait for at most one more credit of the link to
-       come back
+       far end, while the window has room and the framer returns its credits, it ends at most
+       about 130 cycles after the last repair leaves its bank's compute stage. The first cell of
+       a held update then leaves ``lg<g>_tx_data`` at most about 130 cycles after the last
+       repair's request cell, plus any wait for a crossbar credit or behind other cells of the
+       link (specification, section Return of a failed link). Requests that the far end sends
+       into one bank, at any rate, make each of that bank's repairs wait for at most one more
+       credit of the link to come back
    * - a received request on a link that is failed or held after its return, or an owed grant
        for a link held after its return
      - as on any other link. The request reserves a reply credit and is answered with its grant,

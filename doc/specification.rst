@@ -785,7 +785,12 @@ framer credits returned, the TX sequencer takes a cell of the link at least once
 (one turn in three for the in-order class, shared by four links), and the counted cells find at
 most seven cells ahead of them in the link's ``xb_in`` queue. Under steady far-end requests the
 hold therefore ends at most about 130 cycles after the last repair's compute stage: the 23-cycle
-way, eight cells at 12 cycles each and the four cycles above.
+way, eight cells at 12 cycles each and the four cycles above. The last repair's request cell
+leaves the TX pins at least 10 cycles after its compute stage, and the cell of an update taken
+when the hold ends leaves them about 13 cycles after the end when it waits for nothing. At the
+pins, the first cell of an update held for the link therefore leaves at most about 130 cycles
+after the last repair's request cell, plus any wait for a crossbar credit or behind other cells
+of the link.
 
 Steady far-end requests delay the repairs themselves only a little. A received request of the
 link can reserve a credit that comes back while an entry of the link is due only in a cycle in
