@@ -63,7 +63,7 @@ set_output_delay {*}$outside -max $port_delay $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # crossbar side
-set crossbar_inputs [get_ports {xb_in_valid xb_in_data[*] xb_out_ready}]
+set crossbar_inputs [get_ports {xb_in_valid xb_in_data[*] xb_out_credit[*]}]
 set crossbar_outputs [get_ports {xb_in_credit_valid xb_in_credit_link[*] xb_in_credit_bank[*] xb_out_valid xb_out_data[*]}]
 set_input_delay {*}$outside -max $port_delay $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs

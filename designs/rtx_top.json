@@ -10,7 +10,7 @@
     "rtl/rtx_ack_replay.sv",
     "rtl/rtx_rx_classify.sv",
     "rtl/rtx_rx_check.sv",
-    "rtl/rtx_xb_out_queue.sv",
+    "rtl/rtx_xb_out.sv",
     "rtl/rtx_tx_seq.sv",
     "rtl/rtx_link_group.sv",
     "rtl/rtx_sram_2048x39.sv",

@@ -141,7 +141,6 @@ module rtx_bank
   logic        data_discard;
   logic        data_owed;
   logic [11:0] data_peer;
-  logic [5:0]  data_round;
 
   logic        compute_valid;
   logic        compute_sweep;
@@ -162,7 +161,6 @@ module rtx_bank
   logic        compute_discard;
   logic        compute_owed;
   logic [11:0] compute_peer;
-  logic [5:0]  compute_round;
   logic        compute_hit_result;
   logic        compute_hit_previous;
   logic        compute_from_read;
@@ -396,7 +394,6 @@ module rtx_bank
     data_discard <= issue_discard;
     data_owed <= issue_owed && !sweep_now;
     data_peer <= issue_peer;
-    data_round <= round_q;
   end
 
   // the compare and the operand selects are registered here, one-hot, to keep the compute stage to the
@@ -440,7 +437,6 @@ module rtx_bank
     compute_discard <= data_discard;
     compute_owed <= data_owed;
     compute_peer <= data_peer;
-    compute_round <= data_round;
     compute_hit_result <= data_hit_result;
     compute_hit_previous <= data_hit_previous;
     compute_from_read <= !data_hit_result && !data_hit_previous;
@@ -783,13 +779,11 @@ module rtx_bank
   logic        sweep_emit;
   logic        sweep_skip;
 
-  logic [5:0]  compute_previous_round;
-
-  assign compute_previous_round = (compute_round == '0) ? LAST_ROUND : compute_round - 6'd1;
-
   always_comb begin
     sweep_epoch = ({5{compute_hit_result}} & result_epoch) | ({5{compute_hit_previous}} & previous_epoch) | ({5{compute_from_read}} & read_word[STATE_EPOCH_HI:STATE_EPOCH_LO]);
-    sweep_due = state_role && !state_out[13] && (sweep_epoch == compute_round[4:0] || sweep_epoch == compute_previous_round[4:0]);
+    // every requesting word written since the clear, so a skipped resync or a far end's reset is
+    // repaired by the next round
+    sweep_due = state_role && !state_out[13] && sweep_epoch != UNUSED_EPOCH;
 
     // a listed word's count holds amounts that its repair has yet to carry
     sweep_emit = compute_sweep_now && sweep_due && credit_available[state_link] && cell_claims < 3'(CELL_DEPTH)

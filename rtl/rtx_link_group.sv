@@ -18,8 +18,8 @@ module rtx_link_group
   output logic [1:0]             xb_in_credit_link,
   output logic [1:0]             xb_in_credit_bank,
   output logic                   xb_out_valid,
-  input  logic                   xb_out_ready,
   output logic [XB_OUT_BITS-1:0] xb_out_data,
+  input  logic [BANKS-1:0]       xb_out_credit,
 
   input  logic [15:0]                cfg_timeout,
   input  logic [7:0]                 cfg_backoff,
@@ -312,17 +312,17 @@ module rtx_link_group
   // a resync takes its peer number to the bank for the issue-count compare
   assign accept_data = {cell_is_resync ? cell_peer : 12'd0, cell_link, accept_kind, cell_queue, cell_amount};
 
-  rtx_xb_out_queue u_xb_out_queue (
-    .clk          (core_clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .push         (|accept),
-    .push_data    (accept_data),
-    .room         (queue_room),
-    .xb_out_valid (xb_out_valid),
-    .xb_out_data  (xb_out_data),
-    .xb_out_ready (xb_out_ready),
-    .link_held    (xb_out_held)
+  rtx_xb_out u_xb_out (
+    .clk           (core_clk),
+    .reset_n       (reset_n),
+    .offered_bank  (cell_queue[1:0]),
+    .room          (queue_room),
+    .push          (|accept),
+    .push_data     (accept_data),
+    .xb_out_valid  (xb_out_valid),
+    .xb_out_data   (xb_out_data),
+    .xb_out_credit (xb_out_credit),
+    .link_held     (xb_out_held)
   );
 
   // tx sequencer and window memories

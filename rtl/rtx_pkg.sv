@@ -26,7 +26,8 @@ package rtx_pkg;
   localparam int RX_CREDITS = 8;
   localparam int XB_CREDITS = 2;
   localparam int XB_QUEUE_DEPTH = XB_CREDITS * BANKS;
-  localparam int XB_OUT_DEPTH = 8;
+  localparam int XB_OUT_BANK_DEPTH = 2;
+  localparam int XB_OUT_CREDITS = 2;
 
   // scan chains
   localparam int GROUP_CHAINS = 4;

@@ -30,7 +30,6 @@ module rtx_qm_port
   logic [32:0] update_word;
   logic        ready_seen;
   logic        update_accepted;
-  logic [1:0]  update_bank;
 
   always_ff @(posedge clk) begin
     update_valid <= qm_upd_valid;
@@ -43,16 +42,86 @@ module rtx_qm_port
   end
 
   assign update_accepted = update_valid && ready_seen;
-  assign update_bank = update_word[15:14];
 
-  // one queue per bank, so a busy bank holds only its own updates
+  // An update whose bank queue is full waits in a parking queue of two, so that the port stops
+  // only once an update has nowhere to go, not as soon as any bank queue runs low. qm_upd_ready is
+  // a register, so it rises only while the parking queue is empty, which leaves room for the update
+  // in the port register and one more taken on the next edge. A parked update goes first, and a
+  // later one parks behind it, which keeps each bank's updates in order.
   logic [BANKS-1:0][2:0] update_count;
   logic [BANKS-1:0]      update_room;
+  logic [1:0]            parked_count;
+  logic                  park_slot;
+  logic                  unpark_slot;
+  logic [1:0][32:0]      parked;
+  logic                  parked_valid;
+  logic [32:0]           parked_word;
+  logic                  park;
+  logic                  unpark;
+  logic                  direct;
+  logic [32:0]           steered_word;
+  logic [1:0]            steered_bank;
 
+  assign parked_valid = parked_count != '0;
+  assign parked_word = parked[unpark_slot];
+  assign direct = update_accepted && !parked_valid && update_room[update_word[15:14]];
+  assign park = update_accepted && !direct;
+  assign unpark = parked_valid && update_room[parked_word[15:14]];
+  assign steered_word = parked_valid ? parked_word : update_word;
+  assign steered_bank = steered_word[15:14];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      parked_count <= '0;
+      park_slot <= 1'b0;
+      unpark_slot <= 1'b0;
+    end else begin
+      parked_count <= parked_count + 2'(park) - 2'(unpark);
+      park_slot <= park_slot ^ park;
+      unpark_slot <= unpark_slot ^ unpark;
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_parked
+    logic slot_clk;
+
+    rtx_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (park && park_slot == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      parked[slot] <= update_word;
+    end
+  end
+
+  // Assertions are armed once the reset has been seen low on two edges in a row: before that
+  // the registers hold their power-up values, which are not judged, and a single low can be one
+  // of them. The flags have no load in synthesis.
+  bit assertions_armed = 1'b0;
+  bit reset_was_low = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !reset_n;
+    if (!reset_n && reset_was_low) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && assertions_armed) begin
+      assert (!park || parked_count != 2'd2);
+    end
+  end
+
+  // one queue per bank, so a busy bank holds only its own updates
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_update_queue
     logic push;
 
-    assign push = update_accepted && update_bank == 2'(bank);
+    assign push = (unpark || direct) && steered_bank == 2'(bank);
+    assign update_room[bank] = update_count[bank] != 3'(UPDATE_DEPTH);
 
     rtx_small_fifo #(
       .WIDTH (31),
@@ -62,19 +131,16 @@ module rtx_qm_port
       .reset_n    (reset_n),
       .scan_en    (scan_en),
       .push       (push),
-      .push_data  ({update_word[32:16], update_word[13:0]}),
+      .push_data  ({steered_word[32:16], steered_word[13:0]}),
       .pop        (bank_upd_take[bank] && bank_upd_valid[bank]),
       .head_valid (bank_upd_valid[bank]),
       .head_data  (bank_upd_data[bank]),
       .count      (update_count[bank])
     );
-
-    // room for the update now in the port register, one more accepted this cycle and the next
-    assign update_room[bank] = 4'(update_count[bank]) + 4'(push) + 4'(qm_upd_ready) < 4'(UPDATE_DEPTH);
   end
 
   always_ff @(posedge clk) begin
-    qm_upd_ready <= warn_n && enable && (&update_room);
+    qm_upd_ready <= warn_n && enable && parked_count + 2'(park) - 2'(unpark) == '0;
   end
 
   // grant merge

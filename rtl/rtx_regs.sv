@@ -77,16 +77,22 @@ module rtx_regs
     .q   (ack_seen)
   );
 
+  // busy_level is high from capture until the acknowledge has fallen, so the core side can tell
+  // an access whose handshake has not ended from an idle port across its own reset
+  logic busy_level;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
+      busy_level <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (capture) begin
             port_state <= PORT_WAIT_ACK;
             request_level <= 1'b1;
+            busy_level <= 1'b1;
           end
         end
         PORT_WAIT_ACK: begin
@@ -98,6 +104,7 @@ module rtx_regs
         default: begin
           if (!ack_seen) begin
             port_state <= PORT_IDLE;
+            busy_level <= 1'b0;
           end
         end
       endcase
@@ -145,10 +152,13 @@ module rtx_regs
 
   // core side of the handshake
   logic request_seen;
+  logic busy_seen;
   logic access;
   logic access_write;
   logic access_read;
   logic map_hit;
+  logic replay;
+  logic replay_write;
 
   rtx_sync u_request_sync (
     .clk (core_clk),
@@ -156,18 +166,36 @@ module rtx_regs
     .q   (request_seen)
   );
 
+  rtx_sync u_busy_sync (
+    .clk (core_clk),
+    .d   (busy_level),
+    .q   (busy_seen)
+  );
+
   assign access = request_seen && !acknowledge_level && core_warn_n && core_released;
+  assign replay_write = replay && core_warn_n && core_released;
   assign map_hit = hold_address[11:5] == 7'd0;
-  assign access_write = access && hold_write && map_hit;
+  assign access_write = (access && hold_write || replay_write) && map_hit;
   assign access_read = access && !hold_write && map_hit;
 
+  // An acknowledge raised before the reset warning can still reach the master after the pin fell,
+  // while the internal reset clears what was written. Such a write keeps its acknowledge through
+  // the reset, so that the register side starts no other access, and is written again once the
+  // reset ends. Both terms follow the register side's busy level, which is known from its own
+  // reset, so they are known after a reset of both domains.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      acknowledge_level <= 1'b0;
-    end else if (access) begin
-      acknowledge_level <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge_level <= 1'b0;
+    if (!core_warn_n) begin
+      acknowledge_level <= acknowledge_level && busy_seen;
+      replay <= (replay || acknowledge_level && hold_write && map_hit) && busy_seen;
+    end else begin
+      if (access) begin
+        acknowledge_level <= 1'b1;
+      end else if (!request_seen && !replay) begin
+        acknowledge_level <= 1'b0;
+      end
+      if (replay_write) begin
+        replay <= 1'b0;
+      end
     end
   end
 

@@ -149,7 +149,7 @@ module rtx_top
   logic [GROUPS-1:0][1:0]  xb_in_credit_bank;
   logic [GROUPS-1:0]       xb_out_valid;
   logic [GROUPS-1:0][XB_OUT_BITS-1:0] xb_out_data;
-  logic [GROUPS-1:0]       xb_out_ready;
+  logic [GROUPS-1:0][BANKS-1:0] xb_out_credit;
   logic [GROUPS-1:0][3:0]  sts_link_failed;
   logic [GROUPS-1:0][23:0] sts_event;
   logic [GROUPS-1:0][3:0]  group_scan_out;
@@ -173,8 +173,8 @@ module rtx_top
     .xb_in_credit_link  (xb_in_credit_link[0]),
     .xb_in_credit_bank  (xb_in_credit_bank[0]),
     .xb_out_valid       (xb_out_valid[0]),
-    .xb_out_ready       (xb_out_ready[0]),
     .xb_out_data        (xb_out_data[0]),
+    .xb_out_credit      (xb_out_credit[0]),
     .cfg_timeout        (cfg_timeout),
     .cfg_backoff        (cfg_backoff),
     .cfg_retry_limit    (cfg_retry_limit),
@@ -201,8 +201,8 @@ module rtx_top
     .xb_in_credit_link  (xb_in_credit_link[1]),
     .xb_in_credit_bank  (xb_in_credit_bank[1]),
     .xb_out_valid       (xb_out_valid[1]),
-    .xb_out_ready       (xb_out_ready[1]),
     .xb_out_data        (xb_out_data[1]),
+    .xb_out_credit      (xb_out_credit[1]),
     .cfg_timeout        (cfg_timeout),
     .cfg_backoff        (cfg_backoff),
     .cfg_retry_limit    (cfg_retry_limit),
@@ -229,8 +229,8 @@ module rtx_top
     .xb_in_credit_link  (xb_in_credit_link[2]),
     .xb_in_credit_bank  (xb_in_credit_bank[2]),
     .xb_out_valid       (xb_out_valid[2]),
-    .xb_out_ready       (xb_out_ready[2]),
     .xb_out_data        (xb_out_data[2]),
+    .xb_out_credit      (xb_out_credit[2]),
     .cfg_timeout        (cfg_timeout),
     .cfg_backoff        (cfg_backoff),
     .cfg_retry_limit    (cfg_retry_limit),
@@ -257,8 +257,8 @@ module rtx_top
     .xb_in_credit_link  (xb_in_credit_link[3]),
     .xb_in_credit_bank  (xb_in_credit_bank[3]),
     .xb_out_valid       (xb_out_valid[3]),
-    .xb_out_ready       (xb_out_ready[3]),
     .xb_out_data        (xb_out_data[3]),
+    .xb_out_credit      (xb_out_credit[3]),
     .cfg_timeout        (cfg_timeout),
     .cfg_backoff        (cfg_backoff),
     .cfg_retry_limit    (cfg_retry_limit),
@@ -380,7 +380,7 @@ module rtx_top
     .bank_credit_return (bank_credit_return),
     .xb_out_valid       (xb_out_valid),
     .xb_out_data        (xb_out_data),
-    .xb_out_ready       (xb_out_ready),
+    .xb_out_credit      (xb_out_credit),
     .bank_rx_valid      (bank_rx_valid),
     .bank_rx_data       (bank_rx_data),
     .bank_rx_take       (bank_rx_take),

@@ -19,7 +19,7 @@ module rtx_xbar
 
   input  logic [GROUPS-1:0]                  xb_out_valid,
   input  logic [GROUPS-1:0][XB_OUT_BITS-1:0] xb_out_data,
-  output logic [GROUPS-1:0]                  xb_out_ready,
+  output logic [GROUPS-1:0][BANKS-1:0]       xb_out_credit,
 
   output logic [BANKS-1:0]                  bank_rx_valid,
   output logic [BANKS-1:0][XB_OUT_BITS-1:0] bank_rx_data,
@@ -41,8 +41,7 @@ module rtx_xbar
     end
   end
 
-  localparam int ARRIVAL_DEPTH = 4;
-  localparam int DELIVERY_DEPTH = 2;
+  localparam int LANDING_BITS = XB_OUT_BITS - 2;
 
   // bank to partition: one register per bank, one per partition
   logic [BANKS-1:0]             send_valid;
@@ -143,85 +142,111 @@ module rtx_xbar
   end
 
   // partition to bank
-  logic [GROUPS-1:0]                  received_valid;
-  logic [GROUPS-1:0][XB_OUT_BITS-1:0] received_data;
-  logic [GROUPS-1:0]                  arrival_valid;
-  logic [GROUPS-1:0][XB_OUT_BITS-1:0] arrival_data;
-  logic [GROUPS-1:0][2:0]  arrival_count;
-  logic [GROUPS-1:0]       arrival_pop;
-  logic [BANKS-1:0][GROUPS-1:0] deliver_grant;
-  logic [BANKS-1:0][1:0]   delivery_count;
+  logic [GROUPS-1:0]                              arrived_valid;
+  logic [GROUPS-1:0][1:0]                         arrived_link;
+  logic [GROUPS-1:0][1:0]                         arrived_bank;
+  logic [GROUPS-1:0][BANKS-1:0]                   landing_valid;
+  logic [GROUPS-1:0][BANKS-1:0][LANDING_BITS-1:0] landing_head;
+  logic [BANKS-1:0][GROUPS-1:0]                   deliver_grant;
 
+  // cells that arrived on the last edge, by link and bank, for the sweep's test of received cells
+  // in flight; the landing slots below hold the cells themselves
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      received_valid <= '0;
+      arrived_valid <= '0;
     end else begin
-      received_valid <= xb_out_valid;
+      arrived_valid <= xb_out_valid;
     end
-    received_data <= xb_out_data;
+    for (int group = 0; group < GROUPS; group++) begin
+      arrived_link[group] <= xb_out_data[group][30:29];
+      arrived_bank[group] <= xb_out_data[group][15:14];
+    end
   end
 
-  // cells in the input registers, by link and bank, for the sweep's test of received cells in flight
   for (genvar group = 0; group < GROUPS; group++) begin : g_arriving
     for (genvar link = 0; link < LINKS_PER_GROUP; link++) begin : g_link
       for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-        assign link_arriving[group * LINKS_PER_GROUP + link][bank] = received_valid[group] && received_data[group][30:29] == 2'(link)
-                                                                     && received_data[group][15:14] == 2'(bank);
+        assign link_arriving[group * LINKS_PER_GROUP + link][bank] = arrived_valid[group] && arrived_link[group] == 2'(link)
+                                                                     && arrived_bank[group] == 2'(bank);
       end
     end
   end
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_arrival
-    rtx_small_fifo #(
-      .WIDTH (XB_OUT_BITS),
-      .DEPTH (ARRIVAL_DEPTH)
-    ) u_arrival_queue (
-      .clk        (clk),
-      .reset_n    (reset_n),
-      .scan_en    (scan_en),
-      .push       (received_valid[group]),
-      .push_data  (received_data[group]),
-      .pop        (arrival_pop[group]),
-      .head_valid (arrival_valid[group]),
-      .head_data  (arrival_data[group]),
-      .count      (arrival_count[group])
-    );
-  end
+  // Two landing slots for each partition and bank, one for each credit that the partition holds
+  // for the bank, so a cell whose bank is busy never holds a cell of another bank. A slot's credit
+  // goes back when its bank takes the cell. The partition's output
+  // register loads the slots directly, which keeps the credit loop to four cycles, so that one
+  // partition can feed one bank at its full rate.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_landing
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      logic                    arrive;
+      logic                    leave;
+      logic [1:0]              held;
+      logic                    write_slot;
+      logic                    read_slot;
+      logic [1:0][LANDING_BITS-1:0] slot_data;
 
-  // a cell can arrive up to three cycles after xb_out_ready falls, because the partition registers
-  // the ready and the top registers the cell, so the ready leaves room for every cell it allowed
-  for (genvar group = 0; group < GROUPS; group++) begin : g_ready
-    logic [1:0] ready_before;
+      assign arrive = xb_out_valid[group] && xb_out_data[group][15:14] == 2'(bank);
+      assign leave = deliver_grant[bank][group];
+      assign landing_valid[group][bank] = held != '0;
+      assign landing_head[group][bank] = slot_data[read_slot];
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        xb_out_ready[group] <= 1'b0;
-        ready_before <= '0;
-      end else begin
-        xb_out_ready[group] <= 4'(arrival_count[group]) + 4'(received_valid[group]) - 4'(arrival_pop[group]) + 4'(xb_out_ready[group]) + 4'(ready_before[0]) + 4'(ready_before[1]) < 4'(ARRIVAL_DEPTH);
-        ready_before <= {ready_before[0], xb_out_ready[group]};
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          held <= '0;
+          write_slot <= 1'b0;
+          read_slot <= 1'b0;
+          xb_out_credit[group][bank] <= 1'b0;
+        end else begin
+          held <= held + 2'(arrive) - 2'(leave);
+          write_slot <= write_slot ^ arrive;
+          read_slot <= read_slot ^ leave;
+          xb_out_credit[group][bank] <= leave;
+        end
+      end
+
+      for (genvar slot = 0; slot < XB_OUT_CREDITS; slot++) begin : g_slot
+        logic slot_clk;
+
+        rtx_clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (arrive && write_slot == 1'(slot)),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          slot_data[slot] <= {xb_out_data[group][XB_OUT_BITS-1:16], xb_out_data[group][13:0]};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset_n && assertions_armed) begin
+          assert (XB_OUT_CREDITS == 2);
+          assert (!arrive || held != 2'(XB_OUT_CREDITS));
+          assert (!leave || held != '0);
+        end
       end
     end
   end
 
+  // each bank takes from its landing slots round-robin, through no register of its own, since a
+  // register there would leave a cycle between a bank's take and the next cell
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_deliver
-    logic [GROUPS-1:0] request;
-    logic [GROUPS-1:0] grant;
-    logic [1:0]             winner;
-    logic [XB_OUT_BITS-1:0] selected;
-    logic                   room;
-
-    assign room = delivery_count[bank] < 2'(DELIVERY_DEPTH);
+    logic [GROUPS-1:0]       request;
+    logic [GROUPS-1:0]       grant;
+    logic [1:0]              winner;
+    logic [LANDING_BITS-1:0] selected;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_request
-      assign request[group] = arrival_valid[group] && arrival_data[group][15:14] == 2'(bank) && room;
+      assign request[group] = landing_valid[group][bank];
     end
 
     rtx_round_robin u_arbiter (
       .clk     (clk),
       .reset_n (reset_n),
       .request (request),
-      .advance (1'b1),
+      .advance (bank_rx_take[bank]),
       .grant   (grant)
     );
 
@@ -232,46 +257,12 @@ module rtx_xbar
           winner = 2'(group);
         end
       end
-      selected = arrival_data[winner];
+      selected = landing_head[winner][bank];
     end
 
-    assign deliver_grant[bank] = grant;
-
-    always_ff @(posedge clk) begin
-      if (reset_n && assertions_armed) begin
-        assert (request == '0 || selected[15:14] == 2'(bank));
-      end
-    end
-
-    rtx_small_fifo #(
-      .WIDTH (XB_OUT_BITS),
-      .DEPTH (DELIVERY_DEPTH)
-    ) u_delivery_queue (
-      .clk        (clk),
-      .reset_n    (reset_n),
-      .scan_en    (scan_en),
-      .push       (request != '0),
-      .push_data  ({selected[42:31], winner, selected[30:29], selected[28:27], selected[26:16], selected[13:0]}),
-      .pop        (bank_rx_take[bank] && bank_rx_valid[bank]),
-      .head_valid (bank_rx_valid[bank]),
-      .head_data  (bank_rx_data[bank]),
-      .count      (delivery_count[bank])
-    );
-  end
-
-  always_comb begin
-    arrival_pop = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      arrival_pop = arrival_pop | deliver_grant[bank];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_n && assertions_armed) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        assert (!received_valid[group] || arrival_count[group] < 3'(ARRIVAL_DEPTH) || arrival_pop[group]);
-      end
-    end
+    assign deliver_grant[bank] = grant & {GROUPS{bank_rx_take[bank]}};
+    assign bank_rx_valid[bank] = request != '0;
+    assign bank_rx_data[bank] = {selected[LANDING_BITS-1:29], winner, selected[28:0]};
   end
 
 endmodule
