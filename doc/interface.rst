@@ -217,14 +217,14 @@ partition.
      - out
      - 1
      - an accepted cell for the banks is transferred in this cycle
-   * - ``xb_out_ready``
-     - in
-     - 1
-     - the crossbar can take cells (section Crossbar handshake)
    * - ``xb_out_data``
      - out
      - 43
      - the cell (section Crossbar words)
+   * - ``xb_out_credit``
+     - in
+     - 4
+     - bit ``b`` returns one credit for a landing slot of bank ``b`` (section Crossbar handshake)
    * - ``cfg_timeout``
      - in
      - 16
@@ -411,10 +411,12 @@ Valid and ready
 ``qm_upd`` and ``qm_gnt`` are valid/ready transfers. A word is transferred on each rising edge
 at which valid and ready are both high. The source holds valid and the data until the word is
 taken, and ready may change at any time. The queue-manager port holds a queue of four updates for
-each bank, and ``qm_upd_ready`` falls when any of them cannot take two more updates. A bank takes
-a request or credit update only with a crossbar credit for the update's link and a free slot, so
-one link without credits stops the whole port once its bank's queue is full. The port then waits
-until a credit returns or the link is marked failed.
+each bank and a parking queue of two for updates whose bank queue is full. ``qm_upd_ready`` falls
+once an update is parked and rises again when the parking queue is empty. The port is in order, so
+updates for other banks wait behind a parked update. A bank takes a request or credit update only
+with a crossbar credit for the update's link and a free slot, so one link without credits stops
+the whole port once its bank's queue is full and an update for that bank arrives. The port then
+waits until a credit returns or the link is marked failed.
 
 Framer credits
 --------------
@@ -446,12 +448,12 @@ cycle. The number of credits is given in the specification, section Crossbar and
 Crossbar handshake
 ------------------
 
-``xb_out`` has a ready, but ready acts two cycles ahead. The partition registers
-``xb_out_ready`` and shows a cell only if ``xb_out_ready`` was high two cycles before the cycle
-in which ``xb_out_valid`` is high. Every cycle with ``xb_out_valid`` high is a transfer, and the
-partition never holds a cell on the port. The crossbar must therefore have room for the two cells
-that can still leave the partition after it lowers ``xb_out_ready``. The top's crossbar lowers its
-ready early enough to keep room for every cell that its ready allowed.
+``xb_out`` runs on credits per bank. The top holds two landing slots for each partition and bank,
+and the partition starts with two credits for each bank. It sends a cell for bank ``b`` only with
+a credit for ``b``, and each cell sent uses one. Every cycle with ``xb_out_valid`` high is a
+transfer. The top returns a credit by raising ``xb_out_credit[b]`` for one cycle when bank ``b``
+takes the cell from its slot, at most one credit a bank and cycle. Both ends clear their slots and
+credits on the same edge of a core reset.
 
 Register handshake
 ------------------
@@ -821,7 +823,10 @@ either order can occur and both are correct.
      - performed one after the other, the second sees the first
    * - a core reset during a register access
      - an access still held by the register side is performed after the core reset and
-       acknowledged, a write then leaves the written value
+       acknowledged. A write that the core side performed before the reset and whose acknowledge
+       has not yet been taken is acknowledged, possibly while the core reset runs, and written again
+       once it ends. Every write whose ``reg_ack`` comes after ``core_rst_n`` fell leaves the
+       written value, and so can a write acknowledged up to two ``core_clk`` cycles before the fall
    * - a register reset during an access
      - the request is dropped and no acknowledge is delivered, and whether the core side performs
        an access it has already seen is free

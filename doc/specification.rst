@@ -412,6 +412,16 @@ values. A register access whose request is still held by the register side is pe
 the core reset ends and is then acknowledged, so a write held across a core reset leaves the
 written value, not the reset value.
 
+A write that the core side performed before ``rst_warn`` can still be acknowledged to the master
+after the pin fell, because the acknowledge crosses to ``reg_clk`` through its synchronizer while
+the internal reset clears the register. The core side therefore keeps such an acknowledge through
+the reset sequence, so that the register side starts no other access, and writes the held access
+again in the first cycle after the reset ends. It does so when the acknowledge is high at
+``rst_warn`` and the register side is still busy with the access, which it tells from a third
+crossing, the register side's busy level (high from capture until the acknowledge has fallen). A
+write acknowledged at most about two ``core_clk`` cycles before the pin fell can therefore keep
+its value too.
+
 A register reset alone returns the register side to idle and drops its request. An access that
 the core side has already seen may still be performed, and its acknowledge is not delivered. The
 core domain keeps running and the configuration keeps its values.
@@ -850,8 +860,8 @@ ack. A link has at most one control cell waiting, chosen in this order: init rep
 gap NACK, busy NACK, ack.
 
 Ack and NACK cells go straight to ack and replay and do not wait behind data cells. A cell of an
-invalid kind is dropped and counted. The queue to the banks is the partition's ``xb_out`` queue of
-eight entries. The RX port does not stall on the banks.
+invalid kind is dropped and counted. The queues to the banks are the partition's ``xb_out``
+queues, two cells for each bank. The RX port does not stall on the banks.
 
 Link-init
 ---------
@@ -928,16 +938,15 @@ that ``o`` does not hold. A resync is therefore void in two cases:
   link-init, before the TX sequencer stamps the resync.
 
 The first case is tested in two places. The top keeps a count per link and bank of received
-cells between its crossbar input register and the bank's compute stage. The sweep skips the
-resync (counted in ``resyncs_skipped``) when the count for the word's link and the sweep's bank
-is not 0 in the sweep's compute cycle, or when such a cell is in the crossbar input register
-then. Cells still in the partition are covered by the TX sequencer, which also covers the second
+cells between its landing slots and the bank's compute stage. The sweep skips the resync (counted
+in ``resyncs_skipped``) when the count for the word's link and the sweep's bank is not 0 in the
+sweep's compute cycle, or when such a cell has reached a landing slot on the last edge. Cells still in the partition are covered by the TX sequencer, which also covers the second
 case with two kinds of guard, loaded with 31 cycles and counting down to 0:
 
 * one per link, loaded in every cycle in which the link accepts a request or grant or loads
   ``E``,
 * one per link and bank, loaded in every cycle in which the link holds a cell for that bank in
-  the ``xb_out`` queue or the partition's output register.
+  the bank's ``xb_out`` queue or the partition's output register.
 
 A resync that enters the link's ``xb_in`` queue while the guard of its link or the guard of its link
 and bank is not 0, or while either loads, is void, and so is a queued resync when the link accepts a
@@ -977,8 +986,8 @@ RX path
 A cell at ``lg_rx_data`` passes the partition input register and the classify stage, which
 decodes its link and kind. Acks, NACKs and link-init cells go to the link's ack and replay unit.
 Request, grant and resync cells go to the link's RX checker, which applies the receiving rules in
-one stage, updates the received bitmap and writes an accepted cell into the ``xb_out`` queue. The
-queue leaves from the partition output register. The engine returns one RX credit for every cell
+one stage, updates the received bitmap and writes an accepted cell into its bank's ``xb_out``
+queue. The cell leaves from the partition output register. The engine returns one RX credit for every cell
 that it took from the port, dropped or not.
 
 Ack and replay
@@ -996,8 +1005,8 @@ TX sequencer
 ------------
 
 The sequencer holds the four links' ``xb_in`` queues of eight entries, each entry tagged with its
-bank and with a void bit for the resync rule. Its guard of each link and bank reads the count of
-that link's entries for that bank in the ``xb_out`` queue and its output register. It takes the head
+bank and with a void bit for the resync rule. Its guard of each link and bank reads whether the
+bank's ``xb_out`` queue or the output register holds a cell of that link. It takes the head
 of a link's queue under the conditions of section Sending, writes request and grant cells to the
 cell and meta RAMs, and returns the entry's crossbar credit (link and bank). A void resync at the
 head is discarded in a cycle without a grant of the in-order class and returns its credit the same
@@ -1086,7 +1095,7 @@ State word
      - role, 1 at the requesting end of the queue and 0 at the granting end
    * - [5:1]
      - sweep epoch, the round in which the word was last written, or 31 for a word cleared
-       after reset
+       after reset. The sweep tests only for 31 (section Sweep)
    * - [0]
      - even parity over [38:1] (the bit equals the XOR of [38:1])
 
@@ -1271,16 +1280,19 @@ index every 16 cycles, in all four banks at once, so it lasts 32,768 cycles. Bit
 the resyncs of neighbouring queues over time. For each index every bank reads its word and issues
 ``resync(q, out)`` on the word's link when both of these hold:
 
-* the role is 1, ``out`` is below 2\ :sup:`13` and the epoch equals the current round or the one
-  before (otherwise the word is skipped silently),
+* the role is 1, ``out`` is below 2\ :sup:`13` and the epoch is not 31, so the word has been
+  written since the banks' clear (otherwise the word is skipped silently),
 * the bank holds a crossbar credit for the link and room in its outgoing cell queue, no cell
   received on the link is on its way to this bank (section Resync rule), and the word is not in
   the bank's return list (section Return of a failed link). Otherwise the resync is skipped and
   counted in ``resyncs_skipped``.
 
-The sweep does not stall, and the next round repeats a skipped resync. A cleared word carries
-epoch 31, which no round uses, so the sweep never resyncs a word that no live update has written
-since a reset. A word with role 0 is never resynced, but its read can find an owed grant
+The sweep does not stall, and the next round repeats a skipped resync. Every round resyncs every
+requesting word that a live update has written since the clear, however long ago, so a far end
+that reset or lost a resync is repaired once the link is quiet. A cleared word carries epoch 31,
+which no round uses, so the sweep never resyncs a word that no live update has written since a
+reset. The resync budget of section Link budget holds, because a bank issues at most one resync
+in 16 cycles. A word with role 0 is never resynced, but its read can find an owed grant
 (section Credit rules). An ``out`` of 2\ :sup:`13` or more can only be a count that went below
 zero, and it is not sent to the far end.
 
@@ -1296,12 +1308,17 @@ ends and round-robin at every output.
   (two for each bank), and each entry is tagged with its bank. When the TX sequencer takes an
   entry, or discards a void resync, the partition returns the credit as ``(link, bank)``.
 * Partition to bank: the destination is ``queue[1:0]``. A resync carries its ``peer_expected``
-  number to the bank for the issue-count compare. The partition's ``xb_out`` queue holds eight
-  entries. A cell leaves it only if ``xb_out_ready`` was high two cycles earlier, so every
-  cycle with ``xb_out_valid`` high is a transfer (interface manual, section Crossbar handshake).
-  At the top each partition's cells enter an arrival queue of four, from which each bank's
-  round-robin takes them into a delivery queue of two in front of the bank. A cell whose bank
-  cannot take it holds the cells behind it from the same partition.
+  number to the bank for the issue-count compare. The partition's ``xb_out`` unit holds a queue
+  of two cells for each bank and two credits for each bank, one for each of the top's two landing
+  slots for that partition and bank (interface manual, section Crossbar handshake). The RX checker
+  takes a cell only while the queue of the cell's bank has room, and otherwise drops it with a
+  busy NACK, so a busy bank turns away only its own cells. Each cycle the unit sends one cell,
+  round-robin over the banks whose queue holds a cell and that hold a credit or get one back in
+  that cycle. At the top the partition's output register loads the landing slot directly, and
+  each bank takes from the heads of its four partitions' slots round-robin, with no register in
+  between. The slot's credit goes back when the bank takes the cell. The loop from one take to
+  the next cell in the same slot is four cycles, so two credits let one partition feed one bank at
+  one cell in two cycles, the bank's full rate.
 
 Order is kept between one bank and one link, and between one partition and one bank. Order
 between banks is free.
@@ -1317,9 +1334,14 @@ Queue-manager port
 ==================
 
 ``rtx_qm_port`` steers every update from its port register into a queue of four for bank
-``queue[1:0]``. ``qm_upd_ready`` falls when any bank's queue cannot take two more updates, the one
-in the port register and one taken on the next edge. A queue fills when its bank takes updates
-more slowly than they arrive, for example for lack of the crossbar credit of an update's link.
+``queue[1:0]``. An update whose bank queue is full, or that arrives while an update is parked,
+waits in a parking queue of two, and the parked update at its head moves to its bank queue as soon
+as that has room. The port therefore stops only once an update has nowhere to go.
+``qm_upd_ready`` is a register, so it is high only while the parking queue is empty after the
+edge, which leaves room for the update in the port register and one more taken on the next edge.
+Updates for other banks wait behind a parked update, because the port is in order, and each
+bank's updates stay in order. A queue fills when its bank takes updates more slowly than they
+arrive, for example for lack of the crossbar credit of an update's link.
 
 The four banks' grant words are merged round-robin onto ``qm_gnt`` through a skid buffer in front
 of its port registers. ``qm_gnt_ready`` is the one input that is not registered first. It drives
@@ -1473,11 +1495,15 @@ read the first five.
        every cycle
      - at least 1.0
    * - ``bank_update_rate``
-     - lowest over the four banks of live updates a cycle, between sweep rounds
+     - lowest over the four banks of live updates a cycle between sweep rounds, with all four
+       banks loaded at once from the links and the queue-manager port
      - at least 0.5
    * - ``bank_update_rate_in_sweep``
      - the same while a round runs, over whole 32-cycle frames
      - at least 0.46875 (15/32)
+   * - ``bank_pipeline_rate``, ``bank_pipeline_rate_in_sweep``
+     - the same for one bank fed alone by clears, the rate of the bank's pipeline
+     - reported only
    * - ``sweep_cycles``
      - cycles from the start to the end of one round, under the workload
      - at most 33,000
