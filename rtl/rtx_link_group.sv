@@ -315,6 +315,7 @@ module rtx_link_group
   rtx_xb_out u_xb_out (
     .clk           (core_clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .offered_bank  (cell_queue[1:0]),
     .room          (queue_room),
     .push          (|accept),

@@ -3,6 +3,7 @@ module rtx_xb_out
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
 
   input  logic [1:0]             offered_bank,
   output logic                   room,
@@ -55,16 +56,20 @@ module rtx_xb_out
   // one queue per bank, so a bank without a landing slot at the top holds only its own cells
   logic [BANKS-1:0][XB_OUT_BANK_DEPTH-1:0]                  entry_valid;
   logic [BANKS-1:0][XB_OUT_BANK_DEPTH-1:0][XB_OUT_BITS-1:0] entry;
+  logic [BANKS-1:0][XB_OUT_BITS-1:0]                        head;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [COUNT_BITS-1:0]  count;
     logic [CREDIT_BITS-1:0] credits;
+    logic                   write_slot;
+    logic                   read_slot;
     logic                   bank_push;
     logic                   bank_pop;
 
     assign bank_push = push && push_bank == 2'(b);
     assign bank_pop = send_grant[b];
     assign bank_room[b] = count != COUNT_BITS'(XB_OUT_BANK_DEPTH);
+    assign head[b] = entry[b][read_slot];
 
     // a credit returned in this cycle can be spent at once
     assign send_request[b] = count != '0 && (credits != '0 || credit_returned[b]);
@@ -73,35 +78,37 @@ module rtx_xb_out
       if (!reset_n) begin
         count <= '0;
         credits <= CREDIT_BITS'(XB_OUT_CREDITS);
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
       end else begin
         count <= count + COUNT_BITS'(bank_push) - COUNT_BITS'(bank_pop);
         credits <= credits + CREDIT_BITS'(credit_returned[b]) - CREDIT_BITS'(bank_pop);
+        write_slot <= write_slot ^ bank_push;
+        read_slot <= read_slot ^ bank_pop;
       end
     end
 
-    // entry 0 is the head, and the entries move down as it leaves
+    // the late accept reaches only the entries' clock gates
     for (genvar i = 0; i < XB_OUT_BANK_DEPTH; i++) begin : g_entry
-      assign entry_valid[b][i] = COUNT_BITS'(i) < count;
+      logic entry_clk;
 
-      logic [XB_OUT_BITS-1:0] behind;
+      assign entry_valid[b][i] = (count == 2'd2) || (count == 2'd1 && read_slot == 1'(i));
 
-      if (i == XB_OUT_BANK_DEPTH - 1) begin : g_last
-        assign behind = entry[b][i];
-      end else begin : g_inner
-        assign behind = entry[b][i + 1];
-      end
+      rtx_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (bank_push && write_slot == 1'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-      always_ff @(posedge clk) begin
-        if (bank_push && count == COUNT_BITS'(i) + COUNT_BITS'(bank_pop)) begin
-          entry[b][i] <= push_data;
-        end else if (bank_pop) begin
-          entry[b][i] <= behind;
-        end
+      always_ff @(posedge entry_clk) begin
+        entry[b][i] <= push_data;
       end
     end
 
     always_ff @(posedge clk) begin
       if (reset_n && assertions_armed) begin
+        assert (XB_OUT_BANK_DEPTH == 2);
         assert (!bank_push || bank_room[b]);
         assert (int'(credits) + int'(credit_returned[b]) - int'(bank_pop) inside {[0:XB_OUT_CREDITS]});
       end
@@ -133,7 +140,7 @@ module rtx_xb_out
       xb_out_valid <= send_request != '0;
     end
     if (send_request != '0) begin
-      xb_out_data <= entry[send_bank][0];
+      xb_out_data <= head[send_bank];
     end
   end
 
