@@ -8,12 +8,13 @@ results=build/signoff-steps
 
 # The whole run takes longer than a working session. With SIGNOFF_RESUME=1 a step that passed in an
 # earlier run is kept, not run again, while its command and its inputs' content are unchanged and
-# no step that builds a database ahead of it has run again. No build step reads the documents or
-# the sign-off configurations in signoff/, so the build keys leave both out. The key of the base
-# levels' steps also leaves out the ECO revision's own files and the own checks in scripts/,
-# which no base step reads, and the key of the partition's build steps holds only its own inputs;
-# the key of the revision's steps and of the own checks leaves out only the documents and
-# signoff/. A check step's key adds signoff/, the pending list included. This script is not in
+# no step that builds a database ahead of it has run again. No build step reads the documents,
+# the sign-off configurations in signoff/ or the testbench, models and proofs, so the build keys
+# leave them out. The key of the base levels' steps also leaves out the ECO revision's own files
+# and the own checks in scripts/, which no base step reads, and the key of the partition's build
+# steps holds only its own inputs; the key of the revision's steps and of the own checks leaves
+# out only the documents, signoff/ and the testbench. A check step's key adds signoff/, the
+# pending list included, and the testbench, models and proofs. This script is not in
 # the key: each step adds its own command instead, so a step added to the list leaves the steps
 # ahead of it kept.
 SIGNOFF_RESUME=${SIGNOFF_RESUME:-0}
@@ -23,7 +24,8 @@ fi
 mkdir -p "$results"
 
 content_key() {
-  git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff' "$@" | sha1sum | cut -c1-16
+  git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff' ':!tb' ':!model' ':!formal' "$@" \
+    | sha1sum | cut -c1-16
 }
 key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc')
 # The partition's build reads only the flow outside the top's folder, its constraints, its design
@@ -34,7 +36,7 @@ key_group=$(git ls-files -s -- flow ':!flow/rtx_top' Makefile designs/rtx_link_g
   constraints/rtx_link_group.sdc $(python3 flow/design_files.py designs/rtx_link_group.json) \
   | sha1sum | cut -c1-16)
 key_all=$(content_key)
-key_signoff=$(git ls-files -s -- signoff | sha1sum | cut -c1-16)
+key_signoff=$(git ls-files -s -- signoff tb model formal | sha1sum | cut -c1-16)
 # a key is only a key of committed content
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
   echo "uncommitted changes: every step runs"
@@ -119,27 +121,6 @@ wait_for() {
 # partition, its ECO on the routed database, its final views, and its sign-off
 step group group-flow bash -c 'rm -rf build/rtx_link_group/base && make group-final'
 step group@rtx_link_group group-eco make group-eco
-# three more passes, as run p23 was built: sizing at 20 ps of margin, then at 40, then delay
-# buffers at the capture registers of what still misses, with sizing at 20
-step group@rtx_link_group group-eco-sizing-20 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20
-step group@rtx_link_group group-eco-sizing-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40
-step group@rtx_link_group group-eco-skew make group-eco-sizing GROUP_ECO_SETUP_MARGIN=20 GROUP_ECO_USEFUL_SKEW=1
-# Run r1 (a clean checkout) ended the passes above 4.7 ps short of setup at nine endpoints from
-# u_rx_classify/cell_offset[0] to u_xb_out_queue/held_count[*], where run p23 had reached +1.0 ps
-# through more passes over several sessions: one more pass with delay buffers at the capture
-# registers, at 40 ps of margin, since the flow's own extraction read those paths as met at 20.
-step group@rtx_link_group group-eco-skew-40 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
-# Run r2 ended that pass 0.4 ps short of setup at one endpoint by signoff (u_rx_classify/
-# cell_offset[0] to u_xb_out_queue/held_count[23]), after a pre-route estimate of +40.1 ps; the
-# passes' routed slack went -30.8, -27.6, -22.7, -17.4, -4.7 and -0.4 ps. One more of the same.
-step group@rtx_link_group group-eco-skew-40-2 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=40 GROUP_ECO_USEFUL_SKEW=1
-# That pass ended at -14.8 ps: its sizing, timed with the resized cells' nets as ideal wires,
-# read +41.0 ps before its route. Delay buffers at capture registers are judged on the extracted
-# wires of every other net, so two passes of them alone (sizing only where a path still misses)
-# follow: in a trial on a copy of the same database they read 0.0 ps before the route and -0.0
-# after it, then +1.1 ps before and after, with hold at FF unchanged at +7.5 ps.
-step group@rtx_link_group group-eco-skew-0 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=0 GROUP_ECO_USEFUL_SKEW=1
-step group@rtx_link_group group-eco-skew-0-2 make group-eco-sizing GROUP_ECO_SETUP_MARGIN=0 GROUP_ECO_USEFUL_SKEW=1
 step group group-views make group-views GROUP_VIEW_STAGE=6_final
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 

@@ -41,7 +41,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/scripts/group_pdn.tcl
 
 # pins
-# The pins stand where run p12's pin placer put them, fixed in the floorplan, so that the top,
+# The pins stand where run p30's pin placer put them, fixed in the floorplan, so that the top,
 # which reads them from the abstract, doesn't change with each placement of the partition.
 # group_pins.tcl gave that placer its regions.
 export FOOTPRINT_TCL = $(FLOW_DIR)/rtx_link_group/pins.tcl
