@@ -990,6 +990,18 @@ one stage, updates the received bitmap and writes an accepted cell into its bank
 queue. The cell leaves from the partition output register. The engine returns one RX credit for every cell
 that it took from the port, dropped or not.
 
+A received request or grant is in its bank's compute stage 9 cycles after it was at the RX pins
+when nothing waits. The path holds nine registers: the top's RX port register, the partition input
+register, classify, the bank queue that the RX checker writes, the partition output register, the
+landing slot, and the bank's issue, data and compute stages. Waiting adds at most about 63 cycles. At most three
+cells of its partition for the same bank lie ahead of it, one in its bank queue and two in the
+landing slots. The bank takes its four partitions' slots round-robin, so at most 15 received
+cells go before it, and while queue-manager updates wait as well the bank takes a received cell
+at least once in four cycles (60 cycles). The partition's round-robin over the banks adds at most
+3. Each sweep slot, owed grant and repair that the bank's intake serves first adds up to 4 cycles
+more, and a received grant also waits for every cycle in which ``qm_gnt_ready`` holds a grant word
+back while the bank's grant queue is full.
+
 Ack and replay
 --------------
 
