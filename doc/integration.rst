@@ -74,10 +74,11 @@ arrival at every sink of both revisions at SS and FF.
      - as the base
 
 The base figures are from ``make clock-tree-check`` on run ``r2``'s routed levels (top at
-``d6dd532``), with ``signoff``'s extracted parasitics. Both skew misses are at SS. The latest
-``core_clk`` sinks are the partitions' crossbar-queue ``held_count`` registers clocked through
-two delay buffers each for setup (503.8 to 505.4 ps), and the earliest the queue-manager port
-registers (401.8 ps). The latest ``reg_clk`` sinks are the register block's write holding
+``d6dd532``), with ``signoff``'s extracted parasitics, and are of the RTL before commit
+``4cd421f``. Both skew misses are at SS. The latest ``core_clk`` sinks there were the partitions'
+crossbar-queue ``held_count`` registers clocked through two delay buffers each for setup (503.8
+to 505.4 ps), registers that the crossbar of ``4cd421f`` no longer has, and the earliest the
+queue-manager port registers (401.8 ps). The latest ``reg_clk`` sinks are the register block's write holding
 registers and the earliest its port registers at the pins. Until a base that meets the limits
 is signed off, a chip that balances against this block should use the measured latency, not the
 limit.
@@ -278,8 +279,9 @@ sustains its average rate of one cell in four cycles only while its round trip, 
 send to the ack that retires it, is at most 640 cycles.
 
 The queue manager sees ``qm_upd_ready`` fall when updates for a link without crossbar credits
-have filled their bank's queue in the port. Every other update then waits until that link drains
-or is marked failed. When ``qm_gnt_ready`` stays low, received grants wait in the banks, the
+have filled their bank's queue in the port and one more update for that bank has been parked.
+Every other update then waits until that link drains or is marked failed, because the port is in
+order. When ``qm_gnt_ready`` stays low, received grants wait in the banks, the
 link groups answer further data cells with busy NACKs, and the far ends replay them after the
 back-off.
 
@@ -333,8 +335,8 @@ only.
        ``signoff`` (the top by a recorded run), but the clock skew across the hierarchy is
        103.6 ps for ``core_clk`` and 103.8 ps for ``reg_clk`` at SS, against 100 ps
      - a chip that balances against the block should use the measured arrivals (section
-       Clocks and resets); the ``core_clk`` miss comes from the partition's delay buffers at
-       three crossbar-queue registers, which exist only for one setup path
+       Clocks and resets); the ``core_clk`` miss came from the partition's delay buffers at
+       three crossbar-queue registers, which the RTL of ``4cd421f`` no longer has
    * - in the ECO revision link group 3's port registers stay at the east edge, up to about
        115 um of band wire from their pins, while the specification, section ECO, designed in,
        plans them to follow the pins
