@@ -132,7 +132,7 @@ Cell counts
 
 The planned cells are the synthesis counts of the RTL at 160 window entries. They are taken from
 the hierarchical netlist that the flow's synthesis writes for each level (``1_2_yosys.v``, RTL of
-commit ``b4654e5`` for the partition, and the RTL with the return repair for the top) and counted
+commit ``ffec562``) and counted
 by unit with ``scripts/unit_counts.py``. A count holds every
 standard cell of the unit, with the buffers, ties and clock gates that synthesis places, and no
 SRAM. The top is synthesized with the partition as a black box, so its count is its own logic.
@@ -149,7 +149,7 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
      - Main cause of the count
    * - TX sequencer (``rtx_tx_seq``)
      - 1
-     - 7,239
+     - 7,188
      - 1,591
      - not yet measured
      - four per-link crossbar queues of eight 31-bit entries in clock-gated flops (992 flops,
@@ -157,7 +157,7 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
        cells), then 20 five-bit resync guards and the framer credit counters
    * - ack and replay (``rtx_ack_replay``)
      - 4
-     - 6,955 (1,696 to 1,791 each)
+     - 7,083 (1,740 to 1,787 each)
      - 784
      - not yet measured
      - 12-bit sequence arithmetic for each link: window head and count, two replay checks
@@ -165,7 +165,7 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
        the four-entry busy-NACK back-off queue with its age compare (about 440)
    * - RX checker (``rtx_rx_check``)
      - 4
-     - 9,490 (2,235 to 2,420 each)
+     - 9,705 (2,340 to 2,467 each)
      - 1,064
      - not yet measured
      - the received bitmap of 160 bits per link with its mark, its shifts by one and by 16 and
@@ -173,7 +173,7 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
        (about 230) and the link-init age compare (about 330)
    * - stale-credit timer (``rtx_credit_timer``)
      - 1
-     - 3,796
+     - 4,107
      - 536
      - not yet measured
      - for each of four links a 16-bit age compare against the timeout and a scan pointer with
@@ -181,18 +181,19 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
        read pipeline that holds each meta word
    * - RX classify (``rtx_rx_classify``)
      - 1
-     - 837
+     - 851
      - 154
      - not yet measured
      - the RX input register and each cell's 12-bit offsets from its link's expected number,
        for every advance, and from the window head
-   * - queue to the banks (``rtx_xb_out_queue``)
+   * - queues to the banks (``rtx_xb_out``)
      - 1
-     - 1,716
-     - 463
+     - 1,318
+     - 418
      - not yet measured
-     - eight 43-bit entries in clock-gated flops with their 8-to-1 read multiplexer (about 1,000
-       cells), and 16 four-bit counts of cells per link and bank for the resync guard (about 520)
+     - four bank queues of two 43-bit entries in clock-gated flops, the 4-to-1 select into the
+       output register with its round-robin over the banks and their credits, and the flat link
+       compares of the resync guard
    * - partition's own logic (``rtx_link_group``)
      - 1
      - 798
@@ -208,8 +209,8 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
      - two flops
    * - total
      - 
-     - 30,835
-     - 4,691
+     - 31,054
+     - 4,646
      - not yet measured
      - 
 
@@ -224,8 +225,8 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
      - Main cause of the count
    * - state bank (``rtx_bank``)
      - 4
-     - 31,850 (7,910 to 7,985 each)
-     - 5,368
+     - 30,276 (7,461 to 7,629 each)
+     - 5,316
      - not yet measured
      - for each bank the return list (about 2,550 cells, 553 of them flops) and the count that ends
        a returned link's hold (32 flops and about 450 cells), the
@@ -235,23 +236,23 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
        counters (about 500), and the cell and grant queues of 132 bits each in flops (about 870)
    * - crossbar (``rtx_xbar``)
      - 1
-     - 7,445
-     - 1,572
+     - 6,682
+     - 1,720
      - not yet measured
-     - four arrival queues of four 43-bit entries (about 2,500 cells) and four delivery queues
-       of two (about 1,200), registers at both ends (436 flops), and the 4-to-1 selects of 33
-       and 43 bits in each direction with their arbiters
+     - 32 landing slots of 41 bits in clock-gated flops with their 2-to-1 and 4-to-1 selects
+       into each bank, the bank-side send registers, and the 4-to-1 select of 33 bits toward
+       each partition, with the arbiters
    * - register block (``rtx_regs``)
      - 1
-     - 5,524
-     - 940
+     - 5,630
+     - 944
      - not yet measured
      - 16 saturating 32-bit event counters, each with a 20-input event sum and a clock gate
        (about 3,400 cells, 568 of them flops), and the read multiplexer over the register map
        (about 1,200)
    * - top's own logic (``rtx_top``)
      - 1
-     - 4,725
+     - 4,689
      - 1,073
      - not yet measured
      - the resync fences, 16 per-link 12-bit issue counters and 64 four-bit counts of received
@@ -259,11 +260,11 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
        registers (148 for each group), and the 16 held-link flags
    * - queue-manager port (``rtx_qm_port``)
      - 1
-     - 2,661
-     - 660
+     - 3,089
+     - 730
      - not yet measured
-     - four per-bank update queues of four 31-bit entries (about 1,900 cells), and the grant
-       skid buffer and output register of 46 bits each
+     - four per-bank update queues of four 31-bit entries (about 1,900 cells), the parking
+       queue of two 33-bit entries, and the grant skid buffer and output register of 46 bits each
    * - sweep (``rtx_sweep``)
      - 1
      - 386
@@ -278,31 +279,29 @@ Routed counts add the clock tree and the repair, hold and port buffers. They are
      - the synchronizer and delay line of each clock
    * - total
      - 
-     - 52,621
-     - 9,682
+     - 50,782
+     - 9,852
      - not yet measured
      - 
 
 The requirements estimate about 24,000 cells for the partition and 16,000 for the top's own
-logic, about 112,000 in all. The measured counts are 30,835 and 52,621, 175,961 in all, which is
-28%, 229% and 57% over. The estimates leave out storage and counting that the specified function
+logic, about 112,000 in all. The measured counts are 31,054 and 50,782, 174,998 in all, which is
+29%, 217% and 56% over. The estimates leave out storage and counting that the specified function
 needs. In the partition the largest parts are the received bitmaps (about 4,400 cells in the four
 RX checkers) and the queues held in flops at the crossbar input (about 3,500) and towards the
 banks (about 1,000). At the top they are the banks' pipelines, credit counters and queues, the
-crossbar's queues at both ends, the register block's counters, the return lists, and the resync
+crossbar's landing slots and send registers, the register block's counters, the return lists, and the resync
 fences and port registers of the top's own logic. Apart from the window size, which is at the smallest accepted
 value, no logic was added or removed to approach a size.
 
 The ``cells`` setting of the locked limits is twice each level's estimate, 48,000 for the
 partition and 32,000 for the top. It is the basis of the sign-off size check, which holds each
 level's synthesized netlist, buffers and ties aside, to at most 1.5 times the setting (72,000 and
-48,000 cells), and it is not a planned size. Buffers and ties aside, the top has 48,939 cells.
+48,000 cells), and it is not a planned size. Buffers and ties aside, the partition has 28,115
+cells and the top 47,313.
 
 The repair of a returned link (section Return of a failed link) adds about 2,550 cells to each
-bank and 16 flops for the held links in the top's own logic, and nothing to the partition. It
-raised the top from 40,422 to 50,856 cells (47,271 buffers and ties aside). The counts that end
-the hold, 32 flops in each bank, and the repair's precedence for a returning credit raised it to
-52,621 (48,939), which is 939 above the size check of 48,000. Of
+bank and 16 flops for the held links in the top's own logic, and nothing to the partition. Of
 the 553 flops that it adds to a bank, 480 hold the 16 list entries of 30 bits (valid, link,
 index and a 14-bit sum). The rest hold the per-link flags, the pick, the entry in the pipeline
 and the add stage. Each entry's word and link have one clock gate and its sum another, so the

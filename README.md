@@ -59,6 +59,9 @@ or a failing test. Changes since the freeze:
 | `b13bd8f` | Each block's assertions arm only after its reset has been low on two edges in a row, by flags without a load in synthesis. The netlists do not change. | failing test: every run of the top's synthesized netlist failed at seed 2, where a single power-up low of the link group's reset synchronizer armed its credit assertion before the reset pin's low had arrived |
 | `0780c0f` | Each bank's per-link crossbar credit count and the hold's repair count are 2-bit thermometer codes, so the repair count's cut to the credits out is an AND and each count moves by shifts. Behaviour at the ports is unchanged: `make bank-equiv` proves the bank equal to that of `efeb1e1` at every port and state-RAM pin by k-induction, for inputs under which no credit comes back that is not out. The top's synthesis goes from 48,939 to 47,587 cells, buffers and ties aside (flow's synthesis, partition as a black box). | `signoff`'s size check: 48,939 cells against 48,000 |
 | `b7b7027` | `scan_in` and `scan_out` widen from 24 to 26 bits: nine `core_clk` chains at the top, 1,060 to 1,062 flops each at placement (run `t15`), and the `reg_clk` chain moves to bit 25. The scan outputs stay tied low in the RTL. | `make scan-shift`: the top's seven `core_clk` chains had grown to 1,363 to 1,365 flops, longer than a partition chain (1,174) |
+| `4cd421f` | A write that the core side performed before the core reset warning, and whose handshake has not ended, keeps its acknowledge through the reset and is written again in the first cycle after it, decided from the register side's new busy level (a third synchroniser into `core_clk`). | failing test: a write to `SCRATCH` whose `reg_ack` came 0.4 to 15 ns after `core_rst_n` fell read back 0 (testbench `registers`) |
+| `4cd421f` | The sweep resyncs every requesting word whose epoch is not 31, that is every word written since the clear, where it took only words written in the current or the last round. | failing test: a resync skipped in the only round that could send it was never repeated, and words written two rounds before a far end's reset were never repaired (testbench, section Sweep cases) |
+| `4cd421f`, `ffec562` | Partition to bank on credits: the partition's `xb_out` unit (was `rtx_xb_out_queue`) holds two cells and two credits for each bank, and the top holds two landing slots for each partition and bank, from which each bank takes round-robin; `xb_out_credit[3:0]` replaces `xb_out_ready`, and the partition's pins were placed again (run `p30`). The queue-manager port parks an update whose bank queue is full in a queue of two, and `qm_upd_ready` falls only once one is parked. | failing test: with all four banks loaded from the links at once, the lowest bank applied 0.34 to 0.41 updates a cycle between rounds and 0.32 to 0.39 in a round, because a cell for a busy bank held the cells behind it (testbench `workload`) |
 
 The outlines:
 
