@@ -2509,20 +2509,26 @@ module rtx_tb;
     gnt_watch = 0;
   endtask
 
-  // the collected grant words against the expected queues, listed by bank or by partition
+  // the collected grant words against the expected queues, listed by bank or by partition, and
+  // compared queue by queue
   function automatic void compare_grants(int expected [$], bit by_partition, string what);
     string seen;
     string wanted;
-    bit same;
-    same = gnt_order.size() == expected.size();
+    string difference;
+    int queue;
     seen = "";
     wanted = "";
+    difference = "";
     foreach (gnt_order[i]) begin
-      seen = {seen, $sformatf(" %0d", by_partition ? int'(gnt_order[i][45:44]) : queue_bank(int'(gnt_order[i][41:29])))};
-      if (i < expected.size() && int'(gnt_order[i][41:29]) != expected[i]) same = 0;
+      queue = int'(gnt_order[i][41:29]);
+      seen = {seen, $sformatf(" %0d", by_partition ? int'(gnt_order[i][45:44]) : queue_bank(queue))};
+      if (difference == "" && i < expected.size() && queue != expected[i]) begin
+        difference = $sformatf("; word %0d is queue %0d of link %0d, expected queue %0d of link %0d", i, queue, queue_link(queue), expected[i], queue_link(expected[i]));
+      end
     end
     foreach (expected[i]) wanted = {wanted, $sformatf(" %0d", by_partition ? queue_link(expected[i]) >> 2 : queue_bank(expected[i]))};
-    if (!same) mismatch($sformatf("%s%s, expected%s", what, seen, wanted));
+    if (difference == "" && gnt_order.size() != expected.size()) difference = $sformatf("; %0d words, expected %0d", gnt_order.size(), expected.size());
+    if (difference != "") mismatch($sformatf("%s%s, expected%s%s", what, seen, wanted, difference));
     else $display("%s%s", what, seen);
   endfunction
 
@@ -2554,9 +2560,11 @@ module rtx_tb;
     wait_all_quiet(2000);
   endtask
 
-  // a bank's grant and delivery queues are held full by grants of one partition, the next grants of
-  // the other partitions wait behind them, and the crossbar must deliver these round-robin from the
-  // first partition
+  // A bank's grant queue, and the first partition's landing slots and queue toward the bank, are
+  // held full by grants of two of its links, while the other partitions' grants wait in their own
+  // landing slots. The bank must then take the slot heads round-robin from the first partition,
+  // each partition's cells in the order it accepted them. The first partition's grants are spaced
+  // so that it accepts them in the order sent, and only the last draws a busy NACK.
   task automatic delivery_turns(int bank_index);
     int fill;
     int first;
@@ -2564,17 +2572,25 @@ module rtx_tb;
     int counts [4];
     int order [$];
     int links [4];
+    int second_link;
     int queues [GROUPS][$];
     int expected [$];
+    longint busy_before;
     phase = $sformatf("delivery turns toward bank %0d", bank_index);
     wait_all_quiet(2000);
     fill = 10;
     first = bank_index;
     for (int g = 0; g < GROUPS; g++) links[g] = 4 * g + (bank_index + g) % 4;
+    second_link = 4 * first + (bank_index + first + 1) % 4;
     gnt_ready_mode = 2;
     wait_cycles(4);
-    for (int n = 0; n < fill; n++) queues[first].push_back(far_grant(links[first], n, bank_index));
+    busy_before = busy_nacks_seen;
+    for (int n = 0; n < fill; n++) begin
+      queues[first].push_back(far_grant(n % 2 == 0 ? links[first] : second_link, n, bank_index));
+      wait_cycles(4);
+    end
     wait_cycles(200);
+    if (busy_nacks_seen == busy_before) mismatch($sformatf("partition %0d's %0d grants for bank %0d drew no busy NACK, so its queue toward the bank was not full", first, fill, bank_index));
     counts[first] = 0;
     counts[(first + 1) % 4] = 1;
     counts[(first + 2) % 4] = 0;
@@ -2587,7 +2603,7 @@ module rtx_tb;
 
     // the first partition's grants that the bank held lead, and the rest of them wait their turn
     run = 0;
-    while (run < gnt_order.size() && int'(gnt_order[run][45:42]) == links[first]) run++;
+    while (run < gnt_order.size() && int'(gnt_order[run][45:44]) == first) run++;
     if (run >= fill) mismatch($sformatf("bank %0d took all %0d grants of partition %0d before the other partitions' grants arrived", bank_index, fill, first));
     counts[first] = fill - run;
     for (int n = 0; n < run; n++) expected.push_back(queues[first].pop_front());
