@@ -4008,8 +4008,10 @@ module rtx_tb;
     clear_counters();
     excess_before = bank.excess_grants;
 
-    // F2: the far end's grants are accepted and acknowledged, then held on their way to the banks
-    // behind other grants that cannot reach qm_gnt, while the engine's sweep reads their words
+    // F2: the far end's grants are accepted and acknowledged, then held on their way to banks 1 and
+    // 2, which cannot take grants while qm_gnt_ready is low, while the engine's sweep reads their
+    // words. Partition 3's grants fill qm_gnt and bank 1's grant queue, and link 1's fill bank 2's
+    // grant queue and partition 0's two landing slots for bank 2.
     phase = "accepted, not applied";
     gnt_ready_mode = 2;
     busy_before = busy_nacks_seen;
@@ -4022,15 +4024,23 @@ module rtx_tb;
     deadline = now + 400;
     while (busy_nacks_seen == busy_before && now < deadline) @(posedge core_clk);
     if (busy_nacks_seen == busy_before) mismatch("grants for bank 1 drew no busy NACK with qm_gnt_ready low");
+    for (int n = 0; n < 5; n++) begin
+      void'(far_grant(1, n, 2));
+      wait_cycles(4);
+    end
+    deadline = now + 200;
+    while (far[1].in_flight() != 0 && now < deadline) @(posedge core_clk);
+    if (far[1].in_flight() != 0) mismatch("link 1: the far end's five grants for bank 2 were not all acknowledged with qm_gnt_ready low");
 
-    // the grant for bank 1 waits at the head of partition 0's cells, the one for bank 2 behind it
+    // link 0's grant for bank 1 waits in the top's landing slot, and its grant for bank 2 in the
+    // partition's queue toward bank 2 behind link 1's grants
     first_seq = far[0].next_seq;
     far[0].push_data(KIND_GRANT, early[0], 2);
     far[0].push_data(KIND_GRANT, early[1], 1);
     foreach (early[k]) pending_far[early[k]]++;
     deadline = now + 200;
     while ((far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) && now < deadline) @(posedge core_clk);
-    if (far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) mismatch("link 0: the far end's grants were not acknowledged behind the full grant queue");
+    if (far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) mismatch("link 0: the far end's grants were not acknowledged behind the full grant queues");
     sent_before = resyncs_sent[0];
     reg_write(SWEEP_INTERVAL, 32'd1);
     round_start = now;
@@ -4041,9 +4051,12 @@ module rtx_tb;
     gnt_ready_mode = 0;
     wait_engine_acked(0, 2000);
     if (resyncs_sent[0] != sent_before) mismatch($sformatf("link 0 sent %0d resyncs while its accepted grants waited for their banks", resyncs_sent[0] - sent_before));
+
+    // the top's count of cells in its landing slots skips bank 1's resync, and the partition's
+    // guard voids bank 2's
     read_counters();
-    if (counter_total[RESYNCS_SKIPPED] + counter_total[RESYNCS_DROPPED] != 2) begin
-      mismatch($sformatf("%0d resyncs skipped and %0d dropped for the two words read while their link's grants waited, expected 2 in all",
+    if (counter_total[RESYNCS_SKIPPED] != 1 || counter_total[RESYNCS_DROPPED] != 1) begin
+      mismatch($sformatf("%0d resyncs skipped and %0d dropped for the two words read while their link's grants waited, expected 1 skipped in bank 1 and 1 voided in bank 2",
                          counter_total[RESYNCS_SKIPPED], counter_total[RESYNCS_DROPPED]));
     end
 
