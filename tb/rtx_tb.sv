@@ -218,6 +218,8 @@ module rtx_tb;
   longint return_sent_at [int];
   longint repair_left_at [int];
   longint owed_left_at;
+  bit held_queue [int];
+  longint held_left_at;
   longint last_repair_at;
 
   // far-end requests at a fixed rate into one bank after a mid-run return, and their grants
@@ -991,6 +993,7 @@ module rtx_tb;
           return_sent_at[int'(cell_seq(cell_value))] = now;
           if (kind == KIND_REQUEST && return_pending.exists(cell_queue(cell_value)) && !repair_left_at.exists(cell_queue(cell_value))) repair_left_at[cell_queue(cell_value)] = now;
           if (kind == KIND_GRANT && cell_queue(cell_value) == hold_owed_queue && owed_left_at == 0) owed_left_at = now;
+          if (kind == KIND_REQUEST && held_queue.exists(cell_queue(cell_value)) && held_left_at == 0) held_left_at = now;
         end
         if ((kind == KIND_REQUEST || kind == KIND_GRANT) && drop_seq[link].exists(int'(cell_seq(cell_value)))) continue;
         if (kind == KIND_REQUEST && repair_dropped[link] && int'(cell_seq(cell_value)) == repair_dropped_seq[link]) repair_replays[link]++;
@@ -3758,9 +3761,9 @@ module rtx_tb;
   // The returned link fails again in mid-run while its far end is quiet, with 14 words of one bank
   // listed, and from its return the far end sends requests into that bank at a fixed rate for
   // 3,000 cycles. The repairs must leave within REPAIR_BOUND of the return, which is the wait that
-  // the fix of review finding S9 is expected to give and is to be confirmed on that RTL. A held
-  // update of the link must be taken within HOLD_BOUND of the last repair, and every request must
-  // be granted in full or counted in grants_deferred.
+  // the fix of review finding S9 is expected to give and is to be confirmed on that RTL. The first
+  // cell of an update held for the link must leave the TX pins within HOLD_BOUND of the last
+  // repair's request cell, and every request must be granted in full or counted in grants_deferred.
   task automatic steady_return(int dead, int spacing);
     localparam int WORDS = 14;
     localparam int STREAM_CYCLES = 3000;
@@ -3778,8 +3781,8 @@ module rtx_tb;
     longint unanswered;
     longint requests;
     longint grants;
-    longint wait_from;
-    longint hold_end_at;
+    longint taken_before;
+    longint held_taken_at;
     longint last_left;
     int last_word;
     int unsent;
@@ -3839,8 +3842,10 @@ module rtx_tb;
     end
     return_at = now;
     steady_on = 1;
-    wait_from = 0;
-    hold_end_at = 0;
+    held_queue.delete();
+    held_left_at = 0;
+    held_taken_at = 0;
+    taken_before = upd_taken_total;
     fork
       for (int k = 0; k < STREAM_CYCLES / spacing; k++) begin
         int queue;
@@ -3851,11 +3856,10 @@ module rtx_tb;
         wait_cycles(spacing);
       end
 
-      // the first update taken after the port filled marks the end of the hold
-      while (hold_end_at == 0 && now < return_at + STREAM_CYCLES + 4000) begin
+      // the port's bank queue and parking queue take every held update at once
+      while (held_taken_at == 0 && now < return_at + STREAM_CYCLES + 4000) begin
         @(posedge core_clk);
-        if (qm_upd_valid && !qm_upd_ready && wait_from == 0) wait_from = now;
-        if (qm_upd_valid && qm_upd_ready && wait_from != 0) hold_end_at = now;
+        if (upd_taken_total >= taken_before + HELD_UPDATES) held_taken_at = now;
       end
     join_none
 
@@ -3864,7 +3868,10 @@ module rtx_tb;
     data = 32'd1 << dead;
     while (data[dead] && now < deadline) reg_read(LINK_FAILED, data);
     if (data[dead]) mismatch($sformatf("LINK_FAILED reads %h after link %0d's head was acknowledged", data, dead));
-    for (int n = 0; n < HELD_UPDATES; n++) push_update(OP_REQUEST, make_queue(n, dead, CLASS_DIRECTED, 2), 1 + n);
+    for (int n = 0; n < HELD_UPDATES; n++) begin
+      held_queue[make_queue(n, dead, CLASS_DIRECTED, 2)] = 1;
+      push_update(OP_REQUEST, make_queue(n, dead, CLASS_DIRECTED, 2), 1 + n);
+    end
     reg_write(TIMEOUT, 32'd2048);
     reg_write(RETRY_LIMIT, 32'd7);
     while (now < return_at + STREAM_CYCLES + 100) @(posedge core_clk);
@@ -3898,14 +3905,19 @@ module rtx_tb;
                          dead, rate, return_at, last_word, last_left, last_left - return_at, REPAIR_BOUND));
     end
 
-    // the hold ended soon after the last repair
-    if (wait_from == 0) begin
-      mismatch($sformatf("link %0d: the port took all %0d updates offered while the link was held without waiting, so the end of the hold was not seen", dead, HELD_UPDATES));
-    end else if (hold_end_at == 0) begin
-      mismatch($sformatf("link %0d: its held updates were never taken after the return at cycle %0d", dead, return_at));
-    end else if (unsent == 0 && hold_end_at - last_left > HOLD_BOUND) begin
-      mismatch($sformatf("link %0d: a held update was taken at cycle %0d, %0d cycles after the last repair left at %0d, more than %0d, with the far end sending %s",
-                         dead, hold_end_at, hold_end_at - last_left, last_left, HOLD_BOUND, rate));
+    // the hold ended soon after the last repair, seen at the TX pins by the first cell of a held update
+    if (held_taken_at == 0) begin
+      mismatch($sformatf("link %0d: the port did not take the %0d updates offered while the link was held", dead, HELD_UPDATES));
+    end else if (unsent == 0 && last_left - held_taken_at < HOLD_MARGIN) begin
+      mismatch($sformatf("link %0d: the port took the %0d held updates by cycle %0d, less than %0d cycles before the last repair left at %0d, so the hold was not tested",
+                         dead, HELD_UPDATES, held_taken_at, HOLD_MARGIN, last_left));
+    end else if (held_left_at == 0) begin
+      mismatch($sformatf("link %0d: no cell of its held updates left the TX pins after the return at cycle %0d", dead, return_at));
+    end else if (unsent == 0 && held_left_at <= last_left) begin
+      mismatch($sformatf("link %0d: the first cell of a held update left the TX pins at cycle %0d, before the last repair at %0d", dead, held_left_at, last_left));
+    end else if (unsent == 0 && held_left_at - last_left > HOLD_BOUND) begin
+      mismatch($sformatf("link %0d: the first cell of a held update left the TX pins at cycle %0d, %0d cycles after the last repair's request cell at %0d, more than %0d, with the far end sending %s",
+                         dead, held_left_at, held_left_at - last_left, last_left, HOLD_BOUND, rate));
     end
 
     // the repairs came before the cells of the held updates
@@ -3941,8 +3953,8 @@ module rtx_tb;
       end
     end
     steady_on = 0;
-    $display("dead link %0d, %s: %0d requests, %0d grants, %0d deferred, %0d sweep grants, last repair %0d cycles after the return, held update taken %0d cycles after it",
-             dead, rate, steady_requests, steady_grants, deferred, sweeps, last_left - return_at, hold_end_at - last_left);
+    $display("dead link %0d, %s: %0d requests, %0d grants, %0d deferred, %0d sweep grants, last repair %0d cycles after the return, held updates taken %0d cycles before it and their first cell %0d cycles after it",
+             dead, rate, steady_requests, steady_grants, deferred, sweeps, last_left - return_at, last_left - held_taken_at, held_left_at - last_left);
   endtask
 
   // acks of a group's four links released together by the framer's credits, after link 1 sent the
