@@ -3182,15 +3182,20 @@ module rtx_tb;
     far[link].hold_acks = 0;
     wait_link_quiet(link, 2000);
 
-    // grant amounts with the high bits set, through every entry of the queue to the banks
+    // Grant amounts with the high bits set, through every entry of the partition's queues toward
+    // the banks and of the top's landing slots. With qm_gnt_ready low each bank holds three grants
+    // and qm_gnt two, so eight grants a bank fill both slots and both queue entries behind them.
     phase = "wide amounts";
     link = 14;
-    for (int n = 0; n < 10; n++) begin
+    gnt_ready_mode = 2;
+    for (int n = 0; n < 8 * BANKS; n++) begin
       int queue;
-      queue = make_queue(16 + n, link, CLASS_ASK, n % BANKS);
+      queue = make_queue(16 + n / BANKS, link, CLASS_ASK, n % BANKS);
       far[link].push_data(KIND_GRANT, queue, amount_t'(14'h0100 | (n << 9) | n));
       pending_far[queue]++;
     end
+    wait_cycles(300);
+    gnt_ready_mode = 0;
     wait_link_quiet(link, 2000);
 
     // resync rule on two more links, applied with both windows empty, and dropped while the
