@@ -218,6 +218,8 @@ module rtx_tb;
   longint return_sent_at [int];
   longint repair_left_at [int];
   longint owed_left_at;
+  bit held_queue [int];
+  longint held_left_at;
   longint last_repair_at;
 
   // far-end requests at a fixed rate into one bank after a mid-run return, and their grants
@@ -991,6 +993,7 @@ module rtx_tb;
           return_sent_at[int'(cell_seq(cell_value))] = now;
           if (kind == KIND_REQUEST && return_pending.exists(cell_queue(cell_value)) && !repair_left_at.exists(cell_queue(cell_value))) repair_left_at[cell_queue(cell_value)] = now;
           if (kind == KIND_GRANT && cell_queue(cell_value) == hold_owed_queue && owed_left_at == 0) owed_left_at = now;
+          if (kind == KIND_REQUEST && held_queue.exists(cell_queue(cell_value)) && held_left_at == 0) held_left_at = now;
         end
         if ((kind == KIND_REQUEST || kind == KIND_GRANT) && drop_seq[link].exists(int'(cell_seq(cell_value)))) continue;
         if (kind == KIND_REQUEST && repair_dropped[link] && int'(cell_seq(cell_value)) == repair_dropped_seq[link]) repair_replays[link]++;
@@ -2509,20 +2512,26 @@ module rtx_tb;
     gnt_watch = 0;
   endtask
 
-  // the collected grant words against the expected queues, listed by bank or by partition
+  // the collected grant words against the expected queues, listed by bank or by partition, and
+  // compared queue by queue
   function automatic void compare_grants(int expected [$], bit by_partition, string what);
     string seen;
     string wanted;
-    bit same;
-    same = gnt_order.size() == expected.size();
+    string difference;
+    int queue;
     seen = "";
     wanted = "";
+    difference = "";
     foreach (gnt_order[i]) begin
-      seen = {seen, $sformatf(" %0d", by_partition ? int'(gnt_order[i][45:44]) : queue_bank(int'(gnt_order[i][41:29])))};
-      if (i < expected.size() && int'(gnt_order[i][41:29]) != expected[i]) same = 0;
+      queue = int'(gnt_order[i][41:29]);
+      seen = {seen, $sformatf(" %0d", by_partition ? int'(gnt_order[i][45:44]) : queue_bank(queue))};
+      if (difference == "" && i < expected.size() && queue != expected[i]) begin
+        difference = $sformatf("; word %0d is queue %0d of link %0d, expected queue %0d of link %0d", i, queue, queue_link(queue), expected[i], queue_link(expected[i]));
+      end
     end
     foreach (expected[i]) wanted = {wanted, $sformatf(" %0d", by_partition ? queue_link(expected[i]) >> 2 : queue_bank(expected[i]))};
-    if (!same) mismatch($sformatf("%s%s, expected%s", what, seen, wanted));
+    if (difference == "" && gnt_order.size() != expected.size()) difference = $sformatf("; %0d words, expected %0d", gnt_order.size(), expected.size());
+    if (difference != "") mismatch($sformatf("%s%s, expected%s%s", what, seen, wanted, difference));
     else $display("%s%s", what, seen);
   endfunction
 
@@ -2554,9 +2563,11 @@ module rtx_tb;
     wait_all_quiet(2000);
   endtask
 
-  // a bank's grant and delivery queues are held full by grants of one partition, the next grants of
-  // the other partitions wait behind them, and the crossbar must deliver these round-robin from the
-  // first partition
+  // A bank's grant queue, and the first partition's landing slots and queue toward the bank, are
+  // held full by grants of two of its links, while the other partitions' grants wait in their own
+  // landing slots. The bank must then take the slot heads round-robin from the first partition,
+  // each partition's cells in the order it accepted them. The first partition's grants are spaced
+  // so that it accepts them in the order sent, and only the last draws a busy NACK.
   task automatic delivery_turns(int bank_index);
     int fill;
     int first;
@@ -2564,17 +2575,25 @@ module rtx_tb;
     int counts [4];
     int order [$];
     int links [4];
+    int second_link;
     int queues [GROUPS][$];
     int expected [$];
+    longint busy_before;
     phase = $sformatf("delivery turns toward bank %0d", bank_index);
     wait_all_quiet(2000);
     fill = 10;
     first = bank_index;
     for (int g = 0; g < GROUPS; g++) links[g] = 4 * g + (bank_index + g) % 4;
+    second_link = 4 * first + (bank_index + first + 1) % 4;
     gnt_ready_mode = 2;
     wait_cycles(4);
-    for (int n = 0; n < fill; n++) queues[first].push_back(far_grant(links[first], n, bank_index));
+    busy_before = busy_nacks_seen;
+    for (int n = 0; n < fill; n++) begin
+      queues[first].push_back(far_grant(n % 2 == 0 ? links[first] : second_link, n, bank_index));
+      wait_cycles(4);
+    end
     wait_cycles(200);
+    if (busy_nacks_seen == busy_before) mismatch($sformatf("partition %0d's %0d grants for bank %0d drew no busy NACK, so its queue toward the bank was not full", first, fill, bank_index));
     counts[first] = 0;
     counts[(first + 1) % 4] = 1;
     counts[(first + 2) % 4] = 0;
@@ -2587,7 +2606,7 @@ module rtx_tb;
 
     // the first partition's grants that the bank held lead, and the rest of them wait their turn
     run = 0;
-    while (run < gnt_order.size() && int'(gnt_order[run][45:42]) == links[first]) run++;
+    while (run < gnt_order.size() && int'(gnt_order[run][45:44]) == first) run++;
     if (run >= fill) mismatch($sformatf("bank %0d took all %0d grants of partition %0d before the other partitions' grants arrived", bank_index, fill, first));
     counts[first] = fill - run;
     for (int n = 0; n < run; n++) expected.push_back(queues[first].pop_front());
@@ -3163,15 +3182,20 @@ module rtx_tb;
     far[link].hold_acks = 0;
     wait_link_quiet(link, 2000);
 
-    // grant amounts with the high bits set, through every entry of the queue to the banks
+    // Grant amounts with the high bits set, through every entry of the partition's queues toward
+    // the banks and of the top's landing slots. With qm_gnt_ready low each bank holds three grants
+    // and qm_gnt two, so eight grants a bank fill both slots and both queue entries behind them.
     phase = "wide amounts";
     link = 14;
-    for (int n = 0; n < 10; n++) begin
+    gnt_ready_mode = 2;
+    for (int n = 0; n < 8 * BANKS; n++) begin
       int queue;
-      queue = make_queue(16 + n, link, CLASS_ASK, n % BANKS);
+      queue = make_queue(16 + n / BANKS, link, CLASS_ASK, n % BANKS);
       far[link].push_data(KIND_GRANT, queue, amount_t'(14'h0100 | (n << 9) | n));
       pending_far[queue]++;
     end
+    wait_cycles(300);
+    gnt_ready_mode = 0;
     wait_link_quiet(link, 2000);
 
     // resync rule on two more links, applied with both windows empty, and dropped while the
@@ -3742,9 +3766,9 @@ module rtx_tb;
   // The returned link fails again in mid-run while its far end is quiet, with 14 words of one bank
   // listed, and from its return the far end sends requests into that bank at a fixed rate for
   // 3,000 cycles. The repairs must leave within REPAIR_BOUND of the return, which is the wait that
-  // the fix of review finding S9 is expected to give and is to be confirmed on that RTL. A held
-  // update of the link must be taken within HOLD_BOUND of the last repair, and every request must
-  // be granted in full or counted in grants_deferred.
+  // the fix of review finding S9 is expected to give and is to be confirmed on that RTL. The first
+  // cell of an update held for the link must leave the TX pins within HOLD_BOUND of the last
+  // repair's request cell, and every request must be granted in full or counted in grants_deferred.
   task automatic steady_return(int dead, int spacing);
     localparam int WORDS = 14;
     localparam int STREAM_CYCLES = 3000;
@@ -3762,8 +3786,8 @@ module rtx_tb;
     longint unanswered;
     longint requests;
     longint grants;
-    longint wait_from;
-    longint hold_end_at;
+    longint taken_before;
+    longint held_taken_at;
     longint last_left;
     int last_word;
     int unsent;
@@ -3823,8 +3847,10 @@ module rtx_tb;
     end
     return_at = now;
     steady_on = 1;
-    wait_from = 0;
-    hold_end_at = 0;
+    held_queue.delete();
+    held_left_at = 0;
+    held_taken_at = 0;
+    taken_before = upd_taken_total;
     fork
       for (int k = 0; k < STREAM_CYCLES / spacing; k++) begin
         int queue;
@@ -3835,11 +3861,10 @@ module rtx_tb;
         wait_cycles(spacing);
       end
 
-      // the first update taken after the port filled marks the end of the hold
-      while (hold_end_at == 0 && now < return_at + STREAM_CYCLES + 4000) begin
+      // the port's bank queue and parking queue take every held update at once
+      while (held_taken_at == 0 && now < return_at + STREAM_CYCLES + 4000) begin
         @(posedge core_clk);
-        if (qm_upd_valid && !qm_upd_ready && wait_from == 0) wait_from = now;
-        if (qm_upd_valid && qm_upd_ready && wait_from != 0) hold_end_at = now;
+        if (upd_taken_total >= taken_before + HELD_UPDATES) held_taken_at = now;
       end
     join_none
 
@@ -3848,7 +3873,10 @@ module rtx_tb;
     data = 32'd1 << dead;
     while (data[dead] && now < deadline) reg_read(LINK_FAILED, data);
     if (data[dead]) mismatch($sformatf("LINK_FAILED reads %h after link %0d's head was acknowledged", data, dead));
-    for (int n = 0; n < HELD_UPDATES; n++) push_update(OP_REQUEST, make_queue(n, dead, CLASS_DIRECTED, 2), 1 + n);
+    for (int n = 0; n < HELD_UPDATES; n++) begin
+      held_queue[make_queue(n, dead, CLASS_DIRECTED, 2)] = 1;
+      push_update(OP_REQUEST, make_queue(n, dead, CLASS_DIRECTED, 2), 1 + n);
+    end
     reg_write(TIMEOUT, 32'd2048);
     reg_write(RETRY_LIMIT, 32'd7);
     while (now < return_at + STREAM_CYCLES + 100) @(posedge core_clk);
@@ -3882,14 +3910,19 @@ module rtx_tb;
                          dead, rate, return_at, last_word, last_left, last_left - return_at, REPAIR_BOUND));
     end
 
-    // the hold ended soon after the last repair
-    if (wait_from == 0) begin
-      mismatch($sformatf("link %0d: the port took all %0d updates offered while the link was held without waiting, so the end of the hold was not seen", dead, HELD_UPDATES));
-    end else if (hold_end_at == 0) begin
-      mismatch($sformatf("link %0d: its held updates were never taken after the return at cycle %0d", dead, return_at));
-    end else if (unsent == 0 && hold_end_at - last_left > HOLD_BOUND) begin
-      mismatch($sformatf("link %0d: a held update was taken at cycle %0d, %0d cycles after the last repair left at %0d, more than %0d, with the far end sending %s",
-                         dead, hold_end_at, hold_end_at - last_left, last_left, HOLD_BOUND, rate));
+    // the hold ended soon after the last repair, seen at the TX pins by the first cell of a held update
+    if (held_taken_at == 0) begin
+      mismatch($sformatf("link %0d: the port did not take the %0d updates offered while the link was held", dead, HELD_UPDATES));
+    end else if (unsent == 0 && last_left - held_taken_at < HOLD_MARGIN) begin
+      mismatch($sformatf("link %0d: the port took the %0d held updates by cycle %0d, less than %0d cycles before the last repair left at %0d, so the hold was not tested",
+                         dead, HELD_UPDATES, held_taken_at, HOLD_MARGIN, last_left));
+    end else if (held_left_at == 0) begin
+      mismatch($sformatf("link %0d: no cell of its held updates left the TX pins after the return at cycle %0d", dead, return_at));
+    end else if (unsent == 0 && held_left_at <= last_left) begin
+      mismatch($sformatf("link %0d: the first cell of a held update left the TX pins at cycle %0d, before the last repair at %0d", dead, held_left_at, last_left));
+    end else if (unsent == 0 && held_left_at - last_left > HOLD_BOUND) begin
+      mismatch($sformatf("link %0d: the first cell of a held update left the TX pins at cycle %0d, %0d cycles after the last repair's request cell at %0d, more than %0d, with the far end sending %s",
+                         dead, held_left_at, held_left_at - last_left, last_left, HOLD_BOUND, rate));
     end
 
     // the repairs came before the cells of the held updates
@@ -3925,8 +3958,8 @@ module rtx_tb;
       end
     end
     steady_on = 0;
-    $display("dead link %0d, %s: %0d requests, %0d grants, %0d deferred, %0d sweep grants, last repair %0d cycles after the return, held update taken %0d cycles after it",
-             dead, rate, steady_requests, steady_grants, deferred, sweeps, last_left - return_at, hold_end_at - last_left);
+    $display("dead link %0d, %s: %0d requests, %0d grants, %0d deferred, %0d sweep grants, last repair %0d cycles after the return, held updates taken %0d cycles before it and their first cell %0d cycles after it",
+             dead, rate, steady_requests, steady_grants, deferred, sweeps, last_left - return_at, last_left - held_taken_at, held_left_at - last_left);
   endtask
 
   // acks of a group's four links released together by the framer's credits, after link 1 sent the
@@ -3992,8 +4025,10 @@ module rtx_tb;
     clear_counters();
     excess_before = bank.excess_grants;
 
-    // F2: the far end's grants are accepted and acknowledged, then held on their way to the banks
-    // behind other grants that cannot reach qm_gnt, while the engine's sweep reads their words
+    // F2: the far end's grants are accepted and acknowledged, then held on their way to banks 1 and
+    // 2, which cannot take grants while qm_gnt_ready is low, while the engine's sweep reads their
+    // words. Partition 3's grants fill qm_gnt and bank 1's grant queue, and link 1's fill bank 2's
+    // grant queue and partition 0's two landing slots for bank 2.
     phase = "accepted, not applied";
     gnt_ready_mode = 2;
     busy_before = busy_nacks_seen;
@@ -4006,15 +4041,23 @@ module rtx_tb;
     deadline = now + 400;
     while (busy_nacks_seen == busy_before && now < deadline) @(posedge core_clk);
     if (busy_nacks_seen == busy_before) mismatch("grants for bank 1 drew no busy NACK with qm_gnt_ready low");
+    for (int n = 0; n < 5; n++) begin
+      void'(far_grant(1, n, 2));
+      wait_cycles(4);
+    end
+    deadline = now + 200;
+    while (far[1].in_flight() != 0 && now < deadline) @(posedge core_clk);
+    if (far[1].in_flight() != 0) mismatch("link 1: the far end's five grants for bank 2 were not all acknowledged with qm_gnt_ready low");
 
-    // the grant for bank 1 waits at the head of partition 0's cells, the one for bank 2 behind it
+    // link 0's grant for bank 1 waits in the top's landing slot, and its grant for bank 2 in the
+    // partition's queue toward bank 2 behind link 1's grants
     first_seq = far[0].next_seq;
     far[0].push_data(KIND_GRANT, early[0], 2);
     far[0].push_data(KIND_GRANT, early[1], 1);
     foreach (early[k]) pending_far[early[k]]++;
     deadline = now + 200;
     while ((far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) && now < deadline) @(posedge core_clk);
-    if (far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) mismatch("link 0: the far end's grants were not acknowledged behind the full grant queue");
+    if (far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) mismatch("link 0: the far end's grants were not acknowledged behind the full grant queues");
     sent_before = resyncs_sent[0];
     reg_write(SWEEP_INTERVAL, 32'd1);
     round_start = now;
@@ -4025,9 +4068,12 @@ module rtx_tb;
     gnt_ready_mode = 0;
     wait_engine_acked(0, 2000);
     if (resyncs_sent[0] != sent_before) mismatch($sformatf("link 0 sent %0d resyncs while its accepted grants waited for their banks", resyncs_sent[0] - sent_before));
+
+    // the top's count of cells in its landing slots skips bank 1's resync, and the partition's
+    // guard voids bank 2's
     read_counters();
-    if (counter_total[RESYNCS_SKIPPED] + counter_total[RESYNCS_DROPPED] != 2) begin
-      mismatch($sformatf("%0d resyncs skipped and %0d dropped for the two words read while their link's grants waited, expected 2 in all",
+    if (counter_total[RESYNCS_SKIPPED] != 1 || counter_total[RESYNCS_DROPPED] != 1) begin
+      mismatch($sformatf("%0d resyncs skipped and %0d dropped for the two words read while their link's grants waited, expected 1 skipped in bank 1 and 1 voided in bank 2",
                          counter_total[RESYNCS_SKIPPED], counter_total[RESYNCS_DROPPED]));
     end
 
