@@ -17,6 +17,16 @@ module rtx_tb;
   localparam int VOID_RX_RESYNCS = 9;
   localparam int HOLD_MARGIN = 32;
   localparam int OWED_LEAD = 56;
+  localparam int ROUND_SPACING = 33000;
+  localparam int FLOOD_INDEX = 8;
+  localparam int FLOOD_INDICES = 6;
+  localparam int LOAD_WARMUP = 1000;
+  localparam int SPAN_CYCLES = 4000;
+  localparam int SPAN_REG_CYCLES = 1111;
+  localparam int LOAD_BETWEEN_SPANS = 6;
+  localparam int LOAD_ROUND_SPANS = 5;
+  localparam int SKIP_LINK = 6;
+  localparam int RESET_LINK = 9;
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -149,6 +159,7 @@ module rtx_tb;
   int core_low_edges;
   int core_high_edges;
   bit core_was_reset;
+  realtime core_fall_time;
   // The first reset has reached every core register: the pin has been low through the
   // synchronizer's two stages, the reset chain's four and the registers' own edge, with one edge
   // to spare. What the outputs show before that is power-up state, which is not judged.
@@ -165,7 +176,17 @@ module rtx_tb;
     int epoch;
   } transit_t;
 
+  typedef struct {
+    cell_t cell_value;
+    longint due;
+    int link;
+  } rx_wire_t;
+
   transit_t transit [GROUPS][$];
+  rx_wire_t rx_wire [GROUPS][$];
+  int wire_cycles;
+  int rx_credit_flight [LINKS];
+  longint rx_credit_due [LINKS][$];
   longint transit_last_due [GROUPS];
   longint tx_return_due [LINKS][$];
   int tx_credit_held [LINKS];
@@ -195,6 +216,7 @@ module rtx_tb;
   int answer_delay_max;
   int request_per_mille;
   bit saturate;
+  bit flood;
   bit discard_link [LINKS];
   longint discards_expected;
 
@@ -320,6 +342,12 @@ module rtx_tb;
   longint rx_cells [GROUPS];
   longint tx_cells_link [LINKS];
   longint busy_nacks_seen;
+
+  // far-end data cells at the RX pins until their busy NACK or ack, and the accepted ones by bank
+  bit copy_watch;
+  longint copy_at [LINKS][SEQ_SPACE][$];
+  longint accepted_at [BANKS][$];
+  longint taken_at [BANKS][$];
   longint tx_replays_seen [LINKS];
   longint resyncs_sent [LINKS];
   longint new_cell_at [LINKS];
@@ -356,6 +384,8 @@ module rtx_tb;
   bit reg_was_reset;
   bit reg_ack_before;
   bit reg_back_to_back;
+  realtime reg_ack_time;
+  longint reg_edges;
   longint counter_total [COUNTER_COUNT];
   int timeout_setting;
   longint timeout_raise_at;
@@ -423,6 +453,12 @@ module rtx_tb;
     if (upd_mode == 3) return qm_update(OP_REQUEST, link, make_queue($urandom_range(31), link, roll < 500 ? CLASS_ASK : CLASS_GIVE, bank_index), amount);
     if (upd_mode == 4) return qm_update(OP_REQUEST, link, make_queue($urandom_range(31), link, CLASS_GIVE, bank_index), amount);
 
+    // requests on 128 requesting queues, credits of 0 on the flooded granting queues
+    if (upd_mode == 6) begin
+      if (roll < 400) return qm_update(OP_REQUEST, link, make_queue($urandom_range(1), link, CLASS_ASK, bank_index), amount_t'($urandom_range(16, 1)));
+      return qm_update(OP_CREDIT, link, make_queue(FLOOD_INDEX + $urandom_range(FLOOD_INDICES - 1), link, CLASS_SERVE, bank_index), '0);
+    end
+
     // every partition gets a quarter of the requests, shared among its links whose far ends answer
     if (upd_mode == 5) begin
       int group;
@@ -458,6 +494,7 @@ module rtx_tb;
     queue = int'(word[41:29]);
     amount = word[28:15];
     upd_taken[queue_bank(queue)]++;
+    if (copy_watch) taken_at[queue_bank(queue)].push_back(now);
     upd_taken_total++;
     if (op == OP_RESERVED) return;
     touch(queue, 1);
@@ -699,6 +736,10 @@ module rtx_tb;
     queue = cell_queue(item.cell_value);
     kind = cell_kind(item.cell_value);
     touch(queue, 1);
+    if (copy_at[link][item.seq].size() > 0) begin
+      accepted_at[queue_bank(queue)].push_back(copy_at[link][item.seq][0]);
+      copy_at[link][item.seq].delete();
+    end
     if (kind == KIND_REQUEST) begin
       serve_requested[queue] += int'(cell_amount(item.cell_value));
       pending_far[queue]--;
@@ -788,7 +829,13 @@ module rtx_tb;
         far[link].push_data(KIND_GRANT, answer.queue, answer.amount);
       end
     end
-    if (far[link].new_cells.size() < 4) begin
+    if (far[link].new_cells.size() < 4 && flood) begin
+      int queue;
+      queue = make_queue(FLOOD_INDEX + $urandom_range(FLOOD_INDICES - 1), link, CLASS_SERVE, $urandom_range(BANKS - 1));
+      far[link].push_data(KIND_REQUEST, queue, amount_t'($urandom_range(12, 1)));
+      pending_far[queue]++;
+      activity[queue] = now;
+    end else if (far[link].new_cells.size() < 4) begin
       if (saturate || (request_per_mille > 0 && int'($urandom_range(999)) < request_per_mille)) begin
         int queue;
         queue = make_queue($urandom_range(7), link, CLASS_SERVE, $urandom_range(BANKS - 1));
@@ -940,8 +987,11 @@ module rtx_tb;
           tx_credit_held[link] = 0;
           rx_credit_count[link] = 0;
           rx_credit_initial[link] = 0;
+          rx_credit_flight[link] = 0;
+          rx_credit_due[link].delete();
           rx_taken_at[link].delete();
         end
+        rx_wire[g].delete();
       end
       if (!group_ready[g] && ready_before[g]) begin
         for (int l = 0; l < 4; l++) begin
@@ -950,8 +1000,11 @@ module rtx_tb;
           tx_return_due[link].delete();
           tx_credit_held[link] = 0;
           rx_credit_count[link] = 0;
+          rx_credit_flight[link] = 0;
+          rx_credit_due[link].delete();
           rx_taken_at[link].delete();
         end
+        rx_wire[g].delete();
       end
       if (!group_ready[g] && rx_credit[g] != 0) error_at($sformatf("lg%0d_rx_credit %b while lg%0d_ready is low", g, rx_credit[g], g));
     end
@@ -971,7 +1024,7 @@ module rtx_tb;
         if (!group_ready[g] || !ready_before[g]) error_at($sformatf("lg%0d_tx_valid while lg%0d_ready is low", g, g));
         if (tx_credit_held[link] <= 0) error_at($sformatf("link %0d: cell sent without a TX credit", link));
         else tx_credit_held[link]--;
-        tx_return_due[link].push_back(now + 1 + $urandom_range(credit_delay_max));
+        tx_return_due[link].push_back(now + 1 + 2 * wire_cycles + $urandom_range(credit_delay_max));
         fresh = far[link].started && cell_seq(cell_value) == far[link].pin_next;
         far[link].observe(cell_value, now, core_epoch);
         if (kind == KIND_RESYNC) resync_at_pin(link, cell_value);
@@ -983,7 +1036,10 @@ module rtx_tb;
           last_control[g] = int'(cell_link(cell_value));
           control_order[g].push_back(last_control[g]);
         end
-        if (kind == KIND_NACK && cell_flag(cell_value)) busy_nacks_seen++;
+        if (kind == KIND_NACK && cell_flag(cell_value)) begin
+          busy_nacks_seen++;
+          if (copy_at[link][cell_seq(cell_value)].size() > 0) void'(copy_at[link][cell_seq(cell_value)].pop_front());
+        end
         if ((kind == KIND_REQUEST || kind == KIND_GRANT) && !fresh) tx_replays_seen[link]++;
         else if (kind == KIND_REQUEST || kind == KIND_GRANT) new_cell_at[link] = now;
         if (watch_armed[link] && (kind == KIND_REQUEST || kind == KIND_GRANT) && cell_seq(cell_value) == watch_seq[link]) watch_tx[link].push_back(now);
@@ -1021,7 +1077,7 @@ module rtx_tb;
           transit_t item;
           item.cell_value = cell_value;
           item.epoch = core_epoch;
-          item.due = now + $urandom_range(delay_max);
+          item.due = now + wire_cycles + $urandom_range(delay_max);
           if (item.due < transit_last_due[g]) item.due = transit_last_due[g];
           transit_last_due[g] = item.due;
           transit[g].push_back(item);
@@ -1036,6 +1092,10 @@ module rtx_tb;
         link = g * 4 + l;
         if (!rx_credit[g][l] || !group_ready[g]) continue;
         rx_credit_count[link]++;
+        if (wire_cycles > 0) begin
+          rx_credit_flight[link]++;
+          rx_credit_due[link].push_back(now + wire_cycles);
+        end
         if (rx_taken_at[link].size() > 0) begin
           longint taken;
           taken = rx_taken_at[link].pop_front();
@@ -1084,6 +1144,14 @@ module rtx_tb;
       prune_grants(link);
     end
 
+    // RX credits on their way to the far ends
+    for (int link = 0; link < LINKS; link++) begin
+      while (rx_credit_due[link].size() > 0 && rx_credit_due[link][0] <= now) begin
+        void'(rx_credit_due[link].pop_front());
+        rx_credit_flight[link]--;
+      end
+    end
+
     // cells to the engine
     for (int g = 0; g < GROUPS; g++) begin
       bit sent;
@@ -1095,9 +1163,10 @@ module rtx_tb;
           for (int attempt = 0; attempt < 4 && !sent; attempt++) begin
             cell_t cell_value;
             bit fresh;
-            if (rx_credit_count[link] == 0 || !far_ready(link)) break;
+            if (rx_credit_count[link] - rx_credit_flight[link] <= 0 || !far_ready(link)) break;
             if (!far_pop(link, cell_value, fresh)) break;
             if (fresh) far_count(cell_value);
+            if (fresh) copy_at[link][cell_seq(cell_value)].delete();
             if (fresh && cell_kind(cell_value) == KIND_GRANT) begin
               grant_record_t record;
               record.seq = cell_seq(cell_value);
@@ -1110,20 +1179,31 @@ module rtx_tb;
               grant_records[link].push_back(record);
             end
             if (loss_from_engine[link] > 0 && int'($urandom_range(999)) < loss_from_engine[link]) continue;
-            rx_valid[g] <= 1;
-            rx_data[g] <= cell_value;
+            begin
+              rx_wire_t item;
+              item.cell_value = cell_value;
+              item.due = now + wire_cycles;
+              item.link = link;
+              rx_wire[g].push_back(item);
+            end
             rx_credit_count[link]--;
-            rx_taken_at[link].push_back(now);
-            rx_cells[g]++;
-            far_cell_sent(link, cell_value);
-            if (trace_link == link) $display("trace %0d link %0d to engine %h", now, link, cell_value);
-            if (watch_armed[link] && cell_kind(cell_value) == KIND_NACK) watch_nack[link].push_back(now);
             link_turn[g] = (link - g * 4 + 1) % 4;
             sent = 1;
           end
         end
       end
-      if (!sent) begin
+      if (rx_wire[g].size() > 0 && rx_wire[g][0].due <= now) begin
+        rx_wire_t item;
+        item = rx_wire[g].pop_front();
+        rx_valid[g] <= 1;
+        rx_data[g] <= item.cell_value;
+        rx_taken_at[item.link].push_back(now);
+        rx_cells[g]++;
+        if (copy_watch && (cell_kind(item.cell_value) == KIND_REQUEST || cell_kind(item.cell_value) == KIND_GRANT)) copy_at[item.link][cell_seq(item.cell_value)].push_back(now);
+        far_cell_sent(item.link, item.cell_value);
+        if (trace_link == item.link) $display("trace %0d link %0d to engine %h", now, item.link, item.cell_value);
+        if (watch_armed[item.link] && cell_kind(item.cell_value) == KIND_NACK) watch_nack[item.link].push_back(now);
+      end else begin
         rx_valid[g] <= 0;
         rx_data[g] <= '0;
       end
@@ -1185,6 +1265,7 @@ module rtx_tb;
   // register port
   always @(posedge reg_clk) begin : reg_step
     bit start;
+    reg_edges++;
     if (!reg_rst_n) begin
       reg_low_edges++;
       reg_high_edges = 0;
@@ -1211,6 +1292,7 @@ module rtx_tb;
         reg_aborted[reg_current.tag] = 1;
         reg_done[reg_current.tag] = 1;
       end else if (reg_ack) begin
+        reg_ack_time = $realtime;
         reg_result[reg_current.tag] = reg_rdata;
         reg_aborted[reg_current.tag] = 0;
         reg_done[reg_current.tag] = 1;
@@ -1342,11 +1424,20 @@ module rtx_tb;
   task automatic core_reset(int cycles);
     @(posedge core_clk);
     #(core_period * 0.3);
+    core_fall();
+    core_release(cycles);
+  endtask
+
+  function automatic void core_fall();
     core_rst_n = 0;
+    core_fall_time = $realtime;
     core_epoch++;
     for (int link = 0; link < LINKS; link++) begin
       foreach (grant_records[link][i]) grant_records[link][i].uncertain = 1;
     end
+  endfunction
+
+  task automatic core_release(int cycles);
     repeat (cycles) @(posedge core_clk);
     #(core_period * 0.6);
     core_rst_n = 1;
@@ -1411,6 +1502,7 @@ module rtx_tb;
     phase = "drain";
     upd_mode = 0;
     saturate = 0;
+    flood = 0;
     request_per_mille = 0;
     answer_enable = 1;
     gnt_ready_mode = 0;
@@ -1588,6 +1680,7 @@ module rtx_tb;
     int quiet;
     request_per_mille = 0;
     saturate = 0;
+    flood = 0;
     deadline = now + limit;
     quiet = 0;
     while (now < deadline && quiet < 32) begin
@@ -1659,10 +1752,14 @@ module rtx_tb;
     real rx_rate;
     real bank_rate;
     real bank_rate_in_sweep;
+    real pipeline_rate;
+    real pipeline_rate_in_sweep;
     real rate;
     longint taken_start;
+    longint busy_drops;
+    longint skipped;
     int hot [$];
-    watchdog_cycles = 65000;
+    watchdog_cycles = 130000;
     start_up();
     reg_write(SWEEP_INTERVAL, 32'd12000);
     poll_sweep = 1;
@@ -1679,10 +1776,11 @@ module rtx_tb;
     link_rates(3, tx_rate, rx_rate);
     wait_all_quiet(6000);
 
-    // bank rates, with clears, which wait for no crossbar credit, so the bank alone sets the pace
-    phase = "bank rate";
+    // one bank fed alone by clears, which wait for no crossbar credit, so this measures the
+    // bank's pipeline only and not the banks under load
+    phase = "bank pipeline";
     answer_enable = 0;
-    bank_rate = 1.0;
+    pipeline_rate = 1.0;
     for (int b = 0; b < BANKS; b++) begin
       upd_mode = 2;
       upd_bank = b;
@@ -1690,8 +1788,8 @@ module rtx_tb;
       taken_start = upd_taken[b];
       wait_cycles(512);
       rate = real'(upd_taken[b] - taken_start) / 512.0;
-      $display("bank %0d: %0d updates in 512 cycles between rounds", b, upd_taken[b] - taken_start);
-      if (rate < bank_rate) bank_rate = rate;
+      $display("bank %0d pipeline: %0d updates in 512 cycles between rounds", b, upd_taken[b] - taken_start);
+      if (rate < pipeline_rate) pipeline_rate = rate;
       upd_mode = 0;
       wait_cycles(32);
     end
@@ -1709,8 +1807,8 @@ module rtx_tb;
     if (rounds_started == 0) mismatch("no sweep round started");
     reg_write(SWEEP_INTERVAL, 32'd0);
 
-    phase = "bank rate in round";
-    bank_rate_in_sweep = 1.0;
+    phase = "bank pipeline in round";
+    pipeline_rate_in_sweep = 1.0;
     upd_mode = 0;
     request_per_mille = 0;
     answer_enable = 0;
@@ -1723,8 +1821,8 @@ module rtx_tb;
       taken_start = upd_taken[b];
       wait_cycles(512);
       rate = real'(upd_taken[b] - taken_start) / 512.0;
-      $display("bank %0d: %0d updates in 16 frames of 32 cycles in a round", b, upd_taken[b] - taken_start);
-      if (rate < bank_rate_in_sweep) bank_rate_in_sweep = rate;
+      $display("bank %0d pipeline: %0d updates in 16 frames of 32 cycles in a round", b, upd_taken[b] - taken_start);
+      if (rate < pipeline_rate_in_sweep) pipeline_rate_in_sweep = rate;
       upd_mode = 0;
       wait_cycles(32);
     end
@@ -1802,13 +1900,138 @@ module rtx_tb;
     // the far end sends no resync in this run, so resyncs_dropped counts only those the engine voided
     round_audit(counter_total[RESYNCS_SKIPPED], counter_total[RESYNCS_DROPPED]);
     if (counter_total[SWEEP_ROUNDS] != 1) mismatch($sformatf("sweep_rounds counted %0d rounds, expected 1", counter_total[SWEEP_ROUNDS]));
+    busy_drops = counter_total[RX_BUSY_DROPS];
+    skipped = counter_total[RESYNCS_SKIPPED];
+
+    phase = "bank load";
+    bank_load(bank_rate, bank_rate_in_sweep);
+    drain(8000);
+    finish_checks(1);
+    $display("bank load: %0d busy drops and %0d resyncs skipped", counter_total[RX_BUSY_DROPS] - busy_drops, counter_total[RESYNCS_SKIPPED] - skipped);
     $display("FIGURE tx_cell_rate %0.4f", tx_rate);
     $display("FIGURE rx_cell_rate %0.4f", rx_rate);
     $display("FIGURE bank_update_rate %0.5f", bank_rate);
     $display("FIGURE bank_update_rate_in_sweep %0.5f", bank_rate_in_sweep);
+    $display("FIGURE bank_pipeline_rate %0.5f", pipeline_rate);
+    $display("FIGURE bank_pipeline_rate_in_sweep %0.5f", pipeline_rate_in_sweep);
     $display("FIGURE sweep_cycles %0d", longint'(round_duration / core_period + 0.999));
-    $display("FIGURE rx_busy_drops %0d", counter_total[RX_BUSY_DROPS]);
-    $display("FIGURE resyncs_skipped %0d", counter_total[RESYNCS_SKIPPED]);
+    $display("FIGURE rx_busy_drops %0d", busy_drops);
+    $display("FIGURE resyncs_skipped %0d", skipped);
+  endtask
+
+  // a counter read that the register master starts at the given reg_clk edge
+  task automatic counter_read_at(int index, longint at_edge, output logic [31:0] data);
+    if (reg_edges >= at_edge) mismatch($sformatf("counter read due at reg_clk edge %0d issued at edge %0d", at_edge, reg_edges));
+    while (reg_edges < at_edge - 1) @(posedge reg_clk);
+    #0.1;
+    reg_read(COUNTERS + 12'(index), data);
+  endtask
+
+  // copies at the RX pins before the given cycle that wait for their busy NACK or ack
+  function automatic int open_copies(longint limit);
+    int count;
+    count = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int s = 0; s < SEQ_SPACE; s++) begin
+        if (copy_at[link][s].size() == 0) continue;
+        if (!far[link].in_window(seq_t'(s)) || far[link].acked[s]) copy_at[link][s].delete();
+        foreach (copy_at[link][s][i]) if (copy_at[link][s][i] < limit) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // live updates of each bank over a window
+  // A span of 4,000 core cycles is exactly 1,111 reg_clk cycles, so the two reads of live_updates
+  // reach the core domain exactly the window apart and their count is exact. A received cell is
+  // counted at the pin time of its accepted copy, once the copy's ack is back.
+  task automatic bank_window(int spans, string where, output real lowest);
+    longint cycles;
+    longint first_edge;
+    longint window_start;
+    longint window_end;
+    longint deadline;
+    longint total;
+    longint counted;
+    int open_count;
+    logic [31:0] data;
+    cycles = SPAN_CYCLES * spans;
+    first_edge = reg_edges + 2;
+    for (int b = 0; b < BANKS; b++) begin
+      accepted_at[b].delete();
+      taken_at[b].delete();
+    end
+    fork
+      counter_read_at(LIVE_UPDATES, first_edge, data);
+      begin
+        while (reg_edges < first_edge) @(posedge reg_clk);
+        window_start = now;
+      end
+    join
+    counter_read_at(LIVE_UPDATES, first_edge + SPAN_REG_CYCLES * spans, data);
+    counted = longint'(data);
+    window_end = window_start + cycles;
+    deadline = now + 3000;
+    do begin
+      wait_cycles(100);
+      open_count = open_copies(window_end);
+    end while (open_count > 0 && now < deadline);
+    lowest = 1.0;
+    total = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      longint taken;
+      longint applied;
+      real rate;
+      taken = 0;
+      applied = 0;
+      foreach (taken_at[b][i]) if (taken_at[b][i] >= window_start && taken_at[b][i] < window_end) taken++;
+      foreach (accepted_at[b][i]) if (accepted_at[b][i] >= window_start && accepted_at[b][i] < window_end) applied++;
+      total += taken + applied;
+      rate = real'(taken + applied) / real'(cycles);
+      $display("bank %0d: %0d live updates in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle", b, taken + applied, cycles, where, taken, applied, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("all banks: live_updates counted %0d in the %0d cycles %s, %0.5f a cycle, the testbench %0d, with %0d copies still open", counted, cycles, where,
+             real'(counted) / real'(cycles), total, open_count);
+    if (counted < total - total / 1000 - 16 || counted > total + total / 1000 + 16) begin
+      mismatch($sformatf("live_updates counted %0d in the %0d cycles %s, the testbench %0d", counted, cycles, where, total));
+    end
+  endtask
+
+  // all four banks loaded together
+  // The far ends flood 384 granting queues that hold no credit, so no request draws a grant and
+  // the excess draws busy NACKs. The grants for the engine's requests stay well under one a cycle.
+  task automatic bank_load(output real rate_between, output real rate_in_round);
+    wire_cycles = 2;
+    delay_max = 0;
+    credit_delay_max = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      repeat (TX_CREDIT_LIMIT - FRAMER_DEPTH) tx_return_due[link].push_back(now);
+      far[link].busy_per_mille = 0;
+    end
+    answer_enable = 1;
+    gnt_ready_mode = 0;
+    flood = 1;
+    copy_watch = 1;
+    upd_mode = 6;
+    upd_gap_per_mille = 0;
+    wait_cycles(LOAD_WARMUP);
+    reg_expect(SWEEP_STATUS, 32'h0000_0002, "no round running before the load between rounds");
+    bank_window(LOAD_BETWEEN_SPANS, "between rounds", rate_between);
+    reg_expect(SWEEP_STATUS, 32'h0000_0002, "no round running after the load between rounds");
+
+    phase = "bank load in round";
+    reg_write(SWEEP_INTERVAL, 32'd1);
+    reg_write(SWEEP_INTERVAL, 32'd0);
+    wait_cycles(200);
+    reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running before the load in a round");
+    bank_window(LOAD_ROUND_SPANS, "in a round", rate_in_round);
+    reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running after the load in a round");
+    flood = 0;
+    copy_watch = 0;
+    upd_mode = 0;
+    if (rate_between < 0.5) mismatch($sformatf("with all four banks loaded the lowest took %0.5f live updates a cycle between rounds, expected 0.5", rate_between));
+    if (rate_in_round < 0.46875) mismatch($sformatf("with all four banks loaded the lowest took %0.5f live updates a cycle in a round, expected 15/32", rate_in_round));
   endtask
 
   // loss both ways, NACKs, timeouts and replays
@@ -2616,6 +2839,56 @@ module rtx_tb;
     wait_all_quiet(2000);
   endtask
 
+  // a write with core_rst_n falling the given time after reg_req rose
+  // A write acknowledged up to four core cycles before the fall may keep its value or lose it.
+  task automatic write_across_reset(logic [11:0] address, string name, logic [31:0] value, logic [31:0] reset_value, real delay, bit after_clear,
+                                    inout int after_fall, inout int near_fall, inout int before_fall);
+    logic [31:0] data;
+    bit aborted;
+    realtime lead;
+    string when;
+    wait_cycles(4);
+    fork
+      reg_access(1, address, value, data, aborted);
+      begin
+        @(posedge reg_req);
+        #(delay);
+        core_fall();
+        core_release(6);
+      end
+    join
+    lead = core_fall_time - reg_ack_time;
+    if (aborted) mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req was dropped", name, value, delay));
+    if (after_clear) begin
+      wait_ready();
+    end else begin
+      while (!group_ready[0]) @(posedge core_clk);
+      wait_cycles(2);
+    end
+    reg_read(address, data);
+    if (lead < 0.0) when = $sformatf("acknowledged %0.3f ns after core_rst_n fell", -lead);
+    else when = $sformatf("acknowledged %0.3f ns before core_rst_n fell", lead);
+    if (lead < 0.0) begin
+      after_fall++;
+      if (data !== value) begin
+        mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req, %s, reads %h after the reset, expected the written value",
+                           name, value, delay, when, data));
+      end
+    end else if (lead < 4.0 * core_period) begin
+      near_fall++;
+      if (data !== value && data !== reset_value) begin
+        mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req, %s, reads %h after the reset, expected %h or %h",
+                           name, value, delay, when, data, value, reset_value));
+      end
+    end else begin
+      before_fall++;
+      if (data !== reset_value) begin
+        mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req, %s, reads %h after the reset, expected the reset value %h",
+                           name, value, delay, when, data, reset_value));
+      end
+    end
+  endtask
+
   // register map, read-clear counters and the events that they count
   task automatic test_registers();
     logic [31:0] data;
@@ -2632,7 +2905,7 @@ module rtx_tb;
     int turn_links [4];
     int turn_order [18];
     longint turn_end;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 50000;
     start_up();
     answer_enable = 0;
 
@@ -2712,6 +2985,31 @@ module rtx_tb;
       end
     join
     reg_back_to_back = 0;
+
+    // steps of 0.45 ns, staggered against both clocks
+    phase = "writes across a core reset";
+    begin
+      int after_fall;
+      int near_fall;
+      int before_fall;
+      after_fall = 0;
+      near_fall = 0;
+      before_fall = 0;
+      for (int step = 0; step <= 88; step++) begin
+        write_across_reset(SCRATCH, "SCRATCH", 32'h5c00_0000 + 32'(step), 32'd0, 0.45 * step, 0, after_fall, near_fall, before_fall);
+      end
+      write_across_reset(SCRATCH, "SCRATCH", 32'h5c00_0100, 32'd0, 16.2, 1, after_fall, near_fall, before_fall);
+      write_across_reset(TIMEOUT, "TIMEOUT", 32'd3000, 32'd2048, 11.7, 1, after_fall, near_fall, before_fall);
+      write_across_reset(BACKOFF, "BACKOFF", 32'h0000_005a, 32'd32, 15.3, 1, after_fall, near_fall, before_fall);
+      write_across_reset(RETRY_LIMIT, "RETRY_LIMIT", 32'd3, 32'd7, 19.1, 1, after_fall, near_fall, before_fall);
+      write_across_reset(SWEEP_INTERVAL, "SWEEP_INTERVAL", 32'd0, 32'd65536, 13.4, 1, after_fall, near_fall, before_fall);
+      $display("writes across a core reset: %0d acknowledged after the fall, %0d less than four cycles before it, %0d earlier", after_fall, near_fall, before_fall);
+      if (after_fall == 0 || before_fall == 0) mismatch("the writes across a core reset did not reach both sides of the fall");
+    end
+    reg_write(SWEEP_INTERVAL, 32'd65536);
+    reg_write(TIMEOUT, 32'd2048);
+    reg_write(BACKOFF, 32'd32);
+    reg_write(RETRY_LIMIT, 32'd7);
 
     phase = "bad_ops";
     for (int n = 0; n < 7; n++) upd_script.push_back(qm_update(OP_RESERVED, n, make_queue(n, n, CLASS_GIVE, n % BANKS), amount_t'(n)));
@@ -3364,11 +3662,11 @@ module rtx_tb;
     for (int link = 0; link < LINKS; link++) far[link].busy_per_mille = 0;
   endtask
 
-  // live updates of each bank in turn over 512 cycles, in the given update mode
-  task automatic bank_rates(int mode, output real bank_rate);
+  // the pipeline of each bank fed alone in turn over 512 cycles, in the given update mode
+  task automatic pipeline_rates(int mode, output real pipeline_rate);
     longint taken_start;
     real rate;
-    bank_rate = 1.0;
+    pipeline_rate = 1.0;
     for (int b = 0; b < BANKS; b++) begin
       upd_mode = mode;
       upd_gap_per_mille = 0;
@@ -3377,8 +3675,8 @@ module rtx_tb;
       taken_start = upd_taken[b];
       wait_cycles(512);
       rate = real'(upd_taken[b] - taken_start) / 512.0;
-      $display("bank %0d: %0d updates in 512 cycles", b, upd_taken[b] - taken_start);
-      if (rate < bank_rate) bank_rate = rate;
+      $display("bank %0d pipeline: %0d updates in 512 cycles", b, upd_taken[b] - taken_start);
+      if (rate < pipeline_rate) pipeline_rate = rate;
       upd_mode = 0;
       wait_cycles(32);
     end
@@ -3416,8 +3714,8 @@ module rtx_tb;
     logic [31:0] data;
     real tx_rate;
     real rx_rate;
-    real bank_rate;
-    real bank_rate_in_sweep;
+    real pipeline_rate;
+    real pipeline_rate_in_sweep;
     longint sweep_before;
     int owed [2];
     longint deferred_before;
@@ -3535,8 +3833,8 @@ module rtx_tb;
       wait_script();
       link_rates(5, tx_rate, rx_rate);
       wait_all_quiet(6000);
-      phase = "bank rate";
-      bank_rates(4, bank_rate);
+      phase = "bank pipeline";
+      pipeline_rates(4, pipeline_rate);
       wait_all_quiet(3000);
       poll_sweep = 1;
       fork
@@ -3544,8 +3842,8 @@ module rtx_tb;
       join_none
       reg_write(SWEEP_INTERVAL, 32'd1);
       reg_write(SWEEP_INTERVAL, 32'd0);
-      phase = "bank rate in round";
-      bank_rates(2, bank_rate_in_sweep);
+      phase = "bank pipeline in round";
+      pipeline_rates(2, pipeline_rate_in_sweep);
       if (!sweep_running || rounds_ended != 0) mismatch("the round was not running through the in-round measurement");
       phase = "round";
       answer_enable = 1;
@@ -3556,11 +3854,11 @@ module rtx_tb;
       while (rounds_ended == 0 && now < 62000) @(posedge core_clk);
       if (rounds_ended == 0) mismatch("the sweep round did not end");
       poll_sweep = 0;
-      $display("dead link %0d: tx_cell_rate %0.4f, rx_cell_rate %0.4f, bank_update_rate %0.5f, bank_update_rate_in_sweep %0.5f, sweep_cycles %0d",
-               dead, tx_rate, rx_rate, bank_rate, bank_rate_in_sweep, longint'(round_duration / core_period + 0.999));
+      $display("dead link %0d: tx_cell_rate %0.4f, rx_cell_rate %0.4f, bank_pipeline_rate %0.5f, bank_pipeline_rate_in_sweep %0.5f, sweep_cycles %0d",
+               dead, tx_rate, rx_rate, pipeline_rate, pipeline_rate_in_sweep, longint'(round_duration / core_period + 0.999));
       if (tx_rate < 1.0 || rx_rate < 1.0) mismatch($sformatf("with link %0d dead the TX and RX ports carried %0.4f and %0.4f cells a cycle, expected 1.0", dead, tx_rate, rx_rate));
-      if (bank_rate < 0.5) mismatch($sformatf("with link %0d dead a bank took %0.5f updates a cycle between rounds, expected 0.5", dead, bank_rate));
-      if (bank_rate_in_sweep < 0.46875) mismatch($sformatf("with link %0d dead a bank took %0.5f updates a cycle in a round, expected 15/32", dead, bank_rate_in_sweep));
+      if (pipeline_rate < 0.5) mismatch($sformatf("with link %0d dead a bank's pipeline, fed alone, took %0.5f updates a cycle between rounds, expected 0.5", dead, pipeline_rate));
+      if (pipeline_rate_in_sweep < 0.46875) mismatch($sformatf("with link %0d dead a bank's pipeline, fed alone, took %0.5f updates a cycle in a round, expected 15/32", dead, pipeline_rate_in_sweep));
       if (round_duration / core_period > 33000.0) mismatch($sformatf("with link %0d dead the round took %0.0f cycles", dead, round_duration / core_period));
       drain(8000);
       finish_checks(0);
@@ -4011,7 +4309,8 @@ module rtx_tb;
     int link;
     int queue;
     amount_t granted;
-    watchdog_cycles = 16000;
+    int reset_words [$];
+    watchdog_cycles = 90000;
     start_up();
     answer_enable = 0;
 
@@ -4020,8 +4319,15 @@ module rtx_tb;
     early[1] = make_queue(1, 0, CLASS_ASK, 2);
     push_update(OP_REQUEST, early[0], 3);
     push_update(OP_REQUEST, early[1], 2);
+
+    // words written before round 1 on the link whose far end resets in round 2
+    for (int n = 0; n < 8; n++) begin
+      reset_words.push_back(make_queue(n / 4, RESET_LINK, CLASS_ASK, n % 4));
+      push_update(OP_REQUEST, reset_words[n], 2 + n);
+    end
     wait_script();
     wait_engine_acked(0, 1000);
+    wait_engine_acked(RESET_LINK, 1000);
     clear_counters();
     excess_before = bank.excess_grants;
 
@@ -4201,8 +4507,132 @@ module rtx_tb;
     wait_engine_acked(link, 2000);
     expect_counter(EXCESS_GRANTS, bank.excess_grants - excess_before, "excess_grants");
 
+    repeated_resyncs(round_start, reset_words);
     drain(6000);
     finish_checks(1);
+  endtask
+
+  // a skipped resync and a far-end reset, repaired by round 3
+  // Rounds 2 and 3 follow round 1 back to back. Words that round 1 read before they were written
+  // find no crossbar credit in round 2, and the far end of the other link resets after round 2.
+  task automatic repeated_resyncs(longint round_start, int reset_words [$]);
+    longint round_two;
+    longint round_three;
+    longint last_read;
+    int skipped_words [$];
+    int cleared;
+    logic [31:0] status;
+
+    phase = "skipped resyncs";
+    reg_write(SWEEP_INTERVAL, ROUND_SPACING);
+    round_two = round_start + ROUND_SPACING;
+    round_three = round_two + ROUND_SPACING;
+    last_read = 0;
+    for (int n = 0; n < 12; n++) begin
+      int queue;
+      queue = make_queue(n / 4, SKIP_LINK, CLASS_ASK, n % 4);
+      if (now < round_start + 16 * bit_reverse11(queue >> 2) + 100) mismatch($sformatf("queue %0d written before its read in round 1", queue));
+      skipped_words.push_back(queue);
+      push_update(OP_REQUEST, queue, 3 + n);
+    end
+    foreach (reset_words[i]) if (16 * bit_reverse11(reset_words[i] >> 2) > last_read) last_read = 16 * bit_reverse11(reset_words[i] >> 2);
+    wait_script();
+    wait_engine_acked(SKIP_LINK, 1000);
+    cleared = skipped_words[5];
+    push_update(OP_CLEAR, cleared, 0);
+    wait_script();
+    reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 running when its late words were written");
+
+    // grants to eight far-end requests take every bank's two crossbar credits, with no TX credit
+    while (now < round_two - 1500) @(posedge core_clk);
+    for (int n = 0; n < 8; n++) push_update(OP_CREDIT, make_queue(n / 4, SKIP_LINK, CLASS_SERVE, n % 4), 50);
+    wait_script();
+    spend_tx_credits(SKIP_LINK, 0);
+    for (int n = 0; n < 8; n++) begin
+      int queue;
+      queue = make_queue(n / 4, SKIP_LINK, CLASS_SERVE, n % 4);
+      far[SKIP_LINK].push_data(KIND_REQUEST, queue, 4);
+      pending_far[queue]++;
+    end
+    wait_cycles(200);
+    clear_counters();
+    foreach (reset_words[i]) begin
+      if (last_resync_at[reset_words[i]] < round_start) mismatch($sformatf("link %0d: round 1 sent no resync of queue %0d, written before it", RESET_LINK, reset_words[i]));
+    end
+
+    // control words written in round 2
+    phase = "far end reset";
+    while (now < round_two + 400) @(posedge core_clk);
+    reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running");
+    for (int b = 0; b < BANKS; b++) begin
+      reset_words.push_back(make_queue(2, RESET_LINK, CLASS_ASK, b));
+      push_update(OP_REQUEST, make_queue(2, RESET_LINK, CLASS_ASK, b), 9 + b);
+    end
+    wait_script();
+    wait_engine_acked(RESET_LINK, 1000);
+    foreach (reset_words[i]) if (16 * bit_reverse11(reset_words[i] >> 2) > last_read) last_read = 16 * bit_reverse11(reset_words[i] >> 2);
+
+    // far-end reset after round 2 has read them
+    while (now < round_two + last_read + 200) @(posedge core_clk);
+    wait_engine_acked(RESET_LINK, 2000);
+    foreach (answers[RESET_LINK][i]) pending_far[answers[RESET_LINK][i].queue]--;
+    answers[RESET_LINK].delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_link(q) != RESET_LINK) continue;
+      far_out[q] = '0;
+      far_diverged[q] = 1;
+    end
+    far[RESET_LINK].start_init(12'd0);
+    wait_cycles(100);
+    if (far[RESET_LINK].await_reply) mismatch($sformatf("link %0d: no reply to the far end's link-init after its reset", RESET_LINK));
+    wait_engine_acked(RESET_LINK, 2000);
+
+    // skip ends with round 2
+    phase = "round 3";
+    while (now < round_three) @(posedge core_clk);
+    foreach (skipped_words[i]) begin
+      if (last_resync_at[skipped_words[i]] != 0) mismatch($sformatf("link %0d: resync of queue %0d sent while the link had no crossbar credit", SKIP_LINK, skipped_words[i]));
+    end
+    credit_hold[SKIP_LINK] = 0;
+    read_counters();
+    if (counter_total[RESYNCS_SKIPPED] < 12) mismatch($sformatf("round 2 skipped %0d resyncs, expected at least the 12 of link %0d", counter_total[RESYNCS_SKIPPED], SKIP_LINK));
+    reg_expect(SWEEP_STATUS, 32'h0000_0007, "round 3 running");
+    reg_write(SWEEP_INTERVAL, 32'd0);
+    foreach (skipped_words[i]) if (16 * bit_reverse11(skipped_words[i] >> 2) > last_read) last_read = 16 * bit_reverse11(skipped_words[i] >> 2);
+    while (now < round_three + last_read + 400) @(posedge core_clk);
+    foreach (skipped_words[i]) begin
+      if (last_resync_at[skipped_words[i]] < round_three) begin
+        mismatch($sformatf("link %0d: round 3 sent no resync of queue %0d, written in round 1 after its read and skipped by round 2", SKIP_LINK, skipped_words[i]));
+      end
+    end
+    if (far_out[cleared] != 0) mismatch($sformatf("link %0d: after round 3 the far end holds %0d for queue %0d, cleared at the requesting end in round 1", SKIP_LINK, far_out[cleared], cleared));
+    foreach (reset_words[i]) begin
+      int queue;
+      queue = reset_words[i];
+      if (far_out[queue] != bank.outstanding[queue]) begin
+        mismatch($sformatf("link %0d: after round 3 the far end, reset in round 2, holds %0d for queue %0d, the requesting end %0d",
+                           RESET_LINK, far_out[queue], queue, bank.outstanding[queue]));
+      end
+    end
+
+    // far-end grants for the repaired counts
+    foreach (reset_words[i]) begin
+      answer_t answer;
+      if (far_out[reset_words[i]] == 0) continue;
+      answer.queue = reset_words[i];
+      answer.amount = far_out[reset_words[i]];
+      answer.due = now;
+      answers[RESET_LINK].push_back(answer);
+      pending_far[reset_words[i]]++;
+    end
+    begin
+      int found [$];
+      found = answers[SKIP_LINK].find_first_index(item) with (item.queue == cleared);
+      if (found.size() != 0) begin
+        answers[SKIP_LINK].delete(found[0]);
+        pending_far[cleared]--;
+      end
+    end
   endtask
 
   // run
@@ -4231,6 +4661,7 @@ module rtx_tb;
       tx_credit_held[link] = 0;
       rx_credit_count[link] = 0;
       rx_credit_initial[link] = 0;
+      rx_credit_flight[link] = 0;
       class_turn[link] = 0;
       discard_link[link] = 0;
       far_down[link] = 0;
@@ -4257,6 +4688,7 @@ module rtx_tb;
       tx_credit[g] = '0;
     end
     for (int b = 0; b < BANKS; b++) upd_taken[b] = 0;
+    copy_watch = 0;
     for (int q = 0; q < QUEUES; q++) begin
       serve_requested[q] = 0;
       serve_delivered[q] = 0;
@@ -4289,6 +4721,8 @@ module rtx_tb;
     answer_delay_max = 16;
     request_per_mille = 0;
     saturate = 0;
+    flood = 0;
+    wire_cycles = 0;
     upd_offered = 0;
     upd_current = '0;
     upd_taken_total = 0;
@@ -4322,6 +4756,7 @@ module rtx_tb;
     timeout_setting = 2048;
     timeout_raise_at = -1;
     reg_busy = 0;
+    reg_edges = 0;
     reg_allowance = 0;
     reg_high_edges = 0;
     reg_was_reset = 0;
