@@ -823,10 +823,10 @@ either order can occur and both are correct.
      - performed one after the other, the second sees the first
    * - a core reset during a register access
      - an access still held by the register side is performed after the core reset and
-       acknowledged. A write that the core side performed before the reset and whose acknowledge
-       has not yet been taken is acknowledged, possibly while the core reset runs, and written again
-       once it ends. Every write whose ``reg_ack`` comes after ``core_rst_n`` fell leaves the
-       written value, and so can a write acknowledged up to two ``core_clk`` cycles before the fall
+       acknowledged. A write that the core side performed before the reset may be acknowledged
+       while the core reset runs, and is written again once it ends. Every write whose ``reg_ack``
+       the master takes after ``core_rst_n`` fell leaves the written value, and so can a write
+       whose ``reg_ack`` came up to about six ``reg_clk`` cycles before the fall
    * - a register reset during an access
      - the request is dropped and no acknowledge is delivered, and whether the core side performs
        an access it has already seen is free

@@ -411,15 +411,16 @@ values. A register access whose request is still held by the register side is pe
 the core reset ends and is then acknowledged, so a write held across a core reset leaves the
 written value, not the reset value.
 
-A write that the core side performed before ``rst_warn`` can still be acknowledged to the master
-after the pin fell, because the acknowledge crosses to ``reg_clk`` through its synchronizer while
-the internal reset clears the register. The core side therefore keeps such an acknowledge through
-the reset sequence, so that the register side starts no other access, and writes the held access
-again in the first cycle after the reset ends. It does so when the acknowledge is high at
-``rst_warn`` and the register side is still busy with the access, which it tells from a third
-crossing, the register side's busy level (high from capture until the acknowledge has fallen). A
-write acknowledged at most about two ``core_clk`` cycles before the pin fell can therefore keep
-its value too.
+A write's acknowledge can reach the master after the pin fell while the internal reset clears
+what was written, because the acknowledge crosses to ``reg_clk`` through its synchronizer. The
+register side therefore watches for a core reset from the capture of an access until three cycles
+after its acknowledge has fallen, through a third crossing, the core side's reset level (high
+from ``rst_warn`` until the core side is released). A core reset that began before the master took
+``reg_ack`` is seen within that time. If one is seen and the access was a write, the register
+side raises its request again without a second ``reg_ack``, and the core side performs the held
+write once its reset ends. The next access waits for the watch and any repeat. A write whose
+``reg_ack`` came up to about six ``reg_clk`` cycles before the pin fell can therefore keep its
+value as well.
 
 A register reset alone returns the register side to idle and drops its request. An access that
 the core side has already seen may still be performed, and its acknowledge is not delivered. The

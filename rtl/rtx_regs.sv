@@ -56,8 +56,16 @@ module rtx_regs
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT_ACK,
-    PORT_WAIT_RELEASE
+    PORT_WAIT_RELEASE,
+    PORT_WATCH
   } port_state_t;
+
+  // A write's acknowledge can reach the master after core_rst_n fell while the core side's reset
+  // clears what was written. The register side therefore watches for a core reset from capture
+  // until three cycles after the acknowledge has fallen, long enough for a reset that began
+  // before the master took reg_ack to cross, and then asks the core side for the held write
+  // once more, without a second reg_ack.
+  localparam logic [1:0] WATCH_CYCLES = 2'd3;
 
   port_state_t port_state;
   logic        request_level;
@@ -66,6 +74,12 @@ module rtx_regs
   logic        finish;
   logic        acknowledge_level;
   logic [31:0] read_hold;
+  logic        core_resetting;
+  logic        core_reset_seen;
+  logic        reset_during;
+  logic        replaying;
+  logic [1:0]  watch_count;
+  logic        replay;
 
   // a new request waits for the acknowledge of the last one to fall, which covers a reset of either side
   assign capture = port_state == PORT_IDLE && request_pin && !ack_seen && reg_warn_n && reg_released;
@@ -77,22 +91,29 @@ module rtx_regs
     .q   (ack_seen)
   );
 
-  // busy_level is high from capture until the acknowledge has fallen, so the core side can tell
-  // an access whose handshake has not ended from an idle port across its own reset
-  logic busy_level;
+  rtx_sync u_core_reset_sync (
+    .clk (reg_clk),
+    .d   (core_resetting),
+    .q   (core_reset_seen)
+  );
+
+  assign replay = port_state == PORT_WATCH && watch_count == '0 && hold_write && (reset_during || core_reset_seen);
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
-      busy_level <= 1'b0;
+      reset_during <= 1'b0;
+      replaying <= 1'b0;
+      watch_count <= '0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (capture) begin
             port_state <= PORT_WAIT_ACK;
             request_level <= 1'b1;
-            busy_level <= 1'b1;
+            reset_during <= 1'b0;
+            replaying <= 1'b0;
           end
         end
         PORT_WAIT_ACK: begin
@@ -101,18 +122,39 @@ module rtx_regs
             request_level <= 1'b0;
           end
         end
-        default: begin
+        PORT_WAIT_RELEASE: begin
           if (!ack_seen) begin
+            port_state <= PORT_WATCH;
+            watch_count <= WATCH_CYCLES - 2'd1;
+          end
+        end
+        default: begin
+          if (watch_count != '0) begin
+            watch_count <= watch_count - 2'd1;
+          end else if (replay) begin
+            port_state <= PORT_WAIT_ACK;
+            request_level <= 1'b1;
+            replaying <= 1'b1;
+          end else begin
             port_state <= PORT_IDLE;
-            busy_level <= 1'b0;
           end
         end
       endcase
+      if (port_state != PORT_IDLE && core_reset_seen && !replay) begin
+        reset_during <= 1'b1;
+      end else if (replay) begin
+        reset_during <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    reg_ack <= finish && reg_warn_n && reg_released;
+    reg_ack <= finish && !replaying && reg_warn_n && reg_released;
+  end
+
+  // core reset sequence, from the warning until the core side is released
+  always_ff @(posedge core_clk) begin
+    core_resetting <= !(core_warn_n && core_released);
   end
 
   logic        hold_clk;
@@ -137,7 +179,7 @@ module rtx_regs
 
   rtx_clock_gate u_read_data_gate (
     .clk         (reg_clk),
-    .enable      (finish || !reg_reset_n),
+    .enable      (finish && !replaying || !reg_reset_n),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
@@ -152,13 +194,10 @@ module rtx_regs
 
   // core side of the handshake
   logic request_seen;
-  logic busy_seen;
   logic access;
   logic access_write;
   logic access_read;
   logic map_hit;
-  logic replay;
-  logic replay_write;
 
   rtx_sync u_request_sync (
     .clk (core_clk),
@@ -166,36 +205,18 @@ module rtx_regs
     .q   (request_seen)
   );
 
-  rtx_sync u_busy_sync (
-    .clk (core_clk),
-    .d   (busy_level),
-    .q   (busy_seen)
-  );
-
   assign access = request_seen && !acknowledge_level && core_warn_n && core_released;
-  assign replay_write = replay && core_warn_n && core_released;
   assign map_hit = hold_address[11:5] == 7'd0;
-  assign access_write = (access && hold_write || replay_write) && map_hit;
+  assign access_write = access && hold_write && map_hit;
   assign access_read = access && !hold_write && map_hit;
 
-  // An acknowledge raised before the reset warning can still reach the master after the pin fell,
-  // while the internal reset clears what was written. Such a write keeps its acknowledge through
-  // the reset, so that the register side starts no other access, and is written again once the
-  // reset ends. Both terms follow the register side's busy level, which is known from its own
-  // reset, so they are known after a reset of both domains.
   always_ff @(posedge core_clk) begin
-    if (!core_warn_n) begin
-      acknowledge_level <= acknowledge_level && busy_seen;
-      replay <= (replay || acknowledge_level && hold_write && map_hit) && busy_seen;
-    end else begin
-      if (access) begin
-        acknowledge_level <= 1'b1;
-      end else if (!request_seen && !replay) begin
-        acknowledge_level <= 1'b0;
-      end
-      if (replay_write) begin
-        replay <= 1'b0;
-      end
+    if (!core_reset_n) begin
+      acknowledge_level <= 1'b0;
+    end else if (access) begin
+      acknowledge_level <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge_level <= 1'b0;
     end
   end
 
