@@ -773,6 +773,7 @@ Records:
 * `Top closure on the reviewed RTL <top-closure.rst>`_
 * `CI, bench compile time <ci-bench-compile.rst>`_
 * `ECO revision runs <eco-revision.rst>`_
+* `RTL repair: register writes, the sweep, the crossbar <rtl-repair.rst>`_
 * `Top scan chains no longer than a partition's <scan-chains.rst>`_
 * `Clean-checkout runs of make signoff <clean-rebuild.rst>`_
 * `Top testbench over other seeds, and the partition's push path <bench-seed-probe.rst>`_

@@ -1,0 +1,79 @@
+=====================================================
+RTL repair: register writes, the sweep, the crossbar
+=====================================================
+
+Three faults found by simulation at the ports were mended in one RTL change (commits ``4cd421f``
+to ``de1d0e2``), each with a testbench check that fails on ``3019d58``. The figures below come
+from ``signoff run signoff/rtx_top.toml --only lock,design,bench`` in this checkout and in scratch
+copies of it, with the testbench named in each line.
+
+Register writes across a core reset
+===================================
+
+On ``3019d58`` the registers test's sweep (reset falling 0 to 39.6 ns after ``reg_req``, in
+0.45 ns steps) failed from 8.55 to 23.85 ns::
+
+    SCRATCH write of 5c000013 with core_rst_n falling 8.55 ns after reg_req, acknowledged
+    15.450 ns after core_rst_n fell, reads 00000000 after the reset, expected the written value
+
+The first repair (``4cd421f``) kept the core side's acknowledge through the reset when it was
+high at the reset warning, and wrote the access again. It still failed from 20.70 to 23.85 ns,
+where ``reg_ack`` rose up to 3.85 ns before the pin fell and the master took it at its next
+``reg_clk`` edge, after the fall: by then the core side had already dropped the acknowledge, so
+nothing marked the write. The second (``de1d0e2``) moves the decision to the register side, which
+watches for a core reset from capture until three cycles after its acknowledge has fallen and
+then asks for the write again without a second ``reg_ack``. Its only failure in the same sweep
+was a write acknowledged 5.3 ns before the fall that kept its value, inside the window that the
+watch leaves (about six ``reg_clk`` cycles), which the specification now states.
+
+Sweep epoch
+===========
+
+On ``3019d58`` the resync_cross test failed with::
+
+    link 6: round 3 sent no resync of queue 96, written in round 1 after its read and skipped by round 2
+
+and the eight words of link 9 whose far end reset in round 2 stayed at 0. With every requesting
+word written since the clear resynced each round, both pass.
+
+Crossbar
+========
+
+With all four banks loaded at once from the links and the queue-manager port, the lowest bank
+applied 0.42942 live updates a cycle between rounds on ``3019d58``. A partition's single
+``xb_out`` queue and the top's arrival queues held every cell behind one for a busy bank. With
+bank queues and landing slots on credits (``4cd421f``) and the parking queue in the
+queue-manager port, the same workload reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Lowest bank between rounds
+     - Lowest bank in a round
+   * - ``3019d58``
+     - 0.42942
+     - 0.40500
+   * - ``ffec562``
+     - 0.49988
+     - 0.46500
+   * - ``de1d0e2`` (register timing moves the workload's phases)
+     - 0.49471
+     - 0.46035
+
+The goals are 0.5 and 0.46875, so both still miss. In the ``de1d0e2`` run banks 0 and 3 read
+11,998 of 24,000 cycles and bank 3 read 9,378 of 20,000 in a round, so the bench's count at the
+ports is off by a few at the window edges as well. A probe inside the banks (not kept) found each
+idle cycle with nothing waiting for the bank: no queue-manager update, and the partitions' queues
+for that bank empty. The far ends' windows were full about 37% of the time, while their acks
+waited behind busy NACKs in each link's control cell and busy NACKs that found their queue full
+were not sent, and the parking queue held ``qm_upd_ready`` low about 20% of the time behind
+updates waiting for crossbar credits.
+
+Two trials in scratch copies did not help, and neither is in the RTL:
+
+* bank queues of four in the partition in place of two: 0.48300 between rounds;
+* a gap NACK armed again when the expected cell is dropped while the busy-NACK queue is full: it
+  fired twice in the run, and the lowest bank read 0.49471 as before.
+
+The figures are listed as misses in the README and in ``signoff/pending``.
