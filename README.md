@@ -9,37 +9,24 @@ top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
 ![routed top, run r2, commit d6dd532](runs/img/rtx_top_route_r2_small.png)
 
-Run `r2` of `make signoff`, begun on a fresh clone with an empty build folder and carried on
-across commits up to `d6dd532` with `SIGNOFF_RESUME=1`, rebuilt both levels from a clean
-checkout. Its partition is `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps, 56.1 mW;
-`runs/signoff/rtx_link_group_r2.txt`). Its top, with nine `core_clk` scan chains and two ECO
-passes, is `SIGNOFF PASS` by `signoff run signoff/rtx_top.toml --record` (28 checks, levels among
-them; setup +0.9 ps at SS, hold +9.7 ps at FF, IR drop 1.70%, 290.6 mW;
-`runs/signoff/rtx_top_r2_record.txt`), which renewed the top's figures in `runs/signoff.csv`.
-The run's own sign-off step on the same database, without `--record`, passed the same 28 checks
-and failed `record`, because the routed wire length (569,270 um) lay 3.4% from the earlier top
-`t14`'s recorded 589,080 um; with the renewed record that comparison now holds. The ECO
-revision, rebuilt on this top, misses `signoff` by 2.1 ps of setup in `eco_func` at SS on one
-base path outside the ECO's reach, which its full reroute slowed from +0.9 ps; every other of
-its checks passed but `record` (wire length 3.3% from `e2`'s record). Its exit checks: no
-top-level instance or other pin disturbed, clock change at most +3.0 ps at a sink, flat timing
-missing by the same 2.1 ps. `make signoff` of `r2` ended with 22 steps passed and 6 failed. Release 1.0 is not declared. Of the own checks on
-`r2`, flat timing, scan shift, the reset check and the Vt mix pass, and the clock check across
-the hierarchy misses at SS: `core_clk` skew 103.6 ps and `reg_clk` skew 103.8 ps, against 100
-ps. The earlier signed-off databases (`p23`, `t14`, ECO revision `e2`) are gone with the machine
-they were built on; their figures stand in the tables with their runs. Review finding S3, the
-partition's clock skew (63 ps against 50), its utilisation (58% against 53%) and the link stall
-found by a seed sweep of the bench stay open. Every miss is listed under Closed and open.
-Figures name their run and commit; this text is of commit `d6dd532` and later.
+The RTL changed after the last layouts (commits `4cd421f` to `de1d0e2`, listed under RTL
+freeze): a register write whose acknowledge reached the master after a core reset began lost its
+value, the sweep never repaired a word whose only due resync was skipped or whose far end reset
+two rounds after it was written, and a cell for a busy bank held every cell behind it in the
+crossbar, so the four banks loaded together fell to 0.43 live updates a cycle. Each has a check
+in the testbench that fails on the RTL of `3019d58` and passes now, except the bank rate: with
+the crossbar on per-bank credits the lowest bank reads 0.49471 between rounds and 0.46035 in a
+round, against 0.5 and 15/32, so the workload run and the two rate goals fail and stand in
+`signoff/pending` (`runs/rtl-repair.rst`). No level is signed off on the current RTL.
 
-This round: the top was built again from synthesis on `r2`'s partition and routed clean in
-its flow and in each of its two ECO passes (`runs/clean-rebuild.rst`). A sweep of the top's
-bench over seeds 1 to 20 found two testbench races and a design weakness: a link whose expected
-cell is dropped while its busy-NACK queue is full waits for the far end's 2,048-cycle timeout
-(`runs/bench-seed-probe.rst`). The partition's setup rests on delay buffers that clock 52
-registers of its crossbar queue later; an input stage in front of that queue, which removes the
-queue from the partition's worst paths, was built to the route on a trial branch and is not
-merged.
+Run `r3` of `make signoff` on a fresh clone rebuilds both levels on this RTL and is in progress:
+the partition's flow and its ECO stage ran on commit `50c0149` (the partition's RTL is the same
+at `de1d0e2`). The figures under Targets and results are of run `r2` (RTL of `d6dd532`) and of
+earlier runs, whose databases are gone with the machines that built them; they describe the
+layout of the earlier RTL, not of this one. Open items are under Closed and open. Figures name
+their run and commit; this text is of commit `de1d0e2` and later.
+
+The picture is run `r2`'s routed top, of the earlier RTL.
 
 ## RTL freeze
 
@@ -59,7 +46,7 @@ or a failing test. Changes since the freeze:
 | `b13bd8f` | Each block's assertions arm only after its reset has been low on two edges in a row, by flags without a load in synthesis. The netlists do not change. | failing test: every run of the top's synthesized netlist failed at seed 2, where a single power-up low of the link group's reset synchronizer armed its credit assertion before the reset pin's low had arrived |
 | `0780c0f` | Each bank's per-link crossbar credit count and the hold's repair count are 2-bit thermometer codes, so the repair count's cut to the credits out is an AND and each count moves by shifts. Behaviour at the ports is unchanged: `make bank-equiv` proves the bank equal to that of `efeb1e1` at every port and state-RAM pin by k-induction, for inputs under which no credit comes back that is not out. The top's synthesis goes from 48,939 to 47,587 cells, buffers and ties aside (flow's synthesis, partition as a black box). | `signoff`'s size check: 48,939 cells against 48,000 |
 | `b7b7027` | `scan_in` and `scan_out` widen from 24 to 26 bits: nine `core_clk` chains at the top, 1,060 to 1,062 flops each at placement (run `t15`), and the `reg_clk` chain moves to bit 25. The scan outputs stay tied low in the RTL. | `make scan-shift`: the top's seven `core_clk` chains had grown to 1,363 to 1,365 flops, longer than a partition chain (1,174) |
-| `4cd421f` | A write that the core side performed before the core reset warning, and whose handshake has not ended, keeps its acknowledge through the reset and is written again in the first cycle after it, decided from the register side's new busy level (a third synchroniser into `core_clk`). | failing test: a write to `SCRATCH` whose `reg_ack` came 0.4 to 15 ns after `core_rst_n` fell read back 0 (testbench `registers`) |
+| `4cd421f`, `de1d0e2` | The register side watches for a core reset from the capture of an access until three cycles after its acknowledge has fallen, through a third synchroniser (the core side's reset level into `reg_clk`), and asks for a write again, without a second `reg_ack`, when it saw one; the next access waits for the watch. `4cd421f` had kept the acknowledge on the core side instead, which missed a `reg_ack` raised just before the pin fell and taken by the master after it. | failing test: a write to `SCRATCH` whose `reg_ack` came 0.4 to 15 ns after `core_rst_n` fell read back 0 (testbench `registers`) |
 | `4cd421f` | The sweep resyncs every requesting word whose epoch is not 31, that is every word written since the clear, where it took only words written in the current or the last round. | failing test: a resync skipped in the only round that could send it was never repeated, and words written two rounds before a far end's reset were never repaired (testbench, section Sweep cases) |
 | `4cd421f`, `ffec562` | Partition to bank on credits: the partition's `xb_out` unit (was `rtx_xb_out_queue`) holds two cells and two credits for each bank, and the top holds two landing slots for each partition and bank, from which each bank takes round-robin; `xb_out_credit[3:0]` replaces `xb_out_ready`, and the partition's pins were placed again (run `p30`). The queue-manager port parks an update whose bank queue is full in a queue of two, and `qm_upd_ready` falls only once one is parked. | failing test: with all four banks loaded from the links at once, the lowest bank applied 0.34 to 0.41 updates a cycle between rounds and 0.32 to 0.39 in a round, because a cell for a busy bank held the cells behind it (testbench `workload`) |
 
@@ -208,7 +195,17 @@ Closed:
   minutes on `972b945`, before the testbench's compile was cut from ten minutes to 1.5 (record
   CI, bench compile time).
 
-Open, each listed in `signoff/pending` where `signoff` judges it (the ECO revision of run `r2`:
+Open, each listed in `signoff/pending` where `signoff` judges it:
+- The bank rate with all four banks loaded together from the links and the queue-manager port:
+  0.49471 between rounds and 0.46035 in a round on the RTL of `de1d0e2`, against 0.5 and 15/32.
+  The workload run and both rate goals fail, at the top, in the ECO revision and in the
+  partition's sign-off, which runs the same testbench, so no level can give `SIGNOFF PASS`
+  until it is met. The banks go idle with nothing waiting for them while the far ends' windows
+  wait for acks behind busy NACKs and the parking queue waits for crossbar credits
+  (`runs/rtl-repair.rst`). Two trials, deeper bank queues and a repeated gap NACK, did not help.
+- Run `r3`, the layout of the current RTL, is in progress (see the top of this file).
+
+Open from earlier runs (the ECO revision of run `r2`:
 its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
 rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record):
 - Review finding S3 (design review, the return repair's RTL): a bank's list of 16 words can fill
@@ -232,8 +229,8 @@ rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record
   pin (the flow's extraction): three `held_count` registers, clocked through a second delay
   buffer, lie at 303.5 to 305.2 ps, over the specification's 300 ps to every flop, and the
   spread inside the partition is 89 ps. `make clock-tree-check` judges both across the
-  hierarchy in `r2`'s own checks. The input stage on the trial branch (last item) is the
-  candidate fix at the cause, since the buffers exist only for the push path into that queue.
+  hierarchy in `r2`'s own checks. The crossbar of `4cd421f` has neither the shared queue nor
+  its `held_count` registers, and run `r3` builds the partition without the delay-buffer passes.
 - Clock skew across the hierarchy on `r2` (`make clock-tree-check`, run on `r2`'s routed levels
   in a second checkout of `d6dd532` beside the whole run): `core_clk` 103.6 ps at SS against
   100 ps, from the queue-manager port registers at 401.8 ps to the partitions' `held_count`
@@ -295,21 +292,13 @@ rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record
   third is the design's: when a link's expected cell is dropped for want of room while its
   busy-NACK queue is full, no NACK goes out, and the link waits for the far end's 2,048-cycle
   timeout; under sustained overload its window fills and its throughput stops for that time.
-  No cell is lost. Resending the gap NACK in that case is the candidate fix; it changes the
-  message model and the specification, and is not built. Corrections of both testbench faults
-  are on the trial branch below, where the three tests pass at seeds 1 to 20; with them the
-  grant matcher can no longer tell a certain grant never reported from an uncertain one
-  reported in its place, when both have the same link, queue and amount.
-- The partition's push path (trial branch `push-stage`, `runs/bench-seed-probe.rst`): an input
-  stage between the receive checkers' accept and the crossbar queue, counted against the queue's
-  room and in the resync guard. A reading of the change against the specification found no
-  overflow and the resync guard complete, and one cost: each accepted cell holds its slot a
-  cycle longer, so the bench's busy drops rise from 5,416 to 5,564. Both benches pass on it.
-  Built to the route (`push1`), the partition read -4.1 ps at global route and -21.0 ps routed
-  before its ECO stage, against -15.0 and -30.8 ps for `r2`, with no crossbar queue register
-  among the 20 worst endpoints. The ECO stage's first pass did not finish its route (11
-  violations for 30 rounds) and was stopped. A stage mutant in the resync guard term is
-  likely to survive, because only a received resync can show it at the ports. Not merged.
+  No cell is lost. Resending the gap NACK in that case was tried in a scratch copy against the
+  workload's bank rate and changed nothing there (`runs/rtl-repair.rst`); it is not built.
+  Corrections of both testbench faults were made on a trial branch that did not land, and are
+  not in this checkout, so the seed sweep's testbench faults stay open.
+- The partition's push path (trial branch `push-stage`, not merged, `runs/bench-seed-probe.rst`):
+  an input stage in front of the shared crossbar queue. The crossbar of `4cd421f` replaced that
+  queue with bank queues on credits, so the trial is superseded.
 
 ## Use
 
@@ -325,17 +314,18 @@ needs a layout, which CI's function lane does not have.
 
     make signoff
 
-rebuilds both levels to GDS (the partition, its ECO stage and six passes: sizing at 20 and
-40 ps of margin, delay buffers at the capture registers of what still misses with sizing at 20,
-40 and 40 ps, then two passes of delay buffers alone; its final timing views one corner a run;
-then the top and two passes of its ECO stage), runs `signoff` on each, builds the top's ECO revision on a copy of the
+rebuilds both levels to GDS (the partition and its ECO stage, its final timing views one corner
+a run, then the top and two passes of its ECO stage; the partition's further sizing and
+delay-buffer passes, which served the push path into the crossbar queue of the earlier RTL,
+stay in `make group-eco-sizing` and ran in `make signoff` at commit `3019d58`), runs `signoff` on each, builds the top's ECO revision on a copy of the
 routed base and signs it off, writes the hand-off views, and runs the project's own checks and
 the ECO's exit checks. It ends with a count of passed and failed steps, takes many hours and runs
 outside CI. The whole run is longer than a working session: `make signoff SIGNOFF_RESUME=1` goes on
 from a stopped run, keeping each step that passed while its command and the content of its
 inputs are unchanged (no build step reads the documents or `signoff/`; the partition's build
 steps read only the partition's flow, constraints and RTL; the top's base steps leave the ECO
-revision's own files out of that key) and starting a stopped step again from a copy of its level's database taken at the
+revision's own files out of that key; no build step reads the testbench, the models or the proofs,
+which only the check steps' keys hold) and starting a stopped step again from a copy of its level's database taken at the
 step's start. The three `signoff` runs go beside the next build step. The own checks also run alone: `make scan-shift reset-xcheck flat-timing
 clock-tree-check utilisation-check vt-mix-check` and `make eco-disturbance eco-clock-change
 eco-flat-timing`, each with a `-selftest` target that passes only when the check fails on a
