@@ -23,6 +23,8 @@ module rtx_tb;
   localparam int LOAD_WARMUP = 1000;
   localparam int SPAN_CYCLES = 4000;
   localparam int SPAN_REG_CYCLES = 1111;
+  localparam int PIPELINE_CYCLES = 576;
+  localparam int PIPELINE_REG_CYCLES = 160;
   localparam int LOAD_BETWEEN_SPANS = 6;
   localparam int LOAD_ROUND_SPANS = 5;
   localparam int SKIP_LINK = 6;
@@ -1755,7 +1757,6 @@ module rtx_tb;
     real pipeline_rate;
     real pipeline_rate_in_sweep;
     real rate;
-    longint taken_start;
     longint busy_drops;
     longint skipped;
     int hot [$];
@@ -1781,19 +1782,16 @@ module rtx_tb;
     phase = "bank pipeline";
     answer_enable = 0;
     pipeline_rate = 1.0;
+    pause_poller();
     for (int b = 0; b < BANKS; b++) begin
-      upd_mode = 2;
-      upd_bank = b;
-      wait_cycles(64);
-      taken_start = upd_taken[b];
-      wait_cycles(512);
-      rate = real'(upd_taken[b] - taken_start) / 512.0;
-      $display("bank %0d pipeline: %0d updates in 512 cycles between rounds", b, upd_taken[b] - taken_start);
+      bank_pipeline(b, 0.5, "between rounds", rate);
       if (rate < pipeline_rate) pipeline_rate = rate;
-      upd_mode = 0;
-      wait_cycles(32);
     end
-    if (rounds_started != 0 || sweep_running) mismatch("a sweep round started during the bank-rate measurement between rounds");
+    reg_expect(SWEEP_STATUS, 32'h0000_0000, "no round started during the bank-rate measurement between rounds");
+    poll_sweep = 1;
+    fork
+      sweep_poller();
+    join_none
 
     // the round
     phase = "wait for round";
@@ -1813,20 +1811,16 @@ module rtx_tb;
     request_per_mille = 0;
     answer_enable = 0;
     wait_all_quiet(3000);
+    pause_poller();
     for (int b = 0; b < BANKS; b++) begin
-      upd_mode = 2;
-      upd_gap_per_mille = 0;
-      upd_bank = b;
-      wait_cycles(64);
-      taken_start = upd_taken[b];
-      wait_cycles(512);
-      rate = real'(upd_taken[b] - taken_start) / 512.0;
-      $display("bank %0d pipeline: %0d updates in 16 frames of 32 cycles in a round", b, upd_taken[b] - taken_start);
+      bank_pipeline(b, 0.46875, "in a round", rate);
       if (rate < pipeline_rate_in_sweep) pipeline_rate_in_sweep = rate;
-      upd_mode = 0;
-      wait_cycles(32);
     end
-    if (!sweep_running || rounds_ended != 0) mismatch("the round was not running through the in-round measurement");
+    reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 running through the in-round measurement");
+    poll_sweep = 1;
+    fork
+      sweep_poller();
+    join_none
 
     // queues updated while the sweep reads them
     phase = "round";
@@ -1941,26 +1935,59 @@ module rtx_tb;
     return count;
   endfunction
 
-  // live updates of each bank over a window
-  // A span of 4,000 core cycles is exactly 1,111 reg_clk cycles, so the two reads of live_updates
-  // reach the core domain exactly the window apart and their count is exact. A received cell is
-  // counted at the pin time of its accepted copy, once the copy's ack is back.
-  task automatic bank_window(int spans, string where, output real lowest);
-    longint cycles;
+  // the sweep poller stops, so that exact windows have the register port to themselves
+  task automatic pause_poller();
+    poll_sweep = 0;
+    @(posedge reg_clk);
+    while (reg_busy || reg_commands.size() > 0) @(posedge reg_clk);
+  endtask
+
+  // live_updates over an exact window
+  // Two reads whose reg_clk edges lie reg_cycles apart reach the core domain exactly cycles apart
+  // when no core_clk edge falls within the drift between the clocks after any reg_clk edge of the
+  // access, so the first read waits for such an edge. The count is then that of a window of the
+  // banks' own cycles, whatever the counter's delay.
+  task automatic live_window(int reg_cycles, int cycles, output longint window_start, output longint counted);
+    longint core_ps;
+    longint reg_ps;
+    longint reference;
+    longint edge_ps;
+    longint drift;
     longint first_edge;
-    longint window_start;
-    longint window_end;
-    longint deadline;
-    longint total;
-    longint counted;
-    int open_count;
+    bit clear;
+    realtime at;
     logic [31:0] data;
-    cycles = SPAN_CYCLES * spans;
+
+    // clock periods and phase in ps, with $realtime taken into a variable first, because Verilator
+    // drops its fraction when it is multiplied
+    @(posedge core_clk);
+    at = $realtime;
+    reference = longint'(at * 1000.0);
+    @(posedge core_clk);
+    at = $realtime;
+    core_ps = longint'(at * 1000.0) - reference;
+    @(posedge reg_clk);
+    at = $realtime;
+    edge_ps = longint'(at * 1000.0);
+    @(posedge reg_clk);
+    at = $realtime;
+    #0.1;
+    reg_ps = longint'(at * 1000.0) - edge_ps;
+    edge_ps += reg_ps;
+    drift = reg_cycles * reg_ps - cycles * core_ps;
+    if (drift < 0 || drift >= core_ps) mismatch($sformatf("%0d reg_clk cycles are not %0d core_clk cycles", reg_cycles, cycles));
+
     first_edge = reg_edges + 2;
-    for (int b = 0; b < BANKS; b++) begin
-      accepted_at[b].delete();
-      taken_at[b].delete();
-    end
+    do begin
+      clear = 1;
+      for (int i = 1; i <= REG_ACK_CYCLES + 1; i++) begin
+        longint offset;
+        offset = (edge_ps + (first_edge + i - reg_edges) * reg_ps - reference) % core_ps;
+        if (offset == 0 || offset + drift >= core_ps) clear = 0;
+      end
+      if (!clear) first_edge++;
+    end while (!clear);
+
     fork
       counter_read_at(LIVE_UPDATES, first_edge, data);
       begin
@@ -1968,34 +1995,104 @@ module rtx_tb;
         window_start = now;
       end
     join
-    counter_read_at(LIVE_UPDATES, first_edge + SPAN_REG_CYCLES * spans, data);
+    counter_read_at(LIVE_UPDATES, first_edge + reg_cycles, data);
     counted = longint'(data);
+  endtask
+
+  // one bank fed alone by clears over an exact window, with every clear that it takes counted
+  // once in live_updates
+  task automatic bank_pipeline(int bank_index, real budget, string where, output real rate);
+    longint taken_start;
+    longint counted_start;
+    longint owed_start;
+    longint owed;
+    longint window_start;
+    longint counted;
+    longint most;
+    logic [31:0] data;
+    reg_read(COUNTERS + 12'(LIVE_UPDATES), data);
+    reg_read(COUNTERS + 12'(SWEEP_GRANTS), data);
+    counted_start = counter_total[LIVE_UPDATES];
+    owed_start = counter_total[SWEEP_GRANTS];
+    taken_start = upd_taken[bank_index];
+    upd_mode = 2;
+    upd_gap_per_mille = 0;
+    upd_bank = bank_index;
+    wait_cycles(64);
+    live_window(PIPELINE_REG_CYCLES, PIPELINE_CYCLES, window_start, counted);
+    upd_mode = 0;
+    wait_cycles(32);
+    reg_read(COUNTERS + 12'(LIVE_UPDATES), data);
+    reg_read(COUNTERS + 12'(SWEEP_GRANTS), data);
+    owed = counter_total[SWEEP_GRANTS] - owed_start;
+
+    rate = real'(counted) / real'(PIPELINE_CYCLES);
+    most = longint'(budget * real'(PIPELINE_CYCLES));
+    $display("bank %0d pipeline: %0d live updates in %0d cycles %s, %0.5f a cycle", bank_index, counted, PIPELINE_CYCLES, where, rate);
+    if (counter_total[LIVE_UPDATES] - counted_start != upd_taken[bank_index] - taken_start) begin
+      mismatch($sformatf("live_updates counted %0d while bank %0d was fed alone %s, the testbench %0d", counter_total[LIVE_UPDATES] - counted_start,
+                         bank_index, where, upd_taken[bank_index] - taken_start));
+    end
+
+    // a grant owed at the sweep's read takes a slot of the bank and is no live update
+    if (counted > most || (counted < most && owed == 0)) begin
+      mismatch($sformatf("bank %0d fed alone applied %0d live updates in %0d cycles %s, expected %0d", bank_index, counted, PIPELINE_CYCLES, where, most));
+    end
+  endtask
+
+  // live updates of each bank over a window
+  // A received cell is counted at the pin time of its accepted copy, once the copy's ack is back.
+  // That count is off by the updates in flight at the window's edges, while live_updates counts the
+  // four banks together at the banks and exactly. No bank applies more than most in the window, so
+  // the lowest lies between counted - 3 * most and counted / 4, and the lowest count at the pins is
+  // held to that range. It is exact when the four banks together reach 4 * most.
+  task automatic bank_window(int spans, real budget, string where, output real lowest);
+    longint cycles;
+    longint window_start;
+    longint window_end;
+    longint deadline;
+    longint total;
+    longint counted;
+    longint most;
+    longint fewest;
+    int open_count;
+    cycles = SPAN_CYCLES * spans;
+    for (int b = 0; b < BANKS; b++) begin
+      accepted_at[b].delete();
+      taken_at[b].delete();
+    end
+    live_window(SPAN_REG_CYCLES * spans, SPAN_CYCLES * spans, window_start, counted);
     window_end = window_start + cycles;
     deadline = now + 3000;
     do begin
       wait_cycles(100);
       open_count = open_copies(window_end);
     end while (open_count > 0 && now < deadline);
-    lowest = 1.0;
     total = 0;
+    fewest = cycles;
     for (int b = 0; b < BANKS; b++) begin
       longint taken;
       longint applied;
-      real rate;
       taken = 0;
       applied = 0;
       foreach (taken_at[b][i]) if (taken_at[b][i] >= window_start && taken_at[b][i] < window_end) taken++;
       foreach (accepted_at[b][i]) if (accepted_at[b][i] >= window_start && accepted_at[b][i] < window_end) applied++;
       total += taken + applied;
-      rate = real'(taken + applied) / real'(cycles);
-      $display("bank %0d: %0d live updates in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle", b, taken + applied, cycles, where, taken, applied, rate);
-      if (rate < lowest) lowest = rate;
+      $display("bank %0d: %0d live updates at the pins in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle", b, taken + applied, cycles,
+               where, taken, applied, real'(taken + applied) / real'(cycles));
+      if (taken + applied < fewest) fewest = taken + applied;
     end
     $display("all banks: live_updates counted %0d in the %0d cycles %s, %0.5f a cycle, the testbench %0d, with %0d copies still open", counted, cycles, where,
              real'(counted) / real'(cycles), total, open_count);
     if (counted < total - total / 1000 - 16 || counted > total + total / 1000 + 16) begin
       mismatch($sformatf("live_updates counted %0d in the %0d cycles %s, the testbench %0d", counted, cycles, where, total));
     end
+
+    most = longint'(budget * real'(cycles));
+    if (fewest > counted / 4) fewest = counted / 4;
+    if (fewest < counted - 3 * most) fewest = counted - 3 * most;
+    lowest = real'(fewest) / real'(cycles);
+    $display("lowest bank: %0d to %0d live updates in the %0d cycles %s, %0.5f a cycle", counted - 3 * most, counted / 4, cycles, where, lowest);
   endtask
 
   // all four banks loaded together
@@ -2017,7 +2114,7 @@ module rtx_tb;
     upd_gap_per_mille = 0;
     wait_cycles(LOAD_WARMUP);
     reg_expect(SWEEP_STATUS, 32'h0000_0002, "no round running before the load between rounds");
-    bank_window(LOAD_BETWEEN_SPANS, "between rounds", rate_between);
+    bank_window(LOAD_BETWEEN_SPANS, 0.5, "between rounds", rate_between);
     reg_expect(SWEEP_STATUS, 32'h0000_0002, "no round running after the load between rounds");
 
     phase = "bank load in round";
@@ -2025,7 +2122,7 @@ module rtx_tb;
     reg_write(SWEEP_INTERVAL, 32'd0);
     wait_cycles(200);
     reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running before the load in a round");
-    bank_window(LOAD_ROUND_SPANS, "in a round", rate_in_round);
+    bank_window(LOAD_ROUND_SPANS, 0.46875, "in a round", rate_in_round);
     reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running after the load in a round");
     flood = 0;
     copy_watch = 0;
