@@ -49,8 +49,10 @@ seed 1 and a sweep round, and ``dead_link`` runs twice, the second time with ``r
      - sustained traffic on every port, the throughput figures of the specification, section
        Throughput, a sweep round with updates placed on the sweep's slot, every requesting end's
        word written before its read resynced, skipped or voided, each bank with queue-manager
-       updates and received cells both waiting, which must take one of each in four cycles, and
-       the activity for power
+       updates and received cells both waiting, which must take one of each in four cycles, the
+       bank rates with all four banks loaded at once from every link and the update port (the
+       lowest bank at least 0.5 between rounds and 15/32 in a round, counted by ``live_updates``
+       over exact windows), the one-bank pipeline rates, and the activity for power
    * - ``loss``
      - random loss both ways with NACKs, timeouts and replays, with an exact scoreboard, and with
        a round the ``sweep_cycles`` figure under loss
@@ -71,7 +73,10 @@ seed 1 and a sweep round, and ``dead_link`` runs twice, the second time with ``r
        across the reset, link realignment, then register resets alone in mid-traffic with the
        core domain running throughout
    * - ``registers``
-     - the register map, read-clear counters and the events that they count, ``sweep_rounds``
+     - the register map, read-clear counters and the events that they count, writes across a
+       core reset whose pin falls 0 to 39.6 ns after ``reg_req`` in 0.45 ns steps (a write whose
+       ``reg_ack`` the master takes after the fall must keep its value, one taken well before must
+       not), ``sweep_rounds``
        counted when a round ends, resyncs that meet at each crossbar output toward a partition
        leaving it round-robin, grant words held in all four banks leaving on ``qm_gnt``
        round-robin, grants of several partitions held in front of each bank reaching it
@@ -87,7 +92,8 @@ seed 1 and a sweep round, and ``dead_link`` runs twice, the second time with ``r
        link-init after an ack map, stale init replies, and a TX credit count that saturates
    * - ``resync_cross``
      - the message model's counterexamples F1 and F2, with the engine's round running and the
-       far end sending resyncs. F2: two grants of the far end are accepted and acknowledged, then
+       far end sending resyncs, and the sweep's repeat of a resync skipped in its only due round
+       and its repair of words whose far end reset two rounds after they were written. F2: two grants of the far end are accepted and acknowledged, then
        held on their way to banks 1 and 2 behind grants that cannot reach ``qm_gnt``, while the
        sweep reads their words. No resync of the link may leave, both are skipped or voided, and
        the holding grants count in ``excess_grants``. F1: the engine's request (the model's own
