@@ -5,7 +5,9 @@ module rtx_tb;
   localparam int BANKS = 4;
   localparam int FRAMER_DEPTH = 16;
   localparam int TX_CREDIT_LIMIT = 255;
+  localparam real REG_PERIOD = 4.0;
   localparam int REG_ACK_CYCLES = 16;
+  localparam int WRITE_KEEP_CYCLES = 6;
   localparam int RX_CREDIT_CYCLES = 9;
   localparam int READY_CYCLES = 16;
   localparam int CLEAR_CYCLES = 2048;
@@ -385,6 +387,7 @@ module rtx_tb;
   bit reg_ack_before;
   bit reg_back_to_back;
   realtime reg_ack_time;
+  int reg_acks;
   longint reg_edges;
   longint counter_total [COUNTER_COUNT];
   int timeout_setting;
@@ -427,8 +430,8 @@ module rtx_tb;
     reg_clk = 0;
     #0.37;
     forever begin
-      #2.0 reg_clk = 1;
-      #2.0 reg_clk = 0;
+      #(REG_PERIOD / 2.0) reg_clk = 1;
+      #(REG_PERIOD / 2.0) reg_clk = 0;
     end
   end
 
@@ -1282,6 +1285,7 @@ module rtx_tb;
       if (reg_low_edges == 0 && reg_ack && !reg_busy) mismatch($sformatf("reg_ack with no access outstanding (cycle %0d)", now));
     end
     reg_ack_before = reg_ack;
+    if (reg_was_reset && reg_low_edges == 0 && reg_ack) reg_acks++;
     if (core_low_edges > 0) reg_core_reset_seen = 1;
 
     start = 0;
@@ -2840,7 +2844,8 @@ module rtx_tb;
   endtask
 
   // a write with core_rst_n falling the given time after reg_req rose
-  // A write acknowledged up to four core cycles before the fall may keep its value or lose it.
+  // A write whose reg_ack the master took less than six reg_clk cycles before the fall may keep its
+  // value or lose it.
   task automatic write_across_reset(logic [11:0] address, string name, logic [31:0] value, logic [31:0] reset_value, real delay, bit after_clear,
                                     inout int after_fall, inout int near_fall, inout int before_fall);
     logic [31:0] data;
@@ -2874,7 +2879,7 @@ module rtx_tb;
         mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req, %s, reads %h after the reset, expected the written value",
                            name, value, delay, when, data));
       end
-    end else if (lead < 4.0 * core_period) begin
+    end else if (lead < WRITE_KEEP_CYCLES * REG_PERIOD) begin
       near_fall++;
       if (data !== value && data !== reset_value) begin
         mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req, %s, reads %h after the reset, expected %h or %h",
@@ -2886,6 +2891,50 @@ module rtx_tb;
         mismatch($sformatf("%s write of %h with core_rst_n falling %0.2f ns after reg_req, %s, reads %h after the reset, expected the reset value %h",
                            name, value, delay, when, data, reset_value));
       end
+    end
+  endtask
+
+  // a SCRATCH write with core_rst_n falling the given time after reg_req rose and again the given
+  // gap after the first fall
+  task automatic write_across_two_resets(logic [31:0] value, real delay, real gap);
+    logic [31:0] data;
+    bit aborted;
+    int acks_before;
+    realtime first_fall;
+    realtime lead;
+    wait_cycles(4);
+    acks_before = reg_acks;
+    fork
+      reg_access(1, SCRATCH, value, data, aborted);
+      begin
+        @(posedge reg_req);
+        #(delay);
+        core_fall();
+        first_fall = core_fall_time;
+        core_release(6);
+        #(first_fall + gap - $realtime);
+        core_fall();
+        core_release(6);
+      end
+    join
+    lead = first_fall - reg_ack_time;
+    if (aborted) mismatch($sformatf("SCRATCH write of %h with core resets %0.2f and %0.2f ns after reg_req was dropped", value, delay, delay + gap));
+
+    // reg_ack after the first fall, so the written value must outlast that reset
+    if (lead >= 0.0) begin
+      mismatch($sformatf("SCRATCH write of %h acknowledged %0.3f ns before the first of two core resets, expected after it", value, lead));
+    end
+
+    while (!group_ready[0]) @(posedge core_clk);
+    repeat (30) @(posedge reg_clk);
+    if (reg_acks - acks_before != 1) begin
+      mismatch($sformatf("SCRATCH write of %h with core resets %0.2f and %0.2f ns after reg_req drew %0d reg_ack pulses, expected one",
+                         value, delay, delay + gap, reg_acks - acks_before));
+    end
+    reg_read(SCRATCH, data);
+    if (data !== value) begin
+      mismatch($sformatf("SCRATCH write of %h with core resets %0.2f and %0.2f ns after reg_req, acknowledged %0.3f ns after the first, reads %h after both",
+                         value, delay, delay + gap, -lead, data));
     end
   endtask
 
@@ -2905,7 +2954,7 @@ module rtx_tb;
     int turn_links [4];
     int turn_order [18];
     longint turn_end;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 60000;
     start_up();
     answer_enable = 0;
 
@@ -2992,10 +3041,13 @@ module rtx_tb;
       int after_fall;
       int near_fall;
       int before_fall;
+      int writes;
+      int acks_before;
       after_fall = 0;
       near_fall = 0;
       before_fall = 0;
-      for (int step = 0; step <= 88; step++) begin
+      acks_before = reg_acks;
+      for (int step = 0; step <= 132; step++) begin
         write_across_reset(SCRATCH, "SCRATCH", 32'h5c00_0000 + 32'(step), 32'd0, 0.45 * step, 0, after_fall, near_fall, before_fall);
       end
       write_across_reset(SCRATCH, "SCRATCH", 32'h5c00_0100, 32'd0, 16.2, 1, after_fall, near_fall, before_fall);
@@ -3003,9 +3055,24 @@ module rtx_tb;
       write_across_reset(BACKOFF, "BACKOFF", 32'h0000_005a, 32'd32, 15.3, 1, after_fall, near_fall, before_fall);
       write_across_reset(RETRY_LIMIT, "RETRY_LIMIT", 32'd3, 32'd7, 19.1, 1, after_fall, near_fall, before_fall);
       write_across_reset(SWEEP_INTERVAL, "SWEEP_INTERVAL", 32'd0, 32'd65536, 13.4, 1, after_fall, near_fall, before_fall);
-      $display("writes across a core reset: %0d acknowledged after the fall, %0d less than four cycles before it, %0d earlier", after_fall, near_fall, before_fall);
+      $display("writes across a core reset: %0d acknowledged after the fall, %0d less than %0d reg_clk cycles before it, %0d earlier",
+               after_fall, near_fall, WRITE_KEEP_CYCLES, before_fall);
       if (after_fall == 0 || before_fall == 0) mismatch("the writes across a core reset did not reach both sides of the fall");
+
+      // one reg_ack for each write and its read, none for a repeated write
+      repeat (20) @(posedge reg_clk);
+      writes = after_fall + near_fall + before_fall;
+      if (reg_acks - acks_before != 2 * writes) begin
+        mismatch($sformatf("%0d reg_ack pulses for %0d writes across a core reset and their reads", reg_acks - acks_before, writes));
+      end
     end
+
+    // a second core reset while the register side repeats the write: with the repeat still held,
+    // performed but not yet acknowledged, and acknowledged
+    phase = "writes across two core resets";
+    write_across_two_resets(32'h6d00_0001, 20.0, 24.25);
+    write_across_two_resets(32'h6d00_0002, 20.0, 30.0);
+    write_across_two_resets(32'h6d00_0003, 20.0, 40.0);
     reg_write(SWEEP_INTERVAL, 32'd65536);
     reg_write(TIMEOUT, 32'd2048);
     reg_write(BACKOFF, 32'd32);
