@@ -60,10 +60,16 @@ queue-manager port, the same workload reads:
    * - ``de1d0e2`` (register timing moves the workload's phases)
      - 0.49471
      - 0.46035
+   * - ``de1d0e2``, testbench of ``921499a`` (counted by ``live_updates`` over exact windows)
+     - 0.49971 (47,993 of 48,000 in 24,000 cycles, four banks)
+     - 0.46595 (37,426 of 37,500 in 20,000 cycles)
 
-The goals are 0.5 and 0.46875, so both still miss. In the ``de1d0e2`` run banks 0 and 3 read
-11,998 of 24,000 cycles and bank 3 read 9,378 of 20,000 in a round, so the bench's count at the
-ports is off by a few at the window edges as well. A probe inside the banks (not kept) found each
+The goals are 0.5 and 0.46875, so both still miss. The counts at the ports were off by a few at
+the window edges (banks 0 and 3 read 11,998 of 24,000 cycles, bank 3 9,378 of 20,000 in a round),
+so the testbench of ``921499a`` takes the four banks' total from ``live_updates`` over windows of
+exact length and holds the lowest bank between that total's bounds; the one-bank pipeline phase
+reads exactly 0.5 and 0.46875 by the same count. The lowest bank's figure moves by about 0.01
+with the random stream of the load (0.4897 to 0.4997 over three timelines of the same RTL). A probe inside the banks (not kept) found each
 idle cycle with nothing waiting for the bank: no queue-manager update, and the partitions' queues
 for that bank empty. The far ends' windows were full about 37% of the time, while their acks
 waited behind busy NACKs in each link's control cell and busy NACKs that found their queue full

@@ -15,9 +15,10 @@ value, the sweep never repaired a word whose only due resync was skipped or whos
 two rounds after it was written, and a cell for a busy bank held every cell behind it in the
 crossbar, so the four banks loaded together fell to 0.43 live updates a cycle. Each has a check
 in the testbench that fails on the RTL of `3019d58` and passes now, except the bank rate: with
-the crossbar on per-bank credits the lowest bank reads 0.49471 between rounds and 0.46035 in a
-round, against 0.5 and 15/32, so the workload run and the two rate goals fail and stand in
-`signoff/pending` (`runs/rtl-repair.rst`). No level is signed off on the current RTL.
+the crossbar on per-bank credits the four banks apply 47,993 of 48,000 updates between rounds
+and 37,426 of 37,500 in a round, the lowest bank 0.49971 and 0.46595 against 0.5 and 15/32, so
+the workload run and the two rate goals fail, and with them coverage and mutants, which need
+every run to pass; all stand in `signoff/pending` (`runs/rtl-repair.rst`). No level is signed off on the current RTL.
 
 Run `r3` of `make signoff` on a fresh clone rebuilds both levels on this RTL and is in progress:
 the partition's flow and its ECO stage ran on commit `50c0149` (the partition's RTL is the same
@@ -197,8 +198,8 @@ Closed:
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together from the links and the queue-manager port:
-  0.49471 between rounds and 0.46035 in a round on the RTL of `de1d0e2`, against 0.5 and 15/32.
-  The workload run and both rate goals fail, at the top, in the ECO revision and in the
+  0.49971 between rounds and 0.46595 in a round on the RTL of `de1d0e2`, against 0.5 and 15/32.
+  The workload run and both rate goals fail, and coverage and mutants cannot run, at the top, in the ECO revision and in the
   partition's sign-off, which runs the same testbench, so no level can give `SIGNOFF PASS`
   until it is met. The banks go idle with nothing waiting for them while the far ends' windows
   wait for acks behind busy NACKs and the parking queue waits for crossbar credits
