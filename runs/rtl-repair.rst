@@ -82,4 +82,20 @@ Two trials in scratch copies did not help, and neither is in the RTL:
 * a gap NACK armed again when the expected cell is dropped while the busy-NACK queue is full: it
   fired twice in the run, and the lowest bank read 0.49471 as before.
 
+A second probe counted, in blocks of 4,000 cycles, the cycles in which a bank's intake was open
+and the bank took nothing. Between rounds each bank took 1,998 to 2,000 updates a block, and the
+few lost slots fell in blocks where a received grant at the head of the chosen landing slot
+waited for the bank's full grant queue. In a round most blocks held 1,875 (15/32), and a few
+held 1,825 to 1,870 with 23 to 148 cycles in which no partition held a cell for the bank and no
+queue-manager update waited for it. A third trial let the bank's round-robin pass over a slot
+whose head is a grant while its grant queue is full: those losses went, but on the changed random
+stream the supply gaps grew (0.49383 between rounds, 0.46160 in a round), so it is not in the RTL
+either. The supply gaps, not any one queue, are what keep the lowest bank below the goals.
+
+With the two rate checks of the workload turned into plain messages in a scratch copy,
+``signoff run signoff/rtx_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of
+``de1d0e2`` passed coverage (3 of 3 items) and mutants (2 of 2), so the new RTL draws no surviving
+mutant that the testbench misses. In this checkout both checks cannot run while the workload
+fails.
+
 The figures are listed as misses in the README and in ``signoff/pending``.

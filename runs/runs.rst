@@ -756,6 +756,32 @@ corner.
      - not read
      - 31,553
      - not read
+   * - ``p30``
+     - ``ffec562``: the partition through global placement with its pins free inside the regions
+       of ``group_pins.tcl``, for the four ``xb_out_credit`` pins; ``pins.tcl`` is written from it
+     - partition
+     - global placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 31,054
+     - not read
+   * - ``r3``
+     - ``50c0149``: ``make signoff`` on a fresh clone, the partition's flow (``group-flow``, 4,346
+       s) on the RTL of the crossbar on credits
+     - partition
+     - detailed route, then the ECO stage's first pass routing (stopped by the session's end or
+       still running when this row was written)
+     - -21.9 routed before the ECO stage, by the ECO script's timing; +1.4 after placement,
+       +0.6 after the tree's repair, -20.8 after global route's repair (the flow's estimates)
+     - -184.3 at global route
+     - -8.9 routed before the ECO stage (FF); 6,103 hold buffers at the tree
+     - 0
+     - 31 before the ECO stage; 1 to 4 left in its first pass's route at round 51
+     - 31,054
+     - 55% after placement
 
 Records:
 
