@@ -94,8 +94,8 @@ either. The supply gaps, not any one queue, are what keep the lowest bank below 
 
 With the two rate checks of the workload turned into plain messages in a scratch copy,
 ``signoff run signoff/rtx_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of
-``de1d0e2`` passed coverage (3 of 3 items) and mutants (2 of 2), so the new RTL draws no surviving
-mutant that the testbench misses. In this checkout both checks cannot run while the workload
+``de1d0e2`` passed coverage (3 of 3 items) and mutants (2 of 2 items, the caught shares at or over
+the limits). In this checkout both checks cannot run while the workload
 fails.
 
 The figures are listed as misses in the README and in ``signoff/pending``.
