@@ -109,19 +109,19 @@ of `r2`'s partition.
 | `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record), then `SIGNOFF PASS` by a whole run with `--record` on the same database; ECO revision misses setup by 2.1 ps; hand-off views built; own checks: flat timing, scan shift, reset and Vt mix pass, clock skew and utilisation miss; ECO exit checks: disturbance passes, clock change passes at the sinks and misses on the base's skew, flat timing misses by the same 2.1 ps; closing count 22 steps passed, 6 failed (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses, on both; 55% after placement (`p1`) | `r2`, `e7c5b59`; `p23` |
 | Vt mix | at most 32% SLVT | 0.0% SLVT of 213,106 cells (81.1% RVT, 18.9% LVT), `make vt-mix-check` passes | `r2` |
-| partition cells at synthesis | about 24,000 (requirements' estimate) | 30,835 | `p2` |
-| top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,587 (51,112 with them), with the banks' thermometer counts; `signoff`'s size check passes | `t11` (RTL of `0780c0f`) |
-| engine cells at synthesis | about 112,000 (requirements' estimate) | 175,961 | `p2`, synthesis of `efeb1e1` |
+| partition cells at synthesis | about 24,000 (requirements' estimate) | 31,054 (28,115 buffers and ties aside) | flow's synthesis of `ffec562` |
+| top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,313 (50,782 with them); `signoff`'s size check passes on that netlist | flow's synthesis of `ffec562`, partition a black box |
+| engine cells at synthesis | about 112,000 (requirements' estimate) | 174,998 | flow's synthesis of `ffec562` |
 | scan chains | none longer than a partition chain | routed: nine top `core_clk` chains of 1,060 to 1,062 flops, partition chains 1,172 to 1,174, the `reg_clk` chain 137; `make scan-shift` on the routed levels passes, all 26 chains (28,446 flops) trace and shift correctly (`t15` placed: the same lengths; `t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `r2`, `d6dd532`; `t15`, `b7b7027` |
 | window entries per link | 160 to 256 | 160 | |
 | TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0 | testbench `workload`, `a2b0948` |
-| live updates a cycle per bank, between rounds and in a round | at least 0.5 and 15/32 | 0.5 and 0.46875 | testbench `workload`, `a2b0948` |
+| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49971 and 0.46595 (four banks 47,993 of 48,000 and 37,426 of 37,500), misses; one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload`, RTL of `de1d0e2` |
 | full sweep round | at most 33,000 cycles | 32,833 | testbench `workload`, `a2b0948` |
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency`, `a2b0948` |
-| testbench runs | all pass | every run passes, `signoff`'s bench check (16 items at the top, 15 in the partition) | `t14`, `p23` |
-| line and branch coverage | at least 90% | top 99.85% and 99.27%, partition 100% and 100%, `signoff` whole | `t14`, `p23` |
-| mutants caught, all and control | at least 85% and 70% | top 29 of 30 and 19 of 20, survivors 2 and 93 argued; partition 30 of 30 and 19 of 20, survivor 91 argued; `signoff` whole | `t14`, `p23` |
-| gate simulation | every run on the synthesized and the layout netlist | pass on both levels, `signoff` | `t14`, `p23` |
+| testbench runs | all pass | 11 of 12 pass on the RTL of `de1d0e2`; `workload` fails on the bank rate (above) | `signoff`'s bench check, testbench of `dfc9005` |
+| line and branch coverage | at least 90% | cannot run in this checkout while `workload` fails; passes in a scratch copy with the two rate checks as plain messages; `t14`, `p23` on the earlier RTL: top 99.85% and 99.27%, partition 100% and 100% | RTL of `de1d0e2`; `t14`, `p23` |
+| mutants caught, all and control | at least 85% and 70% | cannot run in this checkout while `workload` fails; passes in the same scratch copy; `t14`, `p23` on the earlier RTL: top 29 of 30 and 19 of 20, partition 30 of 30 and 19 of 20 | RTL of `de1d0e2`; `t14`, `p23` |
+| gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
 the reasons, in the specification, section Levels and units. The size check of `signoff` uses a
