@@ -1915,6 +1915,11 @@ module rtx_tb;
     $display("FIGURE sweep_cycles %0d", longint'(round_duration / core_period + 0.999));
     $display("FIGURE rx_busy_drops %0d", busy_drops);
     $display("FIGURE resyncs_skipped %0d", skipped);
+
+    // The bank rates are checked after every other check and figure, because the first mismatch
+    // stops the simulation and the log must still hold the drain's checks and every figure.
+    if (bank_rate < 0.5) mismatch($sformatf("with all four banks loaded the lowest took %0.5f live updates a cycle between rounds, expected 0.5", bank_rate));
+    if (bank_rate_in_sweep < 0.46875) mismatch($sformatf("with all four banks loaded the lowest took %0.5f live updates a cycle in a round, expected 15/32", bank_rate_in_sweep));
   endtask
 
   // a counter read that the register master starts at the given reg_clk edge
@@ -2131,8 +2136,6 @@ module rtx_tb;
     flood = 0;
     copy_watch = 0;
     upd_mode = 0;
-    if (rate_between < 0.5) mismatch($sformatf("with all four banks loaded the lowest took %0.5f live updates a cycle between rounds, expected 0.5", rate_between));
-    if (rate_in_round < 0.46875) mismatch($sformatf("with all four banks loaded the lowest took %0.5f live updates a cycle in a round, expected 15/32", rate_in_round));
   endtask
 
   // loss both ways, NACKs, timeouts and replays
