@@ -131,6 +131,10 @@ half.
 ## Closed and open
 
 Closed:
+- The RTL repairs of `4cd421f` to `de1d0e2` for register writes across a core reset and for the
+  sweep's resync of every requesting word: the registers and resync_cross runs check both, fail
+  on the RTL of `3019d58` and pass now (`runs/rtl-repair.rst`). The crossbar's head-of-line
+  blocking is gone, and the bank rate it caused is under Open.
 - Specification, interface manual, integration notes, the design review table and the
   verification plan (`doc/`).
 - Murphi models of the link protocol and of the read-then-write pipelines (`make model`, outside
