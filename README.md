@@ -20,9 +20,12 @@ and 37,426 of 37,500 in a round, the lowest bank 0.49971 and 0.46595 against 0.5
 the workload run and the two rate goals fail, and with them coverage and mutants, which need
 every run to pass; all stand in `signoff/pending` (`runs/rtl-repair.rst`). No level is signed off on the current RTL.
 
-Run `r3` of `make signoff` on a fresh clone rebuilds both levels on this RTL and is in progress:
-the partition's flow and its ECO stage ran on commit `50c0149` (the partition's RTL is the same
-at `de1d0e2`). The figures under Targets and results are of run `r2` (RTL of `d6dd532`) and of
+Run `r3` of `make signoff` on a fresh clone rebuilds both levels on this RTL and is in progress.
+Its partition flow (commit `50c0149`; the partition's RTL is the same at `de1d0e2`) routed with
+-21.9 ps of setup and -8.9 ps of hold at SS and FF by the ECO script's timing, against -30.8 ps
+of setup for `r2`'s partition at the same point, and the first pass of its ECO stage was still
+in its detailed route, at one violation, when this was written; the top has not been built on
+this RTL (`runs/runs.rst`). The figures under Targets and results are of run `r2` (RTL of `d6dd532`) and of
 earlier runs, whose databases are gone with the machines that built them; they describe the
 layout of the earlier RTL, not of this one. Open items are under Closed and open. Figures name
 their run and commit; this text is of commit `de1d0e2` and later.
