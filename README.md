@@ -22,7 +22,7 @@ every run to pass; all stand in `signoff/pending` (`runs/rtl-repair.rst`). No le
 
 Run `r3` of `make signoff` on a fresh clone rebuilds both levels on this RTL and is in progress.
 Its partition flow (commit `50c0149`; the partition's RTL is the same at `de1d0e2`) routed with
--21.9 ps of setup and -8.9 ps of hold at SS and FF by the ECO script's timing, against -30.8 ps
+-21.9 ps of setup and -8.9 ps of hold by the ECO script's timing, against -30.8 ps
 of setup for `r2`'s partition at the same point, and the first pass of its ECO stage was still
 in its detailed route, at one violation, when this was written; the top has not been built on
 this RTL (`runs/runs.rst`). The figures under Targets and results are of run `r2` (RTL of `d6dd532`) and of
