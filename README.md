@@ -198,10 +198,11 @@ Closed:
   `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `d7c1920`, with an empty build folder and an empty
-  `HOME`, passed all 8 steps in 16 min 12 s, beside the top's 7-thread ECO pass. It was 65
-  minutes on `972b945`, before the testbench's compile was cut from ten minutes to 1.5 (record
-  CI, bench compile time).
+- CI: `.ci/run` on a fresh clone of commit `6989e10`, with an empty build folder and an empty
+  `HOME`, passed all 8 steps in 15 min 54 s, beside the partition's 8-thread ECO pass of run
+  `r3`. Its function checks end `OPEN` on the pending rows of the workload run, coverage and
+  mutants. It was 65 minutes on `972b945`, before the testbench's compile was cut from ten
+  minutes to 1.5 (record CI, bench compile time).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together from the links and the queue-manager port:
