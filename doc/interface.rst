@@ -833,7 +833,9 @@ either order can occur and both are correct.
    * - both resets asserted during a register access
      - each domain follows its own reset sequence. The access is dropped without an acknowledge,
        whether the core side performs it is free, and every other register holds its reset value
-       once both resets have ended
+       once both resets have ended, except that a write whose ``reg_ack`` came up to about six
+       ``reg_clk`` cycles before ``core_rst_n`` fell can keep its value, as under a core reset
+       alone
    * - a read of ``LINK_FAILED`` or ``SWEEP_STATUS`` while a bit changes
      - returns the value of one cycle during the access, before or after the change, which is
        free
