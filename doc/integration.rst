@@ -26,7 +26,9 @@ Clocks and resets
    * - ``core_rst_n``
      - active low, asynchronous, low for at least three ``core_clk`` cycles with the clock running
    * - ``reg_rst_n``
-     - active low, asynchronous, low for at least three ``reg_clk`` cycles with the clock running
+     - active low, asynchronous, low for at least three ``reg_clk`` cycles with the clock running;
+       when both resets are asserted together, as at power-up, it rises no earlier than
+       ``core_rst_n``
 
 Every flop is reset synchronously, so both clocks must run while their reset is asserted. Either
 reset may be asserted alone while the other domain runs. A core reset clears the banks and

@@ -830,6 +830,11 @@ either order can occur and both are correct.
    * - a register reset during an access
      - the request is dropped and no acknowledge is delivered, and whether the core side performs
        an access it has already seen is free
+   * - a register reset after the ``reg_ack`` of a write, while a core reset that began before
+       that ``reg_ack`` still runs
+     - the write leaves its value once the core reset ends, as under a core reset alone, provided
+       the register side has left its reset before the core side leaves its own; a register
+       reset still acting then drops the write's repeat
    * - both resets asserted during a register access
      - each domain follows its own reset sequence. The access is dropped without an acknowledge,
        whether the core side performs it is free, and every other register holds its reset value

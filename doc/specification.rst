@@ -426,6 +426,20 @@ A register reset alone returns the register side to idle and drops its request. 
 the core side has already seen may still be performed, and its acknowledge is not delivered. The
 core domain keeps running and the configuration keeps its values.
 
+A register reset that comes after the ``reg_ack`` of a write does not drop the write's repeat. When
+the register reset begins, the watch ends at once and raises the repeat if it has seen a core
+reset. When the internal reset acts while the core side is in reset and a repeat is raised or
+still due, the register side keeps it through its reset, with its request lowered, and raises it
+again once the internal reset ends, before it takes any new access. The core side performs it
+when its own reset ends. A core side that is out of reset by then has already performed a repeat
+that was raised, because the repeat is raised at the latest at the start of the register reset
+and the core side takes a raised request within three ``core_clk`` cycles. A kept repeat is
+dropped if the core side's reset level is seen low while the register side's internal reset still
+acts. That clears whatever the flops held at power-up, which is why ``reg_rst_n`` must not rise
+before ``core_rst_n`` when both are asserted together (integration guide, section Clocks and
+resets). The cost is that a register reset that is still acting once the core side has left its
+reset drops a repeat that was still due.
+
 
 Modes and test
 ==============

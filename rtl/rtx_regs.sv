@@ -64,7 +64,11 @@ module rtx_regs
   // clears what was written. The register side therefore watches for a core reset from capture
   // until three cycles after the acknowledge has fallen, long enough for a reset that began
   // before the master took reg_ack to cross, and then asks the core side for the held write
-  // once more, without a second reg_ack.
+  // once more, without a second reg_ack. A register reset that begins meanwhile ends the watch
+  // at once. A repeat that is owed when the register side's internal reset acts is kept through
+  // that reset while the core side is in reset, with its request lowered, and asked for once the
+  // register reset ends. A kept repeat is dropped if the core side leaves its reset while the
+  // register side's reset still acts, which clears whatever the flops held at power-up.
   localparam logic [1:0] WATCH_CYCLES = 2'd3;
 
   port_state_t port_state;
@@ -80,9 +84,14 @@ module rtx_regs
   logic        replaying;
   logic [1:0]  watch_count;
   logic        replay;
+  logic        repeat_owed;
+  logic        repeat_kept;
+  logic        kept_raise;
 
-  // a new request waits for the acknowledge of the last one to fall, which covers a reset of either side
-  assign capture = port_state == PORT_IDLE && request_pin && !ack_seen && reg_warn_n && reg_released;
+  // a new request waits for the acknowledge of the last one to fall, which covers a reset of either
+  // side, and for a kept repeat
+  assign capture = port_state == PORT_IDLE && request_pin && !ack_seen && !repeat_kept && reg_warn_n && reg_released;
+  assign kept_raise = port_state == PORT_IDLE && repeat_kept && !ack_seen;
   assign finish = port_state == PORT_WAIT_ACK && ack_seen;
 
   rtx_sync u_ack_sync (
@@ -97,7 +106,11 @@ module rtx_regs
     .q   (core_reset_seen)
   );
 
-  assign replay = port_state == PORT_WATCH && watch_count == '0 && hold_write && (reset_during || core_reset_seen);
+  assign replay = port_state == PORT_WATCH && (watch_count == '0 || !reg_warn_n) && hold_write && (reset_during || core_reset_seen);
+
+  // an acknowledged write whose repeat is raised or still to be decided by the watch
+  assign repeat_owed = hold_write && (reset_during || core_reset_seen)
+                       && (port_state == PORT_WAIT_RELEASE || port_state == PORT_WATCH || (port_state == PORT_WAIT_ACK && replaying));
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
@@ -106,10 +119,17 @@ module rtx_regs
       reset_during <= 1'b0;
       replaying <= 1'b0;
       watch_count <= '0;
+      repeat_kept <= (repeat_kept || repeat_owed) && core_reset_seen;
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (capture) begin
+          if (kept_raise) begin
+            port_state <= PORT_WAIT_ACK;
+            request_level <= 1'b1;
+            reset_during <= 1'b0;
+            replaying <= 1'b1;
+            repeat_kept <= 1'b0;
+          end else if (capture) begin
             port_state <= PORT_WAIT_ACK;
             request_level <= 1'b1;
             reset_during <= 1'b0;
@@ -129,7 +149,7 @@ module rtx_regs
           end
         end
         default: begin
-          if (watch_count != '0) begin
+          if (watch_count != '0 && reg_warn_n) begin
             watch_count <= watch_count - 2'd1;
           end else if (replay) begin
             port_state <= PORT_WAIT_ACK;
