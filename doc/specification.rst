@@ -863,8 +863,14 @@ received bitmap of ``WINDOW_ENTRIES`` bits indexed by the offset from ``E``, and
 ``E`` advances by 0, 1 or 16 a cycle, by 16 when the next 16 entries have all been received and
 otherwise by 1 when the next one has. The step is decided a cycle ahead from the next bitmap, so
 that the selects of the 160-bit bitmap come from a register. While cells beyond ``E`` have been
-received and ``E`` has not, one gap NACK ``NACK(E, busy 0)`` is sent for each value of ``E``. It
-carries ``E`` as it stands when the NACK is sent.
+received and ``E`` has not, a gap NACK ``NACK(E, busy 0)`` is sent once ``E`` takes its value and
+again every 64 cycles while ``E`` keeps it. It carries ``E`` as it stands when the NACK is sent. The
+repeat is there because a sender holds only four busy NACKs a link and ignores a further one
+(section NACKs, timeouts and replay). Under a busy load the cell at ``E`` can meet a full bank
+queue again on its replay and draw a busy NACK that the far end ignores. Without the repeat it then
+waits for the far end's ``TIMEOUT`` while the far end's window fills behind it, and every bank
+loses the far end's new cells meanwhile. A repeat that crosses the replay draws one extra copy,
+which is dropped as a duplicate.
 
 Each link has a FIFO of four busy NACKs, and a busy NACK that finds it full is not sent, because
 the sender's timeout recovers the cell. Ack pending is one flag per link. The control class sends

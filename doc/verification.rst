@@ -217,7 +217,7 @@ acks; in ``protocol``, the last framer credit, a held NACK, wide amounts, the re
 links, a far-end restart past a gap and a full window with cells queued; in ``registers``, voided
 resyncs and a quiet link that must send all of its resyncs; in ``core_reset``, a lost link-init
 request that must be repeated within ``TIMEOUT`` + 32 cycles. Every run also holds the far end to
-one gap NACK for each expected number. Later survivors added the acks released together in
+at most one gap NACK for each expected number in 64 cycles. Later survivors added the acks released together in
 ``latency``, against a TX sequencer that loses its link round-robin in the control class, and the
 bank with both sources waiting in ``workload``, against a bank that always prefers one source.
 The survivors below added a retry limit of 7 on link 1 of a partition and a full return list in

@@ -74,6 +74,7 @@ module rtx_rx_check
   logic                      received_any;
   logic                      ack_pending;
   logic                      gap_nacked;
+  logic [5:0]                gap_stamp;
   logic                      init_sent;
   logic [2:0]                init_tries;
   logic                      init_expired;
@@ -319,6 +320,12 @@ module rtx_rx_check
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (control_taken && send_gap) begin
+      gap_stamp <= now[5:0];
+    end
+  end
+
   // pending flags
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -339,7 +346,10 @@ module rtx_rx_check
         ack_pending <= 1'b0;
       end
 
-      if (expected_load || (step != '0)) begin
+      // A far end holds four busy NACKs a link and ignores a fifth, which leaves a cell at the
+      // expected number to its timeout while the window fills. The gap NACK is therefore sent
+      // again every 64 cycles while the expected number stays.
+      if (expected_load || (step != '0) || (gap_nacked && now[5:0] == gap_stamp)) begin
         gap_nacked <= 1'b0;
       end else if (control_taken && send_gap) begin
         gap_nacked <= 1'b1;
