@@ -87,7 +87,10 @@ Verilator's own count, and ``workload`` with the bank load took 8.0 seconds on t
      - the register map, read-clear counters and the events that they count, writes across a
        core reset whose pin falls 0 to 39.6 ns after ``reg_req`` in 0.45 ns steps (a write whose
        ``reg_ack`` the master takes after the fall must keep its value, one taken well before must
-       not), ``sweep_rounds``
+       not), writes whose ``reg_ack`` comes about 14 ns into a core reset of at least 80 ns, with
+       ``reg_rst_n`` low for four cycles from 1.3 to 35.8 ns after that ``reg_ack`` or not at all,
+       which must read back the written value once ``qm_upd_ready`` is high again (``SCRATCH`` at
+       eleven offsets, each other read-write register at one), ``sweep_rounds``
        counted when a round ends, resyncs that meet at each crossbar output toward a partition
        leaving it round-robin, grant words held in all four banks leaving on ``qm_gnt``
        round-robin, grants of several partitions held in front of each bank reaching it

@@ -8,6 +8,9 @@ module rtx_tb;
   localparam real REG_PERIOD = 4.0;
   localparam int REG_ACK_CYCLES = 16;
   localparam int WRITE_KEEP_CYCLES = 6;
+  localparam real WRITE_RESET_NS = 80.0;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int REG_RELEASE_EDGES = 7;
   localparam int RX_CREDIT_CYCLES = 9;
   localparam int READY_CYCLES = 16;
   localparam int CLEAR_CYCLES = 2048;
@@ -3048,6 +3051,83 @@ module rtx_tb;
     end
   endtask
 
+  // a write whose reg_ack comes while a core reset runs, with reg_rst_n falling the given offset
+  // after that reg_ack and staying low four reg_clk cycles, or with no register reset
+  // The rule keeps the written value only if the register side leaves its reset before the core
+  // side leaves its own, so core_rst_n stays low past WRITE_RESET_NS until the register side has
+  // had its first edge out of reset.
+  task automatic write_then_reg_reset(logic [11:0] address, string name, logic [31:0] value, real delay, real offset, bit reg_reset_on);
+    logic [31:0] data;
+    bit aborted;
+    int acks_before;
+    bit ack_in_reset;
+    bit reg_reset_started;
+    bit reg_side_out;
+    realtime start_at;
+    realtime ack_at;
+    realtime core_rise_at;
+    realtime ack_after;
+    string what;
+
+    // let the last access's watch end, so that the core side sees the write a fixed time after reg_req rises
+    repeat (8) @(posedge reg_clk);
+    acks_before = reg_acks;
+    ack_in_reset = 0;
+    reg_reset_started = 0;
+    reg_side_out = 0;
+    start_at = $realtime;
+    fork
+      reg_access(1, address, value, data, aborted);
+
+      // core reset
+      begin
+        @(posedge reg_req);
+        #(delay);
+        core_fall();
+        while ($realtime < core_fall_time + WRITE_RESET_NS || (reg_reset_started && !reg_side_out)) @(posedge core_clk);
+        core_release(0);
+      end
+
+      // register reset after the master took reg_ack
+      begin
+        wait (reg_acks != acks_before);
+        ack_at = reg_ack_time;
+        ack_in_reset = !core_rst_n;
+        if (reg_reset_on && ack_in_reset) begin
+          #(ack_at + offset - $realtime);
+          reg_rst_n = 0;
+          reg_reset_started = 1;
+          #(REG_RESET_CYCLES * REG_PERIOD);
+          reg_rst_n = 1;
+          repeat (REG_RELEASE_EDGES) @(posedge reg_clk);
+          reg_side_out = 1;
+        end
+      end
+
+      // end of the core reset
+      begin
+        wait (core_fall_time >= start_at && core_rst_n);
+        core_rise_at = $realtime;
+      end
+    join
+    ack_after = ack_at - core_fall_time;
+    if (reg_reset_on) what = $sformatf("reg_rst_n falling %0.2f ns after reg_ack", offset);
+    else what = "no register reset";
+
+    // the case holds only with reg_ack inside the core reset
+    if (!ack_in_reset) begin
+      mismatch($sformatf("%s write of %h: reg_ack %0.3f ns after core_rst_n fell, with core_rst_n low %0.3f ns, expected inside the core reset",
+                         name, value, ack_after, core_rise_at - core_fall_time));
+    end
+
+    wait_ready();
+    reg_read(address, data);
+    $display("%s write of %h: reg_ack %0.3f ns after core_rst_n fell, %s, core_rst_n low %0.3f ns, reads %h",
+             name, value, ack_after, what, core_rise_at - core_fall_time, data);
+    if (data !== value) mismatch($sformatf("%s write of %h with %s, acknowledged %0.3f ns after core_rst_n fell, reads %h once qm_upd_ready is high again",
+                                           name, value, what, ack_after, data));
+  endtask
+
   // register map, read-clear counters and the events that they count
   task automatic test_registers();
     logic [31:0] data;
@@ -3064,7 +3144,7 @@ module rtx_tb;
     int turn_links [4];
     int turn_order [18];
     longint turn_end;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     start_up();
     answer_enable = 0;
 
@@ -3183,6 +3263,32 @@ module rtx_tb;
     write_across_two_resets(32'h6d00_0001, 20.0, 24.25);
     write_across_two_resets(32'h6d00_0002, 20.0, 30.0);
     write_across_two_resets(32'h6d00_0003, 20.0, 40.0);
+
+    // register reset after the reg_ack of a write acknowledged during a core reset
+    // core_rst_n falls 9.3 to 10.8 ns after reg_req rose, just after the core side has seen the
+    // request, so the write is performed before the reset acts and reg_ack comes about 14 ns into it.
+    // Offsets of reg_rst_n from reg_ack run over 0 to 8 reg_clk cycles, each at another fraction.
+    phase = "register reset after a write's reg_ack";
+    begin
+      real offsets [11];
+      logic [31:0] value;
+      logic [31:0] previous;
+      offsets = '{1.3, 4.9, 8.6, 12.2, 15.7, 19.5, 23.1, 26.8, 30.4, 34.0, 35.8};
+      previous = 32'h6d00_0003;
+      foreach (offsets[i]) begin
+        do value = $urandom; while (value == '0 || value == previous);
+        write_then_reg_reset(SCRATCH, "SCRATCH", value, 9.3 + 0.15 * i, offsets[i], 1);
+        previous = value;
+      end
+      write_then_reg_reset(TIMEOUT, "TIMEOUT", 32'($urandom_range(8191, 2049)), 9.45, 6.5, 1);
+      do value = 32'($urandom_range(255)); while (value == 32'd32);
+      write_then_reg_reset(BACKOFF, "BACKOFF", value, 9.75, 17.9, 1);
+      write_then_reg_reset(RETRY_LIMIT, "RETRY_LIMIT", 32'($urandom_range(6)), 10.05, 28.3, 1);
+      write_then_reg_reset(SWEEP_INTERVAL, "SWEEP_INTERVAL", $urandom_range(32'hffff_ffff, 32'h0010_0000), 10.35, 33.1, 1);
+      do value = $urandom; while (value == '0 || value == previous);
+      write_then_reg_reset(SCRATCH, "SCRATCH", value, 9.6, 0.0, 0);
+    end
+
     reg_write(SWEEP_INTERVAL, 32'd65536);
     reg_write(TIMEOUT, 32'd2048);
     reg_write(BACKOFF, 32'd32);
