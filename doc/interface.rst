@@ -833,8 +833,8 @@ either order can occur and both are correct.
    * - a register reset after the ``reg_ack`` of a write, while a core reset that began before
        that ``reg_ack`` still runs
      - the write leaves its value once the core reset ends, as under a core reset alone, provided
-       the register side has left its reset before the core side leaves its own; a register
-       reset still acting then drops the write's repeat
+       ``reg_rst_n`` rises at least 13 ns (about three ``reg_clk`` cycles) before ``core_rst_n``;
+       a register reset that ends later can drop the write's repeat
    * - both resets asserted during a register access
      - each domain follows its own reset sequence. The access is dropped without an acknowledge,
        whether the core side performs it is free, and every other register holds its reset value

@@ -438,7 +438,10 @@ dropped if the core side's reset level is seen low while the register side's int
 acts. That clears whatever the flops held at power-up, which is why ``reg_rst_n`` must not rise
 before ``core_rst_n`` when both are asserted together (integration guide, section Clocks and
 resets). The cost is that a register reset that is still acting once the core side has left its
-reset drops a repeat that was still due.
+reset drops a repeat that was still due. The core side's reset level crosses to ``reg_clk`` about
+eight ``core_clk`` cycles and two ``reg_clk`` cycles after ``core_rst_n`` rises, and the register
+side's internal reset ends six ``reg_clk`` cycles after ``reg_rst_n`` rises, so the repeat is kept
+whenever ``reg_rst_n`` rises at least 13 ns before ``core_rst_n``.
 
 
 Modes and test
