@@ -85,18 +85,22 @@ Verilator's own count, and ``workload`` with the bank load took 8.0 seconds on t
        core domain running throughout
    * - ``registers``
      - the register map, read-clear counters and the events that they count, writes across a
-       core reset whose pin falls 0 to 39.6 ns after ``reg_req`` in 0.45 ns steps (a write whose
+       core reset whose pin falls 0 to 59.4 ns after ``reg_req`` in 0.45 ns steps (a write whose
        ``reg_ack`` the master takes after the fall must keep its value, one taken well before must
-       not), writes whose ``reg_ack`` comes about 14 ns into a core reset of at least 80 ns, with
-       ``reg_rst_n`` low for four cycles from 1.3 to 35.8 ns after that ``reg_ack`` or not at all,
-       which must read back the written value once ``qm_upd_ready`` is high again (``SCRATCH`` at
-       eleven offsets, each other read-write register at one), ``sweep_rounds``
-       counted when a round ends, resyncs that meet at each crossbar output toward a partition
-       leaving it round-robin, grant words held in all four banks leaving on ``qm_gnt``
+       not), writes acknowledged after the first of two core resets that fall 24.25, 30 and 40 ns
+       apart, which must keep their value with one ``reg_ack`` each, writes whose ``reg_ack``
+       comes about 14 ns into a core reset of exactly 80 ns, with ``reg_rst_n`` low for four
+       cycles from 1.3 to 35.8 ns after that ``reg_ack`` or not at all, which must read back the
+       written value once ``qm_upd_ready`` is high again (``SCRATCH`` at eleven offsets, each
+       other read-write register at one). In these writes ``reg_rst_n`` rises 15 to 48 ns before
+       ``core_rst_n``, and one that rises later than the interface manual allows (table
+       Registers and resets) fails the run as a case set up wrongly. The run also checks
+       ``sweep_rounds`` counted when a round ends, resyncs that meet at each crossbar output toward
+       a partition leaving it round-robin, grant words held in all four banks leaving on ``qm_gnt``
        round-robin, grants of several partitions held in front of each bank reaching it
        round-robin, resyncs of link 2 that must all leave while link 1 of the same partition
-       accepts grants for bank 3, and resyncs voided on two links while their far ends send
-       grants, on one of them with received resyncs that the rule drops
+       accepts grants for bank 3, and resyncs voided on two links while their far ends send grants,
+       on one of them with received resyncs that the rule drops
    * - ``held_acks``
      - one link's acks held while the other links, the update port and the sweep run, with
        grants deferred and resyncs skipped for the held link

@@ -10,7 +10,7 @@ module rtx_tb;
   localparam int WRITE_KEEP_CYCLES = 6;
   localparam real WRITE_RESET_NS = 80.0;
   localparam int REG_RESET_CYCLES = 4;
-  localparam int REG_RELEASE_EDGES = 7;
+  localparam real REG_RELEASE_LEAD_NS = 13.0;
   localparam int RX_CREDIT_CYCLES = 9;
   localparam int READY_CYCLES = 16;
   localparam int CLEAR_CYCLES = 2048;
@@ -3051,40 +3051,36 @@ module rtx_tb;
     end
   endtask
 
-  // a write whose reg_ack comes while a core reset runs, with reg_rst_n falling the given offset
-  // after that reg_ack and staying low four reg_clk cycles, or with no register reset
-  // The rule keeps the written value only if the register side leaves its reset before the core
-  // side leaves its own, so core_rst_n stays low past WRITE_RESET_NS until the register side has
-  // had its first edge out of reset.
+  // a write whose reg_ack comes while a core reset of WRITE_RESET_NS runs, with reg_rst_n falling
+  // the given offset after that reg_ack and staying low four reg_clk cycles, or with no register reset
   task automatic write_then_reg_reset(logic [11:0] address, string name, logic [31:0] value, real delay, real offset, bit reg_reset_on);
     logic [31:0] data;
     bit aborted;
     int acks_before;
     bit ack_in_reset;
-    bit reg_reset_started;
-    bit reg_side_out;
     realtime start_at;
     realtime ack_at;
+    realtime reg_rise_at;
     realtime core_rise_at;
     realtime ack_after;
+    realtime core_low;
+    realtime release_lead;
     string what;
 
     // let the last access's watch end, so that the core side sees the write a fixed time after reg_req rises
     repeat (8) @(posedge reg_clk);
     acks_before = reg_acks;
     ack_in_reset = 0;
-    reg_reset_started = 0;
-    reg_side_out = 0;
     start_at = $realtime;
     fork
       reg_access(1, address, value, data, aborted);
 
-      // core reset
+      // core reset, whose release adds 0.6 of a core_clk period before the pin rises
       begin
         @(posedge reg_req);
         #(delay);
         core_fall();
-        while ($realtime < core_fall_time + WRITE_RESET_NS || (reg_reset_started && !reg_side_out)) @(posedge core_clk);
+        #(WRITE_RESET_NS - core_period * 0.6);
         core_release(0);
       end
 
@@ -3096,11 +3092,9 @@ module rtx_tb;
         if (reg_reset_on && ack_in_reset) begin
           #(ack_at + offset - $realtime);
           reg_rst_n = 0;
-          reg_reset_started = 1;
           #(REG_RESET_CYCLES * REG_PERIOD);
           reg_rst_n = 1;
-          repeat (REG_RELEASE_EDGES) @(posedge reg_clk);
-          reg_side_out = 1;
+          reg_rise_at = $realtime;
         end
       end
 
@@ -3111,19 +3105,28 @@ module rtx_tb;
       end
     join
     ack_after = ack_at - core_fall_time;
-    if (reg_reset_on) what = $sformatf("reg_rst_n falling %0.2f ns after reg_ack", offset);
+    core_low = core_rise_at - core_fall_time;
+    release_lead = core_rise_at - reg_rise_at;
+    if (reg_reset_on) what = $sformatf("reg_rst_n falling %0.2f ns after reg_ack and rising %0.3f ns before core_rst_n", offset, release_lead);
     else what = "no register reset";
 
     // the case holds only with reg_ack inside the core reset
     if (!ack_in_reset) begin
       mismatch($sformatf("%s write of %h: reg_ack %0.3f ns after core_rst_n fell, with core_rst_n low %0.3f ns, expected inside the core reset",
-                         name, value, ack_after, core_rise_at - core_fall_time));
+                         name, value, ack_after, core_low));
+    end
+
+    // The write keeps its value only if reg_rst_n rises at least 13 ns before core_rst_n, so a
+    // shorter lead is a fault of the case, not of the design.
+    if (reg_reset_on && ack_in_reset && release_lead < REG_RELEASE_LEAD_NS) begin
+      mismatch($sformatf("case set up wrongly: %s write of %h with reg_rst_n falling %0.2f ns after reg_ack rises %0.3f ns before core_rst_n, at least %0.1f ns needed",
+                         name, value, offset, release_lead, REG_RELEASE_LEAD_NS));
     end
 
     wait_ready();
     reg_read(address, data);
     $display("%s write of %h: reg_ack %0.3f ns after core_rst_n fell, %s, core_rst_n low %0.3f ns, reads %h",
-             name, value, ack_after, what, core_rise_at - core_fall_time, data);
+             name, value, ack_after, what, core_low, data);
     if (data !== value) mismatch($sformatf("%s write of %h with %s, acknowledged %0.3f ns after core_rst_n fell, reads %h once qm_upd_ready is high again",
                                            name, value, what, ack_after, data));
   endtask
