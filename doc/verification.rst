@@ -36,16 +36,22 @@ The scoreboard checks at least the following:
   around each reset.
 
 The partition is tested where it stands, through the top. Each run ends with ``BENCH PASS`` or
-``BENCH FAIL`` and a reason. The runs are twelve at each level, under 40 seconds together,
-because gate simulation and mutants repeat them. A run is named by its ``test`` argument. ``loss`` runs with
-seed 1 and a sweep round, and ``dead_link`` runs twice, the second time with ``returns=1``. The
-top's sign-off runs ``workload`` with ``bank_load=1``, which adds the bank load as its last phase.
-The bank rates are figures of the top's four banks, so the partition's sign-off runs
-``workload`` without it. In ``signoff``'s bench build of commit ``390877e``, on a machine that
-was also running layout, the top's eleven passing runs took 24.0 seconds together by
-Verilator's own count, and ``workload`` with the bank load took 8.0 seconds on the same build
-(timed outside the tool, since it stops on its rate check before Verilator reports its time),
-32 seconds in all.
+``BENCH FAIL`` and a reason. The runs are twelve at each level, and are meant to take under 40
+seconds together, because gate simulation and mutants repeat them. A run is named by its ``test``
+argument. ``loss`` runs with seed 1 and a sweep round, and ``dead_link`` runs twice, the second
+time with ``returns=1``. The top's sign-off runs ``workload`` with ``bank_load=1``, which adds the
+bank load as its last phase. The bank rates are figures of the top's four banks, so the partition's
+sign-off runs ``workload`` without it.
+
+On the testbench of commit ``5cafe7e`` the runs take longer than that. On that commit's RTL nine of
+the top's runs stop within their first 21,200 cycles on the far end's check of a repeated gap NACK,
+which the RX checker sends since commit ``4b4b413``, so the time was measured with the RX checker
+of commit ``d2123d3``. In ``signoff``'s bench build, on a machine that was also running other jobs,
+the top's eleven passing runs took 43.7 seconds together by Verilator's own count, and ``workload``
+with the bank load took 14.3 seconds on the same build (timed outside the tool, since it stops on
+its rate check before Verilator reports its time), 58 seconds in all. The longest runs are
+``registers`` (13.4 seconds for 94 us simulated), ``resync_cross`` (6.4 seconds) and ``dead_link``
+(5.1 seconds).
 
 .. list-table::
    :header-rows: 1
