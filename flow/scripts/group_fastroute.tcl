@@ -2,10 +2,12 @@
 # horizontal layers run out first. M2 and M4 keep more of their tracks for the global router.
 # Steering horizontal wiring from M2 to M4 (0.25 and 0.10) and vertical wiring from M3 to M5
 # (0.30 and 0.10) overflowed in that band, and so did 0.15 on both once the resync fences and the
-# designed clock tree had grown the partition, by 11 edges at the west RAM pair.
-set_global_routing_layer_adjustment M2 0.10
+# designed clock tree had grown the partition, by 11 edges at the west RAM pair. On the RTL with
+# the gap NACK repeat, 0.10 on M2 and M4 left four edges of that band one track over after 30
+# extra iterations while M4 was 22% used, so both keep 0.06.
+set_global_routing_layer_adjustment M2 0.06
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.06
 set_global_routing_layer_adjustment M5 0.25
 
 # Hold is repaired once, on the routed database's extracted parasitics in the ECO stage. At this
