@@ -16,17 +16,20 @@ specification and the interface manual, not from the RTL, by someone other than 
 It drives the ports only and does not reach inside the design. A reference model of the bank
 operations predicts the state of every queue. Each of the 16 links has a behavioural far end that
 keeps its own state across the design's resets, runs the full link protocol with its own window,
-acks, NACKs, replays and link-init, and can lose or delay cells in either direction. The design
-stands once in the bench, so the far end also takes the place of the second engine of a link. It
-keeps its own outstanding count of every queue, sends the resyncs of its own sweep when a run asks
-for them, and can be held down, so that it neither answers nor sends.
+acks, NACKs, replays and link-init, and can lose or delay cells in either direction. Like the
+engine's sender, it holds at most four busy NACKs a link while their back-off runs and ignores a
+further one, leaving that cell to its timeout, and it counts the busy NACKs that it ignores. The
+design stands once in the bench, so the far end also takes the place of the second engine of a
+link. It keeps its own outstanding count of every queue, sends the resyncs of its own sweep when a
+run asks for them, and can be held down, so that it neither answers nor sends.
 
 The scoreboard checks at least the following:
 
 * every request and grant cell caused by the queue manager reaches the far end exactly once per
   sequence number, with the amount that the model predicts,
 * every grant sent by a far end and acknowledged by the design appears once on ``qm_gnt`` with
-  the model's queue, amount and balance,
+  the model's queue, amount and balance, except one held in the design at a core reset, which may
+  be lost or appear twice and is matched only after the later grants of its queue and amount,
 * every resync of the design that its far end would apply under the resync rule carries exactly
   the far end's own count of the queue, unless a clear, a core reset, a failed link or a cell or
   resync made up by the run has changed the count at one end only,
@@ -117,9 +120,11 @@ Verilator's own count, and ``workload`` with the bank load took 8.0 seconds on t
        arrives with the stamp and peer number that the RX checker accepts. All three must be
        dropped and counted in ``resyncs_dropped``, and later grants show the counts kept. Last,
        a grant of link 11 for bank 1 waits in partition 2's queue to the banks, behind grants of
-       link 10 that bank 1 cannot take, for longer than the TX sequencer's guard. It leaves the
-       queue shortly before the sweep reads a word of link 11 in bank 0, whose resync must be
-       sent, because no cell of the link for bank 0 is held or on its way
+       link 10 that bank 1 cannot take, for longer than the TX sequencer's guard. Link 10's far
+       end sends nothing from its first busy drop until that grant is in, so that a replay on a
+       gap NACK cannot take its place. It leaves the queue shortly before the sweep reads a word
+       of link 11 in bank 0, whose resync must be sent, because no cell of the link for bank 0 is
+       held or on its way
    * - ``dead_link``
      - the far end of link 9 never answers link-init, with ``RETRY_LIMIT`` 7 and ``TIMEOUT``
        1,200 written during the banks' clear. The framer returns the link's TX credit 40 cycles
@@ -208,6 +213,15 @@ time, whose dead link was link 8. Both fail there, on the cases that they were w
     BENCH FAIL link 0: resync of queue 257 applied at the far end carries 3, the far end holds 1 (cycle 2832, phase accepted, not applied)
     BENCH FAIL link 8 not marked failed within 3,000 cycles, with 5 link-init requests unanswered
 
+The far end's rule for the gap NACK's repeat was checked on a copy of the RX checker with the
+repeat's interval cut to 16 cycles (``now[3:0]`` and a 4-bit ``gap_stamp``). ``busy``, ``loss``
+and ``protocol`` fail there, for example::
+
+    BENCH FAIL link 15: gap NACK for 19 again 17 cycles after the last one, expected at least 64 (cycle 2942)
+
+On the unchanged RTL the closest repeats come 65 cycles apart at the TX pins, because the flag
+clears 64 cycles after the NACK is granted and the next grant follows a cycle later.
+
 A parity error cannot be caused from the ports, so the testbench does not reach the parity
 check. ``WINDOW_ENTRIES`` cannot be overridden in the bench, so every run uses the package's value
 of 160, which does not divide the sequence space of 4,096. Other sizes in the accepted range are
@@ -219,8 +233,10 @@ a lost window head whose followers are acked only by the ack map, and the retry 
 acks; in ``protocol``, the last framer credit, a held NACK, wide amounts, the resync rule on more
 links, a far-end restart past a gap and a full window with cells queued; in ``registers``, voided
 resyncs and a quiet link that must send all of its resyncs; in ``core_reset``, a lost link-init
-request that must be repeated within ``TIMEOUT`` + 32 cycles. Every run also holds the far end to
-at most one gap NACK for each expected number in 64 cycles. Later survivors added the acks released together in
+request that must be repeated within ``TIMEOUT`` + 32 cycles. Every run also holds the engine to
+at most one gap NACK for each expected number in 64 cycles, unless a link-init comes between, and
+reports how many gap NACKs were repeated and the shortest interval between two for one number.
+Later survivors added the acks released together in
 ``latency``, against a TX sequencer that loses its link round-robin in the control class, and the
 bank with both sources waiting in ``workload``, against a bank that always prefers one source.
 The survivors below added a retry limit of 7 on link 1 of a partition and a full return list in

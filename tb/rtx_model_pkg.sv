@@ -6,6 +6,8 @@ package rtx_model_pkg;
   localparam int WINDOW = rtx_pkg::WINDOW_ENTRIES;
   localparam int RX_CREDITS = 8;
   localparam int ACK_MAP = 16;
+  localparam int BACKOFF_DEPTH = 4;
+  localparam int GAP_REPEAT = 64;
 
   // cell kinds
   localparam logic [2:0] KIND_REQUEST = 3'd1;
@@ -289,6 +291,10 @@ package rtx_model_pkg;
     bit replay_queued [SEQ_SPACE];
     seq_t replay_seq [$];
     longint replay_due [$];
+    seq_t backoff_seq [$];
+    longint backoff_due [$];
+    longint busy_ignored;
+    seq_t ignored_seq;
     cell_t new_cells [$];
     bit new_raw [$];
     int scan_offset;
@@ -332,6 +338,9 @@ package rtx_model_pkg;
     int pin_epoch;
     bit gap_nack_armed;
     seq_t gap_nack_seq;
+    longint gap_nack_at;
+    int gap_repeats;
+    longint gap_repeat_shortest;
 
     // scoreboard events
     delivery_t delivered [$];
@@ -393,6 +402,11 @@ package rtx_model_pkg;
       pin_epoch = 0;
       gap_nack_armed = 0;
       gap_nack_seq = '0;
+      gap_nack_at = 0;
+      gap_repeats = 0;
+      gap_repeat_shortest = 0;
+      busy_ignored = 0;
+      ignored_seq = '0;
       inits_seen = 0;
     endfunction
 
@@ -406,6 +420,11 @@ package rtx_model_pkg;
 
     function bit in_window(seq_t s);
       return seq_diff(s, head_seq) < in_flight();
+    endfunction
+
+    // replays due or waiting for their back-off
+    function int replays_waiting();
+      return replay_seq.size() + backoff_seq.size();
     endfunction
 
     function bit idle();
@@ -485,8 +504,8 @@ package rtx_model_pkg;
       end
     endfunction
 
-    // one gap NACK for each value of the expected number, so two NACKs for one number need an
-    // ack of another base or a link-init between them
+    // a gap NACK is repeated for the same expected number no sooner than 64 cycles after the
+    // last, unless a link-init came between
     function void gap_nack_rule(cell_t cell_value, longint now);
       logic [2:0] kind;
       seq_t s;
@@ -494,11 +513,16 @@ package rtx_model_pkg;
       s = cell_seq(cell_value);
       if (kind == KIND_NACK && !cell_flag(cell_value)) begin
         if (gap_nack_armed && s == gap_nack_seq) begin
-          mismatch($sformatf("%s: second gap NACK for %0d with no ack of a later base between (cycle %0d)", name(), s, now));
+          if (now - gap_nack_at < GAP_REPEAT) begin
+            mismatch($sformatf("%s: gap NACK for %0d again %0d cycles after the last one, expected at least %0d (cycle %0d)", name(), s, now - gap_nack_at, GAP_REPEAT, now));
+          end
+          if (gap_repeats == 0 || now - gap_nack_at < gap_repeat_shortest) gap_repeat_shortest = now - gap_nack_at;
+          gap_repeats++;
         end
         gap_nack_armed = 1;
         gap_nack_seq = s;
-      end else if ((kind == KIND_ACK && s != gap_nack_seq) || kind == KIND_INIT) begin
+        gap_nack_at = now;
+      end else if (kind == KIND_INIT) begin
         gap_nack_armed = 0;
       end
     endfunction
@@ -657,7 +681,15 @@ package rtx_model_pkg;
           mismatch($sformatf("%s: busy NACK for %0d, which reached the engine %0d times and has %0d busy NACKs (cycle %0d)", name(), s, deliveries[s], busy_nacks[s], now));
         end
         busy_nacks[s]++;
-        queue_replay(s, now + backoff);
+
+        // four busy NACKs wait for their back-off, and a further one is left to the timeout
+        if (backoff_seq.size() >= BACKOFF_DEPTH) begin
+          busy_ignored++;
+          ignored_seq = s;
+          return;
+        end
+        backoff_seq.push_back(s);
+        backoff_due.push_back(now + backoff);
       end else begin
         queue_replay(s, now);
       end
@@ -752,9 +784,13 @@ package rtx_model_pkg;
       end
     endfunction
 
-    // timeouts, a few entries a cycle
+    // back-offs that have ended, then timeouts, a few entries a cycle
     function void tick(longint now);
       int count;
+      while (backoff_seq.size() > 0 && backoff_due[0] <= now) begin
+        queue_replay(backoff_seq.pop_front(), now);
+        void'(backoff_due.pop_front());
+      end
       count = in_flight();
       for (int i = 0; i < 4 && count > 0; i++) begin
         seq_t t;
@@ -883,6 +919,8 @@ package rtx_model_pkg;
       end
       next_seq = s;
       head_seq = s;
+      backoff_seq.delete();
+      backoff_due.delete();
       await_reply = 1;
       control.push_back(init_cell(id, 0, s));
     endfunction

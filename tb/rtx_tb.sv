@@ -229,6 +229,9 @@ module rtx_tb;
 
   // a far end that neither answers nor sends, and the engine's link-init requests towards it
   bit far_down [LINKS];
+
+  // a far end that receives but sends nothing
+  bit send_hold [LINKS];
   longint init_sent_at [LINKS][$];
 
   // queues whose counts the engine changed while their link was failed, to be resynced when it returns
@@ -785,12 +788,23 @@ module rtx_tb;
     end
     void'(bank.rx_grant(queue, amount));
     bank.credit[queue] = balance;
+    // A grant held in the engine at a core reset may never be reported, so a record from before a
+    // reset is matched only after every later record of the same queue and amount.
     pick = -1;
     foreach (grant_records[link][i]) begin
       if (grant_records[link][i].queue == queue && grant_records[link][i].amount == amount && grant_records[link][i].delivered
-          && grant_records[link][i].match_count == 0) begin
+          && grant_records[link][i].match_count == 0 && !grant_records[link][i].uncertain) begin
         pick = i;
         break;
+      end
+    end
+    if (pick < 0) begin
+      foreach (grant_records[link][i]) begin
+        if (grant_records[link][i].queue == queue && grant_records[link][i].amount == amount && grant_records[link][i].delivered
+            && grant_records[link][i].match_count == 0) begin
+          pick = i;
+          break;
+        end
       end
     end
     if (pick < 0) begin
@@ -881,7 +895,7 @@ module rtx_tb;
   endfunction
 
   function automatic bit far_ready(int link);
-    if (far_down[link]) return 0;
+    if (far_down[link] || send_hold[link]) return 0;
     return far[link].has_control(now) || far[link].has_replay(now) || far[link].has_new();
   endfunction
 
@@ -1493,7 +1507,7 @@ module rtx_tb;
     int count;
     count = 0;
     for (int link = 0; link < LINKS; link++) begin
-      if (!far[link].idle() || far[link].received_count != 0 || far[link].replay_seq.size() != 0) count++;
+      if (!far[link].idle() || far[link].received_count != 0 || far[link].replays_waiting() != 0) count++;
       if (answers[link].size() != 0) count++;
       foreach (grant_records[link][i]) if (!grant_records[link][i].uncertain && (!grant_records[link][i].acked || grant_records[link][i].match_count == 0)) count++;
       for (int b = 0; b < BANKS && !far_down[link]; b++) begin
@@ -1620,6 +1634,18 @@ module rtx_tb;
   endtask
 
   task automatic pass();
+    int repeats;
+    longint shortest;
+    longint ignored;
+    repeats = 0;
+    shortest = 0;
+    ignored = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (far[link].gap_repeats > 0 && (repeats == 0 || far[link].gap_repeat_shortest < shortest)) shortest = far[link].gap_repeat_shortest;
+      repeats += far[link].gap_repeats;
+      ignored += far[link].busy_ignored;
+    end
+    $display("far ends: %0d gap NACKs repeated for the same expected number, the closest %0d cycles apart, %0d busy NACKs ignored", repeats, shortest, ignored);
     if (mismatches != 0) begin
       $display("BENCH FAIL %0d mismatches in test %s", mismatches, test_name);
     end else begin
@@ -1668,7 +1694,7 @@ module rtx_tb;
   endtask
 
   function automatic bit far_quiet(int link);
-    return far[link].idle() && far[link].received_count == 0 && far[link].replay_seq.size() == 0 && answers[link].size() == 0;
+    return far[link].idle() && far[link].received_count == 0 && far[link].replays_waiting() == 0 && answers[link].size() == 0;
   endfunction
 
   task automatic wait_link_quiet(int link, int limit);
@@ -3556,6 +3582,7 @@ module rtx_tb;
   task automatic test_busy();
     logic [31:0] data;
     int worst;
+    longint ignored;
     watchdog_cycles = 40000;
     start_up();
     preload_serve(4000);
@@ -3579,10 +3606,14 @@ module rtx_tb;
     drain(12000);
     finish_checks(1);
     worst = 0;
-    for (int link = 0; link < LINKS; link++) if (far[link].max_retries > worst) worst = far[link].max_retries;
+    ignored = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (far[link].max_retries > worst) worst = far[link].max_retries;
+      ignored += far[link].busy_ignored;
+    end
     if (worst >= 7) mismatch($sformatf("a far-end entry reached %0d timeouts", worst));
     if (busy_nacks_seen == 0 || counter_total[RX_BUSY_DROPS] == 0) mismatch("no busy NACK while qm_gnt_ready was held low");
-    $display("busy: %0d busy NACKs seen, %0d busy drops counted, far-end worst retry count %0d", busy_nacks_seen, counter_total[RX_BUSY_DROPS], worst);
+    $display("busy: %0d busy NACKs seen, %0d busy drops counted, %0d ignored by the far ends, far-end worst retry count %0d", busy_nacks_seen, counter_total[RX_BUSY_DROPS], ignored, worst);
   endtask
 
   // resync rule at the engine's RX side, far-end link-init and stale replies
@@ -4787,13 +4818,25 @@ module rtx_tb;
     wait_engine_acked(link, 2000);
     while (now < read_step - 400) @(posedge core_clk);
     gnt_ready_mode = 2;
+
     for (int n = 0; n < 14; n++) begin
       far[10].push_data(KIND_GRANT, make_queue(n, 10, CLASS_DIRECTED, 1), 1);
       pending_far[make_queue(n, 10, CLASS_DIRECTED, 1)]++;
     end
-    wait_cycles(40);
+
+    // Link 10 sends nothing from its first busy drop until link 11's grant is in, because a grant
+    // that it replays at once on a gap NACK would take the place that frees for link 11's grant.
+    deadline = now + 40;
+    while (far[10].backoff_seq.size() == 0 && now < deadline) @(posedge core_clk);
+    send_hold[10] = 1;
+    while (now < deadline) @(posedge core_clk);
+    first_seq = far[link].next_seq;
     far[link].push_data(KIND_GRANT, make_queue(20, link, CLASS_DIRECTED, 1), 1);
     pending_far[make_queue(20, link, CLASS_DIRECTED, 1)]++;
+    deadline = now + 200;
+    while (far[link].in_flight() != 0 && now < deadline) @(posedge core_clk);
+    if (far[link].in_flight() != 0) mismatch($sformatf("link %0d: grant %0d for bank 1 not accepted behind link 10's grants by cycle %0d", link, first_seq, now));
+    send_hold[10] = 0;
     wait_engine_acked(link, 200);
     sent_before = resyncs_sent[link];
     while (now < read_step - 35) @(posedge core_clk);
