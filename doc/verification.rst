@@ -107,7 +107,13 @@ Verilator's own count, and ``workload`` with the bank load took 8.0 seconds on t
      - ``qm_gnt_ready`` low for 10,000 cycles, busy NACKs, and no entry at its retry limit
    * - ``protocol``
      - the resync rule at the engine's RX side, far-end link-init with cells unacknowledged,
-       link-init after an ack map, stale init replies, and a TX credit count that saturates
+       link-init after an ack map, stale init replies, a TX credit count that saturates, and a
+       busy NACK for the cell at the expected number that the far end ignores. There the cell at
+       link 9's expected number is lost on the wire, the next four meet a full queue toward bank 1
+       and fill the far end's back-off queue, and a cell for bank 2 then draws a gap NACK whose
+       replay meets the full queue again. Bank 1 is freed once the far end has ignored that busy
+       NACK, and the cell must be accepted within 64 cycles and one round trip, where the far
+       end's ``TIMEOUT`` is 3,000
    * - ``resync_cross``
      - the message model's counterexamples F1 and F2, with the engine's round running and the
        far end sending resyncs, and the sweep's repeat of a resync skipped in its only due round
@@ -213,9 +219,14 @@ time, whose dead link was link 8. Both fail there, on the cases that they were w
     BENCH FAIL link 0: resync of queue 257 applied at the far end carries 3, the far end holds 1 (cycle 2832, phase accepted, not applied)
     BENCH FAIL link 8 not marked failed within 3,000 cycles, with 5 link-init requests unanswered
 
-The far end's rule for the gap NACK's repeat was checked on a copy of the RX checker with the
-repeat's interval cut to 16 cycles (``now[3:0]`` and a 4-bit ``gap_stamp``). ``busy``, ``loss``
-and ``protocol`` fail there, for example::
+The gap NACK's repeat was checked on two changed copies of the RX checker. With the RX checker
+of commit ``efbd1a1``, which sent one gap NACK for each expected number, ``protocol`` fails on its
+case of the ignored busy NACK, where the cell waits for the far end's timeout::
+
+    BENCH FAIL link 9: cell 0 accepted 3000 cycles after the far end ignored its busy NACK, expected within 73 (the gap NACK's repeat and a round trip), far-end TIMEOUT 3000
+
+With the repeat's interval cut to 16 cycles (``now[3:0]`` and a 4-bit ``gap_stamp``), ``busy``,
+``loss`` and ``protocol`` fail on the far end's rule, for example::
 
     BENCH FAIL link 15: gap NACK for 19 again 17 cycles after the last one, expected at least 64 (cycle 2942)
 

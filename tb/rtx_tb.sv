@@ -263,6 +263,9 @@ module rtx_tb;
   longint steady_grants;
   longint steady_sent_at [$];
 
+  // the next new cell of a far end, lost on its way to the engine
+  bit lose_fresh [LINKS];
+
   // cells of the engine lost on purpose on the way to the far end
   bit drop_seq [LINKS][int];
   bit drop_repair [LINKS];
@@ -1201,6 +1204,10 @@ module rtx_tb;
               grant_records[link].push_back(record);
             end
             if (loss_from_engine[link] > 0 && int'($urandom_range(999)) < loss_from_engine[link]) continue;
+            if (fresh && lose_fresh[link]) begin
+              lose_fresh[link] = 0;
+              continue;
+            end
             begin
               rx_wire_t item;
               item.cell_value = cell_value;
@@ -3928,6 +3935,62 @@ module rtx_tb;
       credit_hold[link] = 0;
       wait_script();
       wait_link_quiet(link, 3000);
+    end
+
+    // The cell at the expected number of link 9 is lost, and four cells behind it meet a full
+    // queue toward bank 1 and fill the far end's back-off queue. A cell for bank 2 then draws a gap
+    // NACK, whose replay meets the full queue again, and the far end ignores that busy NACK. Bank 1
+    // is freed at once, and the gap NACK's repeat must bring the cell in well before the far end's
+    // TIMEOUT.
+    phase = "ignored busy NACK";
+    link = 9;
+    begin
+      seq_t gap;
+      longint ignored_before;
+      longint deadline;
+      longint ignored_time;
+      longint round_trip;
+      longint waited;
+      wait_link_quiet(8, 2000);
+      wait_link_quiet(link, 2000);
+      far[link].timeout = 3000;
+      far[link].backoff = 300;
+      gnt_ready_mode = 2;
+      for (int n = 0; n < 12; n++) begin
+        far[8].push_data(KIND_GRANT, make_queue(n, 8, CLASS_ASK, 1), amount_t'(1 + n));
+        pending_far[make_queue(n, 8, CLASS_ASK, 1)]++;
+      end
+      wait_cycles(100);
+      gap = far[link].next_seq;
+      ignored_before = far[link].busy_ignored;
+      lose_fresh[link] = 1;
+      for (int n = 0; n < 5; n++) begin
+        far[link].push_data(KIND_GRANT, make_queue(n, link, CLASS_ASK, 1), amount_t'(2 + n));
+        pending_far[make_queue(n, link, CLASS_ASK, 1)]++;
+      end
+      far[link].push_data(KIND_GRANT, make_queue(5, link, CLASS_ASK, 2), 14'd9);
+      pending_far[make_queue(5, link, CLASS_ASK, 2)]++;
+      deadline = now + 400;
+      while (!(far[link].busy_ignored != ignored_before && far[link].ignored_seq == gap) && now < deadline) @(posedge core_clk);
+      gnt_ready_mode = 0;
+      if (far[link].busy_ignored == ignored_before || far[link].ignored_seq != gap) begin
+        mismatch($sformatf("link %0d: the far end ignored no busy NACK for %0d, the engine's expected number, by cycle %0d", link, gap, now));
+      end else begin
+        ignored_time = now;
+        round_trip = ignored_time - far[link].sent_time[gap];
+        deadline = now + far[link].timeout + 500;
+        while (far[link].in_window(gap) && now < deadline) @(posedge core_clk);
+        waited = now - ignored_time;
+        $display("link %0d: busy NACK for %0d ignored at cycle %0d, %0d cycles after its replay left, and the cell accepted %0d cycles later", link, gap, ignored_time, round_trip, waited);
+        if (waited > GAP_REPEAT + round_trip) begin
+          mismatch($sformatf("link %0d: cell %0d accepted %0d cycles after the far end ignored its busy NACK, expected within %0d (the gap NACK's repeat and a round trip), far-end TIMEOUT %0d",
+                             link, gap, waited, GAP_REPEAT + round_trip, far[link].timeout));
+        end
+      end
+      far[link].timeout = 2048;
+      far[link].backoff = 32;
+      wait_link_quiet(link, 3000);
+      wait_link_quiet(8, 3000);
     end
     drain(4000);
     finish_checks(1);
