@@ -65,8 +65,11 @@ Verilator's own count, and ``workload`` with the bank load took 8.0 seconds on t
      - as ``workload``, then the bank rates with all four banks loaded at once from every link
        and the update port (``bank_update_rate`` and ``bank_update_rate_in_sweep``, the lowest
        bank at least 0.5 between rounds and 15/32 in a round, counted by ``live_updates`` over
-       exact windows) and a drain. Both rates are checked last, after the drain's checks and
-       the figures. Without ``bank_load=1`` the run prints neither rate and checks neither
+       exact windows) and a drain. The far ends run the load at ``TIMEOUT`` 3,000 and ``BACKOFF``
+       24, and for each bank and window the run prints the request and grant cells that the far
+       ends numbered for the bank and the busy NACKs of its cells that they ignored. Both rates
+       are checked last, after the drain's checks and the figures. Without ``bank_load=1`` the
+       run prints neither rate and checks neither
    * - ``loss``
      - random loss both ways with NACKs, timeouts and replays, with an exact scoreboard, and with
        a round the ``sweep_cycles`` figure under loss
@@ -434,9 +437,10 @@ after 63 rounds of 32,768 cycles. Both are reachable from the ports, so neither 
 Open misses
 ===========
 
-On the RTL of commit ``638ebca``, ``workload`` with ``bank_load=1`` fails at the top on its first
+On the RTL of commit ``ffde961``, ``workload`` with ``bank_load=1`` fails at the top on its first
 rate check, and every other run passes at both levels, ``workload`` without the bank load
-included. The figures are these.
+included. The far ends hold four busy NACKs a link and run the load at ``TIMEOUT`` 3,000 and
+``BACKOFF`` 24. The figures are these.
 
 .. list-table::
    :header-rows: 1
@@ -445,14 +449,87 @@ included. The figures are these.
      - ``bank_update_rate``
      - ``bank_update_rate_in_sweep``
    * - 1
-     - 0.49971
-     - 0.46595
+     - 0.49567
+     - 0.44655
    * - 2 to 4
-     - 0.48771 to 0.49438
-     - 0.45210 to 0.46570
+     - 0.49221 to 0.49633
+     - 0.45660 to 0.46240
 
-The targets are 0.5 and 15/32.
+The targets are 0.5 and 15/32. On the RTL of commit ``638ebca``, with far ends that queued a
+replay for every busy NACK and kept their ``TIMEOUT`` of 2,048 and ``BACKOFF`` of 32 through the
+load, seed 1 gave 0.49971 and 0.46595.
 
+With seed 1 each bank applied, in each window, within 160 of the cells that the far ends numbered
+for it in that window, so the banks fall short because the far ends send too few cells for them,
+and not because a bank leaves cells waiting. In samples of the far ends' windows taken every 2,000
+cycles of the load, about three quarters of the entries had reached the engine and were not yet
+retired, and most of the rest had been dropped busy with their busy NACK ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Window
+     - Live updates
+     - Received cells
+     - Cells numbered by the far ends
+     - Busy NACKs ignored
+   * - 0
+     - between rounds, 24,000 cycles
+     - 11,987
+     - 7,231
+     - 7,234
+     - 2,357
+   * - 1
+     - between rounds
+     - 11,971
+     - 7,143
+     - 7,164
+     - 1,985
+   * - 2
+     - between rounds
+     - 11,915
+     - 7,261
+     - 7,105
+     - 1,554
+   * - 3
+     - between rounds
+     - 11,896
+     - 7,187
+     - 7,116
+     - 1,497
+   * - 0
+     - in a round, 20,000 cycles
+     - 9,375
+     - 5,546
+     - 5,500
+     - 3,087
+   * - 1
+     - in a round
+     - 8,931
+     - 5,296
+     - 5,240
+     - 508
+   * - 2
+     - in a round
+     - 9,078
+     - 5,329
+     - 5,300
+     - 617
+   * - 3
+     - in a round
+     - 9,058
+     - 5,401
+     - 5,400
+     - 560
+
+A check that a bank under its goal applies the far ends' cells for it, less a slack for the cells
+in flight at the window's edges, was tried and is not in the run. It cannot fail here, because the
+far ends' windows close the loop: a bank that takes fewer cells holds more window entries, and the
+far ends then number fewer cells for every bank. With bank 1 made to skip intake for 8 cycles in
+every 64 from cycle 59,000, on a copy of the RTL, the lowest bank fell to 0.45321 between rounds
+and bank 1 still applied within 133 of the 6,281 cells numbered for it. With bank 1 skipping one
+or two intake cycles in 64 it was not the lowest bank.
 
 Resolved misses
 ===============

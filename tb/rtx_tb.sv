@@ -361,6 +361,8 @@ module rtx_tb;
   longint copy_at [LINKS][SEQ_SPACE][$];
   longint accepted_at [BANKS][$];
   longint taken_at [BANKS][$];
+  longint generated_at [BANKS][$];
+  longint ignored_at [BANKS][$];
   longint tx_replays_seen [LINKS];
   longint resyncs_sent [LINKS];
   longint new_cell_at [LINKS];
@@ -1139,10 +1141,13 @@ module rtx_tb;
       while (transit[g].size() > 0 && transit[g][0].due <= now) begin
         transit_t item;
         int link;
+        longint ignored;
         item = transit[g].pop_front();
         link = g * 4 + int'(cell_link(item.cell_value));
         if (far_down[link]) continue;
+        ignored = far[link].busy_ignored;
         far[link].receive(item.cell_value, now, item.epoch);
+        if (copy_watch && far[link].busy_ignored != ignored) ignored_at[queue_bank(cell_queue(far[link].sent_cell[far[link].ignored_seq]))].push_back(now);
         far_events(link);
       end
     end
@@ -1192,6 +1197,7 @@ module rtx_tb;
             if (!far_pop(link, cell_value, fresh)) break;
             if (fresh) far_count(cell_value);
             if (fresh) copy_at[link][cell_seq(cell_value)].delete();
+            if (fresh && copy_watch) generated_at[queue_bank(cell_queue(cell_value))].push_back(now);
             if (fresh && cell_kind(cell_value) == KIND_GRANT) begin
               grant_record_t record;
               record.seq = cell_seq(cell_value);
@@ -2115,6 +2121,8 @@ module rtx_tb;
     for (int b = 0; b < BANKS; b++) begin
       accepted_at[b].delete();
       taken_at[b].delete();
+      generated_at[b].delete();
+      ignored_at[b].delete();
     end
     live_window(SPAN_REG_CYCLES * spans, SPAN_CYCLES * spans, window_start, counted);
     window_end = window_start + cycles;
@@ -2128,13 +2136,19 @@ module rtx_tb;
     for (int b = 0; b < BANKS; b++) begin
       longint taken;
       longint applied;
+      longint generated;
+      longint ignored;
       taken = 0;
       applied = 0;
+      generated = 0;
+      ignored = 0;
       foreach (taken_at[b][i]) if (taken_at[b][i] >= window_start && taken_at[b][i] < window_end) taken++;
       foreach (accepted_at[b][i]) if (accepted_at[b][i] >= window_start && accepted_at[b][i] < window_end) applied++;
+      foreach (generated_at[b][i]) if (generated_at[b][i] >= window_start && generated_at[b][i] < window_end) generated++;
+      foreach (ignored_at[b][i]) if (ignored_at[b][i] >= window_start && ignored_at[b][i] < window_end) ignored++;
       total += taken + applied;
-      $display("bank %0d: %0d live updates at the pins in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle", b, taken + applied, cycles,
-               where, taken, applied, real'(taken + applied) / real'(cycles));
+      $display("bank %0d: %0d live updates at the pins in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle, far ends generated %0d for it and ignored %0d of its busy NACKs",
+               b, taken + applied, cycles, where, taken, applied, real'(taken + applied) / real'(cycles), generated, ignored);
       if (taken + applied < fewest) fewest = taken + applied;
     end
     $display("all banks: live_updates counted %0d in the %0d cycles %s, %0.5f a cycle, the testbench %0d, with %0d copies still open", counted, cycles, where,
@@ -2154,6 +2168,7 @@ module rtx_tb;
   // The far ends flood 384 granting queues that hold no credit, so no request draws a grant and
   // the excess draws busy NACKs. The grants for the engine's requests stay well under one a cycle.
   task automatic bank_load(output real rate_between, output real rate_in_round);
+    set_far_timeouts(3000, 24);
     wire_cycles = 2;
     delay_max = 0;
     credit_delay_max = 0;
@@ -2182,6 +2197,7 @@ module rtx_tb;
     flood = 0;
     copy_watch = 0;
     upd_mode = 0;
+    set_far_timeouts(2048, 32);
   endtask
 
   // loss both ways, NACKs, timeouts and replays
