@@ -16,17 +16,20 @@ specification and the interface manual, not from the RTL, by someone other than 
 It drives the ports only and does not reach inside the design. A reference model of the bank
 operations predicts the state of every queue. Each of the 16 links has a behavioural far end that
 keeps its own state across the design's resets, runs the full link protocol with its own window,
-acks, NACKs, replays and link-init, and can lose or delay cells in either direction. The design
-stands once in the bench, so the far end also takes the place of the second engine of a link. It
-keeps its own outstanding count of every queue, sends the resyncs of its own sweep when a run asks
-for them, and can be held down, so that it neither answers nor sends.
+acks, NACKs, replays and link-init, and can lose or delay cells in either direction. Like the
+engine's sender, it holds at most four busy NACKs a link while their back-off runs and ignores a
+further one, leaving that cell to its timeout, and it counts the busy NACKs that it ignores. The
+design stands once in the bench, so the far end also takes the place of the second engine of a
+link. It keeps its own outstanding count of every queue, sends the resyncs of its own sweep when a
+run asks for them, and can be held down, so that it neither answers nor sends.
 
 The scoreboard checks at least the following:
 
 * every request and grant cell caused by the queue manager reaches the far end exactly once per
   sequence number, with the amount that the model predicts,
 * every grant sent by a far end and acknowledged by the design appears once on ``qm_gnt`` with
-  the model's queue, amount and balance,
+  the model's queue, amount and balance, except one held in the design at a core reset, which may
+  be lost or appear twice and is matched only after the later grants of its queue and amount,
 * every resync of the design that its far end would apply under the resync rule carries exactly
   the far end's own count of the queue, unless a clear, a core reset, a failed link or a cell or
   resync made up by the run has changed the count at one end only,
@@ -68,8 +71,11 @@ its rate check before Verilator reports its time), 58 seconds in all. The longes
      - as ``workload``, then the bank rates with all four banks loaded at once from every link
        and the update port (``bank_update_rate`` and ``bank_update_rate_in_sweep``, the lowest
        bank at least 0.5 between rounds and 15/32 in a round, counted by ``live_updates`` over
-       exact windows) and a drain. Both rates are checked last, after the drain's checks and
-       the figures. Without ``bank_load=1`` the run prints neither rate and checks neither
+       exact windows) and a drain. The far ends run the load at ``TIMEOUT`` 3,000 and ``BACKOFF``
+       24, and for each bank and window the run prints the request and grant cells that the far
+       ends numbered for the bank and the busy NACKs of its cells that they ignored. Both rates
+       are checked last, after the drain's checks and the figures. Without ``bank_load=1`` the
+       run prints neither rate and checks neither
    * - ``loss``
      - random loss both ways with NACKs, timeouts and replays, with an exact scoreboard, and with
        a round the ``sweep_cycles`` figure under loss
@@ -114,7 +120,13 @@ its rate check before Verilator reports its time), 58 seconds in all. The longes
      - ``qm_gnt_ready`` low for 10,000 cycles, busy NACKs, and no entry at its retry limit
    * - ``protocol``
      - the resync rule at the engine's RX side, far-end link-init with cells unacknowledged,
-       link-init after an ack map, stale init replies, and a TX credit count that saturates
+       link-init after an ack map, stale init replies, a TX credit count that saturates, and a
+       busy NACK for the cell at the expected number that the far end ignores. There the cell at
+       link 9's expected number is lost on the wire, the next four meet a full queue toward bank 1
+       and fill the far end's back-off queue, and a cell for bank 2 then draws a gap NACK whose
+       replay meets the full queue again. Bank 1 is freed once the far end has ignored that busy
+       NACK, and the cell must be accepted within 64 cycles and one round trip, where the far
+       end's ``TIMEOUT`` is 3,000
    * - ``resync_cross``
      - the message model's counterexamples F1 and F2, with the engine's round running and the
        far end sending resyncs, and the sweep's repeat of a resync skipped in its only due round
@@ -127,9 +139,11 @@ its rate check before Verilator reports its time), 58 seconds in all. The longes
        arrives with the stamp and peer number that the RX checker accepts. All three must be
        dropped and counted in ``resyncs_dropped``, and later grants show the counts kept. Last,
        a grant of link 11 for bank 1 waits in partition 2's queue to the banks, behind grants of
-       link 10 that bank 1 cannot take, for longer than the TX sequencer's guard. It leaves the
-       queue shortly before the sweep reads a word of link 11 in bank 0, whose resync must be
-       sent, because no cell of the link for bank 0 is held or on its way
+       link 10 that bank 1 cannot take, for longer than the TX sequencer's guard. Link 10's far
+       end sends nothing from its first busy drop until that grant is in, so that a replay on a
+       gap NACK cannot take its place. It leaves the queue shortly before the sweep reads a word
+       of link 11 in bank 0, whose resync must be sent, because no cell of the link for bank 0 is
+       held or on its way
    * - ``dead_link``
      - the far end of link 9 never answers link-init, with ``RETRY_LIMIT`` 7 and ``TIMEOUT``
        1,200 written during the banks' clear. The framer returns the link's TX credit 40 cycles
@@ -218,6 +232,20 @@ time, whose dead link was link 8. Both fail there, on the cases that they were w
     BENCH FAIL link 0: resync of queue 257 applied at the far end carries 3, the far end holds 1 (cycle 2832, phase accepted, not applied)
     BENCH FAIL link 8 not marked failed within 3,000 cycles, with 5 link-init requests unanswered
 
+The gap NACK's repeat was checked on two changed copies of the RX checker. With the RX checker
+of commit ``efbd1a1``, which sent one gap NACK for each expected number, ``protocol`` fails on its
+case of the ignored busy NACK, where the cell waits for the far end's timeout::
+
+    BENCH FAIL link 9: cell 0 accepted 3000 cycles after the far end ignored its busy NACK, expected within 73 (the gap NACK's repeat and a round trip), far-end TIMEOUT 3000
+
+With the repeat's interval cut to 16 cycles (``now[3:0]`` and a 4-bit ``gap_stamp``), ``busy``,
+``loss`` and ``protocol`` fail on the far end's rule, for example::
+
+    BENCH FAIL link 15: gap NACK for 19 again 17 cycles after the last one, expected at least 64 (cycle 2942)
+
+On the unchanged RTL the closest repeats come 65 cycles apart at the TX pins, because the flag
+clears 64 cycles after the NACK is granted and the next grant follows a cycle later.
+
 A parity error cannot be caused from the ports, so the testbench does not reach the parity
 check. ``WINDOW_ENTRIES`` cannot be overridden in the bench, so every run uses the package's value
 of 160, which does not divide the sequence space of 4,096. Other sizes in the accepted range are
@@ -229,8 +257,10 @@ a lost window head whose followers are acked only by the ack map, and the retry 
 acks; in ``protocol``, the last framer credit, a held NACK, wide amounts, the resync rule on more
 links, a far-end restart past a gap and a full window with cells queued; in ``registers``, voided
 resyncs and a quiet link that must send all of its resyncs; in ``core_reset``, a lost link-init
-request that must be repeated within ``TIMEOUT`` + 32 cycles. Every run also holds the far end to
-at most one gap NACK for each expected number in 64 cycles. Later survivors added the acks released together in
+request that must be repeated within ``TIMEOUT`` + 32 cycles. Every run also holds the engine to
+at most one gap NACK for each expected number in 64 cycles, unless a link-init comes between, and
+reports how many gap NACKs were repeated and the shortest interval between two for one number.
+Later survivors added the acks released together in
 ``latency``, against a TX sequencer that loses its link round-robin in the control class, and the
 bank with both sources waiting in ``workload``, against a bank that always prefers one source.
 The survivors below added a retry limit of 7 on link 1 of a partition and a full return list in
@@ -417,9 +447,10 @@ after 63 rounds of 32,768 cycles. Both are reachable from the ports, so neither 
 Open misses
 ===========
 
-On the RTL of commit ``638ebca``, ``workload`` with ``bank_load=1`` fails at the top on its first
+On the RTL of commit ``ffde961``, ``workload`` with ``bank_load=1`` fails at the top on its first
 rate check, and every other run passes at both levels, ``workload`` without the bank load
-included. The figures are these.
+included. The far ends hold four busy NACKs a link and run the load at ``TIMEOUT`` 3,000 and
+``BACKOFF`` 24. The figures are these.
 
 .. list-table::
    :header-rows: 1
@@ -428,14 +459,87 @@ included. The figures are these.
      - ``bank_update_rate``
      - ``bank_update_rate_in_sweep``
    * - 1
-     - 0.49971
-     - 0.46595
+     - 0.49567
+     - 0.44655
    * - 2 to 4
-     - 0.48771 to 0.49438
-     - 0.45210 to 0.46570
+     - 0.49221 to 0.49633
+     - 0.45660 to 0.46240
 
-The targets are 0.5 and 15/32.
+The targets are 0.5 and 15/32. On the RTL of commit ``638ebca``, with far ends that queued a
+replay for every busy NACK and kept their ``TIMEOUT`` of 2,048 and ``BACKOFF`` of 32 through the
+load, seed 1 gave 0.49971 and 0.46595.
 
+With seed 1 each bank applied, in each window, within 160 of the cells that the far ends numbered
+for it in that window, so the banks fall short because the far ends send too few cells for them,
+and not because a bank leaves cells waiting. In samples of the far ends' windows taken every 2,000
+cycles of the load, about three quarters of the entries had reached the engine and were not yet
+retired, and most of the rest had been dropped busy with their busy NACK ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Window
+     - Live updates
+     - Received cells
+     - Cells numbered by the far ends
+     - Busy NACKs ignored
+   * - 0
+     - between rounds, 24,000 cycles
+     - 11,987
+     - 7,231
+     - 7,234
+     - 2,357
+   * - 1
+     - between rounds
+     - 11,971
+     - 7,143
+     - 7,164
+     - 1,985
+   * - 2
+     - between rounds
+     - 11,915
+     - 7,261
+     - 7,105
+     - 1,554
+   * - 3
+     - between rounds
+     - 11,896
+     - 7,187
+     - 7,116
+     - 1,497
+   * - 0
+     - in a round, 20,000 cycles
+     - 9,375
+     - 5,546
+     - 5,500
+     - 3,087
+   * - 1
+     - in a round
+     - 8,931
+     - 5,296
+     - 5,240
+     - 508
+   * - 2
+     - in a round
+     - 9,078
+     - 5,329
+     - 5,300
+     - 617
+   * - 3
+     - in a round
+     - 9,058
+     - 5,401
+     - 5,400
+     - 560
+
+A check that a bank under its goal applies the far ends' cells for it, less a slack for the cells
+in flight at the window's edges, was tried and is not in the run. It cannot fail here, because the
+far ends' windows close the loop: a bank that takes fewer cells holds more window entries, and the
+far ends then number fewer cells for every bank. With bank 1 made to skip intake for 8 cycles in
+every 64 from cycle 59,000, on a copy of the RTL, the lowest bank fell to 0.45321 between rounds
+and bank 1 still applied within 133 of the 6,281 cells numbered for it. With bank 1 skipping one
+or two intake cycles in 64 it was not the lowest bank.
 
 Resolved misses
 ===============

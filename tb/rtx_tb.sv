@@ -229,6 +229,9 @@ module rtx_tb;
 
   // a far end that neither answers nor sends, and the engine's link-init requests towards it
   bit far_down [LINKS];
+
+  // a far end that receives but sends nothing
+  bit send_hold [LINKS];
   longint init_sent_at [LINKS][$];
 
   // queues whose counts the engine changed while their link was failed, to be resynced when it returns
@@ -259,6 +262,9 @@ module rtx_tb;
   longint steady_requests;
   longint steady_grants;
   longint steady_sent_at [$];
+
+  // the next new cell of a far end, lost on its way to the engine
+  bit lose_fresh [LINKS];
 
   // cells of the engine lost on purpose on the way to the far end
   bit drop_seq [LINKS][int];
@@ -355,6 +361,8 @@ module rtx_tb;
   longint copy_at [LINKS][SEQ_SPACE][$];
   longint accepted_at [BANKS][$];
   longint taken_at [BANKS][$];
+  longint generated_at [BANKS][$];
+  longint ignored_at [BANKS][$];
   longint tx_replays_seen [LINKS];
   longint resyncs_sent [LINKS];
   longint new_cell_at [LINKS];
@@ -785,12 +793,23 @@ module rtx_tb;
     end
     void'(bank.rx_grant(queue, amount));
     bank.credit[queue] = balance;
+    // A grant held in the engine at a core reset may never be reported, so a record from before a
+    // reset is matched only after every later record of the same queue and amount.
     pick = -1;
     foreach (grant_records[link][i]) begin
       if (grant_records[link][i].queue == queue && grant_records[link][i].amount == amount && grant_records[link][i].delivered
-          && grant_records[link][i].match_count == 0) begin
+          && grant_records[link][i].match_count == 0 && !grant_records[link][i].uncertain) begin
         pick = i;
         break;
+      end
+    end
+    if (pick < 0) begin
+      foreach (grant_records[link][i]) begin
+        if (grant_records[link][i].queue == queue && grant_records[link][i].amount == amount && grant_records[link][i].delivered
+            && grant_records[link][i].match_count == 0) begin
+          pick = i;
+          break;
+        end
       end
     end
     if (pick < 0) begin
@@ -881,7 +900,7 @@ module rtx_tb;
   endfunction
 
   function automatic bit far_ready(int link);
-    if (far_down[link]) return 0;
+    if (far_down[link] || send_hold[link]) return 0;
     return far[link].has_control(now) || far[link].has_replay(now) || far[link].has_new();
   endfunction
 
@@ -1122,10 +1141,13 @@ module rtx_tb;
       while (transit[g].size() > 0 && transit[g][0].due <= now) begin
         transit_t item;
         int link;
+        longint ignored;
         item = transit[g].pop_front();
         link = g * 4 + int'(cell_link(item.cell_value));
         if (far_down[link]) continue;
+        ignored = far[link].busy_ignored;
         far[link].receive(item.cell_value, now, item.epoch);
+        if (copy_watch && far[link].busy_ignored != ignored) ignored_at[queue_bank(cell_queue(far[link].sent_cell[far[link].ignored_seq]))].push_back(now);
         far_events(link);
       end
     end
@@ -1175,6 +1197,7 @@ module rtx_tb;
             if (!far_pop(link, cell_value, fresh)) break;
             if (fresh) far_count(cell_value);
             if (fresh) copy_at[link][cell_seq(cell_value)].delete();
+            if (fresh && copy_watch) generated_at[queue_bank(cell_queue(cell_value))].push_back(now);
             if (fresh && cell_kind(cell_value) == KIND_GRANT) begin
               grant_record_t record;
               record.seq = cell_seq(cell_value);
@@ -1187,6 +1210,10 @@ module rtx_tb;
               grant_records[link].push_back(record);
             end
             if (loss_from_engine[link] > 0 && int'($urandom_range(999)) < loss_from_engine[link]) continue;
+            if (fresh && lose_fresh[link]) begin
+              lose_fresh[link] = 0;
+              continue;
+            end
             begin
               rx_wire_t item;
               item.cell_value = cell_value;
@@ -1493,7 +1520,7 @@ module rtx_tb;
     int count;
     count = 0;
     for (int link = 0; link < LINKS; link++) begin
-      if (!far[link].idle() || far[link].received_count != 0 || far[link].replay_seq.size() != 0) count++;
+      if (!far[link].idle() || far[link].received_count != 0 || far[link].replays_waiting() != 0) count++;
       if (answers[link].size() != 0) count++;
       foreach (grant_records[link][i]) if (!grant_records[link][i].uncertain && (!grant_records[link][i].acked || grant_records[link][i].match_count == 0)) count++;
       for (int b = 0; b < BANKS && !far_down[link]; b++) begin
@@ -1620,6 +1647,18 @@ module rtx_tb;
   endtask
 
   task automatic pass();
+    int repeats;
+    longint shortest;
+    longint ignored;
+    repeats = 0;
+    shortest = 0;
+    ignored = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (far[link].gap_repeats > 0 && (repeats == 0 || far[link].gap_repeat_shortest < shortest)) shortest = far[link].gap_repeat_shortest;
+      repeats += far[link].gap_repeats;
+      ignored += far[link].busy_ignored;
+    end
+    $display("far ends: %0d gap NACKs repeated for the same expected number, the closest %0d cycles apart, %0d busy NACKs ignored", repeats, shortest, ignored);
     if (mismatches != 0) begin
       $display("BENCH FAIL %0d mismatches in test %s", mismatches, test_name);
     end else begin
@@ -1668,7 +1707,7 @@ module rtx_tb;
   endtask
 
   function automatic bit far_quiet(int link);
-    return far[link].idle() && far[link].received_count == 0 && far[link].replay_seq.size() == 0 && answers[link].size() == 0;
+    return far[link].idle() && far[link].received_count == 0 && far[link].replays_waiting() == 0 && answers[link].size() == 0;
   endfunction
 
   task automatic wait_link_quiet(int link, int limit);
@@ -2082,6 +2121,8 @@ module rtx_tb;
     for (int b = 0; b < BANKS; b++) begin
       accepted_at[b].delete();
       taken_at[b].delete();
+      generated_at[b].delete();
+      ignored_at[b].delete();
     end
     live_window(SPAN_REG_CYCLES * spans, SPAN_CYCLES * spans, window_start, counted);
     window_end = window_start + cycles;
@@ -2095,13 +2136,19 @@ module rtx_tb;
     for (int b = 0; b < BANKS; b++) begin
       longint taken;
       longint applied;
+      longint generated;
+      longint ignored;
       taken = 0;
       applied = 0;
+      generated = 0;
+      ignored = 0;
       foreach (taken_at[b][i]) if (taken_at[b][i] >= window_start && taken_at[b][i] < window_end) taken++;
       foreach (accepted_at[b][i]) if (accepted_at[b][i] >= window_start && accepted_at[b][i] < window_end) applied++;
+      foreach (generated_at[b][i]) if (generated_at[b][i] >= window_start && generated_at[b][i] < window_end) generated++;
+      foreach (ignored_at[b][i]) if (ignored_at[b][i] >= window_start && ignored_at[b][i] < window_end) ignored++;
       total += taken + applied;
-      $display("bank %0d: %0d live updates at the pins in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle", b, taken + applied, cycles,
-               where, taken, applied, real'(taken + applied) / real'(cycles));
+      $display("bank %0d: %0d live updates at the pins in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle, far ends generated %0d for it and ignored %0d of its busy NACKs",
+               b, taken + applied, cycles, where, taken, applied, real'(taken + applied) / real'(cycles), generated, ignored);
       if (taken + applied < fewest) fewest = taken + applied;
     end
     $display("all banks: live_updates counted %0d in the %0d cycles %s, %0.5f a cycle, the testbench %0d, with %0d copies still open", counted, cycles, where,
@@ -2121,6 +2168,7 @@ module rtx_tb;
   // The far ends flood 384 granting queues that hold no credit, so no request draws a grant and
   // the excess draws busy NACKs. The grants for the engine's requests stay well under one a cycle.
   task automatic bank_load(output real rate_between, output real rate_in_round);
+    set_far_timeouts(3000, 24);
     wire_cycles = 2;
     delay_max = 0;
     credit_delay_max = 0;
@@ -2149,6 +2197,7 @@ module rtx_tb;
     flood = 0;
     copy_watch = 0;
     upd_mode = 0;
+    set_far_timeouts(2048, 32);
   endtask
 
   // loss both ways, NACKs, timeouts and replays
@@ -3559,6 +3608,7 @@ module rtx_tb;
   task automatic test_busy();
     logic [31:0] data;
     int worst;
+    longint ignored;
     watchdog_cycles = 40000;
     start_up();
     preload_serve(4000);
@@ -3582,10 +3632,14 @@ module rtx_tb;
     drain(12000);
     finish_checks(1);
     worst = 0;
-    for (int link = 0; link < LINKS; link++) if (far[link].max_retries > worst) worst = far[link].max_retries;
+    ignored = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (far[link].max_retries > worst) worst = far[link].max_retries;
+      ignored += far[link].busy_ignored;
+    end
     if (worst >= 7) mismatch($sformatf("a far-end entry reached %0d timeouts", worst));
     if (busy_nacks_seen == 0 || counter_total[RX_BUSY_DROPS] == 0) mismatch("no busy NACK while qm_gnt_ready was held low");
-    $display("busy: %0d busy NACKs seen, %0d busy drops counted, far-end worst retry count %0d", busy_nacks_seen, counter_total[RX_BUSY_DROPS], worst);
+    $display("busy: %0d busy NACKs seen, %0d busy drops counted, %0d ignored by the far ends, far-end worst retry count %0d", busy_nacks_seen, counter_total[RX_BUSY_DROPS], ignored, worst);
   endtask
 
   // resync rule at the engine's RX side, far-end link-init and stale replies
@@ -3900,6 +3954,62 @@ module rtx_tb;
       credit_hold[link] = 0;
       wait_script();
       wait_link_quiet(link, 3000);
+    end
+
+    // The cell at the expected number of link 9 is lost, and four cells behind it meet a full
+    // queue toward bank 1 and fill the far end's back-off queue. A cell for bank 2 then draws a gap
+    // NACK, whose replay meets the full queue again, and the far end ignores that busy NACK. Bank 1
+    // is freed at once, and the gap NACK's repeat must bring the cell in well before the far end's
+    // TIMEOUT.
+    phase = "ignored busy NACK";
+    link = 9;
+    begin
+      seq_t gap;
+      longint ignored_before;
+      longint deadline;
+      longint ignored_time;
+      longint round_trip;
+      longint waited;
+      wait_link_quiet(8, 2000);
+      wait_link_quiet(link, 2000);
+      far[link].timeout = 3000;
+      far[link].backoff = 300;
+      gnt_ready_mode = 2;
+      for (int n = 0; n < 12; n++) begin
+        far[8].push_data(KIND_GRANT, make_queue(n, 8, CLASS_ASK, 1), amount_t'(1 + n));
+        pending_far[make_queue(n, 8, CLASS_ASK, 1)]++;
+      end
+      wait_cycles(100);
+      gap = far[link].next_seq;
+      ignored_before = far[link].busy_ignored;
+      lose_fresh[link] = 1;
+      for (int n = 0; n < 5; n++) begin
+        far[link].push_data(KIND_GRANT, make_queue(n, link, CLASS_ASK, 1), amount_t'(2 + n));
+        pending_far[make_queue(n, link, CLASS_ASK, 1)]++;
+      end
+      far[link].push_data(KIND_GRANT, make_queue(5, link, CLASS_ASK, 2), 14'd9);
+      pending_far[make_queue(5, link, CLASS_ASK, 2)]++;
+      deadline = now + 400;
+      while (!(far[link].busy_ignored != ignored_before && far[link].ignored_seq == gap) && now < deadline) @(posedge core_clk);
+      gnt_ready_mode = 0;
+      if (far[link].busy_ignored == ignored_before || far[link].ignored_seq != gap) begin
+        mismatch($sformatf("link %0d: the far end ignored no busy NACK for %0d, the engine's expected number, by cycle %0d", link, gap, now));
+      end else begin
+        ignored_time = now;
+        round_trip = ignored_time - far[link].sent_time[gap];
+        deadline = now + far[link].timeout + 500;
+        while (far[link].in_window(gap) && now < deadline) @(posedge core_clk);
+        waited = now - ignored_time;
+        $display("link %0d: busy NACK for %0d ignored at cycle %0d, %0d cycles after its replay left, and the cell accepted %0d cycles later", link, gap, ignored_time, round_trip, waited);
+        if (waited > GAP_REPEAT + round_trip) begin
+          mismatch($sformatf("link %0d: cell %0d accepted %0d cycles after the far end ignored its busy NACK, expected within %0d (the gap NACK's repeat and a round trip), far-end TIMEOUT %0d",
+                             link, gap, waited, GAP_REPEAT + round_trip, far[link].timeout));
+        end
+      end
+      far[link].timeout = 2048;
+      far[link].backoff = 32;
+      wait_link_quiet(link, 3000);
+      wait_link_quiet(8, 3000);
     end
     drain(4000);
     finish_checks(1);
@@ -4790,13 +4900,25 @@ module rtx_tb;
     wait_engine_acked(link, 2000);
     while (now < read_step - 400) @(posedge core_clk);
     gnt_ready_mode = 2;
+
     for (int n = 0; n < 14; n++) begin
       far[10].push_data(KIND_GRANT, make_queue(n, 10, CLASS_DIRECTED, 1), 1);
       pending_far[make_queue(n, 10, CLASS_DIRECTED, 1)]++;
     end
-    wait_cycles(40);
+
+    // Link 10 sends nothing from its first busy drop until link 11's grant is in, because a grant
+    // that it replays at once on a gap NACK would take the place that frees for link 11's grant.
+    deadline = now + 40;
+    while (far[10].backoff_seq.size() == 0 && now < deadline) @(posedge core_clk);
+    send_hold[10] = 1;
+    while (now < deadline) @(posedge core_clk);
+    first_seq = far[link].next_seq;
     far[link].push_data(KIND_GRANT, make_queue(20, link, CLASS_DIRECTED, 1), 1);
     pending_far[make_queue(20, link, CLASS_DIRECTED, 1)]++;
+    deadline = now + 200;
+    while (far[link].in_flight() != 0 && now < deadline) @(posedge core_clk);
+    if (far[link].in_flight() != 0) mismatch($sformatf("link %0d: grant %0d for bank 1 not accepted behind link 10's grants by cycle %0d", link, first_seq, now));
+    send_hold[10] = 0;
     wait_engine_acked(link, 200);
     sent_before = resyncs_sent[link];
     while (now < read_step - 35) @(posedge core_clk);
