@@ -867,9 +867,10 @@ received bitmap of ``WINDOW_ENTRIES`` bits indexed by the offset from ``E``, and
 otherwise by 1 when the next one has. The step is decided a cycle ahead from the next bitmap, so
 that the selects of the 160-bit bitmap come from a register. While cells beyond ``E`` have been
 received and ``E`` has not, a gap NACK ``NACK(E, busy 0)`` is sent once ``E`` takes its value and
-again every 64 cycles while ``E`` keeps it. It carries ``E`` as it stands when the NACK is sent. The
-repeat is there because a sender holds only four busy NACKs a link and ignores a further one
-(section NACKs, timeouts and replay). Under a busy load the cell at ``E`` can meet a full bank
+again 65 cycles after each one while ``E`` keeps it (the RX checker compares six bits of its cycle
+count, and the repeat follows the compare by a cycle). It carries ``E`` as it stands when the NACK
+is sent. The repeat is there because a sender holds only four busy NACKs a link and ignores a
+further one (section NACKs, timeouts and replay). Under a busy load the cell at ``E`` can meet a full bank
 queue again on its replay and draw a busy NACK that the far end ignores. Without the repeat it then
 waits for the far end's ``TIMEOUT`` while the far end's window fills behind it, and every bank
 loses the far end's new cells meanwhile. A repeat that crosses the replay draws one extra copy,

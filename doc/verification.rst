@@ -46,15 +46,14 @@ time with ``returns=1``. The top's sign-off runs ``workload`` with ``bank_load=1
 bank load as its last phase. The bank rates are figures of the top's four banks, so the partition's
 sign-off runs ``workload`` without it.
 
-On the testbench of commit ``5cafe7e`` the runs take longer than that. On that commit's RTL nine of
-the top's runs stop within their first 21,200 cycles on the far end's check of a repeated gap NACK,
-which the RX checker sends since commit ``4b4b413``, so the time was measured with the RX checker
-of commit ``d2123d3``. In ``signoff``'s bench build, on a machine that was also running other jobs,
-the top's eleven passing runs took 43.7 seconds together by Verilator's own count, and ``workload``
-with the bank load took 14.3 seconds on the same build (timed outside the tool, since it stops on
-its rate check before Verilator reports its time), 58 seconds in all. The longest runs are
-``registers`` (13.4 seconds for 94 us simulated), ``resync_cross`` (6.4 seconds) and ``dead_link``
-(5.1 seconds).
+On the testbench of commit ``e6cb009`` and the RTL of ``4b4b413``, in ``signoff``'s bench build on
+a machine that was also routing a partition, the top's eleven passing runs took 38.9 seconds
+together by Verilator's own count. ``workload`` with the bank load stops on its rate check before
+Verilator reports its time, and took 9.6 seconds when timed outside the tool on the testbench of
+``00a0cab``, so the twelve take about 49 seconds, over the 40 seconds that ``signoff`` asks of a
+bench. The longest runs are ``registers`` (9.6 seconds for 94 us
+simulated, most of it the banks' clear after each of its 16 core resets), ``resync_cross`` (8.0
+seconds) and ``dead_link`` (4.3 seconds).
 
 .. list-table::
    :header-rows: 1

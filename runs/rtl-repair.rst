@@ -147,6 +147,134 @@ fails.
 
 The figures are listed as misses in the README and in ``signoff/pending``.
 
+Far ends that keep the four-NACK rule
+=====================================
+
+The testbench's far ends had queued a replay for every busy NACK. The specification's sender holds
+four busy NACKs a link and ignores a further one, and with far ends that do so (a scratch copy of
+the testbench, ``TIMEOUT`` 3,000 and ``BACKOFF`` 24 at the far ends, first random stream, RTL of
+``d2123d3``) the four-bank load fell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Lowest bank between rounds
+     - Far ends' windows full
+   * - links alone, far ends as before
+     - 0.49000
+     - 10% of link-cycles
+   * - links alone, four busy NACKs a link
+     - 0.40 (38,454 updates in 24,000 cycles, four banks)
+     - not read
+   * - links and queue-manager port, four busy NACKs a link
+     - 0.45 (42,864 in 24,000 cycles)
+     - not read
+
+The RX checker sent one gap NACK for each expected number. Under the load the cell at the
+expected number meets a full bank queue again on its replay, its busy NACK can be the fifth that
+the far end holds, and the cell then waited for the far end's 3,000-cycle timeout while the
+window filled behind it, so every bank lost that far end's new cells. Three ways of sending the
+gap NACK again were tried on the same scratch loads (lowest bank between rounds and in a round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeat
+     - Links alone
+     - Links and port
+   * - on each busy drop of the cell at the expected number
+     - 0.49742, 0.46730
+     - 0.49708, 0.45920
+   * - every 128 cycles while the expected number stays
+     - 0.49558, 0.46545
+     - 0.48812, 0.44980
+   * - every 64 cycles while the expected number stays (``4b4b413``, 65 cycles apart at the pins)
+     - 0.49754, 0.45670
+     - 0.49412, 0.46000
+
+All three end the collapse, and their differences lie within the spread that any change to the
+RTL's timing gives the random stream (about 0.01). The repeat on each busy drop replays the cell
+at once, past the far end's back-off, as often as the bank refuses it, so the RTL repeats every
+64 cycles, which also recovers a lost gap NACK or replay.
+
+What the far ends generate bounds each bank
+===========================================
+
+The remaining shortfall does not come from the engine's queues. On a link that runs full, every
+cell sent is either accepted or dropped, and every drop comes back once as a replay, so the far
+end's new cells equal the cells that the engine accepts; the window bounds what the far end
+holds outstanding. Over a long window each bank therefore applies no more received updates than
+the far ends generate for it, and the four banks' total is the far ends' total. A scratch
+probe (links alone, four busy NACKs a link, RTL with the repeat) counted the requests that the
+far ends generated for each bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Generated, 25,642 cycles between rounds
+     - Applied, 24,000 cycles between rounds
+   * - 0
+     - 12,751
+     - 11,914
+   * - 1
+     - 12,667
+     - 11,864
+   * - 2
+     - 12,848
+     - 11,999
+   * - 3
+     - 12,828
+     - 12,002
+
+The bank that the far ends chose least is the bank that applied least, and the two banks that
+drew the most applied 0.5 a cycle. Every bank is either busy every other cycle or takes all
+that arrives for it. The far ends choose a bank at random, so a bank's share of 48,000 updates
+varies by about 95 (one standard deviation), and the lowest of four falls about 100 short of
+12,000, 0.4959 a cycle, whatever the engine's queues or arbitration. The queue-manager port adds
+nothing to this bound, since it offers one update a cycle spread over the four banks at random,
+and the links carry the rest.
+
+The testbench of ``00a0cab`` keeps the specification's four-NACK rule in its far ends, runs the
+four-bank load with the far ends at ``TIMEOUT`` 3,000 and ``BACKOFF`` 24, and prints each bank's
+generated count. On the RTL of ``4b4b413`` (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Between rounds: applied, of which queue manager, received, generated
+     - In a round: applied, of which queue manager, received, generated
+   * - 0
+     - 11,987; 4,756; 7,231; 7,234
+     - 9,375; 3,829; 5,546; 5,500
+   * - 1
+     - 11,971; 4,828; 7,143; 7,164
+     - 8,931; 3,635; 5,296; 5,240
+   * - 2
+     - 11,915; 4,654; 7,261; 7,105
+     - 9,078; 3,749; 5,329; 5,300
+   * - 3
+     - 11,896; 4,709; 7,187; 7,116
+     - 9,058; 3,657; 5,401; 5,400
+
+Between rounds the lowest bank reads 0.49567 (0.49221 to 0.49633 on seeds 2 to 4), at the bound.
+In a round the bound for the lowest of four shares of 37,500 is about 0.464, and the lowest bank
+reads 0.44655 (0.45660 to 0.46240 on seeds 2 to 4). There the four banks applied only 36,442 of
+the 37,500 they could: bank 0 ran at 15/32, and the other three took every received cell that
+the far ends generated for them. Samples of the far ends' windows during the load found about
+three quarters of the entries accepted but not yet retired, behind cells whose busy NACKs the far
+end had ignored, so the far ends numbered fewer new cells than the banks could take. A reserved
+place in each bank queue for the cell at a link's expected number would shorten those waits; it
+is not built, and it cannot lift the lowest bank above the bound. The rate goals are listed in
+``signoff/pending`` with these figures.
+
+A check that every bank applies at least its goal or all that the far ends generated for it, less
+what can be in flight, was tried and is not in the testbench: with the far ends' windows closing
+the loop, a bank that skipped up to eight intake cycles in 64 in a scratch copy lowered what the
+far ends numbered for every bank and stayed within the slack, so the check could not fail.
+
 The top on the new RTL, run ``t16``
 ===================================
 
