@@ -60,6 +60,37 @@ Causes, traced on the variant at the seeds named:
 The two testbench corrections were tried behind a plusarg only and are not in the project's
 bench. The stall is listed as a weakness of the design under Closed and open in the README.
 
+Current RTL and testbench
+-------------------------
+
+The same sweep ran on commit ``e6cb009`` (RTL of ``4b4b413``, with the gap NACK repeat; a
+testbench whose far ends keep the four-NACK rule and whose grant matcher takes a record from
+before a reset last), with the bench binary of ``signoff``'s build and ``+seed=N``. Failures out
+of 20 seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Failures
+     - Messages
+   * - ``core_reset``
+     - 0
+     -
+   * - ``dead_link``
+     - 3 (seeds 9, 19, 20)
+     - with link 9 dead the TX port carried 0.9969 to 0.9994 cells a cycle, expected 1.0
+   * - ``dead_link +returns=1``
+     - 9 (seeds 3, 4, 5, 8, 9, 10, 11, 16, 20)
+     - link 10 did not settle in the phase of steady requests every 2 cycles (7 seeds), and queue
+       1960 granted 248 of the 249 that the far end requested after the link's return (seeds 16
+       and 20)
+
+The grant matcher's correction ended the ``core_reset`` failures. The other two were not traced
+on this commit: the second message is the one that the return test's early compare gave before,
+and the first and the TX shortfall may have the same cause or a new one, since the far ends now
+ignore a fifth busy NACK. They stay listed in the README.
+
 Partition push path
 -------------------
 

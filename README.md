@@ -334,15 +334,15 @@ rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record
 - Weaknesses found by a sweep of the top's bench over seeds 1 to 20 (`runs/bench-seed-probe.rst`;
   the project's bench runs seed 1, which passes). On the RTL of `d6dd532`, `core_reset` failed at
   4 seeds, `dead_link` at 4 and `dead_link +returns=1` at 8. Two are faults of the testbench: its
-  grant matcher can take a later grant's word for an earlier grant lost at a core reset, and the
-  return test compares before a grant that waits in a bank for a crossbar credit has left. The
-  third is the design's: when a link's expected cell is dropped for want of room while its
-  busy-NACK queue is full, no NACK goes out, and the link waits for the far end's 2,048-cycle
-  timeout; under sustained overload its window fills and its throughput stops for that time.
-  No cell is lost. Resending the gap NACK in that case was tried in a scratch copy against the
-  workload's bank rate and changed nothing there (`runs/rtl-repair.rst`); it is not built.
-  Corrections of both testbench faults were made on a trial branch that did not land, and are
-  not in this checkout, so the seed sweep's testbench faults stay open.
+  grant matcher could take a later grant's word for an earlier grant lost at a core reset, which
+  the testbench of `00a0cab` mends by matching a record from before a reset last, and the return
+  test compares before a grant that waits in a bank for a crossbar credit has left, which stays
+  open. The third was the design's: a link whose expected cell was dropped with no NACK sent
+  waited for the far end's timeout while its window filled. Since `4b4b413` the gap NACK is sent
+  again 65 cycles after each one while the expected number stays, which recovers that cell too.
+  On commit `e6cb009` the same sweep gives `core_reset` no failure, `dead_link` 3 (the TX port at
+  0.9969 to 0.9994 cells a cycle with a dead link) and `dead_link +returns=1` 9 (link 10 not
+  settling under steady requests, or one grant short after the return); these were not traced.
 - The partition's push path (trial branch `push-stage`, not merged, `runs/bench-seed-probe.rst`):
   an input stage in front of the shared crossbar queue. The crossbar of `4cd421f` replaced that
   queue with bank queues on credits, so the trial is superseded.
