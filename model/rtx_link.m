@@ -23,6 +23,8 @@
 --     that finds a grant owed is a rule of its own
 --   * the RX-to-bank queue and the bank-to-TX queue hold one entry each, the
 --     busy NACK queue one number, and the ack map has two bits
+--   * the period of the gap NACK's repeat: the repeat may go at any time after
+--     the first gap NACK while the expected number keeps its value
 
 const
   SEQ_MOD : 8;
@@ -528,6 +530,22 @@ begin
   c.flag := false;
   node[s].nack_pending := false;
   send(s, c);
+end;
+
+function gap_open(s : side_t) : boolean;
+begin
+  for i : 1..WINDOW-1 do
+    if node[s].received[i] then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function can_repeat_gap_nack(s : side_t) : boolean;
+begin
+  return node[s].nack_sent & !node[s].nack_pending & !node[s].init_wait
+         & gap_open(s) & room(s);
 end;
 
 function can_send_busy_nack(s : side_t) : boolean;
@@ -1058,6 +1076,13 @@ ruleset s : side_t do
 
   rule "send gap nack"
     can_send_gap_nack(s)
+  ==>
+  begin
+    send_gap_nack(s);
+  end;
+
+  rule "repeat gap nack"
+    can_repeat_gap_nack(s)
   ==>
   begin
     send_gap_nack(s);
