@@ -604,7 +604,8 @@ switched on, so the models check the proposed rules, every one of which is built
      - Properties
    * - message model
      - two ends of one link, lossy channels that keep order, a window of 3 in a sequence space
-       of 8, acks with a map of 2 bits, plain and busy NACKs, timeout, replay, link-init after a
+       of 8, acks with a map of 2 bits, plain and busy NACKs, gap NACKs repeated while the
+       expected number stays, timeout, replay, link-init after a
        reset of either end, a reset end marked failed while its init requests go unanswered,
        resyncs of one queue's counter, and the return of a failed link with its repair
      - ownership (an entry retires only when the receiver holds it), data (each sequenced cell is
@@ -620,21 +621,56 @@ A message that a state does not expect is an error in the message model. Each mo
 own header what it leaves out, to keep its run within five minutes:
 
 * The message model has one queue, requested at one end and granted at the other, with two
-  requests and one queue-manager credit, so the numbers wrap once and the window never fills. One
-  start state has traffic with one sweep read and no reset over channels two cells deep, the
-  other one reset of either end and no sweep read over channels one cell deep. A timeout fires
-  only while no copy of its cell is in flight. The retry limit is not modelled, because reaching
-  it changes no protocol state, nor are framer credits, the sweep's epoch test and parity. A
-  fourth start state has a link back from failure, with the requesting end's count one above the
-  far end's and the discarded request listed for its repair, one sweep read at the requesting
-  end, one new request and one credit at the granting end, over channels one cell deep. A list
-  of one entry stands for the bank's list, so its overflow is not modelled. The queues to and from the bank hold one entry each and the
-  busy NACK queue one number.
+  requests and one queue-manager credit, so the numbers wrap once and the window never fills. It
+  has four start states. The first has traffic with one sweep read at each end and no reset over
+  channels two cells deep, the second one reset of either end and no sweep read over channels one
+  cell deep, and the third counts that differ at the two ends with one sweep read at each end and
+  no other update. The fourth has a link back from failure, with the requesting end's count one
+  above the far end's and the discarded request listed for its repair, one sweep read at the
+  requesting end, one new request and one credit at the granting end, over channels one cell
+  deep. A timeout fires only while no copy of its cell is in flight. The retry limit is not
+  modelled, because reaching it changes no protocol state, nor are framer credits, the sweep's
+  epoch test and parity. A list of one entry stands for the bank's list, so its overflow is not
+  modelled. The queues to and from the bank hold one entry each and the busy NACK queue one
+  number. The gap NACK's repeat has no period. It may be sent at any time after the first gap
+  NACK while the expected number keeps its value, which covers the 65 cycles of the
+  specification and every other interval. No count of repeats is kept.
 * The cycle model has three window slots with sequence numbers modulo 8, acks, NACKs and timer
   verdicts of any legal value, one timer flag in flight and a TX port that never refuses a
   replay. Its bank has three queues, counters modulo 4, and every live update adds one. The
   sweep's slot comes every 4 cycles instead of every 16, which keeps its alternation between
   read and write cycles.
+
+The figures below are from commit ``f1e48cf``, run with Debian's ``rumur`` 2025.02.02 at four
+threads on a machine that was also running a layout job, so the times are longer than on an idle
+one. ``make model`` took 3 minutes with both builds. Before the repeat was modelled, at commit
+``9cf33a4``, the message model explored 5,144,670 states in 122 seconds on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - message model
+     - 5,222,767
+     - 38,000,959
+     - 125 s
+     - no error
+   * - cycle model
+     - 334,973
+     - 5,865,223
+     - 14 s
+     - no error
+
+A NACK only starts a replay, and the receiver drops the extra copy as a duplicate, so the
+properties hold whatever number a NACK carries. Copies of the message model whose repeat carried
+the expected number plus one or minus one, or the busy flag, found no error. The run shows that
+repeats do no harm, not that they carry the expected number. A copy that stops where a repeat
+first starts a replay stops ten rules after the return run's start state, on a path in which the
+first gap NACK is lost on the wire and its repeat restarts the cell at the expected number.
 
 Each counterexample has a directed case: F1 and F2 in ``resync_cross``, F3 in ``protocol``, F4
 and F5 in ``latency`` and F6 in ``workload``. F9 (the sweep reading a listed word) has none, because the
