@@ -1547,6 +1547,16 @@ read the first five.
      - counts over the run
      - reported only
 
+With all four banks loaded from the links, the load cannot show every bank at its rate at once.
+On links that run full a far end numbers a new cell only as the engine accepts one, since every
+dropped cell comes back once and the window bounds what is outstanding, so the cells that reach
+the banks are the banks' own total, split among them by the far ends' choice of queue. With that
+choice random and the queue-manager port's updates spread the same way, the lowest of four banks
+falls short of its quarter by the spread of the split, about 100 updates in 24,000 cycles, even
+when every bank takes all that arrives for it. The workload's four-bank load therefore prints, for
+each bank, the cells that the far ends generated for it beside the updates it applied. The
+bank's pipeline rate, one bank fed alone, shows the rate that the bank can sustain.
+
 Bank budget
 -----------
 

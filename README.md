@@ -9,38 +9,40 @@ top (`rtx_top`, four 2048x39 SRAMs): 36 SRAMs in all.
 
 ![routed top, run r2, commit d6dd532](runs/img/rtx_top_route_r2_small.png)
 
-The RTL changed after the last layouts (commits `4cd421f` to `de1d0e2`, listed under RTL
-freeze): a register write whose acknowledge reached the master after a core reset began lost its
-value, the sweep never repaired a word whose only due resync was skipped or whose far end reset
-two rounds after it was written, and a cell for a busy bank held every cell behind it in the
-crossbar, so the four banks loaded together fell to 0.43 live updates a cycle. Each has a check
-in the testbench that fails on the RTL of `3019d58` and passes now, except the bank rate: with
-the crossbar on per-bank credits the four banks apply 47,993 of 48,000 updates between rounds
-and 37,426 of 37,500 in a round, the lowest bank 0.49971 and 0.46595 against 0.5 and 15/32
-(0.48771 to 0.49438 and 0.45210 to 0.46570 on the load's next three random streams), so the
-top's workload run, which alone carries the four-bank load (`bank_load=1`), and the two rate
-goals fail, and with them the top's coverage and mutants, which need every run to pass; all
-stand in `signoff/pending` (`runs/rtl-repair.rst`). The partition's sign-off runs workload
-without that load, whose figures are the top's banks': its bench, coverage and mutants pass on
-the current RTL and testbench. No level is signed off on the current RTL.
+The RTL changed after the last layouts (commits `4cd421f` to `4b4b413`, listed under RTL
+freeze). A register write whose acknowledge reached the master after a core reset began keeps
+its value, also when a register reset follows that acknowledge; the sweep repairs every
+requesting word whose resync was skipped or whose far end reset; the crossbar holds no cell
+behind one for a busy bank; and the RX checker repeats its gap NACK, so that a cell whose busy
+NACK the far end ignored no longer waits for the far end's timeout. Each has a check in the
+testbench that fails on the RTL before it and passes now.
 
-Run `r3` of `make signoff` on a fresh clone rebuilds both levels on this RTL and is in progress
-(record: Clean-checkout runs of `make signoff`). Its partition, after the flow (commit
-`50c0149`), two ECO passes, a sizing pass and a pass of threshold-voltage swaps alone (commits
-`2ebbc31` to `67ed479`), gives `SIGNOFF OPEN` by a whole run with `--record`: 26 checks pass,
-setup +14.5 ps at SS, hold +11.4 ps at FF, DRC, LVS, routing, electrical, IR drop, gate
-simulation, bench, coverage and mutants among them, and the one open item is `signoff`'s RTL
-comparison, a `tool:` row (under Closed and open). The top's flow on that partition's views
-routed with no router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing
-(`runs/runs.rst`, picture below), and the first of its two ECO passes was running when this was
-written. The top's figures under Targets and results
-are of run `r2` (RTL of `d6dd532`) and of earlier runs, whose databases are gone with the
-machines that built them; they describe the layout of the earlier RTL, not of this one. Figures
-name their run and commit; this text is of commit `0d125a8` and later.
+The bank rate with all four banks loaded together stays below its goals: the lowest bank applies
+0.49567 live updates a cycle between rounds and 0.44655 in a round, against 0.5 and 15/32
+(testbench of `00a0cab`, whose far ends keep the specification's rule of four busy NACKs a
+link). On links that run full a far end numbers a new cell only as the engine accepts one, so
+each bank's supply is a random share of what the banks themselves accept. Between rounds the
+lowest bank takes every cell generated for it and reads at the bound that such a split gives,
+about 0.4959, and no queueing or arbitration in the engine can hold all four banks at 0.5 under
+this load. In a round it reads below that bound, because the far ends' windows hold cells whose
+busy NACKs they ignored (`runs/rtl-repair.rst`). The top's workload run with the four-bank load
+(`bank_load=1`), its two rate goals, and with them the top's coverage and mutants stand in
+`signoff/pending`. The partition's sign-off runs workload without that load.
 
-The picture above is run `r2`'s routed top, of the earlier RTL. Below are run `r3`'s routed top
-before its ECO passes (commit `67ed479`) and its routed partition after the ECO stage's two
-passes (commit `2ebbc31`), both on the current RTL.
+No level is signed off on the current RTL. Run `r4` of `make signoff` on a fresh clone of
+`2dfba19` rebuilds both levels on it and is in progress (record: Clean-checkout runs of `make
+signoff`). Its partition's global route needed two fewer percent of M2 and M4 held back
+(`2dfba19`). Run `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs:
+its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
+SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
+router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
+figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
+of `d6dd532`) and of earlier runs, whose databases are gone with the machines that built them.
+Figures name their run and commit; this text is of commit `b9ba8d3` and later.
+
+The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r3`'s routed
+top before its ECO passes and its routed partition after the ECO stage's two passes, on the RTL
+of `de1d0e2`.
 
 ![routed top, run r3, commit 67ed479](runs/img/rtx_top_route_r3.png)
 
@@ -133,11 +135,11 @@ of `r2`'s partition.
 | engine cells at synthesis | about 112,000 (requirements' estimate) | 174,998 | flow's synthesis of `ffec562` |
 | scan chains | none longer than a partition chain | routed: nine top `core_clk` chains of 1,060 to 1,062 flops, partition chains 1,172 to 1,174, the `reg_clk` chain 137; `make scan-shift` on the routed levels passes, all 26 chains (28,446 flops) trace and shift correctly (`t15` placed: the same lengths; `t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `r2`, `d6dd532`; `t15`, `b7b7027` |
 | window entries per link | 160 to 256 | 160 | |
-| TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0, read by the partition's sign-off; the top's sign-off takes no figure from its failing workload run, whose log gives the same | `signoff`'s bench check, testbench `workload`, `201cf40` |
-| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49971 and 0.46595 (four banks 47,993 of 48,000 and 37,426 of 37,500), misses; 0.48771 to 0.49438 and 0.45210 to 0.46570 on seeds 2 to 4; one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload` with `bank_load=1`, seed 1, RTL of `de1d0e2` |
+| TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0, read by the partition's bench check; the top's sign-off takes no figure from its failing workload run, whose log gives the same | `signoff`'s bench check, testbench `workload`, `e6cb009` |
+| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49567 and 0.44655, misses, with far ends that hold four busy NACKs a link at `TIMEOUT` 3,000 and `BACKOFF` 24; 0.49221 to 0.49633 and 0.45660 to 0.46240 on seeds 2 to 4; the lowest of four random shares of what the banks accept is about 0.4959 and 0.464 (`runs/rtl-repair.rst`); one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload` with `bank_load=1`, seed 1, RTL of `4b4b413`, testbench of `00a0cab` |
 | full sweep round | at most 33,000 cycles | 32,833 | testbench `workload`, `a2b0948` |
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency`, `a2b0948` |
-| testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `de1d0e2`, testbench of `201cf40` |
+| testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `e6cb009` |
 | line and branch coverage | at least 90% | partition 100% (609 of 609) and 100% (257 of 257); top: cannot run while its workload run fails; `t14` on the earlier RTL: 99.85% and 99.27% | `signoff`'s coverage check, `201cf40`; `t14` |
 | mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 19 of 20, passes; the survivor, an RX checker's `init_wait` in its gap-NACK term, cannot change a port (the verification plan gives the reasoning and a scratch proof, which `signoff`'s own proof left undecided); top: cannot run while its workload run fails; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, testbench of `7e20165`; `t14` |
 | gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
@@ -154,10 +156,11 @@ Closed:
   commits `50c0149` to `67ed479`): `signoff run signoff/rtx_link_group.toml --record` gives
   `SIGNOFF OPEN`, 26 checks passed and the RTL comparison open on its `tool:` row
   (`runs/signoff/rtx_link_group_r3_record.txt`, figures in `runs/signoff.csv`).
-- The RTL repairs of `4cd421f` to `de1d0e2` for register writes across a core reset and for the
-  sweep's resync of every requesting word: the registers and resync_cross runs check both, fail
-  on the RTL of `3019d58` and pass now (`runs/rtl-repair.rst`). The crossbar's head-of-line
-  blocking is gone, and the bank rate it caused is under Open.
+- The RTL repairs of `4cd421f` to `4b4b413`: register writes across a core reset, also with a
+  register reset after the write's acknowledge, the sweep's resync of every requesting word, the
+  crossbar's per-bank credits, and the gap NACK's repeat. The registers, resync_cross, workload
+  and protocol runs check them, each failing on the RTL before its repair and passing now
+  (`runs/rtl-repair.rst`). The bank rate is under Open.
 - Specification, interface manual, integration notes, the design review table and the
   verification plan (`doc/`).
 - Murphi models of the link protocol and of the read-then-write pipelines (`make model`, outside
@@ -229,17 +232,17 @@ Closed:
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together from the links and the queue-manager port:
-  0.49971 between rounds and 0.46595 in a round on the RTL of `de1d0e2`, against 0.5 and 15/32
-  (0.48771 to 0.49438 and 0.45210 to 0.46570 on seeds 2 to 4). The top's workload run with the
-  four-bank load and both rate goals fail, and coverage and mutants cannot run, at the top and
-  in the ECO revision, so neither can give `SIGNOFF PASS` until it is met; the partition's
-  sign-off runs workload without that load. A bank goes idle with nothing waiting for it when the far ends' windows are
-  full of the busy-dropped cells of another bank, whose replays then take the links: in one
-  round the cells at the RX pins for the bank that dropped most were 34,097 against 12,248 to
-  14,744 for each of the others (`runs/rtl-repair.rst`). The queue-manager port, at one update a
-  cycle spread over four banks, cannot fill such a gap. Four trials on the engine's queues and
-  arbiters did not close it; a mend needs flow control per bank on the link, a change of the link
-  protocol at both ends, which is not built.
+  0.49567 between rounds and 0.44655 in a round on the RTL of `4b4b413` (testbench of `00a0cab`),
+  against 0.5 and 15/32. The top's workload run with the four-bank load and both rate goals fail,
+  and coverage and mutants cannot run, at the top and in the ECO revision, so neither can give
+  `SIGNOFF PASS` while the goals stand as they are. Under this load the far ends number a new
+  cell only as the engine accepts one, so the banks' supply is their own total split at random,
+  and the lowest of four shares lies about 0.4959 and 0.464 a cycle below the goals: the load
+  cannot show all four banks at their rates together, which the specification's Throughput
+  section asks of it. Between rounds the lowest bank reads at that bound, taking every cell
+  generated for it. In a round it reads 0.018 below, while the far ends' windows hold cells whose
+  busy NACKs they ignored; a place kept in each bank queue for the cell at a link's expected
+  number would shorten those waits and is not built (`runs/rtl-repair.rst`).
 - `signoff`'s RTL comparison of the partition (`rtl`, item registers) reports 43 registers of
   the TX sequencer as differing, because it does not pair `read_cell[66]` with `read_link[0]`,
   two copies of the granted link that synthesis merged. A `tool:` row stands in
