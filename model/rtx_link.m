@@ -716,6 +716,18 @@ procedure receive_nack(r : side_t; c : cell_t);
 var offset : seq_t;
 begin
   offset := distance(c.seq, node[r].head);
+
+  -- the next number is allowed because a flagged gap NACK leaves with the expected number as
+  -- it then stands, even after its gap has closed or a link-init has loaded the number
+  if !c.flag & !node[r].init_wait
+     & (offset > node[r].fill | (offset < node[r].fill & node[r].acked[offset])) then
+    if draining then
+      faulted := true;
+    else
+      error "gap NACK names an acknowledged entry or one past the next number";
+    endif;
+  endif;
+
   if offset < node[r].fill then
     if !node[r].acked[offset] then
       node[r].replay[offset] := true;
