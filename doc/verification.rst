@@ -611,7 +611,8 @@ switched on, so the models check the proposed rules, every one of which is built
      - ownership (an entry retires only when the receiver holds it), data (each sequenced cell is
        applied exactly once, and what a reset may lose or repeat is bounded), order (a resync is
        applied only after every earlier cell of its sender), the counts of both ends equal once
-       the returned link is quiet, deadlock
+       the returned link is quiet, a gap NACK names an unacknowledged entry of the sender's
+       window or its next number, deadlock
    * - cycle model
      - the window-slot pipeline (retire, slot reuse under a replay in flight, timeout and NACK in
        one cycle) and the bank's read-modify-write pipeline (bypass, sweep slot, slipped write)
@@ -641,10 +642,11 @@ own header what it leaves out, to keep its run within five minutes:
   sweep's slot comes every 4 cycles instead of every 16, which keeps its alternation between
   read and write cycles.
 
-The figures below are from commit ``f1e48cf``, run with Debian's ``rumur`` 2025.02.02 at four
-threads on a machine that was also running a layout job, so the times are longer than on an idle
-one. ``make model`` took 3 minutes with both builds. Before the repeat was modelled, at commit
-``9cf33a4``, the message model explored 5,144,670 states in 122 seconds on the same machine.
+The figures below are from commit ``9887596``, run with Debian's ``rumur`` 2025.02.02 at four
+threads on a machine that was also running other jobs, so the times are longer than on an idle
+one. ``make model`` took 2 minutes 25 seconds with both builds. The NACK check of that commit adds
+no state and no rule, so the counts are those of commit ``f1e48cf``, which took 125 seconds. Before
+the repeat was modelled, at commit ``9cf33a4``, the message model explored 5,144,670 states.
 
 .. list-table::
    :header-rows: 1
@@ -657,20 +659,60 @@ one. ``make model`` took 3 minutes with both builds. Before the repeat was model
    * - message model
      - 5,222,767
      - 38,000,959
-     - 125 s
+     - 107 s
      - no error
    * - cycle model
      - 334,973
      - 5,865,223
-     - 14 s
+     - 13 s
      - no error
 
-A NACK only starts a replay, and the receiver drops the extra copy as a duplicate, so the
-properties hold whatever number a NACK carries. Copies of the message model whose repeat carried
-the expected number plus one or minus one, or the busy flag, found no error. The run shows that
-repeats do no harm, not that they carry the expected number. A copy that stops where a repeat
-first starts a replay stops ten rules after the return run's start state, on a path in which the
-first gap NACK is lost on the wire and its repeat restarts the cell at the expected number.
+A NACK only starts a replay, and the receiver drops an extra copy as a duplicate, so the
+ownership, data and order properties hold whatever number a NACK carries. The sender therefore
+checks the number of every gap NACK that reaches it outside init wait. The NACK must name an entry
+of its window that no ack has marked, or its next number. This follows from the specification on a
+link that loses cells but keeps their order. A gap NACK is sent only while the receiver holds a
+cell beyond its expected number that the sender has numbered since the number was last loaded, and
+the receiver's acks since that load report a received state that only grows and never holds the
+number. A link-init does not break this. A reset sender has an empty window and stays in init wait
+until the receiver's reply or request, which follows every earlier NACK and ack on the wire, and a
+reset receiver's init request clears the sender's kept map before any of its new acks arrive.
+
+Copies of the message model in which the gap NACK carried a wrong number fail the check. Rules
+are counted from the start state, and the count was the same at one thread and at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Rules to the error
+     - Path
+   * - first gap NACK carries the expected number plus one
+     - 10
+     - the first of two cells is lost, an ack marks the second in its map, and the NACK names
+       the second
+   * - first gap NACK carries the expected number minus one
+     - 8
+     - the first of two cells is lost, and the NACK names the number before the window head
+   * - repeat carries the expected number plus one
+     - 12
+     - as for the first gap NACK, with the first gap NACK lost on the wire
+   * - repeat carries the expected number minus one
+     - 10
+     - as for the first gap NACK, with the first gap NACK lost on the wire
+
+The specification sends a gap NACK only while its gap is open, so it never names the next number,
+but the model's gap NACK is a flag that leaves with the expected number as it then stands. A copy
+whose check also rejects the next number fails after 12 rules, where the timeout replay of the
+lost cell closes the gap before the flagged NACK leaves. With the flag cleared when the gap
+closes, it fails after 13 rules in the reset run, where the flag survives the load of the expected
+number from a link-init. With the flag cleared in both cases, as the specification has it, the
+stricter check holds over 3,766,142 states. Busy NACKs are not checked, because a busy NACK can
+name an entry that an ack retired after a replay of the dropped cell was accepted. A copy that
+checks them fails. The copy whose repeat carries the busy flag still finds no error (5,345,653
+states). A copy that stops where a repeat first starts a replay stops ten rules after the return
+run's start state, on a path in which the first gap NACK is lost on the wire and its repeat
+restarts the cell at the expected number.
 
 Each counterexample has a directed case: F1 and F2 in ``resync_cross``, F3 in ``protocol``, F4
 and F5 in ``latency`` and F6 in ``workload``. F9 (the sweep reading a listed word) has none, because the
