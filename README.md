@@ -164,7 +164,9 @@ Closed:
 - Specification, interface manual, integration notes, the design review table and the
   verification plan (`doc/`).
 - Murphi models of the link protocol and of the read-then-write pipelines (`make model`, outside
-  CI). Both pass with the rules that they found switched on.
+  CI). Both pass with the rules that they found switched on; on commit `9887596` the link model,
+  which now lets the receiver repeat its gap NACK and checks the number each gap NACK carries,
+  explored 5,222,767 states without an error (verification plan, section Protocol models).
 - RTL of both levels at full size, with the review's changes and the return repair of a failed
   link with the fixes of S4, S8 and S9 listed under RTL freeze, and the self-checking top-level
   testbench. Every survivor of the mutants draws has a case, seen to fail on a copy of the RTL
@@ -221,14 +223,12 @@ Closed:
   `make group-eco-vt`, `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `e150f8a`, with an empty build folder and an empty
-  `HOME`, passed all 9 steps in 14 min 24 s, beside the top's 7-thread detailed route of run
-  `r3`: the link-copy proof and its broken copy, each level's function checks, the partition
-  through global placement with its early, view and floorplan checks, and the top's synthesis
-  and early check. The top's function checks end `OPEN` on the pending rows of its workload
-  run, coverage and mutants; the partition's pass (bench 15 of 15, coverage 3 of 3, mutants 2
-  of 2). It was 65 minutes on `972b945`, before the testbench's compile was cut from ten
-  minutes to 1.5 (record CI, bench compile time).
+- CI: `.ci/run` on a fresh clone of commit `e4f3eed`, with an empty build folder and an empty
+  `HOME`, passed all 9 steps in 20 min 17 s, beside the partition's detailed route of run `r4`:
+  the link-copy proof and its broken copy, each level's function checks, the partition through
+  global placement with its early, view and floorplan checks, and the top's synthesis and early
+  check. The top's function checks end `OPEN` on the pending rows of its workload run, coverage
+  and mutants; the partition's pass (bench 15 of 15, coverage 3 of 3, mutants 2 of 2).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together from the links and the queue-manager port:
