@@ -18,10 +18,12 @@ operations predicts the state of every queue. Each of the 16 links has a behavio
 keeps its own state across the design's resets, runs the full link protocol with its own window,
 acks, NACKs, replays and link-init, and can lose or delay cells in either direction. Like the
 engine's sender, it holds at most four busy NACKs a link while their back-off runs and ignores a
-further one, leaving that cell to its timeout, and it counts the busy NACKs that it ignores. The
-design stands once in the bench, so the far end also takes the place of the second engine of a
-link. It keeps its own outstanding count of every queue, sends the resyncs of its own sweep when a
-run asks for them, and can be held down, so that it neither answers nor sends.
+further one, leaving that cell to its timeout, and it counts the busy NACKs that it ignores. Like
+the engine's RX checker, it sends a gap NACK once its expected number takes its value and again 65
+cycles after each one while cells beyond that number are held. The design stands once in the
+bench, so the far end also takes the place of the second engine of a link. It keeps its own
+outstanding count of every queue, sends the resyncs of its own sweep when a run asks for them, and
+can be held down, so that it neither answers nor sends.
 
 The scoreboard checks at least the following:
 
@@ -77,7 +79,8 @@ seconds) and ``dead_link`` (4.3 seconds).
        run prints neither rate and checks neither
    * - ``loss``
      - random loss both ways with NACKs, timeouts and replays, with an exact scoreboard, and with
-       a round the ``sweep_cycles`` figure under loss
+       a round the ``sweep_cycles`` figure under loss. Last, after the drain, a request of link 5
+       is lost with no later cell on the link, so that only its timeout recovers it
    * - ``latency``
      - NACK at the RX pin to the replayed cell at the TX pin (``nack_replay_cycles``), busy
        back-off, timeouts, window slots retired and reused while their timeouts are in flight,

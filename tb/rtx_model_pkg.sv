@@ -8,6 +8,7 @@ package rtx_model_pkg;
   localparam int ACK_MAP = 16;
   localparam int BACKOFF_DEPTH = 4;
   localparam int GAP_REPEAT = 64;
+  localparam int GAP_RESEND = 65;
 
   // cell kinds
   localparam logic [2:0] KIND_REQUEST = 3'd1;
@@ -308,6 +309,8 @@ package rtx_model_pkg;
     int received_count;
     bit ack_pending;
     bit gap_nack_sent;
+    int gap_nacks_queued;
+    longint gap_nack_left;
     cell_t control [$];
     bit reply_scheduled;
     longint reply_due;
@@ -383,6 +386,8 @@ package rtx_model_pkg;
       received_count = 0;
       ack_pending = 0;
       gap_nack_sent = 0;
+      gap_nacks_queued = 0;
+      gap_nack_left = 0;
       reply_scheduled = 0;
       reply_due = 0;
       reply_seq = '0;
@@ -581,6 +586,7 @@ package rtx_model_pkg;
         ack_pending = 1;
         if (distance > 0 && !gap_nack_sent && gap_nacks) begin
           control.push_back(nack_cell(id, expected, 0));
+          gap_nacks_queued++;
           gap_nack_sent = 1;
         end
         while (received[expected]) begin
@@ -725,6 +731,7 @@ package rtx_model_pkg;
       gap_nack_sent = 0;
       ack_pending = 0;
       control.delete();
+      gap_nacks_queued = 0;
       if (!repeated) begin
         waiting = 1;
         reply_delivered = 0;
@@ -803,6 +810,14 @@ package rtx_model_pkg;
           queue_replay(t, now);
         end
       end
+
+      // while cells beyond the expected number are held, its gap NACK goes once the number is
+      // taken and again 65 cycles after the last one left
+      if (gap_nacks && received_count > 0 && gap_nacks_queued == 0 && (!gap_nack_sent || now - gap_nack_left >= GAP_RESEND)) begin
+        control.push_back(nack_cell(id, expected, 0));
+        gap_nacks_queued++;
+        gap_nack_sent = 1;
+      end
     endfunction
 
     function bit has_control(longint now);
@@ -831,6 +846,10 @@ package rtx_model_pkg;
       end
       if (control.size() > 0) begin
         cell_value = control.pop_front();
+        if (cell_kind(cell_value) == KIND_NACK && !cell_flag(cell_value) && gap_nacks_queued > 0) begin
+          gap_nacks_queued--;
+          gap_nack_left = now;
+        end
         return 1;
       end
       if (ack_pending && !hold_acks) begin

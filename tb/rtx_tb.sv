@@ -2202,7 +2202,10 @@ module rtx_tb;
 
   // loss both ways, NACKs, timeouts and replays
   task automatic test_loss();
+    localparam int TAIL_LINK = 5;
     int with_round;
+    longint deadline;
+    seq_t tail_seq;
     if (!$value$plusargs("round=%d", with_round)) with_round = 0;
     watchdog_cycles = with_round ? 50000 : 30000;
     start_up();
@@ -2244,6 +2247,18 @@ module rtx_tb;
       if (round_duration / core_period > 33000.0) mismatch($sformatf("the round took %0.0f cycles under loss", round_duration / core_period));
     end
     drain(12000);
+
+    // a lost cell with no later cell on its link draws no gap NACK, so only its timeout recovers it
+    phase = "tail loss";
+    tail_seq = far[TAIL_LINK].pin_next;
+    loss_to_engine[TAIL_LINK] = 1000;
+    push_update(OP_REQUEST, make_queue(0, TAIL_LINK, CLASS_GIVE, 1), 3);
+    wait_script();
+    deadline = now + 200;
+    while (far[TAIL_LINK].pin_next == tail_seq && now < deadline) @(posedge core_clk);
+    if (far[TAIL_LINK].pin_next == tail_seq) mismatch($sformatf("link %0d sent no cell for the update taken at cycle %0d", TAIL_LINK, now - 200));
+    loss_to_engine[TAIL_LINK] = 0;
+    drain(4000);
     finish_checks(1);
     if (counter_total[TX_TIMEOUTS] == 0 || counter_total[TX_REPLAYS] == 0) begin
       mismatch($sformatf("loss run counted %0d timeouts and %0d replays, expected both", counter_total[TX_TIMEOUTS], counter_total[TX_REPLAYS]));
