@@ -194,7 +194,10 @@ end. From that replay on, the far end sends requests for eight queues of bank 0,
 with 2,000, for 3,000 cycles: one every second cycle after the first of these returns and one
 every third cycle after the second. Six updates of the link for bank 2 are offered once
 ``LINK_FAILED`` has cleared, so that the held updates fill the bank's queue in the queue-manager
-port and the first update taken after that marks the end of the hold. The checks are these.
+port and the first update taken after that marks the end of the hold. The far end's requests
+queue behind its window well past the 3,000 cycles, and its last cell can be left to its own
+``TIMEOUT``, so the checks that need a quiet link wait until it has sent its last request and then
+up to its ``TIMEOUT`` and 400 cycles. The checks are these.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +227,7 @@ port and the first update taken after that marks the end of the hold. The checks
        far end's grants are counted before the counters are read, to avoid counting an owed
        grant that arrives during the reads without its ``sweep_grants`` event
    * - a credit update of 0 for each queue then brings its granted total to the far end's
-       requested total
+       requested total within 2,000 cycles
      - no received request is lost, and a deferred amount stays outstanding until it is granted
 
 The runs ``resync_cross`` and ``dead_link`` were also built against the RTL of commit

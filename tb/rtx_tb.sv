@@ -4499,6 +4499,8 @@ module rtx_tb;
     localparam int HOLD_BOUND = 150;
     localparam int HELD_UPDATES = 6;
     localparam int FAIL_TIMEOUT = 150;
+    localparam int BACKLOG_CYCLES = 4000;
+    localparam int SETTLE_CYCLES = 400;
     logic [31:0] data;
     longint deadline;
     longint replays;
@@ -4604,7 +4606,15 @@ module rtx_tb;
     reg_write(RETRY_LIMIT, 32'd7);
     while (now < return_at + STREAM_CYCLES + 100) @(posedge core_clk);
     wait_script();
-    wait_link_quiet(dead, 4000);
+
+    // The far end's requests wait behind its window long after the stream ends. Its last cell can
+    // be recovered only by its own TIMEOUT: a busy NACK beyond the four that it holds is ignored,
+    // and no gap NACK follows when nothing beyond the cell was received, nor an ack when the last
+    // one left while the expected number was still catching up.
+    deadline = now + BACKLOG_CYCLES;
+    while (far[dead].new_cells.size() > 0 && now < deadline) @(posedge core_clk);
+    if (far[dead].new_cells.size() > 0) mismatch($sformatf("link %0d: the far end still held %0d of its requests %0d cycles after the stream ended", dead, far[dead].new_cells.size(), BACKLOG_CYCLES));
+    wait_link_quiet(dead, far[dead].timeout + SETTLE_CYCLES);
 
     // the requests kept coming while the repairs were due
     early = 0;
@@ -4673,6 +4683,17 @@ module rtx_tb;
     // a credit update then grants the deferred requests, so none was lost
     for (int i = 0; i < 8; i++) if (steady_granted[i] != steady_asked[i]) push_update(OP_CREDIT, make_queue(i, dead, CLASS_SERVE, steady_bank), 0);
     wait_script();
+
+    // the port takes the updates long before the bank has the link's credits for their grants,
+    // which a quiet far end does not show
+    deadline = now + 2000;
+    while (now < deadline) begin
+      bit owed;
+      owed = 0;
+      for (int i = 0; i < 8; i++) if (steady_granted[i] != steady_asked[i]) owed = 1;
+      if (!owed) break;
+      @(posedge core_clk);
+    end
     wait_link_quiet(dead, 2000);
     for (int i = 0; i < 8; i++) begin
       if (steady_granted[i] != steady_asked[i]) begin
