@@ -86,10 +86,95 @@ of 20 seeds:
        1960 granted 248 of the 249 that the far end requested after the link's return (seeds 16
        and 20)
 
-The grant matcher's correction ended the ``core_reset`` failures. The other two were not traced
-on this commit: the second message is the one that the return test's early compare gave before,
-and the first and the TX shortfall may have the same cause or a new one, since the far ends now
-ignore a fifth busy NACK. They stay listed in the README.
+The grant matcher's correction ended the ``core_reset`` failures. The other two were traced on
+this commit, ``dead_link`` at seed 9 and ``dead_link +returns=1`` at seeds 3 and 16, with displays
+behind plusargs in a copy of the testbench and RTL outside the repository. None of the three
+causes is a fault of the design.
+
+* ``dead_link``, TX port short (seed 9), a fault of the testbench. Partition 2's TX sequencer had
+  nothing to grant in 5 of the 1,600 measured cycles (10992 to 11342), each time with link 8 at a
+  full window, link 11 too from cycle 11148, link 9 in ``init_wait`` and the other queues empty.
+  Link 11's far end answered cell 33 with a busy NACK at cycle 9865 while the engine's back-off
+  queue held 40, 47, 42 and 44, so the engine ignored it, as the specification says. The far end
+  had sent its one gap NACK for 33 at cycle 9838 and sent no other while its expected number
+  stayed, so cell 33 waited for the engine's ``TIMEOUT`` of 2,048 cycles and the window filled.
+  Link 8 did the same with cell 30. The specification's receiving rule, which both ends run, sends
+  the gap NACK once the expected number takes its value and again 65 cycles after each one. The
+  far end now follows it.
+* ``dead_link +returns=1``, link 10 did not settle (seed 3), behaviour that the specification
+  allows. The far end's requests queue behind its window, and its last one, 1524, left at cycle
+  17043, about 2,000 cycles after the stream's end. The engine dropped it busy, and the far end
+  ignored the busy NACK because four were waiting. No gap NACK follows, since nothing beyond 1524
+  was received, so the far end's ``TIMEOUT`` replays it at cycle 19091, and the check had given
+  up at 19082, 4,000 cycles after the stream's end. At seeds 8 and 9 the engine held every cell,
+  but its last ack (cycle 17815, base 1506) left while the expected number was still advancing by
+  16, so 1506 and 1523 to 1531 waited for the same timeout (specification, section Acks and the
+  window: the base may have been received, and is then replayed once more). The check now waits
+  for the far end to send its last request, and then its ``TIMEOUT`` and 400 cycles.
+* ``dead_link +returns=1``, one grant short (seed 16), a fault of the testbench, the one found on
+  ``d6dd532``. The port took the check's credit updates at cycle 23616, and bank 0 computed the
+  last, a grant of 1 for queue 1960, at 23641, once the link's crossbar credits came back. The
+  check compared at 23648, after 32 quiet cycles of the far end, which cannot see a grant still
+  inside the engine. The bank had applied requests of 249 and granted 249. The check now waits up
+  to 2,000 cycles for the granted totals to reach the requested ones.
+
+The far ends' repeat also removed the timeouts of ``loss``: with seed 1 it counted 9 on
+``e6cb009`` and none with the repeat, because every lost cell then had a later cell on its link and
+drew gap NACKs until its replay got through, and the run failed its own check::
+
+    BENCH FAIL loss run counted 0 timeouts and 474 replays, expected both
+
+The run now ends with a request of link 5 lost after the drain, with no later cell on the link, so
+that only its timeout recovers it. With the credit timer's flag never raised in a copy of the RTL
+the run fails there::
+
+    BENCH FAIL link 5 bank 1: 1 expected cells never arrived, first queue 85 kind 1 amount 3 taken at cycle 38668
+
+The corrected testbench over seeds 1 to 20, and ``dead_link`` over 1 to 60, with the bench binary
+of ``signoff``'s build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - ``e6cb009``
+     - corrected
+   * - ``core_reset``
+     - 0
+     - 0
+   * - ``dead_link``
+     - 3 (seeds 9, 19, 20)
+     - 1 (seed 4)
+   * - ``dead_link``, seeds 1 to 60
+     - 10
+     - 1 (seed 4)
+   * - ``dead_link +returns=1``
+     - 9
+     - 0
+
+Each corrected check was run on a copy of the RTL with one change, and fails there::
+
+    rtx_ack_replay.sv, every plain NACK ignored, dead_link seeds 1 to 3:
+    BENCH FAIL with link 9 dead the TX and RX ports carried 0.9981 and 1.0000 cells a cycle, expected 1.0
+    rtx_rx_check.sv, a duplicate sets no pending ack, dead_link +returns=1 seeds 1 and 8:
+    BENCH FAIL link 10 did not settle (cycle 19410, phase steady requests every 2 cycles)
+    rtx_bank.sv, a deferred request's amount not added to the count, dead_link +returns=1 seeds 1 and 16:
+    BENCH FAIL link 10: queue 168 was granted 147 of the 376 that the far end requested after its return, also after a credit update
+
+``dead_link`` at seed 4 fails by one cycle: partition 2's TX sequencer had nothing to grant at
+cycle 10341, with no cell, control cell or replay waiting on links 8, 10 and 11 and link 9 in
+``init_wait``. The figure's condition, every TX queue kept busy, cannot hold in a partition with a
+dead link, and the three partitions with four live links were never idle, nor were any in 20
+seeds of ``workload``. A far end that repeats its gap NACK but sends the first only on the next
+cell beyond its expected number passes seeds 1 to 20 and fails the same way at seed 48. The check
+was left at 1.0, since a lower figure for that partition does not follow from the specification,
+and seed 4 stays listed in the README.
+
+``signoff run --only lock,design,bench`` on the corrected testbench passes 15 of the top's 16
+runs and all 15 of the partition's. The top's failing run is ``workload`` with ``bank_load=1``, on
+the pending list, whose lowest bank took 0.49762 live updates a cycle between rounds and 0.46490
+in a round, against 0.5 and 15/32 (0.49567 and 0.44655 before the far ends' repeat). The runs took 47 s at the top and 52 s at the partition by ``signoff``'s
+count, with other jobs on the machine. Coverage, mutants and gate simulation were not run.
 
 Partition push path
 -------------------

@@ -333,16 +333,18 @@ rebuilt partition is not recorded, its figures lying within 2% of `p23`'s record
   Release 1.0 is not declared.
 - Weaknesses found by a sweep of the top's bench over seeds 1 to 20 (`runs/bench-seed-probe.rst`;
   the project's bench runs seed 1, which passes). On the RTL of `d6dd532`, `core_reset` failed at
-  4 seeds, `dead_link` at 4 and `dead_link +returns=1` at 8. Two are faults of the testbench: its
+  4 seeds, `dead_link` at 4 and `dead_link +returns=1` at 8. Two were faults of the testbench: its
   grant matcher could take a later grant's word for an earlier grant lost at a core reset, which
   the testbench of `00a0cab` mends by matching a record from before a reset last, and the return
-  test compares before a grant that waits in a bank for a crossbar credit has left, which stays
-  open. The third was the design's: a link whose expected cell was dropped with no NACK sent
-  waited for the far end's timeout while its window filled. Since `4b4b413` the gap NACK is sent
-  again 65 cycles after each one while the expected number stays, which recovers that cell too.
-  On commit `e6cb009` the same sweep gives `core_reset` no failure, `dead_link` 3 (the TX port at
-  0.9969 to 0.9994 cells a cycle with a dead link) and `dead_link +returns=1` 9 (link 10 not
-  settling under steady requests, or one grant short after the return); these were not traced.
+  test compared before a grant that waits in a bank for a crossbar credit had left. The third was
+  the design's: a link whose expected cell was dropped with no NACK sent waited for the far end's
+  timeout while its window filled. Since `4b4b413` the gap NACK is sent again 65 cycles after each
+  one while the expected number stays, which recovers that cell too. On commit `e6cb009` the sweep
+  gave `core_reset` no failure, `dead_link` 3 and `dead_link +returns=1` 9. None of the three
+  causes is the design's: the far ends did not repeat their own gap NACK, the return test's settle
+  wait ended before the far end's timeout could recover its last cell, and the early compare above.
+  With those corrected the sweep fails only `dead_link` at seed 4, where partition 2, whose link 9
+  is dead, had no cell of any class to send in one of the 1,600 measured cycles.
 - The partition's push path (trial branch `push-stage`, not merged, `runs/bench-seed-probe.rst`):
   an input stage in front of the shared crossbar queue. The crossbar of `4cd421f` replaced that
   queue with bank queues on credits, so the trial is superseded.
