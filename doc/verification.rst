@@ -452,10 +452,10 @@ after 63 rounds of 32,768 cycles. Both are reachable from the ports, so neither 
 Open misses
 ===========
 
-On the RTL of commit ``ffde961``, ``workload`` with ``bank_load=1`` fails at the top on its first
-rate check, and every other run passes at both levels, ``workload`` without the bank load
-included. The far ends hold four busy NACKs a link and run the load at ``TIMEOUT`` 3,000 and
-``BACKOFF`` 24. The figures are these.
+On commit ``cd42bd8`` (RTL of ``4b4b413``), ``workload`` with ``bank_load=1`` fails at the top on
+its first rate check, and every other run passes at both levels, ``workload`` without the bank
+load included. The far ends hold four busy NACKs a link, repeat their gap NACK 65 cycles apart and
+run the load at ``TIMEOUT`` 3,000 and ``BACKOFF`` 24. The figures are these.
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +464,14 @@ included. The far ends hold four busy NACKs a link and run the load at ``TIMEOUT
      - ``bank_update_rate``
      - ``bank_update_rate_in_sweep``
    * - 1
-     - 0.49567
-     - 0.44655
+     - 0.49762
+     - 0.46490
    * - 2 to 4
-     - 0.49221 to 0.49633
-     - 0.45660 to 0.46240
+     - 0.49225 to 0.49421
+     - 0.45780 to 0.46125
 
-The targets are 0.5 and 15/32. On the RTL of commit ``638ebca``, with far ends that queued a
+The targets are 0.5 and 15/32. With far ends that sent one gap NACK for each expected number
+(testbench of ``00a0cab``), seed 1 gave 0.49567 and 0.44655. On the RTL of commit ``638ebca``, with far ends that queued a
 replay for every busy NACK and kept their ``TIMEOUT`` of 2,048 and ``BACKOFF`` of 32 through the
 load, seed 1 gave 0.49971 and 0.46595.
 

@@ -236,9 +236,10 @@ varies by about 95 (one standard deviation), and the lowest of four falls about 
 nothing to this bound, since it offers one update a cycle spread over the four banks at random,
 and the links carry the rest.
 
-The testbench of ``00a0cab`` keeps the specification's four-NACK rule in its far ends, runs the
-four-bank load with the far ends at ``TIMEOUT`` 3,000 and ``BACKOFF`` 24, and prints each bank's
-generated count. On the RTL of ``4b4b413`` (seed 1):
+The testbench of ``cd42bd8`` keeps the specification's four-NACK rule in its far ends and has them
+repeat their own gap NACK as the engine does, runs the four-bank load with the far ends at
+``TIMEOUT`` 3,000 and ``BACKOFF`` 24, and prints each bank's generated count. On the RTL of
+``4b4b413`` (seed 1):
 
 .. list-table::
    :header-rows: 1
@@ -247,28 +248,27 @@ generated count. On the RTL of ``4b4b413`` (seed 1):
      - Between rounds: applied, of which queue manager, received, generated
      - In a round: applied, of which queue manager, received, generated
    * - 0
-     - 11,987; 4,756; 7,231; 7,234
-     - 9,375; 3,829; 5,546; 5,500
+     - 11,989; 4,715; 7,274; 7,221
+     - 9,361; 3,678; 5,683; 5,597
    * - 1
-     - 11,971; 4,828; 7,143; 7,164
-     - 8,931; 3,635; 5,296; 5,240
+     - 11,983; 4,863; 7,120; 7,131
+     - 9,377; 3,677; 5,700; 5,791
    * - 2
-     - 11,915; 4,654; 7,261; 7,105
-     - 9,078; 3,749; 5,329; 5,300
+     - 11,973; 4,787; 7,186; 7,249
+     - 9,363; 3,692; 5,671; 5,615
    * - 3
-     - 11,896; 4,709; 7,187; 7,116
-     - 9,058; 3,657; 5,401; 5,400
+     - 11,943; 4,718; 7,225; 7,168
+     - 9,298; 3,661; 5,637; 5,680
 
-Between rounds the lowest bank reads 0.49567 (0.49221 to 0.49633 on seeds 2 to 4), at the bound.
-In a round the bound for the lowest of four shares of 37,500 is about 0.464, and the lowest bank
-reads 0.44655 (0.45660 to 0.46240 on seeds 2 to 4). There the four banks applied only 36,442 of
-the 37,500 they could: bank 0 ran at 15/32, and the other three took every received cell that
-the far ends generated for them. Samples of the far ends' windows during the load found about
-three quarters of the entries accepted but not yet retired, behind cells whose busy NACKs the far
-end had ignored, so the far ends numbered fewer new cells than the banks could take. A reserved
-place in each bank queue for the cell at a link's expected number would shorten those waits; it
-is not built, and it cannot lift the lowest bank above the bound. The rate goals are listed in
-``signoff/pending`` with these figures.
+The lowest bank reads 0.49762 between rounds and 0.46490 in a round (0.49225 to 0.49421 and
+0.45780 to 0.46125 on seeds 2 to 4), about at the bound in both: the four banks applied 47,888 of
+48,000 and 37,399 of 37,500. On the testbench of ``00a0cab``, whose far ends sent one gap NACK for
+each expected number, the lowest bank had read 0.49567 and 0.44655, and in a round the four banks
+applied only 36,442. There a cell that the engine sent waited at the far end for the engine's
+timeout whenever the engine ignored a fifth busy NACK from the far end (``runs/bench-seed-probe.rst``
+traces one such wait), and with the far ends' gap NACK repeated as the specification says the
+shortfall below the bound is gone. The rate goals are listed in ``signoff/pending`` with these
+figures.
 
 A check that every bank applies at least its goal or all that the far ends generated for it, less
 what can be in flight, was tried and is not in the testbench: with the far ends' windows closing

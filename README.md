@@ -18,21 +18,21 @@ NACK the far end ignored no longer waits for the far end's timeout. Each has a c
 testbench that fails on the RTL before it and passes now.
 
 The bank rate with all four banks loaded together stays below its goals: the lowest bank applies
-0.49567 live updates a cycle between rounds and 0.44655 in a round, against 0.5 and 15/32
-(testbench of `00a0cab`, whose far ends keep the specification's rule of four busy NACKs a
-link). On links that run full a far end numbers a new cell only as the engine accepts one, so
-each bank's supply is a random share of what the banks themselves accept. Between rounds the
-lowest bank takes every cell generated for it and reads at the bound that such a split gives,
-about 0.4959, and no queueing or arbitration in the engine can hold all four banks at 0.5 under
-this load. In a round it reads below that bound, because the far ends' windows hold cells whose
-busy NACKs they ignored (`runs/rtl-repair.rst`). The top's workload run with the four-bank load
-(`bank_load=1`), its two rate goals, and with them the top's coverage and mutants stand in
+0.49762 live updates a cycle between rounds and 0.46490 in a round, against 0.5 and 15/32
+(testbench of `cd42bd8`, whose far ends keep the specification's rule of four busy NACKs a link
+and repeat their gap NACK). On links that run full a far end numbers a new cell only as the
+engine accepts one, so each bank's supply is a random share of what the banks themselves accept.
+The lowest bank takes every cell generated for it and reads at the bound that such a split gives,
+about 0.4959 between rounds and 0.464 in a round, and no queueing or arbitration in the engine
+can hold all four banks at their rate together under this load (`runs/rtl-repair.rst`). The
+top's workload run with the four-bank load (`bank_load=1`), its two rate goals, and with them the
+top's coverage and mutants stand in
 `signoff/pending`. The partition's sign-off runs workload without that load.
 
 No level is signed off on the current RTL. Run `r4` of `make signoff` on a fresh clone of
 `2dfba19` rebuilds both levels on it and is in progress (record: Clean-checkout runs of `make
-signoff`). Its partition's global route needed two fewer percent of M2 and M4 held back
-(`2dfba19`). Run `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs:
+signoff`). Its partition's global route holds back 6% of the M2 and M4 tracks, not 10%
+(`2dfba19`), after the first try ended one track over at four edges. Run `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs:
 its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
 SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
@@ -136,10 +136,10 @@ of `r2`'s partition.
 | scan chains | none longer than a partition chain | routed: nine top `core_clk` chains of 1,060 to 1,062 flops, partition chains 1,172 to 1,174, the `reg_clk` chain 137; `make scan-shift` on the routed levels passes, all 26 chains (28,446 flops) trace and shift correctly (`t15` placed: the same lengths; `t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `r2`, `d6dd532`; `t15`, `b7b7027` |
 | window entries per link | 160 to 256 | 160 | |
 | TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0, read by the partition's bench check; the top's sign-off takes no figure from its failing workload run, whose log gives the same | `signoff`'s bench check, testbench `workload`, `e6cb009` |
-| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49567 and 0.44655, misses, with far ends that hold four busy NACKs a link at `TIMEOUT` 3,000 and `BACKOFF` 24; 0.49221 to 0.49633 and 0.45660 to 0.46240 on seeds 2 to 4; the lowest of four random shares of what the banks accept is about 0.4959 and 0.464 (`runs/rtl-repair.rst`); one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload` with `bank_load=1`, seed 1, RTL of `4b4b413`, testbench of `00a0cab` |
+| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49762 and 0.46490, misses, with far ends that hold four busy NACKs a link and repeat their gap NACK, at `TIMEOUT` 3,000 and `BACKOFF` 24; 0.49225 to 0.49421 and 0.45780 to 0.46125 on seeds 2 to 4; the lowest of four random shares of what the banks accept is about 0.4959 and 0.464 (`runs/rtl-repair.rst`); one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload` with `bank_load=1`, seed 1, RTL of `4b4b413`, testbench of `cd42bd8` |
 | full sweep round | at most 33,000 cycles | 32,833 | testbench `workload`, `a2b0948` |
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency`, `a2b0948` |
-| testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `e6cb009` |
+| testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `cd42bd8` |
 | line and branch coverage | at least 90% | partition 100% (609 of 609) and 100% (257 of 257); top: cannot run while its workload run fails; `t14` on the earlier RTL: 99.85% and 99.27% | `signoff`'s coverage check, `201cf40`; `t14` |
 | mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 19 of 20, passes; the survivor, an RX checker's `init_wait` in its gap-NACK term, cannot change a port (the verification plan gives the reasoning and a scratch proof, which `signoff`'s own proof left undecided); top: cannot run while its workload run fails; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, testbench of `7e20165`; `t14` |
 | gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
@@ -232,17 +232,14 @@ Closed:
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together from the links and the queue-manager port:
-  0.49567 between rounds and 0.44655 in a round on the RTL of `4b4b413` (testbench of `00a0cab`),
+  0.49762 between rounds and 0.46490 in a round on the RTL of `4b4b413` (testbench of `cd42bd8`),
   against 0.5 and 15/32. The top's workload run with the four-bank load and both rate goals fail,
   and coverage and mutants cannot run, at the top and in the ECO revision, so neither can give
   `SIGNOFF PASS` while the goals stand as they are. Under this load the far ends number a new
   cell only as the engine accepts one, so the banks' supply is their own total split at random,
-  and the lowest of four shares lies about 0.4959 and 0.464 a cycle below the goals: the load
-  cannot show all four banks at their rates together, which the specification's Throughput
-  section asks of it. Between rounds the lowest bank reads at that bound, taking every cell
-  generated for it. In a round it reads 0.018 below, while the far ends' windows hold cells whose
-  busy NACKs they ignored; a place kept in each bank queue for the cell at a link's expected
-  number would shorten those waits and is not built (`runs/rtl-repair.rst`).
+  and the lowest of four shares lies about 0.4959 and 0.464 a cycle, below the goals: the load
+  cannot show all four banks at their rates together, which the goals ask of it. The lowest
+  bank reads at that bound, taking every cell generated for it (`runs/rtl-repair.rst`).
 - `signoff`'s RTL comparison of the partition (`rtl`, item registers) reports 43 registers of
   the TX sequencer as differing, because it does not pair `read_cell[66]` with `read_link[0]`,
   two copies of the granted link that synthesis merged. A `tool:` row stands in
