@@ -315,3 +315,21 @@ The top's flow then started on the partition's views of the Vt pass.
 .. image:: img/rtx_link_group_route_r3.png
 
 The picture is the partition after the ECO stage's two passes.
+
+Run ``r4``
+==========
+
+Started on commit ``ffde961`` on a fresh clone, on the RTL with the register side's kept repeat
+(``d2123d3``) and the gap NACK repeat (``4b4b413``). The partition's global route ended with
+congestion: after 30 extra iterations four edges of the band between the RAM rows stayed one
+track over (M2 37.9% and M4 22.0% used, the router suggesting 6%), and every later step failed
+on the missing database. On the same placement, global route with 6% of the M2 and M4 tracks held
+back, not 10%, ended with no overflow (a scratch run of that stage alone), and the run was
+started again on a fresh build at ``2dfba19`` with that change.
+
+The partition's flow (``group-flow``) took 8,359 s, about twice ``r3``'s, beside CI and
+testbench runs on the same machine. Its global route had no overflow (M2 35.4%, M3 36.7%, M4
+20.4% used), its setup repair there ended at -23.9 ps at three endpoints (the flow's estimate),
+and its detailed route ended after 16 rounds with 182 violations. The ECO stage's first pass
+read -67.3 ps of setup and +15.9 ps of hold (script), estimated +3.0 ps after its repair, and
+padded 351 cells under the 182 violations.
