@@ -796,6 +796,19 @@ corner.
      - 0 after the flow's detailed route
      - 50,897
      - 68% of the core less macros after placement
+   * - ``r4``
+     - ``2dfba19``: ``make signoff`` on a fresh clone, on the RTL of ``4b4b413`` (record: Clean-checkout
+       runs of ``make signoff``)
+     - partition
+     - routed by the flow; the ECO stage's first pass was routing when this row was written
+     - -67.3 routed, by the ECO script's timing before its first pass; +3.0 estimated after that
+       pass's repair; -23.9 after global route's repair (the flow's estimate)
+     - not read
+     - +15.9 routed (FF, the ECO script's timing)
+     - 0 (M2 35.4%, M4 20.4% used)
+     - 182 after the flow's 16 rounds; 221 after the ECO pass's 11th round
+     - 31,264
+     - not read
    * - ``t16``
      - ``2ebbc31`` (the top's RTL as at ``de1d0e2``): the top alone in a scratch build, on views
        of ``r3``'s routed partition before its ECO stage, to judge the top on the new RTL before

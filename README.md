@@ -130,7 +130,7 @@ of `r2`'s partition.
 | `make signoff` on a clean checkout | both levels and the revision `SIGNOFF PASS` | partition `SIGNOFF PASS` (28 checks, setup +1.1 ps, hold +7.5 ps); top `SIGNOFF FAIL` on `record` alone (28 checks pass; wire length 3.4% from `t14`'s record), then `SIGNOFF PASS` by a whole run with `--record` on the same database; ECO revision misses setup by 2.1 ps; hand-off views built; own checks: flat timing, scan shift, reset and Vt mix pass, clock skew and utilisation miss; ECO exit checks: disturbance passes, clock change passes at the sinks and misses on the base's skew, flat timing misses by the same 2.1 ps; closing count 22 steps passed, 6 failed (`r1`, `27ee77e`: partition -4.7 ps) | `r2`, `e7c5b59` and `d6dd532` |
 | partition utilisation | 53% | 58.0% routed (cells and SRAMs over the core), `make utilisation-check`, misses, on both; 55% after placement (`p1`) | `r2`, `e7c5b59`; `p23` |
 | Vt mix | at most 32% SLVT | 0.0% SLVT of 213,106 cells (81.1% RVT, 18.9% LVT), `make vt-mix-check` passes | `r2` |
-| partition cells at synthesis | about 24,000 (requirements' estimate) | 31,054 (28,115 buffers and ties aside) | flow's synthesis of `ffec562` |
+| partition cells at synthesis | about 24,000 (requirements' estimate) | 31,264 on the RTL of `4b4b413`; 31,054 on `ffec562` (28,115 buffers and ties aside) | flow's synthesis, `r4`; `ffec562` |
 | top's own cells at synthesis | about 16,000 (requirements' estimate); at most 48,000 buffers and ties aside, by the size check | 47,313 (50,782 with them); `signoff`'s size check passes on that netlist | flow's synthesis of `ffec562`, partition a black box |
 | engine cells at synthesis | about 112,000 (requirements' estimate) | 174,998 | flow's synthesis of `ffec562` |
 | scan chains | none longer than a partition chain | routed: nine top `core_clk` chains of 1,060 to 1,062 flops, partition chains 1,172 to 1,174, the `reg_clk` chain 137; `make scan-shift` on the routed levels passes, all 26 chains (28,446 flops) trace and shift correctly (`t15` placed: the same lengths; `t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `r2`, `d6dd532`; `t15`, `b7b7027` |
