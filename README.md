@@ -207,8 +207,9 @@ Closed:
   flops, against 1,172 to 1,174 in a partition chain, and `make scan-shift` on the routed levels
   passes with all 26 chains tracing and shifting correctly (`runs/own-checks-r2.txt`; `t14`'s
   seven chains of 1,363 to 1,365 missed).
-- The four-state reset check (`make reset-xcheck`, run in this checkout on commit `27ee77e`'s
-  RTL and synthesised netlists): both halves pass, 27 control outputs known after reset. Icarus
+- The four-state reset check (`make reset-xcheck`, run on commit `e4f3eed`'s RTL and the
+  synthesised netlists of its CI run; before, on `27ee77e`'s): both halves pass, 27 control
+  outputs known after both resets are released together, `reg_ack` among them. Icarus
   cannot elaborate the RTL's variable indices into multi-dimensional packed arrays, so the RTL
   half simulates a plain Verilog copy written by Yosys (`read_slang`, `proc`, nothing optimised
   or mapped). In that copy an `if` on an unknown condition merges both branches, more
