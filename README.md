@@ -38,7 +38,7 @@ SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top 
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
 figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
 of `d6dd532`) and of earlier runs, whose databases are gone with the machines that built them.
-Figures name their run and commit; this text is of commit `b9ba8d3` and later.
+Figures name their run and commit; this text is of commit `d3ef03d` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r3`'s routed
 top before its ECO passes and its routed partition after the ECO stage's two passes, on the RTL
@@ -100,14 +100,14 @@ of `r2`'s partition.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | current RTL: +14.5 ps, `signoff` whole, after the Vt pass (`r3`; -0.7 ps after its sizing pass); earlier RTL: +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps); rebuilt from a clean checkout by `make signoff`: +1.1 ps, `signoff` whole, not recorded (`r1`: -4.7 ps) | `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
-| partition hold slack, FF | at least 0 | current RTL: +11.4 ps, `signoff`; earlier RTL: +8.2 ps, `signoff`; +7.5 ps rebuilt | `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
+| partition setup slack, SS | at least 0 | RTL of `de1d0e2`: +14.5 ps, `signoff` whole, after the Vt pass (`r3`; -0.7 ps after its sizing pass); earlier RTL: +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps); rebuilt from a clean checkout by `make signoff`: +1.1 ps, `signoff` whole, not recorded (`r1`: -4.7 ps) | `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
+| partition hold slack, FF | at least 0 | RTL of `de1d0e2`: +11.4 ps, `signoff`; earlier RTL: +8.2 ps, `signoff`; +7.5 ps rebuilt | `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
 | partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.5 ps routed, `signoff` (`p23`; `p16` the same); latest sink 283.3 ps from the port by `signoff`'s parasitics (`p15`, the same tree before the ECO's five delay buffers) | `p15`, `p23` |
 | partition clock skew, SS and FF | at most 50 ps | `signoff`'s skew figure 63.0 ps (`p23`; `p16`: 62.9 ps; `p14`: 73.0 ps); 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`); misses | `p15`, `p23` |
-| partition clock slew, TT | at most 60 ps | current RTL: 26.0 ps at worst, `signoff`; earlier RTL: 24.9 ps | `r3`; `p23` |
-| partition signal slew | at most 320 ps | current RTL: no pin over, worst 315.4 ps at FF, `signoff` (`r3` before its sizing pass: 8 pins of one net, up to 398 ps); earlier RTL: no pin over (`p14`: 18 pins, up to 432 ps) | `r3`, `67ed479`; `p23`, `8ed4259` |
-| partition router violations, DRC, LVS | none | current RTL: DRC, LVS and the routing check pass, `signoff`, and every ECO pass's route ended at no violation (the flow's own route left 31); earlier RTL: the same | `r3`, `67ed479`; `p23`, `8ed4259` |
-| partition static IR drop | at most 1.0% | current RTL: 0.87% (VDD), 0.73% (VSS), `signoff`; earlier RTL: 0.91% | `r3`, `67ed479`; `p23`, `8ed4259` |
+| partition clock slew, TT | at most 60 ps | RTL of `de1d0e2`: 26.0 ps at worst, `signoff`; earlier RTL: 24.9 ps | `r3`; `p23` |
+| partition signal slew | at most 320 ps | RTL of `de1d0e2`: no pin over, worst 315.4 ps at FF, `signoff` (`r3` before its sizing pass: 8 pins of one net, up to 398 ps); earlier RTL: no pin over (`p14`: 18 pins, up to 432 ps) | `r3`, `67ed479`; `p23`, `8ed4259` |
+| partition router violations, DRC, LVS | none | RTL of `de1d0e2`: DRC, LVS and the routing check pass, `signoff`, and every ECO pass's route ended at no violation (the flow's own route left 31); earlier RTL: the same | `r3`, `67ed479`; `p23`, `8ed4259` |
+| partition static IR drop | at most 1.0% | RTL of `de1d0e2`: 0.87% (VDD), 0.73% (VSS), `signoff`; earlier RTL: 0.91% | `r3`, `67ed479`; `p23`, `8ed4259` |
 | top setup slack, SS | at least 0 | rebuilt: +0.9 ps routed, `signoff` whole, with the partition of `r2` (-13.2 ps after the flow and -7.0 ps after the first ECO pass, by the flow's extraction); +11.9 ps on `t14` with the partition of `p23` (`t13`: -1.1 ps; `t12` before its ECO stage: -15.1 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top hold slack, FF | at least 0 | rebuilt: +9.7 ps routed, `signoff`; +6.0 ps on `t14` (`t13`: -7.8 ps; `t12`: -14.4 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes on both (`t13`: 1 pin; `t12`: 32 pins, up to 568 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
@@ -142,7 +142,7 @@ of `r2`'s partition.
 | testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `cd42bd8` |
 | line and branch coverage | at least 90% | partition 100% (609 of 609) and 100% (257 of 257); top: cannot run while its workload run fails; `t14` on the earlier RTL: 99.85% and 99.27% | `signoff`'s coverage check, `201cf40`; `t14` |
 | mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 19 of 20, passes; the survivor, an RX checker's `init_wait` in its gap-NACK term, cannot change a port (the verification plan gives the reasoning and a scratch proof, which `signoff`'s own proof left undecided); top: cannot run while its workload run fails; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, testbench of `7e20165`; `t14` |
-| gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
+| gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; the partition of `r3` (RTL of `de1d0e2`) passes in its sign-off; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
 the reasons, in the specification, section Levels and units. The size check of `signoff` uses a
@@ -152,8 +152,8 @@ half.
 ## Closed and open
 
 Closed:
-- The partition on the current RTL, rebuilt from a clean checkout by `make signoff` (run `r3`,
-  commits `50c0149` to `67ed479`): `signoff run signoff/rtx_link_group.toml --record` gives
+- The partition on the RTL of `de1d0e2`, before the last two repairs, rebuilt from a clean
+  checkout by `make signoff` (run `r3`, commits `50c0149` to `67ed479`): `signoff run signoff/rtx_link_group.toml --record` gives
   `SIGNOFF OPEN`, 26 checks passed and the RTL comparison open on its `tool:` row
   (`runs/signoff/rtx_link_group_r3_record.txt`, figures in `runs/signoff.csv`).
 - The RTL repairs of `4cd421f` to `4b4b413`: register writes across a core reset, also with a
@@ -246,12 +246,15 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   two copies of the granted link that synthesis merged. A `tool:` row stands in
   `signoff/pending`: with one copy taken out of a scratch copy of the RTL, the same layout
   netlist passes the comparison, and `make tx-seq-link-copy` (in CI) proves the two copies equal
-  in the RTL; the `equiv` and `gatesim` checks pass (run `r3`).
-- Run `r3`'s top on the current RTL: routed (setup -18.2 ps, hold -13.1 ps by the ECO script's
-  timing, no router violation), its two ECO passes, its sign-off, the ECO revision on it, the
-  hand-off views and the own checks remain; the first ECO pass was running when this was
-  written, so the top is not signed off on the current RTL, and the top's rows under Targets
-  and results are of `r2`.
+  in the RTL; the `equiv` and `gatesim` checks pass (run `r3`). No layout of the current RTL
+  has reached its sign-off yet, so the row has not been tried again; `r4`'s partition sign-off
+  step will try it.
+- Run `r4` on the current RTL: the partition's ECO stage was routing its first pass when this
+  text was written (179 violations after 13 rounds; `runs/clean-rebuild.rst`), and its remaining
+  passes, its sign-off, the top, the top's sign-off, the ECO revision, the hand-off views and the
+  own checks remain. No level is signed off on the current RTL, and the top's rows under Targets
+  and results are of `r2`. Run `r3`'s top, on the RTL of `de1d0e2`, had routed with no router
+  violation (setup -18.2 ps, hold -13.1 ps by the ECO script's timing) before its ECO passes.
 
 Open from earlier runs (the ECO revision of run `r2`:
 its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
