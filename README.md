@@ -26,14 +26,15 @@ The lowest bank takes every cell generated for it and reads at the bound that su
 about 0.4959 between rounds and 0.464 in a round, and no queueing or arbitration in the engine
 can hold all four banks at their rate together under this load (`runs/rtl-repair.rst`). The
 top's workload run with the four-bank load (`bank_load=1`), its two rate goals, and with them the
-top's coverage and mutants stand in
-`signoff/pending`. The partition's sign-off runs workload without that load.
+top's coverage and mutants stand in `signoff/pending`. The partition's sign-off runs workload
+without that load.
 
 No level is signed off on the current RTL. Run `r4` of `make signoff` on a fresh clone of
-`2dfba19` rebuilds both levels on it and is in progress (record: Clean-checkout runs of `make
-signoff`). Its partition's global route holds back 6% of the M2 and M4 tracks, not 10%
-(`2dfba19`), after the first try ended one track over at four edges. Run `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs:
-its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
+`2dfba19` rebuilds both levels on it (record: Clean-checkout runs of `make signoff`). Its
+partition's global route holds back 6% of the M2 and M4 tracks, not 10% (`2dfba19`), after the
+first try ended one track over at four edges. Its partition's ECO stage was routing its first
+pass when this text was written, and the rest of the run remains (under Closed and open). Run
+`r3` built both levels on the RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
 SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
 figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
