@@ -432,8 +432,9 @@ reset. When the internal reset acts while the core side is in reset and a repeat
 still due, the register side keeps it through its reset, with its request lowered, and raises it
 again once the internal reset ends, before it takes any new access. The core side performs it
 when its own reset ends. A core side that is out of reset by then has already performed a repeat
-that was raised, because the repeat is raised at the latest at the start of the register reset
-and the core side takes a raised request within three ``core_clk`` cycles. A kept repeat is
+that was raised, because the watch raises it no later than the ``reg_clk`` cycle before the
+internal reset acts, and the core side takes a raised request within three ``core_clk`` cycles,
+less than one ``reg_clk`` cycle. A kept repeat is
 dropped if the core side's reset level is seen low while the register side's internal reset still
 acts. That clears whatever the flops held at power-up, which is why ``reg_rst_n`` must not rise
 before ``core_rst_n`` when both are asserted together (integration guide, section Clocks and
