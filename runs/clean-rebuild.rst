@@ -335,7 +335,8 @@ read -67.3 ps of setup and +15.9 ps of hold (script), estimated +3.0 ps after it
 padded 351 cells under the 182 violations.
 
 The ECO stage's first pass was still routing when this record was written: 340 violations after
-its seventh round, 221 after its eleventh and 179 after its thirteenth, where ``r3``'s first pass
+its seventh round, 221 after its eleventh, 179 after its thirteenth and 106 after its twentieth
+(150 after the nineteenth), where ``r3``'s first pass
 had padded 64 cells under 31 violations and ended clean after ten rounds. The flow's route leaving
 182 violations, against ``r3``'s 31, may come from the global route's smaller reserve on M2 and
 M4. A scratch global route of the same placement with 8% held back on both also ended without

@@ -806,7 +806,7 @@ corner.
      - not read
      - +15.9 routed (FF, the ECO script's timing)
      - 0 (M2 35.4%, M4 20.4% used)
-     - 182 after the flow's 16 rounds; 221 after the ECO pass's 11th round
+     - 182 after the flow's 16 rounds; 106 after the ECO pass's 20th round
      - 31,264
      - not read
    * - ``t16``

@@ -251,7 +251,7 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   has reached its sign-off yet, so the row has not been tried again; `r4`'s partition sign-off
   step will try it.
 - Run `r4` on the current RTL: the partition's ECO stage was routing its first pass when this
-  text was written (179 violations after 13 rounds; `runs/clean-rebuild.rst`), and its remaining
+  text was written (106 violations after 20 rounds; `runs/clean-rebuild.rst`), and its remaining
   passes, its sign-off, the top, the top's sign-off, the ECO revision, the hand-off views and the
   own checks remain. No level is signed off on the current RTL, and the top's rows under Targets
   and results are of `r2`. Run `r3`'s top, on the RTL of `de1d0e2`, had routed with no router
