@@ -27,8 +27,8 @@ Clocks and resets
      - active low, asynchronous, low for at least three ``core_clk`` cycles with the clock running
    * - ``reg_rst_n``
      - active low, asynchronous, low for at least three ``reg_clk`` cycles with the clock running;
-       when both resets are asserted together, as at power-up, it rises no earlier than
-       ``core_rst_n``
+       at power-up and after scan shift, when both resets are asserted, it rises no earlier than
+       ``core_rst_n``; at other times the two resets can rise in either order
 
 Every flop is reset synchronously, so both clocks must run while their reset is asserted. Either
 reset may be asserted alone while the other domain runs. A core reset clears the banks and

@@ -437,7 +437,7 @@ internal reset acts, and the core side takes a raised request within three ``cor
 less than one ``reg_clk`` cycle. A kept repeat is
 dropped if the core side's reset level is seen low while the register side's internal reset still
 acts. That clears whatever the flops held at power-up, which is why ``reg_rst_n`` must not rise
-before ``core_rst_n`` when both are asserted together (integration guide, section Clocks and
+before ``core_rst_n`` at power-up or after scan shift (integration guide, section Clocks and
 resets). The cost is that a register reset that is still acting once the core side has left its
 reset drops a repeat that was still due. The core side's reset level crosses to ``reg_clk`` about
 eight ``core_clk`` cycles and two ``reg_clk`` cycles after ``core_rst_n`` rises, and the register

@@ -70,7 +70,7 @@ or a failing test. Changes since the freeze:
 | `4cd421f`, `de1d0e2` | The register side watches for a core reset from the capture of an access until three cycles after its acknowledge has fallen, through a third synchroniser (the core side's reset level into `reg_clk`), and asks for a write again, without a second `reg_ack`, when it saw one; the next access waits for the watch. `4cd421f` had kept the acknowledge on the core side instead, which missed a `reg_ack` raised just before the pin fell and taken by the master after it. | failing test: a write to `SCRATCH` whose `reg_ack` came 0.4 to 15 ns after `core_rst_n` fell read back 0 (testbench `registers`) |
 | `4cd421f` | The sweep resyncs every requesting word whose epoch is not 31, that is every word written since the clear, where it took only words written in the current or the last round. | failing test: a resync skipped in the only round that could send it was never repeated, and words written two rounds before a far end's reset were never repaired (testbench, section Sweep cases) |
 | `4cd421f`, `ffec562` | Partition to bank on credits: the partition's `xb_out` unit (was `rtx_xb_out_queue`) holds two cells and two credits for each bank, and the top holds two landing slots for each partition and bank, from which each bank takes round-robin; `xb_out_credit[3:0]` replaces `xb_out_ready`, and the partition's pins were placed again (run `p30`). The queue-manager port parks an update whose bank queue is full in a queue of two, and `qm_upd_ready` falls only once one is parked. | failing test: with all four banks loaded from the links at once, the lowest bank applied 0.34 to 0.41 updates a cycle between rounds and 0.32 to 0.39 in a round, because a cell for a busy bank held the cells behind it (testbench `workload`) |
-| `d2123d3` | The register side keeps a write's repeat through a register reset. The watch ends when the register reset begins and raises the repeat if it saw a core reset, and a repeat raised or due when the internal reset acts is kept, with its request lowered, while the core side is in reset, then raised before any new access once the register reset ends. It is dropped if the core side is seen out of reset while the register side's internal reset still acts, which clears the flops' power-up contents, so `reg_rst_n` rises no earlier than `core_rst_n` when both are asserted together (integration guide). | failing test: a write to `SCRATCH` acknowledged 13 to 15 ns after `core_rst_n` fell, followed 1.3 to 35.8 ns after its `reg_ack` by a register reset of four `reg_clk` cycles, read back 0 once the core reset ended, and `TIMEOUT`, `BACKOFF`, `RETRY_LIMIT` and `SWEEP_INTERVAL` their reset values (testbench `registers`) |
+| `d2123d3` | The register side keeps a write's repeat through a register reset. The watch ends when the register reset begins and raises the repeat if it saw a core reset, and a repeat raised or due when the internal reset acts is kept, with its request lowered, while the core side is in reset, then raised before any new access once the register reset ends. It is dropped if the core side is seen out of reset while the register side's internal reset still acts, which clears the flops' power-up contents, so at power-up and after scan shift `reg_rst_n` rises no earlier than `core_rst_n` (integration guide). | failing test: a write to `SCRATCH` acknowledged 13 to 15 ns after `core_rst_n` fell, followed 1.3 to 35.8 ns after its `reg_ack` by a register reset of four `reg_clk` cycles, read back 0 once the core reset ended, and `TIMEOUT`, `BACKOFF`, `RETRY_LIMIT` and `SWEEP_INTERVAL` their reset values (testbench `registers`) |
 | `4b4b413` | The RX checker sends its gap NACK again 65 cycles after each one while the expected number stays, where it sent one for each expected number (six flops a link). | failing test: a sender holds four busy NACKs a link and ignores a further one; with far ends that keep that rule, a cell at the expected number whose busy NACK the far end ignored waited 3,000 cycles for the far end's timeout (testbench `protocol`), and the four-bank load fell to about 0.40 updates a cycle between rounds while the far ends' windows filled (`runs/rtl-repair.rst`) |
 
 The outlines:
