@@ -2038,6 +2038,8 @@ module rtx_tb;
     drift = reg_cycles * reg_ps - cycles * core_ps;
     if (drift < 0 || drift >= core_ps) mismatch($sformatf("%0d reg_clk cycles are not %0d core_clk cycles", reg_cycles, cycles));
 
+    // The phases of the reg_clk edges repeat within core_ps edges, so the search stops there. It
+    // takes no simulated time, and the watchdog would never end it.
     first_edge = reg_edges + 2;
     do begin
       clear = 1;
@@ -2047,7 +2049,8 @@ module rtx_tb;
         if (offset == 0 || offset + drift >= core_ps) clear = 0;
       end
       if (!clear) first_edge++;
-    end while (!clear);
+    end while (!clear && first_edge < reg_edges + 2 + core_ps);
+    if (!clear) mismatch($sformatf("no reg_clk edge starts a counter window of %0d cycles, with a drift of %0d ps", cycles, drift));
 
     fork
       counter_read_at(LIVE_UPDATES, first_edge, data);
