@@ -25,13 +25,14 @@ module rtx_tb;
   localparam int ROUND_SPACING = 33000;
   localparam int FLOOD_INDEX = 8;
   localparam int FLOOD_INDICES = 6;
-  localparam int LOAD_WARMUP = 1000;
-  localparam int SPAN_CYCLES = 4000;
-  localparam int SPAN_REG_CYCLES = 1111;
+  localparam int ASK_INDICES = 2;
+  localparam int LOAD_INTERVAL = 26000;
+  localparam int LOAD_WARMUP = 3000;
+  localparam int LOAD_BETWEEN_CYCLES = 22000;
+  localparam int LOAD_ROUND_FRAMES = 600;
+  localparam int FRAME_CYCLES = 32;
   localparam int PIPELINE_CYCLES = 576;
   localparam int PIPELINE_REG_CYCLES = 160;
-  localparam int LOAD_BETWEEN_SPANS = 6;
-  localparam int LOAD_ROUND_SPANS = 5;
   localparam int SKIP_LINK = 6;
   localparam int RESET_LINK = 9;
 
@@ -210,12 +211,14 @@ module rtx_tb;
   bit credit_hold [LINKS];
   int credit_passes [LINKS];
   int credit_delay_max;
+  bit credits_at_once;
   bit rx_pause [GROUPS];
   int gnt_ready_mode;
   int gnt_ready_per_mille;
   int upd_mode;
   int upd_gap_per_mille;
   int upd_bank;
+  int upd_bank_turn;
   int upd_link_turn;
   int upd_avoid_link;
   int upd_serve_per_mille;
@@ -224,6 +227,7 @@ module rtx_tb;
   int request_per_mille;
   bit saturate;
   bit flood;
+  int flood_bank_turn [LINKS];
   bit discard_link [LINKS];
   longint discards_expected;
 
@@ -459,6 +463,10 @@ module rtx_tb;
     link = $urandom_range(LINKS - 1);
     while (link == upd_avoid_link) link = $urandom_range(LINKS - 1);
     bank_index = (upd_mode == 2 || upd_mode == 4) ? upd_bank : $urandom_range(BANKS - 1);
+    if (upd_mode == 6) begin
+      bank_index = upd_bank_turn;
+      upd_bank_turn = (upd_bank_turn + 1) % BANKS;
+    end
     if (upd_mode == 2 || upd_mode == 4) begin
       link = upd_link_turn;
       upd_link_turn = (upd_link_turn + 1) % LINKS;
@@ -469,10 +477,10 @@ module rtx_tb;
     if (upd_mode == 3) return qm_update(OP_REQUEST, link, make_queue($urandom_range(31), link, roll < 500 ? CLASS_ASK : CLASS_GIVE, bank_index), amount);
     if (upd_mode == 4) return qm_update(OP_REQUEST, link, make_queue($urandom_range(31), link, CLASS_GIVE, bank_index), amount);
 
-    // requests on 128 requesting queues, credits of 0 on the flooded granting queues
+    // requests on the requesting queues, credits of 0 to 12 on the flooded granting queues
     if (upd_mode == 6) begin
-      if (roll < 400) return qm_update(OP_REQUEST, link, make_queue($urandom_range(1), link, CLASS_ASK, bank_index), amount_t'($urandom_range(16, 1)));
-      return qm_update(OP_CREDIT, link, make_queue(FLOOD_INDEX + $urandom_range(FLOOD_INDICES - 1), link, CLASS_SERVE, bank_index), '0);
+      if (roll < 400) return qm_update(OP_REQUEST, link, make_queue($urandom_range(ASK_INDICES - 1), link, CLASS_ASK, bank_index), amount_t'($urandom_range(16, 1)));
+      return qm_update(OP_CREDIT, link, make_queue(FLOOD_INDEX + $urandom_range(FLOOD_INDICES - 1), link, CLASS_SERVE, bank_index), amount_t'($urandom_range(12)));
     end
 
     // every partition gets a quarter of the requests, shared among its links whose far ends answer
@@ -858,7 +866,8 @@ module rtx_tb;
     end
     if (far[link].new_cells.size() < 4 && flood) begin
       int queue;
-      queue = make_queue(FLOOD_INDEX + $urandom_range(FLOOD_INDICES - 1), link, CLASS_SERVE, $urandom_range(BANKS - 1));
+      queue = make_queue(FLOOD_INDEX + $urandom_range(FLOOD_INDICES - 1), link, CLASS_SERVE, flood_bank_turn[link]);
+      flood_bank_turn[link] = (flood_bank_turn[link] + 1) % BANKS;
       far[link].push_data(KIND_REQUEST, queue, amount_t'($urandom_range(12, 1)));
       pending_far[queue]++;
       activity[queue] = now;
@@ -1051,7 +1060,7 @@ module rtx_tb;
         if (!group_ready[g] || !ready_before[g]) error_at($sformatf("lg%0d_tx_valid while lg%0d_ready is low", g, g));
         if (tx_credit_held[link] <= 0) error_at($sformatf("link %0d: cell sent without a TX credit", link));
         else tx_credit_held[link]--;
-        tx_return_due[link].push_back(now + 1 + 2 * wire_cycles + $urandom_range(credit_delay_max));
+        tx_return_due[link].push_back(now + 1 + (credits_at_once ? 0 : 2 * wire_cycles) + $urandom_range(credit_delay_max));
         fresh = far[link].started && cell_seq(cell_value) == far[link].pin_next;
         far[link].observe(cell_value, now, core_epoch);
         if (kind == KIND_RESYNC) resync_at_pin(link, cell_value);
@@ -1806,8 +1815,10 @@ module rtx_tb;
     longint busy_drops;
     longint skipped;
     int with_bank_load;
+    int with_update_port;
     int hot [$];
     if (!$value$plusargs("bank_load=%d", with_bank_load)) with_bank_load = 0;
+    if (!$value$plusargs("update_port=%d", with_update_port)) with_update_port = 1;
     watchdog_cycles = with_bank_load ? 130000 : 72000;
     start_up();
     reg_write(SWEEP_INTERVAL, 32'd12000);
@@ -1948,8 +1959,7 @@ module rtx_tb;
     // The four-bank load runs only with +bank_load=1, because its rates are figures of the top's
     // four banks and the partition's sign-off runs workload without it.
     if (with_bank_load) begin
-      phase = "bank load";
-      bank_load(bank_rate, bank_rate_in_sweep);
+      bank_load(with_update_port != 0, bank_rate, bank_rate_in_sweep);
       drain(8000);
       finish_checks(1);
       $display("bank load: %0d busy drops and %0d resyncs skipped", counter_total[RX_BUSY_DROPS] - busy_drops, counter_total[RESYNCS_SKIPPED] - skipped);
@@ -2104,38 +2114,60 @@ module rtx_tb;
     end
   endtask
 
-  // live updates of each bank over a window
-  // A received cell is counted at the pin time of its accepted copy, once the copy's ack is back.
-  // That count is off by the updates in flight at the window's edges, while live_updates counts the
-  // four banks together at the banks and exactly. No bank applies more than most in the window, so
-  // the lowest lies between counted - 3 * most and counted / 4, and the lowest count at the pins is
-  // held to that range. It is exact when the four banks together reach 4 * most.
-  task automatic bank_window(int spans, real budget, string where, output real lowest);
-    longint cycles;
+  // live updates of each bank over a window, counted at the pins
+  // A queue-manager update counts at its handshake and a received cell at the pin time of its
+  // accepted copy, once the copy's ack is back, so cells in flight at the window's edges count by
+  // their time at the pins. live_updates counts the four banks together at the banks, over the
+  // shortest window at least as long whose ends two counter reads can meet exactly, and the pins'
+  // total over that window must match it.
+  task automatic bank_window(int cycles, real budget, logic [31:0] status, string where, output real lowest);
+    longint core_ps;
+    longint reg_ps;
+    longint counter_cycles;
+    longint counter_reg_cycles;
     longint window_start;
     longint window_end;
+    longint counter_end;
     longint deadline;
     longint total;
     longint counted;
-    longint most;
     longint fewest;
+    int fewest_bank;
     int open_count;
-    cycles = SPAN_CYCLES * spans;
+
+    // The counter's window needs a drift between the clocks well under a core_clk cycle, or
+    // live_window finds no reg_clk edge that lets every edge of both reads clear a core_clk edge.
+    core_ps = longint'(core_period * 1000.0);
+    reg_ps = longint'(REG_PERIOD * 1000.0);
+    counter_cycles = cycles;
+    counter_reg_cycles = (counter_cycles * core_ps + reg_ps - 1) / reg_ps;
+    while ((counter_reg_cycles * reg_ps - counter_cycles * core_ps) * 8 >= core_ps) begin
+      counter_cycles++;
+      counter_reg_cycles = (counter_cycles * core_ps + reg_ps - 1) / reg_ps;
+    end
+
     for (int b = 0; b < BANKS; b++) begin
       accepted_at[b].delete();
       taken_at[b].delete();
       generated_at[b].delete();
       ignored_at[b].delete();
     end
-    live_window(SPAN_REG_CYCLES * spans, SPAN_CYCLES * spans, window_start, counted);
+    live_window(int'(counter_reg_cycles), int'(counter_cycles), window_start, counted);
+    reg_expect(SWEEP_STATUS, status, $sformatf("sweep status at the end of the load %s", where));
     window_end = window_start + cycles;
+    counter_end = window_start + counter_cycles;
+
+    // copies still waiting for their busy NACK or ack
     deadline = now + 3000;
     do begin
       wait_cycles(100);
-      open_count = open_copies(window_end);
+      open_count = open_copies(counter_end);
     end while (open_count > 0 && now < deadline);
+
+    // per bank
     total = 0;
     fewest = cycles;
+    fewest_bank = 0;
     for (int b = 0; b < BANKS; b++) begin
       longint taken;
       longint applied;
@@ -2145,61 +2177,99 @@ module rtx_tb;
       applied = 0;
       generated = 0;
       ignored = 0;
-      foreach (taken_at[b][i]) if (taken_at[b][i] >= window_start && taken_at[b][i] < window_end) taken++;
-      foreach (accepted_at[b][i]) if (accepted_at[b][i] >= window_start && accepted_at[b][i] < window_end) applied++;
+      foreach (taken_at[b][i]) begin
+        if (taken_at[b][i] >= window_start && taken_at[b][i] < counter_end) total++;
+        if (taken_at[b][i] >= window_start && taken_at[b][i] < window_end) taken++;
+      end
+      foreach (accepted_at[b][i]) begin
+        if (accepted_at[b][i] >= window_start && accepted_at[b][i] < counter_end) total++;
+        if (accepted_at[b][i] >= window_start && accepted_at[b][i] < window_end) applied++;
+      end
       foreach (generated_at[b][i]) if (generated_at[b][i] >= window_start && generated_at[b][i] < window_end) generated++;
       foreach (ignored_at[b][i]) if (ignored_at[b][i] >= window_start && ignored_at[b][i] < window_end) ignored++;
-      total += taken + applied;
       $display("bank %0d: %0d live updates at the pins in %0d cycles %s, %0d from the queue manager and %0d received, %0.5f a cycle, far ends generated %0d for it and ignored %0d of its busy NACKs",
                b, taken + applied, cycles, where, taken, applied, real'(taken + applied) / real'(cycles), generated, ignored);
-      if (taken + applied < fewest) fewest = taken + applied;
+      if (taken + applied < fewest) begin
+        fewest = taken + applied;
+        fewest_bank = b;
+      end
     end
-    $display("all banks: live_updates counted %0d in the %0d cycles %s, %0.5f a cycle, the testbench %0d, with %0d copies still open", counted, cycles, where,
-             real'(counted) / real'(cycles), total, open_count);
+    $display("all banks: live_updates counted %0d in %0d cycles %s, %0.5f a cycle, the pins %0d, with %0d copies still open", counted, counter_cycles, where,
+             real'(counted) / real'(counter_cycles), total, open_count);
     if (counted < total - total / 1000 - 16 || counted > total + total / 1000 + 16) begin
-      mismatch($sformatf("live_updates counted %0d in the %0d cycles %s, the testbench %0d", counted, cycles, where, total));
+      mismatch($sformatf("live_updates counted %0d in %0d cycles %s, the pins %0d", counted, counter_cycles, where, total));
     end
-
-    most = longint'(budget * real'(cycles));
-    if (fewest > counted / 4) fewest = counted / 4;
-    if (fewest < counted - 3 * most) fewest = counted - 3 * most;
     lowest = real'(fewest) / real'(cycles);
-    $display("lowest bank: %0d to %0d live updates in the %0d cycles %s, %0.5f a cycle", counted - 3 * most, counted / 4, cycles, where, lowest);
+    $display("lowest bank: bank %0d, %0d live updates in %0d cycles %s, %0.5f a cycle against %0.5f", fewest_bank, fewest, cycles, where, lowest, budget);
   endtask
 
-  // all four banks loaded together
-  // The far ends flood 384 granting queues that hold no credit, so no request draws a grant and
-  // the excess draws busy NACKs. The grants for the engine's requests stay well under one a cycle.
-  task automatic bank_load(output real rate_between, output real rate_in_round);
+  // all four banks loaded together and evenly
+  // The far ends flood the 384 granting queues, which start with no credit, and each numbers its
+  // requests for the four banks in turn. The excess draws busy NACKs. With the update port on, the
+  // queue manager also offers an update every cycle, taking the banks in turn as well.
+  task automatic bank_load(bit with_update_port, output real rate_between, output real rate_in_round);
+    longint ready_at;
+    longint deadline;
+    bit all_up;
+
+    // The load starts from a core reset, because a round starts LOAD_INTERVAL cycles after the
+    // last start or the banks' clear, and a round of 32,768 cycles leaves no time between rounds
+    // otherwise.
+    phase = "bank load reset";
     set_far_timeouts(3000, 24);
     wire_cycles = 2;
     delay_max = 0;
     credit_delay_max = 0;
+    credits_at_once = 1;
+    for (int link = 0; link < LINKS; link++) begin
+      far[link].busy_per_mille = 0;
+      flood_bank_turn[link] = 0;
+    end
+    upd_bank_turn = 0;
+    core_reset(30);
+    wait_ready();
+    ready_at = now;
+    reg_write(SWEEP_INTERVAL, LOAD_INTERVAL);
+
+    // the framers' buffers of 255
     for (int link = 0; link < LINKS; link++) begin
       repeat (TX_CREDIT_LIMIT - FRAMER_DEPTH) tx_return_due[link].push_back(now);
-      far[link].busy_per_mille = 0;
     end
+
+    // every link up
+    deadline = now + 2000;
+    do begin
+      @(posedge core_clk);
+      all_up = 1;
+      for (int link = 0; link < LINKS; link++) begin
+        if (far[link].epoch != core_epoch || far[link].engine_waiting(now)) all_up = 0;
+      end
+    end while (!all_up && now < deadline);
+    if (!all_up) mismatch($sformatf("not every link was up %0d cycles after the core reset of the bank load", now - ready_at));
+    reg_expect(LINK_FAILED, '0, "no link failed before the bank load");
+
+    phase = "bank load between rounds";
     answer_enable = 1;
     gnt_ready_mode = 0;
     flood = 1;
     copy_watch = 1;
-    upd_mode = 6;
-    upd_gap_per_mille = 0;
-    wait_cycles(LOAD_WARMUP);
-    reg_expect(SWEEP_STATUS, 32'h0000_0002, "no round running before the load between rounds");
-    bank_window(LOAD_BETWEEN_SPANS, 0.5, "between rounds", rate_between);
-    reg_expect(SWEEP_STATUS, 32'h0000_0002, "no round running after the load between rounds");
+    if (with_update_port) begin
+      upd_mode = 6;
+      upd_gap_per_mille = 0;
+    end
+    while (now < ready_at + LOAD_WARMUP) @(posedge core_clk);
+    reg_expect(SWEEP_STATUS, 32'h0000_0000, "no round before the load between rounds");
+    bank_window(LOAD_BETWEEN_CYCLES, 0.5, 32'h0000_0000, "between rounds", rate_between);
 
     phase = "bank load in round";
-    reg_write(SWEEP_INTERVAL, 32'd1);
+    while (now < ready_at + LOAD_INTERVAL + 200) @(posedge core_clk);
+    reg_expect(SWEEP_STATUS, 32'h0000_0003, "round 1 running before the load in a round");
+    bank_window(LOAD_ROUND_FRAMES * FRAME_CYCLES, 0.46875, 32'h0000_0003, "in a round", rate_in_round);
     reg_write(SWEEP_INTERVAL, 32'd0);
-    wait_cycles(200);
-    reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running before the load in a round");
-    bank_window(LOAD_ROUND_SPANS, 0.46875, "in a round", rate_in_round);
-    reg_expect(SWEEP_STATUS, 32'h0000_0005, "round 2 running after the load in a round");
     flood = 0;
     copy_watch = 0;
     upd_mode = 0;
+    credits_at_once = 0;
     set_far_timeouts(2048, 32);
   endtask
 
@@ -5125,6 +5195,7 @@ module rtx_tb;
       rx_credit_flight[link] = 0;
       class_turn[link] = 0;
       discard_link[link] = 0;
+      flood_bank_turn[link] = 0;
       far_down[link] = 0;
       drop_init[link] = 0;
       init_dropped_at[link] = 0;
@@ -5170,11 +5241,13 @@ module rtx_tb;
     for (int i = 0; i < COUNTER_COUNT; i++) counter_total[i] = 0;
     delay_max = 0;
     credit_delay_max = 0;
+    credits_at_once = 0;
     gnt_ready_mode = 0;
     gnt_ready_per_mille = 0;
     upd_mode = 0;
     upd_gap_per_mille = 0;
     upd_bank = 0;
+    upd_bank_turn = 0;
     upd_link_turn = 0;
     upd_avoid_link = -1;
     upd_serve_per_mille = 0;
