@@ -48,14 +48,13 @@ time with ``returns=1``. The top's sign-off runs ``workload`` with ``bank_load=1
 bank load as its last phase. The bank rates are figures of the top's four banks, so the partition's
 sign-off runs ``workload`` without it.
 
-On the testbench of commit ``e6cb009`` and the RTL of ``4b4b413``, in ``signoff``'s bench build on
-a machine that was also routing a partition, the top's eleven passing runs took 38.9 seconds
-together by Verilator's own count. ``workload`` with the bank load stops on its rate check before
-Verilator reports its time, and took 9.6 seconds when timed outside the tool on the testbench of
-``00a0cab``, so the twelve take about 49 seconds, over the 40 seconds that ``signoff`` asks of a
-bench. The longest runs are ``registers`` (9.6 seconds for 94 us
-simulated, most of it the banks' clear after each of its 16 core resets), ``resync_cross`` (8.0
-seconds) and ``dead_link`` (4.3 seconds).
+On the testbench of commit ``f7e5cb0`` and the RTL of ``4b4b413``, in ``signoff``'s bench build at
+four threads, the top's eleven passing runs took 43 to 45 seconds together by Verilator's own
+count. ``workload`` with the bank load stops on its rate check before Verilator reports its time,
+and took 11.7 seconds when timed alone outside the tool, so the twelve take about 56 seconds, over
+the 40 seconds that ``signoff`` asks of a bench. The longest runs are ``registers`` (9.7 seconds
+for 94 us simulated, most of it the banks' clear after each of its 16 core resets),
+``resync_cross`` (9.0 seconds) and ``dead_link`` (6.4 seconds).
 
 .. list-table::
    :header-rows: 1
@@ -69,14 +68,11 @@ seconds) and ``dead_link`` (4.3 seconds).
        voided, each bank with queue-manager updates and received cells both waiting, which must
        take one of each in four cycles, the one-bank pipeline rates, and the activity for power
    * - ``workload``, ``bank_load=1``
-     - as ``workload``, then the bank rates with all four banks loaded at once from every link
-       and the update port (``bank_update_rate`` and ``bank_update_rate_in_sweep``, the lowest
-       bank at least 0.5 between rounds and 15/32 in a round, counted by ``live_updates`` over
-       exact windows) and a drain. The far ends run the load at ``TIMEOUT`` 3,000 and ``BACKOFF``
-       24, and for each bank and window the run prints the request and grant cells that the far
-       ends numbered for the bank and the busy NACKs of its cells that they ignored. Both rates
-       are checked last, after the drain's checks and the figures. Without ``bank_load=1`` the
-       run prints neither rate and checks neither
+     - as ``workload``, then a core reset, the four-bank load described below and a drain. The
+       load gives the bank rates (``bank_update_rate`` and ``bank_update_rate_in_sweep``, the
+       lowest bank at least 0.5 between rounds and 15/32 in a round). Both rates are checked
+       last, after the drain's checks and the figures. Without ``bank_load=1`` the run prints
+       neither rate and checks neither
    * - ``loss``
      - random loss both ways with NACKs, timeouts and replays, with an exact scoreboard, and with
        a round the ``sweep_cycles`` figure under loss. Last, after the drain, a request of link 5
@@ -229,6 +225,37 @@ up to its ``TIMEOUT`` and 400 cycles. The checks are these.
    * - a credit update of 0 for each queue then brings its granted total to the far end's
        requested total within 2,000 cycles
      - no received request is lost, and a deferred amount stays outstanding until it is granted
+
+The four-bank load of ``workload`` loads all four banks evenly at once. It starts with a core
+reset and writes 26,000 to ``SWEEP_INTERVAL`` once ``qm_upd_ready`` has risen, so the first round
+starts 26,000 cycles after the banks' clear. A round lasts 32,768 cycles, so later rounds follow
+back to back, and the load is measured between rounds before the first one starts. Every link
+must be up, with its link-init exchange done, before the load begins. The framers return each TX
+credit in the cycle after its cell, with a buffer of 255 cells, and the wire takes 2 cycles each
+way. The far ends run at ``TIMEOUT`` 3,000 and ``BACKOFF`` 24, and each holds four busy NACKs a
+link and ignores a further one, as the engine's sender does.
+
+Each link has 24 granting queues, which start with no credit, and 8 requesting queues. Six
+granting and two requesting queues of each link lie in each bank. Each far end numbers its new
+requests for the banks in turn (0, 1, 2, 3, 0 and so on), each on a random granting queue of its
+link and that bank, as fast as its window and its RX credits allow, and the cells that the banks
+cannot take draw busy NACKs. With ``update_port=1``, the default, the queue manager also offers
+an update every cycle and takes the banks in turn. Four updates in ten are requests of 1 to 16 on
+the requesting queues, which the far ends answer with grants, and the rest are credit updates of
+0 to 12 on the granting queues. With ``update_port=0`` the update port stays idle and the far ends
+alone load the banks. The top's sign-off runs the load with the update port on.
+
+Live updates are counted for each bank over 22,000 cycles from 3,000 cycles after the clear, and
+over 600 whole frames of 32 cycles (19,200 cycles) from 200 cycles after the round starts. A
+queue-manager update counts at its handshake and a received cell at the time that its accepted
+copy was at the RX pins, so cells in flight at a window's edges count by their time at the pins.
+Each rate is the lowest bank's count divided by the window's cycles. ``live_updates`` counts the
+four banks together at the banks over 22,009 and 19,215 cycles from the same starts, the shortest
+windows at least as long whose ends two counter reads can meet exactly, and the count at the pins
+over the same windows must match it within 0.1% and 16. ``SWEEP_STATUS`` must show no round at
+the end of the first window and round 1 running at both ends of the second. For each bank and
+window the run prints the updates from each source, the request and grant cells that the far ends
+numbered for the bank and the busy NACKs of its cells that they ignored.
 
 The runs ``resync_cross`` and ``dead_link`` were also built against the RTL of commit
 ``0e1da63``, before the resync fences and the failed-link handling, with the testbench of that
@@ -452,100 +479,72 @@ after 63 rounds of 32,768 cycles. Both are reachable from the ports, so neither 
 Open misses
 ===========
 
-On commit ``cd42bd8`` (RTL of ``4b4b413``), ``workload`` with ``bank_load=1`` fails at the top on
-its first rate check, and every other run passes at both levels, ``workload`` without the bank
-load included. The far ends hold four busy NACKs a link, repeat their gap NACK 65 cycles apart and
-run the load at ``TIMEOUT`` 3,000 and ``BACKOFF`` 24. The figures are these.
+On the testbench of commit ``f7e5cb0`` and the RTL of ``4b4b413``, ``workload`` with
+``bank_load=1`` fails at the top on its rate checks, and every other run passes at both levels,
+``workload`` without the bank load included. The run stops at its first mismatch, so seeds 1 to 3
+fail on the rate between rounds, and seed 4 on the rate in a round. With the four-bank load even,
+the banks share what the engine applies within a few updates. The figures below are the lowest
+bank's rate, the range over the four banks between rounds, and ``live_updates`` at the banks,
+against the four banks' full count of 44,018 in 22,009 cycles between rounds and 36,028 in 19,215
+cycles in a round.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
+     - Update port
      - ``bank_update_rate``
+     - Banks between rounds
      - ``bank_update_rate_in_sweep``
+     - ``live_updates``, between rounds and in a round
    * - 1
-     - 0.49762
-     - 0.46490
-   * - 2 to 4
-     - 0.49225 to 0.49421
-     - 0.45780 to 0.46125
-
-The targets are 0.5 and 15/32. With far ends that sent one gap NACK for each expected number
-(testbench of ``00a0cab``), seed 1 gave 0.49567 and 0.44655. On the RTL of commit ``638ebca``, with far ends that queued a
-replay for every busy NACK and kept their ``TIMEOUT`` of 2,048 and ``BACKOFF`` of 32 through the
-load, seed 1 gave 0.49971 and 0.46595.
-
-With seed 1 each bank applied, in each window, within 160 of the cells that the far ends numbered
-for it in that window, so the banks fall short because the far ends send too few cells for them,
-and not because a bank leaves cells waiting. In samples of the far ends' windows taken every 2,000
-cycles of the load, about three quarters of the entries had reached the engine and were not yet
-retired, and most of the rest had been dropped busy with their busy NACK ignored.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bank
-     - Window
-     - Live updates
-     - Received cells
-     - Cells numbered by the far ends
-     - Busy NACKs ignored
-   * - 0
-     - between rounds, 24,000 cycles
-     - 11,987
-     - 7,231
-     - 7,234
-     - 2,357
-   * - 1
-     - between rounds
-     - 11,971
-     - 7,143
-     - 7,164
-     - 1,985
+     - on
+     - 0.49995
+     - 0.49995 to 0.50005
+     - 0.46854
+     - 44,018 and 36,009
    * - 2
-     - between rounds
-     - 11,915
-     - 7,261
-     - 7,105
-     - 1,554
+     - on
+     - 0.49941
+     - 0.49941 to 0.50014
+     - 0.46792
+     - 44,012 and 35,994
    * - 3
-     - between rounds
-     - 11,896
-     - 7,187
-     - 7,116
-     - 1,497
-   * - 0
-     - in a round, 20,000 cycles
-     - 9,375
-     - 5,546
-     - 5,500
-     - 3,087
-   * - 1
-     - in a round
-     - 8,931
-     - 5,296
-     - 5,240
-     - 508
-   * - 2
-     - in a round
-     - 9,078
-     - 5,329
-     - 5,300
-     - 617
+     - on
+     - 0.49986
+     - 0.49986 to 0.50023
+     - 0.46797
+     - 44,015 and 36,000
+   * - 4
+     - on
+     - 0.50000
+     - 0.50000 to 0.50005
+     - 0.46818
+     - 44,018 and 36,011
+   * - 1, 2 and 4
+     - off
+     - 0.49995
+     - 0.49995 to 0.50009
+     - 0.46865
+     - 44,020 and 36,028
    * - 3
-     - in a round
-     - 9,058
-     - 5,401
-     - 5,400
-     - 560
+     - off
+     - 0.49991
+     - 0.49991 to 0.50005
+     - 0.46865
+     - 44,020 and 36,028
 
-A check that a bank under its goal applies the far ends' cells for it, less a slack for the cells
-in flight at the window's edges, was tried and is not in the run. It cannot fail here, because the
-far ends' windows close the loop: a bank that takes fewer cells holds more window entries, and the
-far ends then number fewer cells for every bank. With bank 1 made to skip intake for 8 cycles in
-every 64 from cycle 59,000, on a copy of the RTL, the lowest bank fell to 0.45321 between rounds
-and bank 1 still applied within 133 of the 6,281 cells numbered for it. With bank 1 skipping one
-or two intake cycles in 64 it was not the lowest bank.
+The targets are 0.5 and 15/32, which are each bank's full rate. With the update port idle,
+``live_updates`` shows the four banks at their full count in both windows, and as no bank can
+exceed its rate, every bank ran at its full rate. The lowest bank's count at the pins still falls
+one or two updates short, from the cells in flight at the windows' edges, so a bank at its full
+rate can miss its target at the pins by that much. With the update port on, the banks together
+fall 0 to 6 updates short of their full count between rounds and 17 to 34 short in a round, and
+the lowest bank falls 13 short between rounds on seed 2 and 4 to 16 short in a round.
+
+With the goal of the first check raised to 0.5005 in a copy of the testbench, seed 4
+with the update port on fails that check with the same figure of 0.50000 that passes the goal
+of 0.5.
 
 Resolved misses
 ===============
