@@ -1533,7 +1533,8 @@ read the first five.
      - at least 1.0
    * - ``bank_update_rate``
      - lowest over the four banks of live updates a cycle between sweep rounds, with all four
-       banks loaded at once from the links and the queue-manager port
+       banks loaded at once and evenly from the links and the queue-manager port, each far end
+       and the queue manager taking the banks in turn
      - at least 0.5
    * - ``bank_update_rate_in_sweep``
      - the same while a round runs, over whole 32-cycle frames
@@ -1548,16 +1549,6 @@ read the first five.
      - counts over the run
      - reported only
 
-With all four banks loaded from the links, the load cannot show every bank at its rate at once.
-On links that run full a far end numbers a new cell only as the engine accepts one, since every
-dropped cell comes back once and the window bounds what is outstanding, so the cells that reach
-the banks are the banks' own total, split among them by the far ends' choice of queue. With that
-choice random and the queue-manager port's updates spread the same way, the lowest of four banks
-falls short of its quarter by the spread of the split, about 100 updates in 24,000 cycles, even
-when every bank takes all that arrives for it. The workload's four-bank load therefore prints, for
-each bank, the cells that the far ends generated for it beside the updates it applied. The
-bank's pipeline rate, one bank fed alone, shows the rate that the bank can sustain.
-
 Bank budget
 -----------
 
@@ -1568,7 +1559,8 @@ while eight live updates and one sweep read need 17. The requirements conflict h
 keeps the sweep's guarantee, because it bounds loss recovery, and reads the live-update target as
 the bank's rate outside a round. During a round the sweep takes 2 SRAM cycles in 32, which leaves
 30 cycles for 15 updates (15/32). Rounds start every ``SWEEP_INTERVAL`` cycles, 65,536 at reset,
-so the rate between rounds can be measured.
+so the rate between rounds can be measured. An owed grant or a repair of the return list also
+takes a read and a write, so every one that the bank serves costs a live update.
 
 Link budget
 -----------

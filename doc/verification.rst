@@ -540,7 +540,10 @@ exceed its rate, every bank ran at its full rate. The lowest bank's count at the
 one or two updates short, from the cells in flight at the windows' edges, so a bank at its full
 rate can miss its target at the pins by that much. With the update port on, the banks together
 fall 0 to 6 updates short of their full count between rounds and 17 to 34 short in a round, and
-the lowest bank falls 13 short between rounds on seed 2 and 4 to 16 short in a round.
+the lowest bank falls 13 short between rounds on seed 2 and 4 to 16 short in a round. In a round
+the banks' SRAMs work in all but a few cycles, and most of the shortfall is owed grants, each a
+read and a write, which the sweep's reads find on words whose grant was deferred for lack of a
+crossbar credit (run record RTL repair, section An even four-bank load).
 
 With the goal of the first check raised to 0.5005 in a copy of the testbench, seed 4
 with the update port on fails that check with the same figure of 0.50000 that passes the goal

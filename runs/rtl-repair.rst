@@ -275,6 +275,64 @@ what can be in flight, was tried and is not in the testbench: with the far ends'
 the loop, a bank that skipped up to eight intake cycles in 64 in a scratch copy lowered what the
 far ends numbered for every bank and stayed within the slack, so the check could not fail.
 
+An even four-bank load
+======================
+
+The testbench of ``8c62791`` loads the four banks evenly. Each link carries six granting queues
+(credit 0) and two requesting queues in each bank, each far end numbers its new requests for the
+four banks in turn on a random queue of the link and bank, and the queue manager offers an update
+every cycle, taking the banks in turn: requests on the requesting queues and credits of 0 to 12
+on the granting queues. The framers return TX credits at once, and ``SWEEP_INTERVAL`` is 26,000
+after a core reset, so that the 22,000 cycles between rounds come before the first round. Each
+bank is counted at the pins, and ``live_updates`` counts the four together at the banks over the
+nearest window that two register reads can bound exactly (22,009 and 19,215 cycles).
+
+.. list-table:: RTL of ``4b4b413``, lowest bank
+   :header-rows: 1
+
+   * - Seed
+     - Between rounds, pins
+     - ``live_updates`` between rounds
+     - In a round, pins
+     - ``live_updates`` in a round
+   * - 1
+     - 0.49995
+     - 44,018 of 44,018
+     - 0.46854
+     - 36,009 of 36,028
+   * - 2
+     - 0.49941
+     - 44,012
+     - 0.46792
+     - 35,994
+   * - 3
+     - 0.49986
+     - 44,015
+     - 0.46797
+     - 36,000
+   * - 4
+     - 0.50000
+     - 44,018
+     - 0.46818
+     - 36,011
+
+With the queue-manager port idle the banks' counter reads their full rate on every seed (44,020
+in 22,009 cycles and 36,028 in 19,215), and the lowest bank at the pins reads 0.49991 to 0.49995
+and 0.46865, an update or two short by the cells in flight at the window's edges. Both goals still miss, and they stay in ``signoff/pending`` with the seed 1 figures.
+
+A scratch copy of the testbench counted, for each bank and cycle of the round's load (22,836
+cycles), whether the bank's SRAM was idle and what its intake served. On seed 1 the SRAMs of banks
+0 to 2 worked in every cycle and bank 3's was idle in 7, while the four banks served 16 owed
+grants (3, 6, 5 and 2). Each owed grant takes a read and a write, so 16 of them and 7 idle cycles
+make up the 19 updates that ``live_updates`` lacks. The owed grants come from received requests
+whose grant was deferred for lack of a crossbar credit once the queue manager's credit updates had
+given their words credit, and the sweep's reads find them, as the specification's deferred-grant
+rule says. Between rounds the banks served no owed grant, and the 6 updates that seed 2 lacks fall
+in cycles in which no waiting update could be taken: no update was offered to the bank, or the
+queue manager's update waited for a crossbar credit while the crossbar's cell waited for room for
+its grant. The budget of 15 live updates a frame in a round leaves no cycle for owed grants, so a
+round in which the sweep finds deferred grants reads below it by the number of those grants.
+
 The top on the new RTL, run ``t16``
 ===================================
 

@@ -17,17 +17,15 @@ behind one for a busy bank; and the RX checker repeats its gap NACK, so that a c
 NACK the far end ignored no longer waits for the far end's timeout. Each has a check in the
 testbench that fails on the RTL before it and passes now.
 
-The bank rate with all four banks loaded together stays below its goals: the lowest bank applies
-0.49762 live updates a cycle between rounds and 0.46490 in a round, against 0.5 and 15/32
-(testbench of `cd42bd8`, whose far ends keep the specification's rule of four busy NACKs a link
-and repeat their gap NACK). On links that run full a far end numbers a new cell only as the
-engine accepts one, so each bank's supply is a random share of what the banks themselves accept.
-The lowest bank takes every cell generated for it and reads at the bound that such a split gives,
-about 0.4959 between rounds and 0.464 in a round, and no queueing or arbitration in the engine
-can hold all four banks at their rate together under this load (`runs/rtl-repair.rst`). The
-top's workload run with the four-bank load (`bank_load=1`), its two rate goals, and with them the
-top's coverage and mutants stand in `signoff/pending`. The partition's sign-off runs workload
-without that load.
+The bank rate with all four banks loaded together and evenly stays just below its goals: the
+lowest bank applies 0.49995 live updates a cycle between rounds and 0.46854 in a round, against
+0.5 and 15/32 (testbench of `8c62791`, seed 1). Between rounds the banks' own counter reads every
+bank's full rate, and the count at the pins leaves one bank an update short by the cells in
+flight at the window's edges. In a round the banks' SRAMs work in all but 7 cycles, and they serve
+16 owed grants, each a read and a write, which the budget of 15 live updates a frame leaves no
+room for (`runs/rtl-repair.rst`). The top's workload run with the four-bank load (`bank_load=1`),
+its two rate goals, and with them the top's coverage and mutants stand in `signoff/pending`. The
+partition's sign-off runs workload without that load.
 
 No level is signed off on the current RTL. Run `r4` of `make signoff` on a fresh clone of
 `2dfba19` rebuilds both levels on it (record: Clean-checkout runs of `make signoff`). Its
@@ -137,10 +135,10 @@ of `r2`'s partition.
 | scan chains | none longer than a partition chain | routed: nine top `core_clk` chains of 1,060 to 1,062 flops, partition chains 1,172 to 1,174, the `reg_clk` chain 137; `make scan-shift` on the routed levels passes, all 26 chains (28,446 flops) trace and shift correctly (`t15` placed: the same lengths; `t14`, 24 ports: seven chains of 1,363 to 1,365, misses) | `r2`, `d6dd532`; `t15`, `b7b7027` |
 | window entries per link | 160 to 256 | 160 | |
 | TX and RX cells a cycle per partition | at least 1.0 | 1.0 and 1.0, read by the partition's bench check; the top's sign-off takes no figure from its failing workload run, whose log gives the same | `signoff`'s bench check, testbench `workload`, `e6cb009` |
-| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49762 and 0.46490, misses, with far ends that hold four busy NACKs a link and repeat their gap NACK, at `TIMEOUT` 3,000 and `BACKOFF` 24; 0.49225 to 0.49421 and 0.45780 to 0.46125 on seeds 2 to 4; the lowest of four random shares of what the banks accept is about 0.4959 and 0.464 (`runs/rtl-repair.rst`); one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload` with `bank_load=1`, seed 1, RTL of `4b4b413`, testbench of `cd42bd8` |
+| live updates a cycle per bank, between rounds and in a round, all four banks loaded together | at least 0.5 and 15/32 | lowest bank 0.49995 and 0.46854, misses, with the four banks loaded evenly from the links and the queue-manager port; 0.49941 to 0.50000 and 0.46792 to 0.46818 on seeds 2 to 4; `live_updates` 44,018 of 44,018 between rounds and 36,009 of 36,028 in a round, where the banks served 16 owed grants (`runs/rtl-repair.rst`); one bank fed alone, the bank's pipeline: 0.5 and 0.46875 exactly | testbench `workload` with `bank_load=1`, seed 1, RTL of `4b4b413`, testbench of `8c62791` |
 | full sweep round | at most 33,000 cycles | 32,833 | testbench `workload`, `a2b0948` |
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency`, `a2b0948` |
-| testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `cd42bd8` |
+| testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `8c62791` |
 | line and branch coverage | at least 90% | partition 100% (609 of 609) and 100% (257 of 257); top: cannot run while its workload run fails; `t14` on the earlier RTL: 99.85% and 99.27% | `signoff`'s coverage check, `201cf40`; `t14` |
 | mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 19 of 20, passes; the survivor, an RX checker's `init_wait` in its gap-NACK term, cannot change a port (the verification plan gives the reasoning and a scratch proof, which `signoff`'s own proof left undecided); top: cannot run while its workload run fails; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, testbench of `7e20165`; `t14` |
 | gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; the partition of `r3` (RTL of `de1d0e2`) passes in its sign-off; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
@@ -233,23 +231,26 @@ Closed:
   and mutants; the partition's pass (bench 15 of 15, coverage 3 of 3, mutants 2 of 2).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
-- The bank rate with all four banks loaded together from the links and the queue-manager port:
-  0.49762 between rounds and 0.46490 in a round on the RTL of `4b4b413` (testbench of `cd42bd8`),
-  against 0.5 and 15/32. The top's workload run with the four-bank load and both rate goals fail,
-  and coverage and mutants cannot run, at the top and in the ECO revision, so neither can give
-  `SIGNOFF PASS` while the goals stand as they are. Under this load the far ends number a new
-  cell only as the engine accepts one, so the banks' supply is their own total split at random,
-  and the lowest of four shares lies about 0.4959 and 0.464 a cycle, below the goals: the load
-  cannot show all four banks at their rates together, which the goals ask of it. The lowest
-  bank reads at that bound, taking every cell generated for it (`runs/rtl-repair.rst`).
+- The bank rate with all four banks loaded together and evenly from the links and the
+  queue-manager port: 0.49995 between rounds and 0.46854 in a round on the RTL of `4b4b413`
+  (testbench of `8c62791`, seed 1; 0.49941 to 0.50000 and 0.46792 to 0.46818 on seeds 2 to 4),
+  against 0.5 and 15/32. The top's workload run with the four-bank load and both rate goals
+  fail, and coverage and mutants cannot run, at the top and in the ECO revision, so neither can
+  give `SIGNOFF PASS`. Between rounds the banks apply their full rate by their own counter and the
+  miss is the pins' count at the window's edges, one update on seed 1; on seed 2 the banks lacked
+  6 updates in cycles when no waiting update could be taken. In a round the banks lack 19 updates
+  in 19,215 cycles: 16 owed grants, which the sweep's reads find on words whose grant was
+  deferred for lack of a crossbar credit and which take a read and a write each, and 7 idle
+  cycles (`runs/rtl-repair.rst`).
 - `signoff`'s RTL comparison of the partition (`rtl`, item registers) reports 43 registers of
   the TX sequencer as differing, because it does not pair `read_cell[66]` with `read_link[0]`,
   two copies of the granted link that synthesis merged. A `tool:` row stands in
   `signoff/pending`: with one copy taken out of a scratch copy of the RTL, the same layout
   netlist passes the comparison, and `make tx-seq-link-copy` (in CI) proves the two copies equal
-  in the RTL; the `equiv` and `gatesim` checks pass (run `r3`). No layout of the current RTL
-  has reached its sign-off yet, so the row has not been tried again; `r4`'s partition sign-off
-  step will try it.
+  in the RTL; the `equiv` and `gatesim` checks pass (run `r3`). Tried again with `signoff` 1.6d
+  on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
+  signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
+  `read_cell[66]` has no partner, and every other item of the check passes.
 - Run `r4` on the current RTL: the partition's ECO stage was routing its first pass when this
   text was written (106 violations after 20 rounds; `runs/clean-rebuild.rst`), and its remaining
   passes, its sign-off, the top, the top's sign-off, the ECO revision, the hand-off views and the
