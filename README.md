@@ -223,8 +223,8 @@ Closed:
   `make group-eco-vt`, `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `d3ef03d`, with an empty build folder and an empty
-  `HOME`, passed all 9 steps in 19 min 51 s, beside the partition's ECO stage of run `r4`:
+- CI: `.ci/run` on a fresh clone of commit `1d594d5`, with an empty build folder and an empty
+  `HOME`, passed all 9 steps in 24 min 57 s, beside the partition's ECO stage of run `r4`:
   the link-copy proof and its broken copy, each level's function checks, the partition through
   global placement with its early, view and floorplan checks, and the top's synthesis and early
   check. The top's function checks end `OPEN` on the pending rows of its workload run, coverage
