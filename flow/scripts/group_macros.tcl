@@ -53,6 +53,7 @@ foreach link {0 1 2 3} {
     set inner_spans(0) [list $meta_left [expr {$meta_left + $meta_width}]]
   } elseif {$link == 1} {
     set inner_spans(1) [list $left [expr {$left + $cell_width}]]
+    set outer_pin_edge $meta_left
   }
   set band_bottom [expr {$core_bottom + $height}]
   set band_top [expr {$core_top - $height}]
@@ -69,3 +70,12 @@ foreach column {0 1} {
     [expr {round($band_bottom * $dbu)}] [expr {round($span_right * $dbu)}] [expr {round($band_top * $dbu)}]]
   $blockage setSoft
 }
+
+# Both east meta RAMs' pin edges lie on one line, so wiring from link 1's and link 3's RAMs into
+# the band crosses it there. Run r4's partition left 182 router violations at x 124 to 126 um
+# and y 55 to 64 um, beside 304 cells of link 3's ack-and-replay unit and 262 of the credit timer
+# sat below u_meta_ram1's read-data pins. Column 0 has the band under its meta RAMs' pin edge
+# blocked already, and had none. The same stretch of column 1 is kept free of logic.
+set blockage [odb::dbBlockage_create $block [expr {round(($outer_pin_edge - 1.08) * $dbu)}] \
+  [expr {round($band_bottom * $dbu)}] [expr {round(($outer_pin_edge + 5.4) * $dbu)}] [expr {round($band_top * $dbu)}]]
+$blockage setSoft
