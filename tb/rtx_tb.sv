@@ -4822,7 +4822,7 @@ module rtx_tb;
     longint read_step;
     longint sent_before;
     longint excess_before;
-    int early [2];
+    int early [3];
     seq_t first_seq;
     int links [3];
     int link;
@@ -4833,11 +4833,13 @@ module rtx_tb;
     start_up();
     answer_enable = 0;
 
-    // the engine's sweep reads these two words 256 cycles into its round, in banks 1 and 2
+    // the engine's sweep reads these three words 256 cycles into its round, in banks 1, 2 and 3
     early[0] = make_queue(1, 0, CLASS_ASK, 1);
     early[1] = make_queue(1, 0, CLASS_ASK, 2);
+    early[2] = make_queue(1, 0, CLASS_ASK, 3);
     push_update(OP_REQUEST, early[0], 3);
     push_update(OP_REQUEST, early[1], 2);
+    push_update(OP_REQUEST, early[2], 4);
 
     // words written before round 1 on the link whose far end resets in round 2
     for (int n = 0; n < 8; n++) begin
@@ -4850,10 +4852,10 @@ module rtx_tb;
     clear_counters();
     excess_before = bank.excess_grants;
 
-    // F2: the far end's grants are accepted and acknowledged, then held on their way to banks 1 and
-    // 2, which cannot take grants while qm_gnt_ready is low, while the engine's sweep reads their
-    // words. Partition 3's grants fill qm_gnt and bank 1's grant queue, and link 1's fill bank 2's
-    // grant queue and partition 0's two landing slots for bank 2.
+    // F2: the far end's grants are accepted and acknowledged, then held on their way to banks 1, 2
+    // and 3, which cannot take grants while qm_gnt_ready is low, while the engine's sweep reads
+    // their words. Partition 3's grants fill qm_gnt and bank 1's grant queue, and link 1's fill the
+    // grant queues of banks 2 and 3 and partition 0's two landing slots for each.
     phase = "accepted, not applied";
     gnt_ready_mode = 2;
     busy_before = busy_nacks_seen;
@@ -4868,21 +4870,23 @@ module rtx_tb;
     if (busy_nacks_seen == busy_before) mismatch("grants for bank 1 drew no busy NACK with qm_gnt_ready low");
     for (int n = 0; n < 5; n++) begin
       void'(far_grant(1, n, 2));
+      void'(far_grant(1, n, 3));
       wait_cycles(4);
     end
     deadline = now + 200;
     while (far[1].in_flight() != 0 && now < deadline) @(posedge core_clk);
-    if (far[1].in_flight() != 0) mismatch("link 1: the far end's five grants for bank 2 were not all acknowledged with qm_gnt_ready low");
+    if (far[1].in_flight() != 0) mismatch("link 1: the far end's five grants each for banks 2 and 3 were not all acknowledged with qm_gnt_ready low");
 
-    // link 0's grant for bank 1 waits in the top's landing slot, and its grant for bank 2 in the
-    // partition's queue toward bank 2 behind link 1's grants
+    // link 0's grant for bank 1 waits in the top's landing slot, and its grants for banks 2 and 3
+    // in the partition's queues toward those banks behind link 1's grants
     first_seq = far[0].next_seq;
     far[0].push_data(KIND_GRANT, early[0], 2);
     far[0].push_data(KIND_GRANT, early[1], 1);
+    far[0].push_data(KIND_GRANT, early[2], 3);
     foreach (early[k]) pending_far[early[k]]++;
     deadline = now + 200;
-    while ((far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) && now < deadline) @(posedge core_clk);
-    if (far[0].next_seq != seq_t'(first_seq + 2) || far[0].in_flight() != 0) mismatch("link 0: the far end's grants were not acknowledged behind the full grant queues");
+    while ((far[0].next_seq != seq_t'(first_seq + 3) || far[0].in_flight() != 0) && now < deadline) @(posedge core_clk);
+    if (far[0].next_seq != seq_t'(first_seq + 3) || far[0].in_flight() != 0) mismatch("link 0: the far end's grants were not acknowledged behind the full grant queues");
     sent_before = resyncs_sent[0];
     reg_write(SWEEP_INTERVAL, 32'd1);
     round_start = now;
@@ -4895,10 +4899,10 @@ module rtx_tb;
     if (resyncs_sent[0] != sent_before) mismatch($sformatf("link 0 sent %0d resyncs while its accepted grants waited for their banks", resyncs_sent[0] - sent_before));
 
     // the top's count of cells in its landing slots skips bank 1's resync, and the partition's
-    // guard voids bank 2's
+    // guards void those of banks 2 and 3
     read_counters();
-    if (counter_total[RESYNCS_SKIPPED] != 1 || counter_total[RESYNCS_DROPPED] != 1) begin
-      mismatch($sformatf("%0d resyncs skipped and %0d dropped for the two words read while their link's grants waited, expected 1 skipped in bank 1 and 1 voided in bank 2",
+    if (counter_total[RESYNCS_SKIPPED] != 1 || counter_total[RESYNCS_DROPPED] != 2) begin
+      mismatch($sformatf("%0d resyncs skipped and %0d dropped for the three words read while their link's grants waited, expected 1 skipped in bank 1 and 2 voided in banks 2 and 3",
                          counter_total[RESYNCS_SKIPPED], counter_total[RESYNCS_DROPPED]));
     end
 
