@@ -334,12 +334,44 @@ and its detailed route ended after 16 rounds with 182 violations. The ECO stage'
 read -67.3 ps of setup and +15.9 ps of hold (script), estimated +3.0 ps after its repair, and
 padded 351 cells under the 182 violations.
 
-The ECO stage's first pass was still routing when this record was written: 340 violations after
-its seventh round, 221 after its eleventh, 179 after its thirteenth and 106 after its twentieth
-(150 after the nineteenth), where ``r3``'s first pass
-had padded 64 cells under 31 violations and ended clean after ten rounds. The flow's route leaving
-182 violations, against ``r3``'s 31, may come from the global route's smaller reserve on M2 and
-M4. A scratch global route of the same placement with 8% held back on both also ended without
-overflow (27.5% of the tracks used); whether it routes in detail with fewer violations was not
-tried.
+The flow's route left all its violations in one place (``5_route_drc.rpt``): 180 of 182 lie at
+x 124 to 126 um and y 55 to 64 um, on the line of the two east meta RAMs' pin edges and below
+u_meta_ram1's read-data pins, 73 shorts, 62 end-of-line keep-outs and 21 spacing violations on M2
+to M4 among nets of the credit timer and of link 1's ack-and-replay unit, and some shorts with the
+RAM's own obstruction at its corner. The cells are not the densest there: in 6 um bins the band
+reads 45 to 60% around that spot and 87 to 92% at x 12 to 30 um, which had no violation. What
+differs is the wiring. The channel between u_cell_ram1 and u_meta_ram1 carries the vertical wires
+of both RAMs' pins down into the band, link 3's ack-and-replay unit (304 cells) and the credit
+timer (262) were placed at the channel's foot, and the nets from link 3's RAMs below cross the
+same line. Column 0 has the band under its meta RAMs' pin edge inside its inner-RAM blockage and
+had no violation there.
 
+.. image:: img/rtx_link_group_congestion_r4.png
+
+The picture is ``r4``'s routed partition before its ECO stage, with the router's violations
+marked (white) at the foot of u_meta_ram1, the upper of the two tall RAMs at the right. Below is
+the spot itself (x 112 to 138 um, y 50 to 70 um): the channel at the upper left, u_meta_ram1 at the
+upper middle, the band below.
+
+.. image:: img/rtx_link_group_corner_r4.png
+
+The ECO stage's first pass padded 351 cells under the violations and routed 631 nets anew. Its
+route came down to 95 violations after 22 rounds, held at 90 for four rounds, reached 36 after
+33 and rose to 110 in the next, when the router widened its search, and ended at 60 after 40.
+The routes that it found around the spot were long: on the extracted result the credit timer's
+``g_link[1].word_slow`` register drove 36.2 fF with 577 ps of slew, and setup read -547.4 ps at
+``flag_valid[1]`` (total -17,932 ps, a timing session of the flow's extraction at SS). The second
+pass estimated -95.4 ps after its repair, and ``r4`` was stopped there in favour of ``r5``. A scratch detailed route of the same placement with 8% of the M2 and
+M4 tracks held back in global route, at 6 threads, read 188 violations after 12 rounds against
+205 at 6%, and was stopped.
+
+Run ``r5``
+==========
+
+Started on commit ``dfb80fe`` on a fresh clone, beside ``r4``. It adds one soft placement
+blockage to the partition's floorplan, over the band's full height from 1.08 um west of the east
+meta RAMs' pin edge to 5.4 um east of it, as column 0 has. At placement in a scratch build the 6 um
+bins east of the edge fell from 57 to 59% of their area to 36 to 40%, and the cells that left sat
+west of it. The partition's global route had no overflow (M2 34.9%, M4 20.0% used) and its setup
+repair ended at -10.8 ps at one endpoint, against -23.9 ps at three in ``r4`` (the flow's
+estimates, both at the credit timer's ``flag_valid[1]``).

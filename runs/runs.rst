@@ -800,13 +800,27 @@ corner.
      - ``2dfba19``: ``make signoff`` on a fresh clone, on the RTL of ``4b4b413`` (record: Clean-checkout
        runs of ``make signoff``)
      - partition
-     - routed by the flow; the ECO stage's first pass was routing when this row was written
-     - -67.3 routed, by the ECO script's timing before its first pass; +3.0 estimated after that
-       pass's repair; -23.9 after global route's repair (the flow's estimate)
-     - not read
-     - +15.9 routed (FF, the ECO script's timing)
+     - routed by the flow and by the ECO stage's first pass; stopped in the second pass
+     - -547.4 after the ECO stage's first pass (timing session of the flow's extraction, a
+       credit-timer path behind a 577 ps slew); -67.3 routed before it, by the ECO script's
+       timing; -23.9 after global route's repair (the flow's estimate)
+     - -17,932 after the first pass
+     - +14.6 after the first pass (FF, the ECO script's timing)
      - 0 (M2 35.4%, M4 20.4% used)
-     - 182 after the flow's 16 rounds; 106 after the ECO pass's 20th round
+     - 182 after the flow's 16 rounds, 180 of them at the foot of u_meta_ram1's pin edge; 60
+       after the first ECO pass's 40 rounds
+     - 31,264
+     - not read
+   * - ``r5``
+     - ``dfb80fe``: ``make signoff`` on a fresh clone, with the band under the east meta RAMs' pin
+       edge kept free of logic (record: Clean-checkout runs of ``make signoff``)
+     - partition
+     - detailed route running when this row was written
+     - -10.8 after global route's repair (the flow's estimate)
+     - not read
+     - not read
+     - 0 (M2 34.9%, M4 20.0% used)
+     - 132 after the flow's 12th round, against 205 in ``r4``
      - 31,264
      - not read
    * - ``t16``
