@@ -38,7 +38,7 @@ SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top 
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
 figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
 of `d6dd532`) and of earlier runs, whose databases are gone with the machines that built them.
-Figures name their run and commit; this text is of commit `d3ef03d` and later.
+Figures name their run and commit; this text is of commit `4fdc514` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r3`'s routed
 top before its ECO passes and its routed partition after the ECO stage's two passes, on the RTL
