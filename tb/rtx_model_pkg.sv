@@ -676,6 +676,9 @@ package rtx_model_pkg;
     function void receive_nack(cell_t cell_value, longint now);
       seq_t s;
       s = cell_seq(cell_value);
+      if (engine_waiting(now)) begin
+        mismatch($sformatf("%s: NACK for %0d while the engine is in init_wait (cycle %0d)", name(), s, now));
+      end
       if (!in_window(s)) begin
         if (seq_diff(head_seq, s) <= WINDOW && seq_diff(head_seq, s) > 0) return;
         mismatch($sformatf("%s: NACK for %0d outside the far end's window %0d to %0d (cycle %0d)", name(), s, head_seq, next_seq, now));

@@ -359,6 +359,7 @@ module rtx_tb;
   longint rx_cells [GROUPS];
   longint tx_cells_link [LINKS];
   longint busy_nacks_seen;
+  longint busy_nacks_link [LINKS];
 
   // far-end data cells at the RX pins until their busy NACK or ack, and the accepted ones by bank
   bit copy_watch;
@@ -1074,6 +1075,7 @@ module rtx_tb;
         end
         if (kind == KIND_NACK && cell_flag(cell_value)) begin
           busy_nacks_seen++;
+          busy_nacks_link[link]++;
           if (copy_at[link][cell_seq(cell_value)].size() > 0) void'(copy_at[link][cell_seq(cell_value)].pop_front());
         end
         if ((kind == KIND_REQUEST || kind == KIND_GRANT) && !fresh) tx_replays_seen[link]++;
@@ -2862,7 +2864,75 @@ module rtx_tb;
     wait_ready();
     drain(4000);
     finish_checks(1);
+
+    held_busy_nacks(0);
+    held_busy_nacks(1);
     reg_reset_alone();
+  endtask
+
+  // Links 0 and 2 of partition 0 hold no TX credit while four grants of each are dropped busy, so
+  // their busy NACKs wait in the RX checkers. They must all leave once the credits return, and
+  // none may leave after a core reset that comes first.
+  task automatic held_busy_nacks(bit with_reset);
+    int links [2];
+    longint sent_before [2];
+    longint busy_before;
+    links = '{0, 2};
+    phase = with_reset ? "busy NACKs held across a core reset" : "busy NACKs held for TX credits";
+    wait_all_quiet(2000);
+    foreach (links[k]) spend_tx_credits(links[k], 0);
+
+    // links 1 and 3 fill partition 0's way toward bank 1
+    gnt_ready_mode = 2;
+    wait_cycles(4);
+    busy_before = busy_nacks_seen;
+    for (int n = 0; n < 10; n++) begin
+      void'(far_grant(n % 2 == 0 ? 1 : 3, 20 + n, 1));
+      wait_cycles(4);
+    end
+    wait_cycles(200);
+    if (busy_nacks_seen == busy_before) mismatch("partition 0's ten grants for bank 1 drew no busy NACK, so its queue toward the bank was not full");
+
+    foreach (links[k]) begin
+      sent_before[k] = busy_nacks_link[links[k]];
+      for (int n = 0; n < 4; n++) void'(far_grant(links[k], 10 + n, 1));
+    end
+    wait_cycles(100);
+    foreach (links[k]) begin
+      if (busy_nacks_link[links[k]] != sent_before[k]) mismatch($sformatf("link %0d sent a busy NACK without a TX credit", links[k]));
+    end
+
+    // The count is taken before the far end's back-off of 32 cycles can end, because its replays
+    // are dropped busy again while qm_gnt_ready stays low.
+    if (!with_reset) begin
+      foreach (links[k]) credit_hold[links[k]] = 0;
+      wait_cycles(30);
+      foreach (links[k]) begin
+        if (busy_nacks_link[links[k]] - sent_before[k] != 4) begin
+          mismatch($sformatf("link %0d sent %0d busy NACKs within 30 cycles of its TX credits' return, for four grants dropped while it held none, expected 4",
+                             links[k], busy_nacks_link[links[k]] - sent_before[k]));
+        end
+      end
+      gnt_ready_mode = 0;
+      drain(4000);
+      finish_checks(1);
+      return;
+    end
+
+    // the far end holds the engine to no NACK until its link-init reply is in
+    gnt_ready_mode = 0;
+    wait_link_quiet(1, 2000);
+    wait_link_quiet(3, 2000);
+    fork
+      core_reset(30);
+      begin
+        while (core_rst_n) @(posedge core_clk);
+        foreach (links[k]) credit_hold[links[k]] = 0;
+      end
+    join
+    wait_ready();
+    drain(4000);
+    finish_checks(1);
   endtask
 
   // register reset alone in mid traffic
