@@ -91,8 +91,10 @@ for 94 us simulated, most of it the banks' clear after each of its 16 core reset
    * - ``core_reset``
      - a core reset alone in mid-traffic, transfers offered around assertion and release, an
        access on every port in the first cycle after the reset ends, a register write held
-       across the reset, link realignment, then register resets alone in mid-traffic with the
-       core domain running throughout
+       across the reset, link realignment, busy NACKs held in the RX checkers of links 0 and 2
+       while the links have no TX credit (all four of each link must leave within 30 cycles of
+       the credits' return, and none after a core reset that comes first), then register resets
+       alone in mid-traffic with the core domain running throughout
    * - ``registers``
      - the register map, read-clear counters and the events that they count, writes across a
        core reset whose pin falls 0 to 59.4 ns after ``reg_req`` in 0.45 ns steps (a write whose
@@ -302,6 +304,8 @@ The survivors below added a retry limit of 7 on link 1 of a partition and a full
 last draws added to ``dead_link`` init requests that wait for their TX credit, and the lists of
 banks 0 and 2, to ``registers`` the grants of another link while link 2's slots are read, and to
 F2 in ``resync_cross`` the grant of link 0 that waits in partition 0's queue toward bank 3.
+The latest added to ``core_reset`` the busy NACKs that wait for a TX credit, and to the far end
+a check that no NACK arrives while it takes the engine to be in ``init_wait``.
 
 The table lists the survivors of the last draws that the mutants check made at the two levels, with
 the case that answers each. A draw names one instance. The cases of the crossbar, the TX sequencer
@@ -313,9 +317,10 @@ running the named run alone, and the same run passes on the unchanged RTL. At th
 check has since been run only with the bank-rate goals lowered, as described below the table. The
 lines for ``dead_link`` with ``returns=1`` were taken before the run gained its case of the hold
 (design review, finding S4), which moved the run's cycles and sequence numbers, and they were not
-taken again. Three survivors have no case. One changes no output, one moves only cycles that the
-specification leaves free, and one needs a count that the landing slots and the bank's pipeline
-cannot reach.
+taken again. Four survivors have no case. One changes no output, one moves only cycles that the
+specification leaves free, one needs a count that the landing slots and the bank's pipeline
+cannot reach, and one changes the partition's turns over the banks, for which no case has been
+written yet.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +458,33 @@ cannot reach.
        proved the unit's outputs equal with and without the change, from a reset and with every
        input free, in 30 seconds. The proof replaced the bitmap's clock gate by its clock, since
        the bitmap's next value equals its value whenever the gate's enable is low. The same
-       proof fails within four cycles when ``!gap_nacked`` is removed instead
+       proof fails within four cycles when ``!gap_nacked`` is removed instead. The repeat of the
+       gap NACK, which clears ``gap_nacked`` 64 cycles after each one, came later and leaves the
+       argument as it stands, because it changes only that flag and neither ``init_wait`` nor
+       anything that sets ``received_any``
+   * - RX checker of link 0 in the partition
+     - ``control_taken`` stuck at 1 in ``busy_pop``, so that the busy NACK FIFO pops whenever a
+       busy NACK is offered, taken or not
+     - ``core_reset``: links 0 and 2 spend their TX credits and hold none, partition 0's queue
+       toward bank 1 is filled with qm_gnt_ready low, and four grants of each link are then
+       dropped busy. The change empties the FIFO while no credit lets a NACK leave.
+       ``BENCH FAIL link 0 sent 0 busy NACKs within 30 cycles of its TX credits' return, for four
+       grants dropped while it held none, expected 4``
+   * - RX checker of link 2 in the partition
+     - the busy NACK FIFO's clear (``!reset_n || expected_load``) stuck at 0
+     - ``core_reset``: the same four busy NACKs of link 2 still wait for a TX credit when a core
+       reset comes. The change keeps them, and the first leaves after the link-init request,
+       for a cell that the far end's replays have not yet brought back. ``BENCH FAIL link 2: busy
+       NACK for 245, which reached the engine 0 times and has 0 busy NACKs (cycle 21145)``
+   * - turns of partition 0's queues toward the banks (``u_xb_out.u_send_arbiter``)
+     - bit 0 of ``last`` stuck at 0 in ``last + 2'd1``
+     - none yet. After a turn of bank 1 or bank 3 the search starts at that bank again, so it
+       can send its second cell before the other banks. Order between banks is free, but with
+       banks 1, 2 and 3 each holding two cells and two credits, a waiting cell of bank 0 leaves
+       after five turns instead of the three that the specification allows for the round-robin.
+       The change therefore needs a case, which has not been written. The shift at each bank is
+       one or two cycles, and the bank's pipeline and the merge onto ``qm_gnt`` can hide it, so
+       the case must time the cells of several banks from one partition at the ports
 
 The mutants checks on the RTL and testbench of commit ``05bfaf0`` caught 27 of 30 at the top
 (18 of 20 control) and 29 of 30 in the partition (19 of 20 control). In the partition, 91 above
