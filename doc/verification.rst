@@ -475,7 +475,10 @@ written yet.
      - ``core_reset``: the same four busy NACKs of link 2 still wait for a TX credit when a core
        reset comes. The change keeps them, and the first leaves after the link-init request,
        for a cell that the far end's replays have not yet brought back. ``BENCH FAIL link 2: busy
-       NACK for 245, which reached the engine 0 times and has 0 busy NACKs (cycle 21145)``
+       NACK for 245, which reached the engine 0 times and has 0 busy NACKs (cycle 21145)``. The
+       mutants check's own copy of the change still passes ``core_reset``. In its run no busy
+       NACK of link 2 leaves after the link-init request, so its FIFO is empty when the reset
+       ends, and the reason has not been found
    * - turns of partition 0's queues toward the banks (``u_xb_out.u_send_arbiter``)
      - bit 0 of ``last`` stuck at 0 in ``last + 2'd1``
      - none yet. After a turn of bank 1 or bank 3 the search starts at that bank again, so it
@@ -495,12 +498,12 @@ reworked return list, 23 (entry 3 of bank 0), 30 (entry 15 of bank 2) and 100 (e
 0). The cases for 21, 23, 30 and 100 were added after those checks, so only 2, 91 and 93 remain
 without a case.
 
-The partition's mutants check on the RTL of commit ``201cf40``, with the case for the held-link
-compare in ``registers``, caught 30 of 30 (all) and 19 of 20 (control), and proved one more of
-each group equivalent itself. That compare (105) is now caught by ``registers``, and 91, the
-equivalent change above, is the only survivor. The same check before the case caught 18 of 20
-control. The top's bench check on the same testbench passes every run but the listed miss of
-``workload`` with ``bank_load=1``.
+The partition's mutants check on the testbench of commit ``f706ec8``, with the busy NACKs held
+in ``core_reset``, caught 28 of 30 (all) and 18 of 20 (control), as before the case. It now
+catches the FIFO pop (14) in ``core_reset``. Four survive: the equivalent change 91 above, the
+FIFO clear of link 2 (103), the arbiter's turns (8), and bit 4 of ``cell_offset`` stuck at 1 in
+link 0's ``in_window`` compare (1), which the check caught before the case and for which no case
+has been written. Its bench check took 47 seconds for the twelve runs.
 
 The top's mutants check cannot run while ``workload`` with ``bank_load=1`` fails (section Open
 misses). It was run on a copy of the testbench of commit ``a96060f`` whose two bank-rate goals were
