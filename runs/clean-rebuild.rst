@@ -374,4 +374,9 @@ meta RAMs' pin edge to 5.4 um east of it, as column 0 has. At placement in a scr
 bins east of the edge fell from 57 to 59% of their area to 36 to 40%, and the cells that left sat
 west of it. The partition's global route had no overflow (M2 34.9%, M4 20.0% used) and its setup
 repair ended at -10.8 ps at one endpoint, against -23.9 ps at three in ``r4`` (the flow's
-estimates, both at the credit timer's ``flag_valid[1]``).
+estimates, both at the credit timer's ``flag_valid[1]``). Its detailed route ended after 16
+rounds with 98 violations, against 182, and 95 of them lie at x 132 to 136 um and y 58 to 65 um:
+under the east half of u_meta_ram1, just east of the new blockage, among nets of link 1's
+ack-and-replay unit and RX checker and the RAM's read data (24 end-of-line keep-outs and 20
+shorts on M2). The blockage moved the spot 8 um east and halved it, so the cause is the density
+of link 1's own logic under its meta RAM's south edge as much as the wiring along the pin edge.

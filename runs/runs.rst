@@ -815,12 +815,13 @@ corner.
      - ``dfb80fe``: ``make signoff`` on a fresh clone, with the band under the east meta RAMs' pin
        edge kept free of logic (record: Clean-checkout runs of ``make signoff``)
      - partition
-     - detailed route running when this row was written
+     - routed by the flow; the ECO stage was running when this row was written
      - -10.8 after global route's repair (the flow's estimate)
      - not read
      - not read
      - 0 (M2 34.9%, M4 20.0% used)
-     - 132 after the flow's 12th round, against 205 in ``r4``
+     - 98 after the flow's 16 rounds, against 182 in ``r4``; 95 under the east half of
+       u_meta_ram1
      - 31,264
      - not read
    * - ``t16``

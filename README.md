@@ -31,8 +31,9 @@ No level is signed off on the current RTL. Run `r5` of `make signoff` on a fresh
 `dfb80fe` rebuilds both levels on it (record: Clean-checkout runs of `make signoff`). Its
 partition keeps the band under the east meta RAMs' pin edge free of logic (`dfb80fe`): run `r4`,
 on `2dfba19`, left 180 of its 182 router violations there, and its ECO stage's routes around the
-spot cost 547 ps of setup, so `r4` was stopped. The partition's detailed route of `r5` was
-running when this text was written, and the rest of the run remains (under Closed and open). Run
+spot cost 547 ps of setup, so `r4` was stopped. The partition of `r5` routed with 98 violations,
+most of them 8 um east of the old spot, and its ECO stage was running when this text was written;
+the rest of the run remains (under Closed and open). Run
 `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
 SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
@@ -252,9 +253,10 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
-- Run `r5` on the current RTL (`dfb80fe`): the partition's detailed route was running when this
-  text was written (132 violations after 12 rounds, against 205 at the same round of `r4`;
-  `runs/clean-rebuild.rst`), and its ECO passes, its sign-off, the top, the top's sign-off, the
+- Run `r5` on the current RTL (`dfb80fe`): the partition's detailed route ended with 98
+  violations, against 182 in `r4`, 95 of them under the east half of u_meta_ram1
+  (`runs/clean-rebuild.rst`); its ECO stage was running when this text was written, and its
+  remaining ECO passes, its sign-off, the top, the top's sign-off, the
   ECO revision, the hand-off views and the own checks remain. No level is signed off on the
   current RTL, and the top's rows under Targets and results are of `r2`. Run `r3`'s top, on the
   RTL of `de1d0e2`, had routed with no router violation (setup -18.2 ps, hold -13.1 ps by the ECO
