@@ -380,3 +380,9 @@ under the east half of u_meta_ram1, just east of the new blockage, among nets of
 ack-and-replay unit and RX checker and the RAM's read data (24 end-of-line keep-outs and 20
 shorts on M2). The blockage moved the spot 8 um east and halved it, so the cause is the density
 of link 1's own logic under its meta RAM's south edge as much as the wiring along the pin edge.
+
+The partition's flow (``group-flow``) took 6,499 s. The ECO stage's first pass read -25.2 ps of
+setup (total -797.3 ps) and +1.9 ps of hold on the routed partition (the ECO script's timing,
+against -67.3 ps and +15.9 ps in ``r4``), estimated +20.5 ps after its repair, padded 225 cells
+under the 87 violations of the route's last report and routed their nets anew. Its first round
+left 3,781 violations, against 8,380 in ``r4``.

@@ -816,9 +816,10 @@ corner.
        edge kept free of logic (record: Clean-checkout runs of ``make signoff``)
      - partition
      - routed by the flow; the ECO stage was running when this row was written
-     - -10.8 after global route's repair (the flow's estimate)
-     - not read
-     - not read
+     - -25.2 routed, by the ECO script's timing before its first pass; +20.5 estimated after
+       that pass's repair; -10.8 after global route's repair (the flow's estimate)
+     - -797.3 routed
+     - +1.9 routed (FF, the ECO script's timing)
      - 0 (M2 34.9%, M4 20.0% used)
      - 98 after the flow's 16 rounds, against 182 in ``r4``; 95 under the east half of
        u_meta_ram1
