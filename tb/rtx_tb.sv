@@ -287,6 +287,11 @@ module rtx_tb;
   bit gnt_watch;
   logic [47:0] gnt_order [$];
 
+  // one received grant timed from the RX pins to qm_gnt
+  int probe_queue = -1;
+  longint probe_pin_at;
+  longint probe_gnt_at;
+
   // a link whose resyncs must all be void
   int void_link;
   longint void_from;
@@ -793,6 +798,7 @@ module rtx_tb;
     balance = word[14:1];
     gnt_words++;
     if (gnt_watch) gnt_order.push_back(word);
+    if (queue == probe_queue) probe_gnt_at = now;
     activity[queue] = now;
     if (word[47:46] != 2'b01) error_at($sformatf("qm_gnt word %h has type %0d", word, word[47:46]));
     if (word[0]) error_at($sformatf("qm_gnt word %h flags a parity error", word));
@@ -921,6 +927,7 @@ module rtx_tb;
     kind = cell_kind(cell_value);
     s = cell_seq(cell_value);
     far[link].on_pins(cell_value, now);
+    if (kind == KIND_GRANT && cell_queue(cell_value) == probe_queue && probe_pin_at == 0) probe_pin_at = now;
     if (kind == KIND_REQUEST || kind == KIND_GRANT) touch(cell_queue(cell_value), 0);
 
     // cells made up by the test, and resyncs, can change the engine's count without the far end's
@@ -2343,6 +2350,50 @@ module rtx_tb;
   endtask
 
   // NACK-to-replay bound, busy back-off, timeouts and ack merging
+  // a received grant for bank 0, timed from the RX pins to qm_gnt, behind the given cells of one
+  // link, where bank 0 stands for the grant and other banks for requests
+  task automatic probe_latency(int link, int index, int banks [$], output longint latency);
+    longint deadline;
+    probe_pin_at = 0;
+    probe_gnt_at = 0;
+    foreach (banks[k]) begin
+      int queue;
+      if (banks[k] == 0) begin
+        probe_queue = far_grant(link, index, 0);
+      end else begin
+        queue = make_queue(16 + k, link, CLASS_SERVE, banks[k]);
+        far[link].push_data(KIND_REQUEST, queue, amount_t'(1 + k % 3));
+        pending_far[queue]++;
+        activity[queue] = now;
+      end
+    end
+    deadline = now + 400;
+    while (probe_gnt_at == 0 && now < deadline) @(posedge core_clk);
+    latency = (probe_pin_at != 0 && probe_gnt_at != 0) ? probe_gnt_at - probe_pin_at : -1;
+    probe_queue = -1;
+  endtask
+
+  // Four requests for bank 1 leave two waiting for its credits, which come back while the grant
+  // and the requests for banks 2 and 3 behind it arrive. The grant may then wait at most one turn
+  // of each other bank in the partition's round-robin toward the banks, three cycles over its
+  // time on an idle partition.
+  task automatic send_turns(int group);
+    longint idle;
+    longint loaded;
+    int link;
+    link = group * 4;
+    wait_all_quiet(2000);
+    probe_latency(link, 14, '{0}, idle);
+    wait_all_quiet(2000);
+    probe_latency(link, 15, '{1, 1, 1, 1, 0, 2, 3, 3}, loaded);
+    if (idle < 0 || loaded < 0) begin
+      mismatch($sformatf("link %0d: a received grant for bank 0 did not reach qm_gnt within 400 cycles", link));
+    end else if (loaded > idle + 3) begin
+      mismatch($sformatf("link %0d: a received grant for bank 0 took %0d cycles from the RX pins to qm_gnt behind cells of banks 1 to 3, %0d on an idle partition",
+                         link, loaded, idle));
+    end
+  endtask
+
   task automatic test_latency();
     longint worst;
     longint latency;
@@ -2356,6 +2407,9 @@ module rtx_tb;
     reg_write(BACKOFF, backoff_cycles);
     reg_write(TIMEOUT, timeout_cycles);
     answer_enable = 0;
+
+    phase = "send turns";
+    for (int g = 0; g < GROUPS; g++) send_turns(g);
 
     phase = "nack";
     worst = 0;
