@@ -78,8 +78,10 @@ for 94 us simulated, most of it the banks' clear after each of its 16 core reset
        a round the ``sweep_cycles`` figure under loss. Last, after the drain, a request of link 5
        is lost with no later cell on the link, so that only its timeout recovers it
    * - ``latency``
-     - NACK at the RX pin to the replayed cell at the TX pin (``nack_replay_cycles``), busy
-       back-off, timeouts, window slots retired and reused while their timeouts are in flight,
+     - in every partition, a received grant for bank 0 behind requests for the other banks, which
+       may take at most three cycles more from the RX pins to ``qm_gnt`` than on an idle
+       partition, then NACK at the RX pin to the replayed cell at the TX pin
+       (``nack_replay_cycles``), busy back-off, timeouts, window slots retired and reused while their timeouts are in flight,
        ack merging, a TX port kept busy by all three classes, and acks of four links released
        together by the framer's credits, which must leave round-robin from the link after the
        one that sent the group's last control cell
@@ -317,10 +319,9 @@ running the named run alone, and the same run passes on the unchanged RTL. At th
 check has since been run only with the bank-rate goals lowered, as described below the table. The
 lines for ``dead_link`` with ``returns=1`` were taken before the run gained its case of the hold
 (design review, finding S4), which moved the run's cycles and sequence numbers, and they were not
-taken again. Four survivors have no case. One changes no output, one moves only cycles that the
-specification leaves free, one needs a count that the landing slots and the bank's pipeline
-cannot reach, and one changes the partition's turns over the banks, for which no case has been
-written yet.
+taken again. Four survivors in the table have no case. Two change no output, one moves only
+cycles that the specification leaves free, and one needs a count that the landing slots and the
+bank's pipeline cannot reach.
 
 .. list-table::
    :header-rows: 1
@@ -481,13 +482,22 @@ written yet.
        ends, and the reason has not been found
    * - turns of partition 0's queues toward the banks (``u_xb_out.u_send_arbiter``)
      - bit 0 of ``last`` stuck at 0 in ``last + 2'd1``
-     - none yet. After a turn of bank 1 or bank 3 the search starts at that bank again, so it
-       can send its second cell before the other banks. Order between banks is free, but with
-       banks 1, 2 and 3 each holding two cells and two credits, a waiting cell of bank 0 leaves
-       after five turns instead of the three that the specification allows for the round-robin.
-       The change therefore needs a case, which has not been written. The shift at each bank is
-       one or two cycles, and the bank's pipeline and the merge onto ``qm_gnt`` can hide it, so
-       the case must time the cells of several banks from one partition at the ports
+     - ``latency``: after a turn of bank 1 or bank 3 the search starts at that bank again. Link 0
+       of each partition sends four requests for bank 1, so that two wait for the bank's credits,
+       then a grant for bank 0 and requests for banks 2, 3 and 3. The credits of bank 1 come back
+       as the grant arrives, and with the change the grant waits five cycles behind the other
+       banks' cells instead of none. The grant must reach ``qm_gnt`` at most three cycles later than on an idle
+       partition, for the three turns of the round-robin. It takes 13 cycles from the RX pins on
+       the unchanged RTL, loaded or idle, and 18 with the change. ``BENCH FAIL link 0: a received
+       grant for bank 0 took 18 cycles from the RX pins to qm_gnt behind cells of banks 1 to 3,
+       13 on an idle partition``
+   * - RX checker of link 0 in the partition
+     - bit 4 of ``cell_offset`` stuck at 1 in the ``in_window`` compare
+     - none, the change is equivalent. ``WINDOW_ENTRIES`` is 160, and every offset below 160
+       with bit 4 clear is at most 143, so setting the bit gives at most 159 and the compare
+       keeps its result. An offset of 160 or more stays at least 160. The compare is therefore
+       the same for all 4,096 offsets, which was also checked by evaluating both forms for each.
+       The mutants check's proof leaves the change undecided within its time limit
 
 The mutants checks on the RTL and testbench of commit ``05bfaf0`` caught 27 of 30 at the top
 (18 of 20 control) and 29 of 30 in the partition (19 of 20 control). In the partition, 91 above
