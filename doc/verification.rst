@@ -497,7 +497,7 @@ bank's pipeline cannot reach.
        with bit 4 clear is at most 143, so setting the bit gives at most 159 and the compare
        keeps its result. An offset of 160 or more stays at least 160. The compare is therefore
        the same for all 4,096 offsets, which was also checked by evaluating both forms for each.
-       The mutants check's proof leaves the change undecided within its time limit
+       The partition's mutants check on commit ``ad34606`` proved it equivalent and replaced it
 
 The mutants checks on the RTL and testbench of commit ``05bfaf0`` caught 27 of 30 at the top
 (18 of 20 control) and 29 of 30 in the partition (19 of 20 control). In the partition, 91 above
@@ -514,6 +514,11 @@ catches the FIFO pop (14) in ``core_reset``. Four survive: the equivalent change
 FIFO clear of link 2 (103), the arbiter's turns (8), and bit 4 of ``cell_offset`` stuck at 1 in
 link 0's ``in_window`` compare (1), which the check caught before the case and for which no case
 has been written. Its bench check took 47 seconds for the twelve runs.
+
+The partition's mutants check on the testbench of commit ``ad34606``, with the grant for bank 0
+timed in ``latency``, caught 30 of 30 (all) and 18 of 20 (control). ``latency`` catches the send
+arbiter's change (8), the check proved the ``in_window`` change (1) equivalent, and the two
+survivors are the equivalent change 91 and the FIFO clear of link 2 (103).
 
 The top's mutants check cannot run while ``workload`` with ``bank_load=1`` fails (section Open
 misses). It was run on a copy of the testbench of commit ``a96060f`` whose two bank-rate goals were
