@@ -385,4 +385,5 @@ The partition's flow (``group-flow``) took 6,499 s. The ECO stage's first pass r
 setup (total -797.3 ps) and +1.9 ps of hold on the routed partition (the ECO script's timing,
 against -67.3 ps and +15.9 ps in ``r4``), estimated +20.5 ps after its repair, padded 225 cells
 under the 87 violations of the route's last report and routed their nets anew. Its first round
-left 3,781 violations, against 8,380 in ``r4``.
+left 3,781 violations, against 8,380 in ``r4``, and it was at 10 after 15 rounds, 5 after 20 and
+4 after 32 when this record was written. The rest of the run was still to come.

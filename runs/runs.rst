@@ -821,8 +821,8 @@ corner.
      - -797.3 routed
      - +1.9 routed (FF, the ECO script's timing)
      - 0 (M2 34.9%, M4 20.0% used)
-     - 98 after the flow's 16 rounds, against 182 in ``r4``; 95 under the east half of
-       u_meta_ram1
+     - 98 after the flow's 16 rounds, against 182 in ``r4``, 95 under the east half of
+       u_meta_ram1; 4 after the first ECO pass's 32nd round
      - 31,264
      - not read
    * - ``t16``

@@ -32,14 +32,15 @@ No level is signed off on the current RTL. Run `r5` of `make signoff` on a fresh
 partition keeps the band under the east meta RAMs' pin edge free of logic (`dfb80fe`): run `r4`,
 on `2dfba19`, left 180 of its 182 router violations there, and its ECO stage's routes around the
 spot cost 547 ps of setup, so `r4` was stopped. The partition of `r5` routed with 98 violations,
-most of them 8 um east of the old spot, and its ECO stage was running when this text was written;
-the rest of the run remains (under Closed and open). Run
+most of them 8 um east of the old spot, at -25.2 ps of setup and +1.9 ps of hold before its ECO
+stage, whose first pass was at 4 violations after 32 rounds when this text was written; the rest
+of the run remains (under Closed and open). Run
 `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
 SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
 figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
 of `d6dd532`) and of earlier runs, whose databases are gone with the machines that built them.
-Figures name their run and commit; this text is of commit `4fdc514` and later.
+Figures name their run and commit; this text is of commit `4f5ac25` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r3`'s routed
 top before its ECO passes and its routed partition after the ECO stage's two passes, on the RTL
@@ -226,8 +227,8 @@ Closed:
   `make group-eco-vt`, `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `1d594d5`, with an empty build folder and an empty
-  `HOME`, passed all 9 steps in 24 min 57 s, beside the partition's ECO stage of run `r4`:
+- CI: `.ci/run` on a fresh clone of commit `4f5ac25`, with an empty build folder and an empty
+  `HOME`, passed all 9 steps in 18 min 9 s, beside the partition's ECO stage of run `r5`:
   the link-copy proof and its broken copy, each level's function checks, the partition through
   global placement with its early, view and floorplan checks, and the top's synthesis and early
   check. The top's function checks end `OPEN` on the pending rows of its workload run, coverage
@@ -261,8 +262,8 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   its thresholds (verification plan, section Testbench).
 - Run `r5` on the current RTL (`dfb80fe`): the partition's detailed route ended with 98
   violations, against 182 in `r4`, 95 of them under the east half of u_meta_ram1
-  (`runs/clean-rebuild.rst`); its ECO stage was running when this text was written, and its
-  remaining ECO passes, its sign-off, the top, the top's sign-off, the
+  (`runs/clean-rebuild.rst`); its ECO stage's first pass was at 4 violations after 32 rounds when
+  this text was written, and its remaining ECO passes, its sign-off, the top, the top's sign-off, the
   ECO revision, the hand-off views and the own checks remain. No level is signed off on the
   current RTL, and the top's rows under Targets and results are of `r2`. Run `r3`'s top, on the
   RTL of `de1d0e2`, had routed with no router violation (setup -18.2 ps, hold -13.1 ps by the ECO
