@@ -2840,6 +2840,11 @@ module rtx_tb;
     reg_expect(LINK_FAILED, '0, "no link failed after recovery");
   endtask
 
+  // how the busy NACKs held for TX credits end
+  localparam int HELD_TO_CREDITS = 0;
+  localparam int HELD_TO_RESET = 1;
+  localparam int HELD_TO_FAR_INIT = 2;
+
   // core reset alone in mid traffic
   task automatic test_core_reset();
     logic [31:0] data;
@@ -2919,20 +2924,25 @@ module rtx_tb;
     drain(4000);
     finish_checks(1);
 
-    held_busy_nacks(0);
-    held_busy_nacks(1);
+    held_busy_nacks(HELD_TO_CREDITS);
+    held_busy_nacks(HELD_TO_FAR_INIT);
+    held_busy_nacks(HELD_TO_RESET);
     reg_reset_alone();
   endtask
 
   // Links 0 and 2 of partition 0 hold no TX credit while four grants of each are dropped busy, so
   // their busy NACKs wait in the RX checkers. They must all leave once the credits return, and
-  // none may leave after a core reset that comes first.
-  task automatic held_busy_nacks(bit with_reset);
+  // none may leave after a core reset or a far-end link-init request that comes first.
+  task automatic held_busy_nacks(int ending);
     int links [2];
     longint sent_before [2];
     longint busy_before;
     links = '{0, 2};
-    phase = with_reset ? "busy NACKs held across a core reset" : "busy NACKs held for TX credits";
+    case (ending)
+      HELD_TO_RESET: phase = "busy NACKs held across a core reset";
+      HELD_TO_FAR_INIT: phase = "busy NACKs held across a far-end link-init";
+      default: phase = "busy NACKs held for TX credits";
+    endcase
     wait_all_quiet(2000);
     foreach (links[k]) spend_tx_credits(links[k], 0);
 
@@ -2947,9 +2957,17 @@ module rtx_tb;
     wait_cycles(200);
     if (busy_nacks_seen == busy_before) mismatch("partition 0's ten grants for bank 1 drew no busy NACK, so its queue toward the bank was not full");
 
+    // Before a far-end restart the grants are sent raw, numbered on from the far end's next number
+    // but outside its window, so that the restart loses none of the cells that it tracks.
     foreach (links[k]) begin
       sent_before[k] = busy_nacks_link[links[k]];
-      for (int n = 0; n < 4; n++) void'(far_grant(links[k], 10 + n, 1));
+      for (int n = 0; n < 4; n++) begin
+        if (ending == HELD_TO_FAR_INIT) begin
+          far[links[k]].push_raw(data_cell(links[k] % 4, KIND_GRANT, seq_t'(far[links[k]].next_seq + n), make_queue(10 + n, links[k], CLASS_DIRECTED, 1), amount_t'(1 + n)));
+        end else begin
+          void'(far_grant(links[k], 10 + n, 1));
+        end
+      end
     end
     wait_cycles(100);
     foreach (links[k]) begin
@@ -2958,12 +2976,32 @@ module rtx_tb;
 
     // The count is taken before the far end's back-off of 32 cycles can end, because its replays
     // are dropped busy again while qm_gnt_ready stays low.
-    if (!with_reset) begin
+    if (ending == HELD_TO_CREDITS) begin
       foreach (links[k]) credit_hold[links[k]] = 0;
       wait_cycles(30);
       foreach (links[k]) begin
         if (busy_nacks_link[links[k]] - sent_before[k] != 4) begin
           mismatch($sformatf("link %0d sent %0d busy NACKs within 30 cycles of its TX credits' return, for four grants dropped while it held none, expected 4",
+                             links[k], busy_nacks_link[links[k]] - sent_before[k]));
+        end
+      end
+      gnt_ready_mode = 0;
+      drain(4000);
+      finish_checks(1);
+      return;
+    end
+
+    // The far end restarts at a number 100 ahead, so its own window check lets a stale busy NACK
+    // pass, and the count at the TX pins must judge it. The link-init reply leaves first.
+    if (ending == HELD_TO_FAR_INIT) begin
+      foreach (links[k]) far[links[k]].start_init(seq_t'(far[links[k]].next_seq + 100));
+      wait_cycles(60);
+      foreach (links[k]) credit_hold[links[k]] = 0;
+      wait_cycles(100);
+      foreach (links[k]) begin
+        if (far[links[k]].await_reply) mismatch($sformatf("link %0d: no reply to the far end's link-init within 100 cycles of its TX credits' return", links[k]));
+        if (busy_nacks_link[links[k]] != sent_before[k]) begin
+          mismatch($sformatf("link %0d sent %0d busy NACKs for grants dropped before the far end's link-init request, expected none",
                              links[k], busy_nacks_link[links[k]] - sent_before[k]));
         end
       end
