@@ -95,8 +95,8 @@ for 94 us simulated, most of it the banks' clear after each of its 16 core reset
        access on every port in the first cycle after the reset ends, a register write held
        across the reset, link realignment, busy NACKs held in the RX checkers of links 0 and 2
        while the links have no TX credit (all four of each link must leave within 30 cycles of
-       the credits' return, and none after a core reset that comes first), then register resets
-       alone in mid-traffic with the core domain running throughout
+       the credits' return, and none after a far-end link-init request or a core reset that comes
+       first), then register resets alone in mid-traffic with the core domain running throughout
    * - ``registers``
      - the register map, read-clear counters and the events that they count, writes across a
        core reset whose pin falls 0 to 59.4 ns after ``reg_req`` in 0.45 ns steps (a write whose
@@ -307,7 +307,12 @@ last draws added to ``dead_link`` init requests that wait for their TX credit, a
 banks 0 and 2, to ``registers`` the grants of another link while link 2's slots are read, and to
 F2 in ``resync_cross`` the grant of link 0 that waits in partition 0's queue toward bank 3.
 The latest added to ``core_reset`` the busy NACKs that wait for a TX credit, and to the far end
-a check that no NACK arrives while it takes the engine to be in ``init_wait``.
+a check that no NACK arrives while it takes the engine to be in ``init_wait``. The same busy
+NACKs are now also held across a link-init request from a restarted far end, which must clear
+them. A copy of the RX checker whose busy NACK FIFO clears at a reset but not at a link-init
+(``expected_load`` taken out of the FIFO's clear) passed all twelve runs before that case, and
+fails ``core_reset`` with it: ``BENCH FAIL link 0 sent 4 busy NACKs for grants dropped before
+the far end's link-init request, expected none``.
 
 The table lists the survivors of the last draws that the mutants check made at the two levels, with
 the case that answers each. A draw names one instance. The cases of the crossbar, the TX sequencer
@@ -319,7 +324,7 @@ running the named run alone, and the same run passes on the unchanged RTL. At th
 check has since been run only with the bank-rate goals lowered, as described below the table. The
 lines for ``dead_link`` with ``returns=1`` were taken before the run gained its case of the hold
 (design review, finding S4), which moved the run's cycles and sequence numbers, and they were not
-taken again. Four survivors in the table have no case. Two change no output, one moves only
+taken again. Five survivors in the table have no case. Three change no output, one moves only
 cycles that the specification leaves free, and one needs a count that the landing slots and the
 bank's pipeline cannot reach.
 
@@ -472,14 +477,29 @@ bank's pipeline cannot reach.
        ``BENCH FAIL link 0 sent 0 busy NACKs within 30 cycles of its TX credits' return, for four
        grants dropped while it held none, expected 4``
    * - RX checker of link 2 in the partition
-     - the busy NACK FIFO's clear (``!reset_n || expected_load``) stuck at 0
-     - ``core_reset``: the same four busy NACKs of link 2 still wait for a TX credit when a core
-       reset comes. The change keeps them, and the first leaves after the link-init request,
-       for a cell that the far end's replays have not yet brought back. ``BENCH FAIL link 2: busy
-       NACK for 245, which reached the engine 0 times and has 0 busy NACKs (cycle 21145)``. The
-       mutants check's own copy of the change still passes ``core_reset``. In its run no busy
-       NACK of link 2 leaves after the link-init request, so its FIFO is empty when the reset
-       ends, and the reason has not been found
+     - the busy NACK FIFO's clear (``!reset_n || expected_load``) stuck at 0 in the logic of
+       ``busy_any`` alone, so that the FIFO's pointers and count still clear
+     - none, the change is equivalent. Outside a clear ``busy_any`` takes ``busy_push ||
+       (busy_count != busy_pop)``, so with the change it stays high for one cycle after a clear
+       that found entries waiting, with the count at 0, and then falls. A reset sets
+       ``init_wait`` and clears ``init_sent``, so an init request is chosen in that cycle, and an
+       init request from the far end sets the reply, which is chosen first. No busy NACK is
+       chosen and nothing pops, so from the next cycle every register holds what it holds
+       without the change. An init reply loads ``E`` only during ``init_wait``, when the FIFO is
+       empty, because no data cell is taken then. SymbiYosys (``smtbmc`` with Yices) proved the
+       unit's outputs equal with and without the change by k-induction at depth 3, from a start
+       of zeros with every input free, in a few seconds. The induction also holds every other
+       register equal, the count at most 4 and at 0 during ``init_wait``, and the two
+       ``busy_any`` bits apart only while the count is 0 and a reply or an init request is due.
+       The mutants check's own proof ran out of time. The copy made by hand earlier removed the
+       clear from all four registers of the FIFO, a different change, which keeps the held
+       NACKs. It failed ``core_reset`` after the core reset (``BENCH FAIL link 2: busy NACK for
+       245, which reached the engine 0 times and has 0 busy NACKs (cycle 21145)``), and now
+       fails it at the far-end link-init. ``BENCH FAIL link 2 sent 4 busy NACKs for grants
+       dropped before the far end's link-init request, expected none``. A copy with the change
+       in ``busy_any`` alone and a print of the FIFO shows in ``core_reset`` that the reset
+       clears the count on its first edge and ``busy_any`` on its second, 28 cycles before the
+       reset ends
    * - turns of partition 0's queues toward the banks (``u_xb_out.u_send_arbiter``)
      - bit 0 of ``last`` stuck at 0 in ``last + 2'd1``
      - ``latency``: after a turn of bank 1 or bank 3 the search starts at that bank again. Link 0
@@ -519,6 +539,13 @@ The partition's mutants check on the testbench of commit ``ad34606``, with the g
 timed in ``latency``, caught 30 of 30 (all) and 18 of 20 (control). ``latency`` catches the send
 arbiter's change (8), the check proved the ``in_window`` change (1) equivalent, and the two
 survivors are the equivalent change 91 and the FIFO clear of link 2 (103).
+
+The partition's mutants check on the testbench of commit ``19be318``, with the busy NACKs held
+across a far-end link-init request in ``core_reset``, draws the same mutants and gives the same
+result, 30 of 30 (all) and 18 of 20 (control). The survivors are 91 and 103, both equivalent. A
+test cannot catch 103, and the new case passes on the check's own copy of it, as on the
+unchanged RTL. Its bench check took 45 seconds for the twelve runs, and ``core_reset`` took
+31,901 cycles against 30,479 before the case.
 
 The top's mutants check cannot run while ``workload`` with ``bank_load=1`` fails (section Open
 misses). It was run on a copy of the testbench of commit ``a96060f`` whose two bank-rate goals were
