@@ -143,7 +143,7 @@ of `r2`'s partition.
 | NACK at RX pin to replayed cell at TX pin | at most 10 cycles | 8 | testbench `latency`, `a2b0948` |
 | testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `8c62791` |
 | line and branch coverage | at least 90% | partition 100% (609 of 609) and 100% (257 of 257); top: cannot run while its workload run fails; `t14` on the earlier RTL: 99.85% and 99.27% | `signoff`'s coverage check, `201cf40`; `t14` |
-| mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20, passes (one more proved equivalent); the control survivors are an RX checker's `init_wait` in its gap-NACK term, which cannot change a port (the verification plan gives the reasoning), and link 2's busy NACK FIFO clear, which has no case that the check's copy fails; top: cannot run while its workload run fails, and with the two rate goals lowered in a scratch copy 29 of 30 and 20 of 20, the survivor a `receiving_count` bit that the landing slots cannot reach; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, RTL of `4b4b413`, testbench of `ad34606` (top: `a96060f`); `t14` |
+| mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20, passes (one more proved equivalent); the two control survivors change no output, an RX checker's `init_wait` in its gap-NACK term and link 2's busy NACK FIFO clear in the logic of `busy_any` alone (the verification plan gives the reasoning and a proof of each); top: cannot run while its workload run fails, and with the two rate goals lowered in a scratch copy 29 of 30 and 20 of 20, the survivor a `receiving_count` bit that the landing slots cannot reach; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, RTL of `4b4b413`, testbench of `19be318` (top: `a96060f`); `t14` |
 | gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; the partition of `r3` (RTL of `de1d0e2`) passes in its sign-off; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
@@ -173,8 +173,16 @@ Closed:
   link with the fixes of S4, S8 and S9 listed under RTL freeze, and the self-checking top-level
   testbench. The survivors of the mutants draws have cases, each seen to fail on a copy of the
   RTL with the change made by hand, except those that the verification plan argues change no
-  result the specification fixes, and the partition's busy NACK FIFO clear of link 2, which fails
-  `core_reset` on the copy made by hand but survives the check's own copy (under Open).
+  result the specification fixes.
+- The partition's survivor of link 2's busy NACK FIFO clear. The mutants check's copy removes
+  the clear from `busy_any` alone, while the copy made by hand had removed it from the whole
+  FIFO. `busy_any` then stays high for one cycle after a clear, with the count at 0, while an
+  init request or reply is chosen ahead of any busy NACK, so no output changes. A k-induction
+  proof of the RX checker with and without the change shows the outputs equal (verification
+  plan, table of survivors). `core_reset` now also holds busy NACKs across a far-end link-init
+  request (testbench of `19be318`), which catches a FIFO that a link-init does not clear and
+  which all twelve runs had passed. The partition's mutants check on `19be318` gives 30 of 30
+  and 18 of 20, as before, with the same two equivalent survivors.
 - Constraints by mode and revision, synthesis, floorplan, pins, power grids, full scan by the
   project's own swap and stitch (26 chains in all from commit `b7b7027`, four in each partition
   and ten of the top's own), placement of both levels at 1.111 ns, the partition's designed clock tree with its
@@ -255,11 +263,6 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
-- The partition's mutant of link 2's busy NACK FIFO clear (`rtx_rx_check`, `busy_any` held
-  through a core reset) survives `signoff`'s mutants check. On a copy of the RTL with the change
-  made by hand, `core_reset` fails on a busy NACK left from before the reset, but in the check's
-  own copy the FIFO was empty when the reset ended, and why has not been found. The check passes
-  its thresholds (verification plan, section Testbench).
 - Run `r5` on the current RTL (`dfb80fe`): the partition's detailed route ended with 98
   violations, against 182 in `r4`, 95 of them under the east half of u_meta_ram1
   (`runs/clean-rebuild.rst`); its ECO stage's first pass was at 4 violations after 32 rounds when
