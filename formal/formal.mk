@@ -23,3 +23,22 @@ tx-seq-link-copy-broken:
 	sed 's/read_link <= grant_link;/read_link <= ~grant_link;/' rtl/rtx_tx_seq.sv > $(BUILD)/formal/tx_seq_broken/rtx_tx_seq.sv
 	grep -q 'read_link <= ~grant_link;' $(BUILD)/formal/tx_seq_broken/rtx_tx_seq.sv
 	cd formal && sby -f --prefix ../$(BUILD)/formal/tx_seq_link_copy rtx_tx_seq_link_copy.sby broken
+
+# link 2's RX checker with busy_any recomputed instead of cleared in the busy NACK FIFO's clear,
+# proved equal to the RTL at every output by k-induction from a start of zeros. The copy must hold
+# the recomputed expression twice, because it also stands outside the clear.
+.PHONY: rx-check-busy-clear rx-check-busy-clear-broken
+
+rx-check-busy-clear:
+	mkdir -p $(BUILD)/formal/rx_check_busy_clear
+	sed -e 's/^module rtx_rx_check$$/module rtx_rx_check_changed/' -e "s/busy_any <= 1'b0;/busy_any <= busy_push || (busy_count != 3'(busy_pop));/" rtl/rtx_rx_check.sv > $(BUILD)/formal/rx_check_busy_clear/rtx_rx_check_changed.sv
+	test "$$(grep -cF "busy_any <= busy_push || (busy_count != 3'(busy_pop));" $(BUILD)/formal/rx_check_busy_clear/rtx_rx_check_changed.sv)" = 2
+	cd formal && sby -f --prefix ../$(BUILD)/formal/rx_check_busy_clear rtx_rx_check_busy_clear.sby proof
+
+# the same proof on a copy whose clear sets busy_any, which sends a busy NACK after an init reply,
+# must fail
+rx-check-busy-clear-broken:
+	mkdir -p $(BUILD)/formal/rx_check_busy_clear
+	sed -e 's/^module rtx_rx_check$$/module rtx_rx_check_changed/' -e "s/busy_any <= 1'b0;/busy_any <= 1'b1;/" rtl/rtx_rx_check.sv > $(BUILD)/formal/rx_check_busy_clear/rtx_rx_check_broken.sv
+	grep -qF "busy_any <= 1'b1;" $(BUILD)/formal/rx_check_busy_clear/rtx_rx_check_broken.sv
+	cd formal && sby -f --prefix ../$(BUILD)/formal/rx_check_busy_clear rtx_rx_check_busy_clear.sby broken

@@ -58,8 +58,9 @@ flow_lane() {
 }
 
 # the proof that stands in for the sign-off RTL comparison's one unpaired point in the partition,
-# and the same proof on a broken copy, which must fail
-step formal-link-copy make tx-seq-link-copy tx-seq-link-copy-broken
+# the proof that link 2's surviving busy NACK FIFO mutant is equivalent, and each proof on a broken
+# copy, which must fail
+step formal make tx-seq-link-copy tx-seq-link-copy-broken rx-check-busy-clear rx-check-busy-clear-broken
 
 function_top &
 top_pid=$!
@@ -70,7 +71,7 @@ flow_pid=$!
 wait "$top_pid" "$group_pid" "$flow_pid"
 
 # a step that left no verdict counts as failed
-steps="formal-link-copy top-function group-function group-global-place group-early group-views group-floorplan top-synthesis top-early"
+steps="formal top-function group-function group-global-place group-early group-views group-floorplan top-synthesis top-early"
 passed=0
 failed=0
 for name in $steps; do
