@@ -486,11 +486,17 @@ bank's pipeline cannot reach.
        init request from the far end sets the reply, which is chosen first. No busy NACK is
        chosen and nothing pops, so from the next cycle every register holds what it holds
        without the change. An init reply loads ``E`` only during ``init_wait``, when the FIFO is
-       empty, because no data cell is taken then. SymbiYosys (``smtbmc`` with Yices) proved the
-       unit's outputs equal with and without the change by k-induction at depth 3, from a start
-       of zeros with every input free, in a few seconds. The induction also holds every other
+       empty, because no data cell is taken then. ``make rx-check-busy-clear`` proves in
+       SymbiYosys (``smtbmc`` with Yices) that the unit's outputs are equal with and without the
+       change, by k-induction at depth 3 from a start of zeros with every input free. The changed
+       copy is made from the RTL by ``sed`` at build time. The induction also holds every other
        register equal, the count at most 4 and at 0 during ``init_wait``, and the two
        ``busy_any`` bits apart only while the count is 0 and a reply or an init request is due.
+       ``make rx-check-busy-clear-broken`` runs the same proof on a copy whose clear sets
+       ``busy_any``, and passes only when that proof fails. On the RTL of commit ``4b4b413`` the
+       proof took 6 seconds, and the broken copy failed ``outputs_equal`` at step 2 in 3
+       seconds. In its trace a reset and then the far end's init reply leave the copy offering a
+       busy NACK with the FIFO empty.
        The mutants check's own proof ran out of time. The copy made by hand earlier removed the
        clear from all four registers of the FIFO, a different change, which keeps the held
        NACKs. It failed ``core_reset`` after the core reset (``BENCH FAIL link 2: busy NACK for

@@ -408,6 +408,7 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models (Debian's `rumur`) |
 | `make tx-seq-link-copy tx-seq-link-copy-broken` | the proof that the TX sequencer's two copies of the granted link are equal, which stands in for `signoff`'s RTL comparison at that point, and the same proof on a broken copy, which must fail (both in CI) |
+| `make rx-check-busy-clear rx-check-busy-clear-broken` | the proof that link 2's surviving mutant of the busy NACK FIFO clear leaves every output of the RX checker unchanged, and the same proof on a copy whose clear sets `busy_any`, which must fail (both in CI) |
 | `make bench`, `make mutants` | the testbench and the mutants of both levels |
 | `make group-grt`, `make top-grt` | each level through global route, to judge the tree and the route before detailed routing |
 | `make group-views GROUP_VIEW_STAGE=4_cts` | the partition's abstract and Liberty views at three corners, of the stage named |
