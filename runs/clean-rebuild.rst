@@ -385,5 +385,66 @@ The partition's flow (``group-flow``) took 6,499 s. The ECO stage's first pass r
 setup (total -797.3 ps) and +1.9 ps of hold on the routed partition (the ECO script's timing,
 against -67.3 ps and +15.9 ps in ``r4``), estimated +20.5 ps after its repair, padded 225 cells
 under the 87 violations of the route's last report and routed their nets anew. Its first round
-left 3,781 violations, against 8,380 in ``r4``, and it was at 10 after 15 rounds, 5 after 20 and
-4 after 32 when this record was written. The rest of the run was still to come.
+left 3,781 violations, against 8,380 in ``r4``, and its route ended at 4 after 40 rounds. The
+session stopped inside that pass, and the step started again from its copy of the flow's result
+and repeated it round for round at the same thread count.
+
+The partition's ECO stage, pass by pass (setup at SS and hold at FF, by the ECO script's timing on
+the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Changes
+     - Router violations
+     - Setup (ps)
+     - Hold (ps)
+   * - before the ECO stage
+     - 
+     - 98
+     - -25.2 (TNS -797.3)
+     - +1.9
+   * - first (``group-eco``)
+     - 2 long nets split, 26 drivers resized for slew, 55 cells resized, 3 buffers and 4 hold
+       buffers, 225 cells padded, 431 nets routed anew
+     - 4 after 40 rounds
+     - +20.5 estimated before its route, -200.9 after it (TNS -3,031.1)
+     - +13.1 after
+   * - second, sizing only (``group-eco``)
+     - 35 drivers resized for slew, 76 cells resized, 12 cells padded, 139 nets routed anew
+     - 2 after 40 rounds, at u_meta_ram1's south-east corner on M4
+     - -3.8 estimated before its route, -52.8 after it (TNS -759.6)
+     - +13.1
+   * - sizing at 60 ps (``group-eco-sizing``)
+     - 250 cells resized (74 up, 176 Vt), 12 cells padded, 321 nets routed anew
+     - 4 after 40 rounds, at the same corner (three of them M4 against the RAM's own edge)
+     - -10.4 estimated before its route, -53.4 after it (TNS -627.8)
+     - +12.9
+   * - Vt pass (``group-eco-vt``)
+     - three rounds of Vt swaps moved the total to -593.7 ps and the worst not at all; 9 cells
+       resized for slew, 6 padded, 16 nets routed anew
+     - 575 in its route's first round
+     - -53.4 with the extracted wires before its route
+     - +12.9
+
+Each pass's route took back more than its repair had gained: the nets that it routed anew around
+the corner came out longer than the estimate, and the sizing pass could not reach its 60 ps
+margin before its route. After the second pass the worst endpoints were the eight clock-gate enables of the crossbar
+queue's entries (-43.96 to -52.8 ps), as in ``r3``, then the queue's counts and write slots and
+link 1's RX checker. The worst path starts at ``u_rx_classify`` (x 145 um), runs to the crossbar
+queue's logic at the west edge (x 17 um), back through link 3's RX checker (x 70 um) and west
+again to the gate (x 6 um), with some 230 ps in wires; the last wire, from a BUFx10 at x 70 um to
+eight loads at x 6 to 16 um, reaches them with 208 ps of slew and takes 69 ps (a timing session
+of the step's copy of the database, with its extraction, at SS). The gate's clock pin is 82 ps
+earlier than the register that starts the path. In a timing session of the sizing pass's result,
+a BUFx2 in front of each of the eight gates' clock pins took the gates' enables up by about 19 ps,
+and the worst endpoint became the queue's write slot and count registers at -36.2 ps, which the
+same logic feeds: delaying the gates does not close the partition, the cone's wires do.
+
+The flow's own route had left 95 of its 98 violations at x 132 to 136 um and y 58 to 65 um, 61
+of them in the 4 um square below u_meta_ram1's south-east corner, where wiring down the RAM's
+east side into the band meets the band's own. The ECO stage's last violations sat at the same
+corner. A scratch flow of the partition (commit ``0c87bf1`` with the soft blockage carried
+across the whole width of the meta RAM and 2.7 um beyond its east edge, 6 threads) was started
+beside the sizing pass to judge that corner.
