@@ -54,6 +54,7 @@ foreach link {0 1 2 3} {
   } elseif {$link == 1} {
     set inner_spans(1) [list $left [expr {$left + $cell_width}]]
     set outer_pin_edge $meta_left
+    set outer_meta_right [expr {$meta_left + $meta_width}]
   }
   set band_bottom [expr {$core_bottom + $height}]
   set band_top [expr {$core_top - $height}]
@@ -75,7 +76,11 @@ foreach column {0 1} {
 # the band crosses it there. Run r4's partition left 182 router violations at x 124 to 126 um
 # and y 55 to 64 um, beside 304 cells of link 3's ack-and-replay unit and 262 of the credit timer
 # sat below u_meta_ram1's read-data pins. Column 0 has the band under its meta RAMs' pin edge
-# blocked already, and had none. The same stretch of column 1 is kept free of logic.
+# blocked already, and had none. With that stretch of column 1 kept free of logic up to 5.4 um
+# east of the pin edge, run r5 left 95 of 98 at x 132 to 136 um, below u_meta_ram1's south-east
+# corner, where wiring down the RAM's east side meets the band's. The band is kept free of logic
+# under the whole meta RAM and 2.7 um beyond its east edge: a scratch flow so ended its route
+# with 3 violations after 16 rounds.
 set blockage [odb::dbBlockage_create $block [expr {round(($outer_pin_edge - 1.08) * $dbu)}] \
-  [expr {round($band_bottom * $dbu)}] [expr {round(($outer_pin_edge + 5.4) * $dbu)}] [expr {round($band_top * $dbu)}]]
+  [expr {round($band_bottom * $dbu)}] [expr {round(($outer_meta_right + 2.7) * $dbu)}] [expr {round($band_top * $dbu)}]]
 $blockage setSoft
