@@ -445,6 +445,32 @@ same logic feeds: delaying the gates does not close the partition, the cone's wi
 The flow's own route had left 95 of its 98 violations at x 132 to 136 um and y 58 to 65 um, 61
 of them in the 4 um square below u_meta_ram1's south-east corner, where wiring down the RAM's
 east side into the band meets the band's own. The ECO stage's last violations sat at the same
-corner. A scratch flow of the partition (commit ``0c87bf1`` with the soft blockage carried
-across the whole width of the meta RAM and 2.7 um beyond its east edge, 6 threads) was started
-beside the sizing pass to judge that corner.
+corner.
+
+The Vt pass's route held at 12 violations, up from 4, and ``r5`` was stopped in it. ``signoff
+run signoff/rtx_link_group.toml -j 8`` on the sizing pass's result (the step's copy at the Vt
+pass's start, read from a second checkout; ``runs/signoff/rtx_link_group_r5_sizing.txt``) gives
+``SIGNOFF FAIL`` with 22 checks passed: ``slack`` misses by 53.4 ps (23 of 9,770 endpoints),
+``routing`` has the four violations at the corner, ``lvs`` the one short among them, and
+``electrical`` 12 pins over the 320 ps slew limit, all in link 1's RX checker, behind drivers
+that the ECO script's slew step could not enlarge further; ``record`` fails on those figures and on
+the busy drops that the gap NACK repeat changed (2,899 against 4,507). Bench, gate simulation,
+coverage, mutants, equivalence, DRC, IR drop and power pass on the current RTL, and ``rtl`` is
+open on its row.
+
+A scratch flow of the partition (commit ``0c87bf1`` with the soft blockage carried across the
+whole width of the meta RAM and 2.7 um beyond its east edge, 6 threads, beside the ECO stage)
+ended its global route with no overflow (M2 35.5%, M4 20.2% used) and -16.2 ps at two endpoints
+(the flow's estimate), and its detailed route with 3 violations after 16 rounds, against 98 in
+``r5`` (rounds 4 to 9: 270, 131, 70, 47, 38, 38, against 567, 306, 281, 252, 222, 203). A second
+scratch build that gave the flow's setup repair a margin of 40 ps (``SETUP_SLACK_MARGIN``, then
+the tree step's setup and hold repair apart) left 3,854 hold misses at the tree step, where the
+hold repair stopped at -6.3 ps on a scan enable and kept 4 of its buffers, and was stopped. The
+blockage went into the floorplan at ``85a3b13``, and run ``r6`` was started on it.
+
+Run ``r6``
+==========
+
+Started on commit ``85a3b13`` on a fresh clone, on the RTL of ``4b4b413``, with the band kept free
+of logic under the whole of u_meta_ram1 and 2.7 um beyond its east edge (record of ``r5``). The
+rest of the run was still to come when this record was written.

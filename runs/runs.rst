@@ -815,15 +815,28 @@ corner.
      - ``dfb80fe``: ``make signoff`` on a fresh clone, with the band under the east meta RAMs' pin
        edge kept free of logic (record: Clean-checkout runs of ``make signoff``)
      - partition
-     - routed by the flow; the ECO stage was running when this row was written
-     - -25.2 routed, by the ECO script's timing before its first pass; +20.5 estimated after
-       that pass's repair; -10.8 after global route's repair (the flow's estimate)
-     - -797.3 routed
-     - +1.9 routed (FF, the ECO script's timing)
+     - routed by the flow and three ECO passes; stopped in the Vt pass
+     - -53.4 after the sizing pass (``signoff``, 23 of 9,770 endpoints, the crossbar queue's
+       entry clock-gate enables); -25.2 routed before the ECO stage (the ECO script's timing);
+       -10.8 after global route's repair (the flow's estimate)
+     - -627.8 after the sizing pass (the ECO script's timing)
+     - +13.2 after the sizing pass (``signoff``)
      - 0 (M2 34.9%, M4 20.0% used)
-     - 98 after the flow's 16 rounds, against 182 in ``r4``, 95 under the east half of
-       u_meta_ram1; 4 after the first ECO pass's 32nd round
-     - 31,264
+     - 98 after the flow's 16 rounds, 95 below u_meta_ram1's south-east corner; 4 after the
+       sizing pass, at the same corner
+     - 31,256
+     - not read
+   * - ``r6try``
+     - ``0c87bf1`` with the band kept free of logic under the whole of u_meta_ram1 and 2.7 um
+       beyond it: the partition's flow alone in a scratch build, 6 threads
+     - partition
+     - detailed route
+     - -16.2 after global route's repair (the flow's estimate)
+     - not read
+     - not read
+     - 0 (M2 35.5%, M4 20.2% used)
+     - 3 after 16 rounds
+     - 31,256
      - not read
    * - ``t16``
      - ``2ebbc31`` (the top's RTL as at ``de1d0e2``): the top alone in a scratch build, on views

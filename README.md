@@ -27,20 +27,24 @@ room for (`runs/rtl-repair.rst`). The top's workload run with the four-bank load
 its two rate goals, and with them the top's coverage and mutants stand in `signoff/pending`. The
 partition's sign-off runs workload without that load.
 
-No level is signed off on the current RTL. Run `r5` of `make signoff` on a fresh clone of
-`dfb80fe` rebuilds both levels on it (record: Clean-checkout runs of `make signoff`). Its
-partition keeps the band under the east meta RAMs' pin edge free of logic (`dfb80fe`): run `r4`,
-on `2dfba19`, left 180 of its 182 router violations there, and its ECO stage's routes around the
-spot cost 547 ps of setup, so `r4` was stopped. The partition of `r5` routed with 98 violations,
-most of them 8 um east of the old spot, at -25.2 ps of setup and +1.9 ps of hold before its ECO
-stage, whose first pass was at 4 violations after 32 rounds when this text was written; the rest
-of the run remains (under Closed and open). Run
+No level is signed off on the current RTL. Run `r6` of `make signoff` on a fresh clone of
+`85a3b13` rebuilds both levels on it (record: Clean-checkout runs of `make signoff`). Its
+partition keeps the band free of logic under the whole of link 1's meta RAM and 2.7 um beyond
+its east edge: a scratch flow so routed with 3 router violations after 16 rounds. Run `r5`, on
+`dfb80fe`, kept only the stretch under the RAM's pin edge free and left 95 of its 98 violations
+below the RAM's south-east corner; each of its three ECO passes rerouted nets around that corner
+and lost more than its repair had gained, and `signoff` on its partition after the sizing pass
+gives `SIGNOFF FAIL` (setup -53.4 ps at the crossbar queue's entry clock-gate enables, four
+router violations at the corner, one short among them, 12 pins over the slew limit), with bench,
+gate simulation, coverage and mutants passing on the current RTL
+(`runs/signoff/rtx_link_group_r5_sizing.txt`). `r5` was stopped, and `r6` was building its
+partition when this text was written. Run
 `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
 SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
 figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
 of `d6dd532`) and of earlier runs, whose databases are gone with the machines that built them.
-Figures name their run and commit; this text is of commit `4f5ac25` and later.
+Figures name their run and commit; this text is of commit `85a3b13` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r3`'s routed
 top before its ECO passes and its routed partition after the ECO stage's two passes, on the RTL
@@ -144,7 +148,7 @@ of `r2`'s partition.
 | testbench runs | all pass | top: 11 of 12 pass, `workload` with `bank_load=1` fails on the bank rate (above); partition: 12 of 12 pass | `signoff`'s bench check, RTL of `4b4b413`, testbench of `8c62791` |
 | line and branch coverage | at least 90% | partition 100% (609 of 609) and 100% (257 of 257); top: cannot run while its workload run fails; `t14` on the earlier RTL: 99.85% and 99.27% | `signoff`'s coverage check, `201cf40`; `t14` |
 | mutants caught, all and control | at least 85% and 70% | partition 30 of 30 and 18 of 20, passes (one more proved equivalent); the two control survivors change no output, an RX checker's `init_wait` in its gap-NACK term and link 2's busy NACK FIFO clear in the logic of `busy_any` alone (the verification plan gives the reasoning and a proof of each); top: cannot run while its workload run fails, and with the two rate goals lowered in a scratch copy 29 of 30 and 20 of 20, the survivor a `receiving_count` bit that the landing slots cannot reach; `t14` on the earlier RTL: 29 of 30 and 19 of 20 | `signoff`'s mutants check, RTL of `4b4b413`, testbench of `19be318` (top: `a96060f`); `t14` |
-| gate simulation | every run on the synthesized and the layout netlist | not run on the current RTL; the partition of `r3` (RTL of `de1d0e2`) passes in its sign-off; `t14`, `p23` on the earlier RTL: pass on both levels | `t14`, `p23` |
+| gate simulation | every run on the synthesized and the layout netlist | partition on the current RTL: passes (24 of 24 items) on `r5`'s partition after its sizing pass, whose sign-off fails on other checks; top: not run on the current RTL; `t14`, `p23` on the earlier RTL: pass on both levels | `signoff`'s gatesim check, RTL of `4b4b413` (`runs/signoff/rtx_link_group_r5_sizing.txt`); `t14`, `p23` |
 
 The requirements' cell estimates are compared with the measured counts, unit by unit and with
 the reasons, in the specification, section Levels and units. The size check of `signoff` uses a
@@ -263,14 +267,13 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
-- Run `r5` on the current RTL (`dfb80fe`): the partition's detailed route ended with 98
-  violations, against 182 in `r4`, 95 of them under the east half of u_meta_ram1
-  (`runs/clean-rebuild.rst`); its ECO stage's first pass was at 4 violations after 32 rounds when
-  this text was written, and its remaining ECO passes, its sign-off, the top, the top's sign-off, the
-  ECO revision, the hand-off views and the own checks remain. No level is signed off on the
-  current RTL, and the top's rows under Targets and results are of `r2`. Run `r3`'s top, on the
-  RTL of `de1d0e2`, had routed with no router violation (setup -18.2 ps, hold -13.1 ps by the ECO
-  script's timing) before its ECO passes.
+- Run `r6` on the current RTL (`85a3b13`) was building its partition when this text was
+  written; its ECO stage, its sign-off, the top, the top's sign-off, the ECO revision, the
+  hand-off views and the own checks remain. Run `r5` (`dfb80fe`) was stopped after its
+  partition's sign-off failed on setup, routing, LVS, slew and record (above). No level is
+  signed off on the current RTL, and the top's rows under Targets and results are of `r2`. Run
+  `r3`'s top, on the RTL of `de1d0e2`, had routed with no router violation (setup -18.2 ps, hold
+  -13.1 ps by the ECO script's timing) before its ECO passes.
 
 Open from earlier runs (the ECO revision of run `r2`:
 its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
