@@ -462,7 +462,14 @@ A scratch flow of the partition (commit ``0c87bf1`` with the soft blockage carri
 whole width of the meta RAM and 2.7 um beyond its east edge, 6 threads, beside the ECO stage)
 ended its global route with no overflow (M2 35.5%, M4 20.2% used) and -16.2 ps at two endpoints
 (the flow's estimate), and its detailed route with 3 violations after 16 rounds, against 98 in
-``r5`` (rounds 4 to 9: 270, 131, 70, 47, 38, 38, against 567, 306, 281, 252, 222, 203). A second
+``r5`` (rounds 4 to 9: 270, 131, 70, 47, 38, 38, against 567, 306, 281, 252, 222, 203). The
+three are shorts at u_cell_ram1's east pins on M4, none at the meta RAM. A timing session of its
+routed result with the flow's extraction at SS read -43.0 ps (TNS -753.1), against -25.2 ps for
+``r5``'s route: the worst path ran from the TX sequencer's ``read_pointer[7]`` through a BUFx24
+that drives 131 loads (105 fF, 429 ps of slew at the far pin, 143 ps of wire) to
+``read_cell[40]``, then came the crossbar queue's entry clock-gate enables at -16.3 to -36.5 ps.
+The ECO stage's slew and timing repair take such nets in its first pass; with three violations
+it pads few cells and routes few nets anew. A second
 scratch build that gave the flow's setup repair a margin of 40 ps (``SETUP_SLACK_MARGIN``, then
 the tree step's setup and hold repair apart) left 3,854 hold misses at the tree step, where the
 hold repair stopped at -6.3 ps on a scan enable and kept 4 of its buffers, and was stopped. The

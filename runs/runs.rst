@@ -831,8 +831,9 @@ corner.
        beyond it: the partition's flow alone in a scratch build, 6 threads
      - partition
      - detailed route
-     - -16.2 after global route's repair (the flow's estimate)
-     - not read
+     - -43.0 routed (timing session of the flow's extraction); -16.2 after global route's
+       repair (the flow's estimate)
+     - -753.1 routed
      - not read
      - 0 (M2 35.5%, M4 20.2% used)
      - 3 after 16 rounds
