@@ -475,6 +475,12 @@ the tree step's setup and hold repair apart) left 3,854 hold misses at the tree 
 hold repair stopped at -6.3 ps on a scan enable and kept 4 of its buffers, and was stopped. The
 blockage went into the floorplan at ``85a3b13``, and run ``r6`` was started on it.
 
+.. image:: img/rtx_link_group_route_r6try.png
+
+The picture is the scratch flow's routed partition (``make flow-images`` with
+``RTX_IMAGE_STAGE=6_final`` in its build), with signal nets hidden: the cells and fill in grey,
+the eight RAMs, and the band between the RAM rows.
+
 Run ``r6``
 ==========
 
