@@ -239,12 +239,13 @@ Closed:
   `make group-eco-vt`, `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `4f5ac25`, with an empty build folder and an empty
-  `HOME`, passed all 9 steps in 18 min 9 s, beside the partition's ECO stage of run `r5`:
-  the link-copy proof and its broken copy, each level's function checks, the partition through
-  global placement with its early, view and floorplan checks, and the top's synthesis and early
-  check. The top's function checks end `OPEN` on the pending rows of its workload run, coverage
-  and mutants; the partition's pass (bench 15 of 15, coverage 3 of 3, mutants 2 of 2).
+- CI: `.ci/run` on a fresh clone of commit `340e389`, with an empty build folder and an empty
+  `HOME`, passed all 9 steps in 20 min 34 s, beside the partition's flow of run `r6`: the
+  link-copy proof, the busy NACK FIFO survivor's proof and each proof's broken copy, each level's
+  function checks, the partition through global placement with its early, view and floorplan
+  checks, and the top's synthesis and early check. The top's function checks end `OPEN` on the
+  pending rows of its workload run, coverage and mutants; the partition's pass (bench 15 of 15,
+  coverage 3 of 3, mutants 2 of 2).
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together and evenly from the links and the
