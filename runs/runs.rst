@@ -839,6 +839,20 @@ corner.
      - 3 after 16 rounds
      - 31,256
      - not read
+   * - ``r6``
+     - ``85a3b13``: ``make signoff`` on a fresh clone, with the band kept free of logic under the
+       whole of u_meta_ram1 and 2.7 um beyond it (record: Clean-checkout runs of ``make
+       signoff``)
+     - partition
+     - routed by the flow; the ECO stage's first pass was running when this row was written
+     - -43.0 routed, by the ECO script's timing before its first pass; +20.1 estimated after
+       that pass's repair; -16.2 after global route's repair (the flow's estimate)
+     - -602.7 routed
+     - +17.8 routed (FF, the ECO script's timing)
+     - 0 (M2 35.5%, M4 20.2% used)
+     - 3 after the flow's 16 rounds, at u_cell_ram1's east pins
+     - 31,256
+     - not read
    * - ``t16``
      - ``2ebbc31`` (the top's RTL as at ``de1d0e2``): the top alone in a scratch build, on views
        of ``r3``'s routed partition before its ECO stage, to judge the top on the new RTL before

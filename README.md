@@ -37,8 +37,9 @@ and lost more than its repair had gained, and `signoff` on its partition after t
 gives `SIGNOFF FAIL` (setup -53.4 ps at the crossbar queue's entry clock-gate enables, four
 router violations at the corner, one short among them, 12 pins over the slew limit), with bench,
 gate simulation, coverage and mutants passing on the current RTL
-(`runs/signoff/rtx_link_group_r5_sizing.txt`). `r5` was stopped, and `r6` was building its
-partition when this text was written. Run
+(`runs/signoff/rtx_link_group_r5_sizing.txt`). `r5` was stopped. The partition of `r6` routed with 3
+violations at -43.0 ps of setup and +17.8 ps of hold, and its ECO stage's first pass was running
+when this text was written. Run
 `r3` built both levels on the RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
 SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
@@ -268,8 +269,8 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
-- Run `r6` on the current RTL (`85a3b13`) was building its partition when this text was
-  written; its ECO stage, its sign-off, the top, the top's sign-off, the ECO revision, the
+- Run `r6` on the current RTL (`85a3b13`): its partition's flow routed with 3 violations, and
+  the first pass of its ECO stage was running when this text was written; the rest of that stage, its sign-off, the top, the top's sign-off, the ECO revision, the
   hand-off views and the own checks remain. Run `r5` (`dfb80fe`) was stopped after its
   partition's sign-off failed on setup, routing, LVS, slew and record (above). No level is
   signed off on the current RTL, and the top's rows under Targets and results are of `r2`. Run
