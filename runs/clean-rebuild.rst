@@ -493,6 +493,7 @@ against 6, the same counts in each of the detailed route's 16 rounds, ending at 
 ECO stage's first pass read -43.0 ps of setup (TNS -602.7) and +17.8 ps of hold on the routed
 partition (the ECO script's timing), estimated +20.1 ps after its repair (4 buffers, 58 cells
 resized, 27 drivers resized for slew), padded no cell, since none lies within reach of the three
-violations at u_cell_ram1's pins, and routed 172 nets anew, against 431 in ``r5``. The rest of
+violations at u_cell_ram1's pins, and routed 172 nets anew, against 431 in ``r5``. Its route's first rounds left 2,417, 225, 137,
+29 and 17 violations (``r5``: 3,781, 359, 302, 148, 139). The rest of
 the run was still to come when this record was written; it resumes with ``make signoff
 SIGNOFF_RESUME=1`` in its clone.
