@@ -71,6 +71,7 @@ step() {
       && [ "$(cat "$results/$name.result" 2>/dev/null)" = pass ] \
       && [ "$(cat "$results/$name.key" 2>/dev/null)" = "$key" ]; then
     echo "PASS $name (kept from an earlier run on the same inputs, $(cat "$results/$name.when"))"
+    echo 1 > "$results/$name.kept"
     grep -E "^SIGNOFF " "$results/$name.log" | sed "s/^/    $name: /"
     return
   fi
@@ -92,6 +93,7 @@ step() {
   fi
   local started=$SECONDS
   rm -f "$results/$name.result" "$results/$name.key"
+  echo 0 > "$results/$name.kept"
   if "$@" > "$results/$name.log" 2>&1; then
     echo "pass" > "$results/$name.result"
     echo "PASS $name ($((SECONDS - started)) s)"
@@ -124,8 +126,18 @@ wait_for() {
   done
 }
 
-# partition, its ECO on the routed database, its final views, and its sign-off
+# The partition, and the views of its routed database, copied as the partition variant
+# "routed". The top's flow starts on them beside the partition's ECO stage (7 and 8 threads); the
+# top's ECO passes, its GDS and its sign-off read the final views. The ECO stage leaves the
+# partition's pins and its clock tree, built in the tree stage, as they are.
 step group-flow group-flow bash -c 'rm -rf build/rtx_link_group/base && make group-final'
+step group group-views-routed bash -c 'make group-views GROUP_VIEW_STAGE=6_final \
+  && rm -rf build/rtx_link_group/routed && mkdir -p build/rtx_link_group/routed/results \
+  && cp -a build/rtx_link_group/base/views build/rtx_link_group/routed/ \
+  && cp build/rtx_link_group/base/results/6_final.gds build/rtx_link_group/routed/results/'
+step_beside base top-flow bash -c 'rm -rf build/rtx_top/base && make top-final RTX_GROUP_VARIANT=routed'
+
+# the partition's ECO on its routed database, its final views, and its sign-off
 step group@rtx_link_group group-eco make group-eco
 # A third pass that only resizes, with a setup margin of 60 ps: on run r3 the second pass
 # estimated +20.2 ps before its route and signoff then read -24.3 ps (clock-gate enables of the
@@ -138,12 +150,16 @@ step group@rtx_link_group group-eco-vt make group-eco-vt
 step group group-views make group-views GROUP_VIEW_STAGE=6_final
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
-# top on those views
-step base top-flow bash -c 'rm -rf build/rtx_top/base && make top-final'
-# two ECO passes, as run t14 was built: the first mends the route's misses, the second the few
-# that the first pass's new routes leave. Nothing else runs beside them, so they take 14 threads.
-step base@rtx_top top-eco make top-eco FLOW_CORES_rtx_top=14
-step base@rtx_top top-eco-2 make top-eco FLOW_CORES_rtx_top=14
+# The top's two ECO passes on the partition's final views, as run t14 was built: the first mends
+# the route's misses, the second the few that the first pass's new routes leave. They run beside
+# the partition's sign-off, at 7 threads. A top flow that ran again makes every later build step
+# run again.
+wait_for top-flow
+if [ "$(cat "$results/top-flow.kept" 2>/dev/null)" != 1 ]; then
+  chain_kept=0
+fi
+step base@rtx_top top-eco make top-eco
+step base@rtx_top top-eco-2 make top-eco
 step all-check bump-sources make bump-sources
 step_beside base-check top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
 

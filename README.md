@@ -391,7 +391,9 @@ needs a layout, which CI's function lane does not have.
 rebuilds both levels to GDS (the partition, two passes of its ECO stage, a third that only
 resizes, with 60 ps of setup margin, `make group-eco-sizing`, and a last that only swaps
 threshold voltages, `make group-eco-vt`; its final timing views one corner
-a run; then the top and two passes of its ECO stage; the partition's delay-buffer pass, which
+a run; the top's flow, which starts on the views of the partition's routed database beside the
+partition's ECO stage, and two passes of the top's ECO stage on the partition's final views; the
+partition's delay-buffer pass, which
 served the push path into the crossbar queue of the earlier RTL, stays in `make group-eco-sizing
 GROUP_ECO_USEFUL_SKEW=1` and ran in `make signoff` at commit `3019d58`), runs `signoff` on each, builds the top's ECO revision on a copy of the
 routed base and signs it off, writes the hand-off views, and runs the project's own checks and
@@ -421,8 +423,8 @@ Other targets:
 | `make eco` | the top's ECO revision on a copy of the routed base |
 | `make handoff` | the hand-off views of the partition and both revisions of the top, under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode (none are committed) |
 
-Thread counts are pinned (8 for the partition, 7 for the top, and 14 for the top's ECO passes in
-`make signoff`, where nothing runs beside them), so that runs repeat exactly.
+Thread counts are pinned (8 for the partition and 7 for the top, so that the two fit the
+machine's 15 cores side by side), so that runs repeat exactly.
 Build folders are under `build/`.
 
 ## Tools
