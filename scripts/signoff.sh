@@ -27,17 +27,22 @@ content_key() {
   git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!.ci' ':!signoff' ':!tb' ':!model' ':!formal' "$@" \
     | sha1sum | cut -c1-16
 }
-key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc')
+# The partition's SLVT step (flow/group_eco_slvt.mk and its script) is read by that step and
+# no other, so every other key leaves it out and it has a key of its own.
+slvt_files=(flow/group_eco_slvt.mk flow/scripts/group_eco_slvt.tcl)
+not_slvt=(':!flow/group_eco_slvt.mk' ':!flow/scripts/group_eco_slvt.tcl')
+key_base=$(content_key ':!eco' ':!scripts' ':!constraints/rtx_top_eco.sdc' "${not_slvt[@]}")
 # The partition's build reads only the flow outside the top's folder, its constraints, its design
 # description and the RTL files that this lists, so its build steps take a key of those alone,
 # and a change to the top alone keeps them. Its sign-off step runs the top's testbench and takes
 # the base key.
-key_group=$(git ls-files -s -- flow ':!flow/rtx_top' Makefile designs/rtx_link_group.json \
+key_group=$(git ls-files -s -- flow ':!flow/rtx_top' "${not_slvt[@]}" Makefile designs/rtx_link_group.json \
   constraints/rtx_link_group.sdc $(python3 flow/design_files.py designs/rtx_link_group.json) \
   | sha1sum | cut -c1-16)
+key_group_slvt=$key_group-$(git ls-files -s -- "${slvt_files[@]}" | sha1sum | cut -c1-8)
 # The partition's flow step reads none of the ECO stage's scripts, so its key leaves them out.
 key_group_flow=$(git ls-files -s -- flow ':!flow/rtx_top' ':!flow/scripts/group_eco.tcl' \
-  ':!flow/scripts/group_route_open.tcl' Makefile designs/rtx_link_group.json \
+  ':!flow/scripts/group_route_open.tcl' "${not_slvt[@]}" Makefile designs/rtx_link_group.json \
   constraints/rtx_link_group.sdc $(python3 flow/design_files.py designs/rtx_link_group.json) \
   | sha1sum | cut -c1-16)
 key_all=$(content_key)
@@ -61,6 +66,7 @@ step() {
   case $kind in
     group) key=$key_group ;;
     group-flow) key=$key_group_flow ;;
+    group-slvt) key=$key_group_slvt ;;
     base) key=$key_base ;;
     all) key=$key_all ;;
     base-check) key=$key_base-$key_signoff; builds=0 ;;
@@ -147,7 +153,12 @@ step group@rtx_link_group group-eco-sizing make group-eco-sizing GROUP_ECO_SETUP
 # sizing pass left -0.7 ps at one crossbar-queue clock-gate enable, which 19 swaps took to
 # +13.4 ps with the extracted wires.
 step group@rtx_link_group group-eco-vt make group-eco-vt
-step group group-views make group-views GROUP_VIEW_STAGE=6_final
+# Then threshold voltages up to SLVT, which the earlier passes do not read, and a second driver
+# for a net whose loads still read over the slew bound: on run r7 the Vt pass above left nine
+# endpoints up to 18.3 ps short, on cells that were LVT already, and nine pins of one net of 131
+# loads 3.3 ps over the slew limit. The final views read the SLVT Liberty too.
+step group-slvt@rtx_link_group group-eco-slvt make -f flow/group_eco_slvt.mk group-eco-slvt
+step group-slvt group-views make -f flow/group_eco_slvt.mk group-views-slvt
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
 # The top's two ECO passes on the partition's final views, as run t14 was built: the first mends
@@ -168,7 +179,7 @@ step all eco-flow bash -c 'make eco-clean && make eco ECO_CORES=7'
 step_beside all-check eco-signoff signoff run signoff/rtx_top_eco.toml -j 8 --out build/signoff/rtx_top_eco
 
 # hand-off views of the partition and both revisions
-step all handoff make handoff
+step all handoff make handoff ASAP7_USE_VT="RVT LVT SLVT"
 
 # own checks on the routed levels
 wait_for group-signoff top-signoff

@@ -390,8 +390,10 @@ needs a layout, which CI's function lane does not have.
 
 rebuilds both levels to GDS (the partition, two passes of its ECO stage, a third that only
 resizes, with 60 ps of setup margin, `make group-eco-sizing`, and a last that only swaps
-threshold voltages, `make group-eco-vt`; its final timing views one corner
-a run; the top's flow, which starts on the views of the partition's routed database beside the
+threshold voltages, `make group-eco-vt`; a step that swaps threshold voltages up to SLVT and
+gives a net whose loads read over the slew bound behind the largest driver a second driver,
+`make -f flow/group_eco_slvt.mk group-eco-slvt`; its final timing views one corner
+a run, `make -f flow/group_eco_slvt.mk group-views-slvt`; the top's flow, which starts on the views of the partition's routed database beside the
 partition's ECO stage, and two passes of the top's ECO stage on the partition's final views; the
 partition's delay-buffer pass, which
 served the push path into the crossbar queue of the earlier RTL, stays in `make group-eco-sizing
@@ -420,6 +422,7 @@ Other targets:
 | `make group-grt`, `make top-grt` | each level through global route, to judge the tree and the route before detailed routing |
 | `make group-views GROUP_VIEW_STAGE=4_cts` | the partition's abstract and Liberty views at three corners, of the stage named |
 | `make group-final`, `make group-eco`, `make group-eco-sizing`, `make group-eco-vt`, `make top-final`, `make top-eco` | each level to GDS, each level's ECO stage on its routed database, one more pass of the partition's (`GROUP_ECO_SETUP_MARGIN`, 40 ps unless given; `GROUP_ECO_USEFUL_SKEW=1` adds the delay buffers at capture registers), and a pass of Vt swaps alone, which routes no net anew (`GROUP_ECO_VT_MARGIN`, 20 ps unless given); the top's stage routes every signal net anew unless `TOP_ECO_REROUTE_ALL=0` |
+| `make -f flow/group_eco_slvt.mk group-eco-slvt group-views-slvt` | the partition's last ECO step, threshold voltages up to SLVT with the extracted wires read again after each round and a second driver for a net whose loads read over 310 ps behind the largest driver, then the partition's final views; both name SLVT to the flow (`ASAP7_USE_VT`), whose configuration names RVT and LVT, and `make handoff` is given the same |
 | `make eco` | the top's ECO revision on a copy of the routed base |
 | `make handoff` | the hand-off views of the partition and both revisions of the top, under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode (none are committed) |
 
