@@ -494,6 +494,93 @@ ECO stage's first pass read -43.0 ps of setup (TNS -602.7) and +17.8 ps of hold 
 partition (the ECO script's timing), estimated +20.1 ps after its repair (4 buffers, 58 cells
 resized, 27 drivers resized for slew), padded no cell, since none lies within reach of the three
 violations at u_cell_ram1's pins, and routed 172 nets anew, against 431 in ``r5``. Its route's first rounds left 2,417, 225, 137,
-29 and 17 violations (``r5``: 3,781, 359, 302, 148, 139). The rest of
-the run was still to come when this record was written; it resumes with ``make signoff
-SIGNOFF_RESUME=1`` in its clone.
+29 and 17 violations (``r5``: 3,781, 359, 302, 148, 139). The machine that held the run's build
+was replaced before the run went on, and its build was lost with it; run ``r7`` started again
+from the same commit.
+
+Run ``r7``
+==========
+
+Started on a fresh clone of ``9836247`` (the floorplan of ``85a3b13``, RTL of ``4b4b413``), on a
+machine that ran the flow in about half of ``r6``'s time. The partition's flow (``group-flow``)
+took 3,613 s at 8 threads and repeated ``r6`` stage for stage: global route without overflow
+(M2 35.5%, M4 20.2% used) and -16.2 ps after its repair, and the detailed route's 16 rounds
+ending at 3 violations at u_cell_ram1's east pins. The run was stopped at the end of that step
+and resumed at ``f1a6e9a``, which starts the top's flow on the views of the partition's routed
+database (step ``group-views-routed``, 77 s) beside the partition's ECO stage.
+
+The partition's ECO stage, pass by pass (setup at SS and hold at FF, by the ECO script's timing
+on the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Changes
+     - Router violations
+     - Setup (ps)
+     - Hold (ps)
+   * - before the ECO stage
+     - 
+     - 3
+     - -43.0 (TNS -602.7)
+     - +17.8
+   * - first (``group-eco``)
+     - 27 drivers resized for slew, repair_design and sizing, no cell padded, 174 nets routed
+       anew
+     - 3 after 34 rounds
+     - +20.1 estimated before its route, -101.2 after it (TNS -1,184.5)
+     - +17.3
+   * - second, sizing only (``group-eco``, 3,303 s for both passes)
+     - sizing, 87 nets routed anew
+     - 0 after 15 rounds
+     - -3.8 estimated before its route, -49.9 after it (TNS -514.8)
+     - +17.3
+   * - sizing at 60 ps (``group-eco-sizing``, 1,252 s)
+     - sizing, the clock-gate lift buffer of the crossbar queue's entries from BUFx16f to BUFx4,
+       309 nets routed anew
+     - 0 after 11 rounds
+     - -0.7 estimated before its route, -18.5 after it (TNS -113.7)
+     - +13.3
+   * - Vt pass (``group-eco-vt``, 875 s)
+     - three rounds of Vt swaps between RVT and LVT, no gain; 2 nets routed anew
+     - 0
+     - -18.7 (TNS -113.9)
+     - +13.3
+
+The first pass's estimate was 121 ps kinder than its route. In a timing session of its result
+the worst path, from ``u_rx_classify``'s cell queue through the crossbar queue, link 3's or
+link 1's RX checker and back to a crossbar-queue entry's clock-gate enable, was the flow's route
+but for one 8-load net of the crossbar queue (a BUFx6f at x 70 um to loads at x 8 to 10 um),
+which the pass had routed anew and whose wire to the gate's AND3 now took 174 ps against 108 ps.
+The ECO script times every net of a resized cell as an ideal wire until it is routed again.
+
+``signoff run signoff/rtx_link_group.toml -j 8`` on the Vt pass's result (step
+``group-signoff``; ``runs/signoff/rtx_link_group_r7_vt.txt``) gives ``SIGNOFF FAIL`` with 24
+checks passed: ``slack`` misses by 18.3 ps at 9 of 9,768 endpoints (link 0's ``window_full``,
+seven enables of the crossbar queue's entry clock gates at -9.8 to -14.9 ps, one bank count of
+the queue), ``electrical`` has 9 pins of one TX sequencer net of 131 loads at up to 323.3 ps at
+FF behind a BUFx24, the largest drive, against 320 ps, and ``record`` fails on those figures,
+on the busy drops that the gap NACK repeat changed (2,899 against 4,507) and on wire length
+(249,670 um against 233,710 um). Bench, gate simulation, coverage, mutants, equivalence, LVS,
+DRC, routing, IR drop and power pass on the RTL of ``4b4b413``, and ``rtl`` is open on its
+``tool:`` row.
+
+Every cell on the nine paths was LVT already. A timing session of that result with the SLVT
+Liberty read took setup to +22.0 ps with 13 swaps to SLVT and the extracted wires, hold staying
+at +13.3 ps; the 131-load net's driver as SLVT left four pins at 320.0 to 320.4 ps. The step of
+``0732c4c`` (``make -f flow/group_eco_slvt.mk group-eco-slvt``) does both and gives that net a
+second driver for the 60 loads furthest from the first; on a copy of the result its route ended
+clean after six rounds. Two other trials on the same result were dropped: delay buffers at the
+missing clock gates' and registers' clock pins (a copy of the ECO stage's useful-skew step that
+takes clock gates too) kept six buffers, three of them at gates, and reached -16.5 ps by its
+estimate, the others undone by its rule that the worst or the total must improve with hold kept
+at 15 ps; and a scratch flow of the
+partition with SLVT in its synthesis mapped 29.7% of the cells to SLVT, read -5.8 ps after global
+route's repair and was at 37 router violations after 12 rounds when it was stopped.
+
+The top's flow (``top-flow``, beside the ECO stage, on the views of the partition's routed
+database) took 7,688 s at 7 threads: global route without overflow (M2 18.4%, M3 17.6% used),
++0.0 ps after its setup repair and 1,572 hold buffers (the flow's estimates), and a detailed route
+clean after 7 rounds (1 h 21 min). The run was stopped as the top's ECO stage began and resumed at
+``0732c4c``, which keeps every step before the SLVT step.

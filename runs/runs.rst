@@ -844,7 +844,8 @@ corner.
        whole of u_meta_ram1 and 2.7 um beyond it (record: Clean-checkout runs of ``make
        signoff``)
      - partition
-     - routed by the flow; the ECO stage's first pass was running when this row was written
+     - routed by the flow; the ECO stage's first pass was running when the machine that held
+       the build was replaced, and the build was lost
      - -43.0 routed, by the ECO script's timing before its first pass; +20.1 estimated after
        that pass's repair; -16.2 after global route's repair (the flow's estimate)
      - -602.7 routed
@@ -852,6 +853,44 @@ corner.
      - 0 (M2 35.5%, M4 20.2% used)
      - 3 after the flow's 16 rounds, at u_cell_ram1's east pins
      - 31,256
+     - not read
+   * - ``r7``
+     - ``9836247``: ``make signoff`` on a fresh clone, resumed at ``f1a6e9a`` and ``0732c4c``
+       (record: Clean-checkout runs of ``make signoff``)
+     - partition
+     - routed by the flow and four ECO passes
+     - -18.3 after the Vt pass (``signoff``, 9 of 9,768 endpoints); -18.5 after the sizing pass
+       at 60 ps, -49.9 after the second pass, -101.2 after the first, -43.0 routed before the
+       ECO stage (the ECO script's timing); -16.2 after global route's repair (the flow's
+       estimate)
+     - -113.6 after the Vt pass (``signoff``)
+     - +13.3 after the Vt pass (FF, the ECO script's timing)
+     - 0 (M2 35.5%, M4 20.2% used)
+     - 3 after the flow's 16 rounds; 0 after each of the last three passes
+     - 31,256
+     - not read
+   * - ``r7``
+     - as above, the top's flow on the views of ``r7``'s routed partition before its ECO stage
+     - top
+     - detailed route, clean after 7 rounds
+     - +0.0 after global route's repair (the flow's estimate)
+     - not read
+     - +10.0 after global route's hold repair (the flow's estimate)
+     - 0 (M2 18.4%, M3 17.6% used)
+     - 0
+     - not read
+     - not read
+   * - ``r7slvt``
+     - ``9836247`` with SLVT named in the partition's configuration: the partition's flow alone in
+       a scratch build, 7 threads
+     - partition
+     - detailed route, stopped after 12 rounds
+     - -5.8 after global route's repair (the flow's estimate)
+     - not read
+     - not read
+     - 0 (M2 35.0%, M4 20.2% used)
+     - 37 after 12 rounds
+     - 31,248, 29.7% of them SLVT
      - not read
    * - ``t16``
      - ``2ebbc31`` (the top's RTL as at ``de1d0e2``): the top alone in a scratch build, on views

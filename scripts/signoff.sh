@@ -162,7 +162,8 @@ step group-slvt group-views make -f flow/group_eco_slvt.mk group-views-slvt
 step_beside base-check group-signoff signoff run signoff/rtx_link_group.toml -j 8 --out build/signoff/rtx_link_group
 
 # The top's two ECO passes on the partition's final views, as run t14 was built: the first mends
-# the route's misses, the second the few that the first pass's new routes leave. They run beside
+# the route's misses and routes every signal net anew from its guides, the second mends the few
+# that the first pass's new routes leave and routes only the nets that it changes. They run beside
 # the partition's sign-off, at 7 threads. A top flow that ran again makes every later build step
 # run again.
 wait_for top-flow
@@ -170,7 +171,7 @@ if [ "$(cat "$results/top-flow.kept" 2>/dev/null)" != 1 ]; then
   chain_kept=0
 fi
 step base@rtx_top top-eco make top-eco
-step base@rtx_top top-eco-2 make top-eco
+step base@rtx_top top-eco-2 make top-eco TOP_ECO_REROUTE_ALL=0
 step all-check bump-sources make bump-sources
 step_beside base-check top-signoff signoff run signoff/rtx_top.toml -j 8 --out build/signoff/rtx_top
 
