@@ -27,29 +27,36 @@ room for (`runs/rtl-repair.rst`). The top's workload run with the four-bank load
 its two rate goals, and with them the top's coverage and mutants stand in `signoff/pending`. The
 partition's sign-off runs workload without that load.
 
-No level is signed off on the current RTL. Run `r6` of `make signoff` on a fresh clone of
-`85a3b13` rebuilds both levels on it (record: Clean-checkout runs of `make signoff`). Its
-partition keeps the band free of logic under the whole of link 1's meta RAM and 2.7 um beyond
-its east edge: a scratch flow so routed with 3 router violations after 16 rounds. Run `r5`, on
-`dfb80fe`, kept only the stretch under the RAM's pin edge free and left 95 of its 98 violations
-below the RAM's south-east corner; each of its three ECO passes rerouted nets around that corner
-and lost more than its repair had gained, and `signoff` on its partition after the sizing pass
-gives `SIGNOFF FAIL` (setup -53.4 ps at the crossbar queue's entry clock-gate enables, four
-router violations at the corner, one short among them, 12 pins over the slew limit), with bench,
-gate simulation, coverage and mutants passing on the current RTL
-(`runs/signoff/rtx_link_group_r5_sizing.txt`). `r5` was stopped. The partition of `r6` routed with 3
-violations at -43.0 ps of setup and +17.8 ps of hold, and its ECO stage's first pass was running
-when this text was written. Run
-`r3` built both levels on the RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run with `--record` (26 checks, setup +14.5 ps at
-SS, hold +11.4 ps at FF, the RTL comparison open on a `tool:` row), and its top routed with no
-router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing; its partition
-figures under Targets and results are marked `r3`. The top's figures there are of run `r2` (RTL
-of `d6dd532`) and of earlier runs, whose databases are gone with the machines that built them.
-Figures name their run and commit; this text is of commit `85a3b13` and later.
+Run `r7` of `make signoff`, on a fresh clone of `9836247` carried on at `f1a6e9a`, `0732c4c`
+and `be923f1`, rebuilds both levels on the current RTL (record: Clean-checkout runs of `make
+signoff`). Its partition keeps the band free of logic under the whole of link 1's meta RAM and
+2.7 um beyond its east edge, and routed with 3 router violations at -43.0 ps of setup. Its ECO
+stage's passes ended 18.3 ps short at nine endpoints whose cells were LVT already, with nine pins
+of one 131-load net 3.3 ps over the slew limit, and `signoff` on that result gives `SIGNOFF
+FAIL` on slack, electrical and record (`runs/signoff/rtx_link_group_r7_vt.txt`). The step of
+`0732c4c` then swapped 13 cells to SLVT and gave that net a second driver: `signoff` on the
+partition gives setup +17.4 ps at SS, hold +13.3 ps at FF, no pin over the slew limit and 26
+checks passing, with `rtl` open on its `tool:` row and `record` failing on the busy drops of the
+gap NACK repeat (2,899 against 4,507) and on wire length (249,683 um against 233,710 um), which a
+whole run with `--record` rewrites. The top's flow, begun on the views of the routed partition
+before its ECO stage, routed clean in 7,688 s and read -16.0 ps of setup and -11.3 ps of hold
+before its ECO passes (the ECO script's timing on the partition's final views); those passes, the
+top's sign-off, the ECO revision, the hand-off views and the own checks were still to come when
+this text was written. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
+run `r5` (`dfb80fe`) was stopped after its partition's sign-off failed on setup, routing, LVS,
+slew and record (`runs/signoff/rtx_link_group_r5_sizing.txt`). Run `r3` built both levels on the
+RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run
+with `--record` (26 checks, setup +14.5 ps at SS, hold +11.4 ps at FF), and its top routed with no
+router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing. The top's figures
+under Targets and results are of run `r2` (RTL of `d6dd532`) and of earlier runs, whose
+databases are gone with the machines that built them. Figures name their run and commit; this
+text is of commit `be923f1` and later.
 
-The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r3`'s routed
-top before its ECO passes and its routed partition after the ECO stage's two passes, on the RTL
-of `de1d0e2`.
+The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r7`'s routed
+partition after its SLVT step, on the current RTL, then run `r3`'s routed top before its ECO
+passes and its routed partition after the ECO stage's two passes, on the RTL of `de1d0e2`.
+
+![routed partition, run r7, commit 0732c4c](runs/img/rtx_link_group_route_r7.png)
 
 ![routed top, run r3, commit 67ed479](runs/img/rtx_top_route_r3.png)
 
@@ -107,14 +114,14 @@ of `r2`'s partition.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition setup slack, SS | at least 0 | RTL of `de1d0e2`: +14.5 ps, `signoff` whole, after the Vt pass (`r3`; -0.7 ps after its sizing pass); earlier RTL: +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps); rebuilt from a clean checkout by `make signoff`: +1.1 ps, `signoff` whole, not recorded (`r1`: -4.7 ps) | `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
-| partition hold slack, FF | at least 0 | RTL of `de1d0e2`: +11.4 ps, `signoff`; earlier RTL: +8.2 ps, `signoff`; +7.5 ps rebuilt | `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
+| partition setup slack, SS | at least 0 | current RTL: +17.4 ps, `signoff`, after the SLVT step (-18.3 ps after the Vt pass); RTL of `de1d0e2`: +14.5 ps, `signoff` whole, after the Vt pass (`r3`; -0.7 ps after its sizing pass); earlier RTL: +1.0 ps, `signoff` whole (`p21`: -4.4 ps at 5 endpoints; `p14`: -37.4 ps); rebuilt from a clean checkout by `make signoff`: +1.1 ps, `signoff` whole, not recorded (`r1`: -4.7 ps) | `r7`, `0732c4c`; `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
+| partition hold slack, FF | at least 0 | current RTL: +13.3 ps, `signoff`; RTL of `de1d0e2`: +11.4 ps, `signoff`; earlier RTL: +8.2 ps, `signoff`; +7.5 ps rebuilt | `r7`, `0732c4c`; `r3`, `67ed479`; `p23`, `8ed4259`; `r2`, `e7c5b59` |
 | partition clock, pin to every flop and SRAM, SS | at most 300 ps | mean 218.5 ps routed, `signoff` (`p23`; `p16` the same); latest sink 283.3 ps from the port by `signoff`'s parasitics (`p15`, the same tree before the ECO's five delay buffers) | `p15`, `p23` |
-| partition clock skew, SS and FF | at most 50 ps | `signoff`'s skew figure 63.0 ps (`p23`; `p16`: 62.9 ps; `p14`: 73.0 ps); 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`); misses | `p15`, `p23` |
-| partition clock slew, TT | at most 60 ps | RTL of `de1d0e2`: 26.0 ps at worst, `signoff`; earlier RTL: 24.9 ps | `r3`; `p23` |
-| partition signal slew | at most 320 ps | RTL of `de1d0e2`: no pin over, worst 315.4 ps at FF, `signoff` (`r3` before its sizing pass: 8 pins of one net, up to 398 ps); earlier RTL: no pin over (`p14`: 18 pins, up to 432 ps) | `r3`, `67ed479`; `p23`, `8ed4259` |
-| partition router violations, DRC, LVS | none | RTL of `de1d0e2`: DRC, LVS and the routing check pass, `signoff`, and every ECO pass's route ended at no violation (the flow's own route left 31); earlier RTL: the same | `r3`, `67ed479`; `p23`, `8ed4259` |
-| partition static IR drop | at most 1.0% | RTL of `de1d0e2`: 0.87% (VDD), 0.73% (VSS), `signoff`; earlier RTL: 0.91% | `r3`, `67ed479`; `p23`, `8ed4259` |
+| partition clock skew, SS and FF | at most 50 ps | current RTL: `signoff`'s skew figure 67.1 ps (`r7`); earlier RTL: 63.0 ps (`p23`; `p16`: 62.9 ps; `p14`: 73.0 ps); 67.2 ps from the port at SS by `signoff`'s parasitics (`p15`); misses | `p15`, `p23` |
+| partition clock slew, TT | at most 60 ps | current RTL: 26.0 ps, `signoff`; RTL of `de1d0e2`: 26.0 ps at worst, `signoff`; earlier RTL: 24.9 ps | `r7`; `r3`; `p23` |
+| partition signal slew | at most 320 ps | current RTL: no pin over, `signoff`, after the SLVT step (after the Vt pass: 9 pins of one net, up to 323.3 ps at FF); RTL of `de1d0e2`: no pin over, worst 315.4 ps at FF, `signoff` (`r3` before its sizing pass: 8 pins of one net, up to 398 ps); earlier RTL: no pin over (`p14`: 18 pins, up to 432 ps) | `r7`, `0732c4c`; `r3`, `67ed479`; `p23`, `8ed4259` |
+| partition router violations, DRC, LVS | none | current RTL: DRC, LVS and the routing check pass, `signoff`, and the last four ECO routes ended at no violation (the flow's own route left 3); RTL of `de1d0e2`: DRC, LVS and the routing check pass, `signoff`, and every ECO pass's route ended at no violation (the flow's own route left 31); earlier RTL: the same | `r7`, `0732c4c`; `r3`, `67ed479`; `p23`, `8ed4259` |
+| partition static IR drop | at most 1.0% | current RTL: 0.89%, `signoff`; RTL of `de1d0e2`: 0.87% (VDD), 0.73% (VSS), `signoff`; earlier RTL: 0.91% | `r7`; `r3`, `67ed479`; `p23`, `8ed4259` |
 | top setup slack, SS | at least 0 | rebuilt: +0.9 ps routed, `signoff` whole, with the partition of `r2` (-13.2 ps after the flow and -7.0 ps after the first ECO pass, by the flow's extraction); +11.9 ps on `t14` with the partition of `p23` (`t13`: -1.1 ps; `t12` before its ECO stage: -15.1 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top hold slack, FF | at least 0 | rebuilt: +9.7 ps routed, `signoff`; +6.0 ps on `t14` (`t13`: -7.8 ps; `t12`: -14.4 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
 | top signal slew | at most 320 ps | no pin over, `signoff`'s electrical check passes on both (`t13`: 1 pin; `t12`: 32 pins, up to 568 ps) | `r2`, `d6dd532`; `t14`, `d7c1920` |
@@ -269,13 +276,12 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
-- Run `r6` on the current RTL (`85a3b13`): its partition's flow routed with 3 violations, and
-  the first pass of its ECO stage was running when this text was written; the rest of that stage, its sign-off, the top, the top's sign-off, the ECO revision, the
-  hand-off views and the own checks remain. Run `r5` (`dfb80fe`) was stopped after its
-  partition's sign-off failed on setup, routing, LVS, slew and record (above). No level is
-  signed off on the current RTL, and the top's rows under Targets and results are of `r2`. Run
-  `r3`'s top, on the RTL of `de1d0e2`, had routed with no router violation (setup -18.2 ps, hold
-  -13.1 ps by the ECO script's timing) before its ECO passes.
+- Run `r7` on the current RTL (`9836247`, carried on at `f1a6e9a`, `0732c4c` and `be923f1`): its
+  partition passes every `signoff` check but `record`, which a whole run with `--record`
+  rewrites, and `rtl`, open on its `tool:` row; its top routed clean, and the top's ECO passes,
+  its sign-off, the ECO revision, the hand-off views and the own checks were still to come when
+  this text was written. Neither level is signed off on the current RTL yet, and the top's rows
+  under Targets and results are of `r2`.
 
 Open from earlier runs (the ECO revision of run `r2`:
 its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
