@@ -584,3 +584,20 @@ database) took 7,688 s at 7 threads: global route without overflow (M2 18.4%, M3
 +0.0 ps after its setup repair and 1,572 hold buffers (the flow's estimates), and a detailed route
 clean after 7 rounds (1 h 21 min). The run was stopped as the top's ECO stage began and resumed at
 ``0732c4c``, which keeps every step before the SLVT step.
+
+The SLVT step (``group-eco-slvt``, 722 s) repeated the trial: three rounds of Vt swaps took setup
+from -18.3 ps to +21.9 ps by the ECO script's timing with the extracted wires (13 cells to SLVT,
+hold +13.3 ps), the 131-load net's BUFx24 became SLVT and read 320.4 ps, and a second BUFx24 took
+the 60 loads furthest from the first; the route of the net and the new net ended clean after six
+rounds. The final views followed (``group-views``, 80 s). The run was stopped once more at that
+point and resumed at ``be923f1``, whose second top ECO pass routes only the nets that it changes;
+every step before it was kept.
+
+``signoff run signoff/rtx_link_group.toml -j 8`` on the partition after the SLVT step (step
+``group-signoff``) gives ``SIGNOFF FAIL`` with 26 checks passed: setup +17.4 ps at SS, hold
++13.3 ps at FF, no pin over the slew limit, no router or DRC violation, LVS, equivalence, bench,
+gate simulation, coverage (100% of lines and branches), mutants (100%, 95% of control mutants),
+IR drop 0.89%, power 55.8 mW, clock slew 26.0 ps and skew 67.1 ps by its figures; ``rtl`` is open
+on its ``tool:`` row, and ``record`` fails on the busy drops of the gap NACK repeat (2,899 against
+4,507) and on wire length (249,683 um against 233,710 um), the two changes that a whole run with
+``--record`` is for.

@@ -2,23 +2,23 @@ name,figure,value
 rtx_link_group,bench_bank_pipeline_rate,0.5
 rtx_link_group,bench_bank_pipeline_rate_in_sweep,0.46875
 rtx_link_group,bench_nack_replay_cycles,8
-rtx_link_group,bench_resyncs_skipped,108
-rtx_link_group,bench_rx_busy_drops,4507
+rtx_link_group,bench_resyncs_skipped,107
+rtx_link_group,bench_rx_busy_drops,2899
 rtx_link_group,bench_rx_cell_rate,1
 rtx_link_group,bench_sweep_cycles,32847
 rtx_link_group,bench_tx_cell_rate,1
-rtx_link_group,cell_area_um2,4760.66
+rtx_link_group,cell_area_um2,4771.41
 rtx_link_group,core_area_um2,15564.4
 rtx_link_group,die_area_um2,16679.5
 rtx_link_group,excepted_endpoints,0
 rtx_link_group,exceptions,1
-rtx_link_group,hold_slack_ns,0.011402
+rtx_link_group,hold_slack_ns,0.013333
 rtx_link_group,period_ns,1.111
-rtx_link_group,power_mw,55.5953
-rtx_link_group,setup_slack_ns,0.014462
-rtx_link_group,synth_cells,31054
-rtx_link_group,timed_endpoints,19768
-rtx_link_group,wire_length_um,233709
+rtx_link_group,power_mw,55.7702
+rtx_link_group,setup_slack_ns,0.01742
+rtx_link_group,synth_cells,31256
+rtx_link_group,timed_endpoints,19822
+rtx_link_group,wire_length_um,249683
 rtx_top,bench_bank_update_rate,0.5
 rtx_top,bench_bank_update_rate_in_sweep,0.46875
 rtx_top,bench_nack_replay_cycles,8

@@ -36,9 +36,10 @@ of one 131-load net 3.3 ps over the slew limit, and `signoff` on that result giv
 FAIL` on slack, electrical and record (`runs/signoff/rtx_link_group_r7_vt.txt`). The step of
 `0732c4c` then swapped 13 cells to SLVT and gave that net a second driver: `signoff` on the
 partition gives setup +17.4 ps at SS, hold +13.3 ps at FF, no pin over the slew limit and 26
-checks passing, with `rtl` open on its `tool:` row and `record` failing on the busy drops of the
-gap NACK repeat (2,899 against 4,507) and on wire length (249,683 um against 233,710 um), which a
-whole run with `--record` rewrites. The top's flow, begun on the views of the routed partition
+checks passing, with `rtl` open on its `tool:` row; `record` failed on the busy drops of the gap
+NACK repeat (2,899 against 4,507) and on wire length (249,683 um against 233,710 um), and a whole
+run with `--record` on the same database gives `SIGNOFF OPEN`, 26 checks passed and only `rtl`
+open (`runs/signoff/rtx_link_group_r7_record.txt`, figures in `runs/signoff.csv`). The top's flow, begun on the views of the routed partition
 before its ECO stage, routed clean in 7,688 s and read -16.0 ps of setup and -11.3 ps of hold
 before its ECO passes (the ECO script's timing on the partition's final views); those passes, the
 top's sign-off, the ECO revision, the hand-off views and the own checks were still to come when
@@ -166,6 +167,11 @@ half.
 ## Closed and open
 
 Closed:
+- The partition on the current RTL (RTL of `4b4b413`), rebuilt from a clean checkout by `make
+  signoff` (run `r7`, commits `9836247` to `be923f1`): `signoff run
+  signoff/rtx_link_group.toml --record` gives `SIGNOFF OPEN`, 26 checks passed (setup +17.4 ps
+  at SS, hold +13.3 ps at FF) and the RTL comparison open on its `tool:` row
+  (`runs/signoff/rtx_link_group_r7_record.txt`).
 - The partition on the RTL of `de1d0e2`, before the last two repairs, rebuilt from a clean
   checkout by `make signoff` (run `r3`, commits `50c0149` to `67ed479`): `signoff run signoff/rtx_link_group.toml --record` gives
   `SIGNOFF OPEN`, 26 checks passed and the RTL comparison open on its `tool:` row
@@ -277,10 +283,9 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
 - Run `r7` on the current RTL (`9836247`, carried on at `f1a6e9a`, `0732c4c` and `be923f1`): its
-  partition passes every `signoff` check but `record`, which a whole run with `--record`
-  rewrites, and `rtl`, open on its `tool:` row; its top routed clean, and the top's ECO passes,
+  partition is closed above, with `rtl` open on its `tool:` row; its top routed clean, and the top's ECO passes,
   its sign-off, the ECO revision, the hand-off views and the own checks were still to come when
-  this text was written. Neither level is signed off on the current RTL yet, and the top's rows
+  this text was written. The top is not signed off on the current RTL yet, and the top's rows
   under Targets and results are of `r2`.
 
 Open from earlier runs (the ECO revision of run `r2`:
