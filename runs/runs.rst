@@ -858,15 +858,16 @@ corner.
      - ``9836247``: ``make signoff`` on a fresh clone, resumed at ``f1a6e9a`` and ``0732c4c``
        (record: Clean-checkout runs of ``make signoff``)
      - partition
-     - routed by the flow and four ECO passes
-     - -18.3 after the Vt pass (``signoff``, 9 of 9,768 endpoints); -18.5 after the sizing pass
-       at 60 ps, -49.9 after the second pass, -101.2 after the first, -43.0 routed before the
-       ECO stage (the ECO script's timing); -16.2 after global route's repair (the flow's
-       estimate)
-     - -113.6 after the Vt pass (``signoff``)
-     - +13.3 after the Vt pass (FF, the ECO script's timing)
+     - routed by the flow, four ECO passes and the SLVT step; ``SIGNOFF OPEN`` by a whole run
+       with ``--record`` (``rtl`` on its ``tool:`` row)
+     - +17.4 after the SLVT step (``signoff``); -18.3 after the Vt pass (``signoff``, 9 of 9,768
+       endpoints); -18.5 after the sizing pass at 60 ps, -49.9 after the second pass, -101.2
+       after the first, -43.0 routed before the ECO stage (the ECO script's timing); -16.2 after
+       global route's repair (the flow's estimate)
+     - 0 after the SLVT step; -113.6 after the Vt pass (``signoff``)
+     - +13.3 after the SLVT step (FF, ``signoff``)
      - 0 (M2 35.5%, M4 20.2% used)
-     - 3 after the flow's 16 rounds; 0 after each of the last three passes
+     - 3 after the flow's 16 rounds; 0 after each of the last four routes
      - 31,256
      - not read
    * - ``r7``
