@@ -253,8 +253,9 @@ Closed:
   `make group-eco-vt`, `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `340e389`, with an empty build folder and an empty
-  `HOME`, passed all 9 steps in 20 min 34 s, beside the partition's flow of run `r6`: the
+- CI: `.ci/run` on a fresh clone of commit `af27629`, with an empty build folder, an empty
+  `HOME` and no other environment than `PATH`, passed all 9 steps in 15 min 39 s, beside the top's
+  first ECO pass of run `r7`: the
   link-copy proof, the busy NACK FIFO survivor's proof and each proof's broken copy, each level's
   function checks, the partition through global placement with its early, view and floorplan
   checks, and the top's synthesis and early check. The top's function checks end `OPEN` on the
