@@ -600,4 +600,14 @@ gate simulation, coverage (100% of lines and branches), mutants (100%, 95% of co
 IR drop 0.89%, power 55.8 mW, clock slew 26.0 ps and skew 67.1 ps by its figures; ``rtl`` is open
 on its ``tool:`` row, and ``record`` fails on the busy drops of the gap NACK repeat (2,899 against
 4,507) and on wire length (249,683 um against 233,710 um), the two changes that a whole run with
-``--record`` is for.
+``--record`` is for. That run (``signoff run signoff/rtx_link_group.toml --record -j 8`` on
+``be923f1`` from a second checkout whose build folder is the run's) gives ``SIGNOFF OPEN`` with the
+same 26 checks and ``rtl`` open on its ``tool:`` row, and wrote the partition's figures to
+``runs/signoff.csv`` (``runs/signoff/rtx_link_group_r7_record.txt``).
+
+The top's first ECO pass (``top-eco``, 4,808 s at 7 threads, beside the partition's sign-off and
+its recorded run) read -16.0 ps of setup (TNS -73.9) and -11.3 ps of hold on the routed top with
+the partition's final views, estimated +20.7 ps and +10.0 ps after its repair (14 drivers resized
+for slew, 1,398 nets changed), and routed every signal net anew from its guides: 23,106, 2,912,
+2,141, 77, 9, 9 and 0 violations. Its result reads +2.8 ps of setup and -1.0 ps of hold by the
+ECO script's timing, with seven long nets of 297 to 392 ps of slew that the second pass splits.
