@@ -41,9 +41,10 @@ NACK repeat (2,899 against 4,507) and on wire length (249,683 um against 233,710
 run with `--record` on the same database gives `SIGNOFF OPEN`, 26 checks passed and only `rtl`
 open (`runs/signoff/rtx_link_group_r7_record.txt`, figures in `runs/signoff.csv`). The top's flow, begun on the views of the routed partition
 before its ECO stage, routed clean in 7,688 s and read -16.0 ps of setup and -11.3 ps of hold
-before its ECO passes (the ECO script's timing on the partition's final views); those passes, the
-top's sign-off, the ECO revision, the hand-off views and the own checks were still to come when
-this text was written. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
+before its ECO passes (the ECO script's timing on the partition's final views); its first ECO
+pass routed clean and read +2.8 ps and -1.0 ps after its route. The second pass, the top's
+sign-off, the ECO revision, the hand-off views and the own checks were still to come when this
+text was written. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
 run `r5` (`dfb80fe`) was stopped after its partition's sign-off failed on setup, routing, LVS,
 slew and record (`runs/signoff/rtx_link_group_r5_sizing.txt`). Run `r3` built both levels on the
 RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run
@@ -54,8 +55,11 @@ databases are gone with the machines that built them. Figures name their run and
 text is of commit `be923f1` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r7`'s routed
-partition after its SLVT step, on the current RTL, then run `r3`'s routed top before its ECO
-passes and its routed partition after the ECO stage's two passes, on the RTL of `de1d0e2`.
+top after its first ECO pass and its routed partition after its SLVT step, on the current RTL,
+then run `r3`'s routed top before its ECO passes and its routed partition after the ECO stage's
+two passes, on the RTL of `de1d0e2`.
+
+![routed top after its first ECO pass, run r7, commit be923f1](runs/img/rtx_top_route_r7.png)
 
 ![routed partition, run r7, commit 0732c4c](runs/img/rtx_link_group_route_r7.png)
 
