@@ -871,12 +871,14 @@ corner.
      - 31,256
      - not read
    * - ``r7``
-     - as above, the top's flow on the views of ``r7``'s routed partition before its ECO stage
+     - as above, the top's flow on the views of ``r7``'s routed partition before its ECO stage,
+       its ECO passes on the partition's final views
      - top
-     - detailed route, clean after 7 rounds
-     - +0.0 after global route's repair (the flow's estimate)
-     - not read
-     - +10.0 after global route's hold repair (the flow's estimate)
+     - routed by the flow and the first ECO pass, each clean after 7 rounds
+     - +2.8 after the first ECO pass, -16.0 routed before it (the ECO script's timing); +0.0
+       after global route's repair (the flow's estimate)
+     - 0.0 after the first ECO pass, -73.9 before it
+     - -1.0 after the first ECO pass, -11.3 before it (FF, the ECO script's timing)
      - 0 (M2 18.4%, M3 17.6% used)
      - 0
      - not read
