@@ -27,8 +27,9 @@ room for (`runs/rtl-repair.rst`). The top's workload run with the four-bank load
 its two rate goals, and with them the top's coverage and mutants stand in `signoff/pending`. The
 partition's sign-off runs workload without that load.
 
-Run `r7` of `make signoff`, on a fresh clone of `9836247` carried on at `f1a6e9a`, `0732c4c`
-and `be923f1`, rebuilds both levels on the current RTL (record: Clean-checkout runs of `make
+On the current RTL the partition gives `SIGNOFF OPEN` (the RTL comparison on its `tool:` row
+alone); the top and the ECO revision are not signed off on it yet. Run `r7` of `make signoff`, on
+a fresh clone of `9836247` carried on at `f1a6e9a`, `0732c4c` and `be923f1`, rebuilds both levels on the current RTL (record: Clean-checkout runs of `make
 signoff`). Its partition keeps the band free of logic under the whole of link 1's meta RAM and
 2.7 um beyond its east edge, and routed with 3 router violations at -43.0 ps of setup. Its ECO
 stage's passes ended 18.3 ps short at nine endpoints whose cells were LVT already, with nine pins
@@ -53,7 +54,7 @@ with `--record` (26 checks, setup +14.5 ps at SS, hold +11.4 ps at FF), and its 
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing. The top's figures
 under Targets and results are of run `r2` (RTL of `d6dd532`) and of earlier runs, whose
 databases are gone with the machines that built them. Figures name their run and commit; this
-text is of commit `be923f1` and later.
+text is of commit `d2df862` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r7`'s routed
 top after its first ECO pass and its routed partition after its SLVT step, on the current RTL,
