@@ -289,6 +289,12 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   on the layout netlist of `r4`'s routed partition, before its ECO stage (`signoff run
   signoff/rtx_link_group.toml --only rtl`): the same 43 `arbiter_cell` registers differ and
   `read_cell[66]` has no partner, and every other item of the check passes.
+- The ECO stage's sizing passes time the nets of every resized cell as ideal wires until they
+  are routed again, so their estimates are kind: in run `r7` the partition's first pass
+  estimated +20.1 ps and read -101.2 ps after its route, and only the sizing pass at 60 ps and the
+  SLVT step, which routes no net of a swapped cell anew, brought setup back. A placement estimate
+  beneath the extracted parasitics stopped `repair_design` with EST-0104 in this OpenROAD, in a
+  scratch copy of that pass, so the flow does not use it (`runs/clean-rebuild.rst`, run `r7`).
 - Run `r7` on the current RTL (`9836247`, carried on at `f1a6e9a`, `0732c4c` and `be923f1`): its
   partition is closed above, with `rtl` open on its `tool:` row; its top routed clean, and the top's ECO passes,
   its sign-off, the ECO revision, the hand-off views and the own checks were still to come when
