@@ -553,7 +553,12 @@ the worst path, from ``u_rx_classify``'s cell queue through the crossbar queue, 
 link 1's RX checker and back to a crossbar-queue entry's clock-gate enable, was the flow's route
 but for one 8-load net of the crossbar queue (a BUFx6f at x 70 um to loads at x 8 to 10 um),
 which the pass had routed anew and whose wire to the gate's AND3 now took 174 ps against 108 ps.
-The ECO script times every net of a resized cell as an ideal wire until it is routed again.
+The ECO script times every net of a resized cell as an ideal wire until it is routed again. A
+scratch copy of that pass with the placement estimate read beneath the extracted parasitics
+(``estimate_parasitics -placement`` before ``read_spef``), so that such nets get a Steiner
+estimate, stopped in ``repair_design`` with EST-0104 (inconsistent parasitics state), and a copy
+of the useful-skew step so set up stopped the same way at its first timing read after
+``insert_buffer``.
 
 ``signoff run signoff/rtx_link_group.toml -j 8`` on the Vt pass's result (step
 ``group-signoff``; ``runs/signoff/rtx_link_group_r7_vt.txt``) gives ``SIGNOFF FAIL`` with 24
