@@ -617,7 +617,7 @@ for slew, 1,398 nets changed), and routed every signal net anew from its guides:
 2,141, 77, 9, 9 and 0 violations. Its result reads +2.8 ps of setup and -1.0 ps of hold by the
 ECO script's timing, with seven long nets of 297 to 392 ps of slew that the second pass splits. The
 second pass (``top-eco-2``, routing only the nets that it changes) estimated +20.5 ps and +10.0
-ps after its repair and changed 285 nets; its route's first rounds left 1,506 and 561 violations,
-and it was still routing when this record was written. The top's sign-off, the ECO revision, the
+ps after its repair and changed 285 nets; its route left 1,506, 561, 541 and 0 violations, and
+its final report and GDS were being written when this record was written. The top's sign-off, the ECO revision, the
 hand-off views and the own checks follow it in the same run, which goes on with ``make signoff
 SIGNOFF_RESUME=1`` in its clone.

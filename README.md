@@ -43,9 +43,9 @@ run with `--record` on the same database gives `SIGNOFF OPEN`, 26 checks passed 
 open (`runs/signoff/rtx_link_group_r7_record.txt`, figures in `runs/signoff.csv`). The top's flow, begun on the views of the routed partition
 before its ECO stage, routed clean in 7,688 s and read -16.0 ps of setup and -11.3 ps of hold
 before its ECO passes (the ECO script's timing on the partition's final views); its first ECO
-pass routed clean and read +2.8 ps and -1.0 ps after its route. The second pass was routing
-(561 violations after two rounds), and the top's sign-off, the ECO revision, the hand-off views and
-the own checks were still to come, when this text was written; the run goes on with `make signoff
+pass routed clean and read +2.8 ps and -1.0 ps after its route. The second pass's route ended
+clean after four rounds, and the top's sign-off, the ECO revision, the hand-off views and the own
+checks were still to come when this text was written; the run goes on with `make signoff
 SIGNOFF_RESUME=1` in its clone, and a fresh clone runs the whole chain anew. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
 run `r5` (`dfb80fe`) was stopped after its partition's sign-off failed on setup, routing, LVS,
 slew and record (`runs/signoff/rtx_link_group_r5_sizing.txt`). Run `r3` built both levels on the
