@@ -618,6 +618,13 @@ for slew, 1,398 nets changed), and routed every signal net anew from its guides:
 ECO script's timing, with seven long nets of 297 to 392 ps of slew that the second pass splits. The
 second pass (``top-eco-2``, routing only the nets that it changes) estimated +20.5 ps and +10.0
 ps after its repair and changed 285 nets; its route left 1,506, 561, 541 and 0 violations, and
-its final report and GDS were being written when this record was written. The top's sign-off, the ECO revision, the
-hand-off views and the own checks follow it in the same run, which goes on with ``make signoff
-SIGNOFF_RESUME=1`` in its clone.
+its final report and GDS were being written when the machine that held the run's build was
+replaced. The build was lost with it, before the top's sign-off, the ECO revision, the hand-off
+views and the own checks, and run ``r8`` started again.
+
+Run ``r8``
+==========
+
+Started on a fresh clone of ``45fe755``, whose steps are those of ``r7``'s last resume (RTL of
+``4b4b413``), on a machine of 15 cores, with the whole chain in one run.
+

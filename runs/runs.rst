@@ -874,7 +874,9 @@ corner.
      - as above, the top's flow on the views of ``r7``'s routed partition before its ECO stage,
        its ECO passes on the partition's final views
      - top
-     - routed by the flow and the first ECO pass, each clean after 7 rounds
+     - routed by the flow and the first ECO pass, each clean after 7 rounds, and by the second
+       ECO pass, clean after 4 rounds; the build was lost with its machine before the top's
+       sign-off
      - +2.8 after the first ECO pass, -16.0 routed before it (the ECO script's timing); +0.0
        after global route's repair (the flow's estimate)
      - 0.0 after the first ECO pass, -73.9 before it

@@ -44,9 +44,9 @@ open (`runs/signoff/rtx_link_group_r7_record.txt`, figures in `runs/signoff.csv`
 before its ECO stage, routed clean in 7,688 s and read -16.0 ps of setup and -11.3 ps of hold
 before its ECO passes (the ECO script's timing on the partition's final views); its first ECO
 pass routed clean and read +2.8 ps and -1.0 ps after its route. The second pass's route ended
-clean after four rounds, and the top's sign-off, the ECO revision, the hand-off views and the own
-checks were still to come when this text was written; the run goes on with `make signoff
-SIGNOFF_RESUME=1` in its clone, and a fresh clone runs the whole chain anew. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
+clean after four rounds; the machine that held the run's build was then replaced, and the build
+was lost before the top's sign-off, the ECO revision, the hand-off views and the own checks. Run
+`r8`, on a fresh clone of `45fe755`, runs the whole chain anew on the same steps. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
 run `r5` (`dfb80fe`) was stopped after its partition's sign-off failed on setup, routing, LVS,
 slew and record (`runs/signoff/rtx_link_group_r5_sizing.txt`). Run `r3` built both levels on the
 RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run
@@ -54,7 +54,7 @@ with `--record` (26 checks, setup +14.5 ps at SS, hold +11.4 ps at FF), and its 
 router violation, setup -18.2 ps and hold -13.1 ps by the ECO script's timing. The top's figures
 under Targets and results are of run `r2` (RTL of `d6dd532`) and of earlier runs, whose
 databases are gone with the machines that built them. Figures name their run and commit; this
-text is of commit `d2df862` and later.
+text is of commit `45fe755` and later.
 
 The picture above is run `r2`'s routed top, of the RTL of `d6dd532`. Below are run `r7`'s routed
 top after its first ECO pass and its routed partition after its SLVT step, on the current RTL,
@@ -296,10 +296,10 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   beneath the extracted parasitics stopped `repair_design` with EST-0104 in this OpenROAD, in a
   scratch copy of that pass, so the flow does not use it (`runs/clean-rebuild.rst`, run `r7`).
 - Run `r7` on the current RTL (`9836247`, carried on at `f1a6e9a`, `0732c4c` and `be923f1`): its
-  partition is closed above, with `rtl` open on its `tool:` row; its top routed clean, and the top's ECO passes,
-  its sign-off, the ECO revision, the hand-off views and the own checks were still to come when
-  this text was written. The top is not signed off on the current RTL yet, and the top's rows
-  under Targets and results are of `r2`.
+  partition is closed above, with `rtl` open on its `tool:` row; its top routed clean after both
+  ECO passes, and its build was lost with its machine before the top's sign-off. Run `r8`
+  (`45fe755`) runs the chain anew. The top is not signed off on the current RTL yet, and the
+  top's rows under Targets and results are of `r2`.
 
 Open from earlier runs (the ECO revision of run `r2`:
 its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
