@@ -628,3 +628,8 @@ Run ``r8``
 Started on a fresh clone of ``45fe755``, whose steps are those of ``r7``'s last resume (RTL of
 ``4b4b413``), on a machine of 15 cores, with the whole chain in one run.
 
+
+The partition's flow (``group-flow``) took 4,388 s at 8 threads and repeated ``r7`` stage for
+stage: global route without overflow (M2 35.5%, M4 20.2% used) and -16.2 ps after its repair, and
+the detailed route's 16 rounds ending at 3 violations. The top's flow then started on the views
+of the routed partition (``group-views-routed``, 112 s), beside the partition's ECO stage.
