@@ -633,3 +633,16 @@ The partition's flow (``group-flow``) took 4,388 s at 8 threads and repeated ``r
 stage: global route without overflow (M2 35.5%, M4 20.2% used) and -16.2 ps after its repair, and
 the detailed route's 16 rounds ending at 3 violations. The top's flow then started on the views
 of the routed partition (``group-views-routed``, 112 s), beside the partition's ECO stage.
+
+The partition's ECO stage repeated ``r7``'s pass for pass, with the same estimates, the same
+nets routed anew and the same router counts (``group-eco`` 4,040 s for both passes,
+``group-eco-sizing`` 1,390 s, ``group-eco-vt`` 787 s at -18.7 ps, ``group-eco-slvt`` 900 s,
+``group-views`` 117 s). The top's flow (``top-flow``, 7,840 s at 7 threads, beside that stage)
+repeated ``r7``'s too: global route without overflow (M2 18.4%, M3 17.6% used), 1,572 hold
+buffers at global route, and a detailed route clean after 7 rounds.
+
+``signoff run signoff/rtx_link_group.toml -j 8`` on the partition after the SLVT step (step
+``group-signoff``, 1,762 s; ``runs/signoff/rtx_link_group_r8.txt``) gives ``SIGNOFF OPEN`` with
+27 checks passed, ``record`` among them (22 figures within their bounds of ``r7``'s recorded
+run: setup +17.4 ps at SS, hold +13.3 ps at FF, wire length 249,680 um, power 55.77 mW), and
+``rtl`` open on its ``tool:`` row (44 of 4,770 registers, the TX sequencer's merged link copy).
