@@ -885,6 +885,31 @@ corner.
      - 0
      - not read
      - not read
+   * - ``r8``
+     - ``45fe755``: ``make signoff`` on a fresh clone, the whole chain in one run (record:
+       Clean-checkout runs of ``make signoff``)
+     - partition
+     - routed by the flow, four ECO passes and the SLVT step, each as in ``r7``; ``SIGNOFF
+       OPEN``, ``record`` passing against ``r7``'s figures (``rtl`` on its ``tool:`` row)
+     - +17.4 after the SLVT step (``signoff``); -18.7 after the Vt pass and each earlier pass as in
+       ``r7`` (the ECO script's timing)
+     - 0 after the SLVT step
+     - +13.3 after the SLVT step (FF, ``signoff``)
+     - 0 (M2 35.5%, M4 20.2% used)
+     - 3 after the flow's 16 rounds; 0 after each of the last four routes
+     - 31,256
+     - not read
+   * - ``r8``
+     - as above, the top's flow on the views of ``r8``'s routed partition before its ECO stage
+     - top
+     - routed by the flow, clean after 7 rounds, as in ``r7``; its ECO passes running
+     - not read yet
+     - not read yet
+     - 1,572 hold buffers at global route
+     - 0 (M2 18.4%, M3 17.6% used)
+     - 0
+     - not read
+     - not read
    * - ``r7slvt``
      - ``9836247`` with SLVT named in the partition's configuration: the partition's flow alone in
        a scratch build, 7 threads

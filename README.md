@@ -46,7 +46,11 @@ before its ECO passes (the ECO script's timing on the partition's final views); 
 pass routed clean and read +2.8 ps and -1.0 ps after its route. The second pass's route ended
 clean after four rounds; the machine that held the run's build was then replaced, and the build
 was lost before the top's sign-off, the ECO revision, the hand-off views and the own checks. Run
-`r8`, on a fresh clone of `45fe755`, runs the whole chain anew on the same steps. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
+`r8`, on a fresh clone of `45fe755`, runs the whole chain anew on the same steps: its partition
+repeated `r7`'s step for step, and its sign-off gives `SIGNOFF OPEN` with 27 checks passed,
+`record` among them against `r7`'s recorded figures, and `rtl` open on its `tool:` row
+(`runs/signoff/rtx_link_group_r8.txt`); its top's flow repeated `r7`'s, and its ECO passes
+were running when this text was written. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
 run `r5` (`dfb80fe`) was stopped after its partition's sign-off failed on setup, routing, LVS,
 slew and record (`runs/signoff/rtx_link_group_r5_sizing.txt`). Run `r3` built both levels on the
 RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run
