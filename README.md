@@ -24,7 +24,10 @@ bank's full rate, and the count at the pins leaves one bank an update short by t
 flight at the window's edges. In a round the banks' SRAMs work in all but 7 cycles, and they serve
 16 owed grants, each a read and a write, which the budget of 15 live updates a frame leaves no
 room for (`runs/rtl-repair.rst`). The top's workload run with the four-bank load (`bank_load=1`),
-its two rate goals, and with them the top's coverage and mutants stand in `signoff/pending`. The
+its two rate goals and its gate simulation, and with them the top's coverage, mutants, power and
+IR drop stand in `signoff/pending`: `signoff` takes the power check's activity from that run, so
+neither power nor IR drop can run at the top while it fails (a `signoff` run on `r8`'s top
+before its ECO passes, in a second checkout, showed it). The
 partition's sign-off runs workload without that load.
 
 On the current RTL the partition gives `SIGNOFF OPEN` (the RTL comparison on its `tool:` row
