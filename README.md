@@ -279,9 +279,9 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - The bank rate with all four banks loaded together and evenly from the links and the
   queue-manager port: 0.49995 between rounds and 0.46854 in a round on the RTL of `4b4b413`
   (testbench of `8c62791`, seed 1; 0.49941 to 0.50000 and 0.46792 to 0.46818 on seeds 2 to 4),
-  against 0.5 and 15/32. The top's workload run with the four-bank load and both rate goals
-  fail, and coverage and mutants cannot run, at the top and in the ECO revision, so neither can
-  give `SIGNOFF PASS`. Between rounds the banks apply their full rate by their own counter and the
+  against 0.5 and 15/32. The top's workload run with the four-bank load, its gate simulation
+  and both rate goals fail, and coverage, mutants, power and IR drop cannot run, at the top and
+  in the ECO revision, so neither can give `SIGNOFF PASS`. Between rounds the banks apply their full rate by their own counter and the
   miss is the pins' count at the window's edges, one update on seed 1; on seed 2 the banks lacked
   6 updates in cycles when no waiting update could be taken. In a round the banks lack 19 updates
   in 19,215 cycles: 16 owed grants, which the sweep's reads find on words whose grant was
