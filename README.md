@@ -302,11 +302,13 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
   SLVT step, which routes no net of a swapped cell anew, brought setup back. A placement estimate
   beneath the extracted parasitics stopped `repair_design` with EST-0104 in this OpenROAD, in a
   scratch copy of that pass, so the flow does not use it (`runs/clean-rebuild.rst`, run `r7`).
-- Run `r7` on the current RTL (`9836247`, carried on at `f1a6e9a`, `0732c4c` and `be923f1`): its
-  partition is closed above, with `rtl` open on its `tool:` row; its top routed clean after both
-  ECO passes, and its build was lost with its machine before the top's sign-off. Run `r8`
-  (`45fe755`) runs the chain anew. The top is not signed off on the current RTL yet, and the
-  top's rows under Targets and results are of `r2`.
+- The top on the current RTL: run `r7` (`9836247`, carried on at `f1a6e9a`, `0732c4c` and
+  `be923f1`) routed it clean after both ECO passes, and its build was lost with its machine
+  before the top's sign-off. Run `r8` (`45fe755`) runs the chain anew; its partition is closed
+  above, with `rtl` open on its `tool:` row, and its top's ECO passes, the top's sign-off, the
+  ECO revision, the hand-off views and the own checks were still to come when this text was
+  written. The top is not signed off on the current RTL yet, and the top's rows under Targets
+  and results are of `r2`.
 
 Open from earlier runs (the ECO revision of run `r2`:
 its setup miss and its record; both levels of `r2` pass, the top by a recorded run, and the
