@@ -646,3 +646,20 @@ buffers at global route, and a detailed route clean after 7 rounds.
 27 checks passed, ``record`` among them (22 figures within their bounds of ``r7``'s recorded
 run: setup +17.4 ps at SS, hold +13.3 ps at FF, wire length 249,680 um, power 55.77 mW), and
 ``rtl`` open on its ``tool:`` row (44 of 4,770 registers, the TX sequencer's merged link copy).
+
+``signoff run signoff/rtx_top.toml -j 6`` on copies of the top after its flow, before its ECO
+passes, with the partition's final views and GDS, in a second checkout of ``f0b7928``
+(``runs/signoff/rtx_top_r8_before_eco.txt``), read the checks that the ECO passes do not
+change. Equivalence, the RTL comparison (7 of 7), crossings, design, structure, grid, routing,
+sdc, constrained, exceptions, corners, macros and parasitics pass on the current RTL. The
+workload run with the four-bank load fails on the bank rate in RTL and in gate simulation of
+both netlists, and ``signoff`` takes the power check's activity from that run, so ``power`` and
+``ir`` could not run: those two and the gate simulation were added to ``signoff/pending``.
+Setup (-16.0 ps at a queue-manager update-queue clock-gate enable, 10 endpoints), hold (-11.3
+ps at FF, 47 endpoints), 42 pins over the slew limit at SS (up to 572 ps, link group 1's TX data
+into the top's registers) and one clock pin at 95.9 ps at TT (a register-block event bit)
+failed, as the ECO script read them before its first pass; ``record`` failed on the bench
+figures that the failing workload run does not give and on 2,764 excepted endpoints against
+2,760. ``drc`` and ``lvs`` found the partition cell drawn unlike its final GDS, since the top's
+GDS of the flow holds the partition as routed before its ECO stage, and ``levels`` found no
+sign-off run of the partition in that build; those three come from the copy.
