@@ -663,3 +663,9 @@ figures that the failing workload run does not give and on 2,764 excepted endpoi
 2,760. ``drc`` and ``lvs`` found the partition cell drawn unlike its final GDS, since the top's
 GDS of the flow holds the partition as routed before its ECO stage, and ``levels`` found no
 sign-off run of the partition in that build; those three come from the copy.
+
+The top's first ECO pass (``top-eco``, 6,418 s at 7 threads) repeated ``r7``'s: -16.0 ps of
+setup and -11.3 ps of hold before it, +20.7 ps and +10.0 ps estimated after its repair (14
+drivers resized for slew, 1,398 nets changed), every signal net routed anew to 0 violations after
+7 rounds, and +2.8 ps and -1.0 ps after its route. The second pass (``top-eco-2``) again
+estimated +20.5 ps and +10.0 ps after its repair, and was routing when this record was written.

@@ -52,8 +52,9 @@ was lost before the top's sign-off, the ECO revision, the hand-off views and the
 `r8`, on a fresh clone of `45fe755`, runs the whole chain anew on the same steps: its partition
 repeated `r7`'s step for step, and its sign-off gives `SIGNOFF OPEN` with 27 checks passed,
 `record` among them against `r7`'s recorded figures, and `rtl` open on its `tool:` row
-(`runs/signoff/rtx_link_group_r8.txt`); its top's flow repeated `r7`'s, and its ECO passes
-were running when this text was written. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
+(`runs/signoff/rtx_link_group_r8.txt`); its top's flow and first ECO pass repeated `r7`'s (+2.8 ps of setup and -1.0 ps of hold
+after its route, by the ECO script's timing), and its second ECO pass was running when this text
+was written. Run `r6` (`85a3b13`) was lost with the machine that held its build, and
 run `r5` (`dfb80fe`) was stopped after its partition's sign-off failed on setup, routing, LVS,
 slew and record (`runs/signoff/rtx_link_group_r5_sizing.txt`). Run `r3` built both levels on the
 RTL of `de1d0e2`, before the last two repairs: its partition gave `SIGNOFF OPEN` by a whole run
@@ -266,9 +267,9 @@ Closed:
   `make group-eco-vt`, `make top-eco`), the ECO revision's script and sign-off configuration (`make eco`,
   `signoff/rtx_top_eco.toml`), its exit checks, and the hand-off targets (`make handoff`). Each
   own check has a self-test that passes only when the check fails on a broken input.
-- CI: `.ci/run` on a fresh clone of commit `af27629`, with an empty build folder, an empty
-  `HOME` and no other environment than `PATH`, passed all 9 steps in 15 min 39 s, beside the top's
-  first ECO pass of run `r7`: the
+- CI: `.ci/run` on a fresh clone of commit `4072419`, with an empty build folder, an empty
+  `HOME` and no other environment than `PATH`, passed all 9 steps in 22 min 18 s, beside the top's
+  ECO passes of run `r8`: the
   link-copy proof, the busy NACK FIFO survivor's proof and each proof's broken copy, each level's
   function checks, the partition through global placement with its early, view and floorplan
   checks, and the top's synthesis and early check. The top's function checks end `OPEN` on the
