@@ -902,10 +902,12 @@ corner.
    * - ``r8``
      - as above, the top's flow on the views of ``r8``'s routed partition before its ECO stage
      - top
-     - routed by the flow, clean after 7 rounds, as in ``r7``; its ECO passes running
-     - not read yet
-     - not read yet
-     - 1,572 hold buffers at global route
+     - routed by the flow and the first ECO pass, each clean after 7 rounds, as in ``r7``; the
+       second ECO pass routing
+     - +2.8 after the first ECO pass, -16.0 routed before it (the ECO script's timing)
+     - 0.0 after the first ECO pass, -73.9 before it
+     - -1.0 after the first ECO pass, -11.3 before it (FF, the ECO script's timing); 1,572 hold
+       buffers at global route
      - 0 (M2 18.4%, M3 17.6% used)
      - 0
      - not read
