@@ -668,4 +668,5 @@ The top's first ECO pass (``top-eco``, 6,418 s at 7 threads) repeated ``r7``'s: 
 setup and -11.3 ps of hold before it, +20.7 ps and +10.0 ps estimated after its repair (14
 drivers resized for slew, 1,398 nets changed), every signal net routed anew to 0 violations after
 7 rounds, and +2.8 ps and -1.0 ps after its route. The second pass (``top-eco-2``) again
-estimated +20.5 ps and +10.0 ps after its repair, and was routing when this record was written.
+estimated +20.5 ps and +10.0 ps after its repair, changed 285 nets, and was routing when this
+record was written, its first round at 1,506 violations as in ``r7``.
